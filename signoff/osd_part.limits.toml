@@ -24,3 +24,11 @@ top_supply_layer = "M6"
 [power.macro_mw]               # estimates, not characterised
 fakeram_32x46 = 1.2
 fakeram7_64x28 = 1.2
+
+[[goal]]
+figure = "die_area_um2"        # the 70.848 x 99.36 um outline that 48% utilization gives
+max = 7040.0
+
+[[goal]]
+figure = "bench_solve_cycles"  # a full cluster within 4 x ROWS cycles, ROWS = 32
+max = 128.0

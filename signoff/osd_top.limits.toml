@@ -45,3 +45,7 @@ fakeram7_256x32 = 4.0
 [[goal]]
 figure = "bench_clusters_per_kcycle"
 min = 24.0
+
+[[goal]]
+figure = "die_area_um2"        # the 262.656 x 427.68 um die derived at freeze from the partition outline
+max = 112340.0
