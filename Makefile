@@ -270,8 +270,9 @@ review-cases: $(REVIEW)/review/osd_top_tb
 	done; exit $$failed
 
 # OWN CHECKS
-# Simulations that the sign-off command does not run. Each prints one PASS or
-# FAIL line with its figure, and a check that cannot run fails.
+# Simulations and layout figures that the sign-off command does not run or
+# judge. Each prints one PASS or FAIL line with its figure, and a check that
+# cannot run fails.
 CHECKS := build/checks
 SIM_CELLS := $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 SRAM_MODELS := $(sort $(wildcard tb/models/fakeram*.v))
@@ -281,15 +282,19 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
 
 .PHONY: own-checks reset-sim test-reset-sim scan-sim-part scan-sim-top test-scan-sim \
-        dispatch-latency test-dispatch-latency solve-time test-solve-time
+        dispatch-latency test-dispatch-latency solve-time test-solve-time \
+        utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
+
+OWN_CHECKS := reset-sim scan-sim-part scan-sim-top dispatch-latency solve-time \
+  utilization ir-sum vt-mix clock-insertion
 
 own-checks:
 	@failed=""; \
-	for check in reset-sim scan-sim-part scan-sim-top dispatch-latency solve-time; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
-	echo "PASS own-checks: reset-sim scan-sim-part scan-sim-top dispatch-latency solve-time"
+	echo "PASS own-checks: $(OWN_CHECKS)"
 
 # Kit models renamed for the LVT and SLVT cells
 $(SIM_CELLS) &: scripts/sim/cell_models.tcl
@@ -414,6 +419,122 @@ test-solve-time: solve-time
 	$(MAKE) --no-print-directory solve-time PERIOD_LIMIT=$$((period - 1)) \
 	  && { echo "test-solve-time: a period limit of $$((period - 1)) passed"; exit 1; }; \
 	echo "PASS test-solve-time: limits of $$((solve - 1)) and $$((period - 1)) cycles failed"
+
+# LAYOUT TARGETS
+# Figures of the built layouts that the sign-off command does not judge. The
+# databases, parasitics and reports default to each level's latest build and
+# sign-off run, and can be pointed at another run's.
+OWN := build/own
+PART_PLACED_DB ?= $(PART)/3_place.odb
+PART_DB ?= $(PART)/6_final.odb
+PART_SPEF ?= $(PART)/6_final.spef
+TOP_DB ?= $(TOP)/6_final.odb
+TOP_SPEF ?= $(TOP)/6_final.spef
+PART_REPORT ?= build/signoff/osd_part/report.json
+TOP_REPORT ?= build/signoff/osd_top/report.json
+UTILIZATION_RANGE := 45 51         # percent, the floorplan check's range around the plan's 48
+CHANNEL_LIMIT := 10                # um, the specification's
+IR_LIMIT := 3                      # percent a rail, both levels' drops added
+VT_LIMIT := 28                     # percent of the logic cells
+INSERTION_LIMIT := 0.45            # ns at SS, to the top's registers
+
+# Runs one check into its log and prints its verdict. A run that ends
+# without a verdict fails, and a damaged input must end in the check's own
+# FAIL line rather than in a crash.
+OWN_RUN = { $(2) > $(OWN)/$(1).log 2>&1; status=$$?; \
+  grep -h "^\(PASS\|FAIL\|INFO\) " $(OWN)/$(1).log || { echo "FAIL $(1): no verdict, see $(OWN)/$(1).log"; status=1; }; \
+  [ $$status -eq 0 ]; }
+OWN_REJECT = if $(call OWN_RUN,$(1),$(2)); then echo "$(1): a damaged input passed"; exit 1; fi; \
+  grep -q "^FAIL " $(OWN)/$(1).log || { echo "$(1): no FAIL line of the check, see $(OWN)/$(1).log"; exit 1; }
+
+# UTILIZATION AND CHANNELS
+# The partition's utilization binds its placed database, and the routed one
+# is reported. Channels are measured around every partition of the routed top.
+utilization:
+	@mkdir -p $(OWN)/utilization
+	@failed=0; \
+	$(call OWN_RUN,utilization/part_placed,env CHECK_DB=$(PART_PLACED_DB) UTILIZATION_RANGE="$(UTILIZATION_RANGE)" \
+	  $(OPENROAD) scripts/partition_utilization.tcl) || failed=1; \
+	$(call OWN_RUN,utilization/part_routed,env CHECK_DB=$(PART_DB) $(OPENROAD) scripts/partition_utilization.tcl) || failed=1; \
+	$(call OWN_RUN,utilization/channels,env CHECK_DB=$(TOP_DB) CHANNEL_LIMIT=$(CHANNEL_LIMIT) \
+	  $(OPENROAD) scripts/channels.tcl) || failed=1; \
+	exit $$failed
+
+# Each case damages the placed partition or the routed top in one way.
+test-utilization:
+	@mkdir -p $(OWN)/utilization
+	@for case in tests/cases/utilization/*.tcl; do \
+	  $(call OWN_REJECT,utilization/test_$$(basename $$case .tcl),env CHECK_DB=$(PART_PLACED_DB) CHECK_DAMAGE=$$case \
+	    UTILIZATION_RANGE="$(UTILIZATION_RANGE)" $(OPENROAD) scripts/partition_utilization.tcl); \
+	done; \
+	for case in tests/cases/channels/*.tcl; do \
+	  $(call OWN_REJECT,utilization/test_$$(basename $$case .tcl),env CHECK_DB=$(TOP_DB) CHECK_DAMAGE=$$case \
+	    CHANNEL_LIMIT=$(CHANNEL_LIMIT) $(OPENROAD) scripts/channels.tcl); \
+	done; \
+	echo "PASS test-utilization: every damaged partition and top failed"
+
+# IR DROP OF BOTH LEVELS
+ir-sum:
+	@mkdir -p $(OWN)/ir
+	@python3 scripts/ir_sum.py $(IR_LIMIT) $(PART_REPORT) $(TOP_REPORT) > $(OWN)/ir/sum.log 2>&1; \
+	status=$$?; grep -v "^FIGURE" $(OWN)/ir/sum.log; exit $$status
+
+# The reports pass a limit of 100% and fail one just below their sum. A
+# missing report fails, and so does each damaged copy of the top's.
+test-ir-sum:
+	@mkdir -p $(OWN)/ir
+	@$(call OWN_RUN,ir/test_loose,python3 scripts/ir_sum.py 100 $(PART_REPORT) $(TOP_REPORT)) || exit 1; \
+	tight=$$(sed -n 's/^FIGURE ir_sum_pct //p' $(OWN)/ir/test_loose.log | awk '{ printf "%.3f", $$1 - 0.01 }'); \
+	$(call OWN_REJECT,ir/test_tight,python3 scripts/ir_sum.py $$tight $(PART_REPORT) $(TOP_REPORT)); \
+	rm -f $(OWN)/ir/none.json; \
+	$(call OWN_REJECT,ir/test_missing,python3 scripts/ir_sum.py 100 $(PART_REPORT) $(OWN)/ir/none.json); \
+	for case in tests/cases/ir/*.py; do \
+	  name=$$(basename $$case .py); \
+	  python3 $$case $(TOP_REPORT) $(OWN)/ir/$$name.json || exit 1; \
+	  $(call OWN_REJECT,ir/test_$$name,python3 scripts/ir_sum.py 100 $(PART_REPORT) $(OWN)/ir/$$name.json); \
+	done; \
+	echo "PASS test-ir-sum: a limit of $$tight% and every missing or damaged report failed"
+
+# VT MIX
+vt-mix:
+	@mkdir -p $(OWN)/vt_mix
+	@failed=0; \
+	$(call OWN_RUN,vt_mix/osd_part,env CHECK_DB=$(PART_DB) VT_LIMIT=$(VT_LIMIT) $(OPENROAD) scripts/vt_mix.tcl) || failed=1; \
+	$(call OWN_RUN,vt_mix/osd_top,env CHECK_DB=$(TOP_DB) VT_LIMIT=$(VT_LIMIT) $(OPENROAD) scripts/vt_mix.tcl) || failed=1; \
+	exit $$failed
+
+test-vt-mix:
+	@mkdir -p $(OWN)/vt_mix
+	@for case in tests/cases/vt_mix/*.tcl; do \
+	  $(call OWN_REJECT,vt_mix/test_$$(basename $$case .tcl),env CHECK_DB=$(PART_DB) CHECK_DAMAGE=$$case \
+	    VT_LIMIT=$(VT_LIMIT) $(OPENROAD) scripts/vt_mix.tcl); \
+	done; \
+	echo "PASS test-vt-mix: every damaged partition failed"
+
+# CLOCK INSERTION
+# One SS session a level, on the routed database with its parasitics. The
+# partition's figures are reported, and the top's are held to the limit.
+CLOCK_RUN = env CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_LIBS="$(4)" CLOCK_LIMIT=$(5) \
+  $(OPENROAD) scripts/clock_insertion.tcl
+
+clock-insertion:
+	@mkdir -p $(OWN)/clock
+	@failed=0; \
+	$(call OWN_RUN,clock/osd_part,$(call CLOCK_RUN,$(PART_DB),$(PART_SPEF),$(PART_SDC),,)) || failed=1; \
+	$(call OWN_RUN,clock/osd_top,$(call CLOCK_RUN,$(TOP_DB),$(TOP_SPEF),$(TOP_SDC),$(PART_VIEWS)/osd_part_ss.lib,$(INSERTION_LIMIT))) \
+	  || failed=1; \
+	exit $$failed
+
+# The partition must fail a limit just below its own insertion, and fail
+# without its parasitics.
+test-clock-insertion:
+	@mkdir -p $(OWN)/clock
+	@$(call OWN_RUN,clock/test_part,$(call CLOCK_RUN,$(PART_DB),$(PART_SPEF),$(PART_SDC),,)) || exit 1; \
+	tight=$$(sed -n 's/^FIGURE insertion_max_ns //p' $(OWN)/clock/test_part.log | awk '{ printf "%.3f", $$1 - 0.001 }'); \
+	$(call OWN_REJECT,clock/test_tight,$(call CLOCK_RUN,$(PART_DB),$(PART_SPEF),$(PART_SDC),,$$tight)); \
+	rm -f $(OWN)/clock/none.spef; \
+	$(call OWN_REJECT,clock/test_no_spef,$(call CLOCK_RUN,$(PART_DB),$(OWN)/clock/none.spef,$(PART_SDC),,)); \
+	echo "PASS test-clock-insertion: a limit of $$tight ns and a missing SPEF failed"
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one OpenSTA session a mode

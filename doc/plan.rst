@@ -61,8 +61,10 @@ scan                           full scan, at most 300 flops a chain, chains     
 clock gating                   throughout, through ``osd_clock_gate``
 Vt mix                         SLVT at most 28% of cells, LVT unrestricted       Vt-mix check
 partition utilization          48% on the placed database after scan             floorplan check
-plain channels                 at most 10 um                                     floorplan check
-static IR drop                 3% a rail (1% partition, 2% top)                  sign-off power grid
+plain channels                 at most 10 um                                     channel check on the top
+static IR drop                 3% a rail (1% partition, 2% top)                  sign-off power grid a level,
+                                                                                 IR sum check
+clock insertion, top           at most 0.45 ns at SS to the top's registers      clock insertion check
 dispatch to acknowledge        at most 9 cycles to the farthest pair             top bench
 throughput                     at least 24 clusters per 1,000 cycles             top bench, ``test=workload``
 partition solve                at most 4 x ``ROWS`` cycles                       partition bench
@@ -72,6 +74,9 @@ port timing                    budgets per partition, flat timing with          
 
 The sign-off limits files hold the same figures.
 SRAM power is estimated, not characterised (section Power grid).
+
+The floorplan check reads the partition alone, so the channels are measured on the routed top (``make utilization``), from each partition's placed box to the nearest partition, SRAM, logic cell or die edge.
+Sign-off holds each level to its share of the IR drop, and ``make ir-sum`` adds the two levels' worst drops on each rail against the 3%.
 
 Floorplan
 ---------
