@@ -181,6 +181,86 @@ After the last column, each pivot column takes the syndrome bit of its pivot row
 A row that never became a pivot but holds syndrome 1 makes the cluster inconsistent: it is counted, and it gives no correction.
 The corrections of a consistent cluster are the fault indices of its columns with value 1.
 
+Growth rule of the revised grower
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL grows clusters by the rules above.
+The revised grower replaces them with the rules of this section, and the reference model gives either rule.
+Sorting, elimination, dispatch, toggles, end beats and reset are the same under both.
+
+Distances count fault layers through the incidence, from a detector through a fault that its detector-to-fault row names to a detector that the fault's fault-to-detector row names.
+They run over every detector and fault, flipped or not, claimed by any cluster or not, admitted or not.
+The flipped detectors that the growing cluster has claimed are the set C.
+A detector's distance is the fewest fault layers from it to a detector of C.
+A fault's layer is one more than the smallest distance among the detectors whose rows name it, so a fault named by a detector of C is in layer 1.
+
+Claims go by generations.
+
+* Generation 0 is the seed, the lowest-numbered flipped detector that no cluster of the window has claimed.
+* Generation g + 1 is every flipped detector that no cluster has claimed and that lies within ``R`` fault layers of generations 0 to g.
+* Each generation is claimed whole while C stays at most ``ROWS`` detectors.
+  The first generation that would take C past ``ROWS`` is not claimed, and claiming stops.
+  Its detectors stay unclaimed and seed later clusters.
+* When no new generation is found and the cluster fits whole, the unclaimed flipped detectors at exactly ``R`` + 1 fault layers form a probe generation.
+  It is claimed under the same ``ROWS`` rule, and claiming then goes on by generations.
+  A cluster fits whole when admitting every fault of layers 1 to ``R`` gives at most ``ROWS`` rows and 45 columns.
+  A cluster that does not fit whole gets no probe.
+
+Without a probe, claiming is a breadth-first search on the graph whose nodes are the flipped detectors, with an edge wherever two of them are at most ``R`` fault layers apart.
+Generations and probes depend on distances alone, so the claims do not depend on the order in which the search visits detectors.
+
+When claiming has stopped, columns are admitted by whole layers, for k = 1 to ``R`` in turn.
+Layer k is admitted if the cluster then has at most ``ROWS`` rows and 45 columns.
+Otherwise layer k and every later layer are left out, and the cluster is cut short.
+No order within a layer decides anything, so ties in reliability cannot change a cluster.
+The rows are C and every detector that an admitted fault names, and only the rows of C have syndrome 1.
+A flipped detector that is a row but not in C has syndrome 0 in this cluster, whether an earlier cluster claimed it or the ``ROWS`` rule left it unclaimed.
+
+Every closed cluster is dispatched and solved, and a cut-short cluster is solved with the layers that it admitted.
+No cluster is oversized, so bits 10:0 of the end beat count every cluster and bits 21:11 count the clusters cut short.
+A cluster cut short in layer 1 has the rows of C and no column, and it is therefore inconsistent.
+
+A closed cluster is described by these results:
+
+=====================  ===================================================================
+result                 content
+=====================  ===================================================================
+claimed detectors      C, the union of the claimed generations
+generations            how many were claimed, the seed and probe generations included
+probe                  whether a probe ran
+rows                   C and every detector named by an admitted fault
+columns                the admitted faults, each with its layer (1 to ``R``)
+cut short              a layer was left out
+touching               the search reached a detector claimed by an earlier cluster
+=====================  ===================================================================
+
+The search of a cluster reaches ``R`` fault layers from C, and ``R`` + 1 during a probe.
+A cluster is touching if that search reaches a detector claimed by an earlier cluster of the window.
+Unlike the rule above, the search passes through such a detector, and it is a row with syndrome 0 if an admitted fault names it.
+With tables that describe one incidence, how the earlier cluster closed decides whether a later one can touch it:
+
+=====================================================  ==========  ============================================
+claiming stopped on                                    probe       a later cluster touches it
+=====================================================  ==========  ============================================
+a generation that would take C past ``ROWS``           ran or not  within ``R`` + 1 fault layers
+no new generation, and the cluster does not fit whole  no          at ``R`` + 1 fault layers, in its own probe
+no new generation, and the probe finds no detector     yes         never
+=====================================================  ==========  ============================================
+
+A touching cluster therefore no longer shows by itself that the tables disagree.
+
+With tables that describe one incidence, a window in which no generation is refused and no probe claims a detector has the same claims, rows and columns under both rules.
+The only difference is then that a cluster oversized under the rule above is cut short here and solved.
+
+Three outcomes of the rule are easy to take for faults, and the directed cases hold them:
+
+* A probe can merge two clusters that each fit whole into one that is cut short in layer 1, and neither error is then corrected.
+  Two single errors three fault layers apart do this when the first cluster has exactly ``ROWS`` rows.
+* A line of more than ``ROWS`` flipped detectors is split by the ``ROWS`` rule.
+  Layer 1 of the first cluster adds the unflipped detectors between its claims, which can take it past ``ROWS`` rows, and the cluster is then cut short in layer 1 and is inconsistent.
+* When the split leaves every cluster consistent, their corrections can differ from the errors by a whole line of faults.
+  With 33 flipped detectors in a line that has a one-detector fault at each end, the correction is the complement of the errors along that line.
+
 Dispatch port (partition)
 -------------------------
 

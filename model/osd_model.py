@@ -36,6 +36,13 @@ CLUSTER_END_RECORD = 3
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
+# TIE ORDERS
+# Columns of equal reliability keep their arrival order in the frozen design,
+# whose result among them is free. The tie-break ECO sorts them by fault
+# index, lower first, which is the software reference's order.
+TIE_ORDERS = ("arrival", "fault_index")
+TIE_CASES = ("ties",)
+
 
 # CONFIGURATION
 
@@ -86,10 +93,19 @@ class Cluster:
         self.inconsistent = False
         self.tied = False
         self.corrections = []
+        self.cut_short = False
+        self.layers = {}
+        self.generations = []
+        self.probes = 0
+        self.closed_by = None
+        self.touched = {}
 
     def signature(self):
         return (self.seed, frozenset(self.rows), frozenset(self.columns),
-                frozenset(self.claimed), self.touching, self.oversized)
+                frozenset(self.claimed), self.touching, self.oversized,
+                self.cut_short, tuple(sorted(self.layers.items())),
+                tuple((kind, tuple(generation)) for kind, generation in self.generations),
+                self.probes, self.closed_by, tuple(sorted(self.touched.items())))
 
 
 def grow_cluster(config, reach, flipped, owner, number, seed,
@@ -147,14 +163,15 @@ def grow_cluster(config, reach, flipped, owner, number, seed,
 
 
 def grow_window(config, reach, flipped, order="fifo", rng=None,
-                rows_limit=ROWS, columns_limit=COLUMNS):
+                rows_limit=ROWS, columns_limit=COLUMNS, rule="frozen"):
+    grow = {"frozen": grow_cluster, "revised": grow_cluster_revised}[rule]
     owner = {}
     clusters = []
     for seed in sorted(flipped):
         if seed in owner:
             continue
-        clusters.append(grow_cluster(config, reach, flipped, owner, len(clusters), seed,
-                                     order, rng, rows_limit, columns_limit))
+        clusters.append(grow(config, reach, flipped, owner, len(clusters), seed,
+                             order, rng, rows_limit, columns_limit))
     return clusters
 
 
@@ -181,6 +198,110 @@ def search_depth(config, cluster):
     return depth
 
 
+# REVISED GROWTH
+# The frozen RTL grows by the rule above. The revised rule claims whole generations and
+# admits whole fault layers, and every cluster it closes is solved.
+
+RULES = ("frozen", "revised")
+
+
+def take_pending(pending, order, rng):
+    if order == "fifo":
+        return pending.popleft()
+    if order == "lifo":
+        return pending.pop()
+    pending.rotate(-rng.randrange(len(pending)))
+    return pending.popleft()
+
+
+def layer_admission(config, reach, claimed, distance, rows_limit=ROWS, columns_limit=COLUMNS):
+    layer = {}
+    for detector, steps in distance.items():
+        if steps < reach:
+            for fault in config.detector_faults[detector]:
+                layer[fault] = min(layer.get(fault, reach), steps + 1)
+
+    rows = set(claimed)
+    admitted = {}
+    for k in range(1, reach + 1):
+        faults = [fault for fault in layer if layer[fault] == k]
+        grown = rows.union(*(config.fault_detectors[fault] for fault in faults))
+        if len(grown) > rows_limit or len(admitted) + len(faults) > columns_limit:
+            return rows, admitted, True
+        rows = grown
+        admitted.update(dict.fromkeys(faults, k))
+    return rows, admitted, False
+
+
+def grow_cluster_revised(config, reach, flipped, owner, number, seed,
+                         order="fifo", rng=None, rows_limit=ROWS, columns_limit=COLUMNS):
+    cluster = Cluster(number, seed)
+    distance = {}
+    scanned = {}
+    pending = deque()
+
+    def claim(generation, kind):
+        cluster.generations.append((kind, generation))
+        for detector in generation:
+            owner[detector] = number
+            cluster.claimed.append(detector)
+            distance[detector] = 0
+            pending.append(detector)
+
+    def explore(limit):
+        # A later generation can shorten a distance, so such a detector is queued and scanned again.
+        while pending:
+            detector = take_pending(pending, order, rng)
+            steps = distance[detector]
+            if steps >= limit or scanned.get(detector, limit) <= steps:
+                continue
+            scanned[detector] = steps
+            for fault in config.detector_faults[detector]:
+                for other in config.fault_detectors[fault]:
+                    if steps + 1 < distance.get(other, limit + 1):
+                        distance[other] = steps + 1
+                        pending.append(other)
+
+    def unclaimed(reached):
+        return sorted(d for d, steps in distance.items() if reached(steps) and d in flipped and d not in owner)
+
+    claim([seed], "seed")
+    while True:
+        explore(reach)
+        generation = unclaimed(lambda steps: steps <= reach)
+        kind = "claim"
+        if not generation:
+            if layer_admission(config, reach, cluster.claimed, distance, rows_limit, columns_limit)[2]:
+                cluster.closed_by = "cut"
+                break
+
+            # Probe one layer further out
+            cluster.probes += 1
+            pending.extend(d for d, steps in distance.items() if steps == reach)
+            explore(reach + 1)
+            generation = unclaimed(lambda steps: steps == reach + 1)
+            kind = "probe"
+            if not generation:
+                cluster.closed_by = "probe"
+                break
+        if len(cluster.claimed) + len(generation) > rows_limit:
+            cluster.closed_by = "rows"
+            break
+        claim(generation, kind)
+
+    rows, cluster.layers, cluster.cut_short = layer_admission(
+        config, reach, cluster.claimed, distance, rows_limit, columns_limit)
+    cluster.rows = sorted(rows, key=lambda d: (distance[d], d))
+    cluster.columns = sorted(cluster.layers, key=lambda f: (cluster.layers[f], f))
+    cluster.grown = set(scanned)
+    for detector, steps in distance.items():
+        earlier = owner.get(detector, number)
+        if earlier != number:
+            cluster.touched[earlier] = min(steps, cluster.touched.get(earlier, steps))
+    cluster.touching = bool(cluster.touched)
+    return cluster
+
+
 # PARTITION SOLVE
 
 class Solution:
@@ -202,8 +323,16 @@ def cluster_matrix(config, cluster):
     return rows, [int(detector in claimed) for detector in cluster.rows]
 
 
-def solve(rows, syndromes, reliabilities):
-    order = sorted(range(len(reliabilities)), key=lambda j: (reliabilities[j], j))
+def column_order(reliabilities, faults=None, ties="arrival"):
+    if ties == "arrival":
+        return sorted(range(len(reliabilities)), key=lambda j: (reliabilities[j], j))
+    if ties == "fault_index":
+        return sorted(range(len(reliabilities)), key=lambda j: (reliabilities[j], faults[j], j))
+    raise ValueError(f"unknown tie order {ties}")
+
+
+def solve(rows, syndromes, reliabilities, faults=None, ties="arrival"):
+    order = column_order(reliabilities, faults, ties)
     matrix = list(rows)
     syndrome = list(syndromes)
     used = [False] * len(rows)
@@ -231,13 +360,13 @@ def solve(rows, syndromes, reliabilities):
     return Solution(inconsistent, values, pivots, forwarded)
 
 
-def solve_cluster(config, cluster, reliabilities):
+def solve_cluster(config, cluster, reliabilities, ties="arrival"):
     rows, syndromes = cluster_matrix(config, cluster)
     weights = [reliabilities[fault] for fault in cluster.columns]
     if None in weights:
         raise ValueError(f"cluster {cluster.number} reads a reliability never written")
     cluster.tied = len(set(weights)) < len(weights)
-    solution = solve(rows, syndromes, weights)
+    solution = solve(rows, syndromes, weights, cluster.columns, ties)
     cluster.inconsistent = solution.inconsistent
     cluster.corrections = [] if solution.inconsistent else sorted(
         fault for fault, value in zip(cluster.columns, solution.values) if value)
@@ -320,10 +449,10 @@ def parse_dispatch(beats):
     return clusters
 
 
-def partition_records(clusters):
+def partition_records(clusters, ties="arrival"):
     records = []
     for cluster in clusters:
-        solution = solve(cluster.rows, cluster.syndromes, cluster.reliabilities)
+        solution = solve(cluster.rows, cluster.syndromes, cluster.reliabilities, cluster.faults, ties)
         if not solution.inconsistent:
             chosen = sorted(fault for fault, value in zip(cluster.faults, solution.values) if value)
             for fault in chosen:
@@ -387,25 +516,28 @@ def configuration_packets(config):
 # INPUT STREAM
 
 class Window:
-    def __init__(self, number, flags, flipped, clusters, corrections):
+    def __init__(self, number, flags, flipped, clusters, corrections, rule="frozen"):
         self.number = number
         self.flags = flags
         self.flipped = flipped
         self.clusters = clusters
         self.corrections = corrections
+        self.rule = rule
 
     def count(self, kind):
         valid = [c for c in self.clusters if not c.oversized]
         return {
             "valid": len(valid),
             "oversized": len(self.clusters) - len(valid),
+            "cut_short": sum(c.cut_short for c in self.clusters),
             "inconsistent": sum(c.inconsistent for c in valid),
             "touching": sum(c.touching for c in self.clusters),
         }[kind]
 
     def end_word(self):
+        # Bits 21:11 count oversized clusters under the frozen rule and cut-short ones under the revised rule
         return (self.count("valid")
-                | self.count("oversized") << 11
+                | self.count("oversized" if self.rule == "frozen" else "cut_short") << 11
                 | self.count("inconsistent") << 22
                 | self.count("touching") << 33
                 | self.flags << 44
@@ -418,9 +550,11 @@ class Window:
 
 
 class Stream:
-    def __init__(self, rows_limit=ROWS, checker=None):
+    def __init__(self, rows_limit=ROWS, checker=None, ties="arrival", rule="frozen"):
         self.rows_limit = rows_limit
         self.checker = checker
+        self.ties = ties
+        self.rule = rule
         self.config = Configuration()
         self.halves = [[None] * FAULTS, [None] * FAULTS]
         self.closed = 0
@@ -508,13 +642,13 @@ class Stream:
 
     def close_window(self, flipped):
         reliabilities = self.halves[self.closed & 1]
-        clusters = grow_window(self.config, self.config.reach, flipped, rows_limit=self.rows_limit)
+        clusters = grow_window(self.config, self.config.reach, flipped, rows_limit=self.rows_limit, rule=self.rule)
         toggles = set()
         for cluster in clusters:
             if not cluster.oversized:
-                solve_cluster(self.config, cluster, reliabilities)
+                solve_cluster(self.config, cluster, reliabilities, self.ties)
                 toggles ^= set(cluster.corrections)
-        window = Window(self.closed & 0xFF, self.flags, flipped, clusters, sorted(toggles))
+        window = Window(self.closed & 0xFF, self.flags, flipped, clusters, sorted(toggles), self.rule)
         if self.checker:
             self.checker(self.config, window)
         self.windows.append(window)
@@ -593,13 +727,16 @@ def gf2_rank(vectors):
     return len(basis)
 
 
-def check_solution(rows, syndromes, reliabilities, solution):
+def check_solution(rows, syndromes, reliabilities, solution, faults=None, ties="arrival"):
     width = len(reliabilities)
     augmented = [row | syndrome << width for row, syndrome in zip(rows, syndromes)]
     inconsistent = gf2_rank(augmented) > gf2_rank(rows)
     assert solution.inconsistent == inconsistent, "consistency disagrees with the rank test"
 
-    order = sorted(range(width), key=lambda j: (reliabilities[j], j))
+    if ties == "arrival":
+        order = sorted(range(width), key=lambda j: (reliabilities[j], j))
+    else:
+        order = sorted(range(width), key=lambda j: (reliabilities[j], faults[j]))
     independent = []
     columns = [sum((row >> j & 1) << i for i, row in enumerate(rows)) for j in range(width)]
     for j in order:
@@ -646,7 +783,7 @@ def mismatch_tables(config, detectors, rng):
             named.append(rng.choice(others))
 
 
-def self_test_system(rng, mismatched=False):
+def self_test_system(rng, mismatched=False, ties="arrival"):
     config, detectors = random_system(rng)
     if mismatched:
         mismatch_tables(config, detectors, rng)
@@ -684,10 +821,10 @@ def self_test_system(rng, mismatched=False):
         if cluster.oversized:
             valid_and_consistent = False
             continue
-        solution = solve_cluster(config, cluster, reliabilities)
+        solution = solve_cluster(config, cluster, reliabilities, ties)
         rows, syndromes = cluster_matrix(config, cluster)
         weights = [reliabilities[f] for f in cluster.columns]
-        check_solution(rows, syndromes, weights, solution)
+        check_solution(rows, syndromes, weights, solution, cluster.columns, ties)
         if not solution.inconsistent:
             for detector in cluster.rows:
                 named = sum(detector in config.fault_detectors[f] for f in cluster.corrections)
@@ -706,9 +843,9 @@ def self_test_system(rng, mismatched=False):
     return config, reach, flipped, reliabilities, clusters, sorted(toggles), rows_limit, columns_limit
 
 
-def self_test_stream(rng):
+def self_test_stream(rng, ties="arrival"):
     config, detectors = random_system(rng)
-    stream = Stream()
+    stream = Stream(ties=ties)
     stream.feed(configuration_packets(config))
     assert stream.config.same_tables(config), "configuration packets do not round trip"
     for _ in range(3):
@@ -722,7 +859,7 @@ def self_test_stream(rng):
         toggles = set()
         for cluster in clusters:
             if not cluster.oversized:
-                solve_cluster(config, cluster, reliabilities)
+                solve_cluster(config, cluster, reliabilities, ties)
                 toggles ^= set(cluster.corrections)
         assert window.flipped == flipped and window.corrections == sorted(toggles)
         assert window.count("valid") == sum(not c.oversized for c in clusters)
@@ -762,11 +899,34 @@ def self_test_limits():
         assert stream.windows[-1].flags == BAD_PACKET
 
 
+def self_test_ties():
+    # Two equal columns of equal reliability: the first in order takes the pivot and the value.
+    rows, syndromes, reliabilities = [0b11], [1], [5, 5]
+    for faults in ([9, 4], [4, 9], [0xFFF, 0], [0x800, 0x7FF]):
+        arrival = solve(rows, syndromes, reliabilities, faults, "arrival")
+        by_index = solve(rows, syndromes, reliabilities, faults, "fault_index")
+        assert arrival.values == [1, 0], "arrival order does not keep the first column"
+        lower = faults.index(min(faults))
+        assert by_index.values == [int(j == lower) for j in range(2)], "tie does not go to the lower fault index"
+
+    rng = random.Random(7)
+    for _ in range(200):
+        count = rng.randint(1, COLUMNS)
+        faults = rng.sample(range(FAULTS), count)
+        reliabilities = rng.sample(range(256), count)
+        assert column_order(reliabilities, faults, "arrival") == column_order(reliabilities, faults, "fault_index")
+
+
+def tie_order_of(name):
+    return "fault_index" if name in TIE_CASES else "arrival"
+
+
 def check_case_files(cases):
     checked = []
     for path in sorted((cases / "top").glob("*.in.hex")):
         name = path.name[:-len(".in.hex")]
-        stream = Stream(checker=lambda config, window: check_window(config, window, name))
+        stream = Stream(checker=lambda config, window: check_window(config, window, name),
+                        ties=tie_order_of(name))
         stream.feed(top_beats(read_hex(path)))
         expected = read_hex(cases / "top" / f"{name}.expect.hex")
         if name.startswith("review_"):
@@ -782,13 +942,15 @@ def check_case_files(cases):
         assert all(word >> 128 == 0 for word in words), f"part/{name}: bits above disp_data"
         clusters = parse_dispatch(words)
         expected = read_hex(cases / "part" / f"{name}.expect.hex")
-        assert partition_records(clusters) == expected, f"part/{name}: expect file differs from the model"
+        ties = tie_order_of(name)
+        assert partition_records(clusters, ties) == expected, f"part/{name}: expect file differs from the model"
         for cluster in clusters:
-            assert len(set(cluster.reliabilities)) == len(cluster.reliabilities), f"part/{name}: tied reliabilities"
+            if ties == "arrival":
+                assert len(set(cluster.reliabilities)) == len(cluster.reliabilities), f"part/{name}: tied reliabilities"
             assert len(set(cluster.faults)) == len(cluster.faults), f"part/{name}: repeated fault index"
             assert len(cluster.rows) <= ROWS and len(cluster.faults) <= COLUMNS
-            solution = solve(cluster.rows, cluster.syndromes, cluster.reliabilities)
-            check_solution(cluster.rows, cluster.syndromes, cluster.reliabilities, solution)
+            solution = solve(cluster.rows, cluster.syndromes, cluster.reliabilities, cluster.faults, ties)
+            check_solution(cluster.rows, cluster.syndromes, cluster.reliabilities, solution, cluster.faults, ties)
         checked.append(f"part/{name}")
     return checked
 
@@ -812,11 +974,14 @@ def check_review_case(stream, expected, name):
 
 
 def check_window(config, window, name):
-    if config.one_incidence():
+    if config.one_incidence() and window.rule == "frozen":
         assert not any(c.touching for c in window.clusters), \
             f"top/{name}: window {window.number} has a touching cluster with tables that agree"
+    if config.one_incidence() and window.rule == "revised":
+        check_revised_touching(window.clusters, config.reach, f"top_revised/{name}: window {window.number}: ")
     for cluster in window.clusters:
-        assert not cluster.tied, f"top/{name}: window {window.number} has tied reliabilities in a cluster"
+        if tie_order_of(name) == "arrival":
+            assert not cluster.tied, f"top/{name}: window {window.number} has tied reliabilities in a cluster"
         if cluster.oversized or cluster.inconsistent:
             continue
         for detector in cluster.rows:
@@ -827,14 +992,260 @@ def check_window(config, window, name):
             f"top/{name}: window {window.number} corrections miss the syndrome"
 
 
-def self_test(seed, trials):
+# SELF-TEST OF THE REVISED RULE
+
+def layer_distances(config, source, depth):
+    known = {source: 0}
+    ring = {source}
+    for k in range(1, depth + 1):
+        ring = {other for detector in ring for fault in config.detector_faults[detector]
+                for other in config.fault_detectors[fault]} - set(known)
+        known.update(dict.fromkeys(ring, k))
+    return known
+
+
+def reference_revised(config, reach, flipped, owner_before, seed, rows_limit, columns_limit,
+                      probe=True, whole_layers=True):
+    # Distances from every claimed detector are taken afresh for each generation. The
+    # probe and whole-layer switches give the damaged growers that the comparison must catch.
+    rings = {}
+
+    def distances(claimed):
+        best = {}
+        for source in claimed:
+            if source not in rings:
+                rings[source] = layer_distances(config, source, reach + 1)
+            for detector, k in rings[source].items():
+                best[detector] = min(k, best.get(detector, k))
+        return best
+
+    def admission(claimed, dist):
+        rows = set(claimed)
+        columns = {}
+        named = set()
+        for k in range(1, reach + 1):
+            upto = {f for d, j in dist.items() if j < k for f in config.detector_faults[d]}
+            layer = sorted(upto - named)
+            named = upto
+            groups = [layer] if whole_layers else [[fault] for fault in layer]
+            for group in groups:
+                more = rows | {d for fault in group for d in config.fault_detectors[fault]}
+                if len(more) > rows_limit or len(columns) + len(group) > columns_limit:
+                    return rows, columns, True
+                rows = more
+                columns.update(dict.fromkeys(group, k))
+        return rows, columns, False
+
+    claimed = [seed]
+    generations = [("seed", [seed])]
+    reached = set()
+    probes = 0
+    while True:
+        dist = distances(claimed)
+        free = [d for d in sorted(flipped) if d not in owner_before and d not in claimed]
+        reached |= {d for d, k in dist.items() if k <= reach}
+        generation = [d for d in free if dist.get(d, reach + 2) <= reach]
+        kind = "claim"
+        if not generation:
+            if not probe or admission(claimed, dist)[2]:
+                closed_by = "cut"
+                break
+            probes += 1
+            reached |= set(dist)
+            generation = [d for d in free if dist.get(d) == reach + 1]
+            kind = "probe"
+            if not generation:
+                closed_by = "probe"
+                break
+        if len(claimed) + len(generation) > rows_limit:
+            closed_by = "rows"
+            break
+        claimed += generation
+        generations.append((kind, generation))
+
+    rows, columns, cut = admission(claimed, dist)
+    touched = {owner_before[d] for d in reached if d in owner_before}
+    return rows, columns, set(claimed), touched, cut, generations, probes, closed_by
+
+
+def check_revised_cluster(config, reach, flipped, owner_before, cluster, rows_limit, columns_limit):
+    claimed = set(cluster.claimed)
+    assert len(cluster.rows) <= rows_limit and len(cluster.columns) <= columns_limit, "cluster over a limit"
+    assert len(claimed) <= rows_limit and claimed <= set(cluster.rows), "claims over ROWS or not rows"
+    members = [d for _, generation in cluster.generations for d in generation]
+    assert sorted(members) == sorted(cluster.claimed), "claims are not whole generations"
+
+    # Plain breadth-first search from the claims
+    dist = dict.fromkeys(claimed, 0)
+    frontier = list(claimed)
+    for k in range(1, reach + 2):
+        frontier = [other for detector in frontier for fault in config.detector_faults[detector]
+                    for other in config.fault_detectors[fault] if other not in dist]
+        dist.update(dict.fromkeys(frontier, k))
+    within = {f: 1 + min(dist[d] for d in dist if f in config.detector_faults[d])
+              for d in dist if dist[d] < reach for f in config.detector_faults[d]}
+    for fault, layer in cluster.layers.items():
+        assert layer == within[fault] <= reach, "column outside R fault layers of the claims"
+    admitted = set(cluster.layers.values())
+    assert admitted == set(range(1, len(admitted) + 1)), "admitted layers are not the first ones"
+    assert cluster.cut_short == (len(within) > len(cluster.layers)), "cut-short flag"
+    assert all(within[f] > max(admitted, default=0) for f in within if f not in cluster.layers), \
+        "a layer was admitted in part"
+
+    free = {d for d in flipped if d not in owner_before and d not in claimed}
+    near = {d for d in free if dist.get(d, reach + 2) <= reach}
+    beyond = {d for d in free if dist.get(d) == reach + 1}
+    if cluster.closed_by == "rows":
+        assert len(claimed) + len(near or beyond) > rows_limit, "claims stopped below ROWS"
+    else:
+        assert not near, "a flipped detector within R was left unclaimed"
+    if cluster.closed_by == "probe":
+        assert not beyond, "the last probe missed a flipped detector"
+
+
+def check_revised_touching(clusters, reach, where=""):
+    # With tables that agree, a cluster reaches an earlier one only if that one stopped
+    # claiming at ROWS, or got no probe and this cluster reached it in a probe.
+    for cluster in clusters:
+        for earlier, steps in cluster.touched.items():
+            closed_by = clusters[earlier].closed_by
+            assert closed_by == "rows" or (closed_by == "cut" and steps > reach), \
+                f"{where}cluster {cluster.number} reaches cluster {earlier}, which closed by {closed_by}"
+
+
+def self_test_revised_system(rng, mismatched, caught):
+    config, detectors = random_system(rng)
+    if mismatched:
+        mismatch_tables(config, detectors, rng)
+    reach = rng.choice((1, 2))
+    rows_limit = rng.choice((ROWS, 12, 5))
+    columns_limit = rng.choice((COLUMNS, 12, 5))
+    if rng.random() < 0.5:
+        faults = [f for f in range(FAULTS) if config.fault_detectors[f]]
+        flipped = syndrome_of(config, rng.sample(faults, min(len(faults), rng.randint(0, 6))))
+    else:
+        flipped = set(rng.sample(detectors, rng.randint(0, len(detectors))))
+
+    clusters = grow_window(config, reach, flipped, "fifo", None, rows_limit, columns_limit, "revised")
+    for order in ("lifo", "random"):
+        other = grow_window(config, reach, flipped, order, rng, rows_limit, columns_limit, "revised")
+        assert [c.signature() for c in clusters] == [c.signature() for c in other], \
+            f"revised growth depends on the search order ({order})"
+
+    owner = {}
+    for cluster in clusters:
+        reference = reference_revised(config, reach, flipped, owner, cluster.seed, rows_limit, columns_limit)
+        grown = (set(cluster.rows), cluster.layers, set(cluster.claimed), set(cluster.touched),
+                 cluster.cut_short, cluster.generations, cluster.probes, cluster.closed_by)
+        assert grown == reference, "revised growth differs from the reference"
+        check_revised_cluster(config, reach, flipped, owner, cluster, rows_limit, columns_limit)
+        for damage, switches in (("no probe", (False, True)), ("fault by fault", (True, False))):
+            damaged = reference_revised(config, reach, flipped, owner, cluster.seed, rows_limit,
+                                        columns_limit, *switches)
+            if damaged[:3] != reference[:3]:
+                caught.add(damage)
+        owner.update(dict.fromkeys(cluster.claimed, cluster.number))
+    assert set(owner) == flipped, "a flipped detector was left unclaimed"
+    if config.one_incidence():
+        check_revised_touching(clusters, reach)
+
+    # Without a refused generation or a probe claim, both rules give the same claims, rows and columns
+    merged = any(c.closed_by == "rows" or any(kind == "probe" for kind, _ in c.generations) for c in clusters)
+    if config.one_incidence() and not merged:
+        frozen = grow_window(config, reach, flipped, "fifo", None, rows_limit, columns_limit)
+        assert [(c.seed, set(c.claimed), c.oversized) for c in frozen] ==             [(c.seed, set(c.claimed), c.cut_short) for c in clusters], "claims differ from the frozen rule"
+        for old, new in zip(frozen, clusters):
+            assert new.cut_short or (set(old.rows), set(old.columns)) == (set(new.rows), set(new.columns)),                 "cluster differs from the frozen rule"
+
+    reliabilities = [rng.randrange(256) for _ in range(FAULTS)]
+    toggles = set()
+    for cluster in clusters:
+        solution = solve_cluster(config, cluster, reliabilities)
+        rows, syndromes = cluster_matrix(config, cluster)
+        check_solution(rows, syndromes, [reliabilities[f] for f in cluster.columns], solution)
+        if not solution.inconsistent:
+            for detector in cluster.rows:
+                named = sum(detector in config.fault_detectors[f] for f in cluster.corrections)
+                assert named % 2 == (detector in cluster.claimed), "cluster solution misses a detector"
+        toggles ^= set(cluster.corrections)
+    if not any(c.inconsistent for c in clusters):
+        assert syndrome_of(config, toggles) == flipped, "window corrections miss the syndrome"
+    return clusters
+
+
+def self_test_revised_stream(rng):
+    config, detectors = random_system(rng)
+    stream = Stream(rule="revised")
+    stream.feed(configuration_packets(config))
+    for _ in range(3):
+        reach = rng.choice((1, 2))
+        stream.feed(reach_packet(reach))
+        flipped = set(rng.sample(detectors, rng.randint(0, len(detectors))))
+        reliabilities = [rng.randrange(256) for _ in range(FAULTS)]
+        stream.feed(reliability_packet(reliabilities) + syndrome_packet(flipped))
+        window = stream.windows[-1]
+        clusters = grow_window(config, reach, flipped, rule="revised")
+        toggles = set()
+        for cluster in clusters:
+            solve_cluster(config, cluster, reliabilities)
+            toggles ^= set(cluster.corrections)
+        assert window.corrections == sorted(toggles)
+        word = window.end_word()
+        assert word & 0x7FF == len(clusters), "end beat valid count"
+        assert word >> 11 & 0x7FF == sum(c.cut_short for c in clusters), "end beat cut-short count"
+        assert word >> 22 & 0x7FF == sum(c.inconsistent for c in clusters), "end beat inconsistent count"
+
+
+def check_revised_case_files(cases):
+    checked = []
+    for path in sorted((cases / "top_revised").glob("*.in.hex")):
+        name = path.name[:-len(".in.hex")]
+        stream = Stream(checker=lambda config, window: check_window(config, window, name), rule="revised")
+        stream.feed(top_beats(read_hex(path)))
+        expected = read_hex(cases / "top_revised" / f"{name}.expect.hex")
+        assert top_records(stream.windows) == expected, f"top_revised/{name}: expect file differs from the model"
+        checked.append(f"top_revised/{name}")
+    return checked
+
+
+def self_test_revised(seed, trials):
+    rng = random.Random(f"revised {seed}")
+    kinds = ("windows", "clusters", "cut short", "inconsistent", "solved", "touching", "probed",
+             "merged by a probe", "claims stopped at ROWS")
+    caught = set()
+    lines = []
+    for mismatched, count, title in ((False, trials, "revised rule, random systems"),
+                                     (True, max(1, trials // 4), "revised rule, random systems, tables mismatched")):
+        tally = dict.fromkeys(kinds, 0)
+        for _ in range(count):
+            clusters = self_test_revised_system(rng, mismatched, caught)
+            tally["windows"] += 1
+            tally["clusters"] += len(clusters)
+            tally["cut short"] += sum(c.cut_short for c in clusters)
+            tally["inconsistent"] += sum(c.inconsistent for c in clusters)
+            tally["solved"] += sum(not c.inconsistent for c in clusters)
+            tally["touching"] += sum(c.touching for c in clusters)
+            tally["probed"] += sum(c.probes > 0 for c in clusters)
+            tally["merged by a probe"] += sum(any(k == "probe" for k, _ in c.generations) for c in clusters)
+            tally["claims stopped at ROWS"] += sum(c.closed_by == "rows" for c in clusters)
+        lines.append(f"{title}: " + ", ".join(f"{key} {value}" for key, value in tally.items()))
+    assert caught == {"no probe", "fault by fault"}, f"the reference comparison caught only {sorted(caught)}"
+    for _ in range(max(1, trials // 50)):
+        self_test_revised_stream(rng)
+
+    checked = check_revised_case_files(CASES) if (CASES / "top_revised").exists() else []
+    lines.append(f"revised case files checked: {len(checked)}" + (f" ({' '.join(checked)})" if checked else ""))
+    return lines
+
+
+def self_test(seed, trials, ties):
     rng = random.Random(seed)
     kinds = ("windows", "clusters", "oversized", "inconsistent", "solved", "touching")
     counts = {mismatched: dict.fromkeys(kinds, 0) for mismatched in (False, True)}
     for mismatched, count in ((False, trials), (True, max(1, trials // 4))):
         tally = counts[mismatched]
         for _ in range(count):
-            result = self_test_system(rng, mismatched)
+            result = self_test_system(rng, mismatched, ties)
             clusters = result[4]
             tally["windows"] += 1
             tally["clusters"] += len(clusters)
@@ -843,13 +1254,17 @@ def self_test(seed, trials):
             tally["solved"] += sum(not c.oversized and not c.inconsistent for c in clusters)
             tally["touching"] += sum(c.touching for c in clusters)
     for _ in range(max(1, trials // 50)):
-        self_test_stream(rng)
+        self_test_stream(rng, ties)
     self_test_limits()
+    self_test_ties()
+    print(f"tie order: {ties}")
     for mismatched, title in ((False, "random systems"), (True, "random systems, tables mismatched")):
         print(f"{title}: " + ", ".join(f"{key} {value}" for key, value in counts[mismatched].items()))
 
     checked = check_case_files(CASES) if CASES.exists() else []
     print(f"case files checked: {len(checked)}" + (f" ({' '.join(checked)})" if checked else ""))
+    for line in self_test_revised(seed, trials):
+        print(line)
     print("SELF-TEST PASS")
 
 
@@ -858,11 +1273,13 @@ def main():
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trials", type=int, default=2000)
+    parser.add_argument("--ties", choices=TIE_ORDERS, default="arrival",
+                        help="order of equal reliabilities: arrival (frozen design) or fault_index (tie-break ECO)")
     arguments = parser.parse_args()
     if not arguments.self_test:
         parser.error("nothing to do (use --self-test)")
     try:
-        self_test(arguments.seed, arguments.trials)
+        self_test(arguments.seed, arguments.trials, arguments.ties)
     except AssertionError as failure:
         print(f"SELF-TEST FAIL: {failure}")
         sys.exit(1)

@@ -1,0 +1,256 @@
+import random
+import statistics
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases as cases
+import osd_model as model
+
+LATENCY = 4
+FAR = 1 << 20
+
+
+def f2d_bank(fault):
+    return bin(fault).count("1") & 1
+
+
+def reliability_reads(faults):
+    # A reliability word holds 16 faults of one bank, so faults of one word share a read
+    return Counter(bank for bank, _ in {(fault & 1, fault >> 5) for fault in faults})
+
+
+class Search:
+    def __init__(self, config, reach, rows_a_cycle=False):
+        self.config = config
+        self.reach = reach
+        self.rows_a_cycle = rows_a_cycle
+        self.distance = {}
+        self.read = set()
+        self.steps = []
+        self.rows = set()
+        self.columns = set()
+        self.overflowed = False
+
+    def step(self, grown, kind):
+        faults = {fault for detector in grown for fault in self.config.detector_faults[detector]}
+        new = sorted(faults - self.read)
+        self.read |= faults
+        d2f = Counter(0 if self.rows_a_cycle else detector & 3 for detector in grown)
+        f2d = Counter(f2d_bank(fault) for fault in new)
+        before = dict(self.distance)
+        improved = set()
+        for detector in grown:
+            for fault in self.config.detector_faults[detector]:
+                for other in self.config.fault_detectors[fault]:
+                    steps = before[detector] + 1
+                    if steps < self.distance.get(other, FAR):
+                        self.distance[other] = steps
+                        improved.add(other)
+        cycles = max(max(d2f.values(), default=0), max(f2d.values(), default=0)) + LATENCY
+        self.steps.append({"kind": kind, "d2f": len(grown), "f2d": len(new), "cycles": cycles, "new": new})
+        if kind == "search":
+            self.rows |= improved | set(grown)
+            self.columns |= faults
+            self.overflowed |= len(self.rows) > model.ROWS or len(self.columns) > model.COLUMNS
+        return sorted(improved)
+
+    def search(self, sources):
+        # A claim restarts the search from the new generation
+        for detector in sources:
+            self.distance[detector] = 0
+        frontier = list(sources)
+        while True:
+            grown = [d for d in frontier if self.distance[d] < self.reach]
+            if not grown:
+                return
+            frontier = self.step(grown, "search")
+
+    def probe(self):
+        self.step(sorted(d for d, steps in self.distance.items() if steps == self.reach), "probe")
+
+
+def totals(search, columns, passes):
+    rel = reliability_reads(columns)
+    last = search.steps[-1]["new"] if search.steps else []
+    tail = max(reliability_reads([f for f in last if f in columns]).values(), default=0)
+    return {
+        "steps": len(search.steps),
+        "d2f": sum(s["d2f"] for s in search.steps),
+        "f2d": sum(s["f2d"] for s in search.steps),
+        "rel": sum(rel.values()),
+        "cycles": sum(s["cycles"] for s in search.steps) + tail,
+        "passes": passes,
+    }
+
+
+def revised_reads(config, reach, flipped):
+    cluster = model.grow_window(config, reach, flipped, rule="revised")[0]
+    search = Search(config, reach)
+    overflow_generation = None
+    for number, (kind, generation) in enumerate(cluster.generations):
+        if kind == "probe":
+            search.probe()
+        search.search(generation)
+        if search.overflowed and overflow_generation is None:
+            overflow_generation = number
+
+    # The closing probe, which found nothing or a generation past ROWS
+    claimed = set(cluster.claimed)
+    near = [d for d, steps in search.distance.items() if steps <= reach and d in flipped and d not in claimed]
+    if cluster.closed_by == "probe" or (cluster.closed_by == "rows" and not near):
+        search.probe()
+
+    for fault, layer in cluster.layers.items():
+        named = [search.distance[d] for d in search.distance if fault in config.detector_faults[d]]
+        assert layer == 1 + min(named), "read count search disagrees with the model's layers"
+
+    # Second admission pass when a generation came after the stored lists overflowed
+    passes = 0
+    if cluster.cut_short and overflow_generation is not None and overflow_generation < len(cluster.generations) - 1:
+        passes = 1
+        for k in range(1, max(cluster.layers.values(), default=0) + 1):
+            grown = [d for d, steps in search.distance.items() if steps == k - 1]
+            layer = [f for f, j in cluster.layers.items() if j == k]
+            d2f = Counter(d & 3 for d in grown)
+            f2d = Counter(f2d_bank(f) for f in layer)
+            cycles = max(max(d2f.values(), default=0), max(f2d.values(), default=0)) + LATENCY
+            search.steps.append({"kind": "admission", "d2f": len(grown), "f2d": len(layer),
+                                 "cycles": cycles, "new": layer})
+    return cluster, totals(search, set(cluster.columns), passes)
+
+
+def frozen_reads(config, reach, flipped, rows_a_cycle=False):
+    cluster = model.grow_window(config, reach, flipped)[0]
+    search = Search(config, reach, rows_a_cycle)
+    search.distance[cluster.seed] = 0
+    claimed = {cluster.seed}
+    frontier = [cluster.seed]
+    while True:
+        grown = [d for d in frontier if search.distance[d] < reach]
+        if not grown:
+            break
+        frontier = search.step(grown, "search")
+        for detector in frontier:
+            if detector in flipped and detector not in claimed:
+                claimed.add(detector)
+                search.distance[detector] = 0
+    assert search.read == set(cluster.columns) and claimed == set(cluster.claimed), \
+        "read count search disagrees with the frozen cluster"
+    return cluster, totals(search, set(cluster.columns), 0)
+
+
+# SCENARIOS
+
+def lattice(steps, side, seed):
+    code = cases.Code(random.Random(seed))
+    detector, edge = cases.cubic_lattice(code, side, 0, steps)
+    return code.config, detector, edge
+
+
+def errors_flips(config, edge, detector, pairs):
+    errors = [edge[frozenset((detector(a), detector(b)))] for a, b in pairs]
+    return model.syndrome_of(config, errors)
+
+
+def lattice_scenarios():
+    found = []
+    shapes = (("cubic", ((1, 0, 0), (0, 1, 0), (0, 0, 1)), 6,
+               (3, 3, 3), (4, 3, 3), (3, 4, 3), (4, 4, 3), (5, 3, 3)),
+              ("square", ((1, 0), (0, 1)), 12,
+               (6, 6), (7, 6), (6, 7), (7, 7), (8, 6)))
+    for title, steps, side, a, b, c, d, e in shapes:
+        config, detector, edge = lattice(steps, side, 11)
+        found.append((f"{title}, one error", config, errors_flips(config, edge, detector, [(a, b)])))
+        found.append((f"{title}, two adjacent errors", config,
+                      errors_flips(config, edge, detector, [(a, b), (c, d)])))
+        found.append((f"{title}, two errors through U", config,
+                      errors_flips(config, edge, detector, [(a, b), (b, e)])))
+    config, detector, edge = lattice(((1, 0), (0, 1)), 12, 11)
+    chain = {detector((2 * k + 1, 6)) for k in range(5)}
+    found.append(("square, chain of five flips", config, chain))
+    return found
+
+
+def patch_flips(rng, config, faults):
+    while True:
+        errors = rng.sample(faults, rng.randint(4, 8))
+        flipped = model.syndrome_of(config, errors)
+        full = (model.ROWS, model.COLUMNS)
+        if flipped and all(len(grown) == 1 and (len(grown[0].rows), len(grown[0].columns)) == full
+                           for grown in (model.grow_window(config, 2, flipped, rule=rule) for rule in model.RULES)):
+            return flipped
+
+
+def patch_scenarios(count):
+    code = cases.Code(random.Random(21))
+    skew_pool = {f for f in range(model.FAULTS) if f & 1 == 0 and f2d_bank(f) == 0}
+    _, balanced = cases.add_patch(code, 0)
+    _, skewed = cases.add_patch(code, 64, skew_pool)
+    rng = random.Random(22)
+    found = []
+    for title, faults in (("full patch, balanced banks", balanced),
+                          ("full patch, one bank", skewed)):
+        found.append((title, code.config, [patch_flips(rng, code.config, faults) for _ in range(count)]))
+    return found
+
+
+def probe_merge_scenario():
+    code = cases.Code(random.Random(31))
+    errors, _ = cases.probe_merge_code(code)
+    return "10-11 and 40-41 through x, y", code.config, model.syndrome_of(code.config, errors)
+
+
+# TABLE
+
+def span(values):
+    low, high = min(values), max(values)
+    if low == high:
+        return str(low)
+    return f"{low}-{high} ({statistics.median(values):g})"
+
+
+def row(title, reach, rule, results):
+    clusters = [cluster for cluster, _ in results]
+    rows = sorted({len(c.rows) for c in clusters})
+    columns = sorted({len(c.columns) for c in clusters})
+    size = "-".join(map(str, sorted({rows[0], rows[-1]}))) + "x" + "-".join(map(str, sorted({columns[0], columns[-1]})))
+    cut = sum(c.cut_short or c.oversized for c in clusters)
+    if cut:
+        size += ("c" if rule == "revised" else "o") + (f"{cut}" if len(clusters) > 1 else "")
+    generations = span([len(c.generations) for c in clusters]) if rule == "revised" else "-"
+    probes = span([c.probes for c in clusters]) if rule == "revised" else "-"
+    figures = [span([t[key] for _, t in results]) for key in ("steps", "d2f", "f2d", "rel", "passes", "cycles")]
+    return [title, str(reach), rule, size, generations, probes] + figures
+
+
+def main():
+    header = ["case", "R", "rule", "cluster", "gen", "probes", "steps", "d2f", "f2d", "rel", "pass", "cycles"]
+    table = []
+    scenarios = [(title, config, [flipped]) for title, config, flipped in lattice_scenarios()]
+    scenarios += patch_scenarios(20)
+    title, config, flipped = probe_merge_scenario()
+    scenarios.append((title, config, [flipped]))
+    for title, config, flips in scenarios:
+        for reach in (1, 2):
+            table.append(row(title, reach, "revised", [revised_reads(config, reach, f) for f in flips]))
+            if title.startswith("full patch") and reach == 2:
+                for rule, rows_a_cycle in (("frozen", False), ("frozen-1", True)):
+                    results = [frozen_reads(config, reach, f, rows_a_cycle) for f in flips]
+                    table.append(row(title, reach, rule, results))
+
+    widths = [max(len(line[k]) for line in table + [header]) for k in range(len(header))]
+    for line in [header] + table:
+        print("  ".join(text.ljust(width) if k < 4 else text.rjust(width)
+                        for k, (text, width) in enumerate(zip(line, widths))).rstrip())
+    print()
+    print("Cubic: 6x6x6 torus, degree 6. Square: 12x12 torus, degree 4. U: an unflipped detector. Full patch:")
+    print("32x45, 20 error sets, figures min-max (median). Cluster: rows x columns, c cut short.")
+    print(f"Steps include claims and probes, each its busiest bank plus {LATENCY} cycles. Cycles add the reliability")
+    print("reads of the last step's new columns. frozen-1: one detector-to-fault read a cycle, as the frozen grower.")
+
+
+if __name__ == "__main__":
+    main()
