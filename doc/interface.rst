@@ -189,10 +189,11 @@ The revised grower replaces them with the rules of this section, and the referen
 Sorting, elimination, dispatch, toggles, end beats and reset are the same under both.
 
 Distances count fault layers through the incidence, from a detector through a fault that its detector-to-fault row names to a detector that the fault's fault-to-detector row names.
-They run over every detector and fault, flipped or not, claimed by any cluster or not, admitted or not.
+They run over every detector and fault, flipped or not and admitted or not, but never through a detector claimed by an earlier cluster of the window.
+Such a detector gets a distance when it is reached, and the cluster never grows from it.
 The flipped detectors that the growing cluster has claimed are the set C.
 A detector's distance is the fewest fault layers from it to a detector of C.
-A fault's layer is one more than the smallest distance among the detectors whose rows name it, so a fault named by a detector of C is in layer 1.
+A fault's layer is one more than the smallest distance among the detectors whose rows name it, leaving out detectors of earlier clusters, so a fault named by a detector of C is in layer 1.
 
 Claims go by generations.
 
@@ -201,10 +202,14 @@ Claims go by generations.
 * Each generation is claimed whole while C stays at most ``ROWS`` detectors.
   The first generation that would take C past ``ROWS`` is not claimed, and claiming stops.
   Its detectors stay unclaimed and seed later clusters.
-* When no new generation is found and the cluster fits whole, the unclaimed flipped detectors at exactly ``R`` + 1 fault layers form a probe generation.
-  It is claimed under the same ``ROWS`` rule, and claiming then goes on by generations.
-  A cluster fits whole when admitting every fault of layers 1 to ``R`` gives at most ``ROWS`` rows and 45 columns.
+* A cluster fits whole when admitting every fault of layers 1 to ``R`` gives at most ``ROWS`` rows and 45 columns.
+  When no new generation is found and the cluster fits whole, the unclaimed flipped detectors at exactly ``R`` + 1 fault layers form a probe generation.
+  The probe generation is claimed only if the cluster still fits whole with it, and claiming then goes on by generations.
+  Otherwise it is not claimed, claiming stops, and its detectors seed later clusters.
   A cluster that does not fit whole gets no probe.
+
+A probe therefore never turns a cluster that fits whole into one that is cut short.
+The generations within ``R`` that follow a probe are claimed under the ``ROWS`` rule alone, so they can still cut the cluster short.
 
 Without a probe, claiming is a breadth-first search on the graph whose nodes are the flipped detectors, with an edge wherever two of them are at most ``R`` fault layers apart.
 Generations and probes depend on distances alone, so the claims do not depend on the order in which the search visits detectors.
@@ -236,7 +241,8 @@ touching               the search reached a detector claimed by an earlier clust
 
 The search of a cluster reaches ``R`` fault layers from C, and ``R`` + 1 during a probe.
 A cluster is touching if that search reaches a detector claimed by an earlier cluster of the window.
-Unlike the rule above, the search passes through such a detector, and it is a row with syndrome 0 if an admitted fault names it.
+As in the rule above, the search does not pass through such a detector and never grows from it.
+It is a row with syndrome 0 if an admitted fault names it.
 With tables that describe one incidence, how the earlier cluster closed decides whether a later one can touch it:
 
 =====================================================  ==========  ============================================
@@ -244,18 +250,19 @@ claiming stopped on                                    probe       a later clust
 =====================================================  ==========  ============================================
 a generation that would take C past ``ROWS``           ran or not  within ``R`` + 1 fault layers
 no new generation, and the cluster does not fit whole  no          at ``R`` + 1 fault layers, in its own probe
+a probe generation with which it would not fit whole   yes         at ``R`` + 1 fault layers, in its own probe
 no new generation, and the probe finds no detector     yes         never
 =====================================================  ==========  ============================================
 
 A touching cluster therefore no longer shows by itself that the tables disagree.
 
-With tables that describe one incidence, a window in which no generation is refused and no probe claims a detector has the same claims, rows and columns under both rules.
+With tables that describe one incidence, a window in which the ``ROWS`` rule refuses no generation and no probe claims a detector has the same claims, rows and columns under both rules.
 The only difference is then that a cluster oversized under the rule above is cut short here and solved.
 
 Three outcomes of the rule are easy to take for faults, and the directed cases hold them:
 
-* A probe can merge two clusters that each fit whole into one that is cut short in layer 1, and neither error is then corrected.
-  Two single errors three fault layers apart do this when the first cluster has exactly ``ROWS`` rows.
+* A refused probe leaves two clusters, and the later one touches the earlier one.
+  Two single errors three fault layers apart, the first cluster at exactly ``ROWS`` rows or 45 columns, give two whole clusters that correct both errors.
 * A line of more than ``ROWS`` flipped detectors is split by the ``ROWS`` rule.
   Layer 1 of the first cluster adds the unflipped detectors between its claims, which can take it past ``ROWS`` rows, and the cluster is then cut short in layer 1 and is inconsistent.
 * When the split leaves every cluster consistent, their corrections can differ from the errors by a whole line of faults.

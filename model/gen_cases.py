@@ -1155,15 +1155,22 @@ def case_revised_line_rows():
     errors, point = line_code(code, 100, 17)
     case.load(code.config)
 
-    window = case.review_window(errors, "R = 2, seventeen errors in a line, each three fault layers from the next")
+    # The ROWS rule stops the first cluster at 31 claims, whose unflipped neighbours take layer 1
+    # past ROWS. It is cut short with no column and inconsistent, and only the two end
+    # clusters are solved. Their two corrections hold one of the errors and one fault that
+    # is none, so 16 errors stay uncorrected.
+    window = case.review_window(errors, "R = 2, seventeen errors in a line, each three fault layers from the next, "
+                                        "first cluster cut short in layer 1, two corrections")
     first, *later = window.clusters
     assert len(first.claimed) == 31 and first.closed_by == "rows"
     assert all(len(generation) == 2 for kind, generation in first.generations[1:])
     assert first.cut_short and not first.columns and first.inconsistent
     assert {d for c in later for d in c.claimed} == {point[0], point[32], point[33]}
-    assert all(c.seed in (point[0], point[32]) for c in later)
+    assert all(c.seed in (point[0], point[32]) and c.touching for c in later)
+    assert not any(c.grown & set(first.claimed) for c in later), "a later cluster grew from the first"
+    assert len(set(window.corrections) - set(errors)) == 1 and len(set(errors) - set(window.corrections)) == 16
 
-    window = case.review_window(errors[:8], "R = 2, the first eight errors of the line")
+    window = case.review_window(errors[:8], "R = 2, the first eight errors of the line, one whole cluster")
     assert len(window.clusters) == 1 and window.corrections == sorted(errors[:8])
     return case.write()
 
@@ -1282,34 +1289,34 @@ def case_revised_limits():
         pairs[kind, fill], spare = add_probe_pair(code, spare, fill, kind)
     case.load(code.config)
 
-    window = case.review_window(row_links[0::2], "R = 2, 32 flipped detectors in a line")
+    window = case.review_window(row_links[0::2], "R = 2, 32 flipped detectors in a line, one whole cluster")
     assert len(window.clusters) == 1 and len(window.clusters[0].claimed) == model.ROWS
     assert window.corrections == case.injected[-1]
 
     errors = long_links[0::2] + long_ends[1:]
-    # The two clusters together correct the line's complement, which differs from the errors
-    # by the whole line from end to end.
-    window = case.review_window(errors, "R = 2, 33 flipped detectors in a line")
-    first = window.clusters[0]
+    # The ROWS rule stops the first cluster at 31 claims. Both clusters are consistent, but
+    # together they correct the line's complement, which differs from the errors by the whole
+    # line from end to end.
+    window = case.review_window(errors, "R = 2, 33 flipped detectors in a line, corrected into the complement")
+    first, second = window.clusters
     assert len(first.claimed) == 31 and first.closed_by == "rows" and first.cut_short
+    assert sorted(second.claimed) == long_path[-2:] and not second.grown & set(first.claimed)
     assert not window.count("inconsistent")
     assert set(window.corrections) ^ set(errors) == set(long_links + long_ends)
 
+    # At the limit the first cluster fits whole, and its probe is refused because the merged
+    # cluster would not. Past the limit it is cut short and gets no probe. The second cluster
+    # reaches the first in its own probe, and both errors are corrected in every case.
     for (kind, fill), errors in pairs.items():
-        window = case.review_window(errors, f"R = 2, probe pair, first cluster at {kind} {fill + 8 if kind == 'columns' else fill + 4}")
+        size = fill + 8 if kind == "columns" else fill + 4
         alone = 45 if kind == "columns" else model.ROWS
-        assert window.clusters[0].cut_short
-        if fill + (8 if kind == "columns" else 4) != alone:
-            assert len(window.clusters) == 2 and window.clusters[1].touching
-            assert window.corrections == case.injected[-1]
-            continue
-        assert len(window.clusters) == 1 and any(kind == "probe" for kind, _ in window.clusters[0].generations)
-
-        # At the row limit the merged cluster's first layer passes ROWS, so neither error is corrected
-        if kind == "columns":
-            assert window.corrections == case.injected[-1]
-        else:
-            assert window.clusters[0].inconsistent and not window.clusters[0].columns
+        outcome = "probe refused, two whole clusters" if size == alone else "first cut short, no probe"
+        window = case.review_window(errors, f"R = 2, probe pair, first cluster at {kind} {size}, {outcome}")
+        first, second = window.clusters
+        assert first.closed_by == ("unfit" if size == alone else "cut") and first.cut_short == (size > alone)
+        assert first.probes == (size == alone) and len(first.generations) == 2
+        assert second.touched == {0: case.stream.config.reach + 1} and not second.cut_short
+        assert window.corrections == case.injected[-1] and not window.count("inconsistent")
     return case.write()
 
 

@@ -248,6 +248,9 @@ def grow_cluster_revised(config, reach, flipped, owner, number, seed,
             distance[detector] = 0
             pending.append(detector)
 
+    def foreign(detector):
+        return owner.get(detector, number) != number
+
     def explore(limit):
         # A later generation can shorten a distance, so such a detector is queued and scanned again.
         while pending:
@@ -260,37 +263,61 @@ def grow_cluster_revised(config, reach, flipped, owner, number, seed,
                 for other in config.fault_detectors[fault]:
                     if steps + 1 < distance.get(other, limit + 1):
                         distance[other] = steps + 1
-                        pending.append(other)
+                        if not foreign(other):
+                            pending.append(other)
 
     def unclaimed(reached):
         return sorted(d for d, steps in distance.items() if reached(steps) and d in flipped and d not in owner)
+
+    def admission():
+        # Detectors of earlier clusters are reached but never grown from
+        grown_from = {d: steps for d, steps in distance.items() if not foreign(d)}
+        return layer_admission(config, reach, cluster.claimed, grown_from, rows_limit, columns_limit)
+
+    def claim_probe(generation):
+        # The probe is taken back when the cluster would no longer fit whole with it
+        saved = dict(distance), dict(scanned)
+        claim(generation, "probe")
+        explore(reach)
+        if not admission()[2]:
+            return True
+        for detector in generation:
+            del owner[detector]
+        del cluster.claimed[-len(generation):]
+        cluster.generations.pop()
+        distance.clear()
+        distance.update(saved[0])
+        scanned.clear()
+        scanned.update(saved[1])
+        return False
 
     claim([seed], "seed")
     while True:
         explore(reach)
         generation = unclaimed(lambda steps: steps <= reach)
-        kind = "claim"
-        if not generation:
-            if layer_admission(config, reach, cluster.claimed, distance, rows_limit, columns_limit)[2]:
-                cluster.closed_by = "cut"
+        if generation:
+            if len(cluster.claimed) + len(generation) > rows_limit:
+                cluster.closed_by = "rows"
                 break
-
-            # Probe one layer further out
-            cluster.probes += 1
-            pending.extend(d for d, steps in distance.items() if steps == reach)
-            explore(reach + 1)
-            generation = unclaimed(lambda steps: steps == reach + 1)
-            kind = "probe"
-            if not generation:
-                cluster.closed_by = "probe"
-                break
-        if len(cluster.claimed) + len(generation) > rows_limit:
-            cluster.closed_by = "rows"
+            claim(generation, "claim")
+            continue
+        if admission()[2]:
+            cluster.closed_by = "cut"
             break
-        claim(generation, kind)
 
-    rows, cluster.layers, cluster.cut_short = layer_admission(
-        config, reach, cluster.claimed, distance, rows_limit, columns_limit)
+        # Probe one layer further out
+        cluster.probes += 1
+        pending.extend(d for d, steps in distance.items() if steps == reach and not foreign(d))
+        explore(reach + 1)
+        generation = unclaimed(lambda steps: steps == reach + 1)
+        if not generation:
+            cluster.closed_by = "probe"
+            break
+        if not claim_probe(generation):
+            cluster.closed_by = "unfit"
+            break
+
+    rows, cluster.layers, cluster.cut_short = admission()
     cluster.rows = sorted(rows, key=lambda d: (distance[d], d))
     cluster.columns = sorted(cluster.layers, key=lambda f: (cluster.layers[f], f))
     cluster.grown = set(scanned)
@@ -994,27 +1021,29 @@ def check_window(config, window, name):
 
 # SELF-TEST OF THE REVISED RULE
 
-def layer_distances(config, source, depth):
+def layer_distances(config, source, depth, blocked=()):
     known = {source: 0}
     ring = {source}
     for k in range(1, depth + 1):
-        ring = {other for detector in ring for fault in config.detector_faults[detector]
+        ring = {other for detector in ring if detector not in blocked
+                for fault in config.detector_faults[detector]
                 for other in config.fault_detectors[fault]} - set(known)
         known.update(dict.fromkeys(ring, k))
     return known
 
 
 def reference_revised(config, reach, flipped, owner_before, seed, rows_limit, columns_limit,
-                      probe=True, whole_layers=True):
+                      probe=True, whole_layers=True, probe_fit=True, blocked=True):
     # Distances from every claimed detector are taken afresh for each generation. The
-    # probe and whole-layer switches give the damaged growers that the comparison must catch.
+    # switches give the damaged growers that the comparison must catch.
     rings = {}
+    stops = set(owner_before) if blocked else set()
 
     def distances(claimed):
         best = {}
         for source in claimed:
             if source not in rings:
-                rings[source] = layer_distances(config, source, reach + 1)
+                rings[source] = layer_distances(config, source, reach + 1, stops)
             for detector, k in rings[source].items():
                 best[detector] = min(k, best.get(detector, k))
         return best
@@ -1024,7 +1053,7 @@ def reference_revised(config, reach, flipped, owner_before, seed, rows_limit, co
         columns = {}
         named = set()
         for k in range(1, reach + 1):
-            upto = {f for d, j in dist.items() if j < k for f in config.detector_faults[d]}
+            upto = {f for d, j in dist.items() if j < k and d not in stops for f in config.detector_faults[d]}
             layer = sorted(upto - named)
             named = upto
             groups = [layer] if whole_layers else [[fault] for fault in layer]
@@ -1057,6 +1086,9 @@ def reference_revised(config, reach, flipped, owner_before, seed, rows_limit, co
             if not generation:
                 closed_by = "probe"
                 break
+            if probe_fit and admission(claimed + generation, distances(claimed + generation))[2]:
+                closed_by = "unfit"
+                break
         if len(claimed) + len(generation) > rows_limit:
             closed_by = "rows"
             break
@@ -1075,15 +1107,26 @@ def check_revised_cluster(config, reach, flipped, owner_before, cluster, rows_li
     members = [d for _, generation in cluster.generations for d in generation]
     assert sorted(members) == sorted(cluster.claimed), "claims are not whole generations"
 
-    # Plain breadth-first search from the claims
-    dist = dict.fromkeys(claimed, 0)
-    frontier = list(claimed)
-    for k in range(1, reach + 2):
-        frontier = [other for detector in frontier for fault in config.detector_faults[detector]
-                    for other in config.fault_detectors[fault] if other not in dist]
-        dist.update(dict.fromkeys(frontier, k))
-    within = {f: 1 + min(dist[d] for d in dist if f in config.detector_faults[d])
-              for d in dist if dist[d] < reach for f in config.detector_faults[d]}
+    # Plain breadth-first search, which stops at detectors of earlier clusters
+    def search(sources):
+        dist = dict.fromkeys(sources, 0)
+        frontier = list(sources)
+        for k in range(1, reach + 2):
+            frontier = [other for detector in frontier if detector not in owner_before
+                        for fault in config.detector_faults[detector]
+                        for other in config.fault_detectors[fault] if other not in dist]
+            dist.update(dict.fromkeys(frontier, k))
+        grown = [d for d in dist if dist[d] < reach and d not in owner_before]
+        within = {f: 1 + min(dist[d] for d in grown if f in config.detector_faults[d])
+                  for d in grown for f in config.detector_faults[d]}
+        return dist, within
+
+    def fits_whole(sources):
+        within = search(sources)[1]
+        rows = set(sources).union(*(config.fault_detectors[f] for f in within))
+        return len(rows) <= rows_limit and len(within) <= columns_limit
+
+    dist, within = search(claimed)
     for fault, layer in cluster.layers.items():
         assert layer == within[fault] <= reach, "column outside R fault layers of the claims"
     admitted = set(cluster.layers.values())
@@ -1096,20 +1139,29 @@ def check_revised_cluster(config, reach, flipped, owner_before, cluster, rows_li
     near = {d for d in free if dist.get(d, reach + 2) <= reach}
     beyond = {d for d in free if dist.get(d) == reach + 1}
     if cluster.closed_by == "rows":
-        assert len(claimed) + len(near or beyond) > rows_limit, "claims stopped below ROWS"
+        assert len(claimed) + len(near) > rows_limit, "claims stopped below ROWS"
     else:
         assert not near, "a flipped detector within R was left unclaimed"
     if cluster.closed_by == "probe":
         assert not beyond, "the last probe missed a flipped detector"
+    if cluster.closed_by == "unfit":
+        assert beyond and not fits_whole(claimed | beyond), "a probe that fits whole was refused"
+
+    # Each claimed probe leaves the cluster whole
+    sources = set()
+    for kind, generation in cluster.generations:
+        sources |= set(generation)
+        if kind == "probe":
+            assert fits_whole(sources), "a probe cut the cluster short"
 
 
 def check_revised_touching(clusters, reach, where=""):
     # With tables that agree, a cluster reaches an earlier one only if that one stopped
-    # claiming at ROWS, or got no probe and this cluster reached it in a probe.
+    # claiming at ROWS, or took no probe claim and this cluster reached it in a probe.
     for cluster in clusters:
         for earlier, steps in cluster.touched.items():
             closed_by = clusters[earlier].closed_by
-            assert closed_by == "rows" or (closed_by == "cut" and steps > reach), \
+            assert closed_by == "rows" or (closed_by in ("cut", "unfit") and steps > reach), \
                 f"{where}cluster {cluster.number} reaches cluster {earlier}, which closed by {closed_by}"
 
 
@@ -1139,7 +1191,10 @@ def self_test_revised_system(rng, mismatched, caught):
                  cluster.cut_short, cluster.generations, cluster.probes, cluster.closed_by)
         assert grown == reference, "revised growth differs from the reference"
         check_revised_cluster(config, reach, flipped, owner, cluster, rows_limit, columns_limit)
-        for damage, switches in (("no probe", (False, True)), ("fault by fault", (True, False))):
+        for damage, switches in (("no probe", (False, True, True, True)),
+                                 ("fault by fault", (True, False, True, True)),
+                                 ("probe unchecked", (True, True, False, True)),
+                                 ("through claims", (True, True, True, False))):
             damaged = reference_revised(config, reach, flipped, owner, cluster.seed, rows_limit,
                                         columns_limit, *switches)
             if damaged[:3] != reference[:3]:
@@ -1211,7 +1266,7 @@ def check_revised_case_files(cases):
 def self_test_revised(seed, trials):
     rng = random.Random(f"revised {seed}")
     kinds = ("windows", "clusters", "cut short", "inconsistent", "solved", "touching", "probed",
-             "merged by a probe", "claims stopped at ROWS")
+             "merged by a probe", "probe refused", "cut short after a probe merge", "claims stopped at ROWS")
     caught = set()
     lines = []
     for mismatched, count, title in ((False, trials, "revised rule, random systems"),
@@ -1226,10 +1281,14 @@ def self_test_revised(seed, trials):
             tally["solved"] += sum(not c.inconsistent for c in clusters)
             tally["touching"] += sum(c.touching for c in clusters)
             tally["probed"] += sum(c.probes > 0 for c in clusters)
-            tally["merged by a probe"] += sum(any(k == "probe" for k, _ in c.generations) for c in clusters)
+            merged = [c for c in clusters if any(k == "probe" for k, _ in c.generations)]
+            tally["merged by a probe"] += len(merged)
+            tally["probe refused"] += sum(c.closed_by == "unfit" for c in clusters)
+            tally["cut short after a probe merge"] += sum(c.cut_short for c in merged)
             tally["claims stopped at ROWS"] += sum(c.closed_by == "rows" for c in clusters)
         lines.append(f"{title}: " + ", ".join(f"{key} {value}" for key, value in tally.items()))
-    assert caught == {"no probe", "fault by fault"}, f"the reference comparison caught only {sorted(caught)}"
+    assert caught == {"no probe", "fault by fault", "probe unchecked", "through claims"}, \
+        f"the reference comparison caught only {sorted(caught)}"
     for _ in range(max(1, trials // 50)):
         self_test_revised_stream(rng)
 

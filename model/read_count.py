@@ -1,7 +1,7 @@
 import random
 import statistics
 import sys
-from collections import Counter
+from collections import Counter, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -11,6 +11,11 @@ import osd_model as model
 
 LATENCY = 4
 FAR = 1 << 20
+
+# A word is back one cycle after its read and is looked up in the next one, so the reads
+# that it starts can issue two cycles after it was read.
+TURN = 2
+CLOSE = 2
 
 
 def f2d_bank(fault):
@@ -97,11 +102,16 @@ def revised_reads(config, reach, flipped):
         if search.overflowed and overflow_generation is None:
             overflow_generation = number
 
-    # The closing probe, which found nothing or a generation past ROWS
-    claimed = set(cluster.claimed)
-    near = [d for d, steps in search.distance.items() if steps <= reach and d in flipped and d not in claimed]
-    if cluster.closed_by == "probe" or (cluster.closed_by == "rows" and not near):
+    # The closing probe, and the search that finds a refused probe generation too large
+    if cluster.closed_by in ("probe", "unfit"):
         search.probe()
+    if cluster.closed_by == "unfit":
+        claimed = set(cluster.claimed)
+        refused = sorted(d for d, steps in search.distance.items()
+                         if steps == reach + 1 and d in flipped and d not in claimed)
+        saved = dict(search.distance), set(search.rows), set(search.columns), search.overflowed
+        search.search(refused)
+        search.distance, search.rows, search.columns, search.overflowed = saved
 
     for fault, layer in cluster.layers.items():
         named = [search.distance[d] for d in search.distance if fault in config.detector_faults[d]]
@@ -140,6 +150,189 @@ def frozen_reads(config, reach, flipped, rows_a_cycle=False):
     assert search.read == set(cluster.columns) and claimed == set(cluster.claimed), \
         "read count search disagrees with the frozen cluster"
     return cluster, totals(search, set(cluster.columns), 0)
+
+
+# WAVEFRONT
+
+class Wavefront:
+    def __init__(self, config, reach, flipped, d2f_banks=4, eager=False):
+        self.config = config
+        self.reach = reach
+        self.flipped = flipped
+        self.d2f_banks = d2f_banks
+        self.eager = eager
+        self.limit = reach
+        self.claimed = set()
+        self.distance = {}
+        self.layer = {}
+        self.requested = set()
+        self.done = set()
+        self.queues = {key: deque() for key in [("d2f", bank) for bank in range(d2f_banks)]
+                       + [("f2d", 0), ("f2d", 1), ("rel", 0), ("rel", 1)]}
+        self.arrivals = {}
+        self.time = 0
+        self.reads = Counter()
+        self.reliability_done = 0
+
+    def request(self, table, item):
+        if (table, item) in self.requested:
+            return
+        self.requested.add((table, item))
+        if table == "d2f":
+            bank = item & (self.d2f_banks - 1)
+        elif table == "f2d":
+            bank = f2d_bank(item)
+        else:
+            bank = item[0]
+        self.queues[table, bank].append(item)
+
+    def reliability(self, fault):
+        # Faults of one reliability word share its read
+        self.request("rel", (fault & 1, fault >> 5))
+
+    def grow(self, detector):
+        for fault in self.config.detector_faults[detector]:
+            self.mark(fault, self.distance[detector] + 1)
+
+    def mark(self, fault, layer):
+        if layer >= self.layer.get(fault, FAR):
+            return
+        self.layer[fault] = layer
+        if layer <= self.reach:
+            self.reliability(fault)
+        if ("f2d", fault) in self.done:
+            for other in self.config.fault_detectors[fault]:
+                self.relax(other, layer)
+        else:
+            self.request("f2d", fault)
+
+    def relax(self, detector, steps):
+        if steps >= self.distance.get(detector, FAR):
+            return
+        # The frozen grower claims a flipped detector as soon as it becomes a row
+        if self.eager and detector in self.flipped and detector not in self.claimed:
+            self.claimed.add(detector)
+            steps = 0
+        self.distance[detector] = steps
+        if steps < self.limit:
+            if ("d2f", detector) in self.done:
+                self.grow(detector)
+            else:
+                self.request("d2f", detector)
+
+    def claim(self, generation):
+        for detector in generation:
+            self.claimed.add(detector)
+            self.distance[detector] = FAR
+            self.relax(detector, 0)
+
+    def arrive(self, table, item):
+        self.done.add((table, item))
+        if table == "d2f":
+            self.grow(item)
+        else:
+            for other in self.config.fault_detectors[item]:
+                self.relax(other, self.layer[item])
+
+    def cycle(self):
+        for table, item in self.arrivals.pop(self.time, []):
+            self.arrive(table, item)
+        for (table, bank), queue in self.queues.items():
+            if not queue:
+                continue
+            item = queue.popleft()
+            self.reads[table] += 1
+            if table == "rel":
+                self.reliability_done = self.time + 1 + CLOSE
+            else:
+                self.arrivals.setdefault(self.time + TURN, []).append((table, item))
+        self.time += 1
+
+    def run(self):
+        # Ends CLOSE cycles after the last search read returns, with nothing left to issue
+        while self.arrivals or any(queue for (table, _), queue in self.queues.items() if table != "rel"):
+            self.cycle()
+        return self.time
+
+    def probe(self):
+        self.limit = self.reach + 1
+        for detector in sorted(d for d, steps in self.distance.items() if steps == self.reach):
+            self.request("d2f", detector)
+        self.run()
+        self.limit = self.reach
+
+    def unclaimed(self, reached):
+        return sorted(d for d, steps in self.distance.items()
+                      if reached(steps) and d in self.flipped and d not in self.claimed)
+
+    def finish(self, columns):
+        close = self.time
+        for fault in columns:
+            self.reliability(fault)
+        while any(self.queues["rel", bank] for bank in (0, 1)):
+            self.cycle()
+        return {"d2f": self.reads["d2f"], "f2d": self.reads["f2d"], "rel": self.reads["rel"],
+                "close": close, "cycles": max(close, self.reliability_done)}
+
+
+def revised_wavefront(config, reach, flipped, cluster, passes):
+    assert cluster.number == 0, "the wavefront count takes a window's first cluster only"
+    wave = Wavefront(config, reach, flipped)
+    wave.claim([cluster.seed])
+    wave.run()
+    planned = deque(cluster.generations[1:])
+    while True:
+        near = wave.unclaimed(lambda steps: steps <= reach)
+        if near:
+            if planned and planned[0] == ("claim", near):
+                planned.popleft()
+                wave.claim(near)
+                wave.run()
+                continue
+            assert cluster.closed_by == "rows" and not planned, "wavefront claims disagree with the model"
+            break
+        if cluster.closed_by == "cut" and not planned:
+            break
+
+        wave.probe()
+        beyond = wave.unclaimed(lambda steps: steps == reach + 1)
+        if planned and planned[0] == ("probe", beyond):
+            planned.popleft()
+            wave.claim(beyond)
+            wave.run()
+            continue
+        assert not planned and cluster.closed_by == ("unfit" if beyond else "probe"), \
+            "wavefront probe disagrees with the model"
+        if beyond:
+            # The refused generation is searched, then the lists go back to their lengths before it
+            saved = dict(wave.distance), dict(wave.layer), set(wave.claimed)
+            wave.claim(beyond)
+            wave.run()
+            wave.distance, wave.layer, wave.claimed = saved
+        break
+
+    assert wave.claimed == set(cluster.claimed), "wavefront claims disagree with the model"
+    for fault, layer in cluster.layers.items():
+        assert wave.layer[fault] == layer, "wavefront layers disagree with the model"
+
+    # Second admission pass, as in lockstep, from the final claims
+    if passes and cluster.layers:
+        again = Wavefront(config, max(cluster.layers.values()), flipped)
+        again.time = wave.time
+        again.claim(sorted(cluster.claimed))
+        wave.time = again.run()
+        wave.reads.update(d2f=again.reads["d2f"], f2d=again.reads["f2d"])
+    return wave.finish(cluster.columns)
+
+
+def frozen_wavefront(config, reach, flipped, cluster, d2f_banks):
+    wave = Wavefront(config, reach, flipped, d2f_banks, eager=True)
+    wave.claim([cluster.seed])
+    wave.run()
+    columns = {fault for fault, layer in wave.layer.items() if layer <= reach}
+    assert wave.claimed == set(cluster.claimed) and columns == set(cluster.columns), \
+        "wavefront search disagrees with the frozen cluster"
+    return wave.finish(cluster.columns)
 
 
 # SCENARIOS
@@ -213,7 +406,7 @@ def span(values):
 
 
 def row(title, reach, rule, results):
-    clusters = [cluster for cluster, _ in results]
+    clusters = [cluster for cluster, _, _ in results]
     rows = sorted({len(c.rows) for c in clusters})
     columns = sorted({len(c.columns) for c in clusters})
     size = "-".join(map(str, sorted({rows[0], rows[-1]}))) + "x" + "-".join(map(str, sorted({columns[0], columns[-1]})))
@@ -222,12 +415,25 @@ def row(title, reach, rule, results):
         size += ("c" if rule == "revised" else "o") + (f"{cut}" if len(clusters) > 1 else "")
     generations = span([len(c.generations) for c in clusters]) if rule == "revised" else "-"
     probes = span([c.probes for c in clusters]) if rule == "revised" else "-"
-    figures = [span([t[key] for _, t in results]) for key in ("steps", "d2f", "f2d", "rel", "passes", "cycles")]
-    return [title, str(reach), rule, size, generations, probes] + figures
+    lockstep = [span([t[key] for _, t, _ in results]) for key in ("steps", "d2f", "f2d", "rel", "passes", "cycles")]
+    wavefront = [span([w[key] for _, _, w in results]) for key in ("d2f", "f2d", "rel", "close", "cycles")]
+    return [title, str(reach), rule, size, generations, probes] + lockstep + wavefront
+
+
+def revised_both(config, reach, flipped):
+    cluster, lockstep = revised_reads(config, reach, flipped)
+    return cluster, lockstep, revised_wavefront(config, reach, flipped, cluster, lockstep["passes"])
+
+
+def frozen_both(config, reach, flipped, rows_a_cycle):
+    cluster, lockstep = frozen_reads(config, reach, flipped, rows_a_cycle)
+    return cluster, lockstep, frozen_wavefront(config, reach, flipped, cluster, 1 if rows_a_cycle else 4)
 
 
 def main():
-    header = ["case", "R", "rule", "cluster", "gen", "probes", "steps", "d2f", "f2d", "rel", "pass", "cycles"]
+    groups = [""] * 6 + ["lockstep"] + [""] * 5 + ["wavefront"] + [""] * 4
+    header = ["case", "R", "rule", "cluster", "gen", "probes", "steps", "d2f", "f2d", "rel", "pass", "cycles",
+              "d2f", "f2d", "rel", "close", "cycles"]
     table = []
     scenarios = [(title, config, [flipped]) for title, config, flipped in lattice_scenarios()]
     scenarios += patch_scenarios(20)
@@ -235,21 +441,29 @@ def main():
     scenarios.append((title, config, [flipped]))
     for title, config, flips in scenarios:
         for reach in (1, 2):
-            table.append(row(title, reach, "revised", [revised_reads(config, reach, f) for f in flips]))
+            table.append(row(title, reach, "revised", [revised_both(config, reach, f) for f in flips]))
             if title.startswith("full patch") and reach == 2:
                 for rule, rows_a_cycle in (("frozen", False), ("frozen-1", True)):
-                    results = [frozen_reads(config, reach, f, rows_a_cycle) for f in flips]
+                    results = [frozen_both(config, reach, f, rows_a_cycle) for f in flips]
                     table.append(row(title, reach, rule, results))
 
     widths = [max(len(line[k]) for line in table + [header]) for k in range(len(header))]
-    for line in [header] + table:
-        print("  ".join(text.ljust(width) if k < 4 else text.rjust(width)
+    for line in [groups, header] + table:
+        print("  ".join(text.ljust(width) if k < 4 or line is groups else text.rjust(width)
                         for k, (text, width) in enumerate(zip(line, widths))).rstrip())
     print()
     print("Cubic: 6x6x6 torus, degree 6. Square: 12x12 torus, degree 4. U: an unflipped detector. Full patch:")
     print("32x45, 20 error sets, figures min-max (median). Cluster: rows x columns, c cut short.")
-    print(f"Steps include claims and probes, each its busiest bank plus {LATENCY} cycles. Cycles add the reliability")
-    print("reads of the last step's new columns. frozen-1: one detector-to-fault read a cycle, as the frozen grower.")
+    print(f"Lockstep: steps include claims and probes, each its busiest bank plus {LATENCY} cycles. Cycles add the")
+    print("reliability reads of the last step's new columns. frozen-1: one detector-to-fault read a cycle, as the")
+    print("frozen grower.")
+    print(f"Wavefront: a read issues {TURN} cycles after the word that found it was read, one read a bank a cycle,")
+    print("oldest first (detector-to-fault on detector[1:0], or one bank for frozen-1, fault-to-detector on the")
+    print(f"parity of the fault index). A generation or probe is decided, and the search closes, {CLOSE} cycles after")
+    print("its last read returns. A refused probe generation is searched and then dropped. A distance that a")
+    print("claim shortens spreads through words already read at no cost. Reliability reads (fault[0], one a")
+    print("word) start once a fault is known within R layers, so rel counts words read for faults later left out")
+    print(f"too. Cycles: the close, or {CLOSE} cycles after the last reliability read returns.")
 
 
 if __name__ == "__main__":
