@@ -176,3 +176,26 @@ It gives its read the SRAM port and holds a waiting write in a two-entry buffer.
 
 Partitions to collector, through two spine stages: ``ret_valid``, ``ret_ready``, ``ret_last`` (8 each) and ``ret_data`` (8 x 64).
 The collector takes one cluster's result beats from first to last, and then moves round robin to the next partition that has one.
+
+Revised grower
+--------------
+
+The grower revision in the plan changes these units, and the RTL still holds the frozen ones.
+
+=========================  ==========================================================================
+unit                       revision
+=========================  ==========================================================================
+``osd_grower``             wavefront search with claims as found, generation replay when claims pass
+                           ``ROWS``, one probe step, admission by whole layers from per-layer counts
+``osd_column_list``        45 entries with their layer, 10 lookup ports for one new detector-to-fault
+                           word a cycle, at most two inserts a cycle
+``osd_row_list``           32 entries with distance and bitmap, 6 lookup ports, a word-known flag
+                           from the bitmap's set bits against the word's fault count
+``osd_syndrome_register``  two detector ports for new rows, no claim-only search
+``osd_spine_stage``        one stage a pair: dispatch bus with a valid for each partition, both
+                           partitions' acknowledge, credit and reset, and the return slices of its
+                           own pair and of the pair beyond it
+=========================  ==========================================================================
+
+Growth per layer is counted in the lists, so a cluster that fits whole is copied to the dispatch buffer without a second pass.
+A cut-short cluster copies only the entries of its admitted layers, and a cluster whose lists overflowed before a later claim repeats the search from its final claims.

@@ -208,7 +208,7 @@ Scan
 Power grid
 ----------
 
-* The partition grid has M1/M2 rails and M5 and M6 straps.
+* The partition grid has M1/M2 rails, M5 straps over the core and denser M5 straps over each SRAM, and M6 straps.
   The M6 straps stay off the reserved tracks and are the partition's supply pins.
 * The top adds M5 straps over every SRAM, M7 straps that reach the partitions' M6 straps, and an M8/M9 mesh fed at the bump sites.
 * Static IR drop is 3% a rail.
@@ -226,6 +226,18 @@ fakeram7_256x32        1      4                 4.0
 fakeram7_2048x39       2      6                 12.0
 all                    42                       82.4
 =====================  =====  ================  ==============
+
+In the partition nearly all of the drop is at the SRAMs.
+Sign-off draws each fakeram's own Liberty power (about 2.55 mW) plus the estimate above, about 5.4 mA at 0.7 V, and feeds it into the M4 supply bars at the macro's centre.
+The current runs along the bars to the nearest M5 straps, one V4 crossing each, and rises through single V5 cuts of 11.8 ohm to the M6 straps.
+An M6 strap must stay one track wide, because a wider one needs 0.072 um of spacing to the top's reserved wire beside it, so only the number of straps can grow.
+
+With one M6 strap a net every 2.304 um and SRAM straps every 1.92 um, the V5 cuts near a 64x28's centre carry up to 0.5 mA each.
+A resistor model of the bars, straps and cuts gives 8.8 mV (1.26%) for that grid, as sign-off measured in run S1.
+We halved both pitches.
+The M6 straps are one a net every 1.152 um (VDD and VSS on the two free tracks of every sixth triple), and the M5 pairs over the SRAMs are every 0.96 um.
+The model then gives at most 4.7 mV (0.67%, an estimate) at any phase of the straps against the SRAM, which leaves margin within the partition's 1%.
+The M6 straps take 2 of the 12 partition tracks in each 1.152 um, where routing used 0.13% of M6 in run P2, and the M5 straps over the SRAMs cross no cell rows.
 
 Budgets
 -------
@@ -308,6 +320,108 @@ We plan 32 and accept 24 to 32 after trial synthesis, if the pivot loop or the p
 The cluster row limit is ``ROWS``, a full cluster takes max(``ROWS``, 23) beats, so the top's period is max(``ROWS``, 23) + 9 cycles, and the partition limit is 4 x ``ROWS`` cycles.
 Columns stay at 45.
 The top instantiates the partition without a parameter override, so ``ROWS`` is set once, in ``osd_part``.
+
+Grower revision
+---------------
+
+The first full pass showed three faults of the grower.
+It is 52,000 of the top's 72,400 synthesized cells (run T1), a full 32 x 45 cluster grows in 49 to 68 cycles against the 41 that the throughput goal allows (run B1), and rows 17 and 18 of the design review leave a single error in the bulk of a surface code and two touching clusters uncorrected.
+The revision below changes the cluster rule, the grower's lookups and the spine stages.
+It is planned and reviewed here before any RTL work, and the RTL still holds the frozen grower.
+
+Rule
+~~~~
+
+The revised rule is specified in the interface specification, section Growth rule of the revised grower, and the reference model gives it beside the frozen rule.
+In short:
+
+* Flipped detectors are claimed by generations. Each generation is every unclaimed flipped detector within ``R`` fault layers of the cluster's claimed detectors, and a generation is claimed whole only while the cluster holds at most ``ROWS`` claimed detectors.
+* When claims stop and the cluster fits whole, the flipped detectors at ``R`` + 1 layers are taken as one more generation (the probe), if the cluster still fits whole with them. At ``R`` = 2 two clusters whose reaches share a fault are at most 3 layers apart, and at ``R`` = 1 two that share a detector are 2 apart, so the probe merges both.
+* Columns are admitted by whole fault layers, the nearest first, while the cluster stays within ``ROWS`` rows and 45 columns. The first layer that does not fit, and every later one, is left out, and the cluster is dispatched cut short. Nothing is rejected for size, and the end beat counts cut-short clusters where it counted oversized ones.
+
+We chose whole layers over admission one fault at a time in reliability order, because the count does not allow the latter.
+To admit the faults of the layer that does not fit one at a time, the grower needs the reliability and the detectors of every candidate of that layer before it admits the first, a sort of the candidates, and an admission pass that checks the row limit fault by fault.
+In the bulk of the cubic lattice of review row 17 that layer holds 46 candidates, so the grower would spend about 23 cycles of fault-to-detector reads, 23 of reliability reads, a 64-entry sorter of about 3,000 cells and up to 34 admission cycles, about 70 cycles in all against 41.
+Whole layers need only each layer's column and row counts, which the search has already.
+No order inside a layer decides anything, so a tie in reliability cannot change a cluster, and the late change needs nothing at the top (review row R6).
+
+We also chose claims over fault labels for merging.
+Labels in the single-port 256x128 cost a read and a write of a 16-label word each, and the 32 rows of a full patch name about 120 fault entries, so labelling them takes about 200 cycles.
+The claim bits are flip-flops and are read at the rate at which the search finds new rows.
+
+Growth budget
+~~~~~~~~~~~~~
+
+The grower searches as a wavefront.
+A detector-to-fault read is issued as soon as the fault-to-detector word that found its row is back, and a fault-to-detector read as soon as its fault is found, two cycles after the word that named it was read.
+A flipped detector is claimed when it is found, and the claim is checked against the generations only when the claims pass ``ROWS``, which then repeats the search generation by generation.
+When the cluster fits whole, one probe step reads the words of the rows at ``R`` layers.
+The column list takes one new detector-to-fault word a cycle through its 10 lookup ports, and a word whose faults are all columns already (its count equals the set bits of its row's bitmap) passes without a lookup.
+
+We counted the reads and cycles of this schedule for the commonest cases with ``model/read_count.py`` (run G1, whose record also gives a search that waits for each step or each generation).
+
+=========================================  =====  ============  ====================
+case (``R`` = 2 unless given)              size   reads, f2d    cycles, planned
+=========================================  =====  ============  ====================
+full patch, balanced banks, 20 error sets  32x45  45            32 to 37 (median 34)
+full patch, one fault-to-detector bank     32x45  45            49 to 57 (median 53)
+one error, cubic lattice (degree 6)        12x11  57            38
+one error, square lattice (degree 4)       18x23  47            39
+two adjacent errors, cubic lattice         20x20  88            54
+two adjacent errors, square lattice        24x32  60            47
+two errors through an unflipped detector,  13x12  66            41
+cubic lattice
+chain of five flipped detectors, square    21x20  84            56
+two errors joined through three faults     6x7    7             26
+(review row R2)
+=========================================  =====  ============  ====================
+
+The full patch of ``test=workload`` grows within 41 cycles, so dispatch sets the period there.
+Clusters in the bulk of a lattice at ``R`` = 2 read the fault-to-detector words of every fault within two layers, whether admitted or not, because claims reach two layers.
+Two adjacent errors in the cubic lattice take 54 cycles and a chain of five flipped detectors 56, so a workload made of them would fall to about 19 clusters per 1,000 cycles.
+We found no rule that reads less there and still claims the second detector of two errors joined through an unflipped detector, so the bulk figures are reported against the goal rather than met.
+The figures are estimates of the schedule, not of RTL, and the bank-skewed patch is reported with ``test=skewed`` as before.
+
+Lookups and size
+~~~~~~~~~~~~~~~~
+
+Each lookup has as many ports as the reads that feed it.
+
+* The column list takes one detector-to-fault word a cycle, so it has 10 fault ports (about 700 cells each).
+* The row list takes two fault-to-detector words a cycle, so it has 6 detector ports over 32 entries.
+* The syndrome and claim bits are looked up only for new rows, at most ``ROWS`` a cluster, so two ports with a short queue keep up with the search.
+* The growth lists are the growth buffer, and a closed cluster is copied into the one dispatch buffer, as today.
+* The oversized claim-only search goes, because nothing is rejected for size.
+
+=================================  ==========  ===========  =========================================================
+unit                               run T1 by   revised,     change
+                                   unit        estimate
+=================================  ==========  ===========  =========================================================
+column list                        21,354      9,000        10 lookup ports kept, at most two inserts a cycle (the
+                                                            fault-to-detector rate) instead of ten
+row list with the row bitmaps      18,561      8,500        6 lookup ports kept, bitmaps set from the
+                                                            fault-to-detector words
+syndrome and claim register        13,124      10,000       2,048 flip-flops, two lookups for new rows, no claim-only
+                                                            search
+grower control and labels          4,139       3,500        no oversized search
+dispatch buffer                    4,310       4,310        unchanged
+spine stages                       9,760       4,900        4 dispatch registers, 12 return slices
+ingress, dispatcher, collector     4,474       4,474        unchanged
+top                                75,966      44,700
+=================================  ==========  ===========  =========================================================
+
+The first column comes from a synthesis of the frozen top with every unit kept as a module (75,966 cells, against 72,444 flat in run T1).
+The revised count is above the 32,000 of the sign-off setting, though below the 48,000 at which the size check fails, and far above the 16,000 of the first plan.
+The column list's ten ports and the syndrome register's load and clear logic are most of it, so they are the next place to cut, at some cost in growth cycles.
+The spine is derived again from the revised top's first synthesis, within the die of 262.656 x 427.68 um.
+
+Spine stages
+~~~~~~~~~~~~
+
+The dispatch bus is registered once a pair, in a stage shared by the pair's two partitions, with one valid for each partition.
+From the dispatcher at mid-height the stages are chained north (pair 1, then pair 0) and south (pair 2, then pair 3), so the end pairs are still two stages away.
+Acknowledge, credit, reset and return take the same stages, so a pair's stage also carries the returns of the pair beyond it.
+Dispatch to acknowledge at the end pairs stays 7 cycles (section Budgets), and ``make dispatch-latency`` checks it at every partition.
 
 Late change
 -----------

@@ -337,6 +337,51 @@ def frozen_wavefront(config, reach, flipped, cluster, d2f_banks):
 
 # SCENARIOS
 
+# PLANNED METHOD
+# The revised grower's schedule: claims as soon as a flipped detector is found,
+# one probe step when the cluster fits whole, and a single lookup lane that
+# takes one new detector-to-fault word a cycle. A word whose faults are all
+# known already passes without the lane.
+
+class Planned(Wavefront):
+    def __init__(self, config, reach, flipped):
+        super().__init__(config, reach, flipped, eager=True)
+        self.lane = deque()
+
+    def cycle(self):
+        passing = []
+        for table, item in self.arrivals.pop(self.time, []):
+            if table == "d2f" and not all(f in self.layer for f in self.config.detector_faults[item]):
+                self.lane.append((table, item))
+            else:
+                passing.append((table, item))
+        if self.lane:
+            passing.append(self.lane.popleft())
+        if passing:
+            self.arrivals[self.time] = passing
+        super().cycle()
+
+    def run(self):
+        while self.lane or self.arrivals or any(queue for (table, _), queue in self.queues.items() if table != "rel"):
+            self.cycle()
+        return self.time
+
+
+def planned_cycles(config, reach, flipped):
+    cluster, _ = revised_reads(config, reach, flipped)
+    wave = Planned(config, reach, flipped)
+    wave.claim([cluster.seed])
+    wave.run()
+    probes = [g for kind, g in cluster.generations[1:] if kind == "probe"]
+    while cluster.closed_by not in ("cut", "rows"):
+        wave.probe()
+        if not probes:
+            break
+        wave.claim(probes.pop(0))
+        wave.run()
+    return wave.finish(cluster.columns)["cycles"]
+
+
 def lattice(steps, side, seed):
     code = cases.Code(random.Random(seed))
     detector, edge = cases.cubic_lattice(code, side, 0, steps)
@@ -406,7 +451,7 @@ def span(values):
 
 
 def row(title, reach, rule, results):
-    clusters = [cluster for cluster, _, _ in results]
+    clusters = [cluster for cluster, _, _, _ in results]
     rows = sorted({len(c.rows) for c in clusters})
     columns = sorted({len(c.columns) for c in clusters})
     size = "-".join(map(str, sorted({rows[0], rows[-1]}))) + "x" + "-".join(map(str, sorted({columns[0], columns[-1]})))
@@ -415,25 +460,27 @@ def row(title, reach, rule, results):
         size += ("c" if rule == "revised" else "o") + (f"{cut}" if len(clusters) > 1 else "")
     generations = span([len(c.generations) for c in clusters]) if rule == "revised" else "-"
     probes = span([c.probes for c in clusters]) if rule == "revised" else "-"
-    lockstep = [span([t[key] for _, t, _ in results]) for key in ("steps", "d2f", "f2d", "rel", "passes", "cycles")]
-    wavefront = [span([w[key] for _, _, w in results]) for key in ("d2f", "f2d", "rel", "close", "cycles")]
-    return [title, str(reach), rule, size, generations, probes] + lockstep + wavefront
+    lockstep = [span([t[key] for _, t, _, _ in results]) for key in ("steps", "d2f", "f2d", "rel", "passes", "cycles")]
+    wavefront = [span([w[key] for _, _, w, _ in results]) for key in ("d2f", "f2d", "rel", "close", "cycles")]
+    planned = span([p for _, _, _, p in results]) if rule == "revised" else "-"
+    return [title, str(reach), rule, size, generations, probes] + lockstep + wavefront + [planned]
 
 
 def revised_both(config, reach, flipped):
     cluster, lockstep = revised_reads(config, reach, flipped)
-    return cluster, lockstep, revised_wavefront(config, reach, flipped, cluster, lockstep["passes"])
+    return (cluster, lockstep, revised_wavefront(config, reach, flipped, cluster, lockstep["passes"]),
+            planned_cycles(config, reach, flipped))
 
 
 def frozen_both(config, reach, flipped, rows_a_cycle):
     cluster, lockstep = frozen_reads(config, reach, flipped, rows_a_cycle)
-    return cluster, lockstep, frozen_wavefront(config, reach, flipped, cluster, 1 if rows_a_cycle else 4)
+    return cluster, lockstep, frozen_wavefront(config, reach, flipped, cluster, 1 if rows_a_cycle else 4), None
 
 
 def main():
-    groups = [""] * 6 + ["lockstep"] + [""] * 5 + ["wavefront"] + [""] * 4
+    groups = [""] * 6 + ["lockstep"] + [""] * 5 + ["wavefront"] + [""] * 4 + ["planned"]
     header = ["case", "R", "rule", "cluster", "gen", "probes", "steps", "d2f", "f2d", "rel", "pass", "cycles",
-              "d2f", "f2d", "rel", "close", "cycles"]
+              "d2f", "f2d", "rel", "close", "cycles", "cycles"]
     table = []
     scenarios = [(title, config, [flipped]) for title, config, flipped in lattice_scenarios()]
     scenarios += patch_scenarios(20)
@@ -464,6 +511,8 @@ def main():
     print("claim shortens spreads through words already read at no cost. Reliability reads (fault[0], one a")
     print("word) start once a fault is known within R layers, so rel counts words read for faults later left out")
     print(f"too. Cycles: the close, or {CLOSE} cycles after the last reliability read returns.")
+    print("Planned: the wavefront with claims as soon as found, one probe step when the cluster fits whole,")
+    print("and one lookup lane for detector-to-fault words with an unknown fault (one such word a cycle).")
 
 
 if __name__ == "__main__":
