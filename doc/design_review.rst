@@ -131,9 +131,8 @@ Each case below has a directed run, and the run was made on the design as it sto
        With two detectors a fault and six faults a detector, one error between neighbours A and B grows at ``R`` = 2 to 57 columns, over 45, so the cluster is oversized.
        At ``R`` = 1 that error is corrected, but two errors in line (A, unflipped U, B) give two inconsistent one-detector clusters.
      - serious
-     - Open.
-       The planned fix admits faults layer by layer, lowest reliability first within a layer, leaves out any fault that would pass ``ROWS`` rows or 45 columns, and dispatches the rest.
-       It changes the grower and its growth budget, and is reviewed with that change.
+     - Open in the frozen RTL.
+       The grower revision admits faults by whole layers and dispatches a cluster cut short instead of rejecting it (rows 21 to 37).
      - ``make review-cases``, ``test=review_oversized`` on a 6 x 6 x 6 cubic lattice: fails in 2 of 3 windows (38 x 57 oversized at ``R`` = 2, two inconsistent 7 x 6 clusters at ``R`` = 1).
    * - 18
      - Clusters that touch are not merged.
@@ -141,9 +140,8 @@ Each case below has a directed run, and the run was made on the design as it sto
        At ``R`` = 2 the search from 2 reaches detectors 0 to 4 and closes inconsistent, the search from 5 does the same, and the two clusters share fault 3-4 and detectors 3 and 4.
        Merged, they have 8 rows and 7 columns and the unique solution is the three errors.
      - serious
-     - Open.
-       The planned fix probes 2 ``R`` fault layers out for unclaimed flipped detectors before a cluster closes and merges those found, keeping as columns only faults within ``R`` layers of a flipped detector.
-       The probe costs growth cycles, so the growth budget is derived again with the fix.
+     - Open in the frozen RTL.
+       The grower revision probes ``R`` + 1 layers when the cluster fits whole and merges the flipped detectors found, keeping as columns only faults within ``R`` layers (rows 21 to 37).
      - ``make review-cases``, ``test=review_touching``: fails in 1 of 2 windows (two inconsistent 5 x 4 clusters).
    * - 19
      - Nothing bounded the number of open windows, so a long output stall with empty windows could lose or mix end beats.
@@ -163,3 +161,114 @@ Each case below has a directed run, and the run was made on the design as it sto
        The integration notes give the latency that the chip's tree must allow for.
        Clocking the output registers from an early tap of the trunk is not built.
      - ``make latency-top`` on the top after its clock tree (``scripts/port_latency.tcl``).
+
+Grower revision
+---------------
+
+The grower revision of the plan was reviewed twice before its RTL, each time by one reviewer with no part in it who read only the requirements and the revised plan.
+Rows 21 to 29 are the first review's findings, and rows 30 to 37 the second's.
+Tests named here run on the revised RTL; until it lands, the directed cases exist as model cases in ``tests/cases/top_revised``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - The growth budget was not shown for the cases that matter.
+       Admission one fault at a time in reliability order needs the reliabilities and detectors of every candidate of the layer that does not fit, a sort and an admission pass, about 70 cycles for one error in the bulk at ``R`` = 2, and labels in the single-port 256x128 cost a read and a write for each 16-label word.
+     - serious
+     - One method, claims with admission by whole layers, counted for the commonest cases before any RTL (plan, section Grower revision, run G1).
+       Whole layers replace admission by reliability order, because the count did not fit.
+     - Top bench ``test=workload`` (goal at least 24), ``make review-cases``, run G1.
+   * - 22
+     - Merging by labels alone cannot merge into a cluster already dispatched.
+       Errors at detectors 10-11 and 40-41 joined through 11-f1-x-f2-y-f3-40 would give cluster A without 40, and B would meet A's label later.
+     - serious
+     - Merges are claims made before a cluster closes.
+       A probe of ``R`` + 1 layers claims the flipped detectors beyond the reach when the cluster fits whole, so the case gives one cluster.
+     - Top bench ``test=probe_merge`` (the case of this row), in ``make review-cases``.
+   * - 23
+     - Stale labels: 8-bit labels wrap after 256 clusters, and after reset or scan shift the first window can read label words never written.
+     - serious
+     - The revision keeps no fault labels in SRAM.
+       Claims are flip-flops, cleared at reset and every window, and a detector label is read only where the claim bit is set (row 7).
+     - Top bench ``test=label_reuse`` (over 256 windows), ``test=reset_mid``, ``test=scan_shift`` (a window after the shift), ``make reset-sim``.
+   * - 24
+     - The top's budget of 16,000 cells is below its fixed state (syndrome and claims 2,048 flip-flops, two cluster buffers, dispatch stages), so a spine derived from it repeats the congestion of run T2.
+     - moderate
+     - Size counted bottom-up by unit (plan, section Lookups and size), and the spine derived from the revised top's synthesis.
+     - Top synthesis record against the count.
+   * - 25
+     - Merges past the row limit: seventeen single errors in a line, each three layers from the next, merge into 34 claimed detectors against 32 rows.
+     - moderate
+     - Claims go by whole generations while the cluster holds at most ``ROWS`` claimed detectors, and a probe is claimed only if the cluster still fits whole.
+     - Top bench ``test=line_rows``.
+   * - 26
+     - The top's admission had a tie rule of its own: with five candidates of equal reliability and room for two, arrival order decided, which no partition ECO can fix.
+     - moderate
+     - Admission is by whole layers, so no order within a layer decides anything and a tie cannot change a cluster.
+     - The ECO's tie-heavy workload at the top (``test=ties``).
+   * - 27
+     - ECO room: the tie-break change adds about 3,000 cells and widens the compare paths on the fixed outline.
+     - moderate
+     - Trial synthesis of the change (run E0: 2,976 cells, 336 um², 203 ps on the worst compare path), and the partition rebuilt with that room and slack.
+     - Run E0 and the partition's rebuild record.
+   * - 28
+     - With 41-cycle clusters the rate reaches 24 only with at least 18 clusters a window, because of the gap between windows.
+     - minor
+     - The workload's windows hold 24 clusters, with the gap counted.
+     - Top bench ``test=workload``.
+   * - 29
+     - The plan's reason for counting port budgets from the mean register arrival named only the output side.
+     - minor
+     - The reason names both sides: from the pin, with a minimum input delay of 0, input hold fails by nearly the whole insertion, and output setup fails unless the insertion is below about 0.37 ns.
+       The integration notes give the insertion that the neighbouring stages' clocks must see.
+     - ``make latency-top`` after the top's clock tree.
+   * - 30
+     - Claims found after the lists are full had no storage, and their claim bits looked like an earlier cluster's.
+       In the bulk of a 10 x 10 x 10 cubic lattice at ``R`` = 2 the search meets 62 detectors and 102 faults, and claims beyond the 32nd detector would be lost, leaving flipped detectors that no cluster corrects.
+     - serious
+     - A claim list of ``ROWS`` + 1 entries, a replay by generations at the 33rd claim, a detector label read to tell own claims from earlier ones, and a search beyond the lists for claims only.
+     - Top bench ``test=line_rows`` and ``test=random`` against the model.
+   * - 31
+     - The column list inserted two faults a cycle, but one word can bring up to ten new faults, and a fault waiting to be inserted was not seen by the lookups.
+       On the full 32 x 45 patch this gave 3 to 22 duplicate entries and would cut the cluster short.
+     - serious
+     - The lookup lane holds until a word's new faults are inserted, so no fault can be inserted twice.
+     - Top bench ``test=workload`` (full patches, no cluster cut short).
+   * - 32
+     - A word judged known skipped the lookup that lowers its columns' layers.
+       With detectors a (seed) and c flipped and faults {a,x}, {x,c}, {x,c,w}, {w,v}, c's word arrives known, faults {x,c} and {x,c,w} stay in layer 2, and fault {w,v} is never read: 4 x 4 against the rule's 5 x 5.
+     - serious
+     - A known word still lowers the layers of its bitmap's columns, a column whose layer drops passes the lower distance to its rows, and a row whose distance drops below ``R`` is read again.
+     - Top bench ``test=known_word`` (the case of this row) and ``test=random``.
+   * - 33
+     - The growth table left out the repeated passes: a claim after the lists overflowed, the replay of a line of 17 errors (about 270 cycles), a refused probe after an overflow, and the second probe of a probe merge.
+     - moderate
+     - The schedule states each pass, the refused probe restores saved distances and layers, and the growth count gives these cases.
+     - Run G1 with the revised schedule, ``test=skewed`` reports them.
+   * - 34
+     - Layer 1 of five or six claimed detectors in a lattice of six faults a detector passes 32 rows, so at ``R`` = 2 whole clusters are cut short in layer 1 and lost where ``R`` = 1 corrects them.
+     - moderate
+     - The interface specification says which codes suit ``R`` = 1, and the host sets it. The reset value stays 2.
+     - Top bench ``test=reach_one`` (the four-error case of the specification at both reaches).
+   * - 35
+     - The size count left out the insert guard, the claim list, the layer update and the column packing for cut-short dispatch, and came to at least 49,000 cells against the size check's 48,000.
+     - moderate
+     - The column list drops to 6 ports, and the count includes the missing parts (plan, section Lookups and size).
+     - Top synthesis record against the count.
+   * - 36
+     - One shared stage a pair cannot sit beside both partitions, whose pins are 117.5 um apart across the SRAM columns, and the near pairs' reset would arrive one cycle early.
+     - moderate
+     - One stage a partition side, chained north and south from the dispatcher, and the near stages register the reset twice.
+     - ``make dispatch-latency`` at every partition, ``make reset-sim``.
+   * - 37
+     - The documents disagreed on the growth cycles, on bits 21:11 of the end beat and on the number of syndrome lookups, and a probe was said to merge without its condition.
+     - minor
+     - The plan and the interface specification were aligned.
+     - Reading of the plan and the interface specification.

@@ -176,6 +176,8 @@ Its search still runs to the same fixed point, so it claims every flipped detect
 
 A partition sorts the columns by reliability, lower first.
 In the frozen design, ties follow the order in which the columns arrived, which is the grower's order of discovery, so the result among tied columns is free.
+The tie-break ECO sorts columns of equal reliability by fault index, lower first, whatever their arrival order.
+Its order is total, because the fault indices of one cluster are distinct, and its corrections match the software reference bit for bit.
 Gauss-Jordan elimination then takes the columns in sorted order, with the lowest unused row holding a 1 as pivot.
 After the last column, each pivot column takes the syndrome bit of its pivot row, and every other column is 0.
 A row that never became a pivot but holds syndrome 1 makes the cluster inconsistent: it is counted, and it gives no correction.
@@ -258,6 +260,11 @@ A touching cluster therefore no longer shows by itself that the tables disagree.
 
 With tables that describe one incidence, a window in which the ``ROWS`` rule refuses no generation and no probe claims a detector has the same claims, rows and columns under both rules.
 The only difference is then that a cluster oversized under the rule above is cut short here and solved.
+
+The reach register suits some codes better at 1 than at 2.
+In a lattice whose detectors have six faults, layer 1 of five or six claimed detectors already passes ``ROWS`` rows, so at ``R`` = 2 the claims within two layers cut more clusters short in layer 1 than ``R`` = 1 does.
+For example, four errors in a 6 x 6 x 6 cubic lattice whose eight flipped detectors lie within two layers of each other give one 8 x 0 cluster at ``R`` = 2, cut short in layer 1, while at ``R`` = 1 they give two 20 x 20 clusters that correct all four.
+The host sets the reach for its code, and the reset value stays 2.
 
 Three outcomes of the rule are easy to take for faults, and the directed cases hold them:
 

@@ -252,7 +252,7 @@ dispatch to acknowledge, farthest pair         7 cycles                  dispatc
 cluster period at the top                      41 cycles                 32 beats, 7 for the acknowledge and 2 for the hand-off.
                                                                          1,000 / 41 = 24.4 clusters per 1,000 cycles, and the goal of 24
                                                                          allows 41.7
-growth, full cluster at ``R`` = 2              40 cycles (within 41)     section Growth
+growth, full cluster at ``R`` = 2              32 to 37 cycles           section Grower revision, Growth budget
 reliability writes                             256 words a window,       4,096 reliabilities at 16 a word, written in idle read cycles
                                                128 a bank
 partition, idle                                53 + ``ROWS`` cycles      ranks 2 after the last beat, elimination 45, solution 2,
@@ -267,6 +267,7 @@ The partition bench reports ``solve_cycles`` and ``back_to_back_cycles``, and th
 Growth
 ~~~~~~
 
+This section counts the frozen grower, which the section Grower revision replaces.
 The grower reads one detector-to-fault row a cycle and looks its ten faults up in the cluster's member list.
 Each new fault takes one fault-to-detector read and one reliability read, on two banks of each table, in parallel.
 One fault layer (row read, member lookup, fault-to-detector read, detector deduplication) takes 4 cycles before its new rows can be read.
@@ -354,9 +355,21 @@ Growth budget
 
 The grower searches as a wavefront.
 A detector-to-fault read is issued as soon as the fault-to-detector word that found its row is back, and a fault-to-detector read as soon as its fault is found, two cycles after the word that named it was read.
-A flipped detector is claimed when it is found, and the claim is checked against the generations only when the claims pass ``ROWS``, which then repeats the search generation by generation.
-When the cluster fits whole, one probe step reads the words of the rows at ``R`` layers.
-The column list takes one new detector-to-fault word a cycle through its 10 lookup ports, and a word whose faults are all columns already (its count equals the set bits of its row's bitmap) passes without a lookup.
+
+* **Claims.** A flipped detector is claimed when it is found and is written to a claim list of ``ROWS`` + 1 entries.
+  A 33rd claim stops the search, and the search is then repeated from the seed generation by generation, so that the claims equal the rule's whole generations.
+  A flipped detector whose claim bit is set is told apart from an earlier cluster's claim by its detector label, read only then.
+* **Lookup lane.** The column list takes one new detector-to-fault word at a time through 6 fault ports, so a word with 7 to 10 faults takes two cycles.
+  New faults are inserted two a cycle, the fault-to-detector rate, and the lane holds until the word's new faults are in the list, so no fault can be inserted twice.
+* **Known words.** A word whose faults are all columns already (its fault count equals the set bits of its row's bitmap) passes without a lookup.
+  It still lowers the layer of each column in its row's bitmap to the row's distance plus one, and a column whose layer drops passes the lower distance to its other rows through the bitmaps.
+  A row whose distance drops below ``R`` after its word was read is read again.
+* **Beyond the lists.** A fault or row that finds the lists full is left out, and the cluster is cut short at the lowest layer that has one left out. The search goes on for claims only.
+  Faults beyond the list are not deduplicated, and each is read once for every row that names it, at most three times.
+  If a claim arrives after the lists overflowed, the search is repeated once from the final claims, to count the layers again.
+* **Probe.** When the cluster fits whole, the probe reads the words of the rows at ``R`` layers.
+  Before the probe the list lengths, the 32 distances and the 45 layers are saved, and a refused probe restores them.
+  A probe generation that is claimed is searched like any other, and a second probe follows it when the cluster still fits whole.
 
 We counted the reads and cycles of this schedule for the commonest cases with ``model/read_count.py`` (run G1, whose record also gives a search that waits for each step or each generation).
 
@@ -385,43 +398,47 @@ The figures are estimates of the schedule, not of RTL, and the bank-skewed patch
 Lookups and size
 ~~~~~~~~~~~~~~~~
 
-Each lookup has as many ports as the reads that feed it.
+Each lookup has as many ports as the reads that feed it, or fewer where the common word is shorter.
 
-* The column list takes one detector-to-fault word a cycle, so it has 10 fault ports (about 700 cells each).
-* The row list takes two fault-to-detector words a cycle, so it has 6 detector ports over 32 entries.
-* The syndrome and claim bits are looked up only for new rows, at most ``ROWS`` a cluster, so two ports with a short queue keep up with the search.
-* The growth lists are the growth buffer, and a closed cluster is copied into the one dispatch buffer, as today.
+* The column list takes one new detector-to-fault word at a time through 6 fault ports (about 700 cells each), because the codes we expect have at most six faults a detector and a longer word takes a second cycle.
+* The row list takes two fault-to-detector words a cycle, so it has 6 detector ports over 32 entries. An entry's bitmap is cleared when the entry is written.
+* Every detector that the fault-to-detector words name (38 to 56 a cluster in the lattices) is looked up in the syndrome and claim bits, two a cycle with a queue of eight, which keeps up with the search in every case we counted.
+* The claim list holds ``ROWS`` + 1 detectors for the replay.
+* The growth lists are the growth buffer, and a closed cluster is copied into the one dispatch buffer, which drops the columns of layers that were left out and packs the rest.
 * The oversized claim-only search goes, because nothing is rejected for size.
 
 =================================  ==========  ===========  =========================================================
 unit                               run T1 by   revised,     change
                                    unit        estimate
 =================================  ==========  ===========  =========================================================
-column list                        21,354      9,000        10 lookup ports kept, at most two inserts a cycle (the
-                                                            fault-to-detector rate) instead of ten
-row list with the row bitmaps      18,561      8,500        6 lookup ports kept, bitmaps set from the
-                                                            fault-to-detector words
-syndrome and claim register        13,124      10,000       2,048 flip-flops, two lookups for new rows, no claim-only
+column list                        21,354      7,500        6 lookup ports, at most two inserts a cycle, layer
+                                                            update from known words
+row list with the row bitmaps      18,561      10,000       6 lookup ports, bitmap set from the fault-to-detector
+                                                            words, known-word flag, distance update
+syndrome and claim register        13,124      10,000       2,048 flip-flops, two lookups a cycle, no claim-only
                                                             search
-grower control and labels          4,139       3,500        no oversized search
-dispatch buffer                    4,310       4,310        unchanged
-spine stages                       9,760       4,900        4 dispatch registers, 12 return slices
+claim list, saved probe state      \-          1,500        33 detectors, 154 bits of distances and layers
+grower control and labels          4,139       4,000        no oversized search, replay and second pass
+dispatch buffer                    4,310       4,800        packs the admitted columns
+spine stages                       9,760       6,700        8 dispatch registers, 12 return slices
 ingress, dispatcher, collector     4,474       4,474        unchanged
-top                                75,966      44,700
+top                                75,966      49,000
 =================================  ==========  ===========  =========================================================
 
 The first column comes from a synthesis of the frozen top with every unit kept as a module (75,966 cells, against 72,444 flat in run T1).
-The revised count is above the 32,000 of the sign-off setting, though below the 48,000 at which the size check fails, and far above the 16,000 of the first plan.
-The column list's ten ports and the syndrome register's load and clear logic are most of it, so they are the next place to cut, at some cost in growth cycles.
-The spine is derived again from the revised top's first synthesis, within the die of 262.656 x 427.68 um.
+Sign-off's size check counts synthesized cells without buffers and ties (67,227 in run S2 against 72,444 in all), so the revised estimate is about 46,000 of its cells, just under the 48,000 at which the check fails and well above the 32,000 setting.
+The column list and the syndrome register are most of it, and their ports are the next place to cut, at a cost in growth cycles.
+The revised top's first synthesis replaces this estimate, and the spine is derived again from it, within the die of 262.656 x 427.68 um.
 
 Spine stages
 ~~~~~~~~~~~~
 
-The dispatch bus is registered once a pair, in a stage shared by the pair's two partitions, with one valid for each partition.
-From the dispatcher at mid-height the stages are chained north (pair 1, then pair 0) and south (pair 2, then pair 3), so the end pairs are still two stages away.
-Acknowledge, credit, reset and return take the same stages, so a pair's stage also carries the returns of the pair beyond it.
-Dispatch to acknowledge at the end pairs stays 7 cycles (section Budgets), and ``make dispatch-latency`` checks it at every partition.
+Each side of the spine has a chain of four stages, one beside each partition, in place of today's two stages a partition.
+A stage registers the dispatch bus with its own partition's valid, the acknowledge, credit and reset, and the return of its own partition and of the partitions beyond it.
+From the dispatcher at mid-height the chains run north (pair 1, then pair 0) and south (pair 2, then pair 3), so the inner pairs are one stage away and the outer pairs two.
+One stage a pair, shared by both sides, was rejected because the two partitions' pins are 117.5 um apart across the SRAM columns, and the partition budgets count one register-to-register path across the 4.32 um side channel.
+Dispatch to acknowledge is 5 cycles at the inner pairs and 7 at the outer pairs (section Budgets), and ``make dispatch-latency`` checks it at every partition.
+The stages of the inner pairs register the reset twice, so every partition still leaves reset four cycles after the top's port.
 
 Late change
 -----------
