@@ -252,7 +252,7 @@ dispatch to acknowledge, farthest pair         7 cycles                  dispatc
 cluster period at the top                      41 cycles                 32 beats, 7 for the acknowledge and 2 for the hand-off.
                                                                          1,000 / 41 = 24.4 clusters per 1,000 cycles, and the goal of 24
                                                                          allows 41.7
-growth, full cluster at ``R`` = 2              32 to 37 cycles           section Grower revision, Growth budget
+growth, full cluster at ``R`` = 2              38 to 47 cycles           section Grower revision, Growth budget
 reliability writes                             256 words a window,       4,096 reliabilities at 16 a word, written in idle read cycles
                                                128 a bank
 partition, idle                                53 + ``ROWS`` cycles      ranks 2 after the last beat, elimination 45, solution 2,
@@ -376,23 +376,30 @@ We counted the reads and cycles of this schedule for the commonest cases with ``
 =========================================  =====  ============  ====================
 case (``R`` = 2 unless given)              size   reads, f2d    cycles, planned
 =========================================  =====  ============  ====================
-full patch, balanced banks, 20 error sets  32x45  45            32 to 37 (median 34)
+full patch, balanced banks, 20 error sets  32x45  45            38 to 47 (median 42)
 full patch, one fault-to-detector bank     32x45  45            49 to 57 (median 53)
-one error, cubic lattice (degree 6)        12x11  57            38
-one error, square lattice (degree 4)       18x23  47            39
-two adjacent errors, cubic lattice         20x20  88            54
-two adjacent errors, square lattice        24x32  60            47
-two errors through an unflipped detector,  13x12  66            41
+one error, cubic lattice (degree 6)        12x11  57            41
+one error, square lattice (degree 4)       18x23  47            40
+two adjacent errors, cubic lattice         20x20  88            57
+two adjacent errors, square lattice        24x32  60            48
+two errors through an unflipped detector,  13x12  66            46
 cubic lattice
-chain of five flipped detectors, square    21x20  84            56
+chain of five flipped detectors, square    21x20  84            102 (a second pass)
 two errors joined through three faults     6x7    7             26
-(review row R2)
+(review row 22)
+random windows, 10 x 10 x 10 cubic         \-     \-            37 to 356 (median 41),
+lattice, 12 errors a 1,000 detectors,                           a second pass in 94
+first cluster of 300 windows                                    of 300
+line of 17 errors, three layers apart      \-     \-            283 (replay and second
+                                                                pass)
 =========================================  =====  ============  ====================
 
-The full patch of ``test=workload`` grows within 41 cycles, so dispatch sets the period there.
-Clusters in the bulk of a lattice at ``R`` = 2 read the fault-to-detector words of every fault within two layers, whether admitted or not, because claims reach two layers.
-Two adjacent errors in the cubic lattice take 54 cycles and a chain of five flipped detectors 56, so a workload made of them would fall to about 19 clusters per 1,000 cycles.
+The full patch of ``test=workload`` grows in 38 to 47 cycles, so the estimate is at the period of 41 and a little over it at the median.
+The lookup lane costs most of it, because it holds while a word's new faults are inserted two a cycle.
+If the workload measures under 24 clusters per 1,000 cycles, the next step is to let the lookups see the faults still waiting to be inserted (about 2,000 cells), which takes the full patch back to about 34 cycles.
+Clusters in the bulk of a lattice at ``R`` = 2 read the fault-to-detector words of every fault within two layers, whether admitted or not, because claims reach two layers, so they take 41 to 57 cycles, and a workload made of them would fall to about 19 clusters per 1,000 cycles.
 We found no rule that reads less there and still claims the second detector of two errors joined through an unflipped detector, so the bulk figures are reported against the goal rather than met.
+The replay and the second pass are rare on the cases we counted (none and 94 of 300 first clusters), but a line of 17 errors takes 283 cycles.
 The figures are estimates of the schedule, not of RTL, and the bank-skewed patch is reported with ``test=skewed`` as before.
 
 Lookups and size

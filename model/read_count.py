@@ -16,6 +16,8 @@ FAR = 1 << 20
 # that it starts can issue two cycles after it was read.
 TURN = 2
 CLOSE = 2
+LANE_PORTS = 6
+INSERTS = 2
 
 
 def f2d_bank(fault):
@@ -216,9 +218,12 @@ class Wavefront:
         self.distance[detector] = steps
         if steps < self.limit:
             if ("d2f", detector) in self.done:
-                self.grow(detector)
+                self.regrow(detector)
             else:
                 self.request("d2f", detector)
+
+    def regrow(self, detector):
+        self.grow(detector)
 
     def claim(self, generation):
         for detector in generation:
@@ -261,6 +266,12 @@ class Wavefront:
         self.run()
         self.limit = self.reach
 
+    def save(self):
+        return dict(self.distance), dict(self.layer), set(self.claimed)
+
+    def restore(self, saved):
+        self.distance, self.layer, self.claimed = saved
+
     def unclaimed(self, reached):
         return sorted(d for d, steps in self.distance.items()
                       if reached(steps) and d in self.flipped and d not in self.claimed)
@@ -275,9 +286,8 @@ class Wavefront:
                 "close": close, "cycles": max(close, self.reliability_done)}
 
 
-def revised_wavefront(config, reach, flipped, cluster, passes):
-    assert cluster.number == 0, "the wavefront count takes a window's first cluster only"
-    wave = Wavefront(config, reach, flipped)
+def claim_by_generations(wave, cluster):
+    reach = wave.reach
     wave.claim([cluster.seed])
     wave.run()
     planned = deque(cluster.generations[1:])
@@ -305,12 +315,17 @@ def revised_wavefront(config, reach, flipped, cluster, passes):
             "wavefront probe disagrees with the model"
         if beyond:
             # The refused generation is searched, then the lists go back to their lengths before it
-            saved = dict(wave.distance), dict(wave.layer), set(wave.claimed)
+            saved = wave.save()
             wave.claim(beyond)
             wave.run()
-            wave.distance, wave.layer, wave.claimed = saved
+            wave.restore(saved)
         break
 
+
+def revised_wavefront(config, reach, flipped, cluster, passes):
+    assert cluster.number == 0, "the wavefront count takes a window's first cluster only"
+    wave = Wavefront(config, reach, flipped)
+    claim_by_generations(wave, cluster)
     assert wave.claimed == set(cluster.claimed), "wavefront claims disagree with the model"
     for fault, layer in cluster.layers.items():
         assert wave.layer[fault] == layer, "wavefront layers disagree with the model"
@@ -338,15 +353,54 @@ def frozen_wavefront(config, reach, flipped, cluster, d2f_banks):
 # SCENARIOS
 
 # PLANNED METHOD
-# The revised grower's schedule: claims as soon as a flipped detector is found,
-# one probe step when the cluster fits whole, and a single lookup lane that
-# takes one new detector-to-fault word a cycle. A word whose faults are all
-# known already passes without the lane.
+# The revised grower's schedule. Claims are made as flipped detectors are found, and a
+# probe reads the words of the rows at R layers while the cluster fits whole. Words
+# with an unknown fault go through one lookup lane, and a known word passes beside it.
 
 class Planned(Wavefront):
-    def __init__(self, config, reach, flipped):
-        super().__init__(config, reach, flipped, eager=True)
+    def __init__(self, config, reach, flipped, eager=True):
+        super().__init__(config, reach, flipped, eager=eager)
         self.lane = deque()
+        self.lane_free = 0
+        self.rereads = set()
+        self.claims = 0
+        self.stopped = False
+        self.late = False
+
+    def overflowed(self):
+        rows = sum(steps <= self.reach for steps in self.distance.values())
+        columns = sum(layer <= self.reach for layer in self.layer.values())
+        return rows > model.ROWS or columns > model.COLUMNS
+
+    def take(self):
+        self.late |= self.overflowed()
+        self.claims += 1
+        # The claim list holds ROWS + 1 detectors, and the last entry stops the search for a replay
+        self.stopped |= self.eager and self.claims > model.ROWS
+
+    def claim(self, generation):
+        for detector in generation:
+            if detector not in self.claimed:
+                self.take()
+        super().claim(generation)
+
+    def relax(self, detector, steps):
+        if (self.eager and steps < self.distance.get(detector, FAR)
+                and detector in self.flipped and detector not in self.claimed):
+            self.take()
+        super().relax(detector, steps)
+
+    def regrow(self, detector):
+        # The row bitmaps carry a lower distance to other rows, but the row's own columns
+        # get their lower layers only when its word is read again
+        if detector not in self.rereads:
+            self.rereads.add(detector)
+            self.queues["d2f", detector & (self.d2f_banks - 1)].append(detector)
+
+    def arrive(self, table, item):
+        if table == "d2f":
+            self.rereads.discard(item)
+        super().arrive(table, item)
 
     def cycle(self):
         passing = []
@@ -355,16 +409,37 @@ class Planned(Wavefront):
                 self.lane.append((table, item))
             else:
                 passing.append((table, item))
-        if self.lane:
-            passing.append(self.lane.popleft())
+
+        # Lookup lane, held until the word's new faults are inserted
+        if self.lane and self.time >= self.lane_free:
+            table, item = self.lane.popleft()
+            faults = self.config.detector_faults[item]
+            new = sum(f not in self.layer for f in faults)
+            self.lane_free = self.time + max(-(-len(faults) // LANE_PORTS), -(-new // INSERTS))
+            passing.append((table, item))
+
         if passing:
             self.arrivals[self.time] = passing
         super().cycle()
 
     def run(self):
-        while self.lane or self.arrivals or any(queue for (table, _), queue in self.queues.items() if table != "rel"):
+        while not self.stopped and (self.lane or self.arrivals
+                                    or any(queue for (table, _), queue in self.queues.items() if table != "rel")):
             self.cycle()
         return self.time
+
+    def probe(self):
+        # Only the rows at R are read, so a probe claim is searched to R like any other claim
+        for detector in sorted(d for d, steps in self.distance.items() if steps == self.reach):
+            self.request("d2f", detector)
+        self.run()
+
+    def save(self):
+        return super().save(), self.claims, self.late
+
+    def restore(self, saved):
+        base, self.claims, self.late = saved
+        super().restore(base)
 
 
 def planned_cycles(config, reach, flipped):
@@ -372,14 +447,35 @@ def planned_cycles(config, reach, flipped):
     wave = Planned(config, reach, flipped)
     wave.claim([cluster.seed])
     wave.run()
-    probes = [g for kind, g in cluster.generations[1:] if kind == "probe"]
-    while cluster.closed_by not in ("cut", "rows"):
-        wave.probe()
-        if not probes:
+
+    # Probes as the model ran them
+    accepted = sum(kind == "probe" for kind, _ in cluster.generations)
+    for number in range(cluster.probes):
+        if wave.stopped:
             break
-        wave.claim(probes.pop(0))
-        wave.run()
-    return wave.finish(cluster.columns)["cycles"]
+        saved = wave.save()
+        wave.probe()
+        if number == accepted and cluster.closed_by == "unfit" and not wave.stopped:
+            wave.restore(saved)
+
+    # Replay by generations from the cycle after the 33rd claim
+    search = wave
+    if wave.stopped:
+        search = Planned(config, reach, flipped, eager=False)
+        search.time = wave.time
+        claim_by_generations(search, cluster)
+    assert search.claimed == set(cluster.claimed), "planned claims disagree with the model"
+
+    # Second pass from the final claims after a claim beyond the lists
+    final = search
+    if search.late:
+        final = Planned(config, reach, flipped, eager=False)
+        final.time = search.time
+        final.claim(sorted(cluster.claimed))
+        search.time = final.run()
+    for fault, layer in cluster.layers.items():
+        assert final.layer[fault] == layer, "planned layers disagree with the model"
+    return {"cycles": search.finish(cluster.columns)["cycles"], "replay": wave.stopped, "second": search.late}
 
 
 def lattice(steps, side, seed):
@@ -441,6 +537,45 @@ def probe_merge_scenario():
     return "10-11 and 40-41 through x, y", code.config, model.syndrome_of(code.config, errors)
 
 
+def random_scenarios(count):
+    config, _, edge = lattice(((1, 0, 0), (0, 1, 0), (0, 0, 1)), 10, 41)
+    faults = sorted(edge.values())
+    found = []
+    for errors in (4, 12):
+        rng = random.Random(40 + errors)
+        windows = []
+        while len(windows) < count:
+            flipped = model.syndrome_of(config, rng.sample(faults, errors))
+            if flipped:
+                windows.append(flipped)
+        found.append((f"random, {errors} errors", config, windows))
+    return found
+
+
+def line_scenario():
+    code = cases.Code(random.Random(51))
+    errors, _ = cases.line_code(code, 100, 17)
+    flipped = model.syndrome_of(code.config, errors)
+    first = model.grow_window(code.config, 2, flipped, rule="revised")[0]
+    assert len(first.claimed) == 31 and first.closed_by == "rows", "line case no longer stops at 31 claims"
+    return "line of 17 errors", code.config, flipped
+
+
+def refused_probe_scenarios():
+    # Probe pairs of the limits case with the first cluster one row or two columns short of
+    # the limits, so that the probe's own search passes the lists before it is refused
+    found = []
+    for kind, fill, first in (("rows", 27, (31, 17)), ("columns", 35, (9, 43))):
+        code = cases.Code(random.Random(61))
+        errors, _ = cases.add_probe_pair(code, 100, fill, kind)
+        flipped = model.syndrome_of(code.config, errors)
+        clusters = model.grow_window(code.config, 2, flipped, rule="revised")
+        sizes = [(len(c.rows), len(c.columns)) for c in clusters]
+        assert sizes == [first, (4, 4)] and clusters[0].closed_by == "unfit", "probe pair sizes changed"
+        found.append((f"refused probe, {first[0]}x{first[1]}", code.config, flipped))
+    return found
+
+
 # TABLE
 
 def span(values):
@@ -448,6 +583,10 @@ def span(values):
     if low == high:
         return str(low)
     return f"{low}-{high} ({statistics.median(values):g})"
+
+
+def share(values):
+    return f"{sum(values)}/{len(values)}"
 
 
 def row(title, reach, rule, results):
@@ -462,8 +601,11 @@ def row(title, reach, rule, results):
     probes = span([c.probes for c in clusters]) if rule == "revised" else "-"
     lockstep = [span([t[key] for _, t, _, _ in results]) for key in ("steps", "d2f", "f2d", "rel", "passes", "cycles")]
     wavefront = [span([w[key] for _, _, w, _ in results]) for key in ("d2f", "f2d", "rel", "close", "cycles")]
-    planned = span([p for _, _, _, p in results]) if rule == "revised" else "-"
-    return [title, str(reach), rule, size, generations, probes] + lockstep + wavefront + [planned]
+    planned = ["-"] * 3
+    if rule == "revised":
+        planned = [span([p["cycles"] for _, _, _, p in results])]
+        planned += [share([p[key] for _, _, _, p in results]) for key in ("replay", "second")]
+    return [title, str(reach), rule, size, generations, probes] + lockstep + wavefront + planned
 
 
 def revised_both(config, reach, flipped):
@@ -480,14 +622,18 @@ def frozen_both(config, reach, flipped, rows_a_cycle):
 def main():
     groups = [""] * 6 + ["lockstep"] + [""] * 5 + ["wavefront"] + [""] * 4 + ["planned"]
     header = ["case", "R", "rule", "cluster", "gen", "probes", "steps", "d2f", "f2d", "rel", "pass", "cycles",
-              "d2f", "f2d", "rel", "close", "cycles", "cycles"]
+              "d2f", "f2d", "rel", "close", "cycles", "cycles", "replay", "second"]
     table = []
-    scenarios = [(title, config, [flipped]) for title, config, flipped in lattice_scenarios()]
-    scenarios += patch_scenarios(20)
+    scenarios = [(title, config, [flipped], (1, 2)) for title, config, flipped in lattice_scenarios()]
+    scenarios += [(title, config, flips, (1, 2)) for title, config, flips in patch_scenarios(20)]
     title, config, flipped = probe_merge_scenario()
-    scenarios.append((title, config, [flipped]))
-    for title, config, flips in scenarios:
-        for reach in (1, 2):
+    scenarios.append((title, config, [flipped], (1, 2)))
+    scenarios += [(title, config, flips, (1, 2)) for title, config, flips in random_scenarios(300)]
+    title, config, flipped = line_scenario()
+    scenarios.append((title, config, [flipped], (2,)))
+    scenarios += [(title, config, [flipped], (2,)) for title, config, flipped in refused_probe_scenarios()]
+    for title, config, flips, reaches in scenarios:
+        for reach in reaches:
             table.append(row(title, reach, "revised", [revised_both(config, reach, f) for f in flips]))
             if title.startswith("full patch") and reach == 2:
                 for rule, rows_a_cycle in (("frozen", False), ("frozen-1", True)):
@@ -511,8 +657,17 @@ def main():
     print("claim shortens spreads through words already read at no cost. Reliability reads (fault[0], one a")
     print("word) start once a fault is known within R layers, so rel counts words read for faults later left out")
     print(f"too. Cycles: the close, or {CLOSE} cycles after the last reliability read returns.")
-    print("Planned: the wavefront with claims as soon as found, one probe step when the cluster fits whole,")
-    print("and one lookup lane for detector-to-fault words with an unknown fault (one such word a cycle).")
+    print("Random: 10x10x10 cubic torus, 300 windows of 4 or 12 faults drawn uniformly, first cluster.")
+    print("Line: 17 errors, each three layers from the next (the first cluster stops at 31 claims). Refused")
+    print("probe: the limits case's probe pair, first cluster shown, then a 4x4 cluster not counted.")
+    print("Planned: the wavefront with claims as soon as found, and a probe that reads the rows at R while the")
+    print(f"cluster fits whole. A word with an unknown fault goes through one lookup lane of {LANE_PORTS} fault ports")
+    print(f"that inserts {INSERTS} new faults a cycle and holds until the word's new faults are in. A known word")
+    print("passes beside the lane. A row whose distance drops below R after its word was read is read again.")
+    print(f"The claim that passes {model.ROWS} stops the search, which is replayed by generations from the next")
+    print(f"cycle. A claim made while more than {model.ROWS} rows or {model.COLUMNS} columns lie within R adds a second pass")
+    print("from the final claims. A refused probe is searched and then dropped. Replay and second: clusters")
+    print("that took one, of the row's clusters.")
 
 
 if __name__ == "__main__":
