@@ -40,17 +40,24 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival core_clk]
 set budget 667
 
+# The spine stage registers that take the return and dispatch outputs are
+# clocked after the partition's mean arrival, by up to 58 ps at SS and 48 ps
+# at FF once the common clock path is credited (flat timing, run F1), and hold
+# inside a block reads 4 to 6 ps worse in flat timing than alone. Those outputs
+# therefore keep 64 ps of hold at the pin, given as a negative minimum delay.
+set hold_skew 64
+
 # DISPATCH
 set_input_delay {*}$outside -max $budget [get_ports {disp_valid disp_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {disp_ack disp_credit}]
-set_output_delay {*}$outside -min 0 [get_ports {disp_ack disp_credit}]
+set_output_delay {*}$outside -min -$hold_skew [get_ports {disp_ack disp_credit}]
 
 # RETURN
 set_input_delay {*}$outside -max $budget [get_ports ret_ready]
 set_input_delay {*}$outside -min 0 [get_ports ret_ready]
 set_output_delay {*}$outside -max $budget [get_ports {ret_valid ret_last ret_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {ret_valid ret_last ret_data[*]}]
+set_output_delay {*}$outside -min -$hold_skew [get_ports {ret_valid ret_last ret_data[*]}]
 
 # RESET
 set_input_delay {*}$outside -max $budget [get_ports rst_n]

@@ -6,9 +6,11 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Shift mode holds scan_en high, so every flop takes its SI input and every
-# clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# Shift has scan_en at 1, but it is left free here so that its paths from the
+# port to every SE pin and clock-gate test enable are timed at the shift
+# period. The SI paths and the clock through every gate are timed as with
+# scan_en at 1, and the D and SRAM paths that this also times are the
+# functional ones, held to 10 ns instead of 1.111 ns.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -236,7 +236,7 @@ With one M6 strap a net every 2.304 um and SRAM straps every 1.92 um, the V5 cut
 A resistor model of the bars, straps and cuts gives 8.8 mV (1.26%) for that grid, as sign-off measured in run S1.
 We halved both pitches.
 The M6 straps are one a net every 1.152 um (VDD and VSS on the two free tracks of every sixth triple), and the M5 pairs over the SRAMs are every 0.96 um.
-The model then gives at most 4.7 mV (0.67%, an estimate) at any phase of the straps against the SRAM, which leaves margin within the partition's 1%.
+The model then gives at most 4.7 mV (0.67%) at any phase of the straps against the SRAM, and sign-off measured 0.58% on both rails (run P3, an estimate like every figure that rests on SRAM power).
 The M6 straps take 2 of the 12 partition tracks in each 1.152 um, where routing used 0.13% of M6 in run P2, and the M5 straps over the SRAMs cross no cell rows.
 
 Budgets

@@ -169,10 +169,75 @@ proc report_critical_paths {file count args} {
   close $report
 }
 
-# Sorter cells keep two free sites on their right in every legalisation, so
-# the tie-break change finds room beside the compares that it widens.
+# LOCATION CLUSTERS
+# Items are {object x y}. They are cut in halves across their longer side
+# until each part holds at most limit items.
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc centre {items} {
+  set count [llength $items]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]
+  return [list $x $y]
+}
+
+# Paths from scan_en at the shift period, as the shift constraints time them.
+# The session stays in shift mode afterwards.
+proc report_scan_enable {sdc} {
+  unset_case_analysis [get_ports scan_en]
+  read_constraints $sdc
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $delay] 0]
+    puts [format "scan_en in shift, %s: slack %s ps, arrival %s ps at %s" $delay [ps [$path slack]] \
+      [ps [$path data_arrival_time]] [get_full_name [$path pin]]]
+  }
+}
+
+# LATE CHANGE ALLOWANCE
+# The tie-break change widens every sorter compare to the fault index. A trial
+# synthesis of the patched sorter added 2,976 cells, 336.4 um2 and 203.3 ps on
+# the compare paths at SS.
+set late_change_area 336.4
+set late_change_delay 203.3
+
+# Sorter cells keep free sites on their right in every legalisation, so the
+# change finds room beside the compares that it widens: the trial's area with
+# 10% for sizing, shared over the sorter's cells.
 proc keep_sorter_room {} {
-  set_placement_padding -right 2 -instances [get_cells u_sorter/*]
+  global late_change_area
+  set cells [get_cells u_sorter/*]
+  set site_area [expr {0.054 * 0.27}]
+  set sites [expr {int(ceil(1.1 * $late_change_area / $site_area / [llength $cells]))}]
+  set_placement_padding -right $sites -instances $cells
+  return $sites
+}
+
+# Paths from the compare inputs (entry registers and the loader's column
+# registers) to the rank, order and earlier registers are held to the period
+# less the change's delay, so the frozen database keeps that slack at SS. The
+# exception tightens the flow only, and the sign-off constraints keep the full
+# period.
+proc keep_sorter_slack {} {
+  global late_change_delay
+  set period [get_property [get_clocks core_clk] period]
+  set starts [get_cells {u_sorter/entry_fault[*]* u_sorter/entry_reliability[*]*
+    u_loader/column_a_fault[*]* u_loader/column_a_reliability[*]*
+    u_loader/column_b_fault[*]* u_loader/column_b_reliability[*]*}]
+  set ends [get_cells {u_sorter/entry_rank[*]* u_sorter/order_rank[*]* u_sorter/earlier_a[*]*
+    u_sorter/earlier_b[*]* u_sorter/order_fault[*]*}]
+  set_max_delay [expr {$period - $late_change_delay}] -from $starts -to $ends
+  group_path -name late_change -from $starts -to $ends
 }
 
 proc report_cell_mix {} {

@@ -7,6 +7,7 @@ read_corner_libraries {SS FF} $part_macros
 read_db $::env(IN_DB)
 read_constraints $::env(SDC)
 check_constraints
+keep_sorter_slack
 
 # The flow leaves scan_en free, as in placement.
 unset_case_analysis [get_ports scan_en]
@@ -122,6 +123,7 @@ detailed_placement
 # SE pin would need hold repair against a clock edge at 0.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+keep_sorter_slack
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 group_path -name scan_enable -from [get_ports scan_en]

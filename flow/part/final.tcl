@@ -15,6 +15,7 @@ foreach corner {SS FF} {
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+keep_sorter_slack
 set setup_margin 5
 set swapped 0
 for {set round 0} {$round < 20} {incr round} {
@@ -94,3 +95,5 @@ report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 > $out
 report_checks -path_delay min -digits 1 > $out_dir/6_final_hold.rpt
 report_critical_paths $out_dir/6_final_paths.rpt 5 -path_group core_clk
 puts [exec cat $out_dir/6_final_paths.rpt]
+report_critical_paths $out_dir/6_final_late_change.rpt 3 -path_group late_change
+puts [exec cat $out_dir/6_final_late_change.rpt]

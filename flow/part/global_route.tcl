@@ -7,6 +7,7 @@ read_corner_libraries {SS FF} $part_macros
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+keep_sorter_slack
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 group_path -name scan_enable -from [get_ports scan_en]

@@ -19,11 +19,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # SRAM GRID
-# The fakeram supplies are M4 bars across the whole macro. Dense M5 straps over
-# each SRAM reach every bar.
+# The fakeram supplies are M4 bars across the whole macro, each joined by one
+# V4 cut wherever an M5 strap crosses it. A pair every 0.96 um puts a strap of
+# each net within half a micrometre of any point on a bar, and gives every
+# M6 strap over the SRAM a V5 cut on each of them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $part_macros \
   -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.92 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
@@ -31,7 +33,7 @@ pdngen
 # M6 STRAPS AND SUPPLY PINS
 # Any M6 strap wider than one track covers or crowds the top's reserved track
 # beside it, so the straps are single minimum-width wires on the partition's
-# own tracks: VDD and VSS on the two free tracks of every twelfth triple. pdngen
+# own tracks: VDD and VSS on the two free tracks of every sixth triple. pdngen
 # neither snaps to this track grid nor builds vias onto 0.032 um straps, so the
 # straps, their VIA56 cuts to every M5 strap of the same net and the supply pins
 # are drawn here. The straps are the pins that the top joins from M7.
@@ -45,7 +47,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set half_width [expr {round(0.016 * $dbu)}]
 set via_reach [expr {round(0.027 * $dbu)}]
-set strap_pitch [expr {round(2.304 * $dbu)}]
+set strap_pitch [expr {round(1.152 * $dbu)}]
 
 foreach net_name {VDD VSS} track {0.080 0.144} {
   set net [$block findNet $net_name]
