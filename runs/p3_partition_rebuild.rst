@@ -117,3 +117,12 @@ What was not checked
 * The drop is an estimate, because it rests on the specification's SRAM power.
 * DRC ran on 36 of the 80 windows that sign-off samples.
 * The late-change room is kept by padding and by the flow's margin, and no ECO was placed into it.
+
+Sign-off run S3
+---------------
+
+The rebuilt partition was signed off with ``signoff run signoff/osd_part.toml --record -j 6`` at commit f06d635, after the two IR rows left the pending list.
+It ends in ``SIGNOFF PASS osd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and its figures are in ``runs/signoff.csv``::
+
+    figures: bench_solve_cycles=69 bench_back_to_back_cycles=79.3 synth_cells=17838 die_area_um2=7039.5
+      setup_slack_ns=0.00995 hold_slack_ns=0.008511 timed_endpoints=21051
