@@ -345,7 +345,7 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and its minimum length is 16 cycles.
-It reaches the partitions four cycles after the top's port (two registers at the top and two in the spine stages), so 16 cycles give every register at least 12 cycles in reset.
+It reaches the partitions four cycles after the top's port (two registers at the top, two spine stages), so 16 cycles give every register at least 12 cycles in reset.
 The longest pipeline that reset must clear is 6 registers deep.
 ``in_ready`` and ``out_valid`` are 0 while ``rst_n`` is 0 and for the 8 cycles after it rises, by which time every partition is out of reset.
 SRAM contents are not reset.

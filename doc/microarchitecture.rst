@@ -18,8 +18,7 @@ module                      contents
                             detector labels SRAM, touch detection
 ``osd_dispatcher``          partition choice, dispatch beats, credit and acknowledge tracking,
                             cluster table writes
-``osd_spine_stage``         the register stage beside one partition, both ways, and in an inner pair
-                            the path to the outer pair's stage
+``osd_spine_stage``         one register stage between the top and one partition, both ways
 ``osd_collector``           return arbitration, cluster table, window accounting, output beats
 ``osd_part``                partition
 ``osd_slot_loader``         dispatch capture, submatrix SRAMs, array load, acknowledge
@@ -149,7 +148,7 @@ signal                        width  use
 The collector allocates a window entry when the ingress passes a syndrome beat with ``syn_last`` and the grower takes it (``syn_valid & syn_ready & syn_last``), and reports ``window_free`` while fewer than four windows are allocated.
 A window stays allocated until its end beat leaves the port (``out_valid & out_ready & out_last``), and its table entry is cleared when the end beat enters the output register.
 
-Dispatcher to partitions, through one spine stage at the inner pairs and two at the outer pairs, each way:
+Dispatcher to partitions, through two spine stages each way:
 
 =====================  =========  ==================================================
 signal                 width      use
@@ -175,13 +174,13 @@ The dispatcher writes the cluster's word at its first beat, long before the clus
 The collector reads it at each cluster's first result beat to find the window.
 It gives its read the SRAM port and holds a waiting write in a two-entry buffer.
 
-Partitions to collector, through the same stages: ``ret_valid``, ``ret_ready``, ``ret_last`` (8 each) and ``ret_data`` (8 x 64).
+Partitions to collector, through two spine stages: ``ret_valid``, ``ret_ready``, ``ret_last`` (8 each) and ``ret_data`` (8 x 64).
 The collector takes one cluster's result beats from first to last, and then moves round robin to the next partition that has one.
 
 Revised grower
 --------------
 
-The grower revision in the plan changes these units. The spine stages are built, and the RTL still holds the frozen grower.
+The grower revision in the plan changes these units, and the RTL still holds the frozen ones.
 
 =========================  ==========================================================================
 unit                       revision
@@ -193,8 +192,9 @@ unit                       revision
 ``osd_row_list``           32 entries with distance and bitmap, 6 lookup ports, a word-known flag
                            from the bitmap's set bits against the word's fault count
 ``osd_syndrome_register``  two detector ports for new rows, no claim-only search
-``osd_spine_stage``        one stage beside each partition, chained north and south from the
-                           dispatcher on each side (built)
+``osd_spine_stage``        one stage a pair: dispatch bus with a valid for each partition, both
+                           partitions' acknowledge, credit and reset, and the return slices of its
+                           own pair and of the pair beyond it
 =========================  ==========================================================================
 
 Growth per layer is counted in the lists, so a cluster that fits whole is copied to the dispatch buffer without a second pass.

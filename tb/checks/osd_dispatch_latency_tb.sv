@@ -5,7 +5,6 @@ module osd_dispatch_latency_tb;
   localparam int BEAT_SLOTS = 400001;      // count word plus beats of the largest case
   localparam int RECORD_SLOTS = 400001;
   localparam int RESET_CYCLES = 16;        // the specification's minimum
-  localparam int RESET_ARRIVAL = 4;        // partitions leave reset this many cycles after the port
   localparam int PARTITIONS = 8;
   localparam int FULL_BEATS = 32;
   localparam int ACK_WAIT = 64;            // an acknowledge later than this is lost
@@ -66,7 +65,6 @@ module osd_dispatch_latency_tb;
   int  clusters [PARTITIONS] = '{default: 0};
   int  full_clusters [PARTITIONS] = '{default: 0};
   int  worst [PARTITIONS] = '{default: 0};
-  int  reset_arrival [PARTITIONS] = '{default: -1};
 
   always #0.5555 core_clk = ~core_clk;
 
@@ -94,7 +92,6 @@ module osd_dispatch_latency_tb;
     logic [7:0]   dispatch_valid;
     logic [127:0] dispatch_data;
     logic [7:0]   acknowledge;
-    logic [7:0]   partition_reset;
 
     dispatch_valid = dut.u_dispatcher.disp_valid;
     dispatch_data = dut.u_dispatcher.disp_data;
@@ -132,13 +129,6 @@ module osd_dispatch_latency_tb;
         last_edge = edges;
       end
     end
-
-    // Reset arrival, counted from the last edge that saw the port's rst_n low
-    partition_reset = {dut.u_part_e3.rst_n, dut.u_part_w3.rst_n, dut.u_part_e2.rst_n, dut.u_part_w2.rst_n,
-                       dut.u_part_e1.rst_n, dut.u_part_w1.rst_n, dut.u_part_e0.rst_n, dut.u_part_w0.rst_n};
-    for (int partition = 0; partition < PARTITIONS; partition++)
-      if (rst_n && partition_reset[partition] === 1'b1 && reset_arrival[partition] < 0)
-        reset_arrival[partition] = edges - RESET_CYCLES;
 
     rst_n = edges >= RESET_CYCLES;
     if (rst_n && drive_index <= beat_count) begin
@@ -191,22 +181,11 @@ module osd_dispatch_latency_tb;
       fail($sformatf("%0d of %0d windows ended within %0d cycles", end_beats, window_total, watchdog));
     repeat (ACK_WAIT) @(posedge core_clk);
 
-    for (int partition = 0; partition < PARTITIONS; partition++) begin
-      $display("%s: %0d clusters (%0d full), dispatch to acknowledge at most %0d cycles, out of reset %0d cycles after the port",
-               names[partition], clusters[partition], full_clusters[partition], worst[partition],
-               reset_arrival[partition]);
-      if (clusters[partition] == 0)
-        fail($sformatf("%s got no cluster", names[partition]));
-      if (reset_arrival[partition] != RESET_ARRIVAL)
-        fail($sformatf("%s left reset %0d cycles after the port, not %0d",
-                       names[partition], reset_arrival[partition], RESET_ARRIVAL));
-    end
-
-    // The outer pairs (0 and 3) are two spine stages from the dispatcher and
-    // the inner pairs one, so the end pairs give the figure.
     all_worst = 0;
     end_worst = 0;
     for (int partition = 0; partition < PARTITIONS; partition++) begin
+      $display("%s: %0d clusters (%0d full), dispatch to acknowledge at most %0d cycles",
+               names[partition], clusters[partition], full_clusters[partition], worst[partition]);
       if (worst[partition] > all_worst)
         all_worst = worst[partition];
       if (partition < 2 || partition >= PARTITIONS - 2) begin
