@@ -3,7 +3,7 @@ B5: three attempts at the grower revision
 
 The grower revision (plan, section Grower revision) was built twice after the plan's two reviews, and each build was measured against the frozen grower.
 Both builds are kept on branches of this repository and not merged: ``rework`` at b7b8f3e (second attempt) and ``rework2`` at 97bb74f (third attempt).
-The frozen grower stays in the design, with the shared spine stages of commit fae801a.
+The frozen grower stays in the design. The shared spine stages were merged (fae801a) and taken out again (eb463d4), because the top's mutant draw with them caught 24 of 30 and the bench needs tests for their survivors first; they stay on branch ``rework``.
 
 ==========================  ===================  =======================  ==========================
 figure                      first: frozen        second: wavefront        third: search by levels
