@@ -7,18 +7,18 @@ The block is two levels: a top spine (`osd_top`) with ten SRAMs, and a partition
 
 ![Routed partition](runs/osd_part_route.png)
 
-The picture is the routed partition of run P2 (red: elimination array, blue: sorter, green: slot loader, orange: solution and return; purple: partition-level logic, olive lines: M6 supply straps, black: the pins on the spine-facing edge, dark blocks: the four slot SRAMs).
+The picture is the routed partition of run P3 (red: elimination array, blue: sorter, green: slot loader, orange: solution and return; purple: partition-level logic, olive lines: M6 supply straps, black: the pins on the spine-facing edge, dark blocks: the four slot SRAMs).
 The top's layout after its detailed route is in `runs/osd_top_route.png`.
 
 ## Status
 
 The design is **not signed off**.
 
-* The partition is routed to GDS with its hand-off views, and its sign-off run S1 is OPEN: 26 checks pass, and only static IR drop (1.26% against its 1% share) is open.
-* The top is routed to GDS, but its detailed route ran two iterations only and left 23,852 router violations (run T2). Its timing is not closed, and its sign-off run S2 fails on routing, DRC, LVS shorts, slack, electrical, clocks and IR drop, as `signoff/pending` lists, while bench, coverage, mutants, equivalence and gate-level simulation pass.
-* The top misses its throughput goal and is far over its cell estimate.
-* Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the design, and stand as failing runs of `make review-cases`.
-* The ECO has not been run.
+* The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
+* The top is routed to GDS only in run T2, whose detailed route ran two iterations and left 23,852 router violations. Its sign-off run S2 fails on routing, DRC, LVS shorts, slack, electrical, clocks and IR drop, as `signoff/pending` lists, while bench, coverage, mutants, equivalence and gate-level simulation pass. It was not laid out again in this pass.
+* The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
+* Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
+* The late change's ECO has its patch, a trial synthesis (run E0) and its flow scripts, and it has not been signed off.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -28,6 +28,7 @@ The RTL was frozen at commit 6ee4c97, whose RTL is that of commit 8b876b6, and b
 From then on an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 One change has been made since, for two failing own tests: the output register's `out_last` is reset, and a window stays open until its end beat leaves the port (commit b4523da, merged as c3dff39).
 The top's layout of run T2 predates that change, so the next pass rebuilds the top from synthesis.
+The grower revision and the shared spine stages are RTL changes after freeze that have not landed (branches `rework` and `rework2`, run B5); the freeze is declared again when one does.
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
 
@@ -35,26 +36,29 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| `core_clk` setup at SS, partition | 1.111 ns, 5% OCV, 35 ps uncertainty | +11.96 ps, every mode and corner passes | S1, 6ee4c97 |
-| hold at FF, partition | 8 ps uncertainty | +5.81 ps | S1, 6ee4c97 |
+| `core_clk` setup at SS, partition | 1.111 ns, 5% OCV, 35 ps uncertainty | +9.95 ps, every mode and corner passes | S3, f06d635 |
+| hold at FF, partition | 8 ps uncertainty | +8.51 ps, with 64 ps kept at the outputs for the skew between the two trees | S3, f06d635 |
 | `core_clk` setup and hold, top | as above | **setup -208 ps** at SS, **hold -90 ps** at SS and -82 ps at FF | S2, 13d8693 |
 | flat timing, both levels | setup and hold, every mode, SS and FF | **setup -207 ps** (func, SS), **hold -100 ps** (func, SS); across the partition boundary setup at least +431 ps, hold -3.5 ps (SS) and -9.6 ps (FF) | F1, 13d8693 |
-| partition utilization | 48% after scan | 48.8% placed, 54.8% routed | P1, P2 |
-| partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,200 routed, 17,838 synthesized | P2 |
+| partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 |
+| partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 |
 | top cells | about 16,000 (limit 32,000) | **72,426** synthesized, 100,778 after the clock tree | T1, T2 |
-| SLVT share | at most 28% of cells | 10.3% partition routed, 16.9% top placed | P2, T2 |
-| throughput, `bench_clusters_per_kcycle` | at least 24 | **17.2** (`test=workload`) | B1, 8257ca1 |
-| partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S1, `make solve-time` |
-| partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S1, `make solve-time` |
+| SLVT share | at most 28% of cells | 10.3% partition routed, 15.2% top routed | P3, T2, `make vt-mix` |
+| throughput, `bench_clusters_per_kcycle` | at least 24 | **17.2** (`test=workload`); 24.0 and 2.2 in the two revised builds, which miss timing or the rate | B1, B5 |
+| partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3, `make solve-time` |
+| partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3, `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1, `make dispatch-latency` |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | S1 |
+| mutants, partition | 26 of 30 and 14 of 20 | passes | S3 |
 | mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | B4 |
-| coverage, lines and branches | at least 90% | partition 100% and 100%, top 100% and 99.4% | S1, B4 |
+| coverage, lines and branches | at least 90% | partition passes (S3), top 100% and 99.4% (B4) | S3, B4 |
 | scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2, T2, C1, F1 |
 | reset | no control output unknown after reset | all known at both levels (four-state Icarus) | C1 |
-| static IR drop | 1% partition, 2% top | **1.26%** partition, **3.17%** top (both estimates) | S1, S2 |
-| plain channels | at most 10 um | 4.32 um between pairs, 5.184 um partition to spine | T2 |
+| static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, **3.17%** top (estimates); added **3.70%** (VDD) and **3.74%** (VSS) by `make ir-sum` | S3, S2 |
+| plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T2, `make utilization` |
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.447 ns** from the pin, +0.275 ns from the mean register arrival | T2, `make latency-top` |
+| clock insertion, top | at most 0.45 ns at SS | **0.66 to 0.86 ns** | T2, `make clock-insertion` |
+| die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 |
+| growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
@@ -90,7 +94,7 @@ The whole sign-off, which takes hours:
 
     make signoff
 
-It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, dispatch latency, solve time), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
+It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share and clock insertion), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
 `TOP_ROUTE_ITERATIONS` limits the top's detailed route (the router's default is 64).
 
 Other targets: `place-part`, `route-part`, `gds-part`, `views-part`, `check-floorplan`, `test-check-floorplan`, `synth-top`, `place-top`, `cts-top`, `route-top`, `gds-top`, and a `test-` target for each own check, which feeds it a damaged input that it must reject.
