@@ -22,7 +22,7 @@ define stage
 	echo "$(notdir $(1)) $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee -a $(dir $(1))runtime.txt
 endef
 
-.PHONY: all synth-part floorplan-part scan-part pdn-part global-place-part place-part image-part \
+.PHONY: all synth-part floorplan-part scan-part pdn-part global-place-part place-part image-part image-route-part \
         check-floorplan test-check-floorplan synth-top floorplan-top ci-flow ci clean
 
 all: place-part
@@ -65,6 +65,13 @@ image-part: $(PART)/3_place.png
 $(PART)/3_place.png: $(PART)/3_place.odb scripts/layout_image.tcl scripts/layout_image.py
 	env IMAGE_DB=$< IMAGE_BOXES=$(PART)/3_place.boxes $(OPENROAD) scripts/layout_image.tcl > /dev/null
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(PART)/3_place.boxes -rd png=$@ -rd width=640
+
+# Routed partition, the picture in the README (runs/osd_part_route.png).
+image-route-part: $(PART)/6_final.png
+
+$(PART)/6_final.png: $(PART)/6_final.odb scripts/layout_image.tcl scripts/layout_image.py
+	env IMAGE_DB=$< IMAGE_BOXES=$(PART)/6_final.boxes $(OPENROAD) scripts/layout_image.tcl > /dev/null
+	klayout -zz -r scripts/layout_image.py -rd boxes=$(PART)/6_final.boxes -rd png=$@ -rd width=640
 
 # PARTITION CHAINS, TREE AND ROUTE
 .PHONY: stitch-part cts-part global-route-part route-part final-part gds-part views-part check-route-part
@@ -549,7 +556,7 @@ FLAT_RUN = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT)/$(1)_$(2).rpt
 flat-timing:
 	@mkdir -p $(FLAT)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
-	  $(call FLAT_RUN,$$mode,$$corner,0) > $(FLAT)/$${mode}_$${corner}.log 2>&1 || failed=1; \
+	  $(call FLAT_RUN,$${mode},$${corner},0) > $(FLAT)/$${mode}_$${corner}.log 2>&1 || failed=1; \
 	  grep -h "flat timing" $(FLAT)/$${mode}_$${corner}.log || { tail -n 5 $(FLAT)/$${mode}_$${corner}.log; failed=1; }; \
 	done; done; exit $$failed
 

@@ -34,3 +34,24 @@ The models now give every flop 50 ps from clock to output.
 ``make test-flat-timing`` runs the check at func and SS with a required slack of 1,111 ps, and it fails as it must::
 
     PASS test-flat-timing: the margin of 1,111 ps failed
+
+Run F2: the rebuilt partition in the routed top of run T2
+---------------------------------------------------------
+
+``make flat-timing`` was run again with the partition of run P3 (its netlist and SPEF in every instance) inside the routed top of run T2.
+The top's own paths miss as before, and the boundary now holds in every mode and corner:
+
+=========================  ==============  ==============  ==============  ==============
+paths, worst slack (ps)    func, SS        func, FF        shift, SS       shift, FF
+=========================  ==============  ==============  ==============  ==============
+setup, all                 -207.6          \-              +2,228.7        +3,343.7
+hold, all                  -97.6           \-              -142.1          -95.9
+hold, into partitions      +117.6          +38.8           +117.6          +38.8
+hold, out of partitions    +37.7           +19.3           +37.7           +19.3
+setup, into partitions     +440.5          +663.6          +9,329.5        +9,552.6
+setup, out of partitions   +582.1          +793.7          +9,471.1        +9,682.7
+=========================  ==============  ==============  ==============  ==============
+
+Hold out of the partitions went from -3.5 ps (SS) and -9.6 ps (FF) to +37.7 and +19.3, with the partition's 64 ps minimum output budget.
+Shift hold at the top is worse than in run F1 (-142 ps at SS), because the shift constraints now leave ``scan_en`` free and the top of run T2 was repaired with it held at 1.
+The first attempt of this run wrote every mode's report to one file, because the make target passed the shell's loop variables unbraced; the target was fixed before the figures above were taken.

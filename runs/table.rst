@@ -30,4 +30,5 @@ B5   osd_top   b7b8f3e,  RTL benches,    \-        \-        \-         \-      
                97bb74f   synthesis                                                          cells
 P3   osd_part  f06d635   GDS, views      +10.0     0         +8.5       0         0       3,387 um2, 54.5%     ``p3_partition_rebuild.rst``
 S3   osd_part  f06d635   sign-off PASS   +9.95     0         +8.51      \-        0       3,387 um2 of cells   ``p3_partition_rebuild.rst``
+F2   both      3ee90a3   flat timing     -207.6    -13,476   -97.6      \-        \-      \-                   ``f1_flat_timing.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
