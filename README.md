@@ -39,7 +39,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | `core_clk` setup at SS, partition | 1.111 ns, 5% OCV, 35 ps uncertainty | +9.95 ps, every mode and corner passes | S3, f06d635 |
 | hold at FF, partition | 8 ps uncertainty | +8.51 ps, with 64 ps kept at the outputs for the skew between the two trees | S3, f06d635 |
 | `core_clk` setup and hold, top | as above | **setup -208 ps** at SS, **hold -90 ps** at SS and -82 ps at FF | S2, 13d8693 |
-| flat timing, both levels | setup and hold, every mode, SS and FF | **setup -207 ps** (func, SS), **hold -100 ps** (func, SS); across the partition boundary setup at least +431 ps, hold -3.5 ps (SS) and -9.6 ps (FF) | F1, 13d8693 |
+| flat timing, both levels | setup and hold, every mode, SS and FF | **setup -208 ps** (func, SS), **hold -98 ps** (func, SS), **-142 ps** (shift, SS), all on the top's own paths; across the partition boundary setup at least +440 ps, hold out of the partitions +37.7 ps (SS) and +19.3 ps (FF) | F2, 3ee90a3 |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 |
 | top cells | about 16,000 (limit 32,000) | **72,426** synthesized, 100,778 after the clock tree | T1, T2 |
