@@ -584,6 +584,229 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# ECO
+# The tie-break change is a patch that is applied to a copy of the partition
+# RTL, so the frozen RTL and scripts still rebuild the frozen database. Any
+# offset or fuzz counts as a failure to apply.
+ECO_PATCH := eco/osd_sorter_tie_break.patch
+ECO_RTL := build/eco_rtl
+ECO_PART := build/osd_part_eco
+ECO_PART_COPY := $(addprefix $(ECO_RTL)/,$(sort $(wildcard rtl/part/*.sv)))
+ECO_PART_RTL := $(COMMON_RTL) $(ECO_PART_COPY)
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO_RTL)/READY
+
+$(ECO_RTL)/READY: $(ECO_PATCH) $(PART_RTL)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)/rtl
+	cp -r rtl/part $(ECO_RTL)/rtl/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_RTL) < $(ECO_PATCH) \
+	  > $(ECO_RTL)/patch.log 2>&1 || { cat $(ECO_RTL)/patch.log; exit 1; }
+	@! grep -i "hunk\|offset\|fuzz" $(ECO_RTL)/patch.log || { echo "FAIL eco-rtl: $(ECO_PATCH) does not apply cleanly"; exit 1; }
+	@cat $(ECO_RTL)/patch.log
+	touch $@
+
+eco-synth: $(ECO_PART)/synth.v
+
+$(ECO_PART)/synth.v: flow/synth.tcl flow/common.tcl $(ECO_RTL)/READY
+	$(call stage,$(ECO_PART)/1_synth,env DESIGN=osd_part OUT_DIR=$(ECO_PART) PERIOD_PS=$(PERIOD_PS) \
+	  KEEP="$(PART_UNITS)" BLACKBOX="" RTL="$(ECO_PART_RTL)" $(YOSYS) -c flow/synth.tcl)
+	@cat $(ECO_PART)/synth_cells.rpt
+
+# ECO ON THE CLOSED DATABASE
+# The patch is the patched netlist's logic that the closed database lacks,
+# found by structure between the database's own synthesis and the new one,
+# with registers as cut points. ECO_IN_DB may name another closed database of
+# the same partition, with its synthesized netlist beside it.
+ECO_IN_DB ?= $(PART)/6_final.odb
+ECO_IN_SYNTH ?= $(dir $(ECO_IN_DB))synth.v
+ECO_ENV = OUT_DIR=$(ECO_PART) THREADS=$(THREADS) SDC=$(PART_SDC)
+ECO_ROUTE = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ DRC_REPORT=$(basename $@)_drc.rpt \
+  $(OPENROAD) flow/eco/route.tcl); grep -E "DRT-0199|Number of violations" $(basename $@).log | tail -n 2
+ECO_LIBERTY = $(addprefix $(PLATFORM)/lib/NLDM/,$(foreach vt,LVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz))
+
+.PHONY: eco-patch eco-route eco-part eco-views eco-gds
+
+eco-patch: $(ECO_PART)/1_patch.odb
+eco-route: $(ECO_PART)/4_route.odb
+
+$(ECO_PART)/frozen.json: $(ECO_IN_SYNTH) flow/eco/netlist_json.tcl
+	@mkdir -p $(ECO_PART)
+	env NETLIST=$< OUT_JSON=$@ $(YOSYS) -c flow/eco/netlist_json.tcl
+
+$(ECO_PART)/patched.json: $(ECO_PART)/synth.v flow/eco/netlist_json.tcl
+	env NETLIST=$< OUT_JSON=$@ $(YOSYS) -c flow/eco/netlist_json.tcl
+
+$(ECO_PART)/patch.tcl: $(ECO_PART)/frozen.json $(ECO_PART)/patched.json flow/eco/netlist_patch.py
+	python3 flow/eco/netlist_patch.py --frozen $(ECO_PART)/frozen.json --patched $(ECO_PART)/patched.json \
+	  --unit u_sorter --liberty $(ECO_LIBERTY) --out $@ --report $(ECO_PART)/patch.rpt
+
+$(ECO_PART)/1_patch.odb: $(ECO_IN_DB) $(ECO_PART)/patch.tcl flow/eco/patch.tcl flow/eco/state.tcl flow/common.tcl \
+  $(PART_SDC)
+	$(call stage,$(ECO_PART)/1_patch,env $(ECO_ENV) IN_DB=$(ECO_IN_DB) PATCH=$(ECO_PART)/patch.tcl \
+	  START_STATE=$(ECO_PART)/start.state OUT_DB=$@ $(OPENROAD) flow/eco/patch.tcl)
+	@grep -E "^(patch:|Design area|cells|worst|tns)" $(ECO_PART)/1_patch.log
+
+# The patch is routed in detail, repaired on its extracted parasitics, and
+# the repair's changes are routed in turn.
+$(ECO_PART)/2_route.odb: $(ECO_PART)/1_patch.odb flow/eco/route.tcl
+	$(ECO_ROUTE)
+
+$(ECO_PART)/3_repair.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/eco/repair.tcl flow/eco/state.tcl \
+  $(PART_SDC)
+	$(call stage,$(ECO_PART)/3_repair,env $(ECO_ENV) IN_DB=$< SPEF=$(ECO_PART)/2_route.spef \
+	  ROUND_STATE=$(ECO_PART)/3_repair.state OUT_DB=$@ $(OPENROAD) flow/eco/repair.tcl)
+	@grep -E "^(eco:|Design area|cells|worst|tns)" $(ECO_PART)/3_repair.log
+
+$(ECO_PART)/4_route.odb: $(ECO_PART)/3_repair.odb flow/eco/route.tcl
+	$(ECO_ROUTE)
+
+$(ECO_PART)/%_route.spef: $(ECO_PART)/%_route.odb flow/part/route_extract.tcl
+	$(call stage,$(ECO_PART)/$*_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+
+# Setup and hold of a routed stage at SS and FF, for example
+# make eco-timing ECO_STAGE=2_route.
+ECO_STAGE ?= 4_route
+
+.PHONY: eco-timing
+
+eco-timing: $(ECO_PART)/$(ECO_STAGE).spef flow/eco/check_timing.tcl
+	env IN_DB=$(ECO_PART)/$(ECO_STAGE).odb SPEF=$< SDC=$(PART_SDC) THREADS=$(THREADS) \
+	  REPORT=$(ECO_PART)/$(ECO_STAGE)_timing.rpt $(OPENROAD) -log $(ECO_PART)/$(ECO_STAGE)_timing.log \
+	  flow/eco/check_timing.tcl > /dev/null
+	@cat $(ECO_PART)/$(ECO_STAGE)_timing.rpt
+
+# The final stage fills, frees the reserved tracks and writes the hand-off
+# files, and the floorplan check holds the result to its targets.
+$(ECO_PART)/6_final.odb: $(ECO_PART)/4_route.odb flow/eco/final.tcl scripts/check_floorplan.tcl $(PART_SDC)
+	$(call stage,$(ECO_PART)/6_final,env $(ECO_ENV) IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/eco/final.tcl)
+	@grep -E "^(Design area|cells|worst|tns)" $(ECO_PART)/6_final.log
+	env CHECK_DB=$@ $(OPENROAD) -log $(ECO_PART)/check_route.log scripts/check_floorplan.tcl > /dev/null || \
+	  { grep "^FAIL" $(ECO_PART)/check_route.log; exit 1; }
+
+# Cells added, removed, resized and moved, and nets rerouted, against the
+# closed database.
+$(ECO_PART)/eco_changes.rpt: $(ECO_PART)/6_final.odb flow/eco/report.tcl
+	env IN_DB=$< START_STATE=$(ECO_PART)/start.state FINAL_STATE=$(ECO_PART)/final.state REPORT=$@ \
+	  $(OPENROAD) -log $(ECO_PART)/eco_changes.log flow/eco/report.tcl > /dev/null
+
+eco-part: $(ECO_PART)/6_final.odb $(ECO_PART)/eco_changes.rpt
+	@head -n 7 $(ECO_PART)/eco_changes.rpt
+
+# ECO VIEWS
+ECO_VIEW_DIR := $(ECO_PART)/views
+
+$(ECO_VIEW_DIR)/osd_part_%.lib: $(ECO_PART)/6_final.odb flow/part/timing_view.tcl $(PART_SDC)
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(call stage,$(ECO_PART)/7_view_$*,env IN_DB=$< SPEF=$(ECO_PART)/6_final.spef SDC=$(PART_SDC) \
+	  VIEW_CORNER=$* OUT_LIB=$@ $(OPENROAD) flow/part/timing_view.tcl)
+
+$(ECO_VIEW_DIR)/osd_part.lef: $(ECO_PART)/6_final.odb flow/part/abstract.tcl
+	@mkdir -p $(ECO_VIEW_DIR)
+	$(call stage,$(ECO_PART)/7_abstract,env IN_DB=$< OUT_LEF=$@ OUT_PINS=$(ECO_VIEW_DIR)/osd_part_pins.txt \
+	  $(OPENROAD) flow/part/abstract.tcl)
+
+$(ECO_VIEW_DIR)/READY: $(ECO_VIEW_DIR)/osd_part.lef $(ECO_VIEW_DIR)/osd_part_ss.lib \
+  $(ECO_VIEW_DIR)/osd_part_tt.lib $(ECO_VIEW_DIR)/osd_part_ff.lib
+	touch $@
+
+eco-views: $(ECO_VIEW_DIR)/READY
+
+eco-gds: $(ECO_PART)/6_final.gds
+
+$(ECO_PART)/6_final.gds: $(ECO_PART)/6_final.odb scripts/check_gds_vias.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_PART)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(ECO_PART)
+	$(call stage,$(ECO_PART)/6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=osd_part \
+	  -rd in_def=$(ECO_PART)/6_final.def -rd in_files="$(PART_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(ECO_PART)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	klayout -zz -r scripts/check_gds_vias.py -rd gds=$@
+
+# The top keeps its routed layout, whose GDS merges the ECO partition's.
+ECO_TOP := build/osd_top_eco
+
+.PHONY: eco-top-gds
+
+eco-top-gds: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.gds: $(TOP)/6_final.odb flow/top/stream.py $(ECO_PART)/6_final.gds $(ECO_VIEW_DIR)/READY
+	$(call stage,$(ECO_TOP)/6_gds,klayout -zz -r flow/top/stream.py -rd def_file=$(TOP)/6_final.def \
+	  -rd gds_file=$@ -rd partition_gds=$(ECO_PART)/6_final.gds -rd partition_lef=$(ECO_VIEW_DIR)/osd_part.lef \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7)
+
+# ECO BENCH
+# The partition bench on the patched RTL, with every run of the ECO's design
+# file: those of the frozen design and the tie-heavy case. A run passes when
+# its last line is BENCH PASS.
+ECO_BENCH := build/eco_bench
+ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
+  for run in json.load(open("designs/osd_part_eco.json"))["bench"]["plusargs"]))')
+BENCH_VERDICT = [ "$$(grep -v '^\(- \|$$\)' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $(1)
+
+.PHONY: eco-bench test-eco-bench
+
+$(ECO_BENCH)/%/osd_part_tb: tb/osd_part_tb.sv $(GATE_MODEL) $(SRAM_MODELS) $(ECO_RTL)/READY $(PART_RTL)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --top-module osd_part_tb --Mdir $(dir $@) -o osd_part_tb $(GATE_MODEL) $(SRAM_MODELS) \
+	  $(if $(filter patched,$*),$(ECO_PART_RTL),$(PART_RTL)) tb/osd_part_tb.sv \
+	  > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+eco-bench: $(ECO_BENCH)/patched/osd_part_tb
+	@failed=0; for run in $(ECO_BENCH_RUNS); do \
+	  log=$(ECO_BENCH)/patched/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	  $< $$(echo $$run | tr ',' ' ') +period_ns=1.111 > $$log 2>&1; \
+	  if $(call BENCH_VERDICT,$$log); then echo "$$run: PASS"; \
+	  else echo "$$run: FAIL, see $$log"; grep -h "^BENCH FAIL" $$log | cut -c 1-200; failed=1; fi; \
+	done; exit $$failed
+
+# The frozen RTL keeps ties in arrival order, so the tie-heavy case must fail
+# on it with a mismatch of the returned faults.
+test-eco-bench: $(ECO_BENCH)/frozen/osd_part_tb
+	@$< +test=random +case=ties +period_ns=1.111 > $(ECO_BENCH)/frozen/ties.log 2>&1; \
+	if $(call BENCH_VERDICT,$(ECO_BENCH)/frozen/ties.log); then \
+	  echo "test-eco-bench: the frozen RTL passed the tie-heavy case"; exit 1; fi; \
+	grep -h "^BENCH FAIL" $(ECO_BENCH)/frozen/ties.log | cut -c 1-200; \
+	grep -q "^BENCH FAIL.*expected but not returned\|^BENCH FAIL.*returned but not expected" $(ECO_BENCH)/frozen/ties.log \
+	  && echo "PASS test-eco-bench: the frozen RTL fails the tie-heavy case on a returned fault"
+
+# The same runs on the ECO partition's routed netlist, with the kit's cell
+# models.
+.PHONY: eco-bench-netlist
+
+$(ECO_BENCH)/netlist/osd_part_tb: tb/osd_part_tb.sv $(SIM_CELLS) $(SRAM_MODELS) $(ECO_PART)/6_final.odb
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --top-module osd_part_tb --Mdir $(dir $@) -o osd_part_tb $(SIM_CELLS) $(SRAM_MODELS) \
+	  $(ECO_PART)/6_final.v tb/osd_part_tb.sv > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+eco-bench-netlist: $(ECO_BENCH)/netlist/osd_part_tb
+	@failed=0; for run in $(ECO_BENCH_RUNS); do \
+	  log=$(ECO_BENCH)/netlist/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	  $< $$(echo $$run | tr ',' ' ') +period_ns=1.111 > $$log 2>&1; \
+	  if $(call BENCH_VERDICT,$$log); then echo "$$run: PASS"; \
+	  else echo "$$run: FAIL, see $$log"; grep -h "^BENCH FAIL" $$log | cut -c 1-200; failed=1; fi; \
+	done; exit $$failed
+
+# The top bench takes the tie-heavy case of the top as a random run, with the
+# patched partition RTL.
+ECO_TOP_RTL := $(ECO_PART_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+.PHONY: eco-bench-top
+
+$(ECO_BENCH)/top/osd_top_tb: tb/osd_top_tb.sv $(GATE_MODEL) $(SRAM_MODELS) $(ECO_RTL)/READY $(TOP_RTL)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --top-module osd_top_tb --Mdir $(dir $@) -o osd_top_tb $(GATE_MODEL) $(SRAM_MODELS) \
+	  $(ECO_TOP_RTL) tb/osd_top_tb.sv > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
+
+eco-bench-top: $(ECO_BENCH)/top/osd_top_tb
+	@$< +test=random +case=ties +period_ns=1.111 > $(ECO_BENCH)/top/ties.log 2>&1; \
+	if $(call BENCH_VERDICT,$(ECO_BENCH)/top/ties.log); then echo "+test=random,+case=ties: PASS"; \
+	else echo "+test=random,+case=ties: FAIL, see $(ECO_BENCH)/top/ties.log"; \
+	  grep -h "^BENCH FAIL" $(ECO_BENCH)/top/ties.log | cut -c 1-200; exit 1; fi
+
 # CI
 # The partition through placement and its repair. The stages stop on an SDC
 # name that matches nothing, an unconstrained endpoint, an unconnected supply

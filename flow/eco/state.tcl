@@ -1,0 +1,121 @@
+# DATABASE STATE
+# One line a cell (master, place, orientation) and one a signal net (its pins
+# and the size of its routing), so that two databases can be compared.
+proc write_state {file_name} {
+  set block [ord::get_db_block]
+  set file [open $file_name w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts $file [list inst [$inst getName] $master $x $y [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set wire [$net getWire]
+    set routing none
+    if {$wire ne "NULL"} {
+      set routing [list [$wire length] [$wire getLength]]
+    }
+    puts $file [list net [$net getName] [lsort $pins] $routing]
+  }
+  close $file
+}
+
+proc read_state {file_name} {
+  set state [dict create inst {} net {}]
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    set kind [lindex $line 0]
+    dict set state $kind [lindex $line 1] [lrange $line 2 end]
+  }
+  close $file
+  return $state
+}
+
+# LEGALIZATION
+# Cells that are in the start state with the same master are locked, so that
+# only new and resized cells move.
+proc legalize_changed {start} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start inst $name] && [lindex [dict get $start inst $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {60 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# CHANGED NETS
+# Nets whose pins, or the cells on them, changed since the start state.
+proc changed_nets {start} {
+  set block [ord::get_db_block]
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start inst $name]} {
+      dict set changed_insts $name 1
+      continue
+    }
+    lassign [dict get $start inst $name] master x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$master ne [[$inst getMaster] getName] || $x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} {
+      dict set changed_insts $name 1
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      lappend pins $name/[[$iterm getMTerm] getName]
+      if {[dict exists $changed_insts $name]} {
+        set touched 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set name [$net getName]
+    if {$touched || ![dict exists $start net $name] || [lindex [dict get $start net $name] 0] ne [lsort $pins]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# A changed net loses its wires and is routed again. Every other net keeps
+# its routing.
+proc release_changed_nets {start} {
+  set nets [changed_nets $start]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $nets] nets to route"
+}
