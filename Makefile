@@ -263,6 +263,7 @@ REVIEW_RUNS := review_oversized review_touching
 .PHONY: review-cases
 
 $(REVIEW)/review/osd_top_tb: $(TOP_RTL) tb/osd_top_tb.sv $(wildcard tb/models/*.v)
+	@mkdir -p $(REVIEW)
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --top-module osd_top_tb \
 	  --Mdir $(REVIEW)/review -o osd_top_tb $(wildcard tb/models/*.v) $(TOP_RTL) tb/osd_top_tb.sv \
@@ -807,6 +808,18 @@ eco-bench-top: $(ECO_BENCH)/top/osd_top_tb
 	else echo "+test=random,+case=ties: FAIL, see $(ECO_BENCH)/top/ties.log"; \
 	  grep -h "^BENCH FAIL" $(ECO_BENCH)/top/ties.log | cut -c 1-200; exit 1; fi
 
+# The frozen top must fail the same case on its correction set.
+.PHONY: test-eco-bench-top
+
+test-eco-bench-top: $(REVIEW)/review/osd_top_tb
+	@mkdir -p $(ECO_BENCH)/top
+	@$< +test=random +case=ties +period_ns=1.111 > $(ECO_BENCH)/top/frozen_ties.log 2>&1; \
+	if $(call BENCH_VERDICT,$(ECO_BENCH)/top/frozen_ties.log); then \
+	  echo "test-eco-bench-top: the frozen top passed the tie-heavy case"; exit 1; fi; \
+	grep -h "^BENCH FAIL" $(ECO_BENCH)/top/frozen_ties.log | head -n 3 | cut -c 1-200; \
+	grep -q "^BENCH FAIL.*in the correction set but" \
+	  $(ECO_BENCH)/top/frozen_ties.log && echo "PASS test-eco-bench-top: the frozen top fails the tie-heavy case"
+
 # CI
 # The partition through placement and its repair. The stages stop on an SDC
 # name that matches nothing, an unconstrained endpoint, an unconnected supply
@@ -823,3 +836,5 @@ ci: ci-flow synth-top
 
 clean:
 	rm -rf $(PART) $(TOP)
+
+include flow/handoff.mk
