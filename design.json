@@ -37,7 +37,7 @@
       "+test=config_limits",
       "+test=touching",
       "+test=scan_shift",
-      "+test=reset_mid +seed=3",
+      "+test=reset_alone +then=reset_mid +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=random",
       "+test=backpressure +seed=5",
       "+test=hold_fill"

@@ -35,7 +35,10 @@
       "+test=inconsistent",
       "+test=ret_throttle +seed=2",
       "+test=reset_mid +seed=4",
-      "+test=reset_mid +seed=10"
+      "+test=reset_mid +seed=10",
+      "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_mid +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/plan.rst",

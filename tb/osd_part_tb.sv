@@ -12,6 +12,9 @@ module osd_part_tb;
   localparam int RESET_CYCLES = 16;        // the specification's minimum
   localparam int RESET_LATENCY = 2;        // edges of reset before the ports must be quiet
   localparam int STALL_LIMIT = 5000;
+  localparam int ACCESS_WAIT = 100;        // longest wait for the first credit and beat after reset
+  localparam int RESET_CLUSTERS = 12;      // clusters before and after the reset of test reset_alone
+  localparam int IDLE_CYCLES = 50;
 
   // DUT PORTS
   logic         core_clk = 1'b0;
@@ -80,7 +83,9 @@ module osd_part_tb;
   int          low_count = 0;
   int          reset_acts = 0;
   int          release_cycle = -1;
+  int          reset_length = 0;
   int          first_credit_after_release = -1;
+  int          first_beat_after_release = -1;
   int          last_progress = 0;
   int          cycle_limit = 1000000;
   int          credits_received = 0;
@@ -270,7 +275,11 @@ module osd_part_tb;
     end else begin
       if (low_count > 0) begin
         release_cycle = cycle;
+        reset_length = low_count;
         first_credit_after_release = -1;
+        first_beat_after_release = -1;
+        if (low_count != RESET_CYCLES)
+          fail($sformatf("bench drove rst_n low for %0d cycles instead of %0d", low_count, RESET_CYCLES));
       end
       low_count = 0;
     end
@@ -299,6 +308,8 @@ module osd_part_tb;
         if (first_beats_seen >= credits_received)
           fail("bench sent a cluster without a credit");
         first_beats_seen++;
+        if (rst_n && first_beat_after_release < 0)
+          first_beat_after_release = cycle;
       end
       if (disp_data[90]) begin
         last_beat_cycle[last_beats_seen] = cycle;
@@ -439,12 +450,36 @@ module osd_part_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // rst_n starts at 0, so the first edge is already in reset at power-up
   task automatic reset_and_wait();
     int acts;
     acts = reset_acts;
-    reset_left = RESET_CYCLES;
+    reset_left = (cycle == 0 && !rst_n) ? RESET_CYCLES - 1 : RESET_CYCLES;
     while (reset_acts == acts || !rst_n)
       @(posedge core_clk);
+  endtask
+
+  // The first cluster after reset goes out in the cycle after the first credit, and the
+  // acknowledge and result checks then judge whether the partition took it.
+  task automatic check_access(string after);
+    int credit;
+    int beat;
+
+    // reset_and_wait can return in the edge that releases reset, before the monitor has cleared the
+    // figures of the previous reset, so one edge goes by first
+    @(posedge core_clk);
+    for (int tick = 0; tick < ACCESS_WAIT && first_beat_after_release < 0; tick++)
+      @(posedge core_clk);
+    if (first_credit_after_release < 0)
+      fail($sformatf("%s: no disp_credit within %0d cycles", after, ACCESS_WAIT));
+    if (first_beat_after_release < 0)
+      fail($sformatf("%s: no cluster sent within %0d cycles", after, ACCESS_WAIT));
+    credit = first_credit_after_release - release_cycle + 1;
+    beat = first_beat_after_release - release_cycle + 1;
+    if (beat != credit + 1)
+      fail($sformatf("%s: first beat in cycle %0d after rst_n rose, credit in cycle %0d", after, beat, credit));
+    $display("%s of %0d cycles: credit in cycle %0d after rst_n rose, first beat in cycle %0d", after,
+             reset_length, credit, beat);
   endtask
 
   task automatic send(int from, int to);
@@ -523,8 +558,34 @@ module osd_part_tb;
     reset_and_wait();
     gap_max = 0;
     send(0, cluster_total);
+    check_access("reset in mid-traffic");
     finish_run(cluster_total);
-    $display("first credit %0d cycles after rst_n rose", first_credit_after_release - release_cycle + 1);
+  endtask
+
+  // The first reset starts from whatever state the simulator gives. The second comes with
+  // every port idle and one credit outstanding, which the reset withdraws.
+  task automatic run_reset_alone();
+    int count;
+    count = cluster_total < RESET_CLUSTERS ? cluster_total : RESET_CLUSTERS;
+
+    // Start state, before the first edge
+    #(period_ns / 10.0);
+    $display("start state: disp_credit %b, ret_valid %b, ret_data %h", disp_credit, ret_valid, ret_data);
+
+    // Power-up reset
+    reset_and_wait();
+    send(0, count);
+    check_access("power-up reset");
+    finish_run(count);
+    wait_cycles(IDLE_CYCLES);
+    if (credits_received != first_beats_seen + 1)
+      fail($sformatf("%0d credits for %0d clusters before the reset", credits_received, first_beats_seen));
+
+    // Reset alone, then the same clusters again
+    reset_and_wait();
+    send(0, count);
+    check_access("reset alone");
+    finish_run(count);
   endtask
 
   initial begin
@@ -540,7 +601,7 @@ module osd_part_tb;
     if (random_state == 0)
       random_state = 1;
     if (!$value$plusargs("case=%s", case_name)) begin
-      if (test_name == "ret_throttle" || test_name == "reset_mid")
+      if (test_name == "ret_throttle" || test_name == "reset_mid" || test_name == "reset_alone")
         case_name = "random";
       else
         case_name = test_name;
@@ -560,6 +621,7 @@ module osd_part_tb;
       end
       "back_to_back": run_back_to_back();
       "reset_mid": run_reset_mid();
+      "reset_alone": run_reset_alone();
       "forwarding", "slot_reuse", "inconsistent": run_all();
       default: fail({"unknown test ", test_name});
     endcase

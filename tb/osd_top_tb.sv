@@ -10,6 +10,9 @@ module osd_top_tb;
   localparam int RESET_CYCLES = 16;        // the specification's minimum
   localparam int RESET_LATENCY = 3;        // edges of reset before the ports must be quiet
   localparam int RELEASE_CYCLES = 8;
+  localparam int ACCESS_WAIT = 100;        // longest wait for the first beat after reset
+  localparam int RESET_WINDOWS = 1;        // windows before and after the reset of test reset_alone
+  localparam int IDLE_CYCLES = 50;
   localparam int SCAN_CYCLES = 200;
   localparam int STALL_LIMIT = 40000;      // an oversized search runs to its fixed point with nothing on the ports
   localparam int HOLD_MIN = 600;           // output stall, long enough to fill both slots of every partition
@@ -69,6 +72,7 @@ module osd_top_tb;
   logic [32:0] fault_row [0:4095];         // detector slots of each fault, from the configuration
 
   string test_name = "";
+  string then_name = "";
   string case_name = "";
   int    seed = 1;
   real   period_ns = 1.111;
@@ -103,6 +107,7 @@ module osd_top_tb;
   int          beats_taken = 0;
   int          first_taken_after_release = -1;
   int          release_cycle = -1;
+  int          reset_length = 0;
   int          corrections_seen = 0;
   int          end_beats_seen = 0;
   bit          hold_pending = 1'b0;
@@ -374,7 +379,10 @@ module osd_top_tb;
     end else begin
       if (low_count > 0) begin
         release_cycle = cycle;
+        reset_length = low_count;
         first_taken_after_release = -1;
+        if (low_count != RESET_CYCLES)
+          fail($sformatf("bench drove rst_n low for %0d cycles instead of %0d", low_count, RESET_CYCLES));
       end
       low_count = 0;
       high_count = high_count + 1;
@@ -576,12 +584,31 @@ module osd_top_tb;
       @(posedge core_clk);
   endtask
 
+  // rst_n starts at 0, so the first edge is already in reset at power-up
   task automatic reset_and_wait();
     int acts;
     acts = reset_acts;
-    reset_left = RESET_CYCLES;
+    reset_left = (cycle == 0 && !rst_n) ? RESET_CYCLES - 1 : RESET_CYCLES;
     while (reset_acts == acts || !rst_n)
       @(posedge core_clk);
+  endtask
+
+  // The beat offered in the first cycle after reset must move in the first cycle that in_ready may be 1
+  task automatic check_access(string after);
+    int taken;
+
+    // reset_and_wait can return in the edge that releases reset, before the monitor has cleared the
+    // figures of the previous reset, so one edge goes by first
+    @(posedge core_clk);
+    for (int tick = 0; tick < ACCESS_WAIT && first_taken_after_release < 0; tick++)
+      @(posedge core_clk);
+    if (first_taken_after_release < 0)
+      fail($sformatf("%s: no input beat taken within %0d cycles", after, ACCESS_WAIT));
+    taken = first_taken_after_release - release_cycle + 1;
+    if (taken != RELEASE_CYCLES + 1)
+      fail($sformatf("%s: first input beat taken in cycle %0d after rst_n rose, expected cycle %0d",
+                     after, taken, RELEASE_CYCLES + 1));
+    $display("%s of %0d cycles: first input beat taken in cycle %0d after rst_n rose", after, reset_length, taken);
   endtask
 
   task automatic restart_after_reset(int from, int to);
@@ -818,34 +845,49 @@ module osd_top_tb;
     restart_after_reset(1, window_last_beat[0] + 1);
     reset_and_wait();
     hold_left = 0;
+    check_access("reset in mid-traffic");
     finish_run(1);
-    $display("first beat after reset taken %0d cycles after rst_n rose", first_taken_after_release - release_cycle + 1);
   endtask
 
-  initial begin
-    for (int slot = 0; slot < OPEN_SLOTS; slot++)
-      toggles[slot] = '0;
-    for (int fault = 0; fault < 4096; fault++)
-      fault_row[fault] = '0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "random";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
-    if (random_state == 0)
-      random_state = 1;
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case (test_name)
-        "backpressure", "reset_mid": case_name = "random";
-        "scan_shift": case_name = "short";
-        default: case_name = test_name;
-      endcase
-    end
-    load_case();
-    if (failed)
-      wait (0);
+  // The first reset starts from whatever state the simulator gives, with a beat offered throughout.
+  // The second follows a reach write with every port idle, and the reach must be back at 2.
+  task automatic run_reset_alone();
+    int windows;
+    int stop;
+    windows = window_total < RESET_WINDOWS ? window_total : RESET_WINDOWS;
+    if (windows < 1 || reach_total > 0)
+      fail($sformatf("case %s needs a window and no reach packet in its configuration", case_name));
+    stop = window_last_beat[windows - 1] + 1;
 
-    case (test_name)
+    // Start state, before the first edge
+    #(period_ns / 10.0);
+    $display("start state: in_ready %b, out_valid %b, out_data %h", in_ready, out_valid, out_data);
+
+    // Power-up reset with beat 1 held
+    send(1, stop);
+    restart_after_reset(1, stop);
+    reset_and_wait();
+    check_access("power-up reset");
+    finish_run(windows);
+
+    // Reach 1, then idle ports
+    beats[beat_count + 1] = {3'b000, 1'b1, 4'd1, 122'd0, 2'd1};
+    send(beat_count + 1, beat_count + 2);
+    wait_sent();
+    wait_cycles(IDLE_CYCLES);
+
+    // Reset alone, then the windows again without tables or reach packet
+    restart_without_tables(stop);
+    reset_and_wait();
+    check_access("reset alone");
+    last_progress = cycle;
+    finish_run(windows);
+    $display("window 0%s answered again after the reset, with the reach back at 2",
+             windows > 1 ? $sformatf(" to %0d", windows - 1) : "");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": begin
         run_stream();
         print_rate("clusters_per_kcycle");
@@ -879,9 +921,46 @@ module osd_top_tb;
       end
       "scan_shift": run_scan_shift();
       "reset_mid": run_reset_mid();
+      "reset_alone": run_reset_alone();
       "chain_reach", "config_limits", "random", "touching": run_stream();
-      default: fail({"unknown test ", test_name});
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  task automatic seed_random();
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 1;
+  endtask
+
+  // A second test (+then=NAME) runs on the same case after the first, from its own reset
+  initial begin
+    for (int slot = 0; slot < OPEN_SLOTS; slot++)
+      toggles[slot] = '0;
+    for (int fault = 0; fault < 4096; fault++)
+      fault_row[fault] = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random();
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case (test_name)
+        "backpressure", "reset_mid", "reset_alone": case_name = "random";
+        "scan_shift": case_name = "short";
+        default: case_name = test_name;
+      endcase
+    end
+    load_case();
+    if (failed)
+      wait (0);
+
+    run_test(test_name);
+    if (!failed && $value$plusargs("then=%s", then_name)) begin
+      $display("test %s passed, test %s follows", test_name, then_name);
+      seed_random();
+      run_test(then_name);
+    end
 
     if (!failed)
       $display("BENCH PASS");
