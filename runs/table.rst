@@ -24,11 +24,12 @@ C1   both      c3dff39   own checks      \-        \-        \-         \-      
 S2   osd_top   13d8693   sign-off        -208.2    -13,400   -89.7      \-        1,104   67,227 cells         ``s2_top_signoff.rst``
 F1   both      13d8693   flat timing     -207.3    -13,481   -99.4      \-        \-      \-                   ``f1_flat_timing.rst``
 G1   osd_top   a8cfb6d   growth count    \-        \-        \-         \-        \-      \-                   ``g1_growth_count.rst``
-E0   osd_part  99a8521   ECO trial       \-        \-        \-         \-        \-      +2,976 cells,        ``e0_eco_trial.rst``
+E0   osd_part  a3540d8   ECO trial       \-        \-        \-         \-        \-      +2,976 cells,        ``e0_eco_trial.rst``
                          synthesis                                                          +336 um2
 B5   osd_top   b7b8f3e,  RTL benches,    \-        \-        \-         \-        \-      87,607 and 51,605    ``b5_grower_attempts.rst``
                97bb74f   synthesis                                                          cells
 P3   osd_part  f06d635   GDS, views      +10.0     0         +8.5       0         0       3,387 um2, 54.5%     ``p3_partition_rebuild.rst``
 S3   osd_part  f06d635   sign-off PASS   +9.95     0         +8.51      \-        0       3,387 um2 of cells   ``p3_partition_rebuild.rst``
 F2   both      3ee90a3   flat timing     -207.6    -13,476   -97.6      \-        \-      \-                   ``f1_flat_timing.rst``
+R1   both      15ad7e2   reset benches   \-        \-        \-         \-        \-      \-                   ``r1_reset_tests.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

@@ -52,7 +52,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | B4 |
 | coverage, lines and branches | at least 90% | partition passes (S3), top 100% and 99.4% (B4) | S3, B4 |
 | scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2, T2, C1, F1 |
-| reset | no control output unknown after reset | all known at both levels (four-state Icarus) | C1 |
+| reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2 | C1, R1 |
 | static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, **3.17%** top (estimates); added **3.70%** (VDD) and **3.74%** (VSS) by `make ir-sum` | S3, S2 |
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T2, `make utilization` |
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.447 ns** from the pin, +0.275 ns from the mean register arrival | T2, `make latency-top` |
