@@ -4,66 +4,157 @@ Integration notes
 The OSD post-processor is delivered as one hard block, ``osd_top``, of 262.656 x 427.68 um with its eight partitions (``osd_part``) placed inside (the plan, section Spine and die).
 The decoder chip places four copies.
 Port formats, reset and configuration are specified in the interface specification.
+Every figure below names the run that measured it, and the run records hold the reports.
 
-Deliverables
-------------
+The block is not signed off.
+The top of run T2 stopped its detailed route with 23,852 router violations, so its layout is not for placement on the chip.
 
-Each view is delivered for the partition and for the top, for the frozen design and for the ECO.
-The ECO changes no pin, outline, macro position or constraint, so the SDC, budgets and pin order are delivered once.
+Views
+-----
 
-=========================  ================================================================
-view                       notes
-=========================  ================================================================
-routed database            OpenROAD database of each level
-GDS, LEF                   the top's LEF is the view to place
-Liberty                    SS, TT and FF
-netlist, SPEF              SPEF extracted from the routed database
-SDC                        one file a mode (``func``, ``shift``)
-partition budgets          the port budgets of ``osd_part``, as in the partition constraints
-pin order                  side, layer and position of every pin
-flat timing reports        setup and hold across both levels, every mode and corner
-=========================  ================================================================
+``make handoff`` collects every view of one level and design into a folder of its own under ``build/handoff``: ``osd_part``, ``osd_top``, ``osd_part_eco`` and ``osd_top_eco`` (``make handoff-part``, ``handoff-top``, ``handoff-part-eco`` and ``handoff-top-eco`` build one each).
+Every file carries the cell's own name, so an ECO folder replaces the frozen one as it stands.
 
-Placing the block
+======================  ======================================================================
+file                    contents
+======================  ======================================================================
+``CELL.odb``            routed database
+``CELL.def``            its DEF
+``CELL.gds``            layout, the top's with the partition's merged in
+``CELL.lef``            abstract to place, every layer blocked except the reserved M6 tracks
+``CELL_CORNER.lib``     timing views for ``ss``, ``tt`` and ``ff``, each written in a session of its own
+``CELL.v``              routed netlist
+``CELL.spef``           parasitics of the routed database
+``CELL_MODE.sdc``       constraints of ``func`` and ``shift``
+``CELL_pins.rst``       pin order, copied once it is checked against the database
+``CELL_budgets_*.sdc``  the partition's port budgets, one file a mode (partition only)
+``SHA256SUMS``          checksums of the folder
+======================  ======================================================================
+
+* The kit has one extraction rule set, so one SPEF serves all three corners.
+* The timing views are written from the constraints without their driving cell, which the timing model would otherwise count into every arc.
+* The constraints give the port delays against the register clock pin nearest the mean clock arrival (``at_mean_arrival``), which they take from the sign-off command's SDC helper.
+  They can only be read where that helper is installed.
+* The ECO keeps the top's layout, so ``osd_top_eco`` holds the top's database, netlist and SPEF, and a GDS and timing views that take in the ECO partition's.
+  The ECO partition's database must match the frozen partition's pin order (``make check-pin-order-part-eco``).
+
+Clock
+-----
+
+``core_clk`` is the only clock.
+It enters on the north edge at the spine centre and runs at 900 MHz in ``func`` and 100 MHz in ``shift``.
+The port delays count from the mean clock arrival at the block's registers, not from the pin, so the chip's tree must reach the neighbouring stages that much later than this block's pin.
+
+=======================================================  =================  ======
+item, SS                                                 figure             run
+=======================================================  =================  ======
+top insertion after the clock tree                       0.68 to 0.75 ns    T2
+mean register clock arrival, from the ``core_clk`` pin   0.677 ns           T2
+``in_*`` registers                                       0.577 to 0.699 ns  T2
+``out_*`` registers                                      0.674 to 0.718 ns  T2
+partition clock pins                                     0.352 to 0.378 ns  T2
+partition mean latency, from its pin to its registers    251 ps             S1
+partition port register skew                             25.5 ps            P3
+=======================================================  =================  ======
+
+* The belief-propagation stage must launch and the feedback controller capture about 0.68 ns after their clock reaches this block's pin, at SS.
+  Counted from the pin instead, the outputs miss their 610 ps budget by 0.447 ns (run T2).
+* The top's insertion is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list.
+* The insertion at TT and FF and the latency of the rebuilt partition (run P3) are not yet measured.
+
+Ports and budgets
 -----------------
 
-* Signals use M1 to M7 and power uses M8 and M9, so the chip crosses the block only on the reserved M6 tracks.
+Every port of both levels is registered at the boundary.
+The top's budgets are the specification's: inputs leave 500 ps of the period to the belief-propagation stage, and outputs leave 610 ps to the feedback controller.
+In ``shift`` the tester has 4 ns of the 10 ns period on every port.
+
+=========================  ==========================  ==================================  ======
+paths at the top's ports   budget                      slack from the mean arrival, SS     run
+=========================  ==========================  ==================================  ======
+``in_*``                   500 ps input delay          setup +0.145 ns, hold +0.038 ns     T2
+``out_*``                  610 ps output delay         setup +0.275 ns, hold +0.100 ns     T2
+=========================  ==========================  ==================================  ======
+
+A partition port is one register-to-register path to its spine stage.
+The partition keeps 444 ps of the period and the top 667 ps, and the partition's outputs keep 64 ps of hold for the skew between the two trees, as the partition constraints give them.
+The chip does not see these paths, and the partition's hand-off carries the budgets for a rebuild of the top.
+Across the boundary, flat timing of the partition of run P3 inside the top of run T2 gives these worst slacks (run F2):
+
+==========================  ===========  ===========
+paths, worst slack          SS           FF
+==========================  ===========  ===========
+setup into partitions       +440.5 ps    +663.6 ps
+setup out of partitions     +582.1 ps    +793.7 ps
+hold into partitions        +117.6 ps    +38.8 ps
+hold out of partitions      +37.7 ps     +19.3 ps
+==========================  ===========  ===========
+
+Pins
+----
+
+The top's pins are on M5, at a pitch of at most 0.192 um, within the spine's width:
+
+* north edge: ``in_*``, ``core_clk``, ``rst_n``, ``scan_en``, the scan ports of pairs 0 and 1 (bits 63 to 0) and of the top's chains 128 to 151
+* south edge: ``out_*``, the scan ports of pairs 2 and 3 (bits 127 to 64) and of the top's chains 152 to 175
+
+The partition's 233 signal pins are all on M4 along the west edge of the master, which faces the spine.
+East copies are placed as drawn (R0) and west copies mirrored (MY), so a pin keeps its height and its order along the edge in both.
+Every pin's side, layer, position and order is in the document Pin order of osd_part, which ``make pin-order-part`` writes from the routed database and ``make check-pin-order-part`` compares with it.
+The same document for the top is not yet generated, because the top's routed database is not built in this checkout, and ``make pin-order-top`` fails until ``make final-top`` has run.
+
+Reserved M6 tracks
+------------------
+
 * Every third M6 track is reserved for the neighbouring subsystems' east-west syndrome buses.
   The reserved tracks are at y = 0.016 + 0.192 k um from the block's origin (k = 0 to 2,227) and are free across the full width.
   Each copy is placed where these tracks fall on the chip's M6 grid.
-* ``core_clk`` enters on the north edge at the spine centre.
-  It is the only clock.
-* The port delays of the constraints count from the mean clock arrival at the block's registers, which is 0.68 ns after the ``core_clk`` pin at SS (run T2), and the stream registers sit within 0.58 to 0.72 ns of the pin.
-  The chip's clock tree must reach the pin that much earlier than the belief-propagation stage and the feedback controller.
-  Counted from the pin instead, the output paths miss their 610 ps budget by 0.447 ns, which stands in the sign-off pending list.
-* The input stream (``in_*``) is on the north edge of the spine and the correction stream (``out_*``) on the south edge.
-  The input and output delays of the constraints assume the belief-propagation stage beside the north edge and the feedback controller across the die (the plan, section Targets).
+* The block's LEF blocks M6 everywhere else, with one spacing (0.032 um) kept on either side of each 0.032 um wire, and blocks every other layer that the block uses whole.
+* The routed partition has no shape on a reserved track (the floorplan check, run P3), and the top's power grid keeps off them (run T2).
+  The top's routed wires have not yet been checked against them.
 
 Power
 -----
 
-The block's supply pins (``VDD``, ``VSS``) are its M8/M9 mesh, which the chip feeds at the bump sites over the block.
-Inside, the partitions' supply pins are their M6 straps, reached by the top's M7 straps.
-Static IR drop is measured from the bump sites, 3% a rail in all, shared between the levels as the plan gives in section Power grid.
+The block's supply pins (``VDD``, ``VSS``) are its M8/M9 mesh.
+The IR analysis feeds it at 16 um bumps on a 34.56 um checkerboard, VDD and VSS alternating, and the chip must supply the block at those sites for the figures below to hold.
+Inside, the partitions' supply pins are M6 straps, 85 a net at a pitch of 1.152 um (run P3), reached by the top's M7 straps.
 
-The SRAM power figures in that section are estimates, not characterised, and every power and IR figure built on them is an estimate too.
+The static IR limit is 3% a rail in all, and the drops of the two levels add, so the plan gives the partition 1% and the top 2% (the plan, section Power grid).
 
-Reset, configuration and scan
------------------------------
+=============  ================  ================  ======
+level          share             drop, VDD / VSS   run
+=============  ================  ================  ======
+partition      1%                0.58% / 0.58%     P3
+top            2%                3.12% / 3.17%     S2
+both added     3%                about 3.7% each   P3, S2
+=============  ================  ================  ======
 
-* ``rst_n`` is synchronous and active low.
-  Its minimum length, and the cycles after it in which ``in_ready`` stays low, are given in the interface specification, section Reset.
+The top of run S2 was measured with the partition of run P2, which had half the partition's supply pins, and the top's drop with the rebuilt partition is not yet measured.
+The partition's sign-off reports 17.8 mW (run S1) and the top's 224.9 mW (run S2).
+
+Reset and scan
+--------------
+
+* ``rst_n`` is synchronous and active low, and must be held for at least 16 cycles.
+  It reaches the partitions four cycles after the top's port, and ``in_ready`` and ``out_valid`` stay 0 for 8 cycles after it rises (the interface specification, section Reset).
+  The benches hold every reset to exactly 16 cycles, and the first input beat after it is taken in cycle 9 after ``rst_n`` rises (run R1).
+  The four-state simulation finds no control output unknown after reset at either level (run C1).
 * The configuration tables are not reset.
-  After power-up the host loads every detector row and every fault row before the first window (the interface specification, section Configuration).
-  The reach register resets to 2.
-* ``scan_in`` and ``scan_out`` carry 176 chains, 16 for each partition and 48 for the top, in the order that the interface specification gives.
-  No chain is longer than 300 flops.
+  After power-up the host loads every detector row and every fault row before the first window, and the reach register resets to 2.
+* ``scan_in`` and ``scan_out`` carry 176 chains: partition ``p`` has bits 16p + 15 to 16p, and the top's own chains are bits 175 to 128.
+  A partition has 16 chains of 255 flops (run P2), and the top 48 chains of at most 283 (run T2), within the specification's 300.
+  All 176 chains were flushed on the routed netlists of runs P2 and T2 (run F1).
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
+* Shift hold at the top misses by 142.1 ps at SS (run F2), on the top's own paths.
 
-Not yet delivered
------------------
+Estimates
+---------
 
-* The partition's routed database, GDS, netlist, SPEF, LEF, Liberty for SS, TT and FF, budgets and pin order come from the make targets ``final-part``, ``gds-part`` and ``views-part`` (pin order in ``views/osd_part_pins.txt``).
-* The top is routed with one detailed-route iteration, so its database and GDS still hold router violations and are not for placement on the chip.
-* Every ECO view waits for the ECO.
+The SRAM views are typical only (0.7 V, 25 C), read at every corner with a 10% derate, and their power is the specification's estimate added to each view's own.
+These figures therefore rest on SRAM models and are estimates:
+
+* every static IR drop above
+* every power figure above
+* the slack of every path that starts or ends at an SRAM, in the runs above and in the timing views
