@@ -653,13 +653,9 @@ $(ECO_PART)/1_patch.odb: $(ECO_IN_DB) $(ECO_PART)/patch.tcl flow/eco/patch.tcl f
 	@grep -E "^(patch:|Design area|cells|worst|tns)" $(ECO_PART)/1_patch.log
 
 # The patch is routed in detail, repaired on its extracted parasitics, and
-# the repair's changes are routed in turn. The patch changes about 8,800 of
-# the partition's nets, so its route starts again from the kept global route
-# rather than around the old wires.
+# the repair's changes are routed in turn.
 $(ECO_PART)/2_route.odb: $(ECO_PART)/1_patch.odb flow/eco/route.tcl
 	$(ECO_ROUTE)
-
-$(ECO_PART)/2_route.odb: ECO_ENV += ROUTE_SCOPE=all
 
 $(ECO_PART)/3_repair.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/eco/repair.tcl flow/eco/state.tcl \
   $(PART_SDC)

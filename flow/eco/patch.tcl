@@ -186,21 +186,6 @@ foreach inst $new_insts {
 
 legalize_changed $start
 
-# INCREMENTAL ROUTING
-# The routed wires stay. Global routing follows every edit from here and
-# routes the changed nets again at the end. It starts after the dead logic
-# is gone, because it fails on a net destroyed in incremental mode. Nets that
-# the patch changed before the start are touched once, so that it takes them
-# up.
-global_route -start_incremental
-foreach net [changed_nets $start] {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
 # TIMING REPAIR
 # Placement parasitics for every net, because the new nets have no routes.
 # Buffers that the frozen repair placed stay where they are.
@@ -218,11 +203,24 @@ report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
-# LEGALIZATION AND CHANGED NETS
-# The repair's new and resized cells are legalized in turn.
+# LEGALIZATION AND GLOBAL ROUTE
+# The repair's new and resized cells are legalized in turn. The patch changes
+# about 8,800 of the partition's nets. The global router counts the old wires
+# as blockages, which took 40% of the M2 and M3 capacity and kept it in its
+# congestion passes for over half an hour, so every signal and clock net loses
+# its wires and the whole partition is routed again. Every cell that the
+# patch kept stays in place.
 legalize_changed $start
 release_changed_nets $start
-global_route -end_incremental -congestion_report_file $out_dir/1_patch_congestion.rpt
+set released 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+}
+puts "eco: $released more nets lose their wires"
+global_route -congestion_report_file $out_dir/1_patch_congestion.rpt -verbose
 
 # REPORTS
 estimate_parasitics -global_routing

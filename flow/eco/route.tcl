@@ -27,20 +27,6 @@ if {[info exists ::env(ROUTE_RELEASE)]} {
   }
 }
 
-# With ROUTE_SCOPE=all every signal and clock wire goes, and the router
-# starts again from the kept global route. Placement stays as the patch left
-# it. The default keeps the wires of unchanged nets.
-if {[info exists ::env(ROUTE_SCOPE)] && $::env(ROUTE_SCOPE) eq "all"} {
-  set released 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr released
-    }
-  }
-  puts "route: $released nets lose their wires"
-}
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 for {set attempt 1} {1} {incr attempt} {
   tee -variable messages {catch {detailed_route -output_drc $::env(DRC_REPORT) -verbose 1} ::failure}
