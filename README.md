@@ -14,11 +14,12 @@ The top's layout after its detailed route is in `runs/osd_top_route.png`.
 
 The design is **not signed off**.
 
-* The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
+* The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built again on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (run S4). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
 * The top is routed to GDS only in run T2, whose detailed route ran two iterations and left 23,852 router violations. Its sign-off run S2 fails on routing, DRC, LVS shorts, slack, electrical, clocks and IR drop, as `signoff/pending` lists, while bench, coverage, mutants, equivalence and gate-level simulation pass. It was not laid out again in this pass.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
-* The late change's ECO has its patch, a trial synthesis (run E0) and its flow scripts, and it has not been signed off.
+* The late change's ECO has its patch, a trial synthesis (run E0), its flow scripts and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails. On the closed partition the patch adds 5,972 cells, removes 3,143 and is repaired to +0.6 ps on placement parasitics, but its global route does not clear the overflow in the sorter's region (run E1), so the ECO partition is not routed and not signed off.
+* The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree is on branch `topflow` (run T3), not on main.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -59,9 +60,20 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | clock insertion, top | at most 0.45 ns at SS | **0.66 to 0.86 ns** | T2, `make clock-insertion` |
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 |
+| late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1, `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
+| late change on the closed partition | the frozen limits and flat timing | **not routed**: global route overflow in the sorter's region after three attempts | E1 |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
+
+## Release
+
+Release 1.0 is not made.
+`signoff run --release` passes on `osd_part` (run S4, commit 1eda981, whose partition RTL, constraints and flow are those of commit f06d635).
+It was not run on `osd_top`, `osd_part_eco` and `osd_top_eco`, which fail or are open without it: the top's layout misses timing, routing, DRC, LVS, clocks and IR drop (runs T2, S2), and the ECO partition has no routed database (run E1), so the ECO top could not be built.
+`make signoff` from a clean clone was not run in this pass, because the top's detailed route does not converge.
+The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, and those of the other three designs wait for their databases.
+Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
@@ -96,6 +108,8 @@ The whole sign-off, which takes hours:
 
 It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share and clock insertion), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
 `TOP_ROUTE_ITERATIONS` limits the top's detailed route (the router's default is 64).
+
+Hand-off views: `handoff-part`, `handoff-top`, `handoff-part-eco`, `handoff-top-eco` and `handoff`, one folder a level and design under `build/handoff`, and `pin-order-part` with its check `check-pin-order-part`. The ECO: `eco-rtl`, `eco-synth`, `eco-patch`, `eco-part`, `eco-views`, `eco-gds`, and the benches `eco-bench`, `eco-bench-top`, `test-eco-bench` and `test-eco-bench-top`.
 
 Other targets: `place-part`, `route-part`, `gds-part`, `views-part`, `check-floorplan`, `test-check-floorplan`, `synth-top`, `place-top`, `cts-top`, `route-top`, `gds-top`, and a `test-` target for each own check, which feeds it a damaged input that it must reject.
 The generated cases are rebuilt with `python3 model/gen_cases.py`, and the model's self-test is `python3 model/osd_model.py --self-test`.
