@@ -34,5 +34,5 @@ F2   both      3ee90a3   flat timing     -207.6    -13,476   -97.6      \-      
 R1   both      15ad7e2   reset benches   \-        \-        \-         \-        \-      \-                   ``r1_reset_tests.rst``
 S4   osd_part  1eda981   release PASS    +9.95     0         +8.51      0         0       3,387 um2 of cells   ``s4_partition_release.rst``
 E1   osd_part  1eda981   ECO global      +0.6      \-        -3.3       not       \-      +5,972 and           ``e1_eco_partition.rst``
-                         route                                  cleared           -3,143 cells
+                         route                                          cleared           -3,143 cells
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
