@@ -35,4 +35,6 @@ R1   both      15ad7e2   reset benches   \-        \-        \-         \-      
 S4   osd_part  1eda981   release PASS    +9.95     0         +8.51      0         0       3,387 um2 of cells   ``s4_partition_release.rst``
 E1   osd_part  1eda981   ECO global      +0.6      \-        -3.3       not       \-      +5,972 and           ``e1_eco_partition.rst``
                          route                                          cleared           -3,143 cells
+T3   osd_top   267a138   clock tree      -205.7    -42,313   -39.4      788       \-      100,658 cells        ``t3_top_layout.rst``
+               topflow
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
