@@ -57,7 +57,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, **3.17%** top (estimates); added **3.70%** (VDD) and **3.74%** (VSS) by `make ir-sum` | S3, S2 |
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T2, `make utilization` |
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.447 ns** from the pin, +0.275 ns from the mean register arrival | T2, `make latency-top` |
-| clock insertion, top | at most 0.45 ns at SS | **0.66 to 0.86 ns** | T2, `make clock-insertion` |
+| clock insertion, top | at most 0.45 ns at SS | **0.66 to 0.86 ns**; 0.46 to 0.57 ns on placement parasitics in the third attempt on branch `topflow`, not routed | T2, `make clock-insertion`; T3 |
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1, `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
