@@ -28,7 +28,7 @@ Global routing
 --------------
 
 The patch touches 8,766 of the partition's 25,340 signal and clock nets.
-Three ways of routing them globally were tried, and none cleared the overflow.
+Four ways of routing them globally were tried, and none cleared the overflow or ended.
 
 =====================================  ===================================================  ===================
 attempt                                what happened                                        time
@@ -41,6 +41,8 @@ removed, adjustment 0.25 (as P3)       every 50 extra iterations, and the router
                                        clock net's double spacing and starts again, 18
                                        times
 as above, adjustment 0.15              the same after two rounds of 50                      stopped after 35 min
+as at 0.25, overflow allowed, 20       the same loop, 20 iterations a round, and no         stopped after 80 min
+iterations a round                     result, so no congestion map was written
 =====================================  ===================================================  ===================
 
 Run P3's global route on the frozen netlist needed two extra iterations, so the frozen partition was already close to its routing capacity, and the ECO adds 2,829 cells and 258 buffers, all in the sorter.
