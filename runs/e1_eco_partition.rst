@@ -47,7 +47,7 @@ iterations a round                     result, so no congestion map was written
 
 Run P3's global route on the frozen netlist needed two extra iterations, so the frozen partition was already close to its routing capacity, and the ECO adds 2,829 cells and 258 buffers, all in the sorter.
 An earlier trial on the database of run S1 kept the old wires and went straight to detailed routing, and its violations fell only from 60,735 to 53,586.
-The cause is therefore the patch's wiring demand in the sorter's region, not the router's settings.
+The likely cause is therefore the patch's wiring demand in the sorter, not the router's settings, but no run wrote a congestion map to show where the overflow lies.
 The room that run P3 keeps beside the sorter (395 um²) is area, and nothing kept routing tracks for the change.
 
 What comes next

@@ -18,7 +18,7 @@ The design is **not signed off**.
 * The top is routed to GDS only in run T2, whose detailed route ran two iterations and left 23,852 router violations. Its sign-off run S2 fails on routing, DRC, LVS shorts, slack, electrical, clocks and IR drop, as `signoff/pending` lists, while bench, coverage, mutants, equivalence and gate-level simulation pass. It was not laid out again in this pass.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
-* The late change's ECO has its patch, a trial synthesis (run E0), its flow scripts and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails. On the closed partition the patch adds 5,972 cells, removes 3,143 and is repaired to +0.6 ps on placement parasitics, but its global route does not clear the overflow in the sorter's region (run E1), so the ECO partition is not routed and not signed off.
+* The late change's ECO has its patch, a trial synthesis (run E0), its flow scripts and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails. On the closed partition the patch adds 5,972 cells, removes 3,143 and is repaired to +0.6 ps on placement parasitics, but its global route does not clear the overflow (run E1), most likely from the patch's wiring in the sorter, for which no congestion map was written, so the ECO partition is not routed and not signed off.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree is on branch `topflow` (run T3), not on main.
 
 Every miss stands in `signoff/pending` with its figure and cause.
@@ -61,7 +61,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1, `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
-| late change on the closed partition | the frozen limits and flat timing | **not routed**: global route overflow in the sorter's region after three attempts | E1 |
+| late change on the closed partition | the frozen limits and flat timing | **not routed**: global route overflow not cleared in four attempts | E1 |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
