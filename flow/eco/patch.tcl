@@ -211,15 +211,8 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # its wires and the whole partition is routed again. Every cell that the
 # patch kept stays in place.
 legalize_changed $start
-release_changed_nets $start
-set released 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-}
-puts "eco: $released more nets lose their wires"
+puts "eco: [llength [changed_nets $start]] nets changed"
+puts "eco: [release_nets [$block getNets]] nets lose their wires"
 global_route -congestion_report_file $out_dir/1_patch_congestion.rpt -verbose
 
 # REPORTS

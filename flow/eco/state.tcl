@@ -107,15 +107,25 @@ proc changed_nets {start} {
   return $nets
 }
 
+# WIRE RELEASE
+# Signal and clock nets lose their wires, to be routed again. Supply nets
+# keep theirs.
+proc release_nets {nets} {
+  set released 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  return $released
+}
+
 # A changed net loses its wires and is routed again. Every other net keeps
 # its routing.
 proc release_changed_nets {start} {
   set nets [changed_nets $start]
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  release_nets $nets
   puts "eco: [llength $nets] nets to route"
 }
