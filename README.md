@@ -41,27 +41,27 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | hold at FF, partition | 8 ps uncertainty | +8.51 ps, with 64 ps kept at the outputs for the skew between the two trees | S3, f06d635 |
 | `core_clk` setup and hold, top | as above | **setup -208 ps** at SS, **hold -90 ps** at SS and -82 ps at FF | S2, 13d8693 |
 | flat timing, both levels | setup and hold, every mode, SS and FF | **setup -208 ps** (func, SS), **hold -98 ps** (func, SS), **-142 ps** (shift, SS), all on the top's own paths; across the partition boundary setup at least +440 ps, hold out of the partitions +37.7 ps (SS) and +19.3 ps (FF) | F2, 3ee90a3 |
-| partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 |
-| partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 |
-| top cells | about 16,000 (limit 32,000) | **72,426** synthesized, 100,778 after the clock tree | T1, T2 |
-| SLVT share | at most 28% of cells | 10.3% partition routed, 15.2% top routed | P3, T2, `make vt-mix` |
-| throughput, `bench_clusters_per_kcycle` | at least 24 | **17.2** (`test=workload`); 24.0 and 2.2 in the two revised builds, which miss timing or the rate | B1, B5 |
-| partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3, `make solve-time` |
-| partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3, `make solve-time` |
-| dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1, `make dispatch-latency` |
-| mutants, partition | 26 of 30 and 14 of 20 | passes | S3 |
-| mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | B4 |
-| coverage, lines and branches | at least 90% | partition passes (S3), top 100% and 99.4% (B4) | S3, B4 |
-| scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2, T2, C1, F1 |
-| reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2 | C1, R1 |
-| static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, **3.17%** top (estimates); added **3.70%** (VDD) and **3.74%** (VSS) by `make ir-sum` | S3, S2 |
-| plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T2, `make utilization` |
-| output timing from the `core_clk` pin | 610 ps output delay | **-0.447 ns** from the pin, +0.275 ns from the mean register arrival | T2, `make latency-top` |
-| clock insertion, top | at most 0.45 ns at SS | **0.66 to 0.86 ns**; 0.46 to 0.57 ns on placement parasitics in the third attempt on branch `topflow`, not routed | T2, `make clock-insertion`; T3 |
-| die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 |
-| growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 |
-| late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1, `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
-| late change on the closed partition | the frozen limits and flat timing | **not routed**: global route overflow not cleared in four attempts | E1 |
+| partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
+| partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
+| top cells | about 16,000 (limit 32,000) | **72,426** synthesized, 100,778 after the clock tree | T1 (8257ca1), T2 (13d8693) |
+| SLVT share | at most 28% of cells | 10.3% partition routed, 15.2% top routed | P3 (f06d635), T2 (13d8693), `make vt-mix` |
+| throughput, `bench_clusters_per_kcycle` | at least 24 | **17.2** (`test=workload`); 24.0 and 2.2 in the two revised builds, which miss timing or the rate | B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
+| partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
+| partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
+| dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
+| mutants, partition | 26 of 30 and 14 of 20 | passes | S3 (f06d635) |
+| mutants, top | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | B4 (b4523da) |
+| coverage, lines and branches | at least 90% | partition passes (S3), top 100% and 99.4% (B4) | S3 (f06d635), B4 (b4523da) |
+| scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2 (0ed800f), T2 (13d8693), C1 (c3dff39), F1 (13d8693) |
+| reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2 | C1 (c3dff39), R1 (15ad7e2) |
+| static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, **3.17%** top (estimates); added **3.70%** (VDD) and **3.74%** (VSS) by `make ir-sum` | S3 (f06d635), S2 (13d8693) |
+| plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T2 (13d8693), `make utilization` |
+| output timing from the `core_clk` pin | 610 ps output delay | **-0.447 ns** from the pin, +0.275 ns from the mean register arrival | T2 (13d8693), `make latency-top` |
+| clock insertion, top | at most 0.45 ns at SS | **0.66 to 0.86 ns**; 0.46 to 0.57 ns on placement parasitics in the third attempt on branch `topflow`, not routed | T2 (13d8693), `make clock-insertion`; T3 (267a138 on branch topflow) |
+| die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 (f06d635) |
+| growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 (a8cfb6d) |
+| late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
+| late change on the closed partition | the frozen limits and flat timing | **not routed**: global route overflow not cleared in four attempts | E1 (1eda981) |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
