@@ -243,10 +243,11 @@ Tests named here run on the revised RTL; until it lands, the directed cases exis
      - Top bench ``test=workload`` (full patches, no cluster cut short).
    * - 32
      - A word judged known skipped the lookup that lowers its columns' layers.
-       With detectors a (seed) and c flipped and faults {a,x}, {x,c}, {x,c,w}, {w,v}, c's word arrives known, faults {x,c} and {x,c,w} stay in layer 2, and fault {w,v} is never read: 4 x 4 against the rule's 5 x 5.
+       With detectors a (seed) and c flipped and faults {a,x}, {x,c}, {x,c,w}, {w,v}, c's word arrives known, faults {x,c} and {x,c,w} stay in layer 2, and fault {w,v} is never read: 4 x 4 against the rule's 5 x 4 (five detectors, four faults).
      - serious
      - A known word still lowers the layers of its bitmap's columns, a column whose layer drops passes the lower distance to its rows, and a row whose distance drops below ``R`` is read again.
      - Top bench ``test=known_word`` (the case of this row) and ``test=random``.
+       The case is not yet among the model cases in ``tests/cases/top_revised``.
    * - 33
      - The growth table left out the repeated passes: a claim after the lists overflowed, the replay of a line of 17 errors (about 270 cycles), a refused probe after an overflow, and the second probe of a probe merge.
      - moderate

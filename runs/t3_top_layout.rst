@@ -7,6 +7,8 @@ The partition came from its rebuild on main: its routed views and GDS for the cl
 The floorplan, power grid and placement used the abstract of the partition's power-grid database and timing views written from its clock-tree database with estimated parasitics, because the routed views came two hours after the top's synthesis.
 Outline and all 235 pins of the two abstracts are identical.
 
+Branch ``topflow`` was never merged, and its commits (267a138 the last that this record names) were lost with the machine that held them, so its scripts can no longer be run. Only this record remains.
+
 Stages
 ------
 

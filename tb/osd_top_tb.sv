@@ -167,7 +167,7 @@ module osd_top_tb;
   // Inputs change on the falling edge, so the monitor and the DUT sample the same values.
   always @(negedge core_clk) begin
     bit pending;
-    logic [159:0] scan_random;
+    logic [191:0] scan_random;
 
     if (in_valid && last_in_taken)
       drive_index = drive_index + 1;
@@ -215,7 +215,7 @@ module osd_top_tb;
 
     if (scan_left > 0) begin
       scan_en = 1'b1;
-      for (int word = 0; word < 5; word++)
+      for (int word = 0; word < 6; word++)
         scan_random[32*word +: 32] = next_random();
       scan_in = scan_random[SCAN_WIDTH-1:0];
       scan_left = scan_left - 1;
