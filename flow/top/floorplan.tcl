@@ -69,6 +69,26 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     -orientation R0 -exact
 }
 
+# ROWS
+# Rows are cut back to the spine. The placer put thousands of cells in the
+# rows over the partition columns (die edges, channels between pairs and the
+# margins beyond the spine), far from their logic, and their wires made much
+# of a trial route's overflow.
+set spine_left [expr {round($spine_west * $dbu)}]
+set spine_right [expr {round($spine_east * $dbu)}]
+foreach row [$block getRows] {
+  set row_site [$row getSite]
+  set site_width [$row_site getWidth]
+  lassign [$row getOrigin] x y
+  set first [expr {$x + int(ceil(double($spine_left - $x) / $site_width)) * $site_width}]
+  set last [expr {$x + int(floor(double($spine_right - $x) / $site_width)) * $site_width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $first $y $orient HORIZONTAL \
+    [expr {($last - $first) / $site_width}] $site_width
+}
+
 # SPINE SRAMS
 # From west to east: the west edge strip with the west spine stages, the
 # reliability and cluster-table column (pins west, toward that strip), the
