@@ -42,10 +42,12 @@ pdngen
 
 # M6 STRAPS
 # The M6 straps are single minimum-width wires on the top's own tracks, VDD and
-# VSS on the two free tracks of every twelfth triple, in the rows of the
+# VSS on the two free tracks of every 24th triple, in the rows of the
 # partitions' supply pins. They run wherever no partition lies and end 0.5 um
 # short of a partition. pdngen neither keeps off the reserved tracks nor builds
 # vias onto 0.032 um straps, so the straps and their cuts are drawn here.
+# Over the SRAM columns M6 is the only horizontal signal layer, so the straps
+# stand 4.608 um apart, twice the earlier pitch, to leave it to the wires.
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
@@ -54,7 +56,7 @@ set via67 [$tech findVia VIA67]
 set core [$block getCoreArea]
 set half_width [expr {round(0.016 * $dbu)}]
 set via_reach [expr {round(0.027 * $dbu)}]
-set strap_pitch [expr {round(2.304 * $dbu)}]
+set strap_pitch [expr {round(4.608 * $dbu)}]
 set clearance [expr {round(0.5 * $dbu)}]
 
 set partitions {}
