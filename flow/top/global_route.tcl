@@ -14,7 +14,12 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.2
+set_global_routing_layer_adjustment M2-M5 0.2
+
+# M6 and M7 carry the wires across the SRAM columns and over the
+# partitions, and the M6 track grid already leaves out the reserved tracks,
+# so the router holds back only a tenth of them.
+set_global_routing_layer_adjustment M6-M7 0.1
 
 # GLOBAL ROUTE
 # The router's extra passes took up to eight minutes each at this size, so they

@@ -11,7 +11,12 @@ read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.2
+set_global_routing_layer_adjustment M2-M5 0.2
+
+# M6 and M7 carry the wires across the SRAM columns and over the
+# partitions, and the M6 track grid already leaves out the reserved tracks,
+# so the router holds back only a tenth of them.
+set_global_routing_layer_adjustment M6-M7 0.1
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell [lindex $pass_buffer 0]
