@@ -19,7 +19,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.2
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.62
+# With no rows over the partition columns every cell lands in the spine, and
+# at a density of 0.62 the grower's cells packed at mid-height, where a trial
+# route overflowed by 59,408. A density of 0.55 spreads them over the strip.
+global_placement -timing_driven -routability_driven -density 0.55
 
 estimate_parasitics -placement
 report_worst_slack -max
