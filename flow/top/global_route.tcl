@@ -22,9 +22,12 @@ set_global_routing_layer_adjustment M2-M5 0.2
 set_global_routing_layer_adjustment M6-M7 0.1
 
 # GLOBAL ROUTE
-# The router's extra passes took up to eight minutes each at this size, so they
-# stop after one and the detailed router clears what overflow is left.
-global_route -allow_congestion -congestion_iterations 1 -verbose \
+# Each clock net whose non-default rule the router drops starts its congestion
+# passes again, so the debug level logs the overflow after every pass, and a
+# report is written every fifth pass, to judge a run that stops converging.
+# Overflow is allowed so that the database and its last report are kept.
+set_debug_level GRT congestionIterations 1
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $out_dir/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
