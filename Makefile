@@ -294,7 +294,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
         utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
 
 OWN_CHECKS := reset-sim scan-sim-part scan-sim-top dispatch-latency solve-time \
-  utilization ir-sum vt-mix clock-insertion
+  utilization ir-sum vt-mix clock-insertion check-pin-order-part
 
 own-checks:
 	@failed=""; \
@@ -626,13 +626,16 @@ ECO_IN_SYNTH ?= $(dir $(ECO_IN_DB))synth.v
 ECO_ENV = OUT_DIR=$(ECO_PART) THREADS=$(THREADS) SDC=$(PART_SDC)
 ECO_ROUTE = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ DRC_REPORT=$(basename $@)_drc.rpt \
   $(OPENROAD) flow/eco/route.tcl); grep -E "DRT-0199|Number of violations" $(basename $@).log | tail -n 2
+ECO_ROUTE_CLEAN = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ DRC_REPORT=$(basename $@)_drc.rpt \
+  RELEASE_WIRES=1 $(OPENROAD) flow/eco/route.tcl); grep -E "DRT-0199|Number of violations" $(basename $@).log | tail -n 2
 ECO_LIBERTY = $(addprefix $(PLATFORM)/lib/NLDM/,$(foreach vt,LVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz))
 
-.PHONY: eco-patch eco-route eco-part eco-views eco-gds
+.PHONY: eco-patch eco-grt eco-route eco-part eco-views eco-gds
 
 eco-patch: $(ECO_PART)/1_patch.odb
+eco-grt: $(ECO_PART)/1_grt.odb
 eco-route: $(ECO_PART)/4_route.odb
 
 $(ECO_PART)/frozen.json: $(ECO_IN_SYNTH) flow/eco/netlist_json.tcl
@@ -652,9 +655,19 @@ $(ECO_PART)/1_patch.odb: $(ECO_IN_DB) $(ECO_PART)/patch.tcl flow/eco/patch.tcl f
 	  START_STATE=$(ECO_PART)/start.state OUT_DB=$@ $(OPENROAD) flow/eco/patch.tcl)
 	@grep -E "^(patch:|Design area|cells|worst|tns)" $(ECO_PART)/1_patch.log
 
-# The patch is routed in detail, repaired on its extracted parasitics, and
-# the repair's changes are routed in turn.
-$(ECO_PART)/2_route.odb: $(ECO_PART)/1_patch.odb flow/eco/route.tcl
+# The patched partition is routed globally as a whole, routed in detail,
+# repaired on its extracted parasitics, and the repair's changes are routed in
+# turn.
+ECO_CONGESTION_ITERATIONS ?= 50
+
+ECO_GRT = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ \
+  CONGESTION_ITERATIONS=$(ECO_CONGESTION_ITERATIONS) $(OPENROAD) flow/eco/global_route.tcl); \
+  grep -E "^(eco:|Design area|cells|worst|tns)|Total " $(basename $@).log
+
+$(ECO_PART)/1_grt.odb: $(ECO_PART)/1_patch.odb flow/eco/global_route.tcl flow/eco/state.tcl
+	$(ECO_GRT)
+
+$(ECO_PART)/2_route.odb: $(ECO_PART)/1_grt.odb flow/eco/route.tcl
 	$(ECO_ROUTE)
 
 $(ECO_PART)/3_repair.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/eco/repair.tcl flow/eco/state.tcl \
@@ -663,8 +676,19 @@ $(ECO_PART)/3_repair.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/
 	  ROUND_STATE=$(ECO_PART)/3_repair.state OUT_DB=$@ $(OPENROAD) flow/eco/repair.tcl)
 	@grep -E "^(eco:|Design area|cells|worst|tns)" $(ECO_PART)/3_repair.log
 
-$(ECO_PART)/4_route.odb: $(ECO_PART)/3_repair.odb flow/eco/route.tcl
-	$(ECO_ROUTE)
+# After a repair the whole partition is routed in detail again on its guides.
+$(ECO_PART)/4_route.odb: $(ECO_PART)/3_repair.odb flow/eco/route.tcl flow/eco/state.tcl
+	$(ECO_ROUTE_CLEAN)
+
+# A second round on the routed repair, for what the first left.
+$(ECO_PART)/5_repair.odb: $(ECO_PART)/4_route.odb $(ECO_PART)/4_route.spef flow/eco/repair.tcl flow/eco/state.tcl \
+  $(PART_SDC)
+	$(call stage,$(ECO_PART)/5_repair,env $(ECO_ENV) IN_DB=$< SPEF=$(ECO_PART)/4_route.spef \
+	  ROUND_STATE=$(ECO_PART)/5_repair.state OUT_DB=$@ $(OPENROAD) flow/eco/repair.tcl)
+	@grep -E "^(eco:|Design area|cells|worst|tns)" $(ECO_PART)/5_repair.log
+
+$(ECO_PART)/5_route.odb: $(ECO_PART)/5_repair.odb flow/eco/route.tcl flow/eco/state.tcl
+	$(ECO_ROUTE_CLEAN)
 
 $(ECO_PART)/%_route.spef: $(ECO_PART)/%_route.odb flow/part/route_extract.tcl
 	$(call stage,$(ECO_PART)/$*_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
@@ -683,7 +707,12 @@ eco-timing: $(ECO_PART)/$(ECO_STAGE).spef flow/eco/check_timing.tcl
 
 # The final stage fills, frees the reserved tracks and writes the hand-off
 # files, and the floorplan check holds the result to its targets.
-$(ECO_PART)/6_final.odb: $(ECO_PART)/4_route.odb flow/eco/final.tcl scripts/check_floorplan.tcl $(PART_SDC)
+# The repair rounds' detailed routes did not converge in run E2, so the final
+# stage takes the first route, with its setup miss, until one does
+# (ECO_LAST_ROUTE=4_route or 5_route).
+ECO_LAST_ROUTE ?= 2_route
+
+$(ECO_PART)/6_final.odb: $(ECO_PART)/$(ECO_LAST_ROUTE).odb flow/eco/final.tcl scripts/check_floorplan.tcl $(PART_SDC)
 	$(call stage,$(ECO_PART)/6_final,env $(ECO_ENV) IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/eco/final.tcl)
 	@grep -E "^(Design area|cells|worst|tns)" $(ECO_PART)/6_final.log
 	env CHECK_DB=$@ $(OPENROAD) -log $(ECO_PART)/check_route.log scripts/check_floorplan.tcl > /dev/null || \

@@ -37,5 +37,5 @@ E1   osd_part  1eda981   ECO global      +0.6      \-        -3.3       not     
                          route                                          cleared           -3,143 cells
 T3   osd_top   267a138   clock tree      -205.7    -42,313   -39.4      788       \-      100,658 cells        ``t3_top_layout.rst``
                topflow
-T4   osd_top   top4      global route    -2,000.6  -260,716  -863.0     1,102     \-      103,356 cells        ``t4_top_layout.rst``
+T4   osd_top   171fe1f   global route    -2,000.6  -260,716  -863.0     1,102     \-      103,356 cells        ``t4_top_layout.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

@@ -184,6 +184,14 @@ foreach inst $new_insts {
   }
 }
 
+# GLOBAL PLACEMENT OF THE NEW CELLS
+# The means above leave cells that join distant pins halfway between them,
+# and in run E1 that doubled the wire length and overflowed the global route
+# by 10,356. The placer moves only the new cells, around the locked ones, at
+# a density that lets them spread beside the sorter.
+set locked [lock_unchanged $start]
+global_placement -skip_initial_place -skip_io -density 0.75 -pad_left 0 -pad_right 0
+unlock $locked
 legalize_changed $start
 
 # TIMING REPAIR
@@ -203,27 +211,18 @@ report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
-# LEGALIZATION AND GLOBAL ROUTE
-# The repair's new and resized cells are legalized in turn. The patch changes
-# about 8,800 of the partition's nets. The global router counts the old wires
-# as blockages, which took 40% of the M2 and M3 capacity and kept it in its
-# congestion passes for over half an hour, so every signal and clock net loses
-# its wires and the whole partition is routed again. Every cell that the
-# patch kept stays in place.
+# LEGALIZATION
+# The repair's new and resized cells are legalized in turn. Routing follows
+# in a stage of its own.
 legalize_changed $start
 puts "eco: [llength [changed_nets $start]] nets changed"
-puts "eco: [release_nets [$block getNets]] nets lose their wires"
-global_route -congestion_report_file $out_dir/1_patch_congestion.rpt -verbose
 
 # REPORTS
-estimate_parasitics -global_routing
 report_design_area
 report_cell_mix
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 > $out_dir/1_patch_setup.rpt
-report_critical_paths $out_dir/1_patch_paths.rpt 5 -path_group core_clk
-puts [exec cat $out_dir/1_patch_paths.rpt]
 
 write_db $::env(OUT_DB)

@@ -29,12 +29,14 @@ global_route -start_incremental
 
 # REPAIR
 # The routed ECO is repaired where it misses, with the hold margin of the
-# frozen flow. Buffers stay, so no routed net loses a cell.
+# frozen flow. Buffers stay, so no routed net loses a cell. Pin swaps are
+# left out, because a swap onto a scan_en branch stops the repair on its
+# dont_touch net (ODB-0372).
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 12 -skip_buffer_removal
 
 legalize_changed $start

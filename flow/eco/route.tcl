@@ -4,6 +4,17 @@ set_thread_count $::env(THREADS)
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
+# WIRES
+# After a repair every net loses its wires and keeps its guides, so that the
+# route starts clean and follows the global route that was repaired against.
+# In run E2 the incremental global route of the repair had stripped the wires
+# of about 9,000 nets, and a detailed route around the kept wires stayed above
+# 8,000 violations after five iterations.
+if {[info exists ::env(RELEASE_WIRES)]} {
+  source flow/eco/state.tcl
+  puts "route: [release_nets [$block getNets]] nets lose their wires"
+}
+
 # DETAILED ROUTE
 # Nets without wires are routed from their guides, and the router repairs
 # what it finds around them in the routed nets. A routed net can lose its pin

@@ -44,10 +44,10 @@ proc read_state {file_name} {
   return $state
 }
 
-# LEGALIZATION
+# LOCKED CELLS
 # Cells that are in the start state with the same master are locked, so that
-# only new and resized cells move.
-proc legalize_changed {start} {
+# only new and resized cells move. The caller sets them PLACED again.
+proc lock_unchanged {start} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -58,10 +58,20 @@ proc legalize_changed {start} {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement {60 20}
+  return $locked
+}
+
+proc unlock {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# LEGALIZATION
+proc legalize_changed {start} {
+  set locked [lock_unchanged $start]
+  detailed_placement -max_displacement {60 20}
+  unlock $locked
   check_placement -verbose
 }
 

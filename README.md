@@ -19,7 +19,7 @@ The design is **not signed off**.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
 * The late change's ECO has its patch, a trial synthesis (run E0), its flow scripts and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails. On the closed partition the patch adds 5,972 cells, removes 3,143 and is repaired to +0.6 ps on placement parasitics, but its global route does not clear the overflow (run E1), most likely from the patch's wiring in the sorter, for which no congestion map was written, so the ECO partition is not routed and not signed off.
-* The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree is on branch `topflow` (run T3), not on main.
+* The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
@@ -106,10 +106,10 @@ The whole sign-off, which takes hours:
 
     make signoff
 
-It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share and clock insertion), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
+It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share, clock insertion and the partition's pin order against `doc/osd_part_pins.rst`), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
 `TOP_ROUTE_ITERATIONS` limits the top's detailed route (the router's default is 64).
 
-Hand-off views: `handoff-part`, `handoff-top`, `handoff-part-eco`, `handoff-top-eco` and `handoff`, one folder a level and design under `build/handoff`, and `pin-order-part` with its check `check-pin-order-part`. The ECO: `eco-rtl`, `eco-synth`, `eco-patch`, `eco-part`, `eco-views`, `eco-gds`, and the benches `eco-bench`, `eco-bench-top`, `test-eco-bench` and `test-eco-bench-top`.
+Hand-off views: `handoff-part`, `handoff-top`, `handoff-part-eco`, `handoff-top-eco` and `handoff`, one folder a level and design under `build/handoff`, and `pin-order-part` with its check `check-pin-order-part`. The ECO: `eco-rtl`, `eco-synth`, `eco-patch`, `eco-grt`, `eco-part`, `eco-views`, `eco-gds`, and the benches `eco-bench`, `eco-bench-top`, `test-eco-bench` and `test-eco-bench-top`.
 
 Other targets: `place-part`, `route-part`, `gds-part`, `views-part`, `check-floorplan`, `test-check-floorplan`, `synth-top`, `place-top`, `cts-top`, `route-top`, `gds-top`, and a `test-` target for each own check, which feeds it a damaged input that it must reject.
 The generated cases are rebuilt with `python3 model/gen_cases.py`, and the model's self-test is `python3 model/osd_model.py --self-test`.
