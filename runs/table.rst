@@ -38,4 +38,7 @@ E1   osd_part  1eda981   ECO global      +0.6      \-        -3.3       not     
 T3   osd_top   267a138   clock tree      -205.7    -42,313   -39.4      788       \-      100,658 cells        ``t3_top_layout.rst``
                topflow
 T4   osd_top   171fe1f   global route    -2,000.6  -260,716  -863.0     1,102     \-      103,356 cells        ``t4_top_layout.rst``
+S5   osd_part  6180c7e   release PASS    +9.95     0         +8.51      0         0       3,387 um2 of cells   ``e2_eco_route.rst``
+E2   osd_part  54c9d6a   ECO GDS,        -420.7    -68,135   -4.1       26        0       +6,352 and           ``e2_eco_route.rst``
+                         sign-off                                                          -3,143 cells
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

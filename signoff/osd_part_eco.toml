@@ -15,8 +15,8 @@ gds = "build/osd_part_eco/6_final.gds"
 [frozen]
 start = "$frozen_part"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_sorter/_*_", "u_sorter/place*", "u_sorter/rebuffer*", "u_sorter/hold*", "u_sorter/split*",
-          "place*", "hold*", "u_loader/_*_", "input*"]
+except = ["u_sorter/_*_", "u_sorter/place*", "u_sorter/rebuffer*", "u_sorter/hold*",
+          "place*", "hold*", "clone*", "rebuffer*", "u_loader/_*_", "input*"]
 reason = "the ECO removes the frozen sorter's rank and compare gates with their repair buffers, and resizes the loader gates that drive the widened compares"
 
 [vars]
