@@ -69,8 +69,8 @@ The repair's changes were routed twice, and neither route converged in the time 
 
 * An incremental detailed route around the kept wires (the stage as run E1 left it) went 54,373, 13,919, 9,997, 8,736, 8,118 violations in its first five iterations and was stopped after 56 minutes.
   The repair's incremental global route had stripped the wires of about 9,000 nets (16,543 of 25,628 nets still had wires), not only the 1,527 that the repair changed.
-* A detailed route of the whole partition on the repair's guides, with every wire removed (``RELEASE_WIRES``, now the stage's rule), went 54,055, 20,343, 18,659 in its first three iterations, where the first route had 17,881, 7,245, 6,366.
-  It was still running when this record was written, so its end is not known.
+* A detailed route of the whole partition on the repair's guides, with every wire removed (``RELEASE_WIRES``, now the stage's rule), went 54,055, 20,343, 18,659, 13,961 in its first four iterations, where the first route had 17,881, 7,245, 6,366, 884.
+  It was stopped after 52 minutes, so its end is not known.
 * A new global route of the repaired database (timing-ordered, as the first) read -329.6 ps on its own parasitics with overflow 95, about as far from closure as the first global route, so it was not routed in detail.
 
 The final stage therefore takes the first detailed route (``ECO_LAST_ROUTE = 2_route``, the Makefile's default until a repair round routes), with the setup miss that the repair had brought to -59.1 ps.
