@@ -104,4 +104,6 @@ What comes next
 Not run
 -------
 
-Flat timing with the ECO partition, the top's ECO run (no routed top), the ECO hand-off folder and ``--release`` on ``osd_part_eco``.
+Flat timing with the ECO partition, the top's ECO run (no routed top) and ``--release`` on ``osd_part_eco``.
+``make handoff-part-eco`` was run on this database and wrote its 15 files, so that folder carries the setup miss above.
+A second run of the global-route stage on the same patched database gave the same overflow (26) and slack (-373.6 ps).
