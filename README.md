@@ -72,7 +72,7 @@ Release 1.0 is not made.
 `signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635).
 It was not run on `osd_top`, `osd_part_eco` and `osd_top_eco`, which fail or are open without it: the top's layout misses timing, routing, DRC, LVS, clocks and IR drop (runs T2, S2, T4), the ECO partition misses slack, slew and clock slew (run E2), and the ECO top needs a routed top.
 `make signoff` from a clean clone was not run in this pass, because the top's detailed route does not converge.
-The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, and those of the other three designs wait for their databases.
+The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the database of run E2, which is not signed off, and those of the two tops wait for a routed top.
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
