@@ -624,10 +624,13 @@ $(ECO_PART)/synth.v: flow/synth.tcl flow/common.tcl $(ECO_RTL)/READY
 ECO_IN_DB ?= $(PART)/6_final.odb
 ECO_IN_SYNTH ?= $(dir $(ECO_IN_DB))synth.v
 ECO_ENV = OUT_DIR=$(ECO_PART) THREADS=$(THREADS) SDC=$(PART_SDC)
+# A route stage, with extra settings as its argument (RELEASE_WIRES=1).
 ECO_ROUTE = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ DRC_REPORT=$(basename $@)_drc.rpt \
-  $(OPENROAD) flow/eco/route.tcl); grep -E "DRT-0199|Number of violations" $(basename $@).log | tail -n 2
-ECO_ROUTE_CLEAN = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ DRC_REPORT=$(basename $@)_drc.rpt \
-  RELEASE_WIRES=1 $(OPENROAD) flow/eco/route.tcl); grep -E "DRT-0199|Number of violations" $(basename $@).log | tail -n 2
+  $(1) $(OPENROAD) flow/eco/route.tcl); grep -E "DRT-0199|Number of violations" $(basename $@).log | tail -n 2
+# A repair round on a routed stage and its extracted parasitics.
+ECO_REPAIR = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< SPEF=$(word 2,$^) \
+  ROUND_STATE=$(basename $@).state OUT_DB=$@ $(OPENROAD) flow/eco/repair.tcl); \
+  grep -E "^(eco:|Design area|cells|worst|tns)" $(basename $@).log
 ECO_LIBERTY = $(addprefix $(PLATFORM)/lib/NLDM/,$(foreach vt,LVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz))
@@ -668,27 +671,23 @@ $(ECO_PART)/1_grt.odb: $(ECO_PART)/1_patch.odb flow/eco/global_route.tcl flow/ec
 	$(ECO_GRT)
 
 $(ECO_PART)/2_route.odb: $(ECO_PART)/1_grt.odb flow/eco/route.tcl
-	$(ECO_ROUTE)
+	$(call ECO_ROUTE)
 
 $(ECO_PART)/3_repair.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/eco/repair.tcl flow/eco/state.tcl \
   $(PART_SDC)
-	$(call stage,$(ECO_PART)/3_repair,env $(ECO_ENV) IN_DB=$< SPEF=$(ECO_PART)/2_route.spef \
-	  ROUND_STATE=$(ECO_PART)/3_repair.state OUT_DB=$@ $(OPENROAD) flow/eco/repair.tcl)
-	@grep -E "^(eco:|Design area|cells|worst|tns)" $(ECO_PART)/3_repair.log
+	$(ECO_REPAIR)
 
 # After a repair the whole partition is routed in detail again on its guides.
 $(ECO_PART)/4_route.odb: $(ECO_PART)/3_repair.odb flow/eco/route.tcl flow/eco/state.tcl
-	$(ECO_ROUTE_CLEAN)
+	$(call ECO_ROUTE,RELEASE_WIRES=1)
 
 # A second round on the routed repair, for what the first left.
 $(ECO_PART)/5_repair.odb: $(ECO_PART)/4_route.odb $(ECO_PART)/4_route.spef flow/eco/repair.tcl flow/eco/state.tcl \
   $(PART_SDC)
-	$(call stage,$(ECO_PART)/5_repair,env $(ECO_ENV) IN_DB=$< SPEF=$(ECO_PART)/4_route.spef \
-	  ROUND_STATE=$(ECO_PART)/5_repair.state OUT_DB=$@ $(OPENROAD) flow/eco/repair.tcl)
-	@grep -E "^(eco:|Design area|cells|worst|tns)" $(ECO_PART)/5_repair.log
+	$(ECO_REPAIR)
 
 $(ECO_PART)/5_route.odb: $(ECO_PART)/5_repair.odb flow/eco/route.tcl flow/eco/state.tcl
-	$(ECO_ROUTE_CLEAN)
+	$(call ECO_ROUTE,RELEASE_WIRES=1)
 
 $(ECO_PART)/%_route.spef: $(ECO_PART)/%_route.odb flow/part/route_extract.tcl
 	$(call stage,$(ECO_PART)/$*_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)

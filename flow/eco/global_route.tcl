@@ -8,13 +8,7 @@ set_thread_count $::env(THREADS)
 read_corner_libraries {SS FF} $part_macros
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
-group_path -name scan_enable -from [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+read_eco_constraints
 
 # WIRES
 # The patch changes about 8,800 of the partition's nets. The global router

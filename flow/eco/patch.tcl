@@ -197,13 +197,7 @@ legalize_changed $start
 # TIMING REPAIR
 # Placement parasitics for every net, because the new nets have no routes.
 # Buffers that the frozen repair placed stay where they are.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
-group_path -name scan_enable -from [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+read_eco_constraints
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -9,13 +9,7 @@ read_db $::env(IN_DB)
 write_state $::env(ROUND_STATE)
 set start [read_state $::env(ROUND_STATE)]
 
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
-group_path -name scan_enable -from [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+read_eco_constraints
 
 # ROUTED PARASITICS
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -139,3 +139,17 @@ proc release_changed_nets {start} {
   release_nets $nets
   puts "eco: [llength $nets] nets to route"
 }
+
+# CONSTRAINTS
+# The functional SDC with the tree built, and scan_en timed from the mean
+# register arrival in a path group of its own, as in the frozen flow.
+proc read_eco_constraints {} {
+  global platform_dir dont_use
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+  group_path -name scan_enable -from [get_ports scan_en]
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+}
