@@ -62,16 +62,18 @@ $(PART)/3_place.odb: $(PART)/3_1_global_place.odb flow/part/place.tcl flow/commo
 # Placement by unit, with SRAMs, pins and M6 supply straps.
 image-part: $(PART)/3_place.png
 
+# Layout picture of a database, with its cell boxes beside it
+LAYOUT_IMAGE = env IMAGE_DB=$< IMAGE_BOXES=$(basename $@).boxes $(OPENROAD) scripts/layout_image.tcl > /dev/null && \
+  klayout -zz -r scripts/layout_image.py -rd boxes=$(basename $@).boxes -rd png=$@ -rd width=640
+
 $(PART)/3_place.png: $(PART)/3_place.odb scripts/layout_image.tcl scripts/layout_image.py
-	env IMAGE_DB=$< IMAGE_BOXES=$(PART)/3_place.boxes $(OPENROAD) scripts/layout_image.tcl > /dev/null
-	klayout -zz -r scripts/layout_image.py -rd boxes=$(PART)/3_place.boxes -rd png=$@ -rd width=640
+	$(LAYOUT_IMAGE)
 
 # Routed partition, the picture in the README (runs/osd_part_route.png).
 image-route-part: $(PART)/6_final.png
 
 $(PART)/6_final.png: $(PART)/6_final.odb scripts/layout_image.tcl scripts/layout_image.py
-	env IMAGE_DB=$< IMAGE_BOXES=$(PART)/6_final.boxes $(OPENROAD) scripts/layout_image.tcl > /dev/null
-	klayout -zz -r scripts/layout_image.py -rd boxes=$(PART)/6_final.boxes -rd png=$@ -rd width=640
+	$(LAYOUT_IMAGE)
 
 # PARTITION CHAINS, TREE AND ROUTE
 .PHONY: stitch-part cts-part global-route-part route-part final-part gds-part views-part check-route-part
@@ -746,6 +748,14 @@ $(ECO_VIEW_DIR)/READY: $(ECO_VIEW_DIR)/osd_part.lef $(ECO_VIEW_DIR)/osd_part_ss.
 eco-views: $(ECO_VIEW_DIR)/READY
 
 eco-gds: $(ECO_PART)/6_final.gds
+
+# Picture of the routed ECO partition, as image-route-part draws the frozen one
+.PHONY: image-route-part-eco
+
+image-route-part-eco: $(ECO_PART)/6_final.png
+
+$(ECO_PART)/6_final.png: $(ECO_PART)/6_final.odb scripts/layout_image.tcl scripts/layout_image.py
+	$(LAYOUT_IMAGE)
 
 $(ECO_PART)/6_final.gds: $(ECO_PART)/6_final.odb scripts/check_gds_vias.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \

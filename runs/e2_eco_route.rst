@@ -54,6 +54,8 @@ final           on the first detailed route: -420.7 ps at SS, hold -4.1 ps at FF
                 floorplan check passes; views, abstract and GDS written
 ==============  ======================================================================  ==========
 
+``runs/osd_part_eco_route.png`` (``make image-route-part-eco``, colours as in the README's picture) shows the ECO partition: the sorter (blue) now fills the north third of the outline beside the elimination array, where the new cells spread.
+
 ``make eco-part`` reports against the closed database::
 
     cells_added      6352

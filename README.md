@@ -9,6 +9,7 @@ The block is two levels: a top spine (`osd_top`) with ten SRAMs, and a partition
 
 The picture is the routed partition of run P3 (red: elimination array, blue: sorter, green: slot loader, orange: solution and return; purple: partition-level logic, olive lines: M6 supply straps, black: the pins on the spine-facing edge, dark blocks: the four slot SRAMs).
 The top's layout after its detailed route is in `runs/osd_top_route.png`.
+The routed ECO partition of run E2 is in `runs/osd_part_eco_route.png`.
 
 ## Status
 
