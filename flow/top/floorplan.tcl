@@ -100,7 +100,9 @@ foreach row [$block getRows] {
 # edge strips cross the columns at mid-height, where the dispatcher sits. A
 # trial route with closed columns overflowed there, so the reliability column
 # is shifted north to open a channel at mid-height, and the detector-to-fault
-# SRAMs stand 12.96 um apart with their middle channel at mid-height.
+# SRAMs stand 12.96 um apart with their middle channel at mid-height. The
+# detector labels sit at the south end of the fault-to-detector column, so
+# that its two SRAMs leave a channel of at least 12.96 um near mid-height.
 set strip 8.64
 set halo 2.16
 set middle [expr {$height / 2}]
@@ -143,8 +145,18 @@ set shift [expr {([microns [[$db findMaster fakeram_256x128] getHeight]] + $chan
 place_column [concat $reliability $cluster_table] $left $right R0 $channel [expr {$middle + $shift}]
 set left [snap [expr {$right + $halo}] 0.432]
 set right [expr {$left + [width_of fakeram7_2048x39]}]
-place_column [list [lindex $fault_to_detector 0] {*}$labels [lindex $fault_to_detector 1]] $left $right MY \
-  $halo $middle
+set label_base 4.32
+set label_top [expr {$label_base + [microns [[$db findMaster fakeram7_256x32] getHeight]]}]
+set column_gap 12.96
+set south_base [snap [expr {$label_top + $halo}] 2.16]
+set north_base [snap [expr {$south_base + [microns [[$db findMaster fakeram7_2048x39] getHeight]] + $column_gap}] 2.16]
+foreach name $labels {
+  set x [expr {floor(($right - [width_of fakeram7_256x32]) / 0.432) * 0.432}]
+  place_macro -macro_name $name -location [list $x $label_base] -orientation MY -exact
+}
+foreach {name y} [list [lindex $fault_to_detector 1] $south_base [lindex $fault_to_detector 0] $north_base] {
+  place_macro -macro_name $name -location [list $left $y] -orientation MY -exact
+}
 set left [snap [expr {$spine_east - $strip - [width_of fakeram_256x128]}] 0.432]
 place_column $detector_to_fault $left [expr {$left + [width_of fakeram_256x128]}] R0 12.96 $middle
 

@@ -16,7 +16,8 @@ check_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.2
+set_global_routing_layer_adjustment M2-M5 0.2
+set_global_routing_layer_adjustment M6-M7 0.1
 
 # GLOBAL PLACEMENT
 # With no rows over the partition columns every cell lands in the spine, and
