@@ -637,10 +637,11 @@ ECO_LIBERTY = $(addprefix $(PLATFORM)/lib/NLDM/,$(foreach vt,LVT SLVT,asap7sc7p5
   asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz))
 
-.PHONY: eco-patch eco-grt eco-route eco-part eco-views eco-gds
+.PHONY: eco-patch eco-grt eco-grt-repair eco-route eco-part eco-views eco-gds
 
 eco-patch: $(ECO_PART)/1_patch.odb
 eco-grt: $(ECO_PART)/1_grt.odb
+eco-grt-repair: $(ECO_PART)/1_repair.odb
 eco-route: $(ECO_PART)/4_route.odb
 
 $(ECO_PART)/frozen.json: $(ECO_IN_SYNTH) flow/eco/netlist_json.tcl
@@ -660,9 +661,9 @@ $(ECO_PART)/1_patch.odb: $(ECO_IN_DB) $(ECO_PART)/patch.tcl flow/eco/patch.tcl f
 	  START_STATE=$(ECO_PART)/start.state OUT_DB=$@ $(OPENROAD) flow/eco/patch.tcl)
 	@grep -E "^(patch:|Design area|cells|worst|tns)" $(ECO_PART)/1_patch.log
 
-# The patched partition is routed globally as a whole, routed in detail,
-# repaired on its extracted parasitics, and the repair's changes are routed in
-# turn.
+# The patched partition is routed globally as a whole, repaired on the global
+# routes, routed in detail, and then, where it still misses, repaired on its
+# extracted parasitics and routed again.
 ECO_CONGESTION_ITERATIONS ?= 50
 
 ECO_GRT = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ \
@@ -672,7 +673,16 @@ ECO_GRT = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ \
 $(ECO_PART)/1_grt.odb: $(ECO_PART)/1_patch.odb flow/eco/global_route.tcl flow/eco/state.tcl
 	$(ECO_GRT)
 
-$(ECO_PART)/2_route.odb: $(ECO_PART)/1_grt.odb flow/eco/route.tcl
+# Setup is repaired on global-route parasitics to a margin for the detailed
+# route (see flow/eco/grt_repair.tcl).
+ECO_SETUP_MARGIN ?= 40
+
+$(ECO_PART)/1_repair.odb: $(ECO_PART)/1_grt.odb flow/eco/grt_repair.tcl flow/eco/state.tcl $(PART_SDC)
+	$(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ ROUND_STATE=$(basename $@).state \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco/grt_repair.tcl); \
+	grep -E "^(eco:|Design area|cells|worst|tns)" $(basename $@).log
+
+$(ECO_PART)/2_route.odb: $(ECO_PART)/1_repair.odb flow/eco/route.tcl
 	$(call ECO_ROUTE)
 
 $(ECO_PART)/3_repair.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/eco/repair.tcl flow/eco/state.tcl \

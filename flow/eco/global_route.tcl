@@ -37,9 +37,7 @@ puts "eco: $relaxed nets lose their non-default rule"
 # inputs cross the sorter, and their detours cost up to 500 ps of wire delay
 # in M2 and M3, so the most critical tenth of the nets is routed first and
 # layers are chosen by resistance (overflow 72 to 27, WNS -382 to -266 ps at
-# SS in run E2). Timing is repaired after detailed routing, on extracted
-# parasitics, since a repair here followed by a second global route left
-# -622 ps and 268 overflow.
+# SS in run E2). Timing is repaired in a stage of its own, on these routes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose \

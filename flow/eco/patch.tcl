@@ -188,11 +188,12 @@ foreach inst $new_insts {
 # The means above leave cells that join distant pins halfway between them,
 # and in run E1 that doubled the wire length and overflowed the global route
 # by 10,356. The placer moves only the new cells, around the locked ones, at
-# a density that lets them spread beside the sorter.
+# a density that lets them spread beside the sorter. Legalization then lets
+# the sorter's gates shift, so that the new cells land in the padding room.
 set locked [lock_unchanged $start]
 global_placement -skip_initial_place -skip_io -density 0.75 -pad_left 0 -pad_right 0
 unlock $locked
-legalize_changed $start
+legalize_changed $start 1
 
 # TIMING REPAIR
 # Placement parasitics for every net, because the new nets have no routes.
@@ -208,7 +209,7 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 # LEGALIZATION
 # The repair's new and resized cells are legalized in turn. Routing follows
 # in a stage of its own.
-legalize_changed $start
+legalize_changed $start 1
 puts "eco: [llength [changed_nets $start]] nets changed"
 
 # REPORTS

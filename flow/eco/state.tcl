@@ -68,8 +68,24 @@ proc unlock {locked} {
 }
 
 # LEGALIZATION
-proc legalize_changed {start} {
+# With shift_gates set, the sorter's own gates and repair buffers may move
+# too. The frozen placement keeps its room for the late change as padding of
+# a few sites beside each sorter cell, and most new cells are wider than one
+# such gap, so with every old cell locked they went to distant holes (run E2).
+proc legalize_changed {start {shift_gates 0}} {
   set locked [lock_unchanged $start]
+  if {$shift_gates} {
+    set kept {}
+    foreach inst $locked {
+      if {[regexp {^u_sorter/(_[0-9]+_|place[0-9]+|rebuffer[0-9]+|hold[0-9]+)$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+      } else {
+        lappend kept $inst
+      }
+    }
+    puts "eco: [expr {[llength $locked] - [llength $kept]}] sorter gates may shift"
+    set locked $kept
+  }
   detailed_placement -max_displacement {60 20}
   unlock $locked
   check_placement -verbose
