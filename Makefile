@@ -190,7 +190,7 @@ TOP_SDC := constraints/osd_top_func.sdc
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
-.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top route-top final-top gds-top \
+.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top final-top gds-top \
         latency-top signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -199,6 +199,7 @@ place-top: $(TOP)/3_place.odb
 stitch-top: $(TOP)/3_3_stitch.odb
 cts-top: $(TOP)/4_cts.odb
 global-route-top: $(TOP)/5_1_grt.odb
+repair-top: $(TOP)/5_1_repair.odb
 route-top: $(TOP)/5_2_route.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
@@ -232,7 +233,11 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/top/global_route.tcl flow/common.tcl $
 	$(call stage,$(TOP)/5_1_grt,env $(TOP_ENV) IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/top/global_route.tcl)
 	@grep -E "^(Design area|cells|worst|tns|Total )" $(TOP)/5_1_grt.log
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl
+$(TOP)/5_1_repair.odb: $(TOP)/5_1_grt.odb flow/top/grt_repair.tcl $(TOP_SDC)
+	$(call stage,$(TOP)/5_1_repair,env $(TOP_ENV) IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/top/grt_repair.tcl)
+	@grep -E "^(Design area|cells|worst|tns)" $(TOP)/5_1_repair.log
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_repair.odb flow/top/detail_route.tcl
 	$(call stage,$(TOP)/5_2_route,env $(TOP_ENV) IN_DB=$< OUT_DB=$@ ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  $(OPENROAD) flow/top/detail_route.tcl)
 	@grep -E "DRT-0199|Number of violations" $(TOP)/5_2_route.log | tail -n 2
@@ -693,6 +698,14 @@ $(ECO_PART)/3_repair.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/
 $(ECO_PART)/4_route.odb: $(ECO_PART)/3_repair.odb flow/eco/route.tcl flow/eco/state.tcl
 	$(call ECO_ROUTE,RELEASE_WIRES=1)
 
+# Setup misses left by the detailed route are repaired by threshold swaps,
+# which keep every cell's footprint, so the route stands.
+$(ECO_PART)/3_swap.odb: $(ECO_PART)/2_route.odb $(ECO_PART)/2_route.spef flow/eco/swap.tcl flow/eco/state.tcl \
+  $(PART_SDC)
+	$(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< SPEF=$(word 2,$^) ROUND_STATE=$(basename $@).state \
+	  SETUP_MARGIN=10 OUT_DB=$@ $(OPENROAD) flow/eco/swap.tcl); \
+	grep -E "^(eco:|worst|tns)" $(basename $@).log
+
 # A second round on the routed repair, for what the first left.
 $(ECO_PART)/5_repair.odb: $(ECO_PART)/4_route.odb $(ECO_PART)/4_route.spef flow/eco/repair.tcl flow/eco/state.tcl \
   $(PART_SDC)
@@ -718,10 +731,9 @@ eco-timing: $(ECO_PART)/$(ECO_STAGE).spef flow/eco/check_timing.tcl
 
 # The final stage fills, frees the reserved tracks and writes the hand-off
 # files, and the floorplan check holds the result to its targets.
-# The repair rounds' detailed routes did not converge in run E2, so the final
-# stage takes the first route, with its setup miss, until one does
-# (ECO_LAST_ROUTE=4_route or 5_route).
-ECO_LAST_ROUTE ?= 2_route
+# It takes the first route with its threshold swaps. ECO_LAST_ROUTE=4_route
+# or 5_route gives it a routed repair round instead.
+ECO_LAST_ROUTE ?= 3_swap
 
 $(ECO_PART)/6_final.odb: $(ECO_PART)/$(ECO_LAST_ROUTE).odb flow/eco/final.tcl scripts/check_floorplan.tcl $(PART_SDC)
 	$(call stage,$(ECO_PART)/6_final,env $(ECO_ENV) IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/eco/final.tcl)

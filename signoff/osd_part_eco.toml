@@ -9,15 +9,16 @@ gds = "build/osd_part_eco/6_final.gds"
 # The tie-break ECO starts from the closed partition, which keeps its outline,
 # pins, pin order and SRAM places in all eight instances. Registers, clock
 # gates and SRAMs are held in place. The exceptions are the frozen sorter
-# gates that the patched netlist does not keep, the repair buffers on their
-# nets, and the drivers of the compare inputs, which the ECO's repair resizes
-# and legalizes beside their old places.
+# gates, which the patched netlist drops or which shift a few sites to let the
+# new gates into the padding room, the repair buffers on their nets, and the
+# drivers of the compare inputs, which the ECO's repair resizes and legalizes
+# beside their old places.
 [frozen]
 start = "$frozen_part"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_sorter/_*_", "u_sorter/place*", "u_sorter/rebuffer*", "u_sorter/hold*",
           "place*", "hold*", "clone*", "rebuffer*", "u_loader/_*_", "input*"]
-reason = "the ECO removes the frozen sorter's rank and compare gates with their repair buffers, and resizes the loader gates that drive the widened compares"
+reason = "the ECO removes the frozen sorter's rank and compare gates with their repair buffers, shifts the sorter's other gates beside their places to make room for the new ones, and resizes the loader gates that drive the widened compares"
 
 [vars]
 frozen_part = "build/osd_part/6_final.odb"
