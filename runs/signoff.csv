@@ -13,6 +13,20 @@ osd_part,setup_slack_ns,0.00995
 osd_part,synth_cells,17838
 osd_part,timed_endpoints,21051
 osd_part,wire_length_um,138595
+osd_part_eco,bench_back_to_back_cycles,79.3
+osd_part_eco,bench_solve_cycles,69
+osd_part_eco,cell_area_um2,3794.46
+osd_part_eco,core_area_um2,6856.8
+osd_part_eco,die_area_um2,7039.46
+osd_part_eco,excepted_endpoints,0
+osd_part_eco,exceptions,1
+osd_part_eco,hold_slack_ns,0.008127
+osd_part_eco,period_ns,1.111
+osd_part_eco,power_mw,18.3447
+osd_part_eco,setup_slack_ns,0.004623
+osd_part_eco,synth_cells,20814
+osd_part_eco,timed_endpoints,21051
+osd_part_eco,wire_length_um,189061
 osd_top,bench_clusters_per_kcycle,17.2
 osd_top,bench_skewed_clusters_per_kcycle,5.1
 osd_top,cell_area_um2,14266.8

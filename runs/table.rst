@@ -41,4 +41,6 @@ T4   osd_top   171fe1f   global route    -2,000.6  -260,716  -863.0     1,102   
 S5   osd_part  6180c7e   release PASS    +9.95     0         +8.51      0         0       3,387 um2 of cells   ``e2_eco_route.rst``
 E2   osd_part  54c9d6a   ECO GDS,        -420.7    -68,135   -4.1       26        0       +6,352 and           ``e2_eco_route.rst``
                          sign-off                                                          -3,143 cells
+E3   osd_part  6fcedaf   ECO sign-off    +4.62     0         +8.13      0         0       +6,479 and           ``e3_eco_closure.rst``
+                         PASS                                                              -3,143 cells
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
