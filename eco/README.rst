@@ -11,6 +11,7 @@ The fault index is already held in the entry registers, so no flop is added, and
 
 The patch applies to a copy of the partition RTL (``make eco-rtl``), so the frozen RTL still rebuilds the frozen database.
 ``make eco-synth`` synthesizes the copy with the settings of the frozen partition, and ``make eco-part`` brings the changed logic into the closed partition database.
+On the database it patches the netlist and places the new cells around the locked ones, routes the partition globally, repairs setup and hold on those routes, routes in detail, and fixes what the detailed route leaves by threshold swaps that keep every wire (run E3).
 
 ==================  ===============================================================
 target              result

@@ -112,11 +112,14 @@ figure                                 frozen (S3)     this run
 setup slack, every mode and corner     +9.95 ps        +4.62 ps
 hold slack                             +8.51 ps        +8.13 ps
 cell area                              3,386.6 um²     3,794.5 um²
+routed utilization (own script)        54.5%           60.5%
 wire length                            138,595 um      189,061 um
 power (SRAMs at the estimate)          17.87 mW        18.34 mW
 =====================================  ==============  ==============
 
 The figures are in ``runs/signoff.csv``.
+``signoff run signoff/osd_part_eco.toml --release`` on the same database then ended in ``SIGNOFF PASS osd_part_eco: 30 passed`` (run S6).
+``make handoff-part-eco`` wrote its 15 files from this database, and ``make check-pin-order-part-eco`` passes on it.
 Among the passes are frozen (outline, pins, pin order, SRAM places and every register, clock gate and cell outside the sorter in its place), equivalence with the patched RTL, gate-level simulation, the tie-heavy bench case, DRC, LVS, IR drop and mutants.
 
 Not run

@@ -43,4 +43,7 @@ E2   osd_part  54c9d6a   ECO GDS,        -420.7    -68,135   -4.1       26      
                          sign-off                                                          -3,143 cells
 E3   osd_part  6fcedaf   ECO sign-off    +4.62     0         +8.13      0         0       +6,479 and           ``e3_eco_closure.rst``
                          PASS                                                              -3,143 cells
+S6   osd_part  6fcedaf   ECO release     +4.62     0         +8.13      0         0       3,794 um2 of cells   ``e3_eco_closure.rst``
+                         PASS
+T5   osd_top   9f9f948   global route    -1,244.3  -309,939  -711.6     7         \-      101,803 cells        ``t5_top_layout.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

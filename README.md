@@ -9,7 +9,7 @@ The block is two levels: a top spine (`osd_top`) with ten SRAMs, and a partition
 
 The picture is the routed partition of run P3 (red: elimination array, blue: sorter, green: slot loader, orange: solution and return; purple: partition-level logic, olive lines: M6 supply straps, black: the pins on the spine-facing edge, dark blocks: the four slot SRAMs).
 The top's layout after its detailed route is in `runs/osd_top_route.png`.
-The routed ECO partition of run E2 is in `runs/osd_part_eco_route.png`.
+The signed-off ECO partition of run E3 is in `runs/osd_part_eco_route.png`.
 
 ## Status
 
@@ -19,7 +19,7 @@ The design is **not signed off**.
 * The top is routed to GDS only in run T2, whose detailed route ran two iterations and left 23,852 router violations. Its sign-off run S2 fails on routing, DRC, LVS shorts, slack, electrical, clocks and IR drop, as `signoff/pending` lists, while bench, coverage, mutants, equivalence and gate-level simulation pass. Run T4 took main's flow, with rows over the spine only, a sparser M6 grid and placement at a density of 0.55, to a global route with 1,102 overflow (T2: 14,564), but its detours over the detector-label SRAM cost 2 ns of setup, so it was not routed in detail.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
-* The late change's ECO has its patch, a trial synthesis (run E0), its flow scripts and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails. On the closed partition the new cells are now placed by the global placer around the locked ones, which took the global-route overflow from 10,356 to 26, and the ECO partition is routed with 0 violations, written to GDS with its views, and judged by sign-off (run E2). It misses setup by 420.7 ps at SS, slew and clock slew, because the repair round on its route (-59.1 ps) did not route to convergence in this pass.
+* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
 
 Every miss stands in `signoff/pending` with its figure and cause.
@@ -62,7 +62,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 (f06d635) |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
-| late change on the closed partition | the frozen limits and flat timing | routed, 0 router violations, +6,352 and -3,143 cells; **setup -420.7 ps** at SS, hold -4.1 ps at FF, 316 pins over the slew limit; flat timing not run | E2 (54c9d6a) |
+| late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing not run (no routed top) | E3 (6fcedaf) |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
@@ -70,10 +70,10 @@ The run table is `runs/table.rst`, and each run that decided something has its r
 ## Release
 
 Release 1.0 is not made.
-`signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635).
-It was not run on `osd_top`, `osd_part_eco` and `osd_top_eco`, which fail or are open without it: the top's layout misses timing, routing, DRC, LVS, clocks and IR drop (runs T2, S2, T4), the ECO partition misses slack, slew and clock slew (run E2), and the ECO top needs a routed top.
+`signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635) and on `osd_part_eco` (run S6, commit 6fcedaf).
+It was not run on `osd_top` and `osd_top_eco`, which fail or are open without it: the top's layout misses timing, routing, DRC, LVS, clocks and IR drop (runs T2, S2, T4, T5), and the ECO top needs a routed top.
 `make signoff` from a clean clone was not run in this pass, because the top's detailed route does not converge.
-The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the database of run E2, which is not signed off, and those of the two tops wait for a routed top.
+The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, and those of the two tops wait for a routed top.
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
