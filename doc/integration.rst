@@ -37,6 +37,7 @@ file                    contents
   They can only be read where that helper is installed.
 * The ECO keeps the top's layout, so ``osd_top_eco`` holds the top's database, netlist and SPEF, and a GDS and timing views that take in the ECO partition's.
   The ECO partition's database must match the frozen partition's pin order (``make check-pin-order-part-eco``).
+* The ECO partition of run E3 is signed off, and ``osd_part_eco`` is built from it.
 
 Clock
 -----
@@ -131,7 +132,7 @@ both added     3%                about 3.7% each   P3, S2
 =============  ================  ================  ======
 
 The top of run S2 was measured with the partition of run P2, which had half the partition's supply pins, and the top's drop with the rebuilt partition is not yet measured.
-The partition's sign-off reports 17.8 mW (run S1) and the top's 224.9 mW (run S2).
+The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the top's 224.9 mW (run S2).
 
 Reset and scan
 --------------
