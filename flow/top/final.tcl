@@ -18,9 +18,14 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# RESERVED M6 TRACKS
+# RESERVED M6 TRACKS AND MARGINS
 # The routing obstructions go before the database is written.
 free_reserved_tracks
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] in {M2 M3 M4 M5}} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 
 # HAND-OFF FILES
 # The database, DEF and netlist are written before any extraction, which
