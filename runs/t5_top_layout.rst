@@ -59,9 +59,17 @@ trial                                                          overflow  wire (u
 =============================================================  ========  ==========  ===========  ===========
 this run                                                       7         2,038,045   -1,244.3     -711.6
 M2 to M5 blocked outside the spine and its side channels       8         2,023,765   -1,330.3     -609.1
+layers by resistance, critical tenth of the nets first         11        2,039,758   -701.5       -391.3
+both of the above                                              10        2,025,164   -598.7       -382.2
 =============================================================  ========  ==========  ===========  ===========
 
-Blocking the margins took the detours away but not the timing misses, so the layer choice of long nets comes first.
+Blocking the margins alone took the detours away but not the timing misses, and the layer choice of long nets gained the most.
+With both, the worst setup path still has one 79 fF net from a grower register to an XOR 130 um away (611 ps), and a launch clock 222 ps later than the capture clock.
+The worst hold path is a scan-in path between two grower registers whose clocks arrive 411 ps apart at FF.
+So the remaining misses lie in the placement of the grower's registers along the centre strip and in the stock tree's skew, which the plan's own trunk is meant to remove.
+The global-route stage now takes both changes (``flow/top/global_route.tcl``), and the final stage removes the margin blockages.
+``make global-route-top`` with the changed stage, at 8 threads on this run's clock-tree database, gives the trial's figures again: overflow 10, 2,025,164 um, WNS -598.7 ps, TNS -170,791 ps, hold -382.2 ps.
+That database is this run's last.
 
 A repair stage on the global routes (``flow/top/grt_repair.tcl``, ``make repair-top``) was added and run once on this database: slew and capacitance repair inserted 1,232 buffers on 657 nets, 20 setup passes took -839 ps to -707 ps, and the hold repair had not finished its first pass on 9,905 endpoints after 15 minutes, so it was stopped.
 
@@ -77,8 +85,8 @@ trial overflow                 1,087                       0
 cells after the tree           103,356                     101,803
 hold buffers                   18,657                      18,013
 tree WNS (SS) / hold (FF)      -152.7 / -56.9 ps           -198.4 / -57.0 ps
-global-route overflow          1,102                       7
-global-route WNS / hold (SS)   -2,000.6 / -863.0 ps        -1,244.3 / -711.6 ps
+global-route overflow          1,102                       10 (7 before the changes)
+global-route WNS / hold        -2,000.6 / -863.0 ps        -598.7 / -382.2 ps
 =============================  ==========================  ==========================
 
 Not checked

@@ -45,5 +45,5 @@ E3   osd_part  6fcedaf   ECO sign-off    +4.62     0         +8.13      0       
                          PASS                                                              -3,143 cells
 S6   osd_part  6fcedaf   ECO release     +4.62     0         +8.13      0         0       3,794 um2 of cells   ``e3_eco_closure.rst``
                          PASS
-T5   osd_top   9f9f948   global route    -1,244.3  -309,939  -711.6     7         \-      101,803 cells        ``t5_top_layout.rst``
+T5   osd_top   72dec6a   global route    -598.7    -170,791  -382.2     10        \-      101,803 cells        ``t5_top_layout.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

@@ -16,7 +16,7 @@ The signed-off ECO partition of run E3 is in `runs/osd_part_eco_route.png`.
 The design is **not signed off**.
 
 * The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built twice more on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (runs S4 and S5). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
-* The top is routed to GDS only in run T2, whose detailed route ran two iterations and left 23,852 router violations. Its sign-off run S2 fails on routing, DRC, LVS shorts, slack, electrical, clocks and IR drop, as `signoff/pending` lists, while bench, coverage, mutants, equivalence and gate-level simulation pass. Run T4 took main's flow, with rows over the spine only, a sparser M6 grid and placement at a density of 0.55, to a global route with 1,102 overflow (T2: 14,564), but its detours over the detector-label SRAM cost 2 ns of setup, so it was not routed in detail.
+* The top is routed to GDS only in run T2, whose detailed route ran two iterations and left 23,852 router violations. Its sign-off run S2 fails on routing, DRC, LVS shorts, slack, electrical, clocks and IR drop, as `signoff/pending` lists, while bench, coverage, mutants, equivalence and gate-level simulation pass. Run T4 took main's flow, with rows over the spine only, a sparser M6 grid and placement at a density of 0.55, to a global route with 1,102 overflow (T2: 14,564). Run T5 moved the detector-label SRAM to the south end of its column, which opened a channel at mid-height and took the overflow to 10, and its global route now picks layers by resistance and keeps out of the die margins, but setup is -598.7 ps and hold -382.2 ps on those routes, so it was not routed in detail.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first.
