@@ -217,7 +217,7 @@ Tests named here run on the revised RTL; until it lands, the directed cases exis
      - ECO room: the tie-break change adds about 3,000 cells and widens the compare paths on the fixed outline.
      - moderate
      - Trial synthesis of the change (run E0: 2,976 cells, 336 um², 203 ps on the worst compare path), and the partition rebuilt with that room and slack.
-     - Run E0 and the partition's rebuild record.
+     - Run E0, the partition's rebuild record (run P3), and the ECO's sign-off (run E3: SIGNOFF PASS, +4.62 ps at SS, 60.5% routed utilization against 54.5% frozen).
    * - 28
      - With 41-cycle clusters the rate reaches 24 only with at least 18 clusters a window, because of the gap between windows.
      - minor

@@ -125,7 +125,7 @@ Partition contents and pins
 * The 233 signal pins use about one M4 track in nine along the 100.98 um edge.
 * The elimination array fills the middle as a compact block with the pivot select at its centre.
 * The four slot SRAMs sit between the port edge and the array, with their pins facing the array.
-* The sorter sits beside the two column-table SRAMs, placed at lower density with spare cells for the late change.
+* The sorter sits beside the two column-table SRAMs, placed at lower density with room for the late change.
 * The partition routes M1 to M6 and leaves every third M6 track free, counted on the kit's M6 grid from its origin (y = 0.016 + 0.192 k um).
 
 Spine and die
@@ -458,8 +458,8 @@ The change widens every sorter compare from the reliability to the reliability a
 * The change lands as an ECO on the closed partition database, used by all eight instances, with outline, pins and macro positions unchanged.
 * The frozen RTL and scripts stay as they are, so ``make`` rebuilds the frozen database.
   The RTL change is a patch in ``eco/`` that ``make`` applies to a copy.
-* The ECO script builds the wider compares from spare cells beside the sorter.
-  Their count is the cell count of the patched sorter less that of the frozen one, taken at the first synthesis, with a margin for sizing.
+* The frozen placement keeps room for the wider compares beside the sorter, sized from the cell area of the patched sorter less that of the frozen one, taken at the first synthesis, with a margin for sizing (run P3).
+  The ECO script places the new cells into that room, and the sorter's own gates may shift a few sites so that the gaps join, while registers, clock gates, SRAMs and every cell outside the sorter stay in place (run E3).
 * The ECO is signed off as ``osd_part_eco`` and ``osd_top_eco`` with the same limits and a ``[frozen]`` table, with flat timing across both levels and a tie-heavy workload compared bit for bit with the reference model.
 
 Risks
