@@ -66,7 +66,9 @@ both of the above                                              10        2,025,1
 Blocking the margins alone took the detours away but not the timing misses, and the layer choice of long nets gained the most.
 With both, the worst setup path still has one 79 fF net from a grower register to an XOR 130 um away (611 ps), and a launch clock 222 ps later than the capture clock.
 The worst hold path is a scan-in path between two grower registers whose clocks arrive 411 ps apart at FF.
-So the remaining misses lie in the placement of the grower's registers along the centre strip and in the stock tree's skew, which the plan's own trunk is meant to remove.
+On that path the capturing register hangs on the gated tree of the grower's cluster buffer (``u_grower.u_buffer.store_clock``), which has seven buffer levels after its gate at 376 ps, one net of 80 fF, and a last stage of 231 ps, and reaches the register at 787 ps at FF.
+The launching register is on the ungated tree and gets its clock at 377 ps.
+So the remaining misses lie in the placement of the grower's registers along the centre strip and in the stock tree's gated subtrees, which the plan's own trunk, with gates cloned next to their registers, is meant to remove.
 The global-route stage now takes both changes (``flow/top/global_route.tcl``), and the final stage removes the margin blockages.
 ``make global-route-top`` with the changed stage, at 8 threads on this run's clock-tree database, gives the trial's figures again: overflow 10, 2,025,164 um, WNS -598.7 ps, TNS -170,791 ps, hold -382.2 ps.
 That database is this run's last.
