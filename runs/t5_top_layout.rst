@@ -75,6 +75,8 @@ That database is this run's last.
 
 A repair stage on the global routes (``flow/top/grt_repair.tcl``, ``make repair-top``) was added and run once on this database: slew and capacitance repair inserted 1,232 buffers on 657 nets, 20 setup passes took -839 ps to -707 ps, and the hold repair had not finished its first pass on 9,905 endpoints after 15 minutes, so it was stopped.
 
+A clock-tree trial with the builder's ``-balance_levels`` option, for the gated subtrees, was stopped after its hold repair began: the builder reports the option obsolete (``CTS-0132``) and built the same tree (the same sink regions, skew report and 8,470 hold endpoints).
+
 Figures
 -------
 
