@@ -667,8 +667,9 @@ $(ECO_PART)/1_patch.odb: $(ECO_IN_DB) $(ECO_PART)/patch.tcl flow/eco/patch.tcl f
 	@grep -E "^(patch:|Design area|cells|worst|tns)" $(ECO_PART)/1_patch.log
 
 # The patched partition is routed globally as a whole, repaired on the global
-# routes, routed in detail, and then, where it still misses, repaired on its
-# extracted parasitics and routed again.
+# routes and routed in detail. What the detailed route misses is repaired by
+# threshold swaps on its extracted parasitics; a full repair round that is
+# routed again (3_repair, 4_route) stays for larger misses.
 ECO_CONGESTION_ITERATIONS ?= 50
 
 ECO_GRT = $(call stage,$(basename $@),env $(ECO_ENV) IN_DB=$< OUT_DB=$@ \
