@@ -73,7 +73,13 @@ The global-route stage now takes both changes (``flow/top/global_route.tcl``), a
 ``make global-route-top`` with the changed stage, at 8 threads on this run's clock-tree database, gives the trial's figures again: overflow 10, 2,025,164 um, WNS -598.7 ps, TNS -170,791 ps, hold -382.2 ps.
 That database is this run's last.
 
-A repair stage on the global routes (``flow/top/grt_repair.tcl``, ``make repair-top``) was added and run once on this database: slew and capacitance repair inserted 1,232 buffers on 657 nets, 20 setup passes took -839 ps to -707 ps, and the hold repair had not finished its first pass on 9,905 endpoints after 15 minutes, so it was stopped.
+A repair stage on the global routes (``flow/top/grt_repair.tcl``, ``make repair-top``) was added and run twice, and neither run finished:
+
+* on the first global route (-1,244 ps), slew and capacitance repair inserted 1,232 buffers on 657 nets, 20 setup passes took -839 ps to -707 ps, and the hold repair had not finished its first pass on 9,905 endpoints after 15 minutes (8 threads),
+* on the last one (-598.7 ps), repair inserted 1,087 buffers on 607 nets, 20 setup passes took -452 ps to -333.9 ps, and the hold repair had not finished its first pass on 8,179 endpoints (worst -382.1 ps) after 20 minutes (6 threads).
+
+Both were stopped, so the stage writes no database yet, and ``make route-top``, which depends on it, does not reach the detailed route.
+A hold repair of several hundred picoseconds on thousands of scan-in paths is a clock-tree problem, and the repair stage waits for the tree of the plan.
 
 A clock-tree trial with the builder's ``-balance_levels`` option, for the gated subtrees, was stopped after its hold repair began: the builder reports the option obsolete (``CTS-0132``) and built the same tree (the same sink regions, skew report and 8,470 hold endpoints).
 
