@@ -102,6 +102,7 @@ Sign-off
 
 A first build of the swap stage let the resizer's report to the global router drop the wires of the swapped cells' nets, and sign-off found 23 open nets (routing, LVS, parasitics).
 The stage now detaches every wire during the repair and checks that each net has its wire again afterwards; with one group of wires left detached on purpose, it stopped on ``u_sorter/eco_net_1310 lost its wire``.
+Its footprint check was seen to fail too: with the footprint rule taken out and a setup margin of 150 ps, the repair upsized 252 cells and the stage stopped on ``u_array/_09363_: AND2x2_ASAP7_75t_L and AND2x4_ASAP7_75t_SL differ in size or pin shapes``.
 On the database with the wires kept, ``signoff run signoff/osd_part_eco.toml --record`` ends in::
 
     SIGNOFF PASS osd_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
