@@ -1,7 +1,6 @@
 source flow/common.tcl
 source flow/eco/state.tcl
 source $platform_dir/liberty_suppressions.tcl
-set out_dir $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
 read_corner_libraries {SS FF} $part_macros
