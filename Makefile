@@ -190,7 +190,7 @@ TOP_SDC := constraints/osd_top_func.sdc
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
-.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top final-top gds-top \
+.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top final-top gds-top \
         latency-top signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -201,6 +201,7 @@ cts-top: $(TOP)/4_cts.odb
 global-route-top: $(TOP)/5_1_grt.odb
 repair-top: $(TOP)/5_1_repair.odb
 route-top: $(TOP)/5_2_route.odb
+route-fix-top: $(TOP)/5_3_route_fix.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -242,7 +243,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_repair.odb flow/top/detail_route.tcl
 	  $(OPENROAD) flow/top/detail_route.tcl)
 	@grep -E "DRT-0199|Number of violations" $(TOP)/5_2_route.log | tail -n 2
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/top/final.tcl $(TOP_SDC)
+# Rounds of route repair on the routed database remove the markers that the
+# detailed route's last iterations left.
+TOP_ROUTE_FIX_ROUNDS ?= 3
+$(TOP)/5_3_route_fix.odb: $(TOP)/5_2_route.odb flow/top/route_fix.tcl
+	$(call stage,$(TOP)/5_3_route_fix,env $(TOP_ENV) IN_DB=$< IN_DRC=$(TOP)/5_2_route_drc.rpt OUT_DB=$@ \
+	  ROUNDS=$(TOP_ROUTE_FIX_ROUNDS) $(OPENROAD) flow/top/route_fix.tcl)
+	@grep -E "^route repair" $(TOP)/5_3_route_fix.log
+
+$(TOP)/6_final.odb: $(TOP)/5_3_route_fix.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/6_final,env $(TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
 
 # Cells, SRAMs and the partition are merged from their own GDS.
