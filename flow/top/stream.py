@@ -40,6 +40,24 @@ kit.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.Over
 for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
     layout.read(os.path.join(gds_dir, name), kit)
 
+# PARTITION PLACES
+# A DEF location is the lower-left corner of the placed outline. The reader
+# takes the partition's LEF as a foreign cell without extent, so a mirrored
+# partition comes out shifted by its width. Each one is moved onto its
+# location now that the cell has its layout.
+partition = layout.cell("osd_part")
+moved = 0
+for instance in top.each_inst():
+    if instance.cell_index != partition.cell_index():
+        continue
+    trans = instance.dcplx_trans
+    box = instance.dbbox()
+    shift = pya.DVector(trans.disp.x - box.left, trans.disp.y - box.bottom)
+    if shift.length() > 0:
+        instance.transform(pya.DCplxTrans(shift))
+        moved += 1
+print("partitions moved onto their DEF locations: %d" % moved)
+
 # TOP TREE
 # The SRAMs have no layout in the kit and stay empty, as black boxes.
 result = pya.Layout()
