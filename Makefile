@@ -190,7 +190,7 @@ TOP_SDC := constraints/osd_top_func.sdc
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
-.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top final-top gds-top \
+.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top final-top gds-top \
         latency-top signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -202,6 +202,8 @@ global-route-top: $(TOP)/5_1_grt.odb
 repair-top: $(TOP)/5_1_repair.odb
 route-top: $(TOP)/5_2_route.odb
 route-fix-top: $(TOP)/5_3_route_fix.odb
+clock-eco-top: $(TOP)/5_4_clock_eco.odb
+timing-eco-top: $(TOP)/5_5_timing_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -251,7 +253,27 @@ $(TOP)/5_3_route_fix.odb: $(TOP)/5_2_route.odb flow/top/route_fix.tcl
 	  ROUNDS=$(TOP_ROUTE_FIX_ROUNDS) $(OPENROAD) flow/top/route_fix.tcl)
 	@grep -E "^route repair" $(TOP)/5_3_route_fix.log
 
-$(TOP)/6_final.odb: $(TOP)/5_3_route_fix.odb flow/top/final.tcl $(TOP_SDC)
+# Two scripted ECO rounds on the routed database. The first sets the root
+# delay and the partition pins' delay stages again on extracted parasitics, the
+# second repairs setup and hold on them. Each routes only what it changed.
+$(TOP)/5_3_route_fix.spef: $(TOP)/5_3_route_fix.odb flow/part/route_extract.tcl
+	$(call stage,$(TOP)/5_3_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+
+$(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_route_fix.odb $(TOP)/5_3_route_fix.spef flow/top/clock_eco.tcl flow/eco/state.tcl
+	$(call stage,$(TOP)/5_4_clock_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_3_route_fix.spef OUT_DB=$@ \
+	  $(OPENROAD) flow/top/clock_eco.tcl)
+	@grep -E "^clock eco|DRT-0199" $(TOP)/5_4_clock_eco.log | tail -n 14
+
+$(TOP)/5_4_clock_eco.spef: $(TOP)/5_4_clock_eco.odb flow/part/route_extract.tcl
+	$(call stage,$(TOP)/5_4_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+
+TOP_SETUP_PASSES ?= 30
+$(TOP)/5_5_timing_eco.odb: $(TOP)/5_4_clock_eco.odb $(TOP)/5_4_clock_eco.spef flow/top/timing_eco.tcl $(TOP_SDC)
+	$(call stage,$(TOP)/5_5_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_4_clock_eco.spef OUT_DB=$@ \
+	  SETUP_PASSES=$(TOP_SETUP_PASSES) $(OPENROAD) flow/top/timing_eco.tcl)
+	@grep -E "^(worst|tns)|DRT-0199" $(TOP)/5_5_timing_eco.log | tail -n 8
+
+$(TOP)/6_final.odb: $(TOP)/5_5_timing_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/6_final,env $(TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
 
 # Cells, SRAMs and the partition are merged from their own GDS.
