@@ -104,18 +104,24 @@ proc bypass {inst} {
 
 # MEASUREMENT
 set port_net [[$block findBTerm core_clk] getNet]
-set root_chain [chain_from $port_net core_clock_delay*]
-if {[llength $root_chain] == 0} {
-  error "no root delay stage on core_clk"
+set root_chain [chain_from $port_net core_clock_*]
+set root_net $port_net
+if {[llength $root_chain] > 0} {
+  set root_net [[[lindex $root_chain end] findITerm Y] getNet]
 }
-set root_input [pin_name [[lindex $root_chain 0] findITerm A]]
 set tree_root ""
-foreach iterm [[[[lindex $root_chain end] findITerm Y] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "part_clock_trunk0"} {
+    if {$tree_root ne ""} {
+      error "core_clk drives more than the tree and the partition trunk"
+    }
     set tree_root [pin_name $iterm]
   }
 }
-set root_delay [expr {[arrival $tree_root] - [arrival $root_input]}]
+set root_delay 0.0
+if {[llength $root_chain] > 0} {
+  set root_delay [expr {[arrival $tree_root] - [arrival [pin_name [[lindex $root_chain 0] findITerm A]]]}]
+}
 set mean [mean_register_arrival]
 set stage_count [llength $root_chain]
 set chain_delay $root_delay
@@ -123,7 +129,7 @@ set pins {}
 foreach pin [get_pins u_part_*/core_clk] {
   set name [get_full_name $pin]
   set iterm [$block findITerm $name]
-  set chain [chain_to $iterm "[get_name [get_cells -of_objects $pin]]_clock_delay*"]
+  set chain [chain_to $iterm "[get_name [get_cells -of_objects $pin]]_clock_*"]
   set reach [arrival $name]
   if {[llength $chain] > 0} {
     set reach [arrival [pin_name [[lindex $chain 0] findITerm A]]]
@@ -131,6 +137,9 @@ foreach pin [get_pins u_part_*/core_clk] {
     incr stage_count [llength $chain]
   }
   dict set pins $name [list $chain $reach [arrival $name]]
+}
+if {$stage_count == 0} {
+  error "no delay stage on the clock to measure"
 }
 set stage_delay [expr {$chain_delay / $stage_count}]
 puts [format "clock eco: register mean %.1f ps, %d root stages of %.1f ps, %.1f ps a stage over %d stages" \
@@ -187,17 +196,5 @@ detailed_route -output_drc $out_dir/5_4_clock_eco_drc.rpt -verbose 1
 check_antennas
 report_design_area
 
-# NAMES
-# The tree stage gave some buffers and their output nets one name, which a
-# Verilog reader refuses, so such nets take a suffix. Their wires stay.
-set renamed 0
-foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if {$net ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "clock eco: $renamed nets renamed"
-
+rename_colliding_nets
 write_db $::env(OUT_DB)

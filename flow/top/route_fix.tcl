@@ -85,6 +85,7 @@ file copy -force $report $out_dir/5_3_route_fix_drc.rpt
 
 check_antennas
 report_design_area
+rename_colliding_nets
 write_db $::env(OUT_DB)
 if {$markers > 0} {
   puts "route repair: $markers markers remain"
