@@ -17,10 +17,10 @@ set start [read_state $out_dir/5_4_clock_eco.state]
 
 # PARTITION CLOCK PINS ON ROUTED PARASITICS
 # The tree stage sets the root delay and each partition pin's delay stages on
-# placement parasitics, which put the trunk to the south pair about 140 ps
-# slower than its routed wires (run T7). Here the stages are set again on the
-# extracted routes. Every pin's target is the top registers' mean arrival less
-# the partition's own insertion from its slow view, as in the tree stage.
+# placement parasitics, and on the extracted routes of run T7 the pins came
+# out 70 to 110 ps before their targets. Here the stages are set again from
+# the extracted routes. Every pin's target is the top registers' mean arrival
+# less the partition's own insertion from its slow view, as in the tree stage.
 set view [open $::env(PART_VIEWS)/osd_part_ss.lib]
 set liberty [read $view]
 close $view
