@@ -18,7 +18,7 @@ set start [read_state $out_dir/5_4_clock_eco.state]
 # PARTITION CLOCK PINS ON ROUTED PARASITICS
 # The tree stage sets the root delay and each partition pin's delay stages on
 # placement parasitics, and on the extracted routes of run T7 the pins came
-# out 70 to 110 ps before their targets. Here the stages are set again from
+# out up to about 30 ps off their targets. Here the stages are set again from
 # the extracted routes. Every pin's target is the top registers' mean arrival
 # less the partition's own insertion from its slow view, as in the tree stage.
 set view [open $::env(PART_VIEWS)/osd_part_ss.lib]
