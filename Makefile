@@ -187,7 +187,9 @@ $(TOP)/osd_part.lef: $(PART)/2_3_pdn.odb flow/top/abstract.tcl
 # at other views of the same partition while it is not routed yet.
 PART_VIEWS ?= $(PART)/views
 TOP_SDC := constraints/osd_top_func.sdc
-TOP_ROUTE_ITERATIONS ?= 64
+# The top's detailed route grew past the machine's 47 GB in its ninth
+# iteration (run T6), so it stops after five and the route repair ends it.
+TOP_ROUTE_ITERATIONS ?= 5
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top final-top gds-top \
