@@ -193,7 +193,7 @@ TOP_ROUTE_ITERATIONS ?= 5
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top final-top gds-top \
-        latency-top signoff-top
+        latency-top latency-top-cts signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
 pdn-top: $(TOP)/2_3_pdn.odb
@@ -285,7 +285,14 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb flow/top/stream.py $(PART)/6_final.gds
 	  -rd platform=$(FLOW_HOME)/platforms/asap7)
 
 # Output paths from the clock pin, latency included, beside the SDC's figures.
-latency-top: $(TOP)/4_cts_ports.rpt
+# On the final database with its extracted parasitics; latency-top-cts gives
+# the same figures on the clock-tree database with placement parasitics.
+latency-top: $(TOP)/6_final_ports.rpt
+latency-top-cts: $(TOP)/4_cts_ports.rpt
+
+$(TOP)/6_final_ports.rpt: $(TOP)/6_final.odb scripts/port_latency.tcl
+	env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/6_final.spef REPORT=$@ $(OPENROAD) -log $(TOP)/6_final_ports.log \
+	  scripts/port_latency.tcl
 
 $(TOP)/4_cts_ports.rpt: $(TOP)/4_cts.odb scripts/port_latency.tcl
 	env $(TOP_ENV) IN_DB=$< REPORT=$@ $(OPENROAD) -log $(TOP)/4_cts_ports.log scripts/port_latency.tcl
