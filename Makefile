@@ -250,7 +250,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_repair.odb flow/top/detail_route.tcl
 # Rounds of route repair on the routed database remove the markers that the
 # detailed route's last iterations left.
 TOP_ROUTE_FIX_ROUNDS ?= 3
-$(TOP)/5_3_route_fix.odb: $(TOP)/5_2_route.odb flow/top/route_fix.tcl
+$(TOP)/5_3_route_fix.odb: $(TOP)/5_2_route.odb flow/top/route_fix.tcl flow/top/net_names.tcl
 	$(call stage,$(TOP)/5_3_route_fix,env $(TOP_ENV) IN_DB=$< IN_DRC=$(TOP)/5_2_route_drc.rpt OUT_DB=$@ \
 	  ROUNDS=$(TOP_ROUTE_FIX_ROUNDS) $(OPENROAD) flow/top/route_fix.tcl)
 	@grep -E "^route repair" $(TOP)/5_3_route_fix.log
@@ -261,7 +261,7 @@ $(TOP)/5_3_route_fix.odb: $(TOP)/5_2_route.odb flow/top/route_fix.tcl
 $(TOP)/5_3_route_fix.spef: $(TOP)/5_3_route_fix.odb flow/part/route_extract.tcl
 	$(call stage,$(TOP)/5_3_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
 
-$(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_route_fix.odb $(TOP)/5_3_route_fix.spef flow/top/clock_eco.tcl flow/eco/state.tcl
+$(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_route_fix.odb $(TOP)/5_3_route_fix.spef flow/top/clock_eco.tcl flow/top/net_names.tcl flow/eco/state.tcl
 	$(call stage,$(TOP)/5_4_clock_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_3_route_fix.spef OUT_DB=$@ \
 	  $(OPENROAD) flow/top/clock_eco.tcl)
 	@grep -E "^clock eco|DRT-0199" $(TOP)/5_4_clock_eco.log | tail -n 14

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/net_names.tcl
 source flow/eco/state.tcl
 source $platform_dir/liberty_suppressions.tcl
 set out_dir $::env(OUT_DIR)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/net_names.tcl
 set out_dir $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 
