@@ -269,7 +269,7 @@ $(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_route_fix.odb $(TOP)/5_3_route_fix.spef flo
 $(TOP)/5_4_clock_eco.spef: $(TOP)/5_4_clock_eco.odb flow/part/route_extract.tcl
 	$(call stage,$(TOP)/5_4_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
 
-TOP_SETUP_PASSES ?= 30
+TOP_SETUP_PASSES ?= 10
 $(TOP)/5_5_timing_eco.odb: $(TOP)/5_4_clock_eco.odb $(TOP)/5_4_clock_eco.spef flow/top/timing_eco.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/5_5_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_4_clock_eco.spef OUT_DB=$@ \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES) $(OPENROAD) flow/top/timing_eco.tcl)

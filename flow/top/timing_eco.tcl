@@ -26,8 +26,12 @@ report_tns
 
 # REPAIR
 # Setup at SS and hold at SS and FF on the extracted routes, with the router
-# in its incremental mode. Buffers stay, so that no routed net loses a cell,
-# and pin swaps are left out as in the repair on the global routes.
+# in its incremental mode. Setup is repaired by sizing and threshold swaps
+# alone: with buffering and cloning as well, the first pass on the worst path
+# had not ended after 19 minutes and 33 GB (run T7), on the grower's d2f_faults
+# nets, which the rebuffering failed on a thousand times. Buffers stay, so
+# that no routed net loses a cell, and pin swaps are left out as in the repair
+# on the global routes.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.2
 set_global_routing_layer_adjustment M6-M7 0.1
@@ -103,7 +107,7 @@ foreach inst [$block getInsts] {
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(SETUP_PASSES) \
-  -skip_buffer_removal -skip_pin_swap
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
