@@ -846,13 +846,19 @@ $(ECO_TOP)/6_final.gds: $(TOP)/6_final.odb flow/top/stream.py $(ECO_PART)/6_fina
 	  -rd gds_file=$@ -rd partition_gds=$(ECO_PART)/6_final.gds -rd partition_lef=$(ECO_VIEW_DIR)/osd_part.lef \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7)
 
+# The partition's pins and outline are unchanged, so the ECO top's database
+# is the frozen top's.
+$(ECO_TOP)/6_final.odb: $(TOP)/6_final.odb
+	@mkdir -p $(ECO_TOP)
+	cp $< $@
+
 # The ECO's two sign-off runs, part of make signoff.
 .PHONY: signoff-part-eco signoff-top-eco
 
 signoff-part-eco: $(ECO_PART)/6_final.gds $(ECO_VIEW_DIR)/READY
 	signoff run signoff/osd_part_eco.toml -j $(THREADS)
 
-signoff-top-eco: $(ECO_TOP)/6_final.gds
+signoff-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds
 	signoff run signoff/osd_top_eco.toml -j $(THREADS)
 
 # ECO BENCH

@@ -1,11 +1,11 @@
 include = "signoff/osd_top.limits.toml"
 design = "designs/osd_top_eco.json"
 
-# The top's own layout is the frozen one. Only its GDS changes, which merges
-# the ECO partition's.
+# The top's own layout is the frozen one, copied into the ECO's folder. Only
+# its GDS changes, which merges the ECO partition's.
 [files]
 synth = "build/osd_top/synth.v"
-odb = "build/osd_top/6_final.odb"
+odb = "build/osd_top_eco/6_final.odb"
 gds = "build/osd_top_eco/6_final.gds"
 
 [frozen]
