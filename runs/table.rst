@@ -47,4 +47,8 @@ S6   osd_part  6fcedaf   ECO release     +4.62     0         +8.13      0       
                          PASS
 T5   osd_top   72dec6a   global route    -598.7    -170,791  -382.2     10        \-      101,803 cells        ``t5_top_layout.rst``
 T6   osd_top   b2dd9be   GRT repair      -44.2     -261      +6.9       0         \-      92,229 cells         ``t6_top_clock_tree.rst``
+T7   osd_top   dfdb6cc   route repair,   -158.1    -7,181    -60.0      0         0       87,466 um2 of cells  ``t7_top_route.rst``
+                         final
+T7   osd_top   dfdb6cc   ECO rounds,     -467.8    -42,363   -2.8       0         0       87,573 um2 of cells  ``t7_top_route.rst``
+                         sign-off
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
