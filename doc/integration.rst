@@ -49,20 +49,20 @@ The port delays count from the mean clock arrival at the block's registers, not 
 =======================================================  =================  ======
 item, SS                                                 figure             run
 =======================================================  =================  ======
-mean register clock arrival, from the ``core_clk`` pin   0.569 ns           T6
-``in_*`` registers                                       0.527 to 0.580 ns  T6
-``out_*`` registers                                      0.565 to 0.579 ns  T6
-partition clock pins                                     0.346 to 0.360 ns  T6
-SRAM clock pins                                          0.587 to 0.634 ns  T6
+mean register clock arrival, from the ``core_clk`` pin   0.500 ns           T7
+``in_*`` registers                                       0.454 to 0.511 ns  T7
+``out_*`` registers                                      0.493 to 0.510 ns  T7
+partition clock pins                                     0.273 to 0.343 ns  T7
+SRAM clock pins                                          0.517 to 0.553 ns  T7
 partition mean latency, from its pin to its registers    251 ps             S1
 partition port register skew                             25.5 ps            P3
 =======================================================  =================  ======
 
-The top's figures are those of ``make latency-top`` on the clock-tree database of run T6, with placement parasitics.
+The top's figures are those of ``make latency-top`` on the routed top of run T7, with its extracted parasitics.
 
-* The belief-propagation stage must launch and the feedback controller capture about 0.57 ns after their clock reaches this block's pin, at SS.
-  Counted from the pin instead, the outputs miss their 610 ps budget by 0.301 ns (run T6, 0.447 ns in run T2).
-* The top's insertion is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets it: the south pair's clock pins are reached about 200 ps after the north pair's, and the top's tree is delayed to meet them.
+* The belief-propagation stage must launch and the feedback controller capture about 0.50 ns after their clock reaches this block's pin, at SS.
+  Counted from the pin instead, the outputs miss their 610 ps budget by 0.228 ns and input hold misses by 0.421 ns (run T7; 0.301 ns on the outputs in run T6, 0.447 ns in run T2).
+* The top's insertion (0.501 to 0.593 ns, mean 0.533 ns, by ``make clock-insertion``; ``make latency-top`` gives a mean of 0.500 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets it: its tap reaches the south pair at 340 to 359 ps, and the top's tree is delayed by three stages at its root to meet that pair's registers.
 * The insertion at TT and FF and the latency of the rebuilt partition (run P3) are not yet measured.
 
 Ports and budgets
