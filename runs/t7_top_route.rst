@@ -174,3 +174,13 @@ Not checked and open
 * The timing round's buffers on extracted parasitics made setup and slew worse than before it (see above). That round stands in the flow as run, with this result.
 * The top's floorplan has no ``repair_tie_fanout``, so the ties are split only in the timing round.
 * ``scan_en`` has no buffer at its port and no tree at the top, and its shift-mode hold to 23 scan-enable pins is not repaired.
+
+The ECO top
+-----------
+
+``signoff run signoff/osd_top_eco.toml -j 5 --record`` judged the same routed top with the ECO partition's views and GDS, with its levels check pointed at the ECO partition's release run.
+Its database is now a copy of the frozen top's in the ECO's own folder, because the ECO changes nothing at the top.
+The run ended ``SIGNOFF FAIL osd_top_eco (not signed off): 21 passed; failed: mutants, size, rtl, frozen, ir, slack, electrical, levels, goals``.
+Routing, DRC, LVS, clocks, equivalence and the gate-level runs passed as at the frozen top.
+The frozen check refuses a start database equal to the final one (``frozen.start is the final layout itself``), mutants caught 25 of 30 (83.3% against 85%), and the levels check did not accept the ECO partition's release run for its current GDS.
+Each miss stands in ``signoff/pending`` under ``osd_top_eco``.
