@@ -73,7 +73,7 @@ Release 1.0 is not made.
 `signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635) and on `osd_part_eco` (run S6, commit 6fcedaf).
 It was not run on `osd_top` and `osd_top_eco`, which fail or are open without it: the routed top of run T7 misses setup and hold, slew, IR drop, clock insertion and the rtl check, and the ECO top's frozen check refuses a start database equal to its final one, since the ECO changed nothing at the top.
 `make signoff` from a clean clone was not run in this pass. The top alone takes about four and a half hours of stages from synthesis to GDS at 8 to 12 threads (the records of runs T6 and T7 give the stage times), and the pass went to its route and ECO rounds instead.
-The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, and those of the top (`make handoff-top`, 13 files) from the routed top of run T7, which is not signed off.
+The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, and those of the top and the ECO top (`make handoff-top` and `make handoff-top-eco`, 13 files each) from the routed top of run T7, which is not signed off.
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
