@@ -184,3 +184,5 @@ The run ended ``SIGNOFF FAIL osd_top_eco (not signed off): 21 passed; failed: mu
 Routing, DRC, LVS, clocks, equivalence and the gate-level runs passed as at the frozen top.
 The frozen check refuses a start database equal to the final one (``frozen.start is the final layout itself``), mutants caught 25 of 30 (83.3% against 85%), and the levels check did not accept the ECO partition's release run for its current GDS.
 Each miss stands in ``signoff/pending`` under ``osd_top_eco``.
+
+``make flat-timing-eco`` on the same top with the ECO partition of run E3 gives setup -467.8 ps (func, SS, 328 endpoints) on the top's own paths, hold into the partitions -33.3 ps at FF (209 endpoints in func, 210 in shift) and -13.2 ps in shift at SS, boundary setup at least +334.4 ps and hold out of the partitions at least +16.9 ps.

@@ -62,7 +62,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 (f06d635) |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
-| late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition not run | E3 (6fcedaf) |
+| late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the top of run T7: **setup -467.8 ps** on the top's own paths, **hold -33.3 ps** into the partitions at FF, boundary setup at least +334.4 ps | E3 (6fcedaf), T7 (afd4743), `make flat-timing-eco` |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
