@@ -78,9 +78,9 @@ $(PART)/6_final.png: $(PART)/6_final.odb scripts/layout_image.tcl scripts/layout
 # Routed top (runs/osd_top_route.png), with the port pins alone.
 image-route-top: $(TOP)/6_final.png
 
+$(TOP)/6_final.png: export IMAGE_PINS_ONLY = 1
 $(TOP)/6_final.png: $(TOP)/6_final.odb scripts/layout_image.tcl scripts/layout_image.py
-	env IMAGE_PINS_ONLY=1 IMAGE_DB=$< IMAGE_BOXES=$(basename $@).boxes $(OPENROAD) scripts/layout_image.tcl > /dev/null && \
-	  klayout -zz -r scripts/layout_image.py -rd boxes=$(basename $@).boxes -rd png=$@ -rd width=640
+	$(LAYOUT_IMAGE)
 
 # PARTITION CHAINS, TREE AND ROUTE
 .PHONY: stitch-part cts-part global-route-part route-part final-part gds-part views-part check-route-part

@@ -75,15 +75,6 @@ proc report_ports {label ports} {
   }
 }
 
-# A routed database brings its extracted parasitics.
-proc load_parasitics {} {
-  if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
 set outputs [get_ports {out_valid out_last out_data[*]}]
 set inputs [get_ports {in_valid in_last in_data[*]}]
 
@@ -94,7 +85,14 @@ set inputs [get_ports {in_valid in_last in_data[*]}]
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-load_parasitics
+
+# A routed database brings its extracted parasitics, which the second reading
+# of the SDC keeps.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 say "mean register clock arrival [ns [expr {[mean_clock_arrival core_clk] * 1e-12}]] ns"
 report_latency "out_* registers" [port_registers $outputs out]
 report_latency "in_* registers" [port_registers $inputs in]
@@ -108,7 +106,6 @@ report_ports "  in_* ports" $inputs
 # As signoff counts port budgets, from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-load_parasitics
 say "timed from the mean register arrival"
 report_ports "  out_* ports" $outputs
 report_ports "  in_* ports" $inputs
