@@ -22,6 +22,29 @@ define stage
 	echo "$(notdir $(1)) $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee -a $(dir $(1))runtime.txt
 endef
 
+# A route that stops with DRT-1231 (a pin without an access point) runs again
+# with that pin's net in the release file $(1).release, at most three times.
+# Each stopped attempt keeps its log.
+define route_stage
+	@mkdir -p $(dir $(1))
+	@: > $(1).release; \
+	for attempt in 1 2 3; do \
+	  start=$$(date +%s); \
+	  if env RELEASE=$(1).release $(2) > $(1).log 2>&1; then \
+	    echo "$(notdir $(1)) $$(( $$(date +%s) - start )) s at $(THREADS) threads, attempt $$attempt" | tee -a $(dir $(1))runtime.txt; \
+	    exit 0; \
+	  fi; \
+	  cp $(1).log $(1)_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(1).log | head -n 1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(1).release; then \
+	    tail -n 30 $(1).log; echo "FAILED: $(notdir $(1)), see $(1).log"; exit 1; \
+	  fi; \
+	  echo "$(notdir $(1)): attempt $$attempt stopped with DRT-1231 on $$pin" | tee -a $(dir $(1))runtime.txt; \
+	  echo "$$pin" >> $(1).release; \
+	done; \
+	echo "FAILED: $(notdir $(1)) after three attempts, see $(1).log"; exit 1
+endef
+
 .PHONY: all synth-part floorplan-part scan-part pdn-part global-place-part place-part image-part image-route-part \
         check-floorplan test-check-floorplan synth-top floorplan-top ci-flow ci clean
 
@@ -278,11 +301,16 @@ $(TOP)/5_4_clock_eco.spef: $(TOP)/5_4_clock_eco.odb flow/part/route_extract.tcl
 	$(call stage,$(TOP)/5_4_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
 
 TOP_SETUP_PASSES ?= 10
-$(TOP)/5_5_timing_eco.odb: $(TOP)/5_4_clock_eco.odb $(TOP)/5_4_clock_eco.spef flow/top/timing_eco.tcl flow/eco/state.tcl \
-  $(TOP_SDC) $(TOP_SHIFT_SDC)
+$(TOP)/5_5_timing_eco_placed.odb: $(TOP)/5_4_clock_eco.odb $(TOP)/5_4_clock_eco.spef flow/top/timing_eco.tcl \
+  flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	$(call stage,$(TOP)/5_5_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_4_clock_eco.spef OUT_DB=$@ \
 	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) $(OPENROAD) flow/top/timing_eco.tcl)
-	@grep -E "^(worst|tns)|DRT-0199" $(TOP)/5_5_timing_eco.log | tail -n 8
+	@grep -E "^(worst|tns)|^timing eco: new nets" $(TOP)/5_5_timing_eco.log | tail -n 14
+
+$(TOP)/5_5_timing_eco.odb: $(TOP)/5_5_timing_eco_placed.odb flow/top/timing_route.tcl
+	$(call route_stage,$(TOP)/5_5_timing_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  OUT_DRC=$(TOP)/5_5_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
+	@grep -E "DRT-0199|released" $(TOP)/5_5_timing_route.log | tail -n 4
 
 $(TOP)/6_final.odb: $(TOP)/5_5_timing_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/6_final,env $(TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
@@ -854,11 +882,16 @@ ECO_TOP_ENV = OUT_DIR=$(ECO_TOP) THREADS=$(THREADS) PART_VIEWS=$(ECO_VIEW_DIR) S
 eco-top: $(ECO_TOP)/6_final.odb
 eco-top-gds: $(ECO_TOP)/6_final.gds
 
-$(ECO_TOP)/5_5_timing_eco.odb: $(TOP)/6_final.odb flow/top/timing_eco.tcl flow/eco/state.tcl \
+$(ECO_TOP)/5_5_timing_eco_placed.odb: $(TOP)/6_final.odb flow/top/timing_eco.tcl flow/eco/state.tcl \
   $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
 	$(call stage,$(ECO_TOP)/5_5_timing_eco,env $(ECO_TOP_ENV) IN_DB=$< SPEF=$(TOP)/6_final.spef OUT_DB=$@ \
 	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) KEEP_PLACES=1 $(OPENROAD) flow/top/timing_eco.tcl)
-	@grep -E "^(worst|tns)|DRT-0199" $(ECO_TOP)/5_5_timing_eco.log | tail -n 8
+	@grep -E "^(worst|tns)|^timing eco: new nets" $(ECO_TOP)/5_5_timing_eco.log | tail -n 14
+
+$(ECO_TOP)/5_5_timing_eco.odb: $(ECO_TOP)/5_5_timing_eco_placed.odb flow/top/timing_route.tcl
+	$(call route_stage,$(ECO_TOP)/5_5_timing_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  OUT_DRC=$(ECO_TOP)/5_5_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
+	@grep -E "DRT-0199|released" $(ECO_TOP)/5_5_timing_route.log | tail -n 4
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/5_5_timing_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(ECO_TOP)/6_final,env $(ECO_TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)

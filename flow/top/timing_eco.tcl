@@ -1,7 +1,6 @@
 source flow/common.tcl
 source flow/eco/state.tcl
 source $platform_dir/liberty_suppressions.tcl
-set out_dir $::env(OUT_DIR)
 set name [file rootname $::env(OUT_DB)]
 set keep_places [expr {[info exists ::env(KEEP_PLACES)] && $::env(KEEP_PLACES)}]
 set_thread_count $::env(THREADS)
@@ -14,11 +13,18 @@ set block [ord::get_db_block]
 
 # FINAL LAYOUT
 # The ECO top starts from the frozen top's final layout, whose fillers go so
-# that new cells find room, and whose reserved M6 tracks are free again until
-# the detailed route. The final stage fills again.
+# that new cells find room. The final stage fills again.
 if {$keep_places} {
   remove_fillers
 }
+
+# RESERVED M6 TRACKS
+# The global router counts each reserved-track obstruction as blocking the
+# tracks beside it, and run T8's round, routed with them in place, put its new
+# nets on M2 to M5 (one of 110 um with 545 ps of wire). They are taken out
+# here, as in the global route stage, and the route stage draws them again.
+# The frozen top's final layout has none.
+free_reserved_tracks
 write_state $name.state
 set start [read_state $name.state]
 set ::clock_tree_built 1
@@ -151,6 +157,29 @@ if {$keep_places} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(SETUP_PASSES) \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
+
+# SIZE CHANGES
+# The repair sizes a few cells up even with threshold swaps and buffers alone
+# (23 on the ECO top's first attempt), and a wider cell overlaps its locked
+# neighbours. On the ECO top those cells take their frozen master again, so
+# that only threshold swaps, which keep the footprint, stand.
+if {$keep_places} {
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start inst $name]} {
+      continue
+    }
+    set frozen_master [[ord::get_db] findMaster [lindex [dict get $start inst $name] 0]]
+    if {[[$inst getMaster] getWidth] != [$frozen_master getWidth]} {
+      replace_cell [sta::find_instance $name] [$frozen_master getName]
+      incr reverted
+    }
+  }
+  puts "timing eco: $reverted resized cells back to their frozen width"
+}
+
+# HOLD
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
@@ -168,7 +197,7 @@ repair_timing -hold -hold_margin 10 -skip_buffer_removal
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 1 -format end -from [get_ports scan_en]
 
-# PLACEMENT AND ROUTING
+# PLACEMENT AND GLOBAL ROUTE
 # Only new and resized cells move, and only their nets are routed again. New
 # cells keep a site free on each side, so that they are not packed against
 # the pins of the cells beside them. Without it, the first attempt of this
@@ -195,14 +224,48 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 release_changed_nets $start
-global_route -end_incremental
-write_db ${name}_placed.odb
-if {$keep_places} {
-  block_reserved_tracks
+global_route -end_incremental -resistance_aware
+
+# NEW NETS BY LAYER
+# Guide length of the nets that new cells drive, by layer, and those of them
+# longer than 40 um that have less than half their guides on M6 and M7.
+set layer_length [dict create]
+set low_nets 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start inst [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set total 0.0
+    set upper 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+      set layer [[$guide getLayer] getName]
+      if {![dict exists $layer_length $layer]} {
+        dict set layer_length $layer 0.0
+      }
+      dict set layer_length $layer [expr {[dict get $layer_length $layer] + $length}]
+      set total [expr {$total + $length}]
+      if {$layer in {M6 M7}} {
+        set upper [expr {$upper + $length}]
+      }
+    }
+    if {$total > 40 && $upper < $total / 2} {
+      incr low_nets
+      puts "timing eco: new net [$net getName] [format %.0f $total] um of guides, [format %.0f $upper] um on M6 and M7"
+    }
+  }
 }
-set_routing_layers -signal M2-M7
-detailed_route -output_drc ${name}_drc.rpt -verbose 1
-check_antennas
+foreach layer [lsort [dict keys $layer_length]] {
+  puts "timing eco: new nets' guides on $layer [format %.0f [dict get $layer_length $layer]] um"
+}
+puts "timing eco: new nets over 40 um mostly below M6: $low_nets"
+
 report_design_area
 report_cell_mix
 write_db $::env(OUT_DB)
