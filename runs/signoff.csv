@@ -34,13 +34,13 @@ osd_top,core_area_um2,111588
 osd_top,die_area_um2,112333
 osd_top,excepted_endpoints,0
 osd_top,exceptions,1
-osd_top,hold_slack_ns,0.007888
+osd_top,hold_slack_ns,0.004379
 osd_top,period_ns,1.111
-osd_top,power_mw,228.791
-osd_top,setup_slack_ns,-0.475709
+osd_top,power_mw,228.765
+osd_top,setup_slack_ns,-0.148731
 osd_top,synth_cells,72740
 osd_top,timed_endpoints,78567
-osd_top,wire_length_um,1.57938e+06
+osd_top,wire_length_um,1.56145e+06
 osd_top_eco,bench_clusters_per_kcycle,17.2
 osd_top_eco,bench_skewed_clusters_per_kcycle,5.1
 osd_top_eco,cell_area_um2,14004.8

@@ -56,4 +56,6 @@ S7   osd_part  3690b92   ECO sign-off    +4.62     0         +8.13      0       
 B6   osd_top   1dfc32b   ECO mutants     \-        \-        \-         \-        \-      28 of 30, 19 of 20   ``b2_mutants.rst``
 T8   osd_top   8e54c20   timing round,   -475.7    -47,117   +7.9       0         0       87,646 um2 of cells  ``t8_top_timing_round.rst``
                          sign-off
+T9   osd_top   066811b   timing round,   -148.7    -1,918    +4.4       0         0       87,646 um2 of cells  ``t9_top_layer_assignment.rst``
+                         sign-off
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

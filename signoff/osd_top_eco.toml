@@ -1,8 +1,8 @@
 include = "signoff/osd_top.limits.toml"
 design = "designs/osd_top_eco.json"
 
-# The top's own layout is the frozen one, copied into the ECO's folder. Only
-# its GDS changes, which merges the ECO partition's.
+# The ECO top is the frozen top after one timing round with the ECO
+# partition's views (make eco-top), and its GDS merges the ECO partition's.
 [files]
 synth = "build/osd_top/synth.v"
 odb = "build/osd_top_eco/6_final.odb"
@@ -11,7 +11,7 @@ gds = "build/osd_top_eco/6_final.gds"
 [frozen]
 start = "$frozen_top"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the tie-break ECO changes the partition's inside only, so the top keeps its outline, pins, pin order and the places of its partitions and SRAMs"
+reason = "the tie-break ECO changes the partition's inside only, so the top keeps its outline, pins and pin order, and its timing round adds buffers and swaps thresholds with every frozen cell, partition and SRAM in its place"
 
 # The tie-heavy workload, compared with the model's tie-break order
 [[extra_bench]]
