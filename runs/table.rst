@@ -58,4 +58,6 @@ T8   osd_top   8e54c20   timing round,   -475.7    -47,117   +7.9       0       
                          sign-off
 T9   osd_top   066811b   timing round,   -148.7    -1,918    +4.4       0         0       87,646 um2 of cells  ``t9_top_layer_assignment.rst``
                          sign-off
+E4   osd_top   066811b   ECO top round,  -107.3    -645      +3.4       0         0       87,677 um2 of cells  ``e4_eco_top_round.rst``
+                         sign-off
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

@@ -19,7 +19,7 @@ The design is **not signed off**.
 * The top is routed to GDS and judged by sign-off in run T7, on the flow's own clock tree (run T6: every clock gate copied for at most 16 registers within 25 um and driving them without a tree, and a trunk of its own for the partitions). Its detailed route stops after five iterations with 91 markers, and a route repair stage reroutes their nets to 0. Sign-off then passes routing, DRC, LVS, clocks, equivalence, gate-level simulation, bench, coverage, mutants and levels. Two scripted ECO rounds follow on the routed database: one sets the clock delay stages again on the extracted routes, the other splits the tie net, buffers the `scan_en` port and repairs timing in both modes. Run T8 repeated the second round with estimates for its new nets, and hold passes in both modes at every corner since, but its new nets were routed on M2 to M5 and setup fell to -475.7 ps. Run T9 routes them again with a resistance-aware global route, which puts three fifths of their length on M6 and M7: setup is -148.7 ps at SS on the grower's own 30- to 41-cell paths, TT and FF pass, and slew misses by 38 ps on 12 pins. Its sign-off run gives **SIGNOFF OPEN**, 24 checks passed, rtl included; setup at SS, slew, IR drop (3.40% on VDD against 2%), size and the throughput goal stay open, and clock insertion (0.538 ns mean against 0.45) misses, as `signoff/pending` lists.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
-* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first.
+* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T9 after one timing round with the ECO partition's views in all eight places, in which no frozen cell moves and only threshold swaps and new buffers repair it (run E4). Its frozen check passes with no change to ports, pins, pin order, outline or placement, and so does its levels check; setup is -107.3 ps at SS, output setup -29.2 ps on 5 `scan_out` ports, and its sign-off stays open on the same items as the frozen top.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
 
 Every miss stands in `signoff/pending` with its figure and cause.
@@ -62,7 +62,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 (f06d635) |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
-| late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the top of run T7: **setup -467.8 ps** on the top's own paths, **hold -33.3 ps** into the partitions at FF, boundary setup at least +334.4 ps | E3 (6fcedaf), T7 (afd4743), `make flat-timing-eco` |
+| late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the ECO top of run E4: **setup -107.3 ps** on the top's own paths, **hold -1.9 ps** at FF on one partition's own array paths, hold into the partitions +2.7 ps, boundary setup at least +347.3 ps | E3 (6fcedaf), E4 (066811b), `make flat-timing-eco` |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
@@ -71,9 +71,9 @@ The run table is `runs/table.rst`, and each run that decided something has its r
 
 Release 1.0 is not made.
 `signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635) and on `osd_part_eco` (run S6, commit 6fcedaf). The ECO partition's sign-off was repeated on its GDS as streamed now (run S7, **SIGNOFF PASS**).
-It was not run on `osd_top` and `osd_top_eco`, which are open or fail without it: the routed top of run T8 misses setup, slew, IR drop, clock insertion, size and throughput. The ECO top's timing round on the frozen top (`make eco-top`), which its frozen check needs, is in the flow but has not been run, so the ECO top was last judged in run T7, as a copy of the frozen top.
-`make signoff` from a clean clone was not run in this pass. The top alone takes about four and a half hours of stages from synthesis to GDS at 8 to 12 threads (the records of runs T6 and T7 give the stage times), and the pass went to its route and ECO rounds instead.
-The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, those of the top (`make handoff-top`, 13 files) from the routed top of run T8, which is not signed off, and those of the ECO top (`make handoff-top-eco`) were last built from run T7's top and now wait for the ECO top's round.
+It was not run on `osd_top` and `osd_top_eco`, which are open without it: the routed top of run T9 and the ECO top of run E4 miss setup at SS, slew, IR drop, clock insertion, size and throughput.
+`make signoff` from a clean clone was not run. On this machine its stages add up to about eight hours (the top alone about five, from synthesis through its route, route repair, clock and timing rounds to GDS, at 8 to 12 threads, by `runtime.txt` of runs T7 to T9), which is more than one working session here.
+The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, those of the top (`make handoff-top`, 13 files) from the routed top of run T9 and those of the ECO top (`make handoff-top-eco`, 13 files) from run E4; neither top is signed off.
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
