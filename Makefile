@@ -223,7 +223,8 @@ TOP_SHIFT_SDC := constraints/osd_top_shift.sdc
 TOP_ROUTE_ITERATIONS ?= 5
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
-.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top final-top gds-top \
+.PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top \
+        skew-round-top final-top gds-top \
         latency-top latency-top-cts signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -237,6 +238,7 @@ route-top: $(TOP)/5_2_route.odb
 route-fix-top: $(TOP)/5_3_route_fix.odb
 clock-eco-top: $(TOP)/5_4_clock_eco.odb
 timing-eco-top: $(TOP)/5_5_timing_eco.odb
+skew-round-top: $(TOP)/5_6_timing_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -312,7 +314,25 @@ $(TOP)/5_5_timing_eco.odb: $(TOP)/5_5_timing_eco_placed.odb flow/top/timing_rout
 	  OUT_DRC=$(TOP)/5_5_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
 	@grep -E "DRT-0199|released" $(TOP)/5_5_timing_route.log | tail -n 4
 
-$(TOP)/6_final.odb: $(TOP)/5_5_timing_eco.odb flow/top/final.tcl $(TOP_SDC)
+# A second round on the extracted routes of the first. Its new nets were
+# estimated before they were routed, and setup came out 50 ps worse routed
+# (run T9). This round also buffers partition clock pins with slow edges and
+# delays the clock of failing endpoints whose registers have room.
+$(TOP)/5_5_timing_eco.spef: $(TOP)/5_5_timing_eco.odb flow/part/route_extract.tcl
+	$(call stage,$(TOP)/5_5_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+
+$(TOP)/5_6_timing_eco_placed.odb: $(TOP)/5_5_timing_eco.odb $(TOP)/5_5_timing_eco.spef flow/top/timing_eco.tcl \
+  flow/top/useful_skew.tcl flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+	$(call stage,$(TOP)/5_6_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_5_timing_eco.spef OUT_DB=$@ \
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) SECOND_ROUND=1 $(OPENROAD) flow/top/timing_eco.tcl)
+	@grep -E "^(worst|tns)|^useful skew: [0-9p]|^timing eco: new nets" $(TOP)/5_6_timing_eco.log | tail -n 24
+
+$(TOP)/5_6_timing_eco.odb: $(TOP)/5_6_timing_eco_placed.odb flow/top/timing_route.tcl
+	$(call route_stage,$(TOP)/5_6_timing_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  OUT_DRC=$(TOP)/5_6_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
+	@grep -E "DRT-0199|released" $(TOP)/5_6_timing_route.log | tail -n 4
+
+$(TOP)/6_final.odb: $(TOP)/5_6_timing_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/6_final,env $(TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
 
 # Cells, SRAMs and the partition are merged from their own GDS.
@@ -882,11 +902,14 @@ ECO_TOP_ENV = OUT_DIR=$(ECO_TOP) THREADS=$(THREADS) PART_VIEWS=$(ECO_VIEW_DIR) S
 eco-top: $(ECO_TOP)/6_final.odb
 eco-top-gds: $(ECO_TOP)/6_final.gds
 
-$(ECO_TOP)/5_5_timing_eco_placed.odb: $(TOP)/6_final.odb flow/top/timing_eco.tcl flow/eco/state.tcl \
-  $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
+# Its round starts from extracted routes, as the frozen top's second round
+# does, and moves clock skew in the same way.
+$(ECO_TOP)/5_5_timing_eco_placed.odb: $(TOP)/6_final.odb flow/top/timing_eco.tcl flow/top/useful_skew.tcl \
+  flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
 	$(call stage,$(ECO_TOP)/5_5_timing_eco,env $(ECO_TOP_ENV) IN_DB=$< SPEF=$(TOP)/6_final.spef OUT_DB=$@ \
-	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) KEEP_PLACES=1 $(OPENROAD) flow/top/timing_eco.tcl)
-	@grep -E "^(worst|tns)|^timing eco: new nets" $(ECO_TOP)/5_5_timing_eco.log | tail -n 14
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) KEEP_PLACES=1 SECOND_ROUND=1 \
+	  $(OPENROAD) flow/top/timing_eco.tcl)
+	@grep -E "^(worst|tns)|^useful skew: [0-9p]|^timing eco: new nets" $(ECO_TOP)/5_5_timing_eco.log | tail -n 24
 
 $(ECO_TOP)/5_5_timing_eco.odb: $(ECO_TOP)/5_5_timing_eco_placed.odb flow/top/timing_route.tcl
 	$(call route_stage,$(ECO_TOP)/5_5_timing_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \

@@ -1,8 +1,10 @@
 source flow/common.tcl
 source flow/eco/state.tcl
+source flow/top/useful_skew.tcl
 source $platform_dir/liberty_suppressions.tcl
 set name [file rootname $::env(OUT_DB)]
 set keep_places [expr {[info exists ::env(KEEP_PLACES)] && $::env(KEEP_PLACES)}]
+set second_round [expr {[info exists ::env(SECOND_ROUND)] && $::env(SECOND_ROUND)}]
 set_thread_count $::env(THREADS)
 
 read_corner_libraries {SS FF} $top_macros
@@ -42,8 +44,19 @@ global_route -start_incremental
 # Synthesis leaves one tie-low cell for the whole top, and its net reached
 # about 360 constant pins across the die with 4.1 ns of slew (run T7). Every
 # constant pin gets a tie cell of its own. The repair replaces every tie
-# cell, so it is left out where the layout's cells must stay.
-if {!$keep_places} {
+# cell, so it is left out where the layout's cells must stay, and where each
+# tie cell already drives one pin, as in a second round.
+set shared_ties 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+        incr shared_ties
+      }
+    }
+  }
+}
+if {!$keep_places && $shared_ties > 0} {
   foreach tie [list $tie_low $tie_high] {
     set tie_library [get_name [get_property [lindex [get_lib_cells [lindex $tie 0]] 0] library]]
     repair_tie_fanout -separation 5 $tie_library/[join $tie /]
@@ -139,6 +152,27 @@ report_tns
 # timing views give at FF (run T7, with the frozen and with the ECO
 # partition), so their clock pins take 20 ps more hold uncertainty here.
 set_clock_uncertainty -hold 28 [get_pins u_part_*/core_clk]
+
+# PARTITION CLOCK PINS
+# The routes from two pair taps to their partition clock pins run through
+# every layer from M2 to M6, and u_part_w2 saw a 265 ps clock edge (run T9),
+# which slows its clock-to-output arcs and its own tree. Routed again in run
+# T10, they came out the same. In a second round a partition clock pin with
+# more than 50 ps of slew at SS gets a buffer beside it, so that the long
+# wire ends at the buffer's input.
+if {$second_round} {
+  foreach pin [get_pins u_part_*/core_clk] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > 50} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set label [get_name [get_cells -of_objects $pin]]_clock_pin
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_full_name $pin] -buffer_name $label \
+        -net_name $label -location [list [microns $x] [microns $y]]
+      puts "timing eco: [get_full_name $pin] has [format %.1f $slew] ps of slew, buffer $label"
+    }
+  }
+  apply_useful_skew
+}
 
 # REPAIR
 # Setup at SS and hold at SS and FF. Setup is repaired by sizing and threshold
