@@ -49,20 +49,20 @@ The port delays count from the mean clock arrival at the block's registers, not 
 =======================================================  =================  ======
 item, SS                                                 figure             run
 =======================================================  =================  ======
-mean register clock arrival, from the ``core_clk`` pin   0.504 ns           T9
-``in_*`` registers                                       0.457 to 0.516 ns  T9
-``out_*`` registers                                      0.497 to 0.515 ns  T9
-partition clock pins                                     0.271 to 0.340 ns  T9
-SRAM clock pins                                          0.524 to 0.560 ns  T9
+mean register clock arrival, from the ``core_clk`` pin   0.504 ns           T11
+``in_*`` registers                                       0.456 to 0.515 ns  T11
+``out_*`` registers                                      0.497 to 0.515 ns  T11
+partition clock pins                                     0.271 to 0.341 ns  T11
+SRAM clock pins                                          0.524 to 0.560 ns  T11
 partition mean latency, from its pin to its registers    251 ps             S1
 partition port register skew                             25.5 ps            P3
 =======================================================  =================  ======
 
-The top's figures are those of ``make latency-top`` on the routed top of run T9, with its extracted parasitics.
+The top's figures are those of ``make latency-top`` on the routed top of run T11, with its extracted parasitics.
 
 * The belief-propagation stage must launch and the feedback controller capture about 0.50 ns after their clock reaches this block's pin, at SS.
-  Counted from the pin instead, the outputs miss their 610 ps budget by 0.233 ns and input hold misses by 0.444 ns (run T9; 0.228 ns on the outputs in run T7, 0.301 ns in run T6, 0.447 ns in run T2).
-* The top's insertion (0.504 to 0.599 ns, mean 0.538 ns, by ``make clock-insertion`` on run T9; ``make latency-top`` gives a mean of 0.504 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets it: its tap reaches the south pair at 340 to 359 ps, and the top's tree is delayed by three stages at its root to meet that pair's registers.
+  Counted from the pin instead, the outputs miss their 610 ps budget by 0.233 ns and input hold misses by 0.424 ns (run T11; 0.444 ns in run T9, 0.228 ns on the outputs in run T7, 0.301 ns in run T6, 0.447 ns in run T2).
+* The top's insertion (0.503 to 0.672 ns, mean 0.538 ns, by ``make clock-insertion`` on run T11; ``make latency-top`` gives a mean of 0.504 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets it: it reaches the south pair's clock pins at 361 to 362 ps, and the top's tree is delayed by three stages at its root to meet that pair's registers. The ten registers clocked after 0.60 ns are among the 92 cells whose clocks run T11 delays on purpose, by up to six buffers, because the paths into them fail and those out of them have room. Without them the latest register is at 0.598 ns, as in run T9.
 * The insertion at TT and FF and the latency of the rebuilt partition (run P3) are not yet measured.
 
 Ports and budgets

@@ -183,6 +183,7 @@ There is one clock, ``core_clk``, and no asynchronous input.
 * The partitions have a trunk of their own down the centre strip, with a repeater at each pair and a tap beside it that drives the pair's two partition clock pins.
 * The partition clock pins are balanced against the partition's own insertion delay, the mean of the clock tree paths in its slow view, so the registers at both ends of a partition port see the same edge within the port budget. The trunk reaches the south pair about 200 ps after the north one, so the top's tree is delayed at its root until its registers meet that pair's, and the other pins get delay stages.
 * SRAM clock pins join the leaf net of the nearest register, each through a buffer of its own.
+* The tree builder balances a gate's clock pin, not its registers, so the registers behind the latest gates arrive about 90 ps after the earliest ungated ones (run T9). After the route, a failing endpoint whose register launches with at least 45 ps to spare takes a later clock through delay buffers, and a partition clock pin with a slow edge gets a buffer beside it (run T11).
 
 The partition trunk sets the insertion delay to the top's registers: the south pair's registers see the edge about 0.6 ns after the pin at SS, above the 0.45 ns target.
 

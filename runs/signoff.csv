@@ -29,29 +29,29 @@ osd_part_eco,timed_endpoints,21051
 osd_part_eco,wire_length_um,189061
 osd_top,bench_clusters_per_kcycle,17.2
 osd_top,bench_skewed_clusters_per_kcycle,5.1
-osd_top,cell_area_um2,14078.1
+osd_top,cell_area_um2,14118.2
 osd_top,core_area_um2,111588
 osd_top,die_area_um2,112333
 osd_top,excepted_endpoints,0
 osd_top,exceptions,1
-osd_top,hold_slack_ns,0.004379
+osd_top,hold_slack_ns,0.002418
 osd_top,period_ns,1.111
-osd_top,power_mw,228.765
-osd_top,setup_slack_ns,-0.148731
+osd_top,power_mw,228.955
+osd_top,setup_slack_ns,-0.135174
 osd_top,synth_cells,72740
 osd_top,timed_endpoints,78567
-osd_top,wire_length_um,1.56145e+06
+osd_top,wire_length_um,1.56207e+06
 osd_top_eco,bench_clusters_per_kcycle,17.2
 osd_top_eco,bench_skewed_clusters_per_kcycle,5.1
-osd_top_eco,cell_area_um2,14108.8
+osd_top_eco,cell_area_um2,14123.2
 osd_top_eco,core_area_um2,111588
 osd_top_eco,die_area_um2,112333
 osd_top_eco,excepted_endpoints,0
 osd_top_eco,exceptions,1
-osd_top_eco,hold_slack_ns,0.003356
+osd_top_eco,hold_slack_ns,0.007599
 osd_top_eco,period_ns,1.111
-osd_top_eco,power_mw,232.625
-osd_top_eco,setup_slack_ns,-0.107316
+osd_top_eco,power_mw,232.797
+osd_top_eco,setup_slack_ns,-0.10822
 osd_top_eco,synth_cells,72740
 osd_top_eco,timed_endpoints,78567
-osd_top_eco,wire_length_um,1.56281e+06
+osd_top_eco,wire_length_um,1.56225e+06

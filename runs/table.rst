@@ -60,4 +60,9 @@ T9   osd_top   066811b   timing round,   -148.7    -1,918    +4.4       0       
                          sign-off
 E4   osd_top   066811b   ECO top round,  -107.3    -645      +3.4       0         0       87,677 um2 of cells  ``e4_eco_top_round.rst``
                          sign-off
+T10  osd_top   \-        second round    -147.4    -699      -46.5      0         0       87,683 um2 of cells  ``t10_top_clock_moves.rst``
+T11  osd_top   878d490   second round,   -135.2    -135      +2.4       0         0       87,686 um2 of cells  ``t11_top_second_round.rst``
+                         sign-off
+E5   osd_top   878d490   ECO top round,  -108.2    -205      +7.6       0         0       87,691 um2 of cells  ``e5_eco_top_round.rst``
+                         sign-off
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
