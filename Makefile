@@ -903,7 +903,8 @@ eco-top: $(ECO_TOP)/6_final.odb
 eco-top-gds: $(ECO_TOP)/6_final.gds
 
 # Its round starts from extracted routes, as the frozen top's second round
-# does, and moves clock skew in the same way.
+# does, and buffers slow partition clock pins and delays capture clocks in the
+# same way.
 $(ECO_TOP)/5_5_timing_eco_placed.odb: $(TOP)/6_final.odb flow/top/timing_eco.tcl flow/top/useful_skew.tcl \
   flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
 	$(call stage,$(ECO_TOP)/5_5_timing_eco,env $(ECO_TOP_ENV) IN_DB=$< SPEF=$(TOP)/6_final.spef OUT_DB=$@ \
