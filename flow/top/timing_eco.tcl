@@ -213,6 +213,39 @@ if {$keep_places} {
   puts "timing eco: $reverted resized cells back to their frozen width"
 }
 
+# FAILING PATHS
+# Sizing and threshold swaps left u_grower.column_allocating 135 ps short in
+# run T11, with about a hundred of the cells and registers on its failing
+# paths still LVT. In a second round every cell on the 200 worst failing
+# paths takes its SLVT twin, which has the same footprint. Clock gates and
+# the clock tree keep theirs, since each of them sets the clock of many
+# registers.
+if {$second_round} {
+  set cone [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 200 \
+                      -unique_paths_to_endpoint -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set cell [$pin instance]
+      set cell_name [get_full_name $cell]
+      if {$cell_name ne "" && [llength [get_property $pin clocks]] == 0} {
+        dict set cone $cell_name $cell
+      }
+    }
+  }
+  set swapped 0
+  dict for {cell_name cell} $cone {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]
+        || [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+      continue
+    }
+    replace_cell $cell ${base}_ASAP7_75t_SL
+    incr swapped
+  }
+  puts "timing eco: $swapped cells on failing paths take their SLVT twins"
+  report_worst_slack -max
+}
+
 # HOLD
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 report_worst_slack -max
@@ -227,6 +260,56 @@ report_checks -path_delay min -group_path_count 1 -format end -to [get_cells u_p
 # The session stays in shift mode.
 unset_case_analysis [get_ports scan_en]
 read_constraints $::env(SHIFT_SDC)
+
+# With scan_en constant, func mode gives its nets no slew, and run T11 kept
+# nine pins at up to 359 ps, among them clock-gate test enables 190 um from
+# the scan_en buffer that drives them. A second round repairs slew in shift
+# mode too. The ECO top's round leaves this to the frozen top, whose cells
+# may not change size.
+if {$second_round && !$keep_places} {
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # The resizer judges a net by its placement estimate, so routed nets whose
+  # detours give their far pins a slow edge stay as they are (seven pins over
+  # 320 ps in the first attempt of this round). Each pin still over its limit
+  # gets a BUFx4 halfway between its driver and itself, or, where the driver's
+  # own pin is over, between the driver and its loads.
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+  set far_loads [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell_name pin_name]} {
+      continue
+    }
+    set pin [get_pins -of_objects [sta::find_instance $cell_name] -filter "lib_pin_name==$pin_name"]
+    set net [get_nets -of_objects $pin]
+    set driver [get_full_name [get_pins -of_objects $net -filter "direction==output"]]
+    if {$driver eq ""} {
+      puts "timing eco: $cell_name/$pin_name is over its slew limit on a net without a driving cell"
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      dict set far_loads $driver [get_pins -of_objects $net -filter "direction==input"]
+    } else {
+      dict lappend far_loads $driver $pin
+    }
+  }
+  set repeaters 0
+  dict for {driver loads} $far_loads {
+    lassign [[sta::sta_to_db_pin [sta::find_pin $driver]] getAvgXY] found x y
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
+      set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
+      set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name slew_repeater_$repeaters \
+      -net_name slew_repeater_$repeaters \
+      -location [list [microns [expr {($x + $load_x) / 2}]] [microns [expr {($y + $load_y) / 2}]]]
+    puts "timing eco: $driver drives [llength $loads] far pins through slew_repeater_$repeaters"
+    incr repeaters
+  }
+}
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 1 -format end -from [get_ports scan_en]
