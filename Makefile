@@ -224,7 +224,7 @@ TOP_ROUTE_ITERATIONS ?= 5
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top \
-        skew-round-top final-top gds-top \
+        skew-round-top grid-eco-top final-top gds-top \
         latency-top latency-top-cts signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -239,6 +239,7 @@ route-fix-top: $(TOP)/5_3_route_fix.odb
 clock-eco-top: $(TOP)/5_4_clock_eco.odb
 timing-eco-top: $(TOP)/5_5_timing_eco.odb
 skew-round-top: $(TOP)/5_6_timing_eco.odb
+grid-eco-top: $(TOP)/5_7_grid_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -332,7 +333,18 @@ $(TOP)/5_6_timing_eco.odb: $(TOP)/5_6_timing_eco_placed.odb flow/top/timing_rout
 	  OUT_DRC=$(TOP)/5_6_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
 	@grep -E "DRT-0199|released" $(TOP)/5_6_timing_route.log | tail -n 4
 
-$(TOP)/6_final.odb: $(TOP)/5_6_timing_eco.odb flow/top/final.tcl $(TOP_SDC)
+# Supply straps over SRAMs that have none of their own, drawn on the routed
+# top, with the route run again where they cross signal wires.
+$(TOP)/5_7_grid_eco_drawn.odb: $(TOP)/5_6_timing_eco.odb flow/top/grid_eco.tcl
+	$(call stage,$(TOP)/5_7_grid_eco,env IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/top/grid_eco.tcl)
+	@grep "^grid eco" $(TOP)/5_7_grid_eco.log
+
+$(TOP)/5_7_grid_eco.odb: $(TOP)/5_7_grid_eco_drawn.odb flow/top/timing_route.tcl
+	$(call route_stage,$(TOP)/5_7_grid_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  OUT_DRC=$(TOP)/5_7_grid_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
+	@grep -E "DRT-0199|released" $(TOP)/5_7_grid_route.log | tail -n 4
+
+$(TOP)/6_final.odb: $(TOP)/5_7_grid_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/6_final,env $(TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
 
 # Cells, SRAMs and the partition are merged from their own GDS.
