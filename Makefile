@@ -249,7 +249,7 @@ $(TOP)/2_1_floorplan.odb: $(TOP)/synth.v $(PART_VIEWS)/osd_part.lef flow/top/flo
 $(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb flow/scan_replace.tcl flow/common.tcl
 	$(call stage,$(TOP)/2_2_scan,env IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/scan_replace.tcl)
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb flow/top/pdn.tcl flow/common.tcl
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb flow/top/pdn.tcl flow/top/supply_straps.tcl flow/common.tcl
 	$(call stage,$(TOP)/2_3_pdn,env IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/top/pdn.tcl)
 
 $(TOP)/3_1_global_place.odb: $(TOP)/2_3_pdn.odb $(PART_VIEWS)/osd_part_ss.lib flow/top/global_place.tcl $(TOP_SDC)
@@ -335,7 +335,7 @@ $(TOP)/5_6_timing_eco.odb: $(TOP)/5_6_timing_eco_placed.odb flow/top/timing_rout
 
 # Supply straps over SRAMs that have none of their own, drawn on the routed
 # top, with the route run again where they cross signal wires.
-$(TOP)/5_7_grid_eco_drawn.odb: $(TOP)/5_6_timing_eco.odb flow/top/grid_eco.tcl
+$(TOP)/5_7_grid_eco_drawn.odb: $(TOP)/5_6_timing_eco.odb flow/top/grid_eco.tcl flow/top/supply_straps.tcl
 	$(call stage,$(TOP)/5_7_grid_eco,env IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/top/grid_eco.tcl)
 	@grep "^grid eco" $(TOP)/5_7_grid_eco.log
 

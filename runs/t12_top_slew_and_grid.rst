@@ -131,4 +131,3 @@ Not checked and open
 * ``column_allocating`` misses by 136.2 ps. The round's threshold swaps need to be chosen on routed timing to reach it, which the ECO top's round shows (run E6: -100.6 ps); its own loop misses by 45 ps and its launching gate copy is clocked 67 ps late, so what is left needs the grower's rework or a tree that balances the gated branches.
 * The six repeaters were placed halfway along the driver-to-pin line, not along the old route, and their routed slews were judged only by sign-off.
 * The grid stage's straps were drawn for the label SRAM alone; every other top SRAM already had an M7 strap of each supply over it.
-* ``flow/top/grid_eco.tcl`` repeats the power-grid stage's strap query and its V6 cut row instead of sharing them, because moving them into a common file would date the power-grid stage and every stage after it in the existing build.

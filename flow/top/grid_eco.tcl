@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/supply_straps.tcl
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -19,23 +20,9 @@ set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set m8 [$tech findLayer M8]
-set via67 [$tech findVia VIA67]
 set half_width [expr {round(0.272 * $dbu)}]
 set clearance [expr {round(0.5 * $dbu)}]
-set cut_pitch [expr {round(0.096 * $dbu)}]
-set cut_margin [expr {round(0.016 * $dbu)}]
-
-proc supply_boxes {net layer} {
-  set boxes {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $layer} {
-        lappend boxes $box
-      }
-    }
-  }
-  return $boxes
-}
+set via_reach [expr {round(0.027 * $dbu)}]
 
 # The M7 to M8 via of the core grid, for straps of the same width.
 set via78 ""
@@ -50,7 +37,7 @@ if {$via78 eq ""} {
   error "grid eco: the core grid has no M7 to M8 via"
 }
 
-set all_m7 [concat [supply_boxes [$block findNet VDD] $m7] [supply_boxes [$block findNet VSS] $m7]]
+set all_m7 [concat [strap_boxes [$block findNet VDD] $m7] [strap_boxes [$block findNet VSS] $m7]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $top_macros} {
     continue
@@ -59,7 +46,7 @@ foreach inst [$block getInsts] {
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set covered 0
-    foreach box [supply_boxes $net $m7] {
+    foreach box [strap_boxes $net $m7] {
       if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin]} {
         set covered 1
       }
@@ -71,7 +58,7 @@ foreach inst [$block getInsts] {
     set straps 0
     set cuts67 0
     set cuts78 0
-    foreach m5_box [supply_boxes $net $m5] {
+    foreach m5_box [strap_boxes $net $m5] {
       if {[$m5_box xMin] < [$macro xMin] || [$m5_box xMax] > [$macro xMax]
           || [$m5_box yMax] < [$macro yMin] || [$m5_box yMin] > [$macro yMax]} {
         continue
@@ -93,19 +80,14 @@ foreach inst [$block getInsts] {
       odb::dbSBox_create $wire $m7 $left $bottom $right $top STRIPE
       incr straps
 
-      foreach m6_box [supply_boxes $net $m6] {
+      foreach m6_box [strap_boxes $net $m6] {
         set y [expr {([$m6_box yMin] + [$m6_box yMax]) / 2}]
-        if {[$m6_box xMin] > $left || [$m6_box xMax] < $right || $y - $cut_margin < $bottom || $y + $cut_margin > $top} {
-          continue
-        }
-        set reach [expr {($half_width - $cut_margin) / $cut_pitch}]
-        for {set k [expr {-$reach}]} {$k <= $reach} {incr k} {
-          odb::dbSBox_create $wire $via67 [expr {$centre + $k * $cut_pitch}] $y STRIPE
-          incr cuts67
+        if {[$m6_box xMin] <= $left && [$m6_box xMax] >= $right && $y - $via_reach >= $bottom && $y + $via_reach <= $top} {
+          incr cuts67 [via67_cuts $wire $left $right $y]
         }
       }
 
-      foreach m8_box [supply_boxes $net $m8] {
+      foreach m8_box [strap_boxes $net $m8] {
         if {[$m8_box xMin] > $left || [$m8_box xMax] < $right || [$m8_box yMin] < $bottom || [$m8_box yMax] > $top} {
           continue
         }

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/supply_straps.tcl
 read_db $::env(IN_DB)
 
 set block [ord::get_db_block]
@@ -52,7 +53,6 @@ set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set via56 [$tech findVia VIA56]
-set via67 [$tech findVia VIA67]
 set core [$block getCoreArea]
 set half_width [expr {round(0.016 * $dbu)}]
 set via_reach [expr {round(0.027 * $dbu)}]
@@ -66,18 +66,6 @@ foreach inst [$block getInsts] {
   }
 }
 set part_origin [[[lindex $partitions 0] getBBox] yMin]
-
-proc strap_boxes {net layer} {
-  set boxes {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $layer} {
-        lappend boxes $box
-      }
-    }
-  }
-  return $boxes
-}
 
 # Free spans of one M6 row, left to right, outside every partition.
 proc free_spans {y} {
@@ -107,22 +95,6 @@ proc free_spans {y} {
     set spans $kept
   }
   return $spans
-}
-
-# Cuts of V6 stand 0.096 um apart along a crossing, since the deck wants 45 nm
-# between them and pdngen's 34 nm fail.
-proc via67_cuts {wire left right y} {
-  global via67 dbu
-  set pitch [expr {round(0.096 * $dbu)}]
-  set margin [expr {round(0.016 * $dbu)}]
-  set centre [expr {($left + $right) / 2}]
-  set reach [expr {(($right - $left) / 2 - $margin) / $pitch}]
-  set cuts 0
-  for {set k [expr {-$reach}]} {$k <= $reach} {incr k} {
-    odb::dbSBox_create $wire $via67 [expr {$centre + $k * $pitch}] $y STRIPE
-    incr cuts
-  }
-  return $cuts
 }
 
 foreach net_name {VDD VSS} track {0.080 0.144} {
