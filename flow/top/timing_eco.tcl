@@ -295,6 +295,7 @@ if {$second_round && !$keep_places} {
   }
   set repeaters 0
   dict for {driver loads} $far_loads {
+    set loads [lsort -unique $loads]
     lassign [[sta::sta_to_db_pin [sta::find_pin $driver]] getAvgXY] found x y
     set load_x 0.0
     set load_y 0.0
