@@ -43,15 +43,15 @@ osd_top,timed_endpoints,78567
 osd_top,wire_length_um,1.56174e+06
 osd_top_eco,bench_clusters_per_kcycle,17.2
 osd_top_eco,bench_skewed_clusters_per_kcycle,5.1
-osd_top_eco,cell_area_um2,14123.2
+osd_top_eco,cell_area_um2,14124.2
 osd_top_eco,core_area_um2,111588
 osd_top_eco,die_area_um2,112333
 osd_top_eco,excepted_endpoints,0
 osd_top_eco,exceptions,1
-osd_top_eco,hold_slack_ns,0.007599
+osd_top_eco,hold_slack_ns,0.00757
 osd_top_eco,period_ns,1.111
-osd_top_eco,power_mw,232.797
-osd_top_eco,setup_slack_ns,-0.10822
+osd_top_eco,power_mw,232.811
+osd_top_eco,setup_slack_ns,-0.100563
 osd_top_eco,synth_cells,72740
 osd_top_eco,timed_endpoints,78567
-osd_top_eco,wire_length_um,1.56225e+06
+osd_top_eco,wire_length_um,1.56192e+06

@@ -65,4 +65,9 @@ T11  osd_top   878d490   second round,   -135.2    -135      +2.4       0       
                          sign-off
 E5   osd_top   878d490   ECO top round,  -108.2    -205      +7.6       0         0       87,691 um2 of cells  ``e5_eco_top_round.rst``
                          sign-off
+T12  osd_top   3315aba   second round,   -136.2    -138      +2.5       0         0       87,688 um2 of cells  ``t12_top_slew_and_grid.rst``
+                         grid stage,
+                         sign-off
+E6   osd_top   3315aba   ECO top round,  -100.6    -185      +7.6       0         0       87,692 um2 of cells  ``e6_eco_top_round.rst``
+                         sign-off
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
