@@ -21,8 +21,9 @@ The design is **not signed off**.
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T12 after one timing round with the ECO partition's views in all eight places, in which no frozen cell moves and only threshold swaps and new buffers repair it (run E6). Its frozen check passes with no change to ports, pins, pin order, outline or placement, and so does its levels check; setup is -100.6 ps at SS on `column_allocating`, output setup -42.8 ps on 4 `scan_out` ports in func mode, hold passes everywhere, and its sign-off (27 checks passed, slew and IR drop among them) stays open on setup, size and the throughput goal.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
+* The top's `scan_en` still reaches its pins through buffers in series, not the tree that the plan asks for: 43 buffers and 2.73 ns from the port to the farthest clock-gate test enable at SS (run T11's final database, shift mode). Sign-off times these paths at the shift period and they pass, and no check of the project measures the tree.
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Every other miss stands in `signoff/pending` with its figure and cause.
 
 ### RTL freeze
 
@@ -72,7 +73,7 @@ The run table is `runs/table.rst`, and each run that decided something has its r
 Release 1.0 is not made.
 `signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635) and on `osd_part_eco` (run S6, commit 6fcedaf). The ECO partition's sign-off was repeated on its GDS as streamed now (run S7, **SIGNOFF PASS**).
 It was not run on `osd_top` and `osd_top_eco`, which are open without it: the routed top of run T12 and the ECO top of run E6 miss setup at SS, size and throughput, and the top's clock insertion misses the project's own check.
-`make signoff` from a clean clone was not run. On this machine its stages add up to about nine hours (the top alone about six and a half, from synthesis through its route, route repair, clock round, two timing rounds and the grid stage to GDS, at 8 to 12 threads, by `runtime.txt` of runs T7 to T12), which is more than one working session here.
+`make signoff` from a clean clone was not run. On this machine its stages add up to about nine and a half hours (the top alone about six and a half, from synthesis through its route, route repair, clock round, two timing rounds and the grid stage to GDS, at 8 to 12 threads, by `runtime.txt` of runs T7 to T12), which is more than one working session here.
 The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, those of the top (`make handoff-top`, 13 files) from the routed top of run T12 and those of the ECO top (`make handoff-top-eco`, 13 files) from run E6; neither top is signed off.
 Every open item stands in `signoff/pending` with its figure and cause.
 
