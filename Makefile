@@ -255,7 +255,7 @@ $(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb flow/top/pdn.tcl flow/top/supply_straps.
 $(TOP)/3_1_global_place.odb: $(TOP)/2_3_pdn.odb $(PART_VIEWS)/osd_part_ss.lib flow/top/global_place.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/3_1_global_place,env $(TOP_ENV) $(OPENROAD) flow/top/global_place.tcl)
 
-$(TOP)/3_place.odb: $(TOP)/3_1_global_place.odb flow/top/place.tcl flow/common.tcl
+$(TOP)/3_place.odb: $(TOP)/3_1_global_place.odb flow/top/place.tcl flow/common.tcl $(TOP_SHIFT_SDC)
 	$(call stage,$(TOP)/3_2_place,env $(TOP_ENV) $(OPENROAD) flow/top/place.tcl)
 	@grep -E "^(Design area|cells|spine|worst|tns)" $(TOP)/3_2_place.log
 

@@ -18,12 +18,76 @@ set_global_routing_layer_adjustment M2-M5 0.2
 # so the router holds back only a tenth of them.
 set_global_routing_layer_adjustment M6-M7 0.1
 
+# SCAN ENABLE TREE
+# The sinks are cut by location into clusters of at most 40 pins, each with a
+# leaf buffer at its centre. Groups of up to eight then share a branch buffer,
+# level by level, until eight or fewer are left for the root beside the pin.
+# Leaves and their nets are dont_touch, or repair would rebuild them as one
+# long chain of large buffers. The branch nets cross up to the die's height,
+# so repair adds their repeaters.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc drive {items master name x y} {
+  global db block
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $net
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set sinks {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+}
+
+set leaves {}
+foreach cluster [bisect $sinks 40] {
+  lappend leaves [drive $cluster BUFx8_ASAP7_75t_L scan_enable_leaf_[llength $leaves] {*}[centre $cluster]]
+}
+
+set level 0
+set drivers $leaves
+while {[llength $drivers] > 8} {
+  set branches {}
+  foreach group [bisect $drivers 8] {
+    lappend branches [drive $group BUFx12_ASAP7_75t_L scan_enable_branch_${level}_[llength $branches] {*}[centre $group]]
+  }
+  set drivers $branches
+  incr level
+}
+
+set pin [lindex [[$block findBTerm scan_en] getBPins] 0]
+set root_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+set root_y [expr {[[$pin getBBox] yMin] - round(2.0 * $dbu)}]
+set root [drive $drivers BUFx16f_ASAP7_75t_L scan_enable_root $root_x $root_y]
+[lindex $root 0] connect $scan_enable
+global_connect
+foreach leaf $leaves {
+  set inst [[lindex $leaf 0] getInst]
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts "scan_en tree: [llength $sinks] pins, [llength $leaves] leaves, $level branch levels"
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell [lindex $pass_buffer 0]
 
 # REPAIR
-# The scan_en tree is repaired for slew and capacitance with the port free,
-# since repair_design leaves a constant net unbuffered.
+# The scan_en branches are repaired for slew and capacitance with the port
+# free, since repair_design leaves a constant net unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -52,8 +116,6 @@ puts [exec cat $out_dir/3_place_paths.rpt]
 # SPINE UTILIZATION
 # Cells between the partition columns over the spine's free area, which is the
 # spine less its SRAMs and their halos.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set spine_left 1e12
 set spine_right 0
 foreach inst [$block getInsts] {
@@ -99,3 +161,6 @@ write_db $out_dir/3_place.odb
 # is not kept.
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $out_dir/3_place_congestion.rpt
+
+# SCAN ENABLE PATHS
+report_scan_enable constraints/osd_top_shift.sdc

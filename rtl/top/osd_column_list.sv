@@ -98,11 +98,13 @@ module osd_column_list (
     lane_total = 5'(ones(lane_new));
   end
 
+  // Any new lane starts an allocation. The count's adder stays off this
+  // register's loop through the allocating-row compare.
   always_ff @(posedge clk) begin
     if (!rst_n)
       allocate_valid <= 1'b0;
     else
-      allocate_valid <= match_valid && (lane_total != 0);
+      allocate_valid <= match_valid && (|lane_new);
   end
 
   always_ff @(posedge clk) begin
