@@ -209,6 +209,7 @@ Scan
 * The top has 48 chains (14,400 flops at most).
   The plan's 28 chains were set against about 7,000 flops, and the top's first synthesis (run T1) has 13,551, which need 46 chains of 300, so the top's scan ports grew to 176 bits.
 * In ``shift``, ``scan_en`` is held at 1 and the SRAM wrappers hold chip enable low, so the tables keep their contents.
+* ``scan_en`` reaches its pins through a buffer tree at each level, built after global placement: leaves at the centre of clusters of at most 40 pins, then branches for groups of up to eight, and the root beside the port. The top's branches span up to the die's height, so placement repair adds their repeaters. Its paths from the port are timed at the shift period.
 
 Power grid
 ----------

@@ -79,7 +79,13 @@ foreach gate $gates {
       foreach pin {CLK ENA} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      [$copy findITerm SE] connect [nearest_scan_enable $cluster $x $y]
+      # The scan_en tree's leaf nets are dont_touch, so the flag is lifted
+      # while the copy joins one.
+      set enable_net [nearest_scan_enable $cluster $x $y]
+      set kept [$enable_net isDoNotTouch]
+      $enable_net setDoNotTouch 0
+      [$copy findITerm SE] connect $enable_net
+      $enable_net setDoNotTouch $kept
       set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
       [$copy findITerm GCLK] connect $copy_net
       foreach item $cluster {

@@ -123,9 +123,11 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN ENABLE PORT
-# The port drove four slew buffers and 17 scan-enable pins across the die
-# itself. One buffer beside the port takes them all.
-if {[$block findInst scan_enable_port] eq "NULL"} {
+# Behind repair's chain the port drove four slew buffers and 17 scan-enable
+# pins across the die itself (run T11). One buffer beside the port takes them
+# all. Behind the tree it drives only its port buffer.
+set port_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+if {[$block findInst scan_enable_port] eq "NULL" && $port_loads > 1} {
   set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enable_port \
     -net_name scan_enable_port_net \
@@ -254,9 +256,9 @@ report_tns
 report_checks -path_delay min -group_path_count 1 -format end -to [get_cells u_part_*]
 
 # SHIFT MODE
-# scan_en reaches the scan-enable pins through a chain of about 70 buffers,
-# which only the shift period times, and its first pins see it before the
-# late registers' clock edge. Hold is therefore repaired in shift as well.
+# scan_en is timed only at the shift period, and its nearest pins see it
+# before the late registers' clock edge. Hold is therefore repaired in shift
+# as well.
 # The session stays in shift mode.
 unset_case_analysis [get_ports scan_en]
 read_constraints $::env(SHIFT_SDC)
@@ -282,6 +284,10 @@ if {$second_round && !$keep_places} {
     }
     set pin [get_pins -of_objects [sta::find_instance $cell_name] -filter "lib_pin_name==$pin_name"]
     set net [get_nets -of_objects $pin]
+    if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
+      puts "timing eco: $cell_name/$pin_name is over its slew limit on dont_touch net [get_full_name $net]"
+      continue
+    }
     set driver [get_full_name [get_pins -of_objects $net -filter "direction==output"]]
     if {$driver eq ""} {
       puts "timing eco: $cell_name/$pin_name is over its slew limit on a net without a driving cell"
