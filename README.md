@@ -31,7 +31,9 @@ The RTL was frozen at commit 6ee4c97, whose RTL is that of commit 8b876b6, and b
 From then on an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 One change has been made since, for two failing own tests: the output register's `out_last` is reset, and a window stays open until its end beat leaves the port (commit b4523da, merged as c3dff39).
 The top's layout of run T2 predates that change, so the next pass rebuilds the top from synthesis.
-The grower revision and the shared spine stages are RTL changes after freeze that have not landed (branches `rework` and `rework2`, run B5); the freeze is declared again when one does.
+A second change followed for the top's worst setup path, where five XOR stages of the new-lane count sat between the lane compares and `column_allocating` (run T12's sign-off): the register is now set from any new lane (commit e15b96d). It keeps the function, the benches, coverage and mutants (28 of 30 and 19 of 20) give the same results on it, and the top is rebuilt from synthesis with it (run T13).
+The freeze is declared again at commit e15b96d.
+The grower revision and the shared spine stages are RTL changes after freeze that have not landed (branches `rework` and `rework2`, run B5).
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
 
