@@ -284,7 +284,8 @@ if {$second_round && !$keep_places} {
     }
     set pin [get_pins -of_objects [sta::find_instance $cell_name] -filter "lib_pin_name==$pin_name"]
     set net [get_nets -of_objects $pin]
-    if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin ne "NULL" && [[$db_pin getNet] isDoNotTouch]} {
       puts "timing eco: $cell_name/$pin_name is over its slew limit on dont_touch net [get_full_name $net]"
       continue
     }
