@@ -278,6 +278,7 @@ if {$second_round && !$keep_places} {
   # own pin is over, between the driver and its loads.
   tee -quiet -variable slew_report {report_check_types -max_slew -violators}
   set far_loads [dict create]
+  set driver_pins [dict create]
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell_name pin_name]} {
       continue
@@ -289,11 +290,13 @@ if {$second_round && !$keep_places} {
       puts "timing eco: $cell_name/$pin_name is over its slew limit on dont_touch net [get_full_name $net]"
       continue
     }
-    set driver [get_full_name [get_pins -of_objects $net -filter "direction==output"]]
+    set driver_pin [get_pins -of_objects $net -filter "direction==output"]
+    set driver [get_full_name $driver_pin]
     if {$driver eq ""} {
       puts "timing eco: $cell_name/$pin_name is over its slew limit on a net without a driving cell"
       continue
     }
+    dict set driver_pins $driver $driver_pin
     if {[get_property $pin direction] eq "output"} {
       dict set far_loads $driver [get_pins -of_objects $net -filter "direction==input"]
     } else {
@@ -303,7 +306,7 @@ if {$second_round && !$keep_places} {
   set repeaters 0
   dict for {driver loads} $far_loads {
     set loads [lsort -unique $loads]
-    lassign [[sta::sta_to_db_pin [sta::find_pin $driver]] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin [dict get $driver_pins $driver]] getAvgXY] found x y
     set load_x 0.0
     set load_y 0.0
     foreach load $loads {
