@@ -70,4 +70,6 @@ T12  osd_top   3315aba   second round,   -136.2    -138      +2.5       0       
                          sign-off
 E6   osd_top   3315aba   ECO top round,  -100.6    -185      +7.6       0         0       87,692 um2 of cells  ``e6_eco_top_round.rst``
                          sign-off
+T13  osd_top   438ee2b   second round    -19.8     -38       -0.8       0         0       87,317 um2 of cells  ``t13_top_rebuild.rst``
+                         routed
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

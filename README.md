@@ -20,8 +20,8 @@ The design is **not signed off**.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T12 after one timing round with the ECO partition's views in all eight places, in which no frozen cell moves and only threshold swaps and new buffers repair it (run E6). Its frozen check passes with no change to ports, pins, pin order, outline or placement, and so does its levels check; setup is -100.6 ps at SS on `column_allocating`, output setup -42.8 ps on 4 `scan_out` ports in func mode, hold passes everywhere, and its sign-off (27 checks passed, slew and IR drop among them) stays open on setup, size and the throughput goal.
+* The top is being rebuilt from synthesis (run T13) with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where T11's chain of 43 buffers took 2.73 ns). At this commit it has been routed with 0 markers after route repair and has been through its clock round and both timing rounds, and a scratch timing session on the routed database of its second round reads setup -19.8 ps at SS on 3 endpoints (`allocate_prefix[37]`, `row_own[2]` and `scan_out[55]`), where run T12 ended at -136.2 ps, and hold -0.75 ps. The grid stage, GDS and sign-off have not run on it, so every other top figure in this README is from runs T12 and E6, whose `scan_en` is still the chain.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
-* The top's `scan_en` still reaches its pins through buffers in series, not the tree that the plan asks for: 43 buffers and 2.73 ns from the port to the farthest clock-gate test enable at SS (run T11's final database, shift mode). Sign-off times these paths at the shift period and they pass, and no check of the project measures the tree.
 
 Every other miss stands in `signoff/pending` with its figure and cause.
 
