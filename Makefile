@@ -224,7 +224,7 @@ TOP_ROUTE_ITERATIONS ?= 5
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top \
-        skew-round-top grid-eco-top final-top gds-top \
+        skew-round-top grid-eco-top last-round-top vt-eco-top final-top gds-top \
         latency-top latency-top-cts signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -240,6 +240,8 @@ clock-eco-top: $(TOP)/5_4_clock_eco.odb
 timing-eco-top: $(TOP)/5_5_timing_eco.odb
 skew-round-top: $(TOP)/5_6_timing_eco.odb
 grid-eco-top: $(TOP)/5_7_grid_eco.odb
+last-round-top: $(TOP)/5_8_timing_eco.odb
+vt-eco-top: $(TOP)/5_9_vt_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -344,7 +346,36 @@ $(TOP)/5_7_grid_eco.odb: $(TOP)/5_7_grid_eco_drawn.odb flow/top/timing_route.tcl
 	  OUT_DRC=$(TOP)/5_7_grid_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
 	@grep -E "DRT-0199|released" $(TOP)/5_7_grid_route.log | tail -n 4
 
-$(TOP)/6_final.odb: $(TOP)/5_7_grid_eco.odb flow/top/final.tcl $(TOP_SDC)
+# A last round on the extracted routes after the grid stage, since the second
+# round's new nets were estimated and came out 7 ps worse routed, with three
+# endpoints still failing (run T13). It also sees the wires that the grid
+# stage moved, and gives SLVT to the paths within 20 ps of failing.
+$(TOP)/5_7_grid_eco.spef: $(TOP)/5_7_grid_eco.odb flow/part/route_extract.tcl
+	$(call stage,$(TOP)/5_7_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+
+$(TOP)/5_8_timing_eco_placed.odb: $(TOP)/5_7_grid_eco.odb $(TOP)/5_7_grid_eco.spef flow/top/timing_eco.tcl \
+  flow/top/useful_skew.tcl flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+	$(call stage,$(TOP)/5_8_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_7_grid_eco.spef OUT_DB=$@ \
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) SECOND_ROUND=1 CONE_MARGIN=20 $(OPENROAD) flow/top/timing_eco.tcl)
+	@grep -E "^(worst|tns)|^useful skew: [0-9p]|^timing eco: new nets" $(TOP)/5_8_timing_eco.log | tail -n 24
+
+$(TOP)/5_8_timing_eco.odb: $(TOP)/5_8_timing_eco_placed.odb flow/top/timing_route.tcl
+	$(call route_stage,$(TOP)/5_8_timing_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  OUT_DRC=$(TOP)/5_8_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
+	@grep -E "DRT-0199|released" $(TOP)/5_8_timing_route.log | tail -n 4
+
+# Threshold swaps on the routed database, which move no cell and change no
+# wire, so that the extracted parasitics stay exact.
+$(TOP)/5_8_timing_eco.spef: $(TOP)/5_8_timing_eco.odb flow/part/route_extract.tcl
+	$(call stage,$(TOP)/5_8_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+
+$(TOP)/5_9_vt_eco.odb: $(TOP)/5_8_timing_eco.odb $(TOP)/5_8_timing_eco.spef flow/top/vt_eco.tcl \
+  $(TOP_SDC) $(TOP_SHIFT_SDC)
+	$(call stage,$(TOP)/5_9_vt_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_8_timing_eco.spef \
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DB=$@ $(OPENROAD) flow/top/vt_eco.tcl)
+	@grep -E "^vt eco: [0-9w]|^worst" $(TOP)/5_9_vt_eco.log
+
+$(TOP)/6_final.odb: $(TOP)/5_9_vt_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/6_final,env $(TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
 
 # Cells, SRAMs and the partition are merged from their own GDS.
@@ -920,7 +951,7 @@ eco-top-gds: $(ECO_TOP)/6_final.gds
 $(ECO_TOP)/5_5_timing_eco_placed.odb: $(TOP)/6_final.odb flow/top/timing_eco.tcl flow/top/useful_skew.tcl \
   flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
 	$(call stage,$(ECO_TOP)/5_5_timing_eco,env $(ECO_TOP_ENV) IN_DB=$< SPEF=$(TOP)/6_final.spef OUT_DB=$@ \
-	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) KEEP_PLACES=1 SECOND_ROUND=1 \
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) KEEP_PLACES=1 SECOND_ROUND=1 CONE_MARGIN=20 \
 	  $(OPENROAD) flow/top/timing_eco.tcl)
 	@grep -E "^(worst|tns)|^useful skew: [0-9p]|^timing eco: new nets" $(ECO_TOP)/5_5_timing_eco.log | tail -n 24
 
@@ -929,7 +960,16 @@ $(ECO_TOP)/5_5_timing_eco.odb: $(ECO_TOP)/5_5_timing_eco_placed.odb flow/top/tim
 	  OUT_DRC=$(ECO_TOP)/5_5_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
 	@grep -E "DRT-0199|released" $(ECO_TOP)/5_5_timing_route.log | tail -n 4
 
-$(ECO_TOP)/6_final.odb: $(ECO_TOP)/5_5_timing_eco.odb flow/top/final.tcl $(TOP_SDC)
+$(ECO_TOP)/5_5_timing_eco.spef: $(ECO_TOP)/5_5_timing_eco.odb flow/part/route_extract.tcl
+	$(call stage,$(ECO_TOP)/5_5_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+
+$(ECO_TOP)/5_6_vt_eco.odb: $(ECO_TOP)/5_5_timing_eco.odb $(ECO_TOP)/5_5_timing_eco.spef flow/top/vt_eco.tcl \
+  $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
+	$(call stage,$(ECO_TOP)/5_6_vt_eco,env $(ECO_TOP_ENV) IN_DB=$< SPEF=$(ECO_TOP)/5_5_timing_eco.spef \
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DB=$@ $(OPENROAD) flow/top/vt_eco.tcl)
+	@grep -E "^vt eco: [0-9w]|^worst" $(ECO_TOP)/5_6_vt_eco.log
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/5_6_vt_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(ECO_TOP)/6_final,env $(ECO_TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb flow/top/stream.py $(ECO_PART)/6_final.gds $(ECO_VIEW_DIR)/READY

@@ -183,11 +183,11 @@ if {$second_round} {
 # d2f_faults nets, which the rebuffering failed on a thousand times. Buffers
 # stay, so that no routed net loses a cell, and pin swaps are left out as in
 # the repair on the global routes. On the frozen top with the ECO partition's
-# views, no cell of the frozen layout may move or go, so only threshold
-# swaps, which keep a cell's size, and new buffers repair it.
+# views, no cell of the frozen layout may go, so threshold swaps, sizing up
+# and new buffers repair it.
 if {$keep_places} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(SETUP_PASSES) \
-    -sequence vt_swap,buffer
+    -sequence vt_swap,sizeup,buffer
 } else {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(SETUP_PASSES) \
@@ -195,24 +195,22 @@ if {$keep_places} {
 }
 
 # SIZE CHANGES
-# The repair sizes a few cells up even with threshold swaps and buffers alone
-# (23 on the ECO top's first attempt), and a wider cell overlaps its locked
-# neighbours. On the ECO top those cells take their frozen master again, so
-# that only threshold swaps, which keep the footprint, stand.
+# Run E6 took every resized cell back to its frozen width, so that no frozen
+# cell moved, and four scan_out ports stayed up to 42.8 ps short in func mode.
+# The ECO partition's clock-to-scan_out arcs are up to 80 ps slower than the
+# frozen partition's, and the top's part of these paths starts on a BUFx3.
+# A cell that the repair sizes up now keeps its size and goes to the nearest
+# free place, while every other frozen cell stays.
 if {$keep_places} {
-  set reverted 0
+  set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start inst $name]} {
-      continue
-    }
-    set frozen_master [[ord::get_db] findMaster [lindex [dict get $start inst $name] 0]]
-    if {[[$inst getMaster] getWidth] != [$frozen_master getWidth]} {
-      replace_cell [sta::find_instance $name] [$frozen_master getName]
-      incr reverted
+    if {[dict exists $start inst $name]
+        && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [lindex [dict get $start inst $name] 0]] getWidth]} {
+      incr resized
     }
   }
-  puts "timing eco: $reverted resized cells back to their frozen width"
+  puts "timing eco: $resized frozen cells resized"
 }
 
 # FAILING PATHS
@@ -222,10 +220,17 @@ if {$keep_places} {
 # paths takes its SLVT twin, which has the same footprint. Clock gates and
 # the clock tree keep theirs, since each of them sets the clock of many
 # registers.
+#
+# The round times the nets of the cells that it resizes on placement
+# estimates, and the last round of run T13 reached +5.1 ps on them, which
+# came out -15.2 ps routed, on a path whose launching register and five of
+# its gates were still LVT. That round and the ECO top's pass CONE_MARGIN=20,
+# so that paths within 20 ps of failing take SLVT too.
 if {$second_round} {
+  set cone_margin [expr {[info exists ::env(CONE_MARGIN)] ? $::env(CONE_MARGIN) : 0}]
   set cone [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 200 \
-                      -unique_paths_to_endpoint -slack_max 0] {
+                      -unique_paths_to_endpoint -slack_max $cone_margin] {
     foreach pin [[$path_end path] pins] {
       set cell [$pin instance]
       set cell_name [get_full_name $cell]
@@ -341,7 +346,9 @@ set_placement_padding -instances $new_cells -left 1 -right 1
 set kept {}
 if {$keep_places} {
   foreach inst [$block getInsts] {
-    if {[dict exists $start inst [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $start inst $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [lindex [dict get $start inst $name] 0]] getWidth]} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
