@@ -115,10 +115,86 @@ failing endpoints        2                  3
 The worst endpoint is ``allocate_prefix[37]``, whose path goes through the same lane compares and a prefix count, and the third is a scan output in func mode.
 Hold read -0.75 ps, which the flow's final stage and sign-off must judge.
 
+Grid stage, last round and threshold swaps
+------------------------------------------
+
+The grid stage drew the label SRAM's three VDD straps as in run T12, and its route ended with 0 violations (1,468 s).
+
+The three misses above are within reach of the round's own moves, so a last round now follows the grid stage, on that stage's extracted routes (``5_8_timing_eco``, commit 4a9fc5a).
+Its first run used the second round's settings.
+Sizing took it from -19.8 ps to +5.1 ps estimated (nine cells resized, six of them threshold swaps), no path failed afterwards, so no cell took its SLVT twin, and 14 hold buffers followed.
+Routed with 0 violations, the final stage read::
+
+   worst slack max -15.21
+   -15.2  35  u_grower.d2f_faults[44]$_DFF_P_/QN  u_grower.u_columns.allocate_prefix[37]$_DFF_P_/D
+
+The round times the nets of the cells that it resizes on placement estimates, which here were about 20 ps kind.
+The path's launching register (SDFHx1) and four of its gates (``AO222x2``, ``OR3x1``, ``OA21x2``, ``OA211x2``) were still LVT, with 143 ps from clock to QN on a 174 ps edge.
+In the second run the round's SLVT step takes every path within 20 ps of failing (``CONE_MARGIN=20``), and 705 cells took their twins.
+It estimated +13.3 ps, and the final stage read -11.1 ps on the same endpoint with the same path: its four gates and register had still not been among the round's 200 paths, which the worst endpoints' many paths fill.
+
+A new stage (``5_9_vt_eco``, ``flow/top/vt_eco.tcl``) therefore works on the routed database with its extracted parasitics.
+An SLVT cell has the footprint and pins of its LVT twin, so it swaps every LVT cell on the worst paths that end within 10 ps of failing, moves no cell and changes no wire, and the parasitics stay exact.
+It then checks hold in both modes and stops on a miss::
+
+   vt eco: pass 0, u_grower.d2f_faults[44]$_DFF_P_ to SDFHx1_ASAP7_75t_SL
+   ...
+   vt eco: 14 cells take their SLVT twins
+   worst slack max 14.69
+   vt eco: worst hold 8.0 ps in func, 8.0 ps in shift
+
+Eight cells were swapped in the first pass and six in the second (124 s).
+
+Sign-off
+--------
+
+The final stage reads +14.7 ps at SS with no failing endpoint, and hold +8.0 ps.
+``signoff run signoff/osd_top.toml`` on this database (commit 4a9fc5a, with the partition's release report) passes setup for the first time on the top::
+
+   setup_slack_func_SS_ns 0.013966    setup_slack_func_TT_ns 0.116415    setup_slack_func_FF_ns 0.176255
+   hold_slack_func_FF_ns  0.008039    hold_slack_shift_FF_ns 0.008039
+   ir_drop_pct 1.806                  router_violations 0           drc_violations 0
+   FAIL  slack  36 of 37 items passed
+         fail pending/*: nothing fails under the pending row osd_top:slack: remove the row
+   SIGNOFF FAIL osd_top (not signed off): 26 passed; failed: slack; open: size, goals
+
+The one failing item is the pending row for setup, which had nothing left under it, and the row was removed.
+Size and the throughput goal stay open, as before.
+
+===============================  =====================  =====================
+sign-off (SS unless noted)       run T12                run T13
+===============================  =====================  =====================
+setup WNS                        -136.2 ps              +14.0 ps
+setup, TT and FF                 +163.1 and +226.2 ps   +116.4 and +176.3 ps
+hold at FF                       +2.5 ps                +8.0 ps
+static IR drop, VDD and VSS      1.81% and 1.77%        1.81% and 1.78%
+wire length                      1,561,740 um           1,504,486 um
+power                            229.0 mW               228.3 mW
+SLVT share of logic cells        16.2%                  17.4%
+===============================  =====================  =====================
+
+The project's own checks on this database:
+
+* ``make clock-insertion``: 0.523 to 0.725 ns, mean 0.577 ns, skew 0.201 ns, against 0.45 ns (run T12: 0.504 to 0.672 ns, mean 0.539 ns). It fails, as before.
+* ``make latency-top``: from the ``core_clk`` pin, -0.279 ns on ``out_valid`` and -0.489 ns hold on ``in_data[26]`` (run T12: -0.235 and -0.429 ns); from the mean register arrival, at least +0.081 ns on outputs and +0.018 ns on inputs.
+* ``make scan-sim-top``: 176 chains of 255 to 283 flops flushed over 347 cycles, 15,057 bits compared.
+* ``make ir-sum``: 2.39% on VDD and 2.35% on VSS with the partition, against 3%.
+* ``make vt-mix``: SLVT 16,117 of 92,737 logic cells (17.4%).
+* ``make utilization``: widest channel 8.64 um.
+* ``make flat-timing`` (run F3, the partition of run P3 in all eight places): setup +10.0 ps at SS and +181.6 ps at FF in func, and hold 3.0 ps short at FF in func and shift on 11 endpoints (total -15.7 ps), all of them out of the partitions::
+
+     hold, all                                -3.0        -15.7         11
+     hold, into the partitions                31.6            -          -
+     hold, out of the partitions              -3.0            -          -
+     u_part_w1/u_solution/ret_data[0]$_DFF_P_  ->  u_stage_outer_w1.u_return.spare_data[0]$_DFF_P_
+
+  The path inside the partition already has three hold buffers, and the capturing register's clock is 73 ps after the partition's clock pin at FF.
+  The top's own timing, which reads the partitions' timing views, gives +8.0 ps there, and run T12's flat timing had +11.0 ps out of the partitions.
+  A hold margin for the top's registers that the partitions feed, in the last round, is the likely fix and has not been tried.
+
 Not run and open
 ----------------
 
-* The grid stage was running when this record was written. The final stage, GDS, views, sign-off, flat timing, clock insertion, port latency, IR sum, scan simulation and the picture have not run on this build. Every signed-off top figure is still from runs T12 and E6.
-* The ECO top's round has not been run on this build.
-* The three remaining setup misses have not been traced beyond the lines above.
+* Flat hold out of the partitions misses by 3.0 ps at FF, as above.
+* The clock insertion limit is still missed, and by more than in run T12.
 * No own check measures the ``scan_en`` tree. The placement stage reports its paths from the port in shift mode, and sign-off times them.

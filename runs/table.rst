@@ -72,4 +72,8 @@ E6   osd_top   3315aba   ECO top round,  -100.6    -185      +7.6       0       
                          sign-off
 T13  osd_top   438ee2b   second round    -19.8     -38       -0.8       0         0       87,317 um2 of cells  ``t13_top_rebuild.rst``
                          routed
+T13  osd_top   4a9fc5a   last round,     +14.0     0         +8.0       0         0       87,320 um2 of cells  ``t13_top_rebuild.rst``
+                         swaps,
+                         sign-off
+F3   both      4a9fc5a   flat timing     +10.0     0         -3.0       \-        \-      \-                   ``t13_top_rebuild.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
