@@ -966,7 +966,7 @@ $(ECO_TOP)/5_5_timing_eco.spef: $(ECO_TOP)/5_5_timing_eco.odb flow/part/route_ex
 $(ECO_TOP)/5_6_vt_eco.odb: $(ECO_TOP)/5_5_timing_eco.odb $(ECO_TOP)/5_5_timing_eco.spef flow/top/vt_eco.tcl \
   $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
 	$(call stage,$(ECO_TOP)/5_6_vt_eco,env $(ECO_TOP_ENV) IN_DB=$< SPEF=$(ECO_TOP)/5_5_timing_eco.spef \
-	  SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DB=$@ $(OPENROAD) flow/top/vt_eco.tcl)
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) SLEW_MARGIN=20 OUT_DB=$@ $(OPENROAD) flow/top/vt_eco.tcl)
 	@grep -E "^vt eco: [0-9w]|^worst" $(ECO_TOP)/5_6_vt_eco.log
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/5_6_vt_eco.odb flow/top/final.tcl $(TOP_SDC)

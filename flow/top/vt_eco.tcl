@@ -58,6 +58,41 @@ for {set pass 0} {$pass < $swap_passes} {incr pass} {
 }
 puts "vt eco: $swapped cells take their SLVT twins"
 
+# SLEW
+# The ECO partition's input pins load some dispatch nets more than the frozen
+# partition's, and in run E7's sign-off the INVx2 that drives
+# part_disp_data[843] came out 0.5 ps over the 320 ps limit. On the ECO top
+# (SLEW_MARGIN=20) the driver of every pin within that margin of the limit
+# takes its SLVT twin, which drives harder on the same footprint.
+if {[info exists ::env(SLEW_MARGIN)]} {
+  set_max_transition [expr {320 - $::env(SLEW_MARGIN)}] [current_design]
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell_name pin_name]} {
+      continue
+    }
+    set pin [get_pins -of_objects [sta::find_instance $cell_name] -filter "lib_pin_name==$pin_name"]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]
+        || [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+      puts "vt eco: $cell_name/$pin_name is within $::env(SLEW_MARGIN) ps of its slew limit, driven by [get_full_name $driver] ($master)"
+      continue
+    }
+    dict set drivers [get_full_name $cell] [list $cell ${base}_ASAP7_75t_SL]
+  }
+  dict for {cell_name swap} $drivers {
+    replace_cell {*}$swap
+    puts "vt eco: slew, $cell_name to [lindex $swap 1]"
+  }
+  puts "vt eco: [dict size $drivers] drivers of slow pins take their SLVT twins"
+}
+
 # HOLD
 # Faster launching registers shorten hold paths too, so hold is checked in
 # both modes before the database is written.
