@@ -49,3 +49,51 @@ The threshold-swap stage found no LVT cell left on the paths within 10 ps of fai
    vt eco: worst hold 8.2 ps in func, 8.2 ps in shift
 
 ``6_final`` read setup +3.96 ps at SS (``scan_out[63]`` from ``u_part_e1/scan_out[15]``) and hold +8.16 ps.
+
+Sign-off
+--------
+
+The first sign-off run on this database stopped on two items besides the stale pending row for the ECO top's setup, which had nothing left under it::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst _109847_/Y 0.3205 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row osd_top_eco:slack: remove the row
+
+``_109847_`` is the INVx2 that drives ``part_disp_data[843]`` into a partition, and the ECO partition's input pin loads it more than the frozen partition's.
+The threshold-swap stage now takes, on the ECO top only (``SLEW_MARGIN=20``), every driver of a pin within 20 ps of the 320 ps limit to its SLVT twin (commit a3a0046).
+On this database it swapped 56 drivers, setup stayed at +3.96 ps and hold at +8.2 ps in both modes.
+The frozen top's stage runs without the margin, and a copy of it on run T13's input gave the same 14 swaps as before.
+The pending row was removed, the frozen check's exception list names the six moved buffers, and the run was stopped and started again on the new database (``signoff run signoff/osd_top_eco.toml -j 8 --record``, 50 minutes beside another sign-off run)::
+
+   SIGNOFF OPEN osd_top_eco (not signed off): 28 passed; open: size, goals
+
+=============  ========  ==========================================================================================
+check          result    figure or cause
+=============  ========  ==========================================================================================
+frozen         pass      ports, pins, pin order and outline unchanged; placement unchanged but for the six buffers
+                         that the configuration lists
+levels         pass      the ECO partition's run S7 says PASS
+slack          pass      setup +3.25 ps at SS, +113.3 ps at TT, +175.8 ps at FF; hold +8.16 ps at FF in both modes
+electrical     pass      no pin over its slew limit
+ir             pass      1.85% (the top's share is 2%)
+size, goals    open      as the frozen top
+drc, lvs       pass
+routing        pass      0 router violations
+mutants        pass      28 of 30 and 19 of 20
+=============  ========  ==========================================================================================
+
+The other checks passed as well (power 232.2 mW), and the figures are in ``runs/signoff.csv``.
+
+Own checks
+----------
+
+* ``make flat-timing-eco`` (run F4, the ECO partition of run E3 in all eight places): setup +10.7 ps at SS and +184.8 ps at FF, and hold 2.0 ps short at FF in func and shift on 9 endpoints (total -9.1 ps), all out of the partitions, ``u_part_w1/u_solution/ret_data[0]`` to ``u_stage_outer_w1.u_return.spare_data[0]`` the worst, as in the frozen design's run F3. Across the boundary setup has at least +485.2 ps and hold into the partitions +26.8 ps. Run E6's setup misses on ``column_allocating`` and ``scan_out[47]`` are gone.
+* ``make handoff-top-eco`` was started from this run at the end of the session.
+
+Not checked and open
+--------------------
+
+* Flat hold out of the partitions at FF, as above.
+* The release run of this configuration was not made; it would stop on size and the throughput goal.
+* The ECO partition's chain-end registers that drive the slow ``scan_out`` ports were not changed. The partition meets its own budget there, and the top absorbs the difference.

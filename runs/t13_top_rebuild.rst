@@ -159,6 +159,10 @@ The final stage reads +14.7 ps at SS with no failing endpoint, and hold +8.0 ps.
    SIGNOFF FAIL osd_top (not signed off): 26 passed; failed: slack; open: size, goals
 
 The one failing item is the pending row for setup, which had nothing left under it, and the row was removed.
+Run again on the same database without it (``-j 7``, beside the ECO top's run), sign-off ended::
+
+   SIGNOFF OPEN osd_top (not signed off): 28 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, faults
+
 Size and the throughput goal stay open, as before.
 
 ===============================  =====================  =====================

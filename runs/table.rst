@@ -76,4 +76,9 @@ T13  osd_top   4a9fc5a   last round,     +14.0     0         +8.0       0       
                          swaps,
                          sign-off
 F3   both      4a9fc5a   flat timing     +10.0     0         -3.0       \-        \-      \-                   ``t13_top_rebuild.rst``
+E7   osd_top   a3a0046   ECO top round,  +3.25     0         +8.2       0         0       87,322 um2 of cells  ``e7_eco_top_round.rst``
+                         swaps,
+                         sign-off
+F4   both      a3a0046   ECO flat        +10.7     0         -2.0       \-        \-      \-                   ``e7_eco_top_round.rst``
+                         timing
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
