@@ -89,7 +89,7 @@ Own checks
 ----------
 
 * ``make flat-timing-eco`` (run F4, the ECO partition of run E3 in all eight places): setup +10.7 ps at SS and +184.8 ps at FF, and hold 2.0 ps short at FF in func and shift on 9 endpoints (total -9.1 ps), all out of the partitions, ``u_part_w1/u_solution/ret_data[0]`` to ``u_stage_outer_w1.u_return.spare_data[0]`` the worst, as in the frozen design's run F3. Across the boundary setup has at least +485.2 ps and hold into the partitions +26.8 ps. Run E6's setup misses on ``column_allocating`` and ``scan_out[47]`` are gone.
-* ``make handoff-top-eco`` was started from this run at the end of the session.
+* ``make handoff-top-eco``: 13 files in ``build/handoff/osd_top_eco`` from this run, and ``make handoff-top`` the same from run T13.
 
 Not checked and open
 --------------------
