@@ -223,7 +223,7 @@ if {$keep_places} {
 #
 # The round times the nets of the cells that it resizes on placement
 # estimates, and the last round of run T13 reached +5.1 ps on them, which
-# came out -15.2 ps routed, on a path whose launching register and five of
+# came out -15.2 ps routed, on a path whose launching register and four of
 # its gates were still LVT. That round and the ECO top's pass CONE_MARGIN=20,
 # so that paths within 20 ps of failing take SLVT too.
 if {$second_round} {
