@@ -46,7 +46,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | flat timing, both levels | setup and hold, every mode, SS and FF | setup +10.0 ps at SS; **hold -3.0 ps** at FF in both modes on 11 paths out of the partitions into the top's return stages; across the boundary setup at least +493.5 ps, hold into the partitions +31.6 ps | T13 (4a9fc5a), `make flat-timing` |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
-| top cells | about 16,000 (limit 32,000) | **72,426** synthesized, 100,778 after the clock tree | T1 (8257ca1), T2 (13d8693) |
+| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **67,553** without buffers and ties by sign-off, 72,756 synthesized, 92,737 placed and routed | T13 (4a9fc5a) |
 | SLVT share | at most 28% of cells | 10.3% partition routed, 17.4% top routed | P3 (f06d635), T13 (4a9fc5a), `make vt-mix` |
 | throughput, `bench_clusters_per_kcycle` | at least 24 | **17.2** (`test=workload`); 24.0 and 2.2 in the two revised builds, which miss timing or the rate | B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
@@ -61,7 +61,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T7 (dfdb6cc), `make utilization` |
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.279 ns** from the pin, +0.081 ns from the mean register arrival, on the routed top | T13 (4a9fc5a), `make latency-top` |
 | clock insertion, top | at most 0.45 ns at SS | **0.523 to 0.725 ns** (mean 0.577 ns, skew 0.201 ns) routed; the latest registers are among the 92 whose clocks the second round delays for setup | T13 (4a9fc5a), `make clock-insertion` |
-| die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition | S3 (f06d635) |
+| die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition, 112,332.7 um² top | S3 (f06d635), T13 (4a9fc5a) |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
 | late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the ECO top of run E7: setup +10.7 ps at SS, **hold -2.0 ps** at FF on 9 paths out of the partitions, hold into the partitions +26.8 ps, boundary setup at least +485.2 ps | E3 (6fcedaf), E7 (a3a0046), `make flat-timing-eco` |
