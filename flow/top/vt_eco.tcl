@@ -25,6 +25,15 @@ report_tns
 # cell on the worst paths that end within setup_margin of failing takes its
 # twin, pass by pass, and no cell moves and no wire changes. Clock gates and
 # the clock tree keep theirs.
+proc slvt_twin {cell} {
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]
+      || [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
+
 set setup_margin 10.0
 set swap_passes 5
 set swapped 0
@@ -38,12 +47,10 @@ for {set pass 0} {$pass < $swap_passes} {incr pass} {
       if {$cell_name eq "" || [llength [get_property $pin clocks]] > 0} {
         continue
       }
-      set master [get_property $cell ref_name]
-      if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]
-          || [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
-        continue
+      set twin [slvt_twin $cell]
+      if {$twin ne ""} {
+        dict set cells $cell_name [list $cell $twin]
       }
-      dict set cells $cell_name [list $cell ${base}_ASAP7_75t_SL]
     }
   }
   if {[dict size $cells] == 0} {
@@ -78,13 +85,12 @@ if {[info exists ::env(SLEW_MARGIN)]} {
       continue
     }
     set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]
-        || [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
-      puts "vt eco: $cell_name/$pin_name is within $::env(SLEW_MARGIN) ps of its slew limit, driven by [get_full_name $driver] ($master)"
+    set twin [slvt_twin $cell]
+    if {$twin eq ""} {
+      puts "vt eco: $cell_name/$pin_name is within $::env(SLEW_MARGIN) ps of its slew limit, driven by [get_full_name $driver] ([get_property $cell ref_name])"
       continue
     }
-    dict set drivers [get_full_name $cell] [list $cell ${base}_ASAP7_75t_SL]
+    dict set drivers [get_full_name $cell] [list $cell $twin]
   }
   dict for {cell_name swap} $drivers {
     replace_cell {*}$swap
