@@ -350,13 +350,17 @@ $(TOP)/5_7_grid_eco.odb: $(TOP)/5_7_grid_eco_drawn.odb flow/top/timing_route.tcl
 # round's new nets were estimated and came out 7 ps worse routed, with three
 # endpoints still failing (run T13). It also sees the wires that the grid
 # stage moved, and gives SLVT to the paths within 20 ps of failing.
+# Before its hold repairs the partition views take an early derate of
+# 0.95 / 1.05, since flat timing of run T13 read hold out of the partitions
+# 14 to 15 ps worse than the views did (timing_eco.tcl, PARTITION OUTPUTS).
 $(TOP)/5_7_grid_eco.spef: $(TOP)/5_7_grid_eco.odb flow/part/route_extract.tcl
 	$(call stage,$(TOP)/5_7_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
 
 $(TOP)/5_8_timing_eco_placed.odb: $(TOP)/5_7_grid_eco.odb $(TOP)/5_7_grid_eco.spef flow/top/timing_eco.tcl \
   flow/top/useful_skew.tcl flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 	$(call stage,$(TOP)/5_8_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_7_grid_eco.spef OUT_DB=$@ \
-	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) SECOND_ROUND=1 CONE_MARGIN=20 $(OPENROAD) flow/top/timing_eco.tcl)
+	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) SECOND_ROUND=1 CONE_MARGIN=20 VIEW_EARLY_DERATE=1 \
+	  $(OPENROAD) flow/top/timing_eco.tcl)
 	@grep -E "^(worst|tns)|^useful skew: [0-9p]|^timing eco: new nets" $(TOP)/5_8_timing_eco.log | tail -n 24
 
 $(TOP)/5_8_timing_eco.odb: $(TOP)/5_8_timing_eco_placed.odb flow/top/timing_route.tcl
@@ -952,7 +956,7 @@ $(ECO_TOP)/5_5_timing_eco_placed.odb: $(TOP)/6_final.odb flow/top/timing_eco.tcl
   flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(ECO_VIEW_DIR)/READY
 	$(call stage,$(ECO_TOP)/5_5_timing_eco,env $(ECO_TOP_ENV) IN_DB=$< SPEF=$(TOP)/6_final.spef OUT_DB=$@ \
 	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) KEEP_PLACES=1 SECOND_ROUND=1 CONE_MARGIN=20 \
-	  $(OPENROAD) flow/top/timing_eco.tcl)
+	  VIEW_EARLY_DERATE=1 $(OPENROAD) flow/top/timing_eco.tcl)
 	@grep -E "^(worst|tns)|^useful skew: [0-9p]|^timing eco: new nets" $(ECO_TOP)/5_5_timing_eco.log | tail -n 24
 
 $(ECO_TOP)/5_5_timing_eco.odb: $(ECO_TOP)/5_5_timing_eco_placed.odb flow/top/timing_route.tcl

@@ -155,6 +155,30 @@ report_tns
 # partition), so their clock pins take 20 ps more hold uncertainty here.
 set_clock_uncertainty -hold 28 [get_pins u_part_*/core_clk]
 
+# PARTITION OUTPUTS
+# A view's clock-to-output arcs are written with the partition's late derate
+# (1.05), and the top derates them early (0.95) on top of that, so the top
+# reads hold out of the partitions 14 to 15 ps better at FF than flat timing
+# does. In run T13, u_part_w1/ret_data[0] reached
+# u_stage_outer_w1.u_return.spare_data[0] at 414.3 ps here and at 399.5 ps
+# flat, for +10.9 ps of hold against -3.0 ps. With VIEW_EARLY_DERATE set, the
+# views' cells take an early derate of 0.95 / 1.05 before each hold repair, so
+# that their arcs carry the early derate once. On run T13's final layout that
+# read -0.1 ps on the same path; the 3 ps left to flat timing come from the
+# view's single table, written for the late case. Setup is not changed, since
+# no view lies on a clock path.
+proc view_early_derate {} {
+  if {![info exists ::env(VIEW_EARLY_DERATE)] || !$::env(VIEW_EARLY_DERATE)} {
+    return
+  }
+  set views [get_lib_cells */osd_part]
+  if {[llength $views] != 2} {
+    error "expected a view at SS and at FF, found [llength $views]"
+  }
+  set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] $views
+  puts "timing eco: the partition views take an early derate of 0.95 / 1.05"
+}
+
 # PARTITION CLOCK PINS
 # The routes from two pair taps to their partition clock pins run through
 # every layer from M2 to M6, and u_part_w2 saw a 265 ps clock edge (run T9),
@@ -254,6 +278,7 @@ if {$second_round} {
 }
 
 # HOLD
+view_early_derate
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 report_worst_slack -max
 report_worst_slack -min
@@ -326,6 +351,7 @@ if {$second_round && !$keep_places} {
     incr repeaters
   }
 }
+view_early_derate
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 1 -format end -from [get_ports scan_en]
