@@ -33,6 +33,9 @@ file                    contents
 
 * The kit has one extraction rule set, so one SPEF serves all three corners.
 * The timing views are written from the constraints without their driving cell, which the timing model would otherwise count into every arc.
+* A timing view holds one table for each arc, written with the partition's late derate (1.05).
+  A top that derates the views early again reads hold out of the partitions about 6% of the clock-to-output arc too well, 14 to 15 ps at FF in run T13.
+  The top's last timing round therefore gives the views' cells an early derate of 0.95 / 1.05 before it repairs hold, and a chip that reads these views for hold should do the same.
 * The constraints give the port delays against the register clock pin nearest the mean clock arrival (``at_mean_arrival``), which they take from the sign-off command's SDC helper.
   They can only be read where that helper is installed.
 * The ECO top is the frozen top after one more timing round with the ECO partition's views (``make eco-top``), in which threshold swaps, new buffers and six buffers sized up and moved by at most 3.1 um repair it, and every other cell of the frozen top stays in its place (run E7). ``osd_top_eco`` holds that round's database, netlist, SPEF and timing views, and a GDS that takes in the ECO partition's.

@@ -1,0 +1,50 @@
+T14: hold out of the partitions, read with the views' derate taken out
+=====================================================================
+
+Flat timing of run T13 (run F3) missed hold by 3.0 ps at FF on 11 paths from the partitions' ``ret_*`` registers into the top's return stages, while the top's own sign-off run read +8.0 ps there.
+The same path, timed both ways on T13's final layout at FF::
+
+   top with the views   u_part_w1/core_clk 182.3 ps   u_part_w1/ret_data[0] 414.3 ps (arc 232.0 ps)   hold +10.9 ps
+   flat                 u_part_w1/core_clk 182.3 ps   u_part_w1/hold2341/Y  399.5 ps (217.2 ps)        hold  -3.0 ps
+
+The clock reaches the partition pin at the same time in both, and the capturing register's clock is the same, so the 14.8 ps are in the view's clock-to-output arc.
+A view holds one table for each arc, and the partition's constraints derate cells late by 1.05 when it is written, so the table holds the late delay (244.9 ps falling at the path's 6.1 fF).
+The top's constraints then derate the view's cell early by 0.95, which gives 232 ps, where the partition's own netlist and parasitics give 217 ps with the early derate.
+
+Fix
+---
+
+The top's last round (``5_8_timing_eco``) and the ECO top's round now run with ``VIEW_EARLY_DERATE=1``, which gives the two views' cells an early derate of 0.95 / 1.05 before each hold repair (commit 59e6bff), so that the views' arcs carry the early derate once.
+Setup does not change, because no view lies on a clock path.
+Read with that derate on T13's final layout, the path above had -0.1 ps, 5 endpoints failed and 47 had less than the round's 10 ps hold margin.
+The 3 ps still left to flat timing come from the view's table being written for the late case.
+The other two ways were measured on the same layout and not taken.
+A hold uncertainty of 28 ps on the clock pins of every register that a partition output reaches, as the partition clock pins have for the paths into the partitions, made 745 endpoints fail, most of them scan inputs of the same registers that the partitions do not drive.
+Writing the views without derates would have made every stage of the top stale, and would have dropped the partition's derate from its input checks.
+
+The earlier rounds run without the setting, so the script does for them what it did before, and their outputs were kept and dated after the edit.
+Run T14 is run T13 from the last round on, at 12 threads.
+
+Results
+-------
+
+::
+
+   [INFO RSZ-0046] Found 58 endpoints with hold violations.      (T13: 38)
+   worst slack min 10.01
+   vt eco: 14 cells take their SLVT twins                        (T13: the same 14)
+   vt eco: worst hold 8.1 ps in func, 8.1 ps in shift
+
+The round added 20 hold buffers more than in run T13, and its setup repair and threshold swaps were the same.
+The route ended in its first attempt with 0 violations (12,073, 985, 508, 36 and 0; 1,862 s).
+
+=================================  =============  =============
+figure                             run T13        run T14
+=================================  =============  =============
+flat hold at FF, out of the        -3.0 ps        +8.5 ps
+partitions
+flat hold at FF, all               -3.0 ps        +8.1 ps
+flat setup at SS, all              +10.0 ps       +10.0 ps
+flow's final setup at SS           +14.73 ps      +14.73 ps
+flow's final hold                  +8.0 ps        +8.05 ps
+=================================  =============  =============
