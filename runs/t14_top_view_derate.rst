@@ -1,5 +1,5 @@
 T14: hold out of the partitions, read with the views' derate taken out
-=====================================================================
+======================================================================
 
 Flat timing of run T13 (run F3) missed hold by 3.0 ps at FF on 11 paths from the partitions' ``ret_*`` registers into the top's return stages, while the top's own sign-off run read +8.0 ps there.
 The same path, timed both ways on T13's final layout at FF::
@@ -48,3 +48,28 @@ flat setup at SS, all              +10.0 ps       +10.0 ps
 flow's final setup at SS           +14.73 ps      +14.73 ps
 flow's final hold                  +8.0 ps        +8.05 ps
 =================================  =============  =============
+
+Sign-off
+--------
+
+The sign-off run of T14 (``--record``, with the partition's release report for the levels check) gives::
+
+   SIGNOFF OPEN osd_top (not signed off): 27 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========================  =============  =============
+figure                       run T13        run T14
+===========================  =============  =============
+setup at SS                  +14.0 ps       +14.0 ps
+setup at TT                  +116.4 ps      +116.3 ps
+setup at FF                  +176.3 ps      +176.3 ps
+hold at FF, both modes       +8.04 ps       +8.05 ps
+IR drop, VDD and VSS         1.81%, 1.78%   1.81%, 1.77%
+power                        228.3 mW       228.3 mW
+placed cells                 92,737         92,757
+cells without buffers        67,553         67,553
+and ties
+===========================  =============  =============
+
+The first attempt of this sign-off run was killed by the kernel for memory while the ECO top's detailed route ran beside it, and was run again once that route had ended.
+The project's own checks on T14 give the same figures as on T13: SLVT 17.4%, channels at most 8.64 um, clock insertion 0.523 to 0.725 ns (mean 0.577 ns, a miss), and from the pin -0.279 ns on ``out_valid`` and -0.489 ns on ``in_data[26]``.
+``make ir-sum`` adds 2.39% on VDD and 2.35% on VSS.

@@ -81,4 +81,9 @@ E7   osd_top   a3a0046   ECO top round,  +3.25     0         +8.2       0       
                          sign-off
 F4   both      a3a0046   ECO flat        +10.7     0         -2.0       \-        \-      \-                   ``e7_eco_top_round.rst``
                          timing
+T14  osd_top   59e6bff   last round      +14.0     0         +8.05      0         0       87,321 um2 of cells  ``t14_top_view_derate.rst``
+                         with views'
+                         early derate,
+                         sign-off
+F5   both      59e6bff   flat timing     +10.0     0         +8.1       \-        \-      \-                   ``t14_top_view_derate.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

@@ -8,7 +8,7 @@ The block is two levels: a top spine (`osd_top`) with ten SRAMs, and a partition
 ![Routed partition](runs/osd_part_route.png)
 
 The picture is the routed partition of run P3 (red: elimination array, blue: sorter, green: slot loader, orange: solution and return; purple: partition-level logic, olive lines: M6 supply straps, black: the pins on the spine-facing edge, dark blocks: the four slot SRAMs).
-The routed top of run T13 is in `runs/osd_top_route.png` (grey: the eight partitions, dark: the ten SRAMs, red: the grower, blue: the collector, green: ingress, brown: spine stages, purple: clock, repair and hold buffers and other cells outside the named units).
+The routed top of run T14 is in `runs/osd_top_route.png` (grey: the eight partitions, dark: the ten SRAMs, red: the grower, blue: the collector, green: ingress, brown: spine stages, purple: clock, repair and hold buffers and other cells outside the named units).
 The signed-off ECO partition of run E3 is in `runs/osd_part_eco_route.png`.
 
 ## Status
@@ -16,7 +16,7 @@ The signed-off ECO partition of run E3 is in `runs/osd_part_eco_route.png`.
 The design is **not signed off**.
 
 * The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built twice more on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (runs S4 and S5). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
-* The top was rebuilt from synthesis in run T13 with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where run T11's chain of 43 buffers took 2.73 ns). Its flow is the flow's own clock tree (every clock gate copied for at most 16 registers within 25 um, and a trunk of its own for the partitions, run T6), a route repair stage, and then scripted rounds on the routed database: a clock round that sets the delay stages again on the extracted routes (run T7), a timing round in both modes whose new nets a resistance-aware global route puts on M6 and M7 (run T9), a second round that buffers partition clock pins with slow edges, gives failing endpoints with room a later clock and gives the cells of failing paths their SLVT twins (runs T11 and T12), a grid stage that draws three VDD M7 straps over the label SRAM (run T12), a last round on the grid stage's extracted routes, and a stage of threshold swaps on the routed database that moves no cell and changes no wire (run T13). T13's sign-off run passes setup for the first time and gives **SIGNOFF OPEN** with 28 checks passed: +14.0 ps at SS, +116.4 ps at TT and +176.3 ps at FF, hold +8.0 ps at FF in both modes, static IR drop 1.81% on VDD and 1.78% on VSS against 2%, routing and DRC clean. Open are size and the throughput goal, the project's clock-insertion check (0.577 ns mean against 0.45), and flat timing, which finds hold 3.0 ps short at FF on 11 paths out of the partitions, as `signoff/pending` lists. Run T12 had ended at -136.2 ps.
+* The top was rebuilt from synthesis in run T13 with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where run T11's chain of 43 buffers took 2.73 ns). Its flow is the flow's own clock tree (every clock gate copied for at most 16 registers within 25 um, and a trunk of its own for the partitions, run T6), a route repair stage, and then scripted rounds on the routed database: a clock round that sets the delay stages again on the extracted routes (run T7), a timing round in both modes whose new nets a resistance-aware global route puts on M6 and M7 (run T9), a second round that buffers partition clock pins with slow edges, gives failing endpoints with room a later clock and gives the cells of failing paths their SLVT twins (runs T11 and T12), a grid stage that draws three VDD M7 straps over the label SRAM (run T12), a last round on the grid stage's extracted routes, and a stage of threshold swaps on the routed database that moves no cell and changes no wire (run T13). T13's sign-off run passed setup for the first time, but flat timing found hold 3.0 ps short at FF on 11 paths out of the partitions, which the top read +8.0 ps from the partitions' timing views. The views' clock-to-output arcs carry the partition's late derate, so the last round now takes it out of them before its hold repair, and run T14 is run T13 again from that round on. T14's sign-off run gives **SIGNOFF OPEN** with 27 checks passed (the figures were recorded, so the record check does not apply): +14.0 ps at SS, +116.3 ps at TT and +176.3 ps at FF, hold +8.05 ps at FF in both modes, static IR drop 1.81% on VDD and 1.77% on VSS against 2%, routing and DRC clean. Flat timing passes in both modes at SS and FF (run F5, hold +8.1 ps at FF). Open are size and the throughput goal, and the project's clock-insertion check (0.577 ns mean against 0.45), as `signoff/pending` lists. Run T12 had ended at -136.2 ps.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T13 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E7). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.25 ps at SS, hold +8.16 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85%; open are size and the throughput goal. Flat timing of the ECO design misses hold by 2.0 ps at FF on 9 paths out of the partitions, as the frozen design's does.
@@ -42,26 +42,26 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | --- | --- | --- | --- |
 | `core_clk` setup at SS, partition | 1.111 ns, 5% OCV, 35 ps uncertainty | +9.95 ps, every mode and corner passes | S3, f06d635 |
 | hold at FF, partition | 8 ps uncertainty | +8.51 ps, with 64 ps kept at the outputs for the skew between the two trees | S3, f06d635 |
-| `core_clk` setup and hold, top | as above | +14.0 ps at SS, +116.4 ps at TT, +176.3 ps at FF; hold +8.0 ps at FF, every mode passes; -19.8 ps after the second round, -136.2 ps in run T12 | T13, 4a9fc5a |
-| flat timing, both levels | setup and hold, every mode, SS and FF | setup +10.0 ps at SS; **hold -3.0 ps** at FF in both modes on 11 paths out of the partitions into the top's return stages; across the boundary setup at least +493.5 ps, hold into the partitions +31.6 ps | T13 (4a9fc5a), `make flat-timing` |
+| `core_clk` setup and hold, top | as above | +14.0 ps at SS, +116.3 ps at TT, +176.3 ps at FF; hold +8.05 ps at FF, every mode passes; -19.8 ps after the second round of run T13, -136.2 ps in run T12 | T14, 59e6bff |
+| flat timing, both levels | setup and hold, every mode, SS and FF | passes: setup +10.0 ps at SS, hold +8.1 ps at FF in both modes, +8.5 ps out of the partitions (run F3 on T13: -3.0 ps); across the boundary setup at least +493.6 ps, hold into the partitions +31.7 ps | F5 on T14 (59e6bff), `make flat-timing` |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
-| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **67,553** without buffers and ties by sign-off, 72,756 synthesized, 92,737 placed and routed | T13 (4a9fc5a) |
-| SLVT share | at most 28% of cells | 10.3% partition routed, 17.4% top routed | P3 (f06d635), T13 (4a9fc5a), `make vt-mix` |
+| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **67,553** without buffers and ties by sign-off, 72,756 synthesized, 92,757 placed and routed | T14 (59e6bff) |
+| SLVT share | at most 28% of cells | 10.3% partition routed, 17.4% top routed | P3 (f06d635), T14 (59e6bff), `make vt-mix` |
 | throughput, `bench_clusters_per_kcycle` | at least 24 | **17.2** (`test=workload`); 24.0 and 2.2 in the two revised builds, which miss timing or the rate | B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
 | partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
 | mutants, partition | 26 of 30 and 14 of 20 | passes | S3 (f06d635) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the frozen design and on the ECO design | T13 (4a9fc5a), B6 (1dfc32b) |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the frozen design and on the ECO design | T14 (59e6bff), B6 (1dfc32b) |
 | coverage, lines and branches | at least 90% | partition passes (S3), top 100% and 99.4% (B4) | S3 (f06d635), B4 (b4523da) |
 | scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2 (0ed800f), T2 (13d8693), C1 (c3dff39), F1 (13d8693) |
 | reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2 | C1 (c3dff39), R1 (15ad7e2) |
-| static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, 1.81% VDD and 1.78% VSS top (estimates); added 2.39% (VDD) and 2.35% (VSS) by `make ir-sum`; the top was 3.40% on VDD at the label SRAM before its straps (T11) | S3 (f06d635), T13 (4a9fc5a) |
+| static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, 1.81% VDD and 1.77% VSS top (estimates); added 2.39% (VDD) and 2.35% (VSS) by `make ir-sum`; the top was 3.40% on VDD at the label SRAM before its straps (T11) | S3 (f06d635), T14 (59e6bff) |
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T7 (dfdb6cc), `make utilization` |
-| output timing from the `core_clk` pin | 610 ps output delay | **-0.279 ns** from the pin, +0.081 ns from the mean register arrival, on the routed top | T13 (4a9fc5a), `make latency-top` |
-| clock insertion, top | at most 0.45 ns at SS | **0.523 to 0.725 ns** (mean 0.577 ns, skew 0.201 ns) routed; the latest registers are among the 92 whose clocks the second round delays for setup | T13 (4a9fc5a), `make clock-insertion` |
-| die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition, 112,332.7 um² top | S3 (f06d635), T13 (4a9fc5a) |
+| output timing from the `core_clk` pin | 610 ps output delay | **-0.279 ns** from the pin, +0.081 ns from the mean register arrival, on the routed top | T14 (59e6bff), `make latency-top` |
+| clock insertion, top | at most 0.45 ns at SS | **0.523 to 0.725 ns** (mean 0.577 ns, skew 0.201 ns) routed; the latest registers are among the 92 whose clocks the second round delays for setup | T14 (59e6bff), `make clock-insertion` |
+| die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition, 112,332.7 um² top | S3 (f06d635), T14 (59e6bff) |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
 | late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the ECO top of run E7: setup +10.7 ps at SS, **hold -2.0 ps** at FF on 9 paths out of the partitions, hold into the partitions +26.8 ps, boundary setup at least +485.2 ps | E3 (6fcedaf), E7 (a3a0046), `make flat-timing-eco` |
