@@ -52,20 +52,20 @@ The port delays count from the mean clock arrival at the block's registers, not 
 =======================================================  =================  ======
 item, SS                                                 figure             run
 =======================================================  =================  ======
-mean register clock arrival, from the ``core_clk`` pin   0.542 ns           T13
-``in_*`` registers                                       0.496 to 0.554 ns  T13
-``out_*`` registers                                      0.522 to 0.564 ns  T13
-partition clock pins                                     0.299 to 0.338 ns  T13
-SRAM clock pins                                          0.580 to 0.620 ns  T13
+mean register clock arrival, from the ``core_clk`` pin   0.542 ns           T14
+``in_*`` registers                                       0.496 to 0.554 ns  T14
+``out_*`` registers                                      0.522 to 0.564 ns  T14
+partition clock pins                                     0.299 to 0.338 ns  T14
+SRAM clock pins                                          0.580 to 0.620 ns  T14
 partition mean latency, from its pin to its registers    251 ps             S1
 partition port register skew                             25.5 ps            P3
 =======================================================  =================  ======
 
-The top's figures are those of ``make latency-top`` on the routed top of run T13, with its extracted parasitics.
+The top's figures are those of ``make latency-top`` on the routed top of run T14, with its extracted parasitics.
 
 * The belief-propagation stage must launch and the feedback controller capture about 0.54 ns after their clock reaches this block's pin, at SS.
-  Counted from the pin instead, the outputs miss their 610 ps budget by 0.279 ns and input hold misses by 0.489 ns (run T13; 0.235 and 0.429 ns in run T12, 0.233 and 0.424 ns in run T11, 0.444 ns in run T9, 0.228 ns on the outputs in run T7, 0.301 ns in run T6, 0.447 ns in run T2).
-* The top's insertion (0.523 to 0.725 ns, mean 0.577 ns, by ``make clock-insertion`` on run T13; ``make latency-top`` gives a mean of 0.542 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets most of it, and the clock round delays the top's tree at its root to meet the south pair's registers. The latest registers are among the cells whose clocks the second timing round delays on purpose, by up to six buffers, because the paths into them fail and those out of them have room (92 cells in run T13). Run T12 gave 0.504 to 0.672 ns, mean 0.539 ns.
+  Counted from the pin instead, the outputs miss their 610 ps budget by 0.279 ns and input hold misses by 0.489 ns (run T14, as in run T13; 0.235 and 0.429 ns in run T12, 0.233 and 0.424 ns in run T11, 0.444 ns in run T9, 0.228 ns on the outputs in run T7, 0.301 ns in run T6, 0.447 ns in run T2).
+* The top's insertion (0.523 to 0.725 ns, mean 0.577 ns, by ``make clock-insertion`` on run T14; ``make latency-top`` gives a mean of 0.542 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets most of it, and the clock round delays the top's tree at its root to meet the south pair's registers. The latest registers are among the cells whose clocks the second timing round delays on purpose, by up to six buffers, because the paths into them fail and those out of them have room (92 cells in run T13). Run T12 gave 0.504 to 0.672 ns, mean 0.539 ns.
 * The insertion at TT and FF and the latency of the rebuilt partition (run P3) are not yet measured.
 
 Ports and budgets
@@ -132,13 +132,13 @@ The static IR limit is 3% a rail in all, and the drops of the two levels add, so
 level          share             drop, VDD / VSS   run
 =============  ================  ================  ======
 partition      1%                0.58% / 0.58%     P3
-top            2%                1.81% / 1.78%     T13
-both added     3%                2.39% / 2.35%     P3, T13
+top            2%                1.81% / 1.77%     T14
+both added     3%                2.39% / 2.35%     P3, T14
 =============  ================  ================  ======
 
 The top's worst VDD drop was at the label SRAM (3.40% in runs T7 to T11) until run T12 drew three VDD M7 straps over it, which the grid stage draws again in run T13.
-The sum is that of ``make ir-sum`` on the partition's release run and the top's run T13.
-The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the top's 228.3 mW (run T13).
+The sum is that of ``make ir-sum`` on the partition's release run and the top's run T14.
+The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the top's 228.3 mW (runs T13 and T14).
 
 Reset and scan
 --------------
@@ -151,7 +151,7 @@ Reset and scan
   After power-up the host loads every detector row and every fault row before the first window, and the reach register resets to 2.
 * ``scan_in`` and ``scan_out`` carry 176 chains: partition ``p`` has bits 16p + 15 to 16p, and the top's own chains are bits 175 to 128.
   A partition has 16 chains of 255 flops (run P2), and the top 48 chains of at most 283 (run T2), within the specification's 300.
-  All 176 chains were flushed on the routed netlists of the partition of run P3 and the top of run T13 (``make scan-sim-top``).
+  All 176 chains were flushed on the routed netlists of the partition of run P3 and the tops of runs T13 and T14 (``make scan-sim-top``).
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
 * Shift hold passes at the top at SS and FF, +2.5 ps at FF in both modes (run T12, ``make flat-timing``).
