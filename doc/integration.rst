@@ -38,7 +38,7 @@ file                    contents
   The top's last timing round therefore gives the views' cells an early derate of 0.95 / 1.05 before it repairs hold, and a chip that reads these views for hold should do the same.
 * The constraints give the port delays against the register clock pin nearest the mean clock arrival (``at_mean_arrival``), which they take from the sign-off command's SDC helper.
   They can only be read where that helper is installed.
-* The ECO top is the frozen top after one more timing round with the ECO partition's views (``make eco-top``), in which threshold swaps, new buffers and six buffers sized up and moved by at most 3.1 um repair it, and every other cell of the frozen top stays in its place (run E7). ``osd_top_eco`` holds that round's database, netlist, SPEF and timing views, and a GDS that takes in the ECO partition's.
+* The ECO top is the frozen top after one more timing round with the ECO partition's views (``make eco-top``), in which threshold swaps, new buffers and six buffers sized up and moved by at most 3.1 um repair it, and every other cell of the frozen top stays in its place (runs E7 and E8). ``osd_top_eco`` holds that round's database, netlist, SPEF and timing views, and a GDS that takes in the ECO partition's.
   The ECO partition's database must match the frozen partition's pin order (``make check-pin-order-part-eco``).
 * The ECO partition of run E3 is signed off, and ``osd_part_eco`` is built from it.
 

@@ -73,3 +73,33 @@ and ties
 The first attempt of this sign-off run was killed by the kernel for memory while the ECO top's detailed route ran beside it, and was run again once that route had ended.
 The project's own checks on T14 give the same figures as on T13: SLVT 17.4%, channels at most 8.64 um, clock insertion 0.523 to 0.725 ns (mean 0.577 ns, a miss), and from the pin -0.279 ns on ``out_valid`` and -0.489 ns on ``in_data[26]``.
 ``make ir-sum`` adds 2.39% on VDD and 2.35% on VSS.
+
+The ECO top on T14 (runs E8 and F6)
+-----------------------------------
+
+The ECO top was built again on T14 with the same round, which now also reads the ECO partition's views with the early derate before its hold repair, at 11 threads::
+
+   worst slack max -41.79     worst slack min 8.05      (ECO views, before; E7: -42.36)
+   timing eco: 7 frozen cells resized
+   timing eco: 34 cells on failing paths take their SLVT twins
+   [INFO RSZ-0032] Inserted 28 hold buffers.                     (E7: 26)
+   worst slack max -6.85      worst slack min 10.01     (after, estimated)
+
+The route stopped in its first attempt on DRT-1231 at ``u_grower.column_faults[480]$_DFF_P_/SE``, as in run E7, and the retry ended with 0 violations (876, 38, 16, 1, 1 and 0; 1,861 s).
+The threshold-swap stage again swapped no cell for setup and 56 drivers for slew, and ended at +3.55 ps and hold +8.2 ps in both modes.
+The same six buffers moved, and the ECO configuration's frozen check passes with the same list.
+
+===========================  =============  =============
+figure                       run E7         run E8
+===========================  =============  =============
+setup at SS                  +3.25 ps       +3.92 ps
+hold at FF                   +8.16 ps       +8.17 ps
+IR drop, VDD and VSS         1.85%, 1.82%   1.85%, 1.82%
+power                        232.2 mW       232.2 mW
+flat hold at FF, out of      -2.0 ps        +9.2 ps
+the partitions
+flat setup at SS             +10.7 ps       +10.7 ps
+===========================  =============  =============
+
+Sign-off gives ``SIGNOFF OPEN osd_top_eco (not signed off): 28 passed; open: size, goals; not applicable: antenna, rebuilt, faults, record``.
+``make flat-timing-eco`` passes in both modes at SS and FF, with hold +8.1 ps at FF over all paths.

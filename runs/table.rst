@@ -86,4 +86,9 @@ T14  osd_top   59e6bff   last round      +14.0     0         +8.05      0       
                          early derate,
                          sign-off
 F5   both      59e6bff   flat timing     +10.0     0         +8.1       \-        \-      \-                   ``t14_top_view_derate.rst``
+E8   osd_top   59e6bff   ECO top round   +3.92     0         +8.17      0         0       87,324 um2 of cells  ``t14_top_view_derate.rst``
+                         on T14,
+                         sign-off
+F6   both      59e6bff   ECO flat        +10.7     0         +8.1       \-        \-      \-                   ``t14_top_view_derate.rst``
+                         timing
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

@@ -19,7 +19,7 @@ The design is **not signed off**.
 * The top was rebuilt from synthesis in run T13 with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where run T11's chain of 43 buffers took 2.73 ns). Its flow is the flow's own clock tree (every clock gate copied for at most 16 registers within 25 um, and a trunk of its own for the partitions, run T6), a route repair stage, and then scripted rounds on the routed database: a clock round that sets the delay stages again on the extracted routes (run T7), a timing round in both modes whose new nets a resistance-aware global route puts on M6 and M7 (run T9), a second round that buffers partition clock pins with slow edges, gives failing endpoints with room a later clock and gives the cells of failing paths their SLVT twins (runs T11 and T12), a grid stage that draws three VDD M7 straps over the label SRAM (run T12), a last round on the grid stage's extracted routes, and a stage of threshold swaps on the routed database that moves no cell and changes no wire (run T13). T13's sign-off run passed setup for the first time, but flat timing found hold 3.0 ps short at FF on 11 paths out of the partitions, which the top read +8.0 ps from the partitions' timing views. The views' clock-to-output arcs carry the partition's late derate, so the last round now takes it out of them before its hold repair, and run T14 is run T13 again from that round on. T14's sign-off run gives **SIGNOFF OPEN** with 27 checks passed (the figures were recorded, so the record check does not apply): +14.0 ps at SS, +116.3 ps at TT and +176.3 ps at FF, hold +8.05 ps at FF in both modes, static IR drop 1.81% on VDD and 1.77% on VSS against 2%, routing and DRC clean. Flat timing passes in both modes at SS and FF (run F5, hold +8.1 ps at FF). Open are size and the throughput goal, and the project's clock-insertion check (0.577 ns mean against 0.45), as `signoff/pending` lists. Run T12 had ended at -136.2 ps.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
 * Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
-* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T13 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E7). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.25 ps at SS, hold +8.16 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85%; open are size and the throughput goal. Flat timing of the ECO design misses hold by 2.0 ps at FF on 9 paths out of the partitions, as the frozen design's does.
+* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
 
 Every other miss stands in `signoff/pending` with its figure and cause.
@@ -64,7 +64,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition, 112,332.7 um² top | S3 (f06d635), T14 (59e6bff) |
 | growth of a full cluster (plan) | within the 41-cycle period | 38 to 47 cycles estimated for the revised schedule | G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
-| late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the ECO top of run E7: setup +10.7 ps at SS, **hold -2.0 ps** at FF on 9 paths out of the partitions, hold into the partitions +26.8 ps, boundary setup at least +485.2 ps | E3 (6fcedaf), E7 (a3a0046), `make flat-timing-eco` |
+| late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the ECO top of run E8 passes: setup +10.7 ps at SS, hold +8.1 ps at FF, +9.2 ps out of the partitions (E7: -2.0 ps), hold into the partitions +26.8 ps, boundary setup at least +485.3 ps | E3 (6fcedaf), F6 on E8 (59e6bff), `make flat-timing-eco` |
 
 Figures that rest on the SRAM models (power, IR drop, SRAM timing) are estimates, because the SRAM views are typical-only and their power is the specification's estimate.
 The run table is `runs/table.rst`, and each run that decided something has its record there.
@@ -73,10 +73,10 @@ The run table is `runs/table.rst`, and each run that decided something has its r
 
 Release 1.0 is not made.
 `signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635) and on `osd_part_eco` (run S6, commit 6fcedaf). The ECO partition's sign-off was repeated on its GDS as streamed now (run S7, **SIGNOFF PASS**).
-On `osd_top` and `osd_top_eco` only the plain sign-off runs were made on this pass (runs T13 and E7, commits 4a9fc5a and a3a0046). Both give **SIGNOFF OPEN**, open only on the size bar and the throughput goal, which three grower attempts have missed (run B5); the release bars allow nothing open, so the release runs of the two tops would stop there, and they were not run.
-Outside the command, flat timing misses hold by 2.0 to 3.0 ps at FF on paths out of the partitions, and the top's clock insertion misses the project's own check.
+On `osd_top` and `osd_top_eco` only the plain sign-off runs were made on this pass (runs T14 and E8, commit 59e6bff). Both give **SIGNOFF OPEN**, open only on the size bar and the throughput goal, which three grower attempts have missed (run B5); the release bars allow nothing open, so the release runs of the two tops would stop there, and they were not run.
+Outside the command, flat timing passes on both designs (runs F5 and F6), and the top's clock insertion misses the project's own check.
 `make signoff` from a clean clone was not run. On this machine its stages add up to about nine hours (the top alone about five and a half, from synthesis through its route, route repair, clock round, three timing rounds, the grid stage and the threshold swaps to GDS, at 12 threads, by `runtime.txt` of run T13), which is more than one working session here.
-The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, those of the top (`make handoff-top`, 13 files) from run T13 and those of the ECO top (`make handoff-top-eco`, 13 files) from run E7; neither top is signed off.
+The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, those of the top (`make handoff-top`, 13 files) from run T14 and those of the ECO top (`make handoff-top-eco`, 13 files) from run E8; neither top is signed off.
 Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
