@@ -35,7 +35,8 @@ Results
    vt eco: 14 cells take their SLVT twins                        (T13: the same 14)
    vt eco: worst hold 8.1 ps in func, 8.1 ps in shift
 
-The round added 20 hold buffers more than in run T13, and its setup repair and threshold swaps were the same.
+The setup repair and threshold swaps were the same as in run T13.
+The hold repair started from -2.2 ps at ``u_stage_outer_w1.u_return.spare_data[5]`` and reported 14 hold buffers, as in T13, but the final netlist has 20 cells more, all hold buffers (92,757 placed cells against 92,737).
 The route ended in its first attempt with 0 violations (12,073, 985, 508, 36 and 0; 1,862 s).
 
 =================================  =============  =============
