@@ -104,3 +104,22 @@ flat setup at SS             +10.7 ps       +10.7 ps
 
 Sign-off gives ``SIGNOFF OPEN osd_top_eco (not signed off): 28 passed; open: size, goals; not applicable: antenna, rebuilt, faults, record``.
 ``make flat-timing-eco`` passes in both modes at SS and FF, with hold +8.1 ps at FF over all paths.
+
+Release runs (S8 and S9)
+------------------------
+
+``signoff run --release`` was run on T14 (run S8, with the partition's release report for the levels check) and on E8 (run S9), each into a folder of its own, so that the plain runs' reports stayed as they were::
+
+   SIGNOFF FAIL osd_top (not signed off): 28 passed; failed: size, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars allow nothing open, so the two items that ``signoff/pending`` lists for the top fail there, and nothing else does.
+Setup, hold and IR drop came out as in the plain run.
+The first attempt of S9 ran beside S8, and the kernel killed one of its detailed-route rule checks for memory::
+
+   ERROR routing      5 of 6 items passed, 1498 s
+           error rules: openroad exited with -9
+
+S9 was run again alone.
+Alone, it gives::
+
+   SIGNOFF FAIL osd_top_eco (not signed off): 29 passed; failed: size, goals; not applicable: antenna, rebuilt, faults

@@ -91,4 +91,10 @@ E8   osd_top   59e6bff   ECO top round   +3.92     0         +8.17      0       
                          sign-off
 F6   both      59e6bff   ECO flat        +10.7     0         +8.1       \-        \-      \-                   ``t14_top_view_derate.rst``
                          timing
+S8   osd_top   f1e55e4   release FAIL    +14.0     0         +8.05      0         0       87,321 um2 of cells  ``t14_top_view_derate.rst``
+                         on size and
+                         goals
+S9   osd_top   f1e55e4   ECO release     +3.92     0         +8.17      0         0       87,324 um2 of cells  ``t14_top_view_derate.rst``
+                         FAIL on size
+                         and goals
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
