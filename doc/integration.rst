@@ -154,7 +154,7 @@ Reset and scan
   All 176 chains were flushed on the routed netlists of the partition of run P3 and the tops of runs T13 and T14 (``make scan-sim-top``).
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
-* Shift hold passes at the top at SS and FF, +2.5 ps at FF in both modes (run T12, ``make flat-timing``).
+* Shift hold passes at SS and FF in flat timing, +8.1 ps at FF, the same as in func (run F5 on run T14, ``make flat-timing``).
 
 Estimates
 ---------
