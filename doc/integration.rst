@@ -7,7 +7,7 @@ Port formats, reset and configuration are specified in the interface specificati
 Every figure below names the run that measured it, and the run records hold the reports.
 
 The block is not signed off.
-The top of run T2 stopped its detailed route with 23,852 router violations, so its layout is not for placement on the chip.
+The hand-off top is that of run T14 and the ECO top that of run E8, both routed without violations, and their sign-off runs are open on the size bar and the throughput goal.
 
 Views
 -----
@@ -64,8 +64,8 @@ partition port register skew                             25.5 ps            P3
 The top's figures are those of ``make latency-top`` on the routed top of run T14, with its extracted parasitics.
 
 * The belief-propagation stage must launch and the feedback controller capture about 0.54 ns after their clock reaches this block's pin, at SS.
-  Counted from the pin instead, the outputs miss their 610 ps budget by 0.279 ns and input hold misses by 0.489 ns (run T14, as in run T13; 0.235 and 0.429 ns in run T12, 0.233 and 0.424 ns in run T11, 0.444 ns in run T9, 0.228 ns on the outputs in run T7, 0.301 ns in run T6, 0.447 ns in run T2).
-* The top's insertion (0.523 to 0.725 ns, mean 0.577 ns, by ``make clock-insertion`` on run T14; ``make latency-top`` gives a mean of 0.542 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets most of it, and the clock round delays the top's tree at its root to meet the south pair's registers. The latest registers are among the cells whose clocks the second timing round delays on purpose, by up to six buffers, because the paths into them fail and those out of them have room (92 cells in run T13). Run T12 gave 0.504 to 0.672 ns, mean 0.539 ns.
+  Counted from the pin instead, the outputs miss their 610 ps budget by 0.279 ns and input hold misses by 0.489 ns (run T14).
+* The top's insertion (0.523 to 0.725 ns, mean 0.577 ns, by ``make clock-insertion`` on run T14; ``make latency-top`` gives a mean of 0.542 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets most of it, and the clock round delays the top's tree at its root to meet the south pair's registers. The latest registers are among the cells whose clocks the second timing round delays on purpose, by up to six buffers, because the paths into them fail and those out of them have room.
 * The insertion at TT and FF and the latency of the rebuilt partition (run P3) are not yet measured.
 
 Ports and budgets
@@ -76,25 +76,27 @@ The top's budgets are the specification's: inputs leave 500 ps of the period to 
 In ``shift`` the tester has 4 ns of the 10 ns period on every port.
 
 =========================  ==========================  ==================================  ======
-paths at the top's ports   budget                      slack from the mean arrival, SS     run
+paths at the top's ports   budget                      worst slack of setup and hold,      run
+                                                       from the mean arrival, SS
 =========================  ==========================  ==================================  ======
-``in_*``                   500 ps input delay          setup +0.145 ns, hold +0.038 ns     T2
-``out_*``                  610 ps output delay         setup +0.275 ns, hold +0.100 ns     T2
+``in_*``                   500 ps input delay          +0.018 ns                           T14
+``out_*``                  610 ps output delay         +0.081 ns                           T14
 =========================  ==========================  ==================================  ======
+
+These are the figures of ``make latency-top`` on the routed top of run T14.
 
 A partition port is one register-to-register path to its spine stage.
 The partition keeps 444 ps of the period and the top 667 ps, and the partition's outputs keep 64 ps of hold for the skew between the two trees, as the partition constraints give them.
 The chip does not see these paths, and the partition's hand-off carries the budgets for a rebuild of the top.
-Across the boundary, flat timing of the partition of run P3 inside the top of run T2 gives these worst slacks (run F2):
+Across the boundary, flat timing of the partition of run P3 inside the top of run T14 (run F5, ``make flat-timing``) and of the ECO partition inside the ECO top of run E8 (run F6, ``make flat-timing-eco``) gives these worst slacks:
 
-==========================  ===========  ===========
-paths, worst slack          SS           FF
-==========================  ===========  ===========
-setup into partitions       +440.5 ps    +663.6 ps
-setup out of partitions     +582.1 ps    +793.7 ps
-hold into partitions        +117.6 ps    +38.8 ps
-hold out of partitions      +37.7 ps     +19.3 ps
-==========================  ===========  ===========
+=================================  ===========  ===========
+paths, worst slack                 F5           F6
+=================================  ===========  ===========
+setup across the boundary, SS      +493.6 ps    +485.3 ps
+hold into partitions, FF           +31.7 ps     +26.8 ps
+hold out of partitions, FF         +8.5 ps      +9.2 ps
+=================================  ===========  ===========
 
 Pins
 ----
@@ -107,7 +109,7 @@ The top's pins are on M5, at a pitch of at most 0.192 um, within the spine's wid
 The partition's 233 signal pins are all on M4 along the west edge of the master, which faces the spine.
 East copies are placed as drawn (R0) and west copies mirrored (MY), so a pin keeps its height and its order along the edge in both.
 Every pin's side, layer, position and order is in the document Pin order of osd_part, which ``make pin-order-part`` writes from the routed database and ``make check-pin-order-part`` compares with it.
-The same document for the top is not yet generated, because the top's routed database is not built in this checkout, and ``make pin-order-top`` fails until ``make final-top`` has run.
+The top's pins are in the document Pin order of osd_top, written by ``make pin-order-top`` from the routed top, and the hand-off copies it.
 
 Reserved M6 tracks
 ------------------
@@ -136,9 +138,9 @@ top            2%                1.81% / 1.77%     T14
 both added     3%                2.39% / 2.35%     P3, T14
 =============  ================  ================  ======
 
-The top's worst VDD drop was at the label SRAM (3.40% in runs T7 to T11) until run T12 drew three VDD M7 straps over it, which the grid stage draws again in run T13.
+The grid stage draws three VDD M7 straps over the label SRAM, where the top's worst VDD drop was 3.40% without them (run T11).
 The sum is that of ``make ir-sum`` on the partition's release run and the top's run T14.
-The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the top's 228.3 mW (runs T13 and T14).
+The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the top's 228.3 mW (run T14).
 
 Reset and scan
 --------------
@@ -151,7 +153,7 @@ Reset and scan
   After power-up the host loads every detector row and every fault row before the first window, and the reach register resets to 2.
 * ``scan_in`` and ``scan_out`` carry 176 chains: partition ``p`` has bits 16p + 15 to 16p, and the top's own chains are bits 175 to 128.
   A partition has 16 chains of 255 flops (run P2), and the top 48 chains of at most 283 (run T2), within the specification's 300.
-  All 176 chains were flushed on the routed netlists of the partition of run P3 and the tops of runs T13 and T14 (``make scan-sim-top``).
+  All 176 chains were flushed on the routed netlists of the partition of run P3 and the top of run T14 (``make scan-sim-top``).
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
 * Shift hold passes at SS and FF in flat timing, +8.1 ps at FF, the same as in func (run F5 on run T14, ``make flat-timing``).

@@ -70,6 +70,10 @@ Each beat is therefore one word of one reliability bank (bank ``k&1``, word ``k>
 Payload beat ``k`` of a syndrome packet carries detectors ``128k`` to ``128k+127``, detector ``128k+i`` at bit ``i``.
 
 A window is one reliability packet followed by one syndrome packet.
+A window uses the reliability half given by bit 0 of its window number.
+A syndrome packet without a reliability packet of its own uses that half as it stands.
+A reliability packet whose syndrome packet has not moved before a reset is sent again after the reset.
+Configuration packets may come between a window's reliability packet and its syndrome packet.
 The syndrome packet closes the window and takes the next window number, which counts from 0 after reset.
 
 Configuration
@@ -93,6 +97,7 @@ bit 2   ``reach_bad``    a reach register write of 0 or 3                    is 
 bit 3   ``bad_packet``   an unknown type, or ``in_last`` on the wrong beat   packet is dropped
 ======  ===============  ==================================================  ===================
 
+A packet of unknown type is discarded up to and including the next beat with ``in_last``.
 A packet with ``in_last`` early is dropped at that beat.
 A packet with ``in_last`` missing on its last beat is dropped, and every beat up to the next ``in_last`` is discarded.
 Each reliability word is written as its beat arrives, so a dropped reliability packet keeps the payload words of the beats before its malformed beat.
@@ -131,7 +136,7 @@ bits        field
 ``63:60``   0
 ==========  ===========================================
 
-Valid indices are packed from index 0.
+Valid indices are packed from index 0, and every correction beat has at least one valid index.
 An end beat (``out_last`` = 1) closes a window:
 
 ==========  =====================================================================
@@ -166,6 +171,8 @@ Each cluster starts from the lowest-numbered flipped detector that no cluster of
 * A row claimed by an earlier cluster of the window keeps syndrome 0 and is never grown from.
   The cluster then counts as touching.
 * The cluster closes when nothing more is in reach. Its rows and columns are then the fixed point of the rules above, whatever the order of the search.
+
+The seed is always a row, so a flipped detector whose row names no fault gives a 1 x 0 cluster, which is inconsistent.
 
 With tables that describe one incidence, a cluster never touches an earlier one, because the earlier cluster would have reached back along the same path and claimed the later seed.
 A touching cluster therefore shows that the two tables disagree, and the end beat counts such clusters for the host.
@@ -338,6 +345,7 @@ bits        field
 ==========  ===========================================
 
 Each dispatched cluster gives one or more result beats, the last with ``ret_last`` = 1.
+The return port follows the valid/ready rule of the top's streams.
 A cluster with no correction, or an inconsistent one, gives a single beat with no valid index.
 The results of one partition's clusters leave in dispatch order and never interleave.
 
@@ -349,6 +357,7 @@ It reaches the partitions four cycles after the top's port (two registers at the
 The longest pipeline that reset must clear is 6 registers deep.
 ``in_ready`` and ``out_valid`` are 0 while ``rst_n`` is 0 and for the 8 cycles after it rises, by which time every partition is out of reset.
 SRAM contents are not reset.
+Reset clears the status flags that no end beat has reported yet.
 After power-up the configuration must be loaded, and after any reset no window is in flight and the reach register is 2.
 Scan shift scrambles every register but leaves the tables as they were, because the SRAM wrappers hold chip enable low while ``scan_en`` is 1.
 Functional use after a shift therefore starts with a reset and needs no new configuration, apart from the reach register if it was 1.

@@ -67,7 +67,9 @@ static IR drop                 3% a rail (1% partition, 2% top)                 
 clock insertion, top           at most 0.45 ns at SS to the top's registers      clock insertion check
 dispatch to acknowledge        at most 9 cycles to the farthest pair             top bench
 throughput                     at least 24 clusters per 1,000 cycles             top bench, ``test=workload``
-partition solve                at most 4 x ``ROWS`` cycles                       partition bench
+partition solve                at most 4 x ``ROWS`` cycles, from a cluster's     partition bench
+                               last dispatch beat to its last result beat in
+                               an idle partition
 port timing                    budgets per partition, flat timing with           sign-off, flat timing script
                                extracted parasitics across both levels
 =============================  ================================================  ==============================
@@ -199,7 +201,7 @@ The 16 cycles cover the four-cycle reset pipeline and leave every register 12 cy
 
 SRAM contents are not reset.
 The claim bits are flops, reset and cleared every window, and a detector label is read only where its claim bit is set, so no stale word is used.
-The configuration tables must be loaded after every reset.
+The configuration tables are loaded after power-up and keep their contents through reset.
 
 Scan
 ----
