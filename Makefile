@@ -1079,9 +1079,11 @@ test-eco-bench-top: $(REVIEW)/review/osd_top_tb
 ci-flow: check-floorplan
 	@cat $(PART)/runtime.txt
 
-ci: ci-flow synth-top
+ci: ci-flow synth-top eco-synth
 	signoff run signoff/osd_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/osd_part.ci
 	signoff run signoff/osd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/osd_top.ci
+	signoff run signoff/osd_part_eco.toml --only lock,design,bench --out build/signoff/osd_part_eco.ci
+	signoff run signoff/osd_top_eco.toml --only lock,design,bench --out build/signoff/osd_top_eco.ci
 	signoff run signoff/osd_part.toml --early $(PART)/3_place.odb
 	signoff run signoff/osd_top.toml --early $(TOP)/synth.v
 

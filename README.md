@@ -104,7 +104,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It takes the partition through placement and the floorplan check, synthesizes the top, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, and runs `signoff run --early` on the placed partition and on the top's netlist.
+It takes the partition through placement and the floorplan check, synthesizes the top, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, applies the tie-break patch to a copy of the partition RTL and synthesizes it (`eco-synth`, which fails if the patch needs any offset or fuzz), runs `signoff run --only lock,design,bench` on `osd_part_eco` and `osd_top_eco` (their benches hold the tie-heavy case), and runs `signoff run --early` on the placed partition and on the top's netlist.
 
 The whole sign-off, which takes hours:
 
