@@ -225,7 +225,11 @@ module osd_grower (
   logic cluster_start;
   logic copy;
 
-  assign cluster_start = ((phase == IDLE) || copy) && window_active && seed_ready;
+  logic label_sweep;
+  logic label_sweeping;
+  logic sweep_due;
+
+  assign cluster_start = ((phase == IDLE) || copy) && window_active && seed_ready && !sweep_due && !label_sweeping;
   assign touching_now  = touching || label_differs;
 
   osd_clock_gate u_cluster_gate (
@@ -538,9 +542,34 @@ module osd_grower (
     .request_write    (label_write),
     .request_detector (label_detector),
     .request_label    (current_label),
+    .sweep            (label_sweep),
+    .sweeping         (label_sweeping),
     .differs          (label_differs),
     .idle             (label_idle)
   );
+
+  // LABEL SWEEP
+  // Labels have 8 bits and a window can hold 1,024 clusters, so a stored label
+  // could equal the growing cluster's label 256 clusters later. Every 255
+  // clusters of a window the label SRAM is therefore filled with the label of
+  // the cluster that has just closed, which differs from the next 255 labels.
+  logic [7:0] sweep_count;
+
+  assign label_sweep = sweep_due && label_idle && window_active && seed_ready &&
+                       ((phase == IDLE) || (phase == FULL));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_start) begin
+      sweep_count <= '0;
+      sweep_due   <= 1'b0;
+    end else if (cluster_start) begin
+      sweep_count <= sweep_count + 8'd1;
+      sweep_due   <= (sweep_count == 8'd254);
+    end else if (label_sweep) begin
+      sweep_count <= '0;
+      sweep_due   <= 1'b0;
+    end
+  end
 
   // OVERSIZED SEARCH REGISTERS
   logic [4:0] mark_row;

@@ -10,6 +10,9 @@ module osd_label_unit (
   input  logic [9:0] request_detector,
   input  logic [7:0] request_label,
 
+  input  logic       sweep,             // write request_label into every lane of every word
+  output logic       sweeping,
+
   output logic       differs,           // pulse, a checked label is not the given one
   output logic       idle
 );
@@ -46,7 +49,29 @@ module osd_label_unit (
 
   assign store         = merge_valid && merge_write;
   assign issue_go      = issue_valid && !store;
-  assign request_ready = !issue_valid || issue_go;
+  assign request_ready = (!issue_valid || issue_go) && !sweeping;
+
+  // SWEEP
+  // The grower starts a sweep only while this unit is idle and holds its
+  // requests until the sweep ends, so no read-modify-write overlaps it. The
+  // last-write bypass is clear by then, because store stays low throughout.
+  logic [7:0] sweep_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sweeping <= 1'b0;
+    else if (sweep)
+      sweeping <= 1'b1;
+    else if (sweep_address == 8'd255)
+      sweeping <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep)
+      sweep_address <= 8'd0;
+    else if (sweeping)
+      sweep_address <= sweep_address + 8'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,15 +164,34 @@ module osd_label_unit (
       differs <= merge_valid && !merge_write && (merge_current[8 * merge_detector[1:0] +: 8] != merge_label);
   end
 
-  assign idle = !issue_valid && !read_valid && !merge_valid;
+  assign idle = !issue_valid && !read_valid && !merge_valid && !sweeping;
+
+  // SRAM PORT
+  logic        sram_enable;
+  logic        sram_write;
+  logic [7:0]  sram_address;
+  logic [31:0] sram_data;
+
+  always_comb begin
+    sram_enable  = issue_go || store;
+    sram_write   = store;
+    sram_address = store ? merge_detector[9:2] : issue_detector[9:2];
+    sram_data    = merge_result;
+    if (sweeping) begin
+      sram_enable  = 1'b1;
+      sram_write   = 1'b1;
+      sram_address = sweep_address;
+      sram_data    = {4{request_label}};
+    end
+  end
 
   osd_sram_256x32 u_labels (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (issue_go || store),
-    .write      (store),
-    .address    (store ? merge_detector[9:2] : issue_detector[9:2]),
-    .write_data (merge_result),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_data),
     .read_data  (read_data)
   );
 
