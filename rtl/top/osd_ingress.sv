@@ -81,12 +81,22 @@ module osd_ingress (
   end
 
   // INPUT SLICE
-  // The slice also takes the port's reset, so in_ready falls in the first
-  // cycle of a reset and not two cycles later.
+  // The slice's ready register falls only at the first edge in reset, so the
+  // port's rst_n also gates in_ready directly and the port is closed in every
+  // cycle of a reset. A shift leaves ready at a random value, so scan_en
+  // closes it too.
+  logic         port_open;
+  logic         port_take;
+  logic         slice_ready;
+  logic         header_allowed;
   logic         beat_valid;
   logic         beat_pop;
   logic         beat_last;
   logic [127:0] beat_data;
+
+  assign port_open = port_rst_n & ~scan_en;
+  assign in_ready  = slice_ready & port_open;
+  assign port_take = in_valid & in_ready;
 
   osd_skid_buffer #(
     .WIDTH (129)
@@ -94,9 +104,9 @@ module osd_ingress (
     .clk       (clk),
     .rst_n     (rst_n & port_rst_n),
     .scan_en   (scan_en),
-    .hold      (~awake),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
+    .hold      (~awake | ~header_allowed),
+    .in_valid  (in_valid & port_open),
+    .in_ready  (slice_ready),
     .in_data   ({in_last, in_data}),
     .out_valid (beat_valid),
     .out_ready (beat_pop),
@@ -130,6 +140,42 @@ module osd_ingress (
   assign syn_pending = syn_beat_valid & ~syn_ready;
   assign syn_close   = syn_beat_valid & syn_ready & syn_beat_last;
   assign word_free   = ~rel_pending & ~syn_pending;
+
+  // HEADERS AT THE PORT
+  // A packet whose beats wait in the slice or the parser is lost by a reset or
+  // a shift, so a configuration header is taken only while the ingress is empty
+  // and no window grows. Reliability and syndrome headers are taken as before.
+  // The sender holds a header until it moves, so ready for it is decided from
+  // its type one cycle ahead, and the cycle after a packet's last beat is idle.
+  // A configuration packet never waits in the parser, so the slice is empty
+  // again one cycle after its last beat, and the next header may follow then.
+  logic       port_header;    // the next beat at the port opens a packet
+  logic       config_behind;  // the packet last opened is a configuration packet
+  logic       window_header;
+  logic       ingress_empty;
+
+  always_ff @(posedge clk) begin
+    if (!(rst_n & port_rst_n)) begin
+      port_header   <= 1'b1;
+      config_behind <= 1'b0;
+    end else if (port_take) begin
+      port_header <= in_last;
+      if (port_header)
+        config_behind <= ~window_header;
+    end
+  end
+
+  assign window_header = (in_data[127:124] == TYPE_RELIABILITY) || (in_data[127:124] == TYPE_SYNDROME);
+  assign ingress_empty = ~beat_valid & (state == HEADER) & ~syn_beat_valid & ~closing & ~rel_pending;
+
+  always_comb begin
+    if (port_take)
+      header_allowed = ~in_last;
+    else if (!port_header)
+      header_allowed = 1'b1;
+    else
+      header_allowed = (ingress_empty & ~grow_busy) | config_behind | (in_valid & window_header);
+  end
 
   // WAIT CONDITIONS
   // A closed window raises grow_busy a cycle after its last syndrome beat
