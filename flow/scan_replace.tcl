@@ -11,10 +11,20 @@ set scan_enable [$block findNet scan_en]
 # on QN, so D, CLK and QN keep their nets. SE goes to scan_en. Until the chains
 # are stitched after placement, SI takes the flop's own QN, which loads QN as a
 # chain will and is harmless with scan_en low.
+#
+# The ingress's shift lock stays a plain flop, because it must keep its value
+# through a shift to hold the table writes off until the next reset.
+set plain_flop {u_ingress.after_shift[$]*}
+
 set swapped 0
+set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(DFFHQNx[123])(_ASAP7_75t_.*)$} [$master getName] -> flop suffix]} {
+    continue
+  }
+  if {[string match $plain_flop [$inst getName]]} {
+    lappend kept [$inst getName]
     continue
   }
   set twin [$db findMaster [dict get $scan_twins $flop]$suffix]
@@ -35,18 +45,21 @@ foreach inst [$block getInsts] {
 }
 
 # CHECK
-# Every register must now be a scan flop. Clock gates and SRAMs are the only
-# other sequential cells.
+# Every register but the shift lock must now be a scan flop. Clock gates and
+# SRAMs are the only other sequential cells.
 set plain {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $name]} {
+  if {[regexp {^(DFF|DHL|DLL)} $name] && [lsearch -exact $kept [$inst getName]] < 0} {
     lappend plain "[$inst getName] ($name)"
   }
 }
 if {[llength $plain] > 0} {
   error "[llength $plain] registers have no scan twin: [lrange $plain 0 9]"
 }
-puts "scan: $swapped flops replaced by their scan twins"
+if {[llength $kept] > 1} {
+  error "[llength $kept] registers kept plain, expected only the shift lock: $kept"
+}
+puts "scan: $swapped flops replaced by their scan twins, [llength $kept] kept plain: $kept"
 
 write_db $::env(OUT_DB)

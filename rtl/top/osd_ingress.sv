@@ -80,11 +80,24 @@ module osd_ingress (
       wake_count <= wake_count + 3'd1;
   end
 
+  // SHIFT LOCK
+  // A shift scrambles the write registers and the reset pipe, so this register
+  // is kept off the scan chains. It holds the port and the table writes off
+  // from the shift until the ingress's own reset clears the write registers.
+  logic after_shift;
+
+  always_ff @(posedge clk) begin
+    if (scan_en)
+      after_shift <= 1'b1;
+    else if (!rst_n)
+      after_shift <= 1'b0;
+  end
+
   // INPUT SLICE
   // The slice's ready register falls only at the first edge in reset, so the
   // port's rst_n also gates in_ready directly and the port is closed in every
-  // cycle of a reset. A shift leaves ready at a random value, so scan_en
-  // closes it too.
+  // cycle of a reset. A shift leaves ready at a random value, so scan_en and
+  // the shift lock close it too.
   logic         port_open;
   logic         port_take;
   logic         slice_ready;
@@ -94,7 +107,7 @@ module osd_ingress (
   logic         beat_last;
   logic [127:0] beat_data;
 
-  assign port_open = port_rst_n & ~scan_en;
+  assign port_open = port_rst_n & ~scan_en & ~after_shift;
   assign in_ready  = slice_ready & port_open;
   assign port_take = in_valid & in_ready;
 
@@ -455,17 +468,17 @@ module osd_ingress (
   // OUTPUTS
   assign reach = reach_value;
 
-  assign d2f_write_valid   = d2f_valid;
+  assign d2f_write_valid   = d2f_valid & ~after_shift;
   assign d2f_write_bank    = word_bank;
   assign d2f_write_address = word_address[7:0];
   assign d2f_write_data    = word;
 
-  assign f2d_write_valid   = f2d_valid;
+  assign f2d_write_valid   = f2d_valid & ~after_shift;
   assign f2d_write_bank    = word_bank[0];
   assign f2d_write_address = word_address;
   assign f2d_write_data    = word[38:0];
 
-  assign rel_write_valid   = rel_valid;
+  assign rel_write_valid   = rel_valid & ~{2{after_shift}};
   assign rel_write_address = word_address[7:0];
   assign rel_write_data    = word;
 
