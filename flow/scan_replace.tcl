@@ -14,7 +14,7 @@ set scan_enable [$block findNet scan_en]
 #
 # The ingress's shift lock stays a plain flop, because it must keep its value
 # through a shift to hold the table writes off until the next reset.
-set plain_flop {u_ingress.after_shift[$]*}
+set plain_flop {^u_ingress\.after_shift(\$.*)?$}
 
 set swapped 0
 set kept {}
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFFHQNx[123])(_ASAP7_75t_.*)$} [$master getName] -> flop suffix]} {
     continue
   }
-  if {[string match $plain_flop [$inst getName]]} {
+  if {[regexp $plain_flop [$inst getName]]} {
     lappend kept [$inst getName]
     continue
   }
@@ -57,8 +57,9 @@ foreach inst [$block getInsts] {
 if {[llength $plain] > 0} {
   error "[llength $plain] registers have no scan twin: [lrange $plain 0 9]"
 }
-if {[llength $kept] > 1} {
-  error "[llength $kept] registers kept plain, expected only the shift lock: $kept"
+set locks [expr {[$block getName] eq "osd_top" ? 1 : 0}]
+if {[llength $kept] != $locks} {
+  error "[llength $kept] registers kept plain, expected $locks (the shift lock): $kept"
 }
 puts "scan: $swapped flops replaced by their scan twins, [llength $kept] kept plain: $kept"
 
