@@ -52,9 +52,9 @@ module osd_label_unit (
   assign request_ready = (!issue_valid || issue_go) && !sweeping;
 
   // SWEEP
-  // The grower starts a sweep only while this unit is idle and holds its
-  // requests until the sweep ends, so no read-modify-write overlaps it. The
-  // last-write bypass is clear by then, because store stays low throughout.
+  // The grower starts a sweep only while this unit is idle and starts no
+  // cluster until it ends, so no read-modify-write overlaps it. The last-write
+  // bypass is clear by the next merge, because store stays low throughout.
   logic [7:0] sweep_address;
 
   always_ff @(posedge clk) begin
