@@ -409,7 +409,7 @@ signoff-top: $(TOP)/6_final.gds
 # kept out of the sign-off runs, because a failing run there also stops the
 # mutant check. The review runs expect the injected errors to be corrected.
 REVIEW := build/review
-REVIEW_RUNS := review_oversized review_touching
+REVIEW_RUNS := review_oversized review_touching review_lattice review_chain
 
 .PHONY: review-cases
 

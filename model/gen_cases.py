@@ -1036,6 +1036,86 @@ def case_review_touching(rule="frozen"):
     return case.write()
 
 
+def open_lattice(code, sides):
+    # Periodic in x and y, open in z with a one-detector fault on each end face
+    def detector(x, y, z):
+        return x % sides[0] + sides[0] * (y % sides[1]) + sides[0] * sides[1] * z
+
+    edge = {}
+    for z in range(sides[2]):
+        for y in range(sides[1]):
+            for x in range(sides[0]):
+                ends = [(x + 1, y, z), (x, y + 1, z)] + ([(x, y, z + 1)] if z + 1 < sides[2] else [])
+                for end in ends:
+                    pair = (detector(x, y, z), detector(*end))
+                    fault = code.take_faults(1)[0]
+                    code.add(fault, sorted(pair))
+                    edge[frozenset(pair)] = fault
+                if z in (0, sides[2] - 1):
+                    code.add(code.take_faults(1)[0], [detector(x, y, z)])
+    return detector, edge
+
+
+def case_review_lattice(rule="frozen"):
+    case = ReviewCase("review_lattice", 1818) if rule == "frozen" else RevisedCase("review_lattice", 1818)
+    code = Code(case.rng)
+    detector, edge = open_lattice(code, (8, 8, 16))
+    assert all(code.degree(d) == 6 for d in range(model.DETECTORS))
+    case.load(code.config)
+
+    def fault(a, b):
+        return edge[frozenset((detector(*a), detector(*b)))]
+
+    corners = [(2, 2, 3), (5, 5, 12), (2, 5, 12), (5, 2, 3)]
+    corners += [(case.rng.randint(2, 5), case.rng.randint(2, 5), case.rng.randint(3, 12)) for _ in range(2)]
+    for x, y, z in corners:
+        window = case.review_window([fault((x, y, z), (x + 1, y, z))],
+                                    f"R = 2, one error between ({x}, {y}, {z}) and ({x + 1}, {y}, {z})")
+        if rule == "frozen":
+            assert window.count("oversized") == 1 and not window.count("valid")
+            assert len(window.clusters[0].rows) == 38 and not window.corrections
+        else:
+            assert window.corrections == case.injected[-1]
+
+    case.send(model.reach_packet(1))
+    for step in ((1, 0, 0), (0, 1, 0), (0, 0, 1)):
+        start = (case.rng.randint(2, 4), case.rng.randint(2, 4), case.rng.randint(3, 10))
+        middle = tuple(a + b for a, b in zip(start, step))
+        end = tuple(a + b for a, b in zip(middle, step))
+        window = case.review_window([fault(start, middle), fault(middle, end)],
+                                    f"R = 1, two errors in line from {start} to {end}")
+        if rule == "frozen":
+            assert len(window.clusters) == 2 and window.count("inconsistent") == 2 and not window.corrections
+        else:
+            assert window.corrections == case.injected[-1]
+    return case.write()
+
+
+def case_review_chain(rule="frozen"):
+    case = ReviewCase("review_chain", 1919) if rule == "frozen" else RevisedCase("review_chain", 1919)
+    code = Code(case.rng)
+    bases = (0, 124, 253, 510, 765, 1016)
+    chains = {}
+    for base in bases:
+        links = code.take_faults(7)
+        for k, link in enumerate(links):
+            code.add(link, [base + k, base + k + 1])
+        chains[base] = links
+    case.load(code.config)
+
+    for base in bases:
+        window = case.review_window(chains[base][2:5], f"R = 2, chain from {base}, errors on links 2 to 4")
+        if rule == "frozen":
+            first, second = window.clusters
+            assert first.inconsistent and second.inconsistent and not window.count("touching")
+            assert set(first.rows) & set(second.rows) == {base + 3, base + 4}
+            assert set(first.columns) & set(second.columns) == {chains[base][3]}
+        else:
+            assert len(window.clusters) == 1 and (len(window.clusters[0].rows), len(window.clusters[0].columns)) == (8, 7)
+            assert window.corrections == case.injected[-1]
+    return case.write()
+
+
 # REVISED RULE CASES
 # These cases follow the revised growth rule, which the frozen RTL does not implement yet.
 # They are written to tests/cases/top_revised, with the model's output as the expect file.
@@ -1725,7 +1805,8 @@ def main():
     top_total = 0
     builders = (case_workload, case_skewed, case_chain_reach, case_window_order, case_label_reuse,
                 case_config_limits, case_random, case_short, case_touching, case_hold_fill,
-                case_review_oversized, case_review_touching, case_ties)
+                case_review_oversized, case_review_touching, case_ties, case_review_lattice,
+                case_review_chain)
     for builder in builders:
         line, beats = builder()
         top_total += beats
@@ -1738,6 +1819,7 @@ def main():
     (CASES / "top_revised").mkdir(parents=True, exist_ok=True)
     revised_total = 0
     for builder in (partial(case_review_oversized, "revised"), partial(case_review_touching, "revised"),
+                    partial(case_review_lattice, "revised"), partial(case_review_chain, "revised"),
                     case_revised_probe_merge, case_revised_line_rows, case_revised_full_patch,
                     case_revised_cut_short, case_revised_touching, case_revised_limits,
                     case_revised_back_to_back, case_revised_workload):

@@ -938,7 +938,7 @@ module osd_top_tb;
       end
       "label_reuse": run_label_reuse();
       "hold_fill": run_hold_fill();
-      "review_oversized", "review_touching": begin
+      "review_oversized", "review_touching", "review_lattice", "review_chain": begin
         review = 1'b1;
         run_stream();
         if (review_failures > 0)
