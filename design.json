@@ -35,12 +35,12 @@
       "+test=window_order",
       "+test=label_reuse",
       "+test=config_limits",
-      "+test=touching",
-      "+test=scan_shift",
+      "+test=touching +then=touching_gaps",
+      "+test=scan_shift +then=shift_tables",
       "+test=reset_alone +then=reset_mid +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=random",
-      "+test=backpressure +seed=5",
-      "+test=hold_fill"
+      "+test=random +then=backpressure +seed=5",
+      "+test=hold_fill",
+      "+test=config_reset +then=reset_edge"
     ]
   },
   "spec": "doc/plan.rst",

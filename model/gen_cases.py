@@ -916,6 +916,114 @@ def case_ties():
     return line + f"; {differing} windows whose corrections differ in arrival order", beats
 
 
+def case_touching_gaps():
+    # Every detector row is empty but that of 10 + gap, which names a fault whose row holds 10
+    # as well. With every detector flipped, each detector is a cluster of its own, and only the
+    # cluster of 10 + gap reaches a detector of an earlier cluster.
+    case = TopCase("touching_gaps", 1414)
+    gaps = (1, 255, 256, 257, 511, 512, 768, 1000)
+    faults = case.rng.sample(range(model.FAULTS), len(gaps))
+    code = Code(case.rng)
+    code.add_mismatch(faults[0], [10, 10 + gaps[0]], [10 + gaps[0]])
+    case.load(code.config)
+    case.send(model.reach_packet(1))
+    everything = set(range(model.DETECTORS))
+    for k, (gap, fault) in enumerate(zip(gaps, faults)):
+        if k:
+            case.send(model.detector_packet(10 + gaps[k - 1], []))
+            case.send(model.detector_packet(10 + gap, [fault]))
+            case.send(model.fault_packet(fault, [10, 10 + gap]))
+        window = case.window(everything)
+        assert window.count("valid") == model.DETECTORS and window.count("inconsistent") == model.DETECTORS
+        assert window.count("touching") == 1 and not window.corrections
+    line, beats = case.write()
+    return line + f"; detector 10 + gap for gaps {list(gaps)}", beats
+
+
+def case_config_reset():
+    # Pairs of detectors from 944 up share one fault. Each trial is a long window of single
+    # detectors and one pair, then a packet that empties the row of one detector of another pair
+    # or cuts its fault down to that detector, and a window on the changed pair. A detector-row trial also
+    # holds the same window with the row as it was and a stray payload beat before it, for a
+    # packet that a reset cuts after its header.
+    case = TopCase("config_reset", 1515)
+    code = Code(case.rng)
+    pairs = []
+    for x in range(944, model.DETECTORS, 2):
+        fault = code.take_faults(1)[0]
+        code.add(fault, [x, x + 1])
+        pairs.append((x, fault))
+    case.load(code.config)
+    case.send(model.reach_packet(1))
+
+    chosen = case.rng.sample(pairs, 24)
+    changed, spare = chosen[:12], chosen[12:]
+    outcomes = []
+    for trial, ((x, fault), (other, _)) in enumerate(zip(changed, spare)):
+        flipped = set(case.rng.sample(range(944), 380)) | {other, other + 1}
+        window = case.window(flipped)
+        assert window.count("valid") == 381
+        if trial % 2 == 0:
+            case.send(model.detector_packet(x, []))
+        else:
+            case.send(model.fault_packet(fault, [x]))
+        window = case.window({x, x + 1})
+        outcomes.append(tuple(window.count(kind) for kind in ("valid", "inconsistent", "touching")))
+        if trial % 2 == 0:
+            assert outcomes[-1] == (2, 2, 1) and not window.corrections
+            case.send(model.detector_packet(x, [fault]))
+            case.send([(1, 0)])
+            window = case.window({x, x + 1})
+            assert window.corrections == [fault] and window.flags == model.BAD_PACKET
+        else:
+            assert outcomes[-1] == (2, 1, 1) and window.corrections == [fault]
+    line, beats = case.write()
+    return line + (f"; {len(changed)} trials, valid, inconsistent and touching after a detector-row packet "
+                   f"{outcomes[0]}, after a fault-row packet {outcomes[1]}"), beats
+
+
+def case_reset_edge():
+    # Fault rows that hold one of the two detectors whose rows name them. A fault-row packet
+    # that a reset meets in its first cycle completes each of them.
+    case = TopCase("reset_edge", 1616)
+    code = Code(case.rng)
+    tiny = add_tiny_components(code, 0, 64)
+    broken = []
+    for x in (600, 610):
+        fault = code.take_faults(1)[0]
+        code.add_mismatch(fault, [x], [x, x + 1])
+        broken.append((x, fault))
+    case.load(code.config)
+    for x, fault in broken:
+        small_window(case, tiny, 4)
+        case.send(model.fault_packet(fault, [x, x + 1]))
+        errors = [case.rng.choice(faults) for faults in case.rng.sample(tiny, 3)]
+        window = case.window(model.syndrome_of(case.stream.config, errors) | {x, x + 1}, errors)
+        assert fault in window.corrections and not window.count("touching")
+    return case.write()
+
+
+def case_shift_tables():
+    # One single-detector fault a detector, so a window with every detector flipped reads every
+    # detector row and the fault row of every fault that a detector row names. The same window
+    # comes before the shifts and after them.
+    case = TopCase("shift_tables", 1717)
+    code = Code(case.rng)
+    for detector in range(model.DETECTORS):
+        code.add(code.take_faults(1)[0], [detector])
+    case.load(code.config)
+    banks = Counter(sum(map(int, f"{f:012b}")) & 1 for f in range(model.FAULTS) if code.config.fault_detectors[f])
+    everything = set(range(model.DETECTORS))
+    reliabilities = [case.rng.randrange(256) for _ in range(model.FAULTS)]
+    for _ in range(2):
+        case.send(model.reliability_packet(reliabilities) + model.syndrome_packet(everything))
+        window = case.stream.windows[-1]
+        assert window.count("valid") == model.DETECTORS and not window.count("inconsistent")
+        assert len(window.corrections) == model.DETECTORS
+    line, beats = case.write()
+    return line + f"; fault-to-detector banks of the faults in use {dict(sorted(banks.items()))}", beats
+
+
 # REVIEW CASES
 # These cases hold errors that the requirements ask to be corrected but that the specification's
 # cluster rules leave uncorrected. Their expect files give the injected errors as each window's
@@ -1806,7 +1914,7 @@ def main():
     builders = (case_workload, case_skewed, case_chain_reach, case_window_order, case_label_reuse,
                 case_config_limits, case_random, case_short, case_touching, case_hold_fill,
                 case_review_oversized, case_review_touching, case_ties, case_review_lattice,
-                case_review_chain)
+                case_review_chain, case_touching_gaps, case_config_reset, case_reset_edge, case_shift_tables)
     for builder in builders:
         line, beats = builder()
         top_total += beats

@@ -24,6 +24,14 @@ module osd_top_tb;
   localparam int FILL_HOLD = 1500;         // output stall that fills every partition
   localparam int FILL_LIMIT = 3000;        // longest wait for the second window of a pair while the output is held
   localparam int REFILL_WINDOWS = 3;       // windows of test hold_fill after its reset
+  localparam int TABLE_SHIFT_CYCLES = 300; // above the longest chain, so every chain is loaded whole
+  localparam int PACKET_SHIFT_CYCLES = 100;
+  localparam int PACKET_DELAY_MAX = 30;    // cycles from a held packet to its reset or shift
+  localparam int SCAN_RANDOM = 0;
+  localparam int SCAN_ONES = 1;
+  localparam int SCAN_ZEROS = 2;
+  localparam int SCAN_ALTERNATING = 3;
+  localparam int SCAN_BY_CHAIN = 4;
 
   // DUT PORTS
   logic                  core_clk = 1'b0;
@@ -91,7 +99,23 @@ module osd_top_tb;
   int          ready_percent = 100;
   int          hold_left = 0;               // cycles of out_ready = 0 still to drive
   int          scan_left = 0;
+  int          scan_pattern = SCAN_RANDOM;
+  bit          reset_after_scan = 1'b0;     // rst_n falls in the cycle in which scan_en falls
+  int          rewrite_row = -1;            // detector row emptied before the last window of test shift_tables
+  int          reset_at_beat = -1;          // rst_n falls in the cycle after the beat before this one moves
+  int          reset_drive_index = -1;      // input beat offered when rst_n last fell
   int unsigned random_state = 32'h1234_5678;
+
+  // Reset or shift behind a packet, counted from the move of its last beat, or from its first
+  // presentation if the port does not take it. A packet whose header has moved gets a while for
+  // the rest before the count starts.
+  int          arm_first = -1;
+  int          arm_last = -1;
+  int          arm_delay = 0;
+  bit          arm_shift = 1'b0;
+  bit          arm_header = 1'b0;
+  bit          arm_moved = 1'b0;
+  int          arm_count = -1;
 
   // MONITOR STATE
   int          cycle = 0;
@@ -129,6 +153,8 @@ module osd_top_tb;
   bit          open_counting = 1'b0;
   bit          review = 1'b0;
   int          review_failures = 0;
+  bit          ready_strict = 1'b0;         // in_ready must be 0 in every cycle of reset, from the first
+  bit          ready_loose = 1'b0;          // +ready_strict=0 leaves that to the other checks
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -174,7 +200,40 @@ module osd_top_tb;
     if (in_valid && last_in_taken)
       drive_index = drive_index + 1;
 
+    // Resets that follow an input beat, a packet or a shift
+    if (reset_at_beat >= 0 && drive_index == reset_at_beat) begin
+      reset_left = RESET_CYCLES;
+      reset_at_beat = -1;
+    end
+    if (arm_first >= 0) begin
+      if (!arm_moved && drive_index > arm_last) begin
+        arm_moved = 1'b1;
+        arm_count = arm_delay;
+      end else if (!arm_header && drive_index > arm_first) begin
+        arm_header = 1'b1;
+        arm_count = PACKET_DELAY_MAX + arm_delay;
+      end
+      if (arm_count == 0) begin
+        if (arm_shift) begin
+          scan_left = PACKET_SHIFT_CYCLES;
+          reset_after_scan = 1'b1;
+        end else begin
+          reset_left = RESET_CYCLES;
+        end
+        arm_first = -1;
+        arm_count = -1;
+      end else if (arm_count > 0) begin
+        arm_count = arm_count - 1;
+      end
+    end
+    if (reset_after_scan && scan_left == 0) begin
+      reset_left = RESET_CYCLES;
+      reset_after_scan = 1'b0;
+    end
+
     if (reset_left > 0) begin
+      if (rst_n)
+        reset_drive_index = drive_index;
       rst_n = 1'b0;
       reset_left = reset_left - 1;
     end else if (!rst_n) begin
@@ -199,6 +258,8 @@ module osd_top_tb;
         in_valid = 1'b1;
         in_last = beats[drive_index][128];
         in_data = beats[drive_index][127:0];
+        if (drive_index == arm_first && !arm_moved && arm_count < 0)
+          arm_count = arm_delay;
       end else begin
         in_valid = 1'b0;
         in_last = 1'b0;
@@ -219,7 +280,14 @@ module osd_top_tb;
       scan_en = 1'b1;
       for (int word = 0; word < 6; word++)
         scan_random[32*word +: 32] = next_random();
-      scan_in = scan_random[SCAN_WIDTH-1:0];
+      case (scan_pattern)
+        SCAN_ONES:        scan_in = '1;
+        SCAN_ZEROS:       scan_in = '0;
+        SCAN_ALTERNATING: scan_in = {SCAN_WIDTH{scan_left[0]}};
+        SCAN_BY_CHAIN:    for (int chain = 0; chain < SCAN_WIDTH; chain++)
+                            scan_in[chain] = (chain % 4 == 0) ? 1'b1 : (chain % 4 == 1) ? 1'b0 : scan_left[chain % 4 - 2];
+        default:          scan_in = scan_random[SCAN_WIDTH-1:0];
+      endcase
       scan_left = scan_left - 1;
     end else begin
       scan_en = 1'b0;
@@ -395,12 +463,15 @@ module osd_top_tb;
       scan_seen = 1'b1;
 
     quiet = (!rst_n && low_count > RESET_LATENCY) || (rst_n && high_count <= RELEASE_CYCLES);
+    if (ready_strict && !rst_n && !scan_en && in_ready)
+      fail($sformatf("in_ready is 1 in cycle %0d of reset, with in_valid %0d", low_count, in_valid));
     if (quiet && in_ready)
       fail($sformatf("in_ready is 1 in cycle %0d %s reset", rst_n ? high_count : low_count, rst_n ? "after" : "of"));
     if (quiet && out_valid)
       fail($sformatf("out_valid is 1 in cycle %0d %s reset", rst_n ? high_count : low_count, rst_n ? "after" : "of"));
 
-    in_taken = in_valid && in_ready;
+    // Nothing moves while scan_en is 1, because in_ready is then a chain's bit on a netlist
+    in_taken = in_valid && in_ready && !scan_en;
     window_closed = 1'b0;
     if (in_taken) begin
       beats_taken++;
@@ -466,6 +537,13 @@ module osd_top_tb;
     int segment_start;
     int window;
     int index;
+
+    config_end = 0;
+    window_total = 0;
+    reach_total = 0;
+    review = 1'b0;
+    for (int fault = 0; fault < 4096; fault++)
+      fault_row[fault] = '0;
 
     in_path = {"tests/cases/top/", case_name, ".in.hex"};
     expect_path = {"tests/cases/top/", case_name, ".expect.hex"};
@@ -562,7 +640,6 @@ module osd_top_tb;
       return;
     end
 
-    cycle_limit = 12 * beat_count + 100000;
     $display("case %s: %0d beats, %0d windows, configuration %0d beats, %0d expected records",
              case_name, beat_count, window_total, config_end - 1, record_count);
   endtask
@@ -587,13 +664,25 @@ module osd_top_tb;
       @(posedge core_clk);
   endtask
 
+  task automatic wait_reset(int acts);
+    while (reset_acts == acts || !rst_n)
+      @(posedge core_clk);
+  endtask
+
   // rst_n starts at 0, so the first edge is already in reset at power-up
   task automatic reset_and_wait();
     int acts;
     acts = reset_acts;
     reset_left = (cycle == 0 && !rst_n) ? RESET_CYCLES - 1 : RESET_CYCLES;
-    while (reset_acts == acts || !rst_n)
-      @(posedge core_clk);
+    wait_reset(acts);
+  endtask
+
+  // Windows that a test leaves out or that a reset discarded. The DUT numbers window FIRST as
+  // FIRST - BASE.
+  task automatic renumber(int first, int base);
+    windows_sent = first;
+    next_end = first;
+    window_base = base;
   endtask
 
   // The beat offered in the first cycle after reset must move in the first cycle that in_ready may be 1
@@ -910,8 +999,132 @@ module osd_top_tb;
              windows > 1 ? $sformatf(" to %0d", windows - 1) : "");
   endtask
 
+  // A fault-row packet is offered in the cycle in which rst_n falls, right behind the last beat of
+  // a syndrome packet. It must wait out the reset and then be written.
+  task automatic run_reset_edge();
+    reset_and_wait();
+    send(1, config_end);
+    wait_sent();
+    ready_strict = !ready_loose;
+    for (int window = 0; window + 1 < window_total; window += 2) begin
+      int packet;
+      int acts;
+      packet = window_last_beat[window] + 1;
+      renumber(window, window == 0 ? 0 : window - 1);
+      acts = reset_acts;
+      reset_at_beat = packet;
+      send(window_first_beat[window], packet + 1);
+      wait_reset(acts);
+      renumber(window + 1, window + 1);
+      $display("reset in the cycle after the syndrome packet of window %0d, with the row of fault %0d offered",
+               window, beats[packet][11:0]);
+      check_access("reset with a packet offered in its first cycle");
+      send(packet + 1, window_last_beat[window + 1] + 1);
+      wait_sent();
+      wait_windows(window + 2);
+    end
+    finish_run(window_total);
+  endtask
+
+  // Each trial of the case is a long window, a configuration packet right behind it, the window
+  // that the packet changes and, after a detector-row packet, the same window with the row as it
+  // was. A reset or a shift and a reset follow the packet. A packet whose last beat has moved
+  // must be written, one that has not moved is offered again after the reset, and one cut after
+  // its header is dropped, its payload beat then arriving alone.
+  task automatic run_config_reset();
+    int window;
+    int trial;
+    window = 0;
+    trial = 0;
+    reset_and_wait();
+    send(1, config_end);
+    wait_sent();
+    ready_strict = !ready_loose;
+    while (window + 1 < window_total) begin
+      int packet;
+      int length;
+      int taken;
+      int check;
+      int from;
+      int acts;
+      string kind;
+      string variant;
+      packet = window_last_beat[window] + 1;
+      length = (beats[packet][127:124] == 4'd2) ? 2 : 1;
+      renumber(window, trial == 0 ? 0 : window - 1);
+      arm_shift = (trial / 2) % 2 == 1;
+      arm_delay = (trial < 4) ? 0 : (trial < 8) ? PACKET_DELAY_MAX : random_below(PACKET_DELAY_MAX + 1);
+      arm_header = 1'b0;
+      arm_moved = 1'b0;
+      arm_count = -1;
+      arm_last = packet + length - 1;
+      arm_first = packet;
+      acts = reset_acts;
+      send(window_first_beat[window], packet + length);
+      wait_reset(acts);
+
+      taken = reset_drive_index - packet;
+      check = window + 1;
+      from = packet + length;
+      if (length == 2 && taken == 1) begin
+        check = window + 2;
+        from = window_first_beat[check] + 3;
+      end
+      renumber(check, check);
+      for (int reach = 0; reach < reach_total; reach++)
+        send(reach_beat[reach], reach_beat[reach] + 1);
+      send(from, window_last_beat[check] + 1);
+      kind = (length == 2) ? "detector-row" : "fault-row";
+      variant = arm_shift ? "shift and reset" : "reset";
+      $display("trial %0d: %s packet behind window %0d, %s %0d cycles after it, %0d of its %0d beats taken before rst_n fell",
+               trial, kind, window, variant, arm_delay, taken, length);
+      check_access("reset behind a configuration packet");
+      wait_sent();
+      wait_windows(check + 1);
+      window += (length == 2) ? 3 : 2;
+      trial++;
+    end
+    finish_run(next_end);
+  endtask
+
+  // Every pattern is shifted in while the tables hold a configuration. Each shift ends in a
+  // reset that starts in the cycle in which scan_en falls. A table write that a shift starts
+  // stays in the table, so one window after the last shift finds any of them.
+  task automatic run_shift_tables();
+    int patterns [4];
+    patterns = '{SCAN_ONES, SCAN_ZEROS, SCAN_ALTERNATING, SCAN_BY_CHAIN};
+    reset_and_wait();
+    send(1, window_last_beat[0] + 1);
+    finish_run(1);
+    ready_strict = !ready_loose;
+    for (int shift = 0; shift < 4; shift++) begin
+      int acts;
+      acts = reset_acts;
+      scan_pattern = patterns[shift];
+      reset_after_scan = 1'b1;
+      scan_left = TABLE_SHIFT_CYCLES;
+      wait_reset(acts);
+      last_progress = cycle;
+      $display("scan_en held at 1 for %0d cycles with pattern %0d, rst_n low from the cycle in which it fell",
+               TABLE_SHIFT_CYCLES, patterns[shift]);
+    end
+    renumber(1, 1);
+    if (rewrite_row >= 0) begin
+      beats[beat_count + 1] = '0;
+      beats[beat_count + 1][127:124] = 4'd2;
+      beats[beat_count + 1][9:0] = 10'(rewrite_row);
+      beats[beat_count + 2] = '0;
+      beats[beat_count + 2][128] = 1'b1;
+      send(beat_count + 1, beat_count + 3);
+      $display("detector row %0d emptied before window 1", rewrite_row);
+    end
+    send(window_first_beat[1], window_last_beat[1] + 1);
+    finish_run(2);
+  endtask
+
   task automatic run_test(string name);
     window_base = 0;
+    cycle_limit = cycle + 12 * beat_count + 100000;
     case (name)
       "workload": begin
         run_stream();
@@ -945,9 +1158,12 @@ module osd_top_tb;
           fail($sformatf("%0d of %0d windows without a correction of their syndrome", review_failures, window_total));
       end
       "scan_shift": run_scan_shift();
+      "shift_tables": run_shift_tables();
+      "config_reset": run_config_reset();
+      "reset_edge": run_reset_edge();
       "reset_mid": run_reset_mid();
       "reset_alone": run_reset_alone();
-      "chain_reach", "config_limits", "random", "touching": run_stream();
+      "chain_reach", "config_limits", "random", "touching", "touching_gaps": run_stream();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -958,24 +1174,31 @@ module osd_top_tb;
       random_state = 1;
   endtask
 
-  // A second test (+then=NAME) runs on the same case after the first, from its own reset
+  function automatic string default_case(string name);
+    case (name)
+      "backpressure", "reset_mid", "reset_alone": return "random";
+      "scan_shift": return "short";
+      default: return name;
+    endcase
+  endfunction
+
+  // A second test (+then=NAME) runs after the first, from its own reset, on its own case unless
+  // +case names one for both
   initial begin
+    int strict;
     for (int slot = 0; slot < OPEN_SLOTS; slot++)
       toggles[slot] = '0;
-    for (int fault = 0; fault < 4096; fault++)
-      fault_row[fault] = '0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     seed_random();
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case (test_name)
-        "backpressure", "reset_mid", "reset_alone": case_name = "random";
-        "scan_shift": case_name = "short";
-        default: case_name = test_name;
-      endcase
-    end
+    if ($value$plusargs("ready_strict=%d", strict))
+      ready_loose = (strict == 0);
+    if (!$value$plusargs("rewrite_row=%d", rewrite_row))
+      rewrite_row = -1;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = default_case(test_name);
     load_case();
     if (failed)
       wait (0);
@@ -984,7 +1207,12 @@ module osd_top_tb;
     if (!failed && $value$plusargs("then=%s", then_name)) begin
       $display("test %s passed, test %s follows", test_name, then_name);
       seed_random();
-      run_test(then_name);
+      if (!$test$plusargs("case=") && default_case(then_name) != case_name) begin
+        case_name = default_case(then_name);
+        load_case();
+      end
+      if (!failed)
+        run_test(then_name);
     end
 
     if (!failed)
