@@ -441,10 +441,10 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
 
 .PHONY: own-checks reset-sim test-reset-sim scan-sim-part scan-sim-top test-scan-sim \
-        dispatch-latency test-dispatch-latency solve-time test-solve-time \
+        shift-deposit test-shift-deposit dispatch-latency test-dispatch-latency solve-time test-solve-time \
         utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
 
-OWN_CHECKS := reset-sim scan-sim-part scan-sim-top dispatch-latency solve-time \
+OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit dispatch-latency solve-time \
   utilization ir-sum vt-mix clock-insertion check-pin-order-part
 
 own-checks:
@@ -532,6 +532,40 @@ test-scan-sim: scan-sim-part
 	  if $(call SCAN_BENCH,osd_part,$(CHECKS)/scan_$$name,$(CHECKS)/scan_$$name/netlist.v,$(CHECKS)/scan_$$name/chains.txt); \
 	  then echo "test-scan-sim: $$name passed"; exit 1; fi; \
 	done; echo "PASS test-scan-sim: every damaged netlist or report failed"
+
+# TABLE WRITES AFTER A SHIFT
+# Test shift_tables of the top bench on RTL, with the ingress word and the
+# reset stages set, in each cycle in which scan_en falls, to what a shift can
+# leave there: a write of all ones to detector 20 (bank 0, word 5). rst_n is 0
+# from that cycle, so the row must be unchanged in the window that follows.
+# The bench's in_ready check in reset is switched off, because the bench run
+# of the same test holds it.
+DEPOSIT := $(CHECKS)/deposit
+DEPOSIT_RUN = $(DEPOSIT)/osd_top_tb +test=shift_tables +ready_strict=0 $(1) +period_ns=1.111
+
+$(DEPOSIT)/osd_top_tb: $(TOP_RTL) tb/osd_top_tb.sv tb/checks/osd_shift_deposit.sv $(GATE_MODEL) $(SRAM_MODELS)
+	@mkdir -p $(DEPOSIT)
+	$(VERILATOR) --top-module osd_top_tb --Mdir $(DEPOSIT) -o osd_top_tb $(GATE_MODEL) $(SRAM_MODELS) \
+	  $(TOP_RTL) tb/osd_top_tb.sv tb/checks/osd_shift_deposit.sv \
+	  > $(DEPOSIT)/build.log 2>&1 || { tail -n 20 $(DEPOSIT)/build.log; exit 1; }
+
+shift-deposit: $(DEPOSIT)/osd_top_tb
+	@$(call DEPOSIT_RUN,) > $(DEPOSIT)/run.log 2>&1; \
+	deposits=$$(grep -c "^deposit " $(DEPOSIT)/run.log); \
+	grep -h "^BENCH FAIL" $(DEPOSIT)/run.log | cut -c 1-200; \
+	if $(call BENCH_VERDICT,$(DEPOSIT)/run.log) && [ $$deposits -eq 4 ]; then \
+	  echo "PASS shift-deposit: detector 20 unchanged after $$deposits shifts, each ending in a deposited write"; \
+	else echo "FAIL shift-deposit: $$deposits deposited writes before the run ended, see $(DEPOSIT)/run.log"; exit 1; fi
+
+# The same run with detector 20's row emptied through the input after the
+# last shift must fail on the window that follows.
+test-shift-deposit: $(DEPOSIT)/osd_top_tb
+	@$(call DEPOSIT_RUN,+rewrite_row=20) > $(DEPOSIT)/rewrite.log 2>&1; \
+	if $(call BENCH_VERDICT,$(DEPOSIT)/rewrite.log); then \
+	  echo "test-shift-deposit: a run with detector 20 emptied passed"; exit 1; fi; \
+	grep -h "^BENCH FAIL" $(DEPOSIT)/rewrite.log | cut -c 1-200; \
+	grep -q "^BENCH FAIL.*window 1" $(DEPOSIT)/rewrite.log \
+	  && echo "PASS test-shift-deposit: the run with detector 20 emptied failed on its window"
 
 # DISPATCH TO ACKNOWLEDGE
 DISPATCH_LIMIT := 9                # the specification's, in cycles
