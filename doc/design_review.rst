@@ -109,7 +109,7 @@ A later change to the architecture is reviewed the same way and adds its rows he
      - SRAM enables toggle during scan shift and corrupt the tables.
      - minor
      - The wrappers hold chip enable low while ``scan_en`` is 1.
-     - Top bench, ``test=scan_shift``.
+     - Top bench, ``test=scan_shift`` and ``test=shift_tables`` (four patterns, with ``rst_n`` low from the cycle in which ``scan_en`` falls), and ``make shift-deposit``.
 
 Second review of the plan
 -------------------------
@@ -134,6 +134,7 @@ Each case below has a directed run, and the run was made on the design as it sto
      - Open in the frozen RTL.
        The grower revision admits faults by whole layers and dispatches a cluster cut short instead of rejecting it (rows 21 to 37).
      - ``make review-cases``, ``test=review_oversized`` on a 6 x 6 x 6 cubic lattice: fails in 2 of 3 windows (38 x 57 oversized at ``R`` = 2, two inconsistent 7 x 6 clusters at ``R`` = 1).
+       ``test=review_lattice`` on an 8 x 8 x 16 lattice with one-detector faults on its end faces: fails in 9 of 9 windows, the same way.
    * - 18
      - Clusters that touch are not merged.
        On a chain of detectors 0 to 7, errors on faults 2-3, 3-4 and 4-5 flip detectors 2 and 5.
@@ -143,6 +144,7 @@ Each case below has a directed run, and the run was made on the design as it sto
      - Open in the frozen RTL.
        The grower revision probes ``R`` + 1 layers when the cluster fits whole and merges the flipped detectors found, keeping as columns only faults within ``R`` layers (rows 21 to 37).
      - ``make review-cases``, ``test=review_touching``: fails in 1 of 2 windows (two inconsistent 5 x 4 clusters).
+       ``test=review_chain`` on chains from detector 0 to detector 1016: fails in 6 of 6 windows, the same way.
    * - 19
      - Nothing bounded the number of open windows, so a long output stall with empty windows could lose or mix end beats.
        The interface specification set the bound at four, but the collector freed a window entry when the end beat entered its output register, so six windows could lack their end beat at the port.
