@@ -916,6 +916,114 @@ def case_ties():
     return line + f"; {differing} windows whose corrections differ in arrival order", beats
 
 
+def case_touching_gaps():
+    # Every detector row is empty but that of 10 + gap, which names a fault whose row holds 10
+    # as well. With every detector flipped, each detector is a cluster of its own, and only the
+    # cluster of 10 + gap reaches a detector of an earlier cluster.
+    case = TopCase("touching_gaps", 1414)
+    gaps = (1, 255, 256, 257, 511, 512, 768, 1000)
+    faults = case.rng.sample(range(model.FAULTS), len(gaps))
+    code = Code(case.rng)
+    code.add_mismatch(faults[0], [10, 10 + gaps[0]], [10 + gaps[0]])
+    case.load(code.config)
+    case.send(model.reach_packet(1))
+    everything = set(range(model.DETECTORS))
+    for k, (gap, fault) in enumerate(zip(gaps, faults)):
+        if k:
+            case.send(model.detector_packet(10 + gaps[k - 1], []))
+            case.send(model.detector_packet(10 + gap, [fault]))
+            case.send(model.fault_packet(fault, [10, 10 + gap]))
+        window = case.window(everything)
+        assert window.count("valid") == model.DETECTORS and window.count("inconsistent") == model.DETECTORS
+        assert window.count("touching") == 1 and not window.corrections
+    line, beats = case.write()
+    return line + f"; detector 10 + gap for gaps {list(gaps)}", beats
+
+
+def case_config_reset():
+    # Pairs of detectors from 944 up share one fault. Each trial is a long window of single
+    # detectors and one pair, then a packet that empties the row of one detector of another pair
+    # or cuts its fault down to that detector, and a window on the changed pair. A detector-row trial also
+    # holds the same window with the row as it was and a stray payload beat before it, for a
+    # packet that a reset cuts after its header.
+    case = TopCase("config_reset", 1515)
+    code = Code(case.rng)
+    pairs = []
+    for x in range(944, model.DETECTORS, 2):
+        fault = code.take_faults(1)[0]
+        code.add(fault, [x, x + 1])
+        pairs.append((x, fault))
+    case.load(code.config)
+    case.send(model.reach_packet(1))
+
+    chosen = case.rng.sample(pairs, 24)
+    changed, spare = chosen[:12], chosen[12:]
+    outcomes = []
+    for trial, ((x, fault), (other, _)) in enumerate(zip(changed, spare)):
+        flipped = set(case.rng.sample(range(944), 380)) | {other, other + 1}
+        window = case.window(flipped)
+        assert window.count("valid") == 381
+        if trial % 2 == 0:
+            case.send(model.detector_packet(x, []))
+        else:
+            case.send(model.fault_packet(fault, [x]))
+        window = case.window({x, x + 1})
+        outcomes.append(tuple(window.count(kind) for kind in ("valid", "inconsistent", "touching")))
+        if trial % 2 == 0:
+            assert outcomes[-1] == (2, 2, 1) and not window.corrections
+            case.send(model.detector_packet(x, [fault]))
+            case.send([(1, 0)])
+            window = case.window({x, x + 1})
+            assert window.corrections == [fault] and window.flags == model.BAD_PACKET
+        else:
+            assert outcomes[-1] == (2, 1, 1) and window.corrections == [fault]
+    line, beats = case.write()
+    return line + (f"; {len(changed)} trials, valid, inconsistent and touching after a detector-row packet "
+                   f"{outcomes[0]}, after a fault-row packet {outcomes[1]}"), beats
+
+
+def case_reset_edge():
+    # Fault rows that hold one of the two detectors whose rows name them. A fault-row packet
+    # that a reset meets in its first cycle completes each of them.
+    case = TopCase("reset_edge", 1616)
+    code = Code(case.rng)
+    tiny = add_tiny_components(code, 0, 64)
+    broken = []
+    for x in (600, 610):
+        fault = code.take_faults(1)[0]
+        code.add_mismatch(fault, [x], [x, x + 1])
+        broken.append((x, fault))
+    case.load(code.config)
+    for x, fault in broken:
+        small_window(case, tiny, 4)
+        case.send(model.fault_packet(fault, [x, x + 1]))
+        errors = [case.rng.choice(faults) for faults in case.rng.sample(tiny, 3)]
+        window = case.window(model.syndrome_of(case.stream.config, errors) | {x, x + 1}, errors)
+        assert fault in window.corrections and not window.count("touching")
+    return case.write()
+
+
+def case_shift_tables():
+    # One single-detector fault a detector, so a window with every detector flipped reads every
+    # detector row and the fault row of every fault that a detector row names. The same window
+    # comes before the shifts and after them.
+    case = TopCase("shift_tables", 1717)
+    code = Code(case.rng)
+    for detector in range(model.DETECTORS):
+        code.add(code.take_faults(1)[0], [detector])
+    case.load(code.config)
+    banks = Counter(sum(map(int, f"{f:012b}")) & 1 for f in range(model.FAULTS) if code.config.fault_detectors[f])
+    everything = set(range(model.DETECTORS))
+    reliabilities = [case.rng.randrange(256) for _ in range(model.FAULTS)]
+    for _ in range(2):
+        case.send(model.reliability_packet(reliabilities) + model.syndrome_packet(everything))
+        window = case.stream.windows[-1]
+        assert window.count("valid") == model.DETECTORS and not window.count("inconsistent")
+        assert len(window.corrections) == model.DETECTORS
+    line, beats = case.write()
+    return line + f"; fault-to-detector banks of the faults in use {dict(sorted(banks.items()))}", beats
+
+
 # REVIEW CASES
 # These cases hold errors that the requirements ask to be corrected but that the specification's
 # cluster rules leave uncorrected. Their expect files give the injected errors as each window's
@@ -1033,6 +1141,86 @@ def case_review_touching(rule="frozen"):
     else:
         assert len(window.clusters) == 1 and window.clusters[0].probes == 2
         assert window.corrections == case.injected[-1]
+    return case.write()
+
+
+def open_lattice(code, sides):
+    # Periodic in x and y, open in z with a one-detector fault on each end face
+    def detector(x, y, z):
+        return x % sides[0] + sides[0] * (y % sides[1]) + sides[0] * sides[1] * z
+
+    edge = {}
+    for z in range(sides[2]):
+        for y in range(sides[1]):
+            for x in range(sides[0]):
+                ends = [(x + 1, y, z), (x, y + 1, z)] + ([(x, y, z + 1)] if z + 1 < sides[2] else [])
+                for end in ends:
+                    pair = (detector(x, y, z), detector(*end))
+                    fault = code.take_faults(1)[0]
+                    code.add(fault, sorted(pair))
+                    edge[frozenset(pair)] = fault
+                if z in (0, sides[2] - 1):
+                    code.add(code.take_faults(1)[0], [detector(x, y, z)])
+    return detector, edge
+
+
+def case_review_lattice(rule="frozen"):
+    case = ReviewCase("review_lattice", 1818) if rule == "frozen" else RevisedCase("review_lattice", 1818)
+    code = Code(case.rng)
+    detector, edge = open_lattice(code, (8, 8, 16))
+    assert all(code.degree(d) == 6 for d in range(model.DETECTORS))
+    case.load(code.config)
+
+    def fault(a, b):
+        return edge[frozenset((detector(*a), detector(*b)))]
+
+    corners = [(2, 2, 3), (5, 5, 12), (2, 5, 12), (5, 2, 3)]
+    corners += [(case.rng.randint(2, 5), case.rng.randint(2, 5), case.rng.randint(3, 12)) for _ in range(2)]
+    for x, y, z in corners:
+        window = case.review_window([fault((x, y, z), (x + 1, y, z))],
+                                    f"R = 2, one error between ({x}, {y}, {z}) and ({x + 1}, {y}, {z})")
+        if rule == "frozen":
+            assert window.count("oversized") == 1 and not window.count("valid")
+            assert len(window.clusters[0].rows) == 38 and not window.corrections
+        else:
+            assert window.corrections == case.injected[-1]
+
+    case.send(model.reach_packet(1))
+    for step in ((1, 0, 0), (0, 1, 0), (0, 0, 1)):
+        start = (case.rng.randint(2, 4), case.rng.randint(2, 4), case.rng.randint(3, 10))
+        middle = tuple(a + b for a, b in zip(start, step))
+        end = tuple(a + b for a, b in zip(middle, step))
+        window = case.review_window([fault(start, middle), fault(middle, end)],
+                                    f"R = 1, two errors in line from {start} to {end}")
+        if rule == "frozen":
+            assert len(window.clusters) == 2 and window.count("inconsistent") == 2 and not window.corrections
+        else:
+            assert window.corrections == case.injected[-1]
+    return case.write()
+
+
+def case_review_chain(rule="frozen"):
+    case = ReviewCase("review_chain", 1919) if rule == "frozen" else RevisedCase("review_chain", 1919)
+    code = Code(case.rng)
+    bases = (0, 124, 253, 510, 765, 1016)
+    chains = {}
+    for base in bases:
+        links = code.take_faults(7)
+        for k, link in enumerate(links):
+            code.add(link, [base + k, base + k + 1])
+        chains[base] = links
+    case.load(code.config)
+
+    for base in bases:
+        window = case.review_window(chains[base][2:5], f"R = 2, chain from {base}, errors on links 2 to 4")
+        if rule == "frozen":
+            first, second = window.clusters
+            assert first.inconsistent and second.inconsistent and not window.count("touching")
+            assert set(first.rows) & set(second.rows) == {base + 3, base + 4}
+            assert set(first.columns) & set(second.columns) == {chains[base][3]}
+        else:
+            assert len(window.clusters) == 1 and (len(window.clusters[0].rows), len(window.clusters[0].columns)) == (8, 7)
+            assert window.corrections == case.injected[-1]
     return case.write()
 
 
@@ -1725,7 +1913,8 @@ def main():
     top_total = 0
     builders = (case_workload, case_skewed, case_chain_reach, case_window_order, case_label_reuse,
                 case_config_limits, case_random, case_short, case_touching, case_hold_fill,
-                case_review_oversized, case_review_touching, case_ties)
+                case_review_oversized, case_review_touching, case_ties, case_review_lattice,
+                case_review_chain, case_touching_gaps, case_config_reset, case_reset_edge, case_shift_tables)
     for builder in builders:
         line, beats = builder()
         top_total += beats
@@ -1738,6 +1927,7 @@ def main():
     (CASES / "top_revised").mkdir(parents=True, exist_ok=True)
     revised_total = 0
     for builder in (partial(case_review_oversized, "revised"), partial(case_review_touching, "revised"),
+                    partial(case_review_lattice, "revised"), partial(case_review_chain, "revised"),
                     case_revised_probe_merge, case_revised_line_rows, case_revised_full_patch,
                     case_revised_cut_short, case_revised_touching, case_revised_limits,
                     case_revised_back_to_back, case_revised_workload):
