@@ -407,9 +407,10 @@ signoff-top: $(TOP)/6_final.gds
 # REVIEW CASES
 # Top bench runs of open cases that the design fails as it stands. They are
 # kept out of the sign-off runs, because a failing run there also stops the
-# mutant check. The review runs expect the injected errors to be corrected.
+# mutant check. The review runs expect the injected errors to be corrected,
+# and reset_edge_first expects in_ready at 0 in the cycle in which rst_n falls.
 REVIEW := build/review
-REVIEW_RUNS := review_oversized review_touching review_lattice review_chain
+REVIEW_RUNS := review_oversized review_touching review_lattice review_chain reset_edge_first
 
 .PHONY: review-cases
 

@@ -984,22 +984,35 @@ def case_config_reset():
 
 def case_reset_edge():
     # Fault rows that hold one of the two detectors whose rows name them. A fault-row packet
-    # that a reset meets in its first cycle completes each of them.
+    # that a reset meets in its first cycle completes each of them. The last one follows a reach
+    # packet, which the port has taken once the window has grown, so the port is open for it.
     case = TopCase("reset_edge", 1616)
     code = Code(case.rng)
     tiny = add_tiny_components(code, 0, 64)
     broken = []
-    for x in (600, 610):
+    for x in (600, 610, 620):
         fault = code.take_faults(1)[0]
         code.add_mismatch(fault, [x], [x, x + 1])
         broken.append((x, fault))
+    emptied = code.take_faults(1)[0]
+    code.add(emptied, [630, 631])
     case.load(code.config)
     for x, fault in broken:
         small_window(case, tiny, 4)
+        if x == 620:
+            case.send(model.reach_packet(2))
         case.send(model.fault_packet(fault, [x, x + 1]))
         errors = [case.rng.choice(faults) for faults in case.rng.sample(tiny, 3)]
         window = case.window(model.syndrome_of(case.stream.config, errors) | {x, x + 1}, errors)
         assert fault in window.corrections and not window.count("touching")
+
+    # A detector-row packet behind a reach packet, whose payload beat a reset meets in its first
+    # cycle: the port is open for it, and a payload that moves then completes the packet.
+    small_window(case, tiny, 4)
+    case.send(model.reach_packet(2))
+    case.send(model.detector_packet(630, []))
+    window = case.window({630, 631})
+    assert tuple(window.count(kind) for kind in ("valid", "inconsistent", "touching")) == (2, 2, 1)
     return case.write()
 
 

@@ -153,7 +153,8 @@ module osd_top_tb;
   bit          open_counting = 1'b0;
   bit          review = 1'b0;
   int          review_failures = 0;
-  bit          ready_strict = 1'b0;         // in_ready must be 0 in every cycle of reset, from the first
+  bit          ready_strict = 1'b0;         // in_ready must be 0 in every cycle of reset after the first
+  bit          ready_first = 1'b0;          // and in the cycle in which rst_n falls too
   bit          ready_loose = 1'b0;          // +ready_strict=0 leaves that to the other checks
 
   function automatic int unsigned next_random();
@@ -463,7 +464,7 @@ module osd_top_tb;
       scan_seen = 1'b1;
 
     quiet = (!rst_n && low_count > RESET_LATENCY) || (rst_n && high_count <= RELEASE_CYCLES);
-    if (ready_strict && !rst_n && !scan_en && in_ready)
+    if (ready_strict && !rst_n && !scan_en && in_ready && (low_count > 1 || ready_first))
       fail($sformatf("in_ready is 1 in cycle %0d of reset, with in_valid %0d", low_count, in_valid));
     if (quiet && in_ready)
       fail($sformatf("in_ready is 1 in cycle %0d %s reset", rst_n ? high_count : low_count, rst_n ? "after" : "of"));
@@ -1000,7 +1001,7 @@ module osd_top_tb;
   endtask
 
   // A fault-row packet is offered in the cycle in which rst_n falls, right behind the last beat of
-  // a syndrome packet. It must wait out the reset and then be written.
+  // a syndrome packet. It must be written, whether it moves in that cycle or waits out the reset.
   task automatic run_reset_edge();
     reset_and_wait();
     send(1, config_end);
@@ -1008,18 +1009,26 @@ module osd_top_tb;
     ready_strict = !ready_loose;
     for (int window = 0; window + 1 < window_total; window += 2) begin
       int packet;
+      int offered;
       int acts;
       packet = window_last_beat[window] + 1;
+      if (beats[packet][127:124] == 4'd1)
+        packet++;
+      offered = (beats[packet][127:124] == 4'd2) ? packet + 1 : packet;
       renumber(window, window == 0 ? 0 : window - 1);
       acts = reset_acts;
-      reset_at_beat = packet;
-      send(window_first_beat[window], packet + 1);
+      reset_at_beat = offered;
+      send(window_first_beat[window], offered + 1);
       wait_reset(acts);
       renumber(window + 1, window + 1);
-      $display("reset in the cycle after the syndrome packet of window %0d, with the row of fault %0d offered",
-               window, beats[packet][11:0]);
+      if (offered > packet)
+        $display("reset in the cycle after the header of window %0d's detector-row packet, with the payload for detector %0d offered",
+                 window, beats[packet][9:0]);
+      else
+        $display("reset in the cycle after the %s packet of window %0d, with the row of fault %0d offered",
+                 beats[packet - 1][127:124] == 4'd1 ? "reach" : "syndrome", window, beats[packet][11:0]);
+      send(offered + 1, window_last_beat[window + 1] + 1);
       check_access("reset with a packet offered in its first cycle");
-      send(packet + 1, window_last_beat[window + 1] + 1);
       wait_sent();
       wait_windows(window + 2);
     end
@@ -1161,6 +1170,10 @@ module osd_top_tb;
       "shift_tables": run_shift_tables();
       "config_reset": run_config_reset();
       "reset_edge": run_reset_edge();
+      "reset_edge_first": begin
+        ready_first = 1'b1;
+        run_reset_edge();
+      end
       "reset_mid": run_reset_mid();
       "reset_alone": run_reset_alone();
       "chain_reach", "config_limits", "random", "touching", "touching_gaps": run_stream();
@@ -1178,6 +1191,7 @@ module osd_top_tb;
     case (name)
       "backpressure", "reset_mid", "reset_alone": return "random";
       "scan_shift": return "short";
+      "reset_edge_first": return "reset_edge";
       default: return name;
     endcase
   endfunction

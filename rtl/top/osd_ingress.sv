@@ -94,10 +94,11 @@ module osd_ingress (
   end
 
   // INPUT SLICE
-  // The slice's ready register falls only at the first edge in reset, so the
-  // port's rst_n also gates in_ready directly and the port is closed in every
-  // cycle of a reset. A shift leaves ready at a random value, so scan_en and
-  // the shift lock close it too.
+  // Gating in_ready with the port's rst_n would leave no time on that path
+  // (500 ps in, 610 ps out), so the ready register falls at the first edge
+  // that samples rst_n low. The slice takes only the ingress's own reset, two
+  // cycles later, so a beat that moves at that edge is still parsed. A shift
+  // leaves ready at a random value, so scan_en and the shift lock close it.
   logic         port_open;
   logic         port_take;
   logic         slice_ready;
@@ -107,7 +108,7 @@ module osd_ingress (
   logic         beat_last;
   logic [127:0] beat_data;
 
-  assign port_open = port_rst_n & ~scan_en & ~after_shift;
+  assign port_open = ~scan_en & ~after_shift;
   assign in_ready  = slice_ready & port_open;
   assign port_take = in_valid & in_ready;
 
@@ -115,9 +116,9 @@ module osd_ingress (
     .WIDTH (129)
   ) u_input (
     .clk       (clk),
-    .rst_n     (rst_n & port_rst_n),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .hold      (~awake | ~header_allowed),
+    .hold      (~awake | ~header_allowed | ~port_rst_n),
     .in_valid  (in_valid & port_open),
     .in_ready  (slice_ready),
     .in_data   ({in_last, in_data}),
