@@ -33,14 +33,14 @@
       "+test=skewed",
       "+test=chain_reach",
       "+test=window_order",
-      "+test=label_reuse",
-      "+test=config_limits",
-      "+test=touching",
-      "+test=scan_shift",
+      "+test=label_reuse +then=config_limits",
+      "+test=touching +then=touching_gaps",
+      "+test=scan_shift +then=shift_tables",
       "+test=reset_alone +then=reset_mid +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=backpressure +seed=5 +then=random",
       "+test=hold_fill",
-      "+test=random +case=ties"
+      "+test=random +case=ties",
+      "+test=config_reset +then=reset_edge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -146,7 +146,7 @@ Reset and scan
 --------------
 
 * ``rst_n`` is synchronous and active low, and must be held for at least 16 cycles.
-  It reaches the partitions four cycles after the top's port, and ``in_ready`` and ``out_valid`` stay 0 for 8 cycles after it rises (the interface specification, section Reset).
+  It reaches the partitions four cycles after the top's port. ``in_ready`` and ``out_valid`` fall at the first edge that samples it low and stay 0 for 8 cycles after it rises (the interface specification, section Reset).
   The benches hold every reset to exactly 16 cycles, and the first input beat after it is taken in cycle 9 after ``rst_n`` rises (run R1).
   The four-state simulation finds no control output unknown after reset at either level (run C1).
 * The configuration tables are not reset.
@@ -156,6 +156,7 @@ Reset and scan
   All 176 chains were flushed on the routed netlists of the partition of run P3 and the top of run T14 (``make scan-sim-top``).
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
+  One register off the chains keeps the table writes and ``in_ready`` off from the shift until that reset, and a shift must not start in the two cycles after the last beat of a configuration packet.
 * Shift hold passes at SS and FF in flat timing, +8.1 ps at FF, the same as in func (run F5 on run T14, ``make flat-timing``).
 
 Estimates

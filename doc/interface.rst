@@ -5,7 +5,7 @@ The OSD post-processor has one clock (``core_clk``), one synchronous active-low 
 Decoding windows and configuration packets arrive on the 128-bit input stream (``in_*``).
 Corrections and one end beat per window leave on the 64-bit output stream (``out_*``).
 Inside, the top (``osd_top``) talks to eight partitions (``osd_part``) over the dispatch and return ports.
-Every port of both levels is registered at the boundary, and no port has a combinational path to another.
+Every port of both levels is registered at the boundary, and no port has a combinational path to another, except that ``scan_en`` holds ``in_ready`` at 0.
 
 Numbering used throughout:
 
@@ -30,7 +30,7 @@ port               dir   width      use
 ``core_clk``       in    1          900 MHz in ``func``, 100 MHz in ``shift``
 ``rst_n``          in    1          synchronous, active low, at least 16 cycles
 ``in_valid``       in    1          input beat valid
-``in_ready``       out   1          driven from a register
+``in_ready``       out   1          driven from a register, 0 while ``scan_en`` is 1
 ``in_last``        in    1          last beat of a packet
 ``in_data``        in    128        packet beat
 ``out_valid``      out   1          output beat valid
@@ -109,8 +109,10 @@ Flags collect between syndrome packets and are reported in the end beat of the w
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A configuration packet waits (``in_ready`` low) until every earlier window has finished growing.
+* A configuration packet waits until every earlier window has finished growing.
+  It waits at the port: a configuration header is taken only while no earlier packet waits in the ingress and no window is growing, and its packet is then written without waiting.
   Clusters already grown are solved with the configuration that grew them, so configuration writes never change a window in flight.
+* The port decides on the next header from its type a cycle ahead, so ``in_ready`` is 0 in the cycle after the last beat of every packet.
 * A syndrome packet waits until the previous window has finished growing, because the syndrome register is single.
   It also waits while four windows have been grown but have not yet sent their end beats.
 * A reliability packet writes the half of the reliability buffer that the next window will use.
@@ -161,6 +163,7 @@ Clusters
 --------
 
 The grower builds one cluster at a time.
+Before the 256th cluster of a window, and before every 255th cluster after it, the grower rewrites its detector labels, which delays that cluster by 256 cycles.
 Each cluster starts from the lowest-numbered flipped detector that no cluster of the window has claimed, and grows as follows.
 
 * A detector is at distance 0 if it is a flipped detector claimed by this cluster.
@@ -355,10 +358,16 @@ Reset
 ``rst_n`` is synchronous and active low, and its minimum length is 16 cycles.
 It reaches the partitions four cycles after the top's port (two registers at the top, two spine stages), so 16 cycles give every register at least 12 cycles in reset.
 The longest pipeline that reset must clear is 6 registers deep.
-``in_ready`` and ``out_valid`` are 0 while ``rst_n`` is 0 and for the 8 cycles after it rises, by which time every partition is out of reset.
+``in_ready`` and ``out_valid`` fall at the first edge that samples ``rst_n`` low and stay 0 until 8 cycles after it rises, by which time every partition is out of reset.
+A beat can therefore move on either stream at that first edge.
+An input beat that moves then is parsed as if it had moved before the reset, and an output beat that leaves then has left.
+A detector-row or fault-row packet whose last beat has moved by that edge is written.
 SRAM contents are not reset.
 Reset clears the status flags that no end beat has reported yet.
 After power-up the configuration must be loaded, and after any reset no window is in flight and the reach register is 2.
 Scan shift scrambles every register but leaves the tables as they were, because the SRAM wrappers hold chip enable low while ``scan_en`` is 1.
+A register that is kept off the scan chains then holds ``in_ready`` at 0 and keeps every table write off until the reset reaches the ingress.
+Its value after power-up is unknown until the first reset.
 Functional use after a shift therefore starts with a reset and needs no new configuration, apart from the reach register if it was 1.
+A configuration packet is written in the two cycles after its last beat moves, so a shift must not start in those two cycles.
 Reset in the middle of a packet drops that packet.

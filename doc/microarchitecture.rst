@@ -13,7 +13,8 @@ Modules
 module                      contents
 ==========================  ====================================================================
 ``osd_top``                 units, shared table SRAMs and their port choice, eight partitions
-``osd_ingress``             packet parser, reach register, status flags, reliability staging
+``osd_ingress``             packet parser, reach register, status flags, reliability staging,
+                            header choice at the port, shift lock
 ``osd_grower``              syndrome and claim register, search, two cluster buffers,
                             detector labels SRAM, touch detection
 ``osd_dispatcher``          partition choice, dispatch beats, credit and acknowledge tracking,
@@ -50,6 +51,8 @@ cluster table              256x128    cluster label             ``[7:0]`` window
 The fault-to-detector bank is the parity of the whole fault index, so the two faults of each pair ``2m`` and ``2m+1`` always fall in different banks at the same word.
 A run of faults that share their low bit, which the reliability banking would put in one bank, is spread over both fault-to-detector banks.
 The reliability half is the window number's bit 0.
+A detector label is read only where the detector's claim bit is set in this window.
+Before the 256th cluster of a window and every 255th after it, the grower fills every label word with four copies of the last closed cluster's label (256 cycles), so that no claimed detector holds a label that one of the next 255 clusters will use.
 
 Unit ports inside the top
 -------------------------

@@ -194,7 +194,7 @@ In ``shift`` the same pin runs at 10 ns.
 Reset
 -----
 
-Reset is synchronous and active low, so every flop is a plain scan flop.
+Reset is synchronous and active low, so every flop but the shift lock of section Scan is a plain scan flop.
 ``osd_reset_pipe`` registers ``rst_n`` twice at the top, and the two spine stages on the way to each partition register it again, so the partitions leave reset four cycles after the top's port.
 The minimum reset length is 16 cycles, and both streams stay closed for 8 cycles after ``rst_n`` rises (the interface specification, section Reset).
 The 16 cycles cover the four-cycle reset pipeline and leave every register 12 cycles in reset, twice the deepest pipeline (6 registers) that reset must clear.
@@ -211,6 +211,9 @@ Scan
 * The top has 48 chains (14,400 flops at most).
   The plan's 28 chains were set against about 7,000 flops, and the top's first synthesis (run T1) has 13,551, which need 46 chains of 300, so the top's scan ports grew to 176 bits.
 * In ``shift``, ``scan_en`` is held at 1 and the SRAM wrappers hold chip enable low, so the tables keep their contents.
+* One register of the ingress (``after_shift``) is kept off the chains, so that a shift cannot load it.
+  It is set while ``scan_en`` is 1 and cleared by the ingress's reset, and until then it holds off the table writes that shifted registers could start and closes ``in_ready``.
+  ``flow/scan_replace.tcl`` leaves exactly this register plain and fails on any other.
 * ``scan_en`` reaches its pins through a buffer tree at each level, built after global placement: leaves at the centre of clusters of at most 40 pins, then branches for groups of up to eight, and the root beside the port. The top's branches span up to the die's height, so placement repair adds their repeaters. Its paths from the port are timed at the shift period.
 
 Power grid
@@ -368,6 +371,7 @@ A detector-to-fault read is issued as soon as the fault-to-detector word that fo
 * **Claims.** A flipped detector is claimed when it is found and is written to a claim list of ``ROWS`` + 1 entries.
   A 33rd claim stops the search, and the search is then repeated from the seed generation by generation, so that the claims equal the rule's whole generations.
   A flipped detector whose claim bit is set is told apart from an earlier cluster's claim by its detector label, read only then.
+  Labels are 8 bits and a window can hold 1,024 clusters, so before the 256th cluster of a window and every 255th after it the label SRAM is rewritten with the last closed cluster's label, as in the frozen grower, and a wrapped label never puts an earlier cluster's detector into the claims.
 * **Lookup lane.** The column list takes one new detector-to-fault word at a time through 6 fault ports, so a word with 7 to 10 faults takes two cycles.
   New faults are inserted two a cycle, the fault-to-detector rate, and the lane holds until the word's new faults are in the list, so no fault can be inserted twice.
 * **Known words.** A word whose faults are all columns already (its fault count equals the set bits of its row's bitmap) passes without a lookup.
