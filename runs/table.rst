@@ -97,4 +97,8 @@ S8   osd_top   f1e55e4   release FAIL    +14.0     0         +8.05      0       
 S9   osd_top   f1e55e4   ECO release     +3.92     0         +8.17      0         0       87,324 um2 of cells  ``t14_top_view_derate.rst``
                          FAIL on size
                          and goals
+B7   osd_top   d02448d   RTL benches,    \-        \-        \-         \-        \-      72,667 cells         ``b7_port_mends.rst``
+                         mutants,
+                         coverage
+S10  osd_part  e51b232   sign-off        +9.95     0         +8.51      0         0       3,387 um2 of cells   ``s10_partition_new_machine.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

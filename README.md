@@ -15,10 +15,12 @@ The signed-off ECO partition of run E3 is in `runs/osd_part_eco_route.png`.
 
 The design is **not signed off**.
 
-* The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built twice more on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (runs S4 and S5). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
+* The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built twice more on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (runs S4 and S5), and built again on a new machine, the same figures and **SIGNOFF PASS** (run S10). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
 * The top was rebuilt from synthesis in run T13 with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where run T11's chain of 43 buffers took 2.73 ns). Its flow is the flow's own clock tree (every clock gate copied for at most 16 registers within 25 um, and a trunk of its own for the partitions, run T6), a route repair stage, and then scripted rounds on the routed database: a clock round that sets the delay stages again on the extracted routes (run T7), a timing round in both modes whose new nets a resistance-aware global route puts on M6 and M7 (run T9), a second round that buffers partition clock pins with slow edges, gives failing endpoints with room a later clock and gives the cells of failing paths their SLVT twins (runs T11 and T12), a grid stage that draws three VDD M7 straps over the label SRAM (run T12), a last round on the grid stage's extracted routes, and a stage of threshold swaps on the routed database that moves no cell and changes no wire (run T13). T13's sign-off run passed setup for the first time, but flat timing found hold 3.0 ps short at FF on 11 paths out of the partitions, which the top read +8.0 ps from the partitions' timing views. The views' clock-to-output arcs carry the partition's late derate, so the last round now takes it out of them before its hold repair, and run T14 is run T13 again from that round on. T14's sign-off run gives **SIGNOFF OPEN** with 27 checks passed (the figures were recorded, so the record check does not apply): +14.0 ps at SS, +116.3 ps at TT and +176.3 ps at FF, hold +8.05 ps at FF in both modes, static IR drop 1.81% on VDD and 1.77% on VSS against 2%, routing and DRC clean. Flat timing passes in both modes at SS and FF (run F5, hold +8.1 ps at FF). Open are size and the throughput goal, and the project's clock-insertion check (0.577 ns mean against 0.45), as `signoff/pending` lists. Run T12 had ended at -136.2 ps.
 * The top misses its throughput goal (17.2 against 24) and its size bar (72,444 synthesized cells against 48,000). The grower revision that the plan derives and two reviews checked (the plan, section Grower revision) was built twice, and neither build meets the goal, 900 MHz and the size bar together (run B5).
-* Two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are not corrected by the frozen grower. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
+* The top's RTL has changed since the layouts of runs T14 and E8, for four defects that directed tests showed (section RTL freeze below). Those layouts, and every layout figure of the top in this README, are of the RTL of commit e51b232, and the top has not been laid out again, because this checkout's build folder started empty and the top takes about five and a half hours from synthesis to GDS. On the changed RTL the top's bench, coverage (100% of lines, 99.4% of branches) and mutants (28 of 30, 19 of 20) pass, the workload still gives 17.2 clusters per 1,000 cycles, and synthesis gives 72,667 cells (run B7).
+* Four review cases are not corrected by the frozen grower (`make review-cases`): the plan's second review's oversized clusters in a surface code and touching clusters that are not merged, one bulk error in an 8 x 8 x 16 lattice, and three errors in a chain of eight detectors. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
+* `in_ready` can be 1 in the cycle in which `rst_n` falls, where the interface asked for 0. Gating it with `rst_n` leaves no time on that path between the input and output budgets, so the ready register falls at the first edge that samples `rst_n` low, and a beat that moves at that edge is parsed and written (`signoff/pending`, `reset_edge_in_ready`).
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
 
@@ -32,7 +34,13 @@ One change has been made since, for two failing own tests: the output register's
 The top's layout of run T2 predates that change, so the next pass rebuilds the top from synthesis.
 A second change followed for the top's worst setup path, where five XOR stages of the new-lane count sat between the lane compares and `column_allocating` (run T12's sign-off): the register is now set from any new lane (commit e15b96d). It keeps the function, the benches, coverage and mutants (28 of 30 and 19 of 20) give the same results on it, and the top is rebuilt from synthesis with it (run T13).
 The freeze is declared again at commit e15b96d.
-The grower revision and the shared spine stages are RTL changes after freeze that have not landed (branches `rework` and `rework2`, run B5).
+A third change mends four defects, each shown by a directed top test that failed before it (run B7).
+The touching count missed an earlier cluster 256, 512 or 768 clusters back, because 8-bit labels wrap, so the label SRAM is now rewritten before every 255th cluster of a window (commit 35a0f3c).
+A configuration packet that the port had taken while a window grew was lost by a reset or a shift, so the port now takes a configuration header only when nothing can make its packet wait (commit 4a4cf4d).
+A beat that moved at the edge that first samples `rst_n` low was dropped, and it is now parsed (commit d02448d).
+A shift could leave table writes that acted at the first edges after it, and a register kept off the scan chains now holds them off until the reset (commits 22147ae and 1119553).
+The freeze is declared again at commit d02448d.
+The grower revision and the shared spine stages are RTL changes after freeze that have not landed (run B5; its branches were lost with an earlier machine).
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
 
@@ -46,17 +54,17 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | flat timing, both levels | setup and hold, every mode, SS and FF | passes: setup +10.0 ps at SS, hold +8.1 ps at FF in both modes, +8.5 ps out of the partitions (run F3 on T13: -3.0 ps); across the boundary setup at least +493.6 ps, hold into the partitions +31.7 ps | F5 on T14 (59e6bff), `make flat-timing` |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
-| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **67,553** without buffers and ties by sign-off, 72,756 synthesized, 92,757 placed and routed | T14 (59e6bff) |
+| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **67,553** without buffers and ties by sign-off, 72,756 synthesized, 92,757 placed and routed; 72,667 synthesized on the changed RTL | T14 (59e6bff), B7 (d02448d) |
 | SLVT share | at most 28% of cells | 10.3% partition routed, 17.4% top routed | P3 (f06d635), T14 (59e6bff), `make vt-mix` |
 | throughput, `bench_clusters_per_kcycle` | at least 24 | **17.2** (`test=workload`); 24.0 and 2.2 in the two revised builds, which miss timing or the rate | B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
 | partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
 | mutants, partition | 26 of 30 and 14 of 20 | passes | S3 (f06d635) |
-| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the frozen design and on the ECO design | T14 (59e6bff), B6 (1dfc32b) |
-| coverage, lines and branches | at least 90% | partition passes (S3), top 100% and 99.4% (B4) | S3 (f06d635), B4 (b4523da) |
+| mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the frozen design and on the ECO design, and on the changed RTL | T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
+| coverage, lines and branches | at least 90% | partition passes (S3), top 100% and 99.4% on the changed RTL | S3 (f06d635), B7 (d02448d) |
 | scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2 (0ed800f), T2 (13d8693), C1 (c3dff39), F1 (13d8693) |
-| reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2 | C1 (c3dff39), R1 (15ad7e2) |
+| reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2; on the changed RTL a configuration packet sent behind a growing window is written despite a reset or a shift, and only `in_ready` at 0 in the cycle in which `rst_n` falls is missed (pending) | C1 (c3dff39), R1 (15ad7e2), B7 (d02448d) |
 | static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, 1.81% VDD and 1.77% VSS top (estimates); added 2.39% (VDD) and 2.35% (VSS) by `make ir-sum`; the top was 3.40% on VDD at the label SRAM before its straps (T11) | S3 (f06d635), T14 (59e6bff) |
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T7 (dfdb6cc), `make utilization` |
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.279 ns** from the pin, +0.081 ns from the mean register arrival, on the routed top | T14 (59e6bff), `make latency-top` |
