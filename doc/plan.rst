@@ -472,7 +472,7 @@ The change widens every sorter compare from the reliability to the reliability a
 * The frozen RTL and scripts stay as they are, so ``make`` rebuilds the frozen database.
   The RTL change is a patch in ``eco/`` that ``make`` applies to a copy.
 * The frozen placement keeps room for the wider compares beside the sorter, sized from the cell area of the patched sorter less that of the frozen one, taken at the first synthesis, with a margin for sizing (run P3).
-  The ECO script places the new cells into that room, and the sorter's own gates may shift a few sites so that the gaps join, while registers, clock gates, SRAMs and every cell outside the sorter stay in place (run E3).
+  The ECO script places the new cells into that room, and the sorter's own gates may shift a few sites so that the gaps join, while registers, clock gates and SRAMs stay in place, and outside the sorter only the repair buffers on sorter nets and the gates that the repair resizes may change, each named in the ECO's frozen check (runs E3 and S11).
 * The ECO is signed off as ``osd_part_eco`` and ``osd_top_eco`` with the same limits and a ``[frozen]`` table, with flat timing across both levels and a tie-heavy workload compared bit for bit with the reference model.
 
 Risks

@@ -101,4 +101,6 @@ B7   osd_top   d02448d   RTL benches,    \-        \-        \-         \-      
                          mutants,
                          coverage
 S10  osd_part  e51b232   sign-off        +9.95     0         +8.51      0         0       3,387 um2 of cells   ``s10_partition_new_machine.rst``
+S11  osd_part  8e8bfdd   ECO rebuilt,    +4.62     0         +8.13      0         0       3,795 um2 of cells   ``s11_eco_partition_frozen.rst``
+                         sign-off
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

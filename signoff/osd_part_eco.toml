@@ -12,13 +12,29 @@ gds = "build/osd_part_eco/6_final.gds"
 # gates, which the patched netlist drops or which shift a few sites to let the
 # new gates into the padding room, the repair buffers on their nets, and the
 # drivers of the compare inputs, which the ECO's repair resizes and legalizes
-# beside their old places.
+# beside their old places. Outside the sorter the list names exactly the cells
+# that the ECO's change report gives as removed or moved, as
+# scripts/eco_frozen_names.py prints them from build/osd_part_eco/eco_changes.rpt.
 [frozen]
 start = "$frozen_part"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_sorter/_*_", "u_sorter/place*", "u_sorter/rebuffer*", "u_sorter/hold*",
-          "place*", "hold*", "clone*", "rebuffer*", "u_loader/_*_", "input*"]
-reason = "the ECO removes the frozen sorter's rank and compare gates with their repair buffers, shifts the sorter's other gates beside their places to make room for the new ones, and resizes the loader gates that drive the widened compares"
+except = [
+  "u_sorter/_*_", "u_sorter/place*", "u_sorter/rebuffer*", "u_sorter/hold*", "clone1832",
+  "clone1839", "clone5254", "hold3425", "hold4447", "hold5329",
+  "input1733", "place1084", "place1573", "place1579", "place1580",
+  "place1581", "place1584", "place1585", "place1587", "place1590",
+  "place1591", "place1592", "place1594", "place1596", "place1607",
+  "place1610", "place1615", "rebuffer1833", "rebuffer1840", "u_loader/_0798_",
+  "u_loader/_0799_", "u_loader/_0800_", "u_loader/_0801_", "u_loader/_0802_", "u_loader/_0803_",
+  "u_loader/_0804_", "u_loader/_0805_", "u_loader/_0806_", "u_loader/_0807_", "u_loader/_0808_",
+  "u_loader/_0809_", "u_loader/_0810_", "u_loader/_0811_", "u_loader/_0812_", "u_loader/_0813_",
+  "u_loader/_0814_", "u_loader/_0815_", "u_loader/_0819_", "u_loader/_0820_", "u_loader/_0821_",
+  "u_loader/_0822_", "u_loader/_0823_", "u_loader/_0824_", "u_loader/_0825_", "u_loader/_0826_",
+  "u_loader/_0827_", "u_loader/_0828_", "u_loader/_0829_", "u_loader/_0830_", "u_loader/_0831_",
+  "u_loader/_0832_", "u_loader/_0833_", "u_loader/_0834_", "u_loader/_0835_", "u_loader/_0836_",
+  "u_loader/_0837_", "u_loader/_0838_",
+]
+reason = "the ECO removes the frozen sorter's rank and compare gates with their repair buffers, also the 24 repair buffers outside the sorter on their nets, shifts the sorter's other gates beside their places to make room for the new ones, and moves 38 loader gates and one input buffer that drives the sorter, which the repair resized or legalized beside their places"
 
 [vars]
 frozen_part = "build/osd_part/6_final.odb"

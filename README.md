@@ -21,7 +21,7 @@ The design is **not signed off**.
 * The top's RTL has changed since the layouts of runs T14 and E8, for four defects that directed tests showed (section RTL freeze below). Those layouts, and every layout figure of the top in this README, are of the RTL of commit e51b232, and the top has not been laid out again, because this checkout's build folder started empty and the top takes about five and a half hours from synthesis to GDS. On the changed RTL the top's bench, coverage (100% of lines, 99.4% of branches) and mutants (28 of 30, 19 of 20) pass, the workload still gives 17.2 clusters per 1,000 cycles, and synthesis gives 72,667 cells (run B7).
 * Four review cases are not corrected by the frozen grower (`make review-cases`): the plan's second review's oversized clusters in a surface code and touching clusters that are not merged, one bulk error in an 8 x 8 x 16 lattice, and three errors in a chain of eight detectors. The revised rule corrects them in the reference model and in the second build of run B5, which is not merged.
 * `in_ready` can be 1 in the cycle in which `rst_n` falls, where the interface asked for 0. Gating it with `rst_n` leaves no time on that path between the input and output budgets, so the ready register falls at the first edge that samples `rst_n` low, and a beat that moves at that edge is parsed and written (`signoff/pending`, `reset_edge_in_ready`).
-* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
+* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF. Its frozen check proves that ports, pins, pin order and outline are unchanged and that every cell of the closed partition stays in its place, except the sorter's gates and repair buffers and 63 cells outside the sorter that it names: the 24 repair buffers on sorter nets that the ECO removes, and 38 loader gates and one input buffer that its repair moved. Built again on a new machine, it gives the same figures and **SIGNOFF PASS** with that list (run S11). The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
 
 Every other miss stands in `signoff/pending` with its figure and cause.
