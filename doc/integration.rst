@@ -8,6 +8,8 @@ Every figure below names the run that measured it, and the run records hold the 
 
 The block is not signed off.
 The hand-off top is that of run T14 and the ECO top that of run E8, both routed without violations, and their sign-off runs are open on the size bar and the throughput goal.
+Both are built from the RTL of commit e51b232.
+The RTL has changed since at the input port, at reset and after a shift (the interface specification, sections Order where requests meet and Reset), and in the touching count, and the top is not yet laid out again with it, so these layouts still behave as the RTL before the change.
 
 Views
 -----
