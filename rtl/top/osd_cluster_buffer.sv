@@ -41,6 +41,11 @@ module osd_cluster_buffer (
       beats_next = 6'd1;
   end
 
+  // Bits of columns past the count can be left from a layer that was taken back.
+  logic [44:0] column_mask;
+
+  assign column_mask = (45'd1 << copy_columns) - 45'd1;
+
   // STORAGE
   logic store_clock;
 
@@ -58,7 +63,7 @@ module osd_cluster_buffer (
     cluster_window <= copy_window;
     cluster_beats  <= beats_next;
     for (int i = 0; i < 32; i++)
-      row_words[i] <= {copy_own[i], copy_bitmaps[i]};
+      row_words[i] <= {copy_own[i], copy_bitmaps[i] & column_mask};
     for (int j = 0; j < 45; j++)
       column_words[j] <= {copy_reliabilities[j], copy_faults[j]};
   end

@@ -1,22 +1,28 @@
-// Column member list of the growing cluster: fault lookup, allocation and table read choice.
+// Column member list of the growing cluster: fault lookup, allocation by layer and table read choice.
 module osd_column_list (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
   input  logic                 clear,
+  input  logic                 save,
+  input  logic                 restore,
 
-  // FAULTS OF ONE DETECTOR ROW
+  // FAULTS OF ONE DETECTOR ROW, four a cycle
   input  logic                 lookup_valid,
-  input  logic [9:0][11:0]     lookup_faults,
-  input  logic [3:0]           lookup_count,
-  input  logic                 lookup_near,      // the row is a claimed detector
+  input  logic [3:0]           lookup_lanes,
+  input  logic [3:0][11:0]     lookup_faults,
+  input  logic                 lookup_claimed,   // the row is claimed, so its faults are in layer 1
+  input  logic                 lookup_probe,     // faults found new are reported, not taken
+
+  output logic                 probe_valid,
+  output logic [3:0]           probe_lanes,
+  output logic [3:0][11:0]     probe_faults,
 
   // FAULT-TO-DETECTOR READS, one a bank
   output logic [1:0]           f2d_request,
   output logic [1:0][11:0]     f2d_request_fault,
   output logic [1:0][5:0]      f2d_request_column,
-  output logic [1:0]           f2d_request_near,
   input  logic [1:0]           f2d_grant,
 
   // RELIABILITY READS, one a bank
@@ -31,100 +37,99 @@ module osd_column_list (
   // STATE
   output logic [5:0]           count,
   output logic                 overflow,
-  output logic                 allocating,
-  output logic                 pending,
+  output logic                 busy,
+  output logic                 f2d_pending_any,
+  output logic                 rel_pending_any,
+  output logic [44:0]          layer_one,
   output logic [44:0][11:0]    faults,
   output logic [44:0][7:0]     reliabilities
 );
 
   localparam int COLUMNS = 45;
-  localparam int LANES   = 10;
+  localparam int LANES   = 4;
 
   logic [COLUMNS-1:0] occupied;
   logic [COLUMNS-1:0] f2d_bank;
-  logic [COLUMNS-1:0] near;
   logic [COLUMNS-1:0] f2d_pending;
   logic [COLUMNS-1:0] rel_pending;
 
   for (genvar j = 0; j < COLUMNS; j++) begin : g_occupied
-    assign occupied[j] = (count > j);
+    assign occupied[j] = (count > 6'(j));
   end
+
+  // ALLOCATION STAGE REGISTERS
+  logic                        allocate_valid;
+  logic [LANES-1:0][11:0]      allocate_faults;
+  logic [LANES-1:0]            allocate_new;
+  logic [LANES-1:0][2:0]       allocate_prefix;
+  logic [2:0]                  allocate_total;
+  logic                        allocate_claimed;
 
   // LOOKUP
-  logic               match_valid;
-  logic [LANES-1:0]   lane_valid;
-  logic [LANES-1:0]   lane_new;
-  logic [LANES-1:0][3:0] lane_prefix;
-  logic [4:0]         lane_total;
-  logic [LANES-1:0]   lane_bank;
-
-  logic               allocate_valid;
-  logic [LANES-1:0][11:0] allocate_faults;
-  logic [LANES-1:0]   allocate_new;
-  logic [LANES-1:0][3:0] allocate_prefix;
-  logic [4:0]         allocate_total;
-  logic [LANES-1:0]   allocate_bank;
-  logic               allocate_near;
-
-  assign match_valid = lookup_valid && !clear;
-
-  function automatic logic [3:0] ones(input logic [LANES-1:0] bits);
-    logic [1:0] pair [5];
-    logic [2:0] quad [3];
-    for (int p = 0; p < 5; p++)
-      pair[p] = 2'(bits[2 * p]) + 2'(bits[2 * p + 1]);
-    quad[0] = 3'(pair[0]) + 3'(pair[1]);
-    quad[1] = 3'(pair[2]) + 3'(pair[3]);
-    quad[2] = 3'(pair[4]);
-    return 4'(quad[0]) + 4'(quad[1]) + 4'(quad[2]);
-  endfunction
+  logic [LANES-1:0]              lane_valid;
+  logic [LANES-1:0]              lane_new;
+  logic [LANES-1:0][COLUMNS-1:0] lane_hit;
+  logic [LANES-1:0]              late_claimed;    // a claimed row names a fault of the allocation ahead
+  logic [LANES-1:0][2:0]         lane_prefix;
 
   always_comb begin
+    late_claimed = '0;
     for (int k = 0; k < LANES; k++) begin
-      logic hit;
-      lane_valid[k] = (lookup_count > 4'(k));
-      hit = 1'b0;
-      for (int j = 0; j < COLUMNS; j++)
-        hit |= occupied[j] && (faults[j] == lookup_faults[k]);
-      // The row ahead is being allocated in this cycle, so its faults are not yet in the list.
-      for (int l = 0; l < LANES; l++)
-        hit |= allocate_valid && allocate_new[l] && (allocate_faults[l] == lookup_faults[k]);
-      lane_new[k]  = lane_valid[k] && !hit;
-      lane_bank[k] = ^lookup_faults[k];
+      logic found;
+      lane_valid[k] = lookup_valid && lookup_lanes[k] && !clear;
+      found = 1'b0;
+      for (int j = 0; j < COLUMNS; j++) begin
+        lane_hit[k][j] = occupied[j] && (faults[j] == lookup_faults[k]);
+        found |= lane_hit[k][j];
+      end
+      for (int m = 0; m < LANES; m++) begin
+        if (allocate_valid && allocate_new[m] && (allocate_faults[m] == lookup_faults[k])) begin
+          found = 1'b1;
+          if (lane_valid[k] && lookup_claimed)
+            late_claimed[m] = 1'b1;
+        end
+      end
+      for (int m = 0; m < k; m++)
+        found |= lookup_lanes[m] && (lookup_faults[m] == lookup_faults[k]);
+      lane_new[k] = lane_valid[k] && !found;
     end
-    // Each prefix is counted on its own so that no lane waits for the lanes before it.
-    for (int k = 0; k < LANES; k++)
-      lane_prefix[k] = ones(lane_new & LANES'((1 << k) - 1));
-    lane_total = 5'(ones(lane_new));
+    for (int k = 0; k < LANES; k++) begin
+      lane_prefix[k] = '0;
+      for (int m = 0; m < k; m++)
+        lane_prefix[k] += 3'(lane_new[m]);
+    end
   end
 
-  // Any new lane starts an allocation. The count's adder stays off this
-  // register's loop through the allocating-row compare.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       allocate_valid <= 1'b0;
-    else
-      allocate_valid <= match_valid && (|lane_new);
+      probe_valid    <= 1'b0;
+    end else begin
+      allocate_valid <= (|lane_new) && !lookup_probe;
+      probe_valid    <= (|lane_new) && lookup_probe;
+    end
   end
 
   always_ff @(posedge clk) begin
-    allocate_faults <= lookup_faults;
-    allocate_new    <= lane_new;
-    allocate_prefix <= lane_prefix;
-    allocate_total  <= lane_total;
-    allocate_bank   <= lane_bank;
-    allocate_near   <= lookup_near;
+    allocate_faults  <= lookup_faults;
+    allocate_new     <= lane_new;
+    allocate_prefix  <= lane_prefix;
+    allocate_total   <= lane_prefix[LANES-1] + 3'(lane_new[LANES-1]);
+    allocate_claimed <= lookup_claimed;
+    probe_lanes      <= lane_new;
+    probe_faults     <= lookup_faults;
   end
 
   // ALLOCATION
-  logic [6:0] count_sum;
-  logic [COLUMNS-1:0] entry_write;
-  logic [COLUMNS-1:0][11:0] entry_fault;
-
-  assign count_sum = 7'(count) + 7'(allocate_total);
-
+  logic [6:0]                    count_sum;
   logic [LANES-1:0][5:0]         lane_entry;
   logic [LANES-1:0][COLUMNS-1:0] lane_select;
+  logic [COLUMNS-1:0]            entry_write;
+  logic [COLUMNS-1:0][11:0]      entry_fault;
+  logic [COLUMNS-1:0]            entry_claimed;
+  logic [COLUMNS-1:0]            hit_claimed;
+
+  assign count_sum = 7'(count) + 7'(allocate_total);
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -132,14 +137,20 @@ module osd_column_list (
       lane_select[k] = (allocate_valid && allocate_new[k]) ? (COLUMNS'(1) << lane_entry[k]) : '0;
     end
     for (int j = 0; j < COLUMNS; j++) begin
-      entry_write[j] = 1'b0;
-      entry_fault[j] = '0;
+      entry_write[j]   = 1'b0;
+      entry_fault[j]   = '0;
+      entry_claimed[j] = 1'b0;
+      hit_claimed[j]   = 1'b0;
       for (int k = 0; k < LANES; k++) begin
-        entry_write[j] |= lane_select[k][j];
-        entry_fault[j] |= lane_select[k][j] ? allocate_faults[k] : 12'd0;
+        entry_write[j]   |= lane_select[k][j];
+        entry_fault[j]   |= lane_select[k][j] ? allocate_faults[k] : 12'd0;
+        entry_claimed[j] |= lane_select[k][j] && (allocate_claimed || late_claimed[k]);
+        hit_claimed[j]   |= lane_valid[k] && lookup_claimed && !lookup_probe && lane_hit[k][j];
       end
     end
   end
+
+  logic [5:0] saved_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,6 +158,9 @@ module osd_column_list (
       overflow <= 1'b0;
     end else if (clear) begin
       count    <= '0;
+      overflow <= 1'b0;
+    end else if (restore) begin
+      count    <= saved_count;
       overflow <= 1'b0;
     end else if (allocate_valid) begin
       if (count_sum > 7'(COLUMNS)) begin
@@ -158,15 +172,40 @@ module osd_column_list (
     end
   end
 
+  // LAYERS
+  logic [COLUMNS-1:0] saved_layer_one;
+  logic               save_clock;
+
+  osd_clock_gate u_save_gate (
+    .clk       (clk),
+    .enable    (save),
+    .scan_en   (scan_en),
+    .gated_clk (save_clock)
+  );
+
+  always_ff @(posedge save_clock) begin
+    saved_count     <= count;
+    saved_layer_one <= layer_one;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      layer_one <= '0;
+    else if (restore)
+      layer_one <= saved_layer_one;
+    else
+      layer_one <= (layer_one & ~entry_write) | entry_claimed | hit_claimed;
+  end
+
+  // ENTRIES
   for (genvar j = 0; j < COLUMNS; j++) begin : g_entry
-    logic fault_clock;
-    logic rel_clock;
-    logic rel_load;
-    logic [7:0] rel_next;
+    logic        fault_clock;
+    logic        rel_clock;
+    logic        rel_load;
+    logic [7:0]  rel_next;
     logic [11:0] fault_value;
-    logic       bank_value;
-    logic       near_value;
-    logic [7:0] rel_value;
+    logic        bank_value;
+    logic [7:0]  rel_value;
 
     osd_clock_gate u_fault_gate (
       .clk       (clk),
@@ -178,16 +217,14 @@ module osd_column_list (
     always_ff @(posedge fault_clock) begin
       fault_value <= entry_fault[j];
       bank_value  <= ^entry_fault[j];
-      near_value  <= allocate_near;
     end
 
     assign faults[j]   = fault_value;
     assign f2d_bank[j] = bank_value;
-    assign near[j]     = near_value;
 
-    assign rel_load = (rel_write[0] && (rel_write_column[0] == j)) ||
-                      (rel_write[1] && (rel_write_column[1] == j));
-    assign rel_next = (rel_write[1] && (rel_write_column[1] == j)) ? rel_write_value[1] : rel_write_value[0];
+    assign rel_load = (rel_write[0] && (rel_write_column[0] == 6'(j))) ||
+                      (rel_write[1] && (rel_write_column[1] == 6'(j)));
+    assign rel_next = (rel_write[1] && (rel_write_column[1] == 6'(j))) ? rel_write_value[1] : rel_write_value[0];
 
     osd_clock_gate u_rel_gate (
       .clk       (clk),
@@ -202,27 +239,6 @@ module osd_column_list (
     assign reliabilities[j] = rel_value;
   end
 
-  // DIRECT READ of a column being allocated, when its bank has nothing older pending
-  logic [1:0]       direct_valid;
-  logic [1:0][5:0]  direct_column;
-  logic [1:0][11:0] direct_fault;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      direct_valid[b]  = 1'b0;
-      direct_column[b] = '0;
-      direct_fault[b]  = '0;
-      for (int k = LANES - 1; k >= 0; k--) begin
-        if (allocate_valid && allocate_new[k] && (allocate_bank[k] == b[0]) &&
-            (lane_entry[k] < 6'(COLUMNS))) begin
-          direct_valid[b]  = 1'b1;
-          direct_column[b] = lane_entry[k];
-          direct_fault[b]  = allocate_faults[k];
-        end
-      end
-    end
-  end
-
   // READ CHOICE, lowest pending column of each bank
   function automatic logic [COLUMNS-1:0] lowest(input logic [COLUMNS-1:0] candidate);
     logic [COLUMNS-1:0] below;
@@ -232,25 +248,23 @@ module osd_column_list (
     return candidate & ~below;
   endfunction
 
-  logic [1:0][COLUMNS-1:0] f2d_candidate;
-  logic [1:0][COLUMNS-1:0] direct_taken;
-  logic [1:0][COLUMNS-1:0] rel_candidate;
+  logic [1:0][COLUMNS-1:0] f2d_first;
+  logic [1:0][COLUMNS-1:0] rel_first;
   logic [1:0][COLUMNS-1:0] f2d_taken;
   logic [1:0][COLUMNS-1:0] rel_taken;
 
-  logic [1:0][COLUMNS-1:0] f2d_first;
-  logic [1:0][COLUMNS-1:0] rel_first;
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      logic [COLUMNS-1:0] f2d_candidate;
+      logic [COLUMNS-1:0] rel_candidate;
       for (int j = 0; j < COLUMNS; j++) begin
-        f2d_candidate[b][j] = f2d_pending[j] && (f2d_bank[j] == b[0]);
-        rel_candidate[b][j] = rel_pending[j] && (faults[j][0] == b[0]);
+        f2d_candidate[j] = f2d_pending[j] && (f2d_bank[j] == b[0]);
+        rel_candidate[j] = rel_pending[j] && (faults[j][0] == b[0]);
       end
-      f2d_first[b] = lowest(f2d_candidate[b]);
-      rel_first[b] = lowest(rel_candidate[b]);
-      f2d_request[b]        = (|f2d_candidate[b]) || direct_valid[b];
-      rel_request[b]        = |rel_candidate[b];
+      f2d_first[b] = lowest(f2d_candidate);
+      rel_first[b] = lowest(rel_candidate);
+      f2d_request[b]        = |f2d_candidate;
+      rel_request[b]        = |rel_candidate;
       f2d_request_column[b] = '0;
       f2d_request_fault[b]  = '0;
       rel_request_column[b] = '0;
@@ -261,15 +275,6 @@ module osd_column_list (
         rel_request_column[b] |= rel_first[b][j] ? 6'(j) : 6'd0;
         rel_request_fault[b]  |= rel_first[b][j] ? faults[j] : 12'd0;
       end
-      f2d_request_near[b] = |(f2d_first[b] & near);
-      direct_taken[b]     = '0;
-      if (!(|f2d_candidate[b])) begin
-        f2d_request_column[b] = direct_column[b];
-        f2d_request_fault[b]  = direct_fault[b];
-        f2d_request_near[b]   = allocate_near;
-        if (f2d_grant[b] && direct_valid[b])
-          direct_taken[b] = COLUMNS'(1) << direct_column[b];
-      end
       f2d_taken[b] = f2d_grant[b] ? f2d_first[b] : '0;
       rel_taken[b] = rel_grant[b] ? rel_first[b] : '0;
     end
@@ -279,14 +284,17 @@ module osd_column_list (
     if (!rst_n || clear) begin
       f2d_pending <= '0;
       rel_pending <= '0;
+    end else if (restore) begin
+      f2d_pending <= '0;
+      rel_pending <= rel_pending & ((COLUMNS'(1) << saved_count) - COLUMNS'(1));
     end else begin
-      f2d_pending <= (f2d_pending & ~f2d_taken[0] & ~f2d_taken[1]) |
-                     (entry_write & ~direct_taken[0] & ~direct_taken[1]);
+      f2d_pending <= (f2d_pending & ~f2d_taken[0] & ~f2d_taken[1]) | entry_write;
       rel_pending <= (rel_pending & ~rel_taken[0] & ~rel_taken[1]) | entry_write;
     end
   end
 
-  assign allocating = allocate_valid;
-  assign pending    = (|f2d_pending) || (|rel_pending);
+  assign busy            = allocate_valid || probe_valid;
+  assign f2d_pending_any = |f2d_pending;
+  assign rel_pending_any = |rel_pending;
 
 endmodule

@@ -1,4 +1,4 @@
-// Cluster grower with the union-find arbiter: claims, detector labels and the two cluster buffers.
+// Cluster grower: claims by generations, probe, admission by whole layers and the two cluster buffers.
 module osd_grower (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -46,35 +46,19 @@ module osd_grower (
   input  logic                 cluster_release
 );
 
-  // State port operations
-  localparam logic [1:0] CLAIM   = 2'd0;
-  localparam logic [1:0] CHECK   = 2'd1;
-  localparam logic [1:0] PENDING = 2'd2;
-  localparam logic [1:0] DONE    = 2'd3;
-
   // Phases of the growing cluster
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    GROW,
-    FULL,
+    SEARCH,
+    PROBE,
     DRAIN,
-    MARK,
-    MARK_WAIT,
-    SCAN_READ,
-    SCAN_EVALUATE,
-    EXPAND_READ,
-    EXPAND_WAIT,
-    FAULTS,
-    QUEUE,
-    FINISH
+    COMPACT,
+    ENUMERATE,
+    BUILD,
+    CLOSE
   } phase_t;
 
   phase_t phase;
-  logic   queue_phase;
-
-  assign queue_phase = (phase == SCAN_READ) || (phase == SCAN_EVALUATE) || (phase == EXPAND_READ) ||
-                       (phase == EXPAND_WAIT) || (phase == FAULTS) || (phase == QUEUE) ||
-                       (phase == FINISH);
 
   // WINDOW REGISTERS
   logic       window_active;
@@ -123,110 +107,53 @@ module osd_grower (
   end
 
   // SYNDROME AND CLAIMS
-  logic        port_valid;
-  logic [1:0]  port_operation;
-  logic [9:0]  port_detector;
-  logic [5:0]  port_tag;
-  logic        result_valid;
-  logic [1:0]  result_operation;
-  logic [9:0]  result_detector;
-  logic        result_flag;
-  logic        result_syndrome;
-  logic        result_claim;
-  logic        port_busy;
-  logic [4:0]  word_index;
-  logic [31:0] word_syndrome;
-  logic [31:0] word_claim;
-  logic        read_valid;
-  logic [5:0]  read_tag;
-  logic        read_syndrome;
-  logic        read_claim;
+  logic [1:0]      lookup_valid;
+  logic [1:0][9:0] lookup_detector;
+  logic [1:0]      result_valid;
+  logic [1:0]      result_syndrome;
+  logic [1:0]      result_claim;
+  logic [4:0]      seed_pointer;
+  logic            word_valid;
+  logic [4:0]      word_number;
+  logic [31:0]     word_syndrome;
+  logic [31:0]     word_claim;
+  logic            claim_write;
+  logic [9:0]      claim_write_detector;
 
   osd_syndrome_register u_syndrome (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .load_valid       (syn_valid && syn_ready),
-    .load_index       (syn_index),
-    .load_data        (syn_data),
-    .clear_claims     (window_start),
-    .port_valid       (port_valid),
-    .port_operation   (port_operation),
-    .port_detector    (port_detector),
-    .port_tag         (port_tag),
-    .result_valid     (result_valid),
-    .result_operation (result_operation),
-    .result_detector  (result_detector),
-    .result_flag      (result_flag),
-    .result_syndrome  (result_syndrome),
-    .result_claim     (result_claim),
-    .busy             (port_busy),
-    .read_valid       (read_valid),
-    .read_tag         (read_tag),
-    .read_syndrome    (read_syndrome),
-    .read_claim       (read_claim),
-    .word_index       (word_index),
-    .word_syndrome    (word_syndrome),
-    .word_claim       (word_claim)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .load_valid      (syn_valid && syn_ready),
+    .load_index      (syn_index),
+    .load_data       (syn_data),
+    .clear_claims    (window_start),
+    .lookup_valid    (lookup_valid),
+    .lookup_detector (lookup_detector),
+    .result_valid    (result_valid),
+    .result_syndrome (result_syndrome),
+    .result_claim    (result_claim),
+    .word_index      (seed_pointer),
+    .word_valid      (word_valid),
+    .word_number     (word_number),
+    .word_syndrome   (word_syndrome),
+    .word_claim      (word_claim),
+    .claim_valid     (claim_write),
+    .claim_detector  (claim_write_detector)
   );
 
-  // SEED SEARCH
-  // Claims only grow within a window, so a word with no unclaimed flipped detector stays so and
-  // the search pointer only moves forward. The word at the pointer is read again every cycle, so
-  // a candidate that the growing cluster claims drops out before it can seed a cluster.
-  logic        seed_exhausted;
-  logic [4:0]  seed_pointer;
-  logic        seed_probe;
-  logic [31:0] seed_available;
-  logic        seed_ready;
-  logic [4:0]  seed_bit;
-  logic [9:0]  seed_detector;
-  logic        seed_empty;
-
-  assign seed_available = word_syndrome & ~word_claim;
-  assign seed_ready     = seed_probe && (|seed_available);
-  assign seed_empty     = seed_probe && !(|seed_available);
-  assign seed_detector  = {seed_pointer, seed_bit};
-
-  always_comb begin
-    seed_bit = '0;
-    for (int b = 31; b >= 0; b--)
-      if (seed_available[b])
-        seed_bit = 5'(b);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seed_exhausted <= 1'b0;
-      seed_pointer   <= '0;
-      seed_probe     <= 1'b0;
-    end else if (window_start) begin
-      seed_exhausted <= 1'b0;
-      seed_pointer   <= '0;
-      seed_probe     <= 1'b0;
-    end else begin
-      seed_probe <= window_active && !seed_exhausted && !queue_phase && !seed_empty;
-      if (seed_empty) begin
-        seed_pointer <= seed_pointer + 5'd1;
-        if (seed_pointer == 5'd31)
-          seed_exhausted <= 1'b1;
-      end
-    end
-  end
-
   // CLUSTER REGISTERS
+  logic       cluster_start;
+  logic       copy;
   logic [7:0] current_label;
   logic [7:0] current_window;
-  logic       touching;
-  logic       label_differs;
-  logic       touching_now;
   logic       cluster_clock;
-
-  logic cluster_start;
-  logic copy;
-
-  assign cluster_start = ((phase == IDLE) || copy) && window_active && seed_ready;
-  assign touching_now  = touching || label_differs;
+  logic       tentative;
+  logic       cut_short;
+  logic       touching;
+  logic       touching_tentative;
+  logic       probe_refused;
+  logic       generation_refused;
 
   osd_clock_gate u_cluster_gate (
     .clk       (clk),
@@ -245,126 +172,333 @@ module osd_grower (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || cluster_start)
-      touching <= 1'b0;
-    else if (label_differs)
-      touching <= 1'b1;
+  // SEED SEARCH
+  // Claims only grow within a window, so a word read before the last claim was written can
+  // only show too many unclaimed detectors. An empty word stays empty and the pointer may pass
+  // it at once, but a seed is taken only from a word read after every claim was written.
+  logic        seed_exhausted;
+  logic [1:0]  seed_age;
+  logic [1:0]  seed_fresh;
+  logic [9:0]  seed_detector;
+  logic        claims_quiet;
+  logic [31:0] seed_available;
+  logic [4:0]  seed_bit;
+  logic        seed_word;
+  logic        seed_ready;
+  logic [1:0]  seed_live;      // the word was read after the claims of the window were cleared
+
+  assign seed_available = word_syndrome & ~word_claim;
+  assign seed_word      = window_active && !seed_exhausted && word_valid && seed_live[1] &&
+                          (word_number == seed_pointer);
+  assign seed_ready     = seed_word && seed_fresh[1] && (|seed_available);
+
+  always_comb begin
+    seed_bit = '0;
+    for (int b = 31; b >= 0; b--)
+      if (seed_available[b])
+        seed_bit = 5'(b);
   end
 
-  // MEMBER LISTS
-  logic                   list_clear;
-  logic [5:0]             row_count;
-  logic                   row_overflow;
-  logic                   row_busy;
-  logic                   row_unsettled;
-  logic [31:0]            row_own;
-  logic [31:0][44:0]      row_bitmaps;
-  logic [31:0][9:0]       row_detectors;
-  logic                   classify_request;
-  logic [4:0]             classify_request_row;
-  logic [9:0]             classify_request_detector;
-  logic                   classify_take;
-  logic                   expand_request;
-  logic [9:0]             expand_request_detector;
-  logic                   expand_request_own;
-  logic                   expand_take;
-  logic                   label_request;
-  logic [9:0]             label_request_detector;
-  logic                   label_request_write;
-  logic                   label_take;
-  logic                   insert_valid;
-  logic [9:0]             insert_detector;
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_start) begin
+      seed_exhausted <= 1'b0;
+      seed_pointer   <= '0;
+      seed_age       <= '0;
+      seed_fresh     <= '0;
+      seed_live      <= '0;
+    end else begin
+      seed_live  <= {seed_live[0], window_active};
+      // A word read is fresh when every claim was written two cycles before it
+      seed_age   <= (claims_quiet && ((phase == IDLE) || (phase == CLOSE))) ?
+                    ((seed_age == 2'd2) ? 2'd2 : seed_age + 2'd1) : 2'd0;
+      seed_fresh <= {seed_fresh[0], (seed_age == 2'd2) && !lookup_valid[1]};
+      if (seed_word && !(|seed_available)) begin
+        seed_pointer <= seed_pointer + 5'd1;
+        if (seed_pointer == 5'd31)
+          seed_exhausted <= 1'b1;
+      end
+    end
+  end
 
-  logic [5:0]             column_count;
-  logic                   column_overflow;
-  logic                   column_allocating;
-  logic                   column_pending;
-  logic [44:0][11:0]      column_faults;
-  logic [44:0][7:0]       column_reliabilities;
-  logic [1:0]             f2d_request;
-  logic [1:0][11:0]       f2d_request_fault;
-  logic [1:0][5:0]        f2d_request_column;
-  logic [1:0]             f2d_request_near;
-  logic [1:0]             f2d_grant;
-  logic [1:0]             rel_request;
-  logic [1:0][11:0]       rel_request_fault;
-  logic [1:0][5:0]        rel_request_column;
-  logic [1:0]             rel_grant;
+  always_ff @(posedge clk)
+    if (seed_ready)
+      seed_detector <= {seed_pointer, seed_bit};
+
+  // MEMBER LISTS
+  logic             list_clear;
+  logic             list_save;
+  logic             list_restore;
+  logic             column_clear;
+  logic             column_save;
+  logic             column_restore;
+  logic             row_save;
+  logic             row_restore;
+  logic             layer_limit;
+  logic             probe_phase;
+
+  logic [5:0]       row_count;
+  logic             row_overflow;
+  logic             row_busy;
+  logic             row_unsettled;
+  logic             row_candidates;
+  logic             row_foreign;
+  logic [31:0]      row_claimed;
+  logic [31:0][44:0] row_bitmaps;
+  logic [31:0][9:0] row_detectors;
+  logic [1:0]       row_lookup_valid;
+  logic [1:0][5:0]  row_lookup_column;
+  logic [1:0][2:0][10:0] row_lookup_slots;
+  logic             row_probe_valid;
+  logic [5:0]       row_probe_lanes;
+  logic [5:0][9:0]  row_probe_detectors;
+  logic             insert_valid;
+  logic [9:0]       insert_detector;
+  logic [1:0]       classify_request;
+  logic [1:0][4:0]  classify_row;
+  logic [1:0][9:0]  classify_detector;
+  logic [1:0]       classify_take;
+  logic [1:0]       classify_valid;
+  logic [1:0][4:0]  classify_result_row;
+  logic             expand_request;
+  logic [9:0]       expand_detector;
+  logic             expand_claimed;
+  logic             expand_take;
+  logic             claim_request;
+  logic [9:0]       claim_detector;
+  logic             claim_take;
+  logic             promote;
+  logic             compact;
+  logic             compacting;
+  logic [9:0]       check_detector;
+  logic             check_hit;
+  logic             check_claimed;
+
+  logic [5:0]       column_count;
+  logic             column_overflow;
+  logic             column_busy;
+  logic             column_f2d_pending;
+  logic             column_rel_pending;
+  logic [44:0]      layer_one;
+  logic [44:0][11:0] column_faults;
+  logic [44:0][7:0] column_reliabilities;
+  logic             column_lookup_valid;
+  logic [3:0]       column_lookup_lanes;
+  logic [3:0][11:0] column_lookup_faults;
+  logic             column_lookup_claimed;
+  logic             column_lookup_probe;
+  logic             column_probe_valid;
+  logic [3:0]       column_probe_lanes;
+  logic [3:0][11:0] column_probe_faults;
+  logic [1:0]       f2d_request;
+  logic [1:0][11:0] f2d_request_fault;
+  logic [1:0][5:0]  f2d_request_column;
+  logic [1:0]       f2d_grant;
+  logic [1:0]       rel_request;
+  logic [1:0][11:0] rel_request_fault;
+  logic [1:0][5:0]  rel_request_column;
+  logic [1:0]       rel_grant;
 
   // D2F READ PIPELINE
-  logic       expand_issue;
-  logic [9:0] expand_detector;
-  logic       d2f_pending;
-  logic       expand_near;
-  logic       d2f_near;
-  logic       d2f_pending_near;
-  logic       d2f_word_near;
-  logic       d2f_word_valid;
-  logic [9:0][11:0] d2f_faults;
-  logic [3:0] d2f_count;
-  logic       d2f_clock;
+  // The queue holds words read from the detector-to-fault table until their faults have been
+  // looked up four at a time. A read is issued only with a free slot for its word.
+  localparam int QUEUE = 3;
+
+  logic        d2f_issue;
+  logic [9:0]  d2f_issue_detector;
+  logic        d2f_issue_claimed;
+  logic        d2f_issue_probe;
+  logic        d2f_issue_queue;        // 0: the word goes to the enumerator
+  logic [3:0]  d2f_issue_index;        // enumerator: fault taken from the word
+  logic        d2f_pending;
+  logic        d2f_word_stage;
+  logic [1:0]  d2f_bank;
+  logic [1:0]  d2f_stage_bank;
+  logic [2:0]  d2f_tag;                // {queue, claimed, probe}
+  logic [2:0]  d2f_stage_tag;
+  logic [3:0]  d2f_index;
+  logic [3:0]  d2f_stage_index;
+  logic [127:0] d2f_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d2f_read_enable <= '0;
       d2f_pending     <= 1'b0;
-      d2f_word_valid  <= 1'b0;
     end else begin
-      d2f_read_enable <= expand_issue ? (4'b0001 << expand_detector[1:0]) : 4'b0000;
-      d2f_pending     <= |d2f_read_enable;
-      d2f_word_valid  <= d2f_pending;
+      d2f_read_enable <= d2f_issue ? (4'b0001 << d2f_issue_detector[1:0]) : 4'b0000;
+      d2f_pending     <= d2f_issue;
     end
   end
 
-  // Every bank gets the same word address, only the enable names the bank.
-  logic [1:0] d2f_bank;
-
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
-      d2f_read_address[b] <= expand_detector[9:2];
-    d2f_bank <= {d2f_read_enable[3] | d2f_read_enable[2], d2f_read_enable[3] | d2f_read_enable[1]};
-    d2f_near         <= expand_near;
-    d2f_pending_near <= d2f_near;
-    d2f_word_near    <= d2f_pending_near;
+      d2f_read_address[b] <= d2f_issue_detector[9:2];
+    d2f_bank        <= d2f_issue_detector[1:0];
+    d2f_tag         <= {d2f_issue_queue, d2f_issue_claimed, d2f_issue_probe};
+    d2f_index       <= d2f_issue_index;
+    d2f_stage_bank  <= d2f_bank;
+    d2f_stage_tag   <= d2f_tag;
+    d2f_stage_index <= d2f_index;
   end
 
-  osd_clock_gate u_d2f_gate (
-    .clk       (clk),
-    .enable    (d2f_pending),
-    .scan_en   (scan_en),
-    .gated_clk (d2f_clock)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      d2f_word_stage <= 1'b0;
+    else
+      d2f_word_stage <= d2f_pending;
+  end
 
-  always_ff @(posedge d2f_clock) begin
-    d2f_faults <= d2f_read_data[d2f_bank][119:0];
-    d2f_count  <= d2f_read_data[d2f_bank][123:120];
+  assign d2f_word = d2f_read_data[d2f_stage_bank];
+
+  // Word queue, written from the SRAM output in the cycle after the read
+  logic [QUEUE-1:0]              queue_valid;
+  logic [QUEUE-1:0][119:0]       queue_faults;
+  logic [QUEUE-1:0][3:0]         queue_count;
+  logic [QUEUE-1:0]              queue_claimed;
+  logic [QUEUE-1:0]              queue_probe;
+  logic [1:0]                    queue_head;
+  logic [1:0]                    queue_tail;
+  logic [1:0]                    queue_used;
+  logic [1:0]                    chunk;
+  logic                          queue_push;
+  logic                          queue_pop;
+  logic                          chunk_go;
+  logic                          probe_hold;
+  logic                          queue_credit;
+
+  assign queue_push   = d2f_word_stage && d2f_stage_tag[2];
+  assign queue_credit = (3'(queue_used) + 3'(d2f_pending && d2f_tag[2]) +
+                         3'(d2f_word_stage && d2f_stage_tag[2])) < (3'(QUEUE) + 3'(queue_pop));
+
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    logic slot_clock;
+
+    osd_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (queue_push && (queue_tail == 2'(q))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    logic [119:0] faults_value;
+    logic [3:0]   count_value;
+    logic         claimed_value;
+    logic         probe_value;
+
+    always_ff @(posedge slot_clock) begin
+      faults_value  <= d2f_word[119:0];
+      count_value   <= d2f_word[123:120];
+      claimed_value <= d2f_stage_tag[1];
+      probe_value   <= d2f_stage_tag[0];
+    end
+
+    assign queue_faults[q]  = faults_value;
+    assign queue_count[q]   = count_value;
+    assign queue_claimed[q] = claimed_value;
+    assign queue_probe[q]   = probe_value;
+  end
+
+  logic [119:0] head_faults;
+  logic [3:0]   head_count;
+  logic         head_claimed;
+  logic         head_probe;
+  logic         head_valid;
+  logic         head_last;
+
+  always_comb begin
+    head_faults  = queue_faults[queue_head];
+    head_count   = queue_count[queue_head];
+    head_claimed = queue_claimed[queue_head];
+    head_probe   = queue_probe[queue_head];
+    head_valid   = queue_valid[queue_head];
+    head_last    = ({chunk, 2'b00} + 4'd4) >= head_count;
+    chunk_go     = head_valid && !(head_probe && probe_hold);
+    queue_pop    = chunk_go && head_last;
+    column_lookup_valid   = chunk_go && (head_count != 4'd0);
+    column_lookup_claimed = head_claimed;
+    column_lookup_probe   = head_probe;
+    for (int l = 0; l < 4; l++) begin
+      column_lookup_lanes[l]  = ({chunk, 2'b00} + 4'(l)) < head_count;
+      column_lookup_faults[l] = '0;
+      for (int c = 0; c < 3; c++)
+        if (chunk == 2'(c) && (4 * c + l) < 10)
+          column_lookup_faults[l] = head_faults[12 * (4 * c + l) +: 12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || list_clear) begin
+      queue_valid <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_used  <= '0;
+      chunk       <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_valid[queue_tail] <= 1'b1;
+        queue_tail <= (queue_tail == 2'(QUEUE - 1)) ? 2'd0 : queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_valid[queue_head] <= 1'b0;
+        queue_head <= (queue_head == 2'(QUEUE - 1)) ? 2'd0 : queue_head + 2'd1;
+        chunk      <= '0;
+      end else if (chunk_go) begin
+        chunk <= chunk + 2'd1;
+      end
+      queue_used <= queue_used + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  // Enumerator's view of a word: one fault and the count
+  logic        enum_d2f_valid;
+  logic [11:0] enum_d2f_fault;
+  logic [3:0]  enum_d2f_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      enum_d2f_valid <= 1'b0;
+    else
+      enum_d2f_valid <= d2f_word_stage && !d2f_stage_tag[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2f_word_stage && !d2f_stage_tag[2]) begin
+      enum_d2f_count <= d2f_word[123:120];
+      enum_d2f_fault <= '0;
+      for (int k = 0; k < 10; k++)
+        if (d2f_stage_index == 4'(k))
+          enum_d2f_fault <= d2f_word[12 * k +: 12];
+    end
   end
 
   // F2D READ PIPELINE
+  // Kinds: a column of the list, a fault of the probe, or a fault of the enumerator.
+  localparam logic [1:0] F2D_COLUMN = 2'd0;
+  localparam logic [1:0] F2D_PROBE  = 2'd1;
+  localparam logic [1:0] F2D_ENUM   = 2'd2;
+
   logic [1:0]       f2d_issue;
   logic [1:0][11:0] f2d_issue_fault;
   logic [1:0][5:0]  f2d_issue_column;
-  logic [1:0]       f2d_issue_near;
-  logic [1:0]       f2d_near;
-  logic [1:0]       f2d_pending_near;
-  logic [1:0]       f2d_word_near;
-  logic [1:0][5:0]  f2d_column;
-  logic [1:0]       f2d_pending_read;
-  logic [1:0][5:0]  f2d_pending_column;
+  logic [1:0][1:0]  f2d_issue_kind;
+  logic [1:0]       f2d_pending;
   logic [1:0]       f2d_word_valid;
+  logic [1:0][5:0]  f2d_column;
+  logic [1:0][5:0]  f2d_pending_column;
   logic [1:0][5:0]  f2d_word_column;
-  logic [1:0][2:0][10:0] f2d_slots;
+  logic [1:0][1:0]  f2d_kind;
+  logic [1:0][1:0]  f2d_pending_kind;
+  logic [1:0][1:0]  f2d_word_kind;
+  logic [1:0][32:0] f2d_slots;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      f2d_read_enable  <= '0;
-      f2d_pending_read <= '0;
-      f2d_word_valid   <= '0;
+      f2d_read_enable <= '0;
+      f2d_pending     <= '0;
+      f2d_word_valid  <= '0;
     end else begin
-      f2d_read_enable  <= f2d_issue;
-      f2d_pending_read <= f2d_read_enable;
-      f2d_word_valid   <= f2d_pending_read;
+      f2d_read_enable <= f2d_issue;
+      f2d_pending     <= f2d_read_enable;
+      f2d_word_valid  <= f2d_pending;
     end
   end
 
@@ -372,21 +506,21 @@ module osd_grower (
     for (int b = 0; b < 2; b++) begin
       f2d_read_address[b] <= f2d_issue_fault[b][11:1];
       f2d_column[b]       <= f2d_issue_column[b];
+      f2d_kind[b]         <= f2d_issue_kind[b];
     end
     f2d_pending_column <= f2d_column;
     f2d_word_column    <= f2d_pending_column;
-    f2d_near           <= f2d_issue_near;
-    f2d_pending_near   <= f2d_near;
-    f2d_word_near      <= f2d_pending_near;
+    f2d_pending_kind   <= f2d_kind;
+    f2d_word_kind      <= f2d_pending_kind;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_f2d_word
-    logic word_clock;
+    logic        word_clock;
     logic [32:0] word_value;
 
     osd_clock_gate u_word_gate (
       .clk       (clk),
-      .enable    (f2d_pending_read[b]),
+      .enable    (f2d_pending[b]),
       .scan_en   (scan_en),
       .gated_clk (word_clock)
     );
@@ -397,17 +531,26 @@ module osd_grower (
     assign f2d_slots[b] = word_value;
   end
 
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      row_lookup_valid[b]  = f2d_word_valid[b] && (f2d_word_kind[b] != F2D_ENUM);
+      row_lookup_column[b] = f2d_word_column[b];
+      row_lookup_slots[b]  = f2d_slots[b];
+    end
+  end
+
   // RELIABILITY READ PIPELINE
-  logic [1:0]      rel_pending_read;
-  logic [1:0][5:0] rel_column;
-  logic [1:0][3:0] rel_byte;
-  logic [1:0][5:0] rel_pending_column;
-  logic [1:0][3:0] rel_pending_byte;
-  logic [1:0]      rel_word_valid;
-  logic [1:0][5:0] rel_word_column;
-  logic [1:0][1:0] rel_word_byte;
+  logic [1:0]       rel_pending_read;
+  logic [1:0][5:0]  rel_column;
+  logic [1:0][3:0]  rel_byte;
+  logic [1:0][5:0]  rel_pending_column;
+  logic [1:0][3:0]  rel_pending_byte;
+  logic [1:0]       rel_word_valid;
+  logic [1:0][5:0]  rel_word_column;
+  logic [1:0][1:0]  rel_word_byte;
   logic [1:0][31:0] rel_quarter;
-  logic [1:0][7:0] rel_value;
+  logic [1:0][7:0]  rel_value;
+  logic             rel_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -423,10 +566,10 @@ module osd_grower (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      rel_read_address[b]   <= {current_window[0], rel_request_fault[b][11:5]};
-      rel_column[b]         <= rel_request_column[b];
-      rel_byte[b]           <= rel_request_fault[b][4:1];
-      rel_word_byte[b]      <= rel_pending_byte[b][1:0];
+      rel_read_address[b] <= {current_window[0], rel_request_fault[b][11:5]};
+      rel_column[b]       <= rel_request_column[b];
+      rel_byte[b]         <= rel_request_fault[b][4:1];
+      rel_word_byte[b]    <= rel_pending_byte[b][1:0];
     end
     rel_pending_column <= rel_column;
     rel_pending_byte   <= rel_byte;
@@ -434,7 +577,7 @@ module osd_grower (
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_rel_word
-    logic quarter_clock;
+    logic        quarter_clock;
     logic [31:0] quarter_value;
 
     osd_clock_gate u_quarter_gate (
@@ -451,20 +594,27 @@ module osd_grower (
     assign rel_value[b]   = rel_quarter[b][8 * rel_word_byte[b] +: 8];
   end
 
+  assign rel_busy = (|rel_read_enable) || (|rel_pending_read) || (|rel_word_valid);
+
   // COLUMN LIST
   osd_column_list u_columns (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .clear              (list_clear),
-    .lookup_valid       (d2f_word_valid && !queue_phase),
-    .lookup_faults      (d2f_faults),
-    .lookup_count       (d2f_count),
-    .lookup_near        (d2f_word_near),
+    .clear              (list_clear || column_clear),
+    .save               (column_save),
+    .restore            (column_restore),
+    .lookup_valid       (column_lookup_valid),
+    .lookup_lanes       (column_lookup_lanes),
+    .lookup_faults      (column_lookup_faults),
+    .lookup_claimed     (column_lookup_claimed),
+    .lookup_probe       (column_lookup_probe),
+    .probe_valid        (column_probe_valid),
+    .probe_lanes        (column_probe_lanes),
+    .probe_faults       (column_probe_faults),
     .f2d_request        (f2d_request),
     .f2d_request_fault  (f2d_request_fault),
     .f2d_request_column (f2d_request_column),
-    .f2d_request_near   (f2d_request_near),
     .f2d_grant          (f2d_grant),
     .rel_request        (rel_request),
     .rel_request_fault  (rel_request_fault),
@@ -475,408 +625,682 @@ module osd_grower (
     .rel_write_value    (rel_value),
     .count              (column_count),
     .overflow           (column_overflow),
-    .allocating         (column_allocating),
-    .pending            (column_pending),
+    .busy               (column_busy),
+    .f2d_pending_any    (column_f2d_pending),
+    .rel_pending_any    (column_rel_pending),
+    .layer_one          (layer_one),
     .faults             (column_faults),
     .reliabilities      (column_reliabilities)
   );
 
   // ROW LIST
   osd_row_list u_rows (
-    .clk                       (clk),
-    .rst_n                     (rst_n),
-    .scan_en                   (scan_en),
-    .clear                     (list_clear),
-    .reach_two                 (reach_two),
-    .queue_mode                (queue_phase),
-    .seed_valid                (cluster_start),
-    .seed_detector             (seed_detector),
-    .lookup_valid              (f2d_word_valid),
-    .lookup_column             (f2d_word_column),
-    .lookup_slots              (f2d_slots),
-    .lookup_near               (f2d_word_near),
-    .insert_valid              (insert_valid),
-    .insert_detector           (insert_detector),
-    .classify_request          (classify_request),
-    .classify_request_row      (classify_request_row),
-    .classify_request_detector (classify_request_detector),
-    .classify_take             (classify_take),
-    .classify_valid            (read_valid && !read_tag[5]),
-    .classify_row              (read_tag[4:0]),
-    .classify_own              (read_syndrome && !read_claim),
-    .classify_foreign          (read_claim),
-    .expand_request            (expand_request),
-    .expand_request_detector   (expand_request_detector),
-    .expand_request_own        (expand_request_own),
-    .expand_take               (expand_take),
-    .label_request             (label_request),
-    .label_request_detector    (label_request_detector),
-    .label_request_write       (label_request_write),
-    .label_take                (label_take),
-    .count                     (row_count),
-    .overflow                  (row_overflow),
-    .busy                      (row_busy),
-    .unsettled                 (row_unsettled),
-    .own                       (row_own),
-    .bitmaps                   (row_bitmaps),
-    .detectors                 (row_detectors)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .clear               (1'b0),
+    .save                (row_save),
+    .restore             (row_restore),
+    .reach_two           (reach_two),
+    .layer_limit         (layer_limit),
+    .probe_phase         (probe_phase),
+    .seed_valid          (cluster_start),
+    .seed_detector       (seed_detector),
+    .lookup_valid        (row_lookup_valid),
+    .lookup_column       (row_lookup_column),
+    .lookup_slots        (row_lookup_slots),
+    .lookup_probe        (probe_phase),
+    .probe_valid         (row_probe_valid),
+    .probe_lanes         (row_probe_lanes),
+    .probe_detectors     (row_probe_detectors),
+    .insert_valid        (insert_valid),
+    .insert_detector     (insert_detector),
+    .insert_claimed      (1'b0),
+    .check_detector      (check_detector),
+    .check_hit           (check_hit),
+    .check_claimed       (check_claimed),
+    .classify_request    (classify_request),
+    .classify_row        (classify_row),
+    .classify_detector   (classify_detector),
+    .classify_take       (classify_take),
+    .classify_valid      (classify_valid),
+    .classify_result_row (classify_result_row),
+    .classify_syndrome   (result_syndrome),
+    .classify_claim      (result_claim),
+    .expand_request      (expand_request),
+    .expand_detector     (expand_detector),
+    .expand_claimed      (expand_claimed),
+    .expand_take         (expand_take),
+    .claim_request       (claim_request),
+    .claim_detector      (claim_detector),
+    .claim_take          (claim_take),
+    .promote             (promote),
+    .compact             (compact),
+    .compacting          (compacting),
+    .layer_one           (layer_one),
+    .count               (row_count),
+    .overflow            (row_overflow),
+    .busy                (row_busy),
+    .unsettled           (row_unsettled),
+    .candidates          (row_candidates),
+    .foreign_found       (row_foreign),
+    .claimed             (row_claimed),
+    .bitmaps             (row_bitmaps),
+    .detectors           (row_detectors)
   );
 
-  // LABELS
-  logic       label_valid;
-  logic       label_ready;
-  logic       label_write;
-  logic [9:0] label_detector;
-  logic       label_idle;
+  // CLAIM WRITES, with the cluster's label beside each claim bit
+  logic label_ready;
+  logic label_idle;
+  logic claim_pipe;
+
+  assign claim_take = claim_request && !tentative && label_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_write <= 1'b0;
+      claim_pipe  <= 1'b0;
+    end else begin
+      claim_write <= claim_take;
+      claim_pipe  <= claim_write;
+    end
+  end
+
+  always_ff @(posedge clk)
+    claim_write_detector <= claim_detector;
+
+  assign claims_quiet = !claim_request && !claim_write && !claim_pipe;
 
   osd_label_unit u_labels (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .request_valid    (label_valid),
+    .request_valid    (claim_take),
     .request_ready    (label_ready),
-    .request_write    (label_write),
-    .request_detector (label_detector),
+    .request_write    (1'b1),
+    .request_detector (claim_detector),
     .request_label    (current_label),
-    .differs          (label_differs),
+    .differs          (),
     .idle             (label_idle)
   );
 
-  // OVERSIZED SEARCH REGISTERS
-  logic [4:0] mark_row;
-  logic [4:0] scan_pointer;
-  logic [4:0] scan_empty;
-  logic [9:0] search_detector;
-  logic       search_from_claim;   // expanding a claimed detector, distance 0
-  logic [3:0] search_fault;
-  logic       slot_valid;
-  logic       slot_bank;
-  logic [1:0] slot_index;
-  logic       search_load;
-  logic [9:0] search_next;
-  logic       search_clock;
+  // CHECK ENGINE
+  // One detector at a time from the probe or the enumerator, looked up in the claim bits and the
+  // row list. A candidate is inserted before the next check, so the row list dedups them.
+  logic       check_issue;
+  logic [9:0] check_request;
+  logic       check_stage;
+  logic       check_result;
+  logic       check_result_hit;
+  logic       check_result_claimed;
+  logic       check_busy;
+  logic       check_new;
+  logic       check_foreign;
+  logic       check_expand;
+  logic       check_full;
 
-  logic [31:0] scan_pending;
-  logic [4:0]  scan_bit;
-  logic        scan_hit;
-  logic        reads_in_flight;
-  logic        fault_issue;
-  logic [11:0] fault_next;
-  logic [10:0] slot_entry;
-  logic        slot_check;
-
-  assign word_index      = queue_phase ? scan_pointer : seed_pointer;
-  assign scan_pending    = ~word_syndrome & word_claim;
-  assign scan_hit        = (phase == SCAN_EVALUATE) && (|scan_pending);
-  assign reads_in_flight = (|f2d_read_enable) || (|f2d_pending_read);
-  assign fault_next      = d2f_faults[search_fault];
-  assign fault_issue     = (phase == FAULTS) && (search_fault < d2f_count) && !reads_in_flight &&
-                           (!slot_valid || (slot_index == 2'd0));
-  assign slot_entry      = f2d_slots[slot_bank][slot_index];
-  assign slot_check      = (phase == FAULTS) && slot_valid && slot_entry[10] &&
-                           (slot_entry[9:0] != search_detector);
-
-  always_comb begin
-    scan_bit = '0;
-    for (int b = 31; b >= 0; b--)
-      if (scan_pending[b])
-        scan_bit = 5'(b);
-  end
-
-  // Slot feeder: one detector of the current fault word a cycle, the next word arriving
-  // as the last slot is checked.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= 1'b0;
-      slot_index <= '0;
-    end else if (queue_phase && (|f2d_pending_read)) begin
-      slot_valid <= 1'b1;
-      slot_index <= '0;
-    end else if (slot_valid) begin
-      slot_valid <= (slot_index != 2'd2);
-      slot_index <= slot_index + 2'd1;
+      check_stage  <= 1'b0;
+      check_result <= 1'b0;
+    end else begin
+      check_stage  <= check_issue;
+      check_result <= check_stage;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (f2d_pending_read[1])
-      slot_bank <= 1'b1;
-    else if (f2d_pending_read[0])
-      slot_bank <= 1'b0;
+    if (check_issue)
+      check_detector <= check_request;
+    check_result_hit     <= check_hit;
+    check_result_claimed <= check_claimed;
   end
 
-  // PHASE CONTROL
-  logic       stages_busy;
-  logic       grow_done;
-  logic       drained;
-  logic       cluster_finish;
-  logic       oversized_finish;
+  assign check_busy    = check_stage || check_result;
+  assign check_new     = check_result && !check_result_hit && result_syndrome[0] && !result_claim[0];
+  assign check_foreign = check_result && !check_result_hit && result_claim[0];
+  assign check_full    = (row_count == 6'd32);
+  assign check_expand  = reach_two && !(check_result_hit && check_result_claimed) &&
+                         !(!check_result_hit && result_claim[0]);
+  assign insert_valid    = check_new && !check_full;
+  assign insert_detector = check_detector;
 
-  assign stages_busy = (|d2f_read_enable) || d2f_pending || d2f_word_valid || column_allocating ||
-                       (|f2d_read_enable) || (|f2d_pending_read) || (|f2d_word_valid) || row_busy ||
-                       port_busy || (|rel_read_enable) || (|rel_pending_read) ||
-                       (|rel_word_valid);
+  // PROBE STAGE
+  // Faults beyond the reach are read one at a time, and the detectors that they name outside
+  // the list are checked one at a time. The probe's word queue holds while either waits.
+  logic [3:0]       probe_fault_lanes;
+  logic [3:0][11:0] probe_fault_values;
+  logic [5:0]       probe_check_lanes;
+  logic [5:0][9:0]  probe_check_values;
+  logic             probe_read;
+  logic             probe_fault_issue;
+  logic [11:0]      probe_fault_next;
+  logic [1:0]       probe_fault_pick;
+  logic             probe_check_issue;
+  logic [2:0]       probe_check_pick;
 
-  // Reach flags trail the bitmaps by one register, so growth ends after two quiet cycles; the
-  // second also lets the last claim reach the word that the seed search reads. Both are taken
-  // from registers to keep the hand-off and the next seed off this wide condition.
-  logic quiet;
-  logic quiet_before;
+  always_comb begin
+    probe_fault_pick = '0;
+    for (int l = 3; l >= 0; l--)
+      if (probe_fault_lanes[l])
+        probe_fault_pick = 2'(l);
+    probe_fault_next = probe_fault_values[probe_fault_pick];
+    probe_check_pick = '0;
+    for (int l = 5; l >= 0; l--)
+      if (probe_check_lanes[l])
+        probe_check_pick = 3'(l);
+  end
+
+  assign probe_hold = (|probe_fault_lanes) || column_probe_valid || probe_read || row_probe_valid ||
+                      (|probe_check_lanes) || check_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cluster_start) begin
+    if (!rst_n || list_clear) begin
+      probe_fault_lanes <= '0;
+      probe_check_lanes <= '0;
+      probe_read        <= 1'b0;
+    end else begin
+      if (column_probe_valid)
+        probe_fault_lanes <= column_probe_lanes;
+      else if (probe_fault_issue)
+        probe_fault_lanes[probe_fault_pick] <= 1'b0;
+      if (probe_fault_issue)
+        probe_read <= 1'b1;
+      else if (row_probe_valid || (f2d_word_valid != 2'b00))
+        probe_read <= 1'b0;
+      if (row_probe_valid)
+        probe_check_lanes <= row_probe_lanes;
+      else if (probe_check_issue)
+        probe_check_lanes[probe_check_pick] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_probe_valid)
+      probe_fault_values <= column_probe_faults;
+    if (row_probe_valid)
+      probe_check_values <= row_probe_detectors;
+  end
+
+  // ENUMERATOR
+  // Claims after the lists overflow: every detector within the reach of each source of the
+  // generation is checked with no list of its own, so a detector can be checked more than once.
+  // A detector-to-fault word is read again for each of its faults, one fault a read.
+  typedef enum logic [3:0] {
+    E_IDLE,
+    E_SOURCE,
+    E_READ,
+    E_READ_WAIT,
+    E_FAULT,
+    E_FAULT_WAIT,
+    E_SLOT,
+    E_SLOT_WAIT,
+    E_NEAR_READ,
+    E_NEAR_READ_WAIT,
+    E_NEAR_FAULT,
+    E_NEAR_FAULT_WAIT,
+    E_NEAR_SLOT,
+    E_NEAR_SLOT_WAIT
+  } enumerate_t;
+
+  enumerate_t       enum_state;
+  logic             enum_start;
+  logic [5:0]       generation_start;
+  logic [5:0]       generation_end;
+  logic [5:0]       enum_source;
+  logic [9:0]       enum_detector;
+  logic [9:0]       enum_near;
+  logic [3:0]       enum_fault;
+  logic [3:0]       enum_near_fault;
+  logic [1:0]       enum_slot;
+  logic [1:0]       enum_near_slot;
+  logic [2:0][10:0] enum_slots;
+  logic [2:0][10:0] enum_near_slots;
+  logic             enum_f2d_valid;
+  logic [32:0]      enum_f2d_slots;
+  logic [9:0]       source_detector;
+  logic             enum_d2f_issue;
+  logic [9:0]       enum_d2f_detector;
+  logic [3:0]       enum_d2f_index;
+  logic             enum_f2d_issue;
+  logic             enum_check_issue;
+  logic [9:0]       enum_check_detector;
+
+  always_comb begin
+    source_detector = '0;
+    for (int i = 0; i < 32; i++)
+      source_detector |= (enum_source == 6'(i)) ? row_detectors[i] : 10'd0;
+    enum_f2d_valid = 1'b0;
+    enum_f2d_slots = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (f2d_word_valid[b] && (f2d_word_kind[b] == F2D_ENUM)) begin
+        enum_f2d_valid = 1'b1;
+        enum_f2d_slots = f2d_slots[b];
+      end
+    end
+  end
+
+  always_comb begin
+    enum_d2f_issue      = (enum_state == E_READ) || (enum_state == E_NEAR_READ);
+    enum_d2f_detector   = (enum_state == E_NEAR_READ) ? enum_near : enum_detector;
+    enum_d2f_index      = (enum_state == E_NEAR_READ) ? enum_near_fault : enum_fault;
+    enum_f2d_issue      = (enum_state == E_FAULT) || (enum_state == E_NEAR_FAULT);
+    enum_check_issue    = 1'b0;
+    enum_check_detector = enum_slots[enum_slot][9:0];
+    if (enum_state == E_SLOT)
+      enum_check_issue = !check_busy && (enum_slot != 2'd3) && enum_slots[enum_slot][10];
+    if (enum_state == E_NEAR_SLOT) begin
+      enum_check_issue    = !check_busy && (enum_near_slot != 2'd3) && enum_near_slots[enum_near_slot][10];
+      enum_check_detector = enum_near_slots[enum_near_slot][9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enum_state <= E_IDLE;
+    end else if (enum_start) begin
+      enum_state  <= E_SOURCE;
+      enum_source <= generation_start;
+    end else begin
+      unique case (enum_state)
+        E_IDLE: ;
+        E_SOURCE: begin
+          enum_fault    <= '0;
+          enum_detector <= source_detector;
+          enum_state    <= (enum_source < generation_end) ? E_READ : E_IDLE;
+        end
+        E_READ: enum_state <= E_READ_WAIT;
+        E_READ_WAIT: begin
+          if (enum_d2f_valid) begin
+            if (enum_fault < enum_d2f_count) begin
+              enum_state <= E_FAULT;
+            end else begin
+              enum_source <= enum_source + 6'd1;
+              enum_state  <= E_SOURCE;
+            end
+          end
+        end
+        E_FAULT: enum_state <= E_FAULT_WAIT;
+        E_FAULT_WAIT: begin
+          if (enum_f2d_valid) begin
+            enum_slots <= enum_f2d_slots;
+            enum_slot  <= '0;
+            enum_state <= E_SLOT;
+          end
+        end
+        E_SLOT: begin
+          if (enum_slot == 2'd3) begin
+            enum_fault <= enum_fault + 4'd1;
+            enum_state <= E_READ;
+          end else if (!enum_slots[enum_slot][10]) begin
+            enum_slot <= enum_slot + 2'd1;
+          end else if (enum_check_issue) begin
+            enum_state <= E_SLOT_WAIT;
+          end
+        end
+        E_SLOT_WAIT: begin
+          if (check_result) begin
+            if (check_expand) begin
+              enum_near       <= enum_slots[enum_slot][9:0];
+              enum_near_fault <= '0;
+              enum_state      <= E_NEAR_READ;
+            end else begin
+              enum_slot  <= enum_slot + 2'd1;
+              enum_state <= E_SLOT;
+            end
+          end
+        end
+        E_NEAR_READ: enum_state <= E_NEAR_READ_WAIT;
+        E_NEAR_READ_WAIT: begin
+          if (enum_d2f_valid) begin
+            if (enum_near_fault < enum_d2f_count) begin
+              enum_state <= E_NEAR_FAULT;
+            end else begin
+              enum_slot  <= enum_slot + 2'd1;
+              enum_state <= E_SLOT;
+            end
+          end
+        end
+        E_NEAR_FAULT: enum_state <= E_NEAR_FAULT_WAIT;
+        E_NEAR_FAULT_WAIT: begin
+          if (enum_f2d_valid) begin
+            enum_near_slots <= enum_f2d_slots;
+            enum_near_slot  <= '0;
+            enum_state      <= E_NEAR_SLOT;
+          end
+        end
+        E_NEAR_SLOT: begin
+          if (enum_near_slot == 2'd3) begin
+            enum_near_fault <= enum_near_fault + 4'd1;
+            enum_state      <= E_NEAR_READ;
+          end else if (!enum_near_slots[enum_near_slot][10]) begin
+            enum_near_slot <= enum_near_slot + 2'd1;
+          end else if (enum_check_issue) begin
+            enum_state <= E_NEAR_SLOT_WAIT;
+          end
+        end
+        E_NEAR_SLOT_WAIT: begin
+          if (check_result) begin
+            enum_near_slot <= enum_near_slot + 2'd1;
+            enum_state     <= E_NEAR_SLOT;
+          end
+        end
+        default: enum_state <= E_IDLE;
+      endcase
+    end
+  end
+
+  // TABLE READ CHOICE
+  // The enumerator, the probe and the lists never read in the same phase.
+  logic search_phase;
+
+  assign search_phase = (phase == SEARCH) || (phase == BUILD) || (phase == PROBE);
+  assign probe_phase  = (phase == PROBE);
+  assign layer_limit  = (phase == BUILD);
+
+  always_comb begin
+    d2f_issue          = 1'b0;
+    d2f_issue_detector = expand_detector;
+    d2f_issue_claimed  = expand_claimed;
+    d2f_issue_probe    = probe_phase;
+    d2f_issue_queue    = 1'b1;
+    d2f_issue_index    = '0;
+    expand_take        = 1'b0;
+    if (phase == ENUMERATE) begin
+      d2f_issue          = enum_d2f_issue;
+      d2f_issue_detector = enum_d2f_detector;
+      d2f_issue_queue    = 1'b0;
+      d2f_issue_index    = enum_d2f_index;
+    end else if (search_phase && expand_request && queue_credit) begin
+      d2f_issue   = 1'b1;
+      expand_take = 1'b1;
+    end
+
+    probe_fault_issue = probe_phase && (|probe_fault_lanes) && !probe_read && !row_probe_valid &&
+                        !(|probe_check_lanes) && !check_busy;
+    for (int b = 0; b < 2; b++) begin
+      f2d_grant[b]        = search_phase && !probe_phase && f2d_request[b];
+      f2d_issue[b]        = f2d_grant[b];
+      f2d_issue_fault[b]  = f2d_request_fault[b];
+      f2d_issue_column[b] = f2d_request_column[b];
+      f2d_issue_kind[b]   = F2D_COLUMN;
+      if (probe_phase) begin
+        f2d_issue[b]      = probe_fault_issue && ((^probe_fault_next) == b[0]);
+        f2d_issue_fault[b] = probe_fault_next;
+        f2d_issue_kind[b] = F2D_PROBE;
+      end
+      if (phase == ENUMERATE) begin
+        f2d_issue[b]       = enum_f2d_issue && ((^enum_d2f_fault) == b[0]);
+        f2d_issue_fault[b] = enum_d2f_fault;
+        f2d_issue_kind[b]  = F2D_ENUM;
+      end
+      rel_grant[b] = rel_request[b] && (phase != DRAIN) && (phase != COMPACT) && (phase != ENUMERATE);
+    end
+
+    probe_check_issue = probe_phase && (|probe_check_lanes) && !check_busy;
+    check_issue       = probe_check_issue || enum_check_issue;
+    check_request     = probe_check_issue ? probe_check_values[probe_check_pick] : enum_check_detector;
+  end
+
+  // CLAIM BIT LOOKUPS
+  // Port 0 serves the check engine first, port 1 the seed search when it has no lookup.
+  logic [1:0][1:0] lookup_tag;        // {classification, check}
+  logic [1:0][4:0] lookup_row;
+  logic [1:0][1:0] result_tag;
+  logic [1:0][4:0] result_row;
+
+  always_comb begin
+    lookup_valid[0]    = check_issue || classify_request[0];
+    lookup_detector[0] = check_issue ? check_request : classify_detector[0];
+    lookup_valid[1]    = classify_request[1];
+    lookup_detector[1] = classify_detector[1];
+    classify_take[0]   = classify_request[0] && !check_issue;
+    classify_take[1]   = classify_request[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_tag <= '0;
+      result_tag <= '0;
+    end else begin
+      lookup_tag[0] <= {classify_take[0], check_issue};
+      lookup_tag[1] <= {classify_take[1], 1'b0};
+      result_tag    <= lookup_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_row <= classify_row;
+    result_row <= lookup_row;
+  end
+
+  assign classify_valid[0]      = result_tag[0][1];
+  assign classify_valid[1]      = result_tag[1][1];
+  assign classify_result_row[0] = result_row[0];
+  assign classify_result_row[1] = result_row[1];
+
+  // PHASE CONTROL
+  logic lists_busy;
+  logic quiet;
+  logic quiet_before;
+  logic settled;
+
+  assign lists_busy = d2f_issue || (|d2f_read_enable) || d2f_pending || d2f_word_stage ||
+                      (|queue_valid) || column_busy || column_f2d_pending || (|f2d_read_enable) ||
+                      (|f2d_pending) || (|f2d_word_valid) || row_busy || row_unsettled ||
+                      expand_request || (|lookup_tag[0]) || (|lookup_tag[1]) || (|result_tag[0]) ||
+                      (|result_tag[1]) || (|probe_fault_lanes) || probe_read || (|probe_check_lanes) ||
+                      check_busy || enum_d2f_valid;
+
+  // Distance one trails the bitmaps by a register, so a phase ends after two quiet cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n || cluster_start || promote || list_save || list_restore || list_clear) begin
       quiet        <= 1'b0;
       quiet_before <= 1'b0;
     end else begin
-      quiet        <= !stages_busy && !column_pending && !row_unsettled && !expand_request &&
-                      !label_request && label_idle && !row_overflow && !column_overflow;
+      quiet        <= !lists_busy;
       quiet_before <= quiet;
     end
   end
 
-  assign grow_done = (phase == GROW) && quiet && quiet_before;
-  assign drained   = !stages_busy && label_idle;
-  assign copy      = (grow_done || (phase == FULL)) && !cluster_valid;
+  assign settled = quiet && quiet_before && !lists_busy;
 
-  assign cluster_finish   = grow_done;
-  assign oversized_finish = (phase == FINISH) && label_idle;
+  logic drained;
+  logic close_ready;
+
+  assign drained     = claims_quiet && label_idle && !rel_busy;
+  assign close_ready = drained && !column_rel_pending && !cluster_valid;
+  assign copy        = (phase == CLOSE) && close_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || window_start)
+      cluster_start <= 1'b0;
+    else
+      cluster_start <= !cluster_start && (phase == IDLE) && seed_ready;
+  end
+
+  logic enum_launch;
+  logic enum_idle;
+
+  assign enum_start = enum_launch;
+  assign enum_idle  = (enum_state == E_IDLE) && !enum_launch && !check_busy;
+
+  always_comb begin
+    list_clear     = cluster_start;
+    column_clear   = 1'b0;
+    row_save       = 1'b0;
+    row_restore    = 1'b0;
+    column_save    = 1'b0;
+    column_restore = 1'b0;
+    promote        = 1'b0;
+    compact        = 1'b0;
+    unique case (phase)
+      SEARCH: begin
+        if (settled) begin
+          if (row_overflow || column_overflow) begin
+            row_restore    = tentative;
+            column_restore = tentative;
+          end else if (row_candidates) begin
+            promote = 1'b1;
+          end else begin
+            row_save    = 1'b1;
+            column_save = 1'b1;
+          end
+        end
+      end
+      PROBE: begin
+        if (settled) begin
+          if (probe_refused)
+            row_restore = 1'b1;
+          else if (row_candidates)
+            promote = 1'b1;
+        end
+      end
+      DRAIN: compact = drained;
+      COMPACT: begin
+        if (!compacting) begin
+          row_save     = 1'b1;
+          column_clear = 1'b1;
+        end
+      end
+      ENUMERATE: begin
+        if (enum_idle) begin
+          if (generation_refused)
+            row_restore = 1'b1;
+          else if (row_count > generation_end)
+            promote = 1'b1;
+          row_save = !generation_refused;
+        end
+      end
+      BUILD: begin
+        if (settled && (row_overflow || column_overflow)) begin
+          row_restore  = 1'b1;
+          column_clear = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    list_save    = row_save || column_save;
+    list_restore = row_restore || column_restore;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase        <= IDLE;
-      mark_row     <= '0;
-      scan_pointer <= '0;
-      scan_empty   <= '0;
-      search_fault <= '0;
+      phase <= IDLE;
+    end else if (cluster_start) begin
+      phase <= SEARCH;
     end else begin
       unique case (phase)
-        IDLE: begin
-          if (cluster_start)
-            phase <= GROW;
-        end
-        GROW, FULL: begin
-          if ((phase == GROW) && (row_overflow || column_overflow))
-            phase <= DRAIN;
-          else if (cluster_start)
-            phase <= GROW;
-          else if (copy)
-            phase <= IDLE;
-          else if (grow_done)
-            phase <= FULL;
-        end
-        DRAIN: begin
-          mark_row <= '0;
-          if (drained)
-            phase <= MARK;
-        end
-        MARK: begin
-          mark_row <= mark_row + 5'd1;
-          if (mark_row == 5'd31)
-            phase <= MARK_WAIT;
-        end
-        MARK_WAIT: begin
-          scan_pointer <= '0;
-          scan_empty   <= '0;
-          if (!port_valid && !port_busy)
-            phase <= SCAN_READ;
-        end
-        SCAN_READ: begin
-          if (!port_valid && !port_busy && !row_busy)
-            phase <= SCAN_EVALUATE;
-        end
-        SCAN_EVALUATE: begin
-          if (scan_hit) begin
-            if (label_ready) begin
-              scan_empty <= '0;
-              phase      <= EXPAND_READ;
-            end
-          end else begin
-            scan_pointer <= scan_pointer + 5'd1;
-            scan_empty   <= scan_empty + 5'd1;
-            phase        <= (scan_empty == 5'd31) ? FINISH : SCAN_READ;
+        IDLE: ;
+        SEARCH: begin
+          if (settled) begin
+            if (row_overflow || column_overflow)
+              phase <= tentative ? CLOSE : DRAIN;
+            else if (!row_candidates)
+              phase <= PROBE;
           end
         end
-        EXPAND_READ: begin
-          search_fault <= '0;
-          phase        <= EXPAND_WAIT;
-        end
-        EXPAND_WAIT: begin
-          if (d2f_word_valid)
-            phase <= FAULTS;
-        end
-        FAULTS: begin
-          if (fault_issue)
-            search_fault <= search_fault + 4'd1;
-          if ((search_fault >= d2f_count) && !reads_in_flight && !slot_valid)
-            phase <= QUEUE;
-        end
-        QUEUE: begin
-          if (!port_valid && !port_busy && !row_busy) begin
-            if (expand_request)
-              phase <= EXPAND_READ;
+        PROBE: begin
+          if (settled) begin
+            if (probe_refused || !row_candidates)
+              phase <= CLOSE;
             else
-              phase <= SCAN_READ;
+              phase <= SEARCH;
           end
         end
-        FINISH: begin
-          if (label_idle)
-            phase <= IDLE;
+        DRAIN: if (drained) phase <= COMPACT;
+        COMPACT: if (!compacting) phase <= ENUMERATE;
+        ENUMERATE: begin
+          if (enum_idle && (generation_refused || !(row_count > generation_end)))
+            phase <= reach_two ? BUILD : CLOSE;
         end
+        BUILD: if (settled) phase <= CLOSE;
+        CLOSE: if (copy) phase <= IDLE;
         default: phase <= IDLE;
       endcase
     end
   end
 
-  // Detector being expanded by the oversized search
-  always_comb begin
-    search_load = 1'b0;
-    search_next = expand_request_detector;
-    if (scan_hit && label_ready) begin
-      search_load = 1'b1;
-      search_next = {scan_pointer, scan_bit};
-    end else if ((phase == QUEUE) && !port_valid && !port_busy && !row_busy && expand_request) begin
-      search_load = 1'b1;
-    end
-  end
-
-  osd_clock_gate u_search_gate (
-    .clk       (clk),
-    .enable    (search_load),
-    .scan_en   (scan_en),
-    .gated_clk (search_clock)
-  );
-
-  always_ff @(posedge search_clock) begin
-    search_detector   <= search_next;
-    search_from_claim <= (phase == SCAN_EVALUATE);
-  end
-
-  assign list_clear = copy || oversized_finish ||
-                      ((phase == MARK_WAIT) && !port_valid && !port_busy) ||
-                      ((phase == QUEUE) && !port_valid && !port_busy && !row_busy && !expand_request);
-
-  // TABLE READ CHOICE
-  always_comb begin
-    expand_take     = (phase == GROW) && expand_request;
-    expand_issue    = expand_take || (phase == EXPAND_READ) || cluster_start;
-    expand_detector = expand_request_detector;
-    expand_near     = expand_request_own || cluster_start;
-    if (cluster_start)
-      expand_detector = seed_detector;
-    else if (phase == EXPAND_READ)
-      expand_detector = search_detector;
-    if ((phase == QUEUE) && !port_valid && !port_busy && !row_busy && expand_request)
-      expand_take = 1'b1;
-
-    f2d_grant = (phase == GROW) ? f2d_request : 2'b00;
-    rel_grant = (phase == GROW) ? rel_request : 2'b00;
-    for (int b = 0; b < 2; b++) begin
-      f2d_issue[b]        = f2d_grant[b];
-      f2d_issue_fault[b]  = f2d_request_fault[b];
-      f2d_issue_column[b] = f2d_request_column[b];
-      f2d_issue_near[b]   = f2d_request_near[b];
-      if (queue_phase) begin
-        f2d_issue[b]        = fault_issue && ((^fault_next) == b[0]);
-        f2d_issue_fault[b]  = fault_next;
-        f2d_issue_column[b] = '0;
-      end
-    end
-  end
-
-  // STATE PORT CHOICE
-  always_comb begin
-    port_valid     = 1'b0;
-    port_operation = CLAIM;
-    port_detector  = classify_request_detector;
-    port_tag       = 6'b100000;
-    classify_take  = 1'b0;
-    if (cluster_start) begin
-      port_valid    = 1'b1;
-      port_detector = seed_detector;
-    end else if (phase == GROW) begin
-      port_valid    = classify_request;
-      port_tag      = {1'b0, classify_request_row};
-      classify_take = classify_request;
-    end else if (phase == MARK) begin
-      port_valid     = row_own[mark_row] && (row_count > 6'(mark_row));
-      port_operation = PENDING;
-      port_detector  = row_detectors[mark_row];
-    end else if (phase == SCAN_EVALUATE) begin
-      port_valid     = scan_hit && label_ready;
-      port_operation = DONE;
-      port_detector  = {scan_pointer, scan_bit};
-    end else if (phase == FAULTS) begin
-      port_valid     = slot_check;
-      port_operation = CHECK;
-      port_detector  = slot_entry[9:0];
-      port_tag       = {5'b10000, search_from_claim};
-    end
-  end
-
-  // STATE PORT RESULTS IN THE OVERSIZED SEARCH
-  logic check_claimed;
-
-  assign check_claimed = result_valid && (result_operation == CHECK) && result_syndrome && result_claim;
-
-  // The insert is registered to keep the result decode off the row lookup.
+  // GENERATIONS OF THE ENUMERATION
   always_ff @(posedge clk) begin
     if (!rst_n)
-      insert_valid <= 1'b0;
+      enum_launch <= 1'b0;
     else
-      insert_valid <= result_valid && (result_operation == CHECK) && !result_syndrome && !result_claim &&
-                      result_flag && reach_two;
+      enum_launch <= ((phase == COMPACT) && !compacting) || ((phase == ENUMERATE) && promote);
   end
 
-  always_ff @(posedge clk)
-    insert_detector <= result_detector;
+  always_ff @(posedge clk) begin
+    if ((phase == COMPACT) && !compacting) begin
+      generation_start <= '0;
+      generation_end   <= row_count;
+    end else if ((phase == ENUMERATE) && promote) begin
+      generation_start <= generation_end;
+      generation_end   <= row_count;
+    end
+  end
 
-  // LABEL REQUEST CHOICE
-  always_comb begin
-    label_valid    = 1'b0;
-    label_write    = label_request_write;
-    label_detector = label_request_detector;
-    label_take     = 1'b0;
-    if (phase == SCAN_EVALUATE) begin
-      label_valid    = scan_hit;
-      label_write    = 1'b1;
-      label_detector = {scan_pointer, scan_bit};
-    end else if (check_claimed) begin
-      label_valid    = !touching_now;
-      label_write    = 1'b0;
-      label_detector = result_detector;
-    end else if (phase == GROW) begin
-      label_valid = label_request;
-      label_take  = label_request && label_ready;
+  // CLUSTER FLAGS
+  logic commit;
+
+  assign commit = (phase == SEARCH) && settled && tentative && !(row_overflow || column_overflow);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cluster_start) begin
+      tentative          <= 1'b0;
+      cut_short          <= 1'b0;
+      touching           <= 1'b0;
+      touching_tentative <= 1'b0;
+      probe_refused      <= 1'b0;
+      generation_refused <= 1'b0;
+    end else begin
+      if ((phase == PROBE) && settled && !probe_refused && row_candidates)
+        tentative <= 1'b1;
+      else if (commit || row_restore)
+        tentative <= 1'b0;
+
+      if (commit || row_restore)
+        touching_tentative <= 1'b0;
+      else if (row_foreign && tentative)
+        touching_tentative <= 1'b1;
+
+      if ((row_foreign && !tentative) || check_foreign || (commit && touching_tentative))
+        touching <= 1'b1;
+
+      if ((phase == PROBE) && check_new && check_full)
+        probe_refused <= 1'b1;
+      if ((phase == ENUMERATE) && check_new && check_full)
+        generation_refused <= 1'b1;
+      if (phase == DRAIN)
+        cut_short <= 1'b1;
     end
   end
 
   // WINDOW COUNTS
   logic [10:0] count_valid;
-  logic [10:0] count_oversized;
+  logic [10:0] count_cut;
   logic [10:0] count_touching;
   logic        count_clock;
 
   osd_clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (window_start || cluster_finish || oversized_finish),
+    .enable    (window_start || copy),
     .scan_en   (scan_en),
     .gated_clk (count_clock)
   );
 
   always_ff @(posedge count_clock) begin
     if (window_start) begin
-      count_valid     <= '0;
-      count_oversized <= '0;
-      count_touching  <= '0;
+      count_valid    <= '0;
+      count_cut      <= '0;
+      count_touching <= '0;
     end else begin
-      count_valid     <= count_valid + 11'(cluster_finish);
-      count_oversized <= count_oversized + 11'(oversized_finish);
-      count_touching  <= count_touching + 11'(touching_now);
+      count_valid    <= count_valid + 11'd1;
+      count_cut      <= count_cut + 11'(cut_short);
+      count_touching <= count_touching + 11'(touching);
     end
   end
 
-  assign window_end = window_active && seed_exhausted &&
-                      ((phase == IDLE) || (phase == FULL)) && !cluster_finish;
+  assign window_end = window_active && seed_exhausted && (phase == IDLE) && !cluster_start;
 
   logic done_clock;
 
@@ -890,7 +1314,7 @@ module osd_grower (
   always_ff @(posedge done_clock) begin
     window_done_number    <= window_number;
     window_done_valid     <= count_valid;
-    window_done_oversized <= count_oversized;
+    window_done_oversized <= count_cut;
     window_done_touching  <= count_touching;
     window_done_status    <= window_status;
   end
@@ -909,7 +1333,7 @@ module osd_grower (
     .scan_en            (scan_en),
     .copy               (copy),
     .copy_rows          (row_count),
-    .copy_own           (row_own),
+    .copy_own           (row_claimed),
     .copy_bitmaps       (row_bitmaps),
     .copy_columns       (column_count),
     .copy_faults        (column_faults),

@@ -1,12 +1,15 @@
-// Row member list of the growing cluster: detector lookup, allocation, column bitmaps and reach.
+// Row member list of the growing cluster: detector lookup, allocation, column bitmaps, distances and claims.
 module osd_row_list (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
 
   input  logic                     clear,
+  input  logic                     save,
+  input  logic                     restore,
   input  logic                     reach_two,
-  input  logic                     queue_mode,      // oversized search: rows are a queue of detectors
+  input  logic                     layer_limit,     // only claimed rows are expanded
+  input  logic                     probe_phase,     // rows at the reach are expanded once more
 
   // SEED
   input  logic                     seed_valid,
@@ -16,40 +19,58 @@ module osd_row_list (
   input  logic [1:0]               lookup_valid,
   input  logic [1:0][5:0]          lookup_column,
   input  logic [1:0][2:0][10:0]    lookup_slots,    // {valid, detector}
-  input  logic [1:0]               lookup_near,     // column opened from a claimed row
+  input  logic                     lookup_probe,    // detectors found new are reported, not taken
 
-  // QUEUE INSERT
+  output logic                     probe_valid,
+  output logic [5:0]               probe_lanes,
+  output logic [5:0][9:0]          probe_detectors,
+
+  // SINGLE INSERT AT THE END OF THE LIST
   input  logic                     insert_valid,
   input  logic [9:0]               insert_detector,
+  input  logic                     insert_claimed,
 
-  // CLASSIFICATION
-  output logic                     classify_request,
-  output logic [4:0]               classify_request_row,
-  output logic [9:0]               classify_request_detector,
-  input  logic                     classify_take,
-  input  logic                     classify_valid,
-  input  logic [4:0]               classify_row,
-  input  logic                     classify_own,
-  input  logic                     classify_foreign,
+  // CHECK LANE
+  input  logic [9:0]               check_detector,
+  output logic                     check_hit,
+  output logic                     check_claimed,
+
+  // CLASSIFICATION, two lookups a cycle
+  output logic [1:0]               classify_request,
+  output logic [1:0][4:0]          classify_row,
+  output logic [1:0][9:0]          classify_detector,
+  input  logic [1:0]               classify_take,
+  input  logic [1:0]               classify_valid,
+  input  logic [1:0][4:0]          classify_result_row,
+  input  logic [1:0]               classify_syndrome,
+  input  logic [1:0]               classify_claim,
 
   // EXPANSION
   output logic                     expand_request,
-  output logic [9:0]               expand_request_detector,
-  output logic                     expand_request_own,
+  output logic [9:0]               expand_detector,
+  output logic                     expand_claimed,
   input  logic                     expand_take,
 
-  // LABELS
-  output logic                     label_request,
-  output logic [9:0]               label_request_detector,
-  output logic                     label_request_write,
-  input  logic                     label_take,
+  // CLAIM WRITES
+  output logic                     claim_request,
+  output logic [9:0]               claim_detector,
+  input  logic                     claim_take,
+
+  // GENERATIONS AND COMPACTION
+  input  logic                     promote,
+  input  logic                     compact,
+  output logic                     compacting,
+
+  input  logic [44:0]              layer_one,
 
   // STATE
   output logic [5:0]               count,
   output logic                     overflow,
   output logic                     busy,
-  output logic                     unsettled,       // rows not yet classified
-  output logic [31:0]              own,
+  output logic                     unsettled,
+  output logic                     candidates,
+  output logic                     foreign_found,   // pulse, a new row is claimed by an earlier cluster
+  output logic [31:0]              claimed,
   output logic [31:0][44:0]        bitmaps,
   output logic [31:0][9:0]         detectors
 );
@@ -58,15 +79,16 @@ module osd_row_list (
   localparam int COLUMNS = 45;
   localparam int LANES   = 6;
 
-  logic [ROWS-1:0]    occupied;
-  logic [ROWS-1:0]    issued;
-  logic [ROWS-1:0]    classified;
-  logic [ROWS-1:0]    foreign;
-  logic [ROWS-1:0]    near;
-  logic [ROWS-1:0]    near_direct;
-  logic [ROWS-1:0]    expanded;
-  logic [ROWS-1:0]    labelled;
-  logic [COLUMNS-1:0] column_near;
+  logic [ROWS-1:0] occupied;
+  logic [ROWS-1:0] classified;
+  logic [ROWS-1:0] requested;
+  logic [ROWS-1:0] foreign;
+  logic [ROWS-1:0] candidate;
+  logic [ROWS-1:0] expanded_claimed;
+  logic [ROWS-1:0] expanded_near;
+  logic [ROWS-1:0] expanded_probe;
+  logic [ROWS-1:0] written;
+  logic [ROWS-1:0] near;
 
   for (genvar i = 0; i < ROWS; i++) begin : g_occupied
     assign occupied[i] = (count > 6'(i));
@@ -78,13 +100,8 @@ module osd_row_list (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_valid[l]    = lookup_valid[l / 3] && lookup_slots[l / 3][l % 3][10] && !queue_mode;
+      lane_valid[l]    = lookup_valid[l / 3] && lookup_slots[l / 3][l % 3][10] && !clear;
       lane_detector[l] = lookup_slots[l / 3][l % 3][9:0];
-    end
-    // The queue insert only comes in the oversized search, when no column lookup runs.
-    if (insert_valid) begin
-      lane_valid[0]    = 1'b1;
-      lane_detector[0] = insert_detector;
     end
   end
 
@@ -107,7 +124,6 @@ module osd_row_list (
   logic [LANES-1:0][2:0] allocate_prefix;
   logic [2:0]            allocate_total;
   logic [1:0][5:0]       allocate_column;
-  logic [1:0]            allocate_near;
   logic [LANES-1:0][5:0] allocate_row;
 
   // Prefixes are counted here, off the lookup compare. A repeated detector takes the row of its first lane.
@@ -163,10 +179,13 @@ module osd_row_list (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       allocate_valid <= 1'b0;
-    else
-      allocate_valid <= (|lane_valid) && !clear;
+      probe_valid    <= 1'b0;
+    end else begin
+      allocate_valid <= (|lane_valid) && !lookup_probe;
+      probe_valid    <= (|lane_new) && lookup_probe;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -178,25 +197,60 @@ module osd_row_list (
     allocate_duplicate <= lane_duplicate;
     allocate_source    <= duplicate_source;
     allocate_column    <= lookup_column;
-    allocate_near      <= lookup_near;
+    probe_lanes        <= lane_new;
+    probe_detectors    <= lane_detector;
+  end
+
+  // COMPACTION, claimed rows moved to the front one a cycle
+  logic [5:0] compact_read;
+  logic [5:0] compact_limit;
+  logic       compact_move;
+  logic [9:0] compact_detector;
+
+  always_comb begin
+    compact_detector = '0;
+    for (int i = 0; i < ROWS; i++)
+      compact_detector |= (compact_read == 6'(i)) ? detectors[i] : 10'd0;
+    compact_move = compacting && claimed[compact_read[4:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compacting <= 1'b0;
+    end else if (compact) begin
+      compacting    <= (count != 6'd0);
+      compact_read  <= '0;
+      compact_limit <= count;
+    end else if (compacting) begin
+      compact_read <= compact_read + 6'd1;
+      if (compact_read + 6'd1 == compact_limit)
+        compacting <= 1'b0;
+    end
   end
 
   // ROW UPDATE
   logic [6:0]              count_sum;
   logic [ROWS-1:0]         row_allocate;
+  logic [ROWS-1:0]         row_single;
   logic [ROWS-1:0][9:0]    row_detector_next;
   logic [ROWS-1:0][1:0]    row_set;
-  logic [ROWS-1:0]         row_near;
   logic [1:0][COLUMNS-1:0] column_bit;
+  logic                    single_valid;
+  logic [9:0]              single_detector;
+  logic                    single_claimed;
 
-  assign count_sum = 7'(count) + 7'(allocate_total);
+  assign count_sum       = 7'(count) + 7'(allocate_total);
+  assign single_valid    = insert_valid || compact_move;
+  assign single_detector = compact_move ? compact_detector : insert_detector;
+  assign single_claimed  = compact_move || insert_claimed;
 
   always_comb begin
     for (int b = 0; b < 2; b++)
-      column_bit[b] = queue_mode ? '0 : (COLUMNS'(1) << allocate_column[b]);
+      column_bit[b] = COLUMNS'(1) << allocate_column[b];
     for (int i = 0; i < ROWS; i++) begin
       row_allocate[i]      = 1'b0;
-      row_detector_next[i] = (seed_valid && (i == 0)) ? seed_detector : detectors[i];
+      row_single[i]        = 1'b0;
+      row_detector_next[i] = detectors[i];
       row_set[i]           = '0;
       for (int l = 0; l < LANES; l++) begin
         if (allocate_valid && allocate_lane[l] && (allocate_row[l] == 6'(i))) begin
@@ -207,9 +261,10 @@ module osd_row_list (
           end
         end
       end
-      if (seed_valid && (i == 0))
-        row_allocate[i] = 1'b1;
-      row_near[i] = (row_set[i][0] && allocate_near[0]) || (row_set[i][1] && allocate_near[1]);
+      if ((seed_valid && (i == 0)) || (single_valid && (count == 6'(i)))) begin
+        row_single[i]        = 1'b1;
+        row_detector_next[i] = seed_valid ? seed_detector : single_detector;
+      end
     end
   end
 
@@ -219,7 +274,7 @@ module osd_row_list (
     logic [9:0]  detector_value;
     logic [44:0] bitmap_value;
 
-    assign row_load = row_allocate[i] || (|row_set[i]);
+    assign row_load = row_allocate[i] || row_single[i] || (|row_set[i]);
 
     osd_clock_gate u_row_gate (
       .clk       (clk),
@@ -230,7 +285,7 @@ module osd_row_list (
 
     always_ff @(posedge row_clock) begin
       detector_value <= row_detector_next[i];
-      bitmap_value   <= (row_allocate[i] ? '0 : bitmap_value) |
+      bitmap_value   <= ((row_allocate[i] || row_single[i]) ? '0 : bitmap_value) |
                         (row_set[i][0] ? column_bit[0] : '0) |
                         (row_set[i][1] ? column_bit[1] : '0);
     end
@@ -239,13 +294,31 @@ module osd_row_list (
     assign bitmaps[i]   = bitmap_value;
   end
 
+  logic [5:0] saved_count;
+  logic       save_clock;
+
+  osd_clock_gate u_save_gate (
+    .clk       (clk),
+    .enable    (save),
+    .scan_en   (scan_en),
+    .gated_clk (save_clock)
+  );
+
+  always_ff @(posedge save_clock)
+    saved_count <= count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count    <= '0;
       overflow <= 1'b0;
-    end else if (clear || seed_valid) begin
+    end else if (clear || seed_valid || compact) begin
       count    <= seed_valid ? 6'd1 : 6'd0;
       overflow <= 1'b0;
+    end else if (restore) begin
+      count    <= saved_count;
+      overflow <= 1'b0;
+    end else if (single_valid) begin
+      count <= count + 6'd1;
     end else if (allocate_valid) begin
       if (count_sum > 7'(ROWS)) begin
         count    <= 6'(ROWS);
@@ -256,19 +329,22 @@ module osd_row_list (
     end
   end
 
-  // REACH, one registered step behind the bitmaps
-  always_comb begin
-    for (int j = 0; j < COLUMNS; j++) begin
-      column_near[j] = 1'b0;
-      for (int i = 0; i < ROWS; i++)
-        column_near[j] |= bitmaps[i][j] && own[i];
-    end
-  end
-
-  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
+  // DISTANCE ONE, a registered step behind the bitmaps and layers
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++)
-      near[i] <= |(bitmaps[i] & column_near) && !row_allocate[i] && !clear;
+      near[i] <= claimed[i] || (|(bitmaps[i] & layer_one));
+  end
+
+  // CHECK LANE
+  always_comb begin
+    check_hit     = 1'b0;
+    check_claimed = 1'b0;
+    for (int i = 0; i < ROWS; i++) begin
+      if (occupied[i] && (detectors[i] == check_detector)) begin
+        check_hit     = 1'b1;
+        check_claimed = claimed[i];
+      end
+    end
   end
 
   // CHOICES, lowest candidate row as a one-hot select
@@ -280,97 +356,118 @@ module osd_row_list (
     return candidate & ~below;
   endfunction
 
-  logic [ROWS-1:0] classify_candidate;
+  logic [ROWS-1:0] fresh;
+  logic [ROWS-1:0] settled;
   logic [ROWS-1:0] expand_candidate;
-  logic [ROWS-1:0] label_candidate;
+  logic [ROWS-1:0] claim_candidate;
   logic [ROWS-1:0] classify_first;
+  logic [ROWS-1:0] classify_second;
   logic [ROWS-1:0] expand_first;
-  logic [ROWS-1:0] label_first;
+  logic [ROWS-1:0] claim_first;
+
+  always_comb begin
+    fresh    = occupied & ~classified & ~requested;
+    settled  = occupied & classified & ~foreign;
+    if (probe_phase)
+      expand_candidate = settled & ~claimed & ~candidate & ~expanded_probe & (reach_two ? ~near : '1);
+    else
+      expand_candidate = settled & ((claimed & ~expanded_claimed) |
+                                    ({ROWS{reach_two && !layer_limit}} & near & ~claimed &
+                                     ~expanded_claimed & ~expanded_near));
+    claim_candidate = occupied & claimed & ~written;
+
+    classify_first  = lowest(fresh);
+    classify_second = lowest(fresh & ~classify_first);
+    expand_first    = lowest(expand_candidate);
+    claim_first     = lowest(claim_candidate);
+
+    classify_row      = '0;
+    classify_detector = '0;
+    expand_detector   = '0;
+    claim_detector    = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      classify_row[0]      |= classify_first[i] ? 5'(i) : 5'd0;
+      classify_detector[0] |= classify_first[i] ? detectors[i] : 10'd0;
+      classify_row[1]      |= classify_second[i] ? 5'(i) : 5'd0;
+      classify_detector[1] |= classify_second[i] ? detectors[i] : 10'd0;
+      expand_detector      |= expand_first[i] ? detectors[i] : 10'd0;
+      claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
+    end
+    expand_claimed = |(expand_first & claimed);
+  end
+
+  assign classify_request[0] = |fresh;
+  assign classify_request[1] = |(fresh & ~classify_first);
+  assign expand_request      = |expand_candidate;
+  assign claim_request       = |claim_candidate;
+
+  // FLAGS
+  logic [ROWS-1:0] classify_done;
+  logic [ROWS-1:0] classify_foreign;
+  logic [ROWS-1:0] classify_candidate;
   logic [ROWS-1:0] classify_issue;
 
   always_comb begin
-    classify_candidate = occupied & ~issued;
-    if (queue_mode)
-      expand_candidate = occupied & ~expanded;
-    else
-      expand_candidate = occupied & classified & ~foreign & ~expanded &
-                         (own | ((near | near_direct) & {ROWS{reach_two}}));
-    label_candidate = (own | foreign) & ~labelled;
-
-    classify_first = lowest(classify_candidate);
-    expand_first   = lowest(expand_candidate);
-    label_first    = lowest(label_candidate);
-
-    classify_request_row      = '0;
-    classify_request_detector = '0;
-    expand_request_detector   = '0;
-    label_request_detector    = '0;
-    for (int i = 0; i < ROWS; i++) begin
-      classify_request_row      |= classify_first[i] ? 5'(i) : 5'd0;
-      classify_request_detector |= classify_first[i] ? detectors[i] : 10'd0;
-      expand_request_detector   |= expand_first[i] ? detectors[i] : 10'd0;
-      label_request_detector    |= label_first[i] ? detectors[i] : 10'd0;
-    end
-    expand_request_own  = |(expand_first & own);
-    label_request_write = |(label_first & own);
-
-    // With no older row waiting, the first row allocated in this cycle is classified at once.
-    classify_issue = classify_first;
-    if (!(|classify_candidate) && allocate_valid && (|allocate_new) && !queue_mode && (count < 6'(ROWS))) begin
-      classify_request_row      = count[4:0];
-      classify_issue            = ROWS'(1) << count[4:0];
-      classify_request_detector = allocate_detector[0];
-      for (int l = LANES - 1; l >= 0; l--)
-        if (allocate_new[l])
-          classify_request_detector = allocate_detector[l];
-    end
-  end
-
-  assign classify_request = (|classify_candidate) ||
-                            (allocate_valid && (|allocate_new) && !queue_mode && (count < 6'(ROWS)));
-  assign expand_request   = |expand_candidate;
-  assign label_request    = |label_candidate;
-
-  // FLAGS
-  logic flag_clock;
-  logic flag_load;
-
-  assign flag_load = !rst_n || clear || seed_valid || classify_take || classify_valid || expand_take ||
-                     label_take || (|row_near);
-
-  osd_clock_gate u_flag_gate (
-    .clk       (clk),
-    .enable    (flag_load),
-    .scan_en   (scan_en),
-    .gated_clk (flag_clock)
-  );
-
-  always_ff @(posedge flag_clock) begin
-    if (!rst_n || clear || seed_valid) begin
-      issued      <= {31'b0, seed_valid};
-      classified  <= {31'b0, seed_valid};
-      own         <= {31'b0, seed_valid};
-      foreign     <= '0;
-      near_direct <= '0;
-      expanded    <= {31'b0, seed_valid};
-      labelled    <= '0;
-    end else begin
-      near_direct <= near_direct | row_near;
-      if (classify_take)
-        issued <= issued | classify_issue;
-      if (classify_valid) begin
-        classified[classify_row] <= 1'b1;
-        own[classify_row]        <= classify_own;
-        foreign[classify_row]    <= classify_foreign;
+    classify_done      = '0;
+    classify_foreign   = '0;
+    classify_candidate = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (classify_valid[p]) begin
+        classify_done[classify_result_row[p]]      = 1'b1;
+        classify_foreign[classify_result_row[p]]   = classify_claim[p];
+        classify_candidate[classify_result_row[p]] = classify_syndrome[p] && !classify_claim[p];
       end
-      if (expand_take)
-        expanded <= expanded | expand_first;
-      if (label_take)
-        labelled <= labelled | label_first;
+    end
+    classify_issue = (classify_take[0] ? classify_first : '0) | (classify_take[1] ? classify_second : '0);
+  end
+
+  logic [ROWS-1:0] new_row;
+
+  assign new_row = row_allocate | row_single;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      classified       <= '0;
+      requested        <= '0;
+      claimed          <= '0;
+      foreign          <= '0;
+      candidate        <= '0;
+      expanded_claimed <= '0;
+      expanded_near    <= '0;
+      expanded_probe   <= '0;
+      written          <= '0;
+    end else if (seed_valid) begin
+      classified       <= 32'd1;
+      requested        <= 32'd1;
+      claimed          <= 32'd1;
+      foreign          <= '0;
+      candidate        <= '0;
+      expanded_claimed <= '0;
+      expanded_near    <= '0;
+      expanded_probe   <= '0;
+      written          <= '0;
+    end else begin
+      // A single insert is a claim or a candidate whose state is already known
+      classified <= (classified & ~new_row) | row_single | classify_done;
+      requested  <= (requested & ~new_row) | row_single | classify_issue;
+      claimed    <= (claimed & ~new_row) | (row_single & {ROWS{single_claimed}}) |
+                    (promote ? candidate : '0);
+      foreign    <= (foreign & ~new_row) | classify_foreign;
+      candidate  <= promote ? '0 : ((candidate & ~new_row) | (row_single & {ROWS{!single_claimed}}) |
+                                    classify_candidate);
+      written    <= (written & ~new_row) | (row_single & {ROWS{compact_move}}) |
+                    (claim_take ? claim_first : '0);
+      expanded_claimed <= (expanded_claimed & ~new_row) |
+                          ((expand_take && !probe_phase && expand_claimed) ? expand_first : '0);
+      expanded_near    <= (expanded_near & ~new_row) |
+                          ((expand_take && !probe_phase && !expand_claimed) ? expand_first : '0);
+      expanded_probe   <= (expanded_probe & ~new_row) | ((expand_take && probe_phase) ? expand_first : '0);
     end
   end
 
-  assign busy      = allocate_valid || (|lane_valid);
-  assign unsettled = |(occupied & ~classified);
+  assign foreign_found = |classify_foreign;
+  assign busy          = allocate_valid || (|lane_valid) || probe_valid || compacting;
+  assign unsettled     = |(occupied & ~classified);
+  assign candidates    = |(occupied & candidate);
 
 endmodule
