@@ -154,6 +154,9 @@ module osd_grower (
   logic       touching_tentative;
   logic       probe_refused;
   logic       generation_refused;
+  logic       fast;             // claims as found, taken back by a restart if the lists overflow
+  logic       restart;
+  logic       fast_failed;
 
   osd_clock_gate u_cluster_gate (
     .clk       (clk),
@@ -177,7 +180,6 @@ module osd_grower (
   // only show too many unclaimed detectors. An empty word stays empty and the pointer may pass
   // it at once, but a seed is taken only from a word read after every claim was written.
   logic        seed_exhausted;
-  logic [1:0]  seed_age;
   logic [1:0]  seed_fresh;
   logic [9:0]  seed_detector;
   logic        claims_quiet;
@@ -203,15 +205,12 @@ module osd_grower (
     if (!rst_n || window_start) begin
       seed_exhausted <= 1'b0;
       seed_pointer   <= '0;
-      seed_age       <= '0;
       seed_fresh     <= '0;
       seed_live      <= '0;
     end else begin
       seed_live  <= {seed_live[0], window_active};
-      // A word read is fresh when every claim was written two cycles before it
-      seed_age   <= (claims_quiet && ((phase == IDLE) || (phase == CLOSE))) ?
-                    ((seed_age == 2'd2) ? 2'd2 : seed_age + 2'd1) : 2'd0;
-      seed_fresh <= {seed_fresh[0], (seed_age == 2'd2) && !lookup_valid[1]};
+      // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
+      seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid[1]};
       if (seed_word && !(|seed_available)) begin
         seed_pointer <= seed_pointer + 5'd1;
         if (seed_pointer == 5'd31)
@@ -242,6 +241,7 @@ module osd_grower (
   logic             row_unsettled;
   logic             row_candidates;
   logic             row_foreign;
+  logic             row_poisoned;
   logic [31:0]      row_claimed;
   logic [31:0][44:0] row_bitmaps;
   logic [31:0][9:0] row_detectors;
@@ -644,7 +644,9 @@ module osd_grower (
     .reach_two           (reach_two),
     .layer_limit         (layer_limit),
     .probe_phase         (probe_phase),
-    .seed_valid          (cluster_start),
+    .claim_found         (fast),
+    .speculate           (fast),
+    .seed_valid          (cluster_start || restart),
     .seed_detector       (seed_detector),
     .lookup_valid        (row_lookup_valid),
     .lookup_column       (row_lookup_column),
@@ -674,6 +676,9 @@ module osd_grower (
     .claim_request       (claim_request),
     .claim_detector      (claim_detector),
     .claim_take          (claim_take),
+    .label_request       (label_request),
+    .label_detector      (label_detector),
+    .label_take          (label_take),
     .promote             (promote),
     .compact             (compact),
     .compacting          (compacting),
@@ -684,17 +689,25 @@ module osd_grower (
     .unsettled           (row_unsettled),
     .candidates          (row_candidates),
     .foreign_found       (row_foreign),
+    .poisoned            (row_poisoned),
     .claimed             (row_claimed),
     .bitmaps             (row_bitmaps),
     .detectors           (row_detectors)
   );
 
-  // CLAIM WRITES, with the cluster's label beside each claim bit
+  // CLAIM WRITES
+  // Claim bits wait for the end of the first search, which can still be taken back. Labels
+  // trail them through the label SRAM's read-modify-write, and a label is read only where its
+  // claim bit is set, so a label written for a claim that was taken back is never used.
+  logic claim_pipe;
+  logic label_request;
+  logic [9:0] label_detector;
+  logic label_take;
   logic label_ready;
   logic label_idle;
-  logic claim_pipe;
 
-  assign claim_take = claim_request && !tentative && label_ready;
+  assign claim_take = claim_request && !tentative && !fast;
+  assign label_take = label_request && label_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -715,10 +728,10 @@ module osd_grower (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .request_valid    (claim_take),
+    .request_valid    (label_take),
     .request_ready    (label_ready),
     .request_write    (1'b1),
-    .request_detector (claim_detector),
+    .request_detector (label_detector),
     .request_label    (current_label),
     .differs          (),
     .idle             (label_idle)
@@ -1094,7 +1107,7 @@ module osd_grower (
 
   // Distance one trails the bitmaps by a register, so a phase ends after two quiet cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n || cluster_start || promote || list_save || list_restore || list_clear) begin
+    if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear) begin
       quiet        <= 1'b0;
       quiet_before <= 1'b0;
     end else begin
@@ -1103,12 +1116,12 @@ module osd_grower (
     end
   end
 
-  assign settled = quiet && quiet_before && !lists_busy;
+  assign settled = quiet && quiet_before && !lists_busy && !restart;
 
   logic drained;
   logic close_ready;
 
-  assign drained     = claims_quiet && label_idle && !rel_busy;
+  assign drained     = claims_quiet && !label_request && label_idle && !rel_busy;
   assign close_ready = drained && !column_rel_pending && !cluster_valid;
   assign copy        = (phase == CLOSE) && close_ready;
 
@@ -1126,7 +1139,7 @@ module osd_grower (
   assign enum_idle  = (enum_state == E_IDLE) && !enum_launch && !check_busy;
 
   always_comb begin
-    list_clear     = cluster_start;
+    list_clear     = cluster_start || restart;
     column_clear   = 1'b0;
     row_save       = 1'b0;
     row_restore    = 1'b0;
@@ -1136,7 +1149,7 @@ module osd_grower (
     compact        = 1'b0;
     unique case (phase)
       SEARCH: begin
-        if (settled) begin
+        if (settled && !fast_failed) begin
           if (row_overflow || column_overflow) begin
             row_restore    = tentative;
             column_restore = tentative;
@@ -1193,7 +1206,7 @@ module osd_grower (
       unique case (phase)
         IDLE: ;
         SEARCH: begin
-          if (settled) begin
+          if (settled && !fast_failed) begin
             if (row_overflow || column_overflow)
               phase <= tentative ? CLOSE : DRAIN;
             else if (!row_candidates)
@@ -1239,13 +1252,32 @@ module osd_grower (
     end
   end
 
+  // FIRST SEARCH
+  // The first search claims every candidate when it is classified and expands rows before they
+  // are classified. Without an overflow or a foreign row that was expanded, its claims are the
+  // whole generations of the rule. Otherwise the cluster starts again from its seed by generations.
+  assign fast_failed = fast && (row_overflow || column_overflow || row_poisoned);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fast    <= 1'b0;
+      restart <= 1'b0;
+    end else begin
+      restart <= (phase == SEARCH) && settled && fast_failed && !restart;
+      if (cluster_start)
+        fast <= 1'b1;
+      else if (((phase == SEARCH) && settled) || restart)
+        fast <= 1'b0;
+    end
+  end
+
   // CLUSTER FLAGS
   logic commit;
 
   assign commit = (phase == SEARCH) && settled && tentative && !(row_overflow || column_overflow);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || cluster_start) begin
+    if (!rst_n || cluster_start || restart) begin
       tentative          <= 1'b0;
       cut_short          <= 1'b0;
       touching           <= 1'b0;

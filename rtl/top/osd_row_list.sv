@@ -10,6 +10,8 @@ module osd_row_list (
   input  logic                     reach_two,
   input  logic                     layer_limit,     // only claimed rows are expanded
   input  logic                     probe_phase,     // rows at the reach are expanded once more
+  input  logic                     claim_found,     // candidates are claimed when classified
+  input  logic                     speculate,       // rows are expanded before they are classified
 
   // SEED
   input  logic                     seed_valid,
@@ -56,6 +58,11 @@ module osd_row_list (
   output logic [9:0]               claim_detector,
   input  logic                     claim_take,
 
+  // LABEL WRITES
+  output logic                     label_request,
+  output logic [9:0]               label_detector,
+  input  logic                     label_take,
+
   // GENERATIONS AND COMPACTION
   input  logic                     promote,
   input  logic                     compact,
@@ -70,6 +77,7 @@ module osd_row_list (
   output logic                     unsettled,
   output logic                     candidates,
   output logic                     foreign_found,   // pulse, a new row is claimed by an earlier cluster
+  output logic                     poisoned,        // a row found foreign had been expanded
   output logic [31:0]              claimed,
   output logic [31:0][44:0]        bitmaps,
   output logic [31:0][9:0]         detectors
@@ -88,6 +96,7 @@ module osd_row_list (
   logic [ROWS-1:0] expanded_near;
   logic [ROWS-1:0] expanded_probe;
   logic [ROWS-1:0] written;
+  logic [ROWS-1:0] labelled;
   logic [ROWS-1:0] near;
 
   for (genvar i = 0; i < ROWS; i++) begin : g_occupied
@@ -329,11 +338,6 @@ module osd_row_list (
     end
   end
 
-  // DISTANCE ONE, a registered step behind the bitmaps and layers
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ROWS; i++)
-      near[i] <= claimed[i] || (|(bitmaps[i] & layer_one));
-  end
 
   // CHECK LANE
   always_comb begin
@@ -364,10 +368,12 @@ module osd_row_list (
   logic [ROWS-1:0] classify_second;
   logic [ROWS-1:0] expand_first;
   logic [ROWS-1:0] claim_first;
+  logic [ROWS-1:0] label_candidate;
+  logic [ROWS-1:0] label_first;
 
   always_comb begin
     fresh    = occupied & ~classified & ~requested;
-    settled  = occupied & classified & ~foreign;
+    settled  = occupied & (classified | {ROWS{speculate}}) & ~foreign;
     if (probe_phase)
       expand_candidate = settled & ~claimed & ~candidate & ~expanded_probe & (reach_two ? ~near : '1);
     else
@@ -375,16 +381,19 @@ module osd_row_list (
                                     ({ROWS{reach_two && !layer_limit}} & near & ~claimed &
                                      ~expanded_claimed & ~expanded_near));
     claim_candidate = occupied & claimed & ~written;
+    label_candidate = occupied & claimed & ~labelled;
 
     classify_first  = lowest(fresh);
     classify_second = lowest(fresh & ~classify_first);
     expand_first    = lowest(expand_candidate);
     claim_first     = lowest(claim_candidate);
+    label_first     = lowest(label_candidate);
 
     classify_row      = '0;
     classify_detector = '0;
     expand_detector   = '0;
     claim_detector    = '0;
+    label_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
       classify_row[0]      |= classify_first[i] ? 5'(i) : 5'd0;
       classify_detector[0] |= classify_first[i] ? detectors[i] : 10'd0;
@@ -392,6 +401,7 @@ module osd_row_list (
       classify_detector[1] |= classify_second[i] ? detectors[i] : 10'd0;
       expand_detector      |= expand_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
+      label_detector       |= label_first[i] ? detectors[i] : 10'd0;
     end
     expand_claimed = |(expand_first & claimed);
   end
@@ -400,6 +410,7 @@ module osd_row_list (
   assign classify_request[1] = |(fresh & ~classify_first);
   assign expand_request      = |expand_candidate;
   assign claim_request       = |claim_candidate;
+  assign label_request       = |label_candidate;
 
   // FLAGS
   logic [ROWS-1:0] classify_done;
@@ -425,6 +436,20 @@ module osd_row_list (
 
   assign new_row = row_allocate | row_single;
 
+  // DISTANCE ONE, a registered step behind the bitmaps and layers
+  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++)
+      near[i] <= !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || seed_valid)
+      poisoned <= 1'b0;
+    else if (|(classify_foreign & (expanded_claimed | expanded_near | expanded_probe)))
+      poisoned <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       classified       <= '0;
@@ -436,6 +461,7 @@ module osd_row_list (
       expanded_near    <= '0;
       expanded_probe   <= '0;
       written          <= '0;
+      labelled         <= '0;
     end else if (seed_valid) begin
       classified       <= 32'd1;
       requested        <= 32'd1;
@@ -446,17 +472,20 @@ module osd_row_list (
       expanded_near    <= '0;
       expanded_probe   <= '0;
       written          <= '0;
+      labelled         <= '0;
     end else begin
       // A single insert is a claim or a candidate whose state is already known
       classified <= (classified & ~new_row) | row_single | classify_done;
       requested  <= (requested & ~new_row) | row_single | classify_issue;
       claimed    <= (claimed & ~new_row) | (row_single & {ROWS{single_claimed}}) |
-                    (promote ? candidate : '0);
+                    (promote ? candidate : '0) | (classify_candidate & {ROWS{claim_found}});
       foreign    <= (foreign & ~new_row) | classify_foreign;
       candidate  <= promote ? '0 : ((candidate & ~new_row) | (row_single & {ROWS{!single_claimed}}) |
-                                    classify_candidate);
+                                    (classify_candidate & {ROWS{!claim_found}}));
       written    <= (written & ~new_row) | (row_single & {ROWS{compact_move}}) |
                     (claim_take ? claim_first : '0);
+      labelled   <= (labelled & ~new_row) | (row_single & {ROWS{compact_move}}) |
+                    (label_take ? label_first : '0);
       expanded_claimed <= (expanded_claimed & ~new_row) |
                           ((expand_take && !probe_phase && expand_claimed) ? expand_first : '0);
       expanded_near    <= (expanded_near & ~new_row) |
