@@ -252,6 +252,28 @@ module osd_column_list (
   logic [1:0][COLUMNS-1:0] rel_first;
   logic [1:0][COLUMNS-1:0] f2d_taken;
   logic [1:0][COLUMNS-1:0] rel_taken;
+  logic [1:0][COLUMNS-1:0] direct_taken;
+
+  // DIRECT READ of a column being allocated, when its bank has nothing older pending
+  logic [1:0]       direct_valid;
+  logic [1:0][5:0]  direct_column;
+  logic [1:0][11:0] direct_fault;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      direct_valid[b]  = 1'b0;
+      direct_column[b] = '0;
+      direct_fault[b]  = '0;
+      for (int k = LANES - 1; k >= 0; k--) begin
+        if (allocate_valid && allocate_new[k] && ((^allocate_faults[k]) == b[0]) &&
+            (lane_entry[k] < 6'(COLUMNS))) begin
+          direct_valid[b]  = 1'b1;
+          direct_column[b] = lane_entry[k];
+          direct_fault[b]  = allocate_faults[k];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -263,7 +285,7 @@ module osd_column_list (
       end
       f2d_first[b] = lowest(f2d_candidate);
       rel_first[b] = lowest(rel_candidate);
-      f2d_request[b]        = |f2d_candidate;
+      f2d_request[b]        = (|f2d_candidate) || direct_valid[b];
       rel_request[b]        = |rel_candidate;
       f2d_request_column[b] = '0;
       f2d_request_fault[b]  = '0;
@@ -274,6 +296,13 @@ module osd_column_list (
         f2d_request_fault[b]  |= f2d_first[b][j] ? faults[j] : 12'd0;
         rel_request_column[b] |= rel_first[b][j] ? 6'(j) : 6'd0;
         rel_request_fault[b]  |= rel_first[b][j] ? faults[j] : 12'd0;
+      end
+      direct_taken[b] = '0;
+      if (!(|f2d_candidate)) begin
+        f2d_request_column[b] = direct_column[b];
+        f2d_request_fault[b]  = direct_fault[b];
+        if (f2d_grant[b] && direct_valid[b])
+          direct_taken[b] = COLUMNS'(1) << direct_column[b];
       end
       f2d_taken[b] = f2d_grant[b] ? f2d_first[b] : '0;
       rel_taken[b] = rel_grant[b] ? rel_first[b] : '0;
@@ -288,7 +317,8 @@ module osd_column_list (
       f2d_pending <= '0;
       rel_pending <= rel_pending & ((COLUMNS'(1) << saved_count) - COLUMNS'(1));
     end else begin
-      f2d_pending <= (f2d_pending & ~f2d_taken[0] & ~f2d_taken[1]) | entry_write;
+      f2d_pending <= (f2d_pending & ~f2d_taken[0] & ~f2d_taken[1]) |
+                     (entry_write & ~direct_taken[0] & ~direct_taken[1]);
       rel_pending <= (rel_pending & ~rel_taken[0] & ~rel_taken[1]) | entry_write;
     end
   end

@@ -1119,11 +1119,22 @@ module osd_grower (
   assign settled = quiet && quiet_before && !lists_busy && !restart;
 
   logic drained;
-  logic close_ready;
 
-  assign drained     = claims_quiet && !label_request && label_idle && !rel_busy;
-  assign close_ready = drained && !column_rel_pending && !cluster_valid;
-  assign copy        = (phase == CLOSE) && close_ready;
+  // A grown cluster counts at once and waits in the lists for the dispatch buffer, so the
+  // window can end while the partitions hold every earlier cluster.
+  logic grown;
+  logic cluster_done;
+
+  assign drained      = claims_quiet && !label_request && label_idle && !rel_busy;
+  assign cluster_done = (phase == CLOSE) && !grown && drained && !column_rel_pending;
+  assign copy         = (phase == CLOSE) && grown && !cluster_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cluster_start)
+      grown <= 1'b0;
+    else if (cluster_done)
+      grown <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_start)
@@ -1315,7 +1326,7 @@ module osd_grower (
 
   osd_clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (window_start || copy),
+    .enable    (window_start || cluster_done),
     .scan_en   (scan_en),
     .gated_clk (count_clock)
   );
@@ -1332,7 +1343,8 @@ module osd_grower (
     end
   end
 
-  assign window_end = window_active && seed_exhausted && (phase == IDLE) && !cluster_start;
+  assign window_end = window_active && seed_exhausted && !cluster_start &&
+                      ((phase == IDLE) || ((phase == CLOSE) && grown));
 
   logic done_clock;
 

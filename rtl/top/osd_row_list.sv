@@ -436,11 +436,10 @@ module osd_row_list (
 
   assign new_row = row_allocate | row_single;
 
-  // DISTANCE ONE, a registered step behind the bitmaps and layers
-  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
-  always_ff @(posedge clk) begin
+  // DISTANCE ONE
+  always_comb begin
     for (int i = 0; i < ROWS; i++)
-      near[i] <= !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
+      near[i] = claimed[i] || (|(bitmaps[i] & layer_one));
   end
 
   always_ff @(posedge clk) begin
