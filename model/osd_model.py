@@ -952,8 +952,9 @@ def check_case_files(cases):
     checked = []
     for path in sorted((cases / "top").glob("*.in.hex")):
         name = path.name[:-len(".in.hex")]
+        # The top grows by the revised rule, so its cases expect that rule's results
         stream = Stream(checker=lambda config, window: check_window(config, window, name),
-                        ties=tie_order_of(name))
+                        ties=tie_order_of(name), rule="revised")
         stream.feed(top_beats(read_hex(path)))
         expected = read_hex(cases / "top" / f"{name}.expect.hex")
         if name.startswith("review_"):
