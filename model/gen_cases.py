@@ -1465,6 +1465,69 @@ def case_revised_back_to_back():
     return case.write()
 
 
+def case_revised_bulk_lattice():
+    case = RevisedCase("bulk_lattice", 2109)
+    code = Code(case.rng)
+    side = 8
+    depth = 16
+
+    # Every detector of the window: an 8 x 8 torus in x and y, 16 layers in z, and a
+    # one-detector fault on each detector of the two end faces
+    def detector(x, y, z):
+        return x % side + side * (y % side) + side * side * z
+
+    edge = {}
+    for z in range(depth):
+        for y in range(side):
+            for x in range(side):
+                steps = [(1, 0, 0), (0, 1, 0)] + ([(0, 0, 1)] if z + 1 < depth else [])
+                for step in steps:
+                    ends = (detector(x, y, z), detector(x + step[0], y + step[1], z + step[2]))
+                    fault = code.take_faults(1)[0]
+                    code.add(fault, sorted(ends))
+                    edge[frozenset(ends)] = fault
+                if z in (0, depth - 1):
+                    code.add(code.take_faults(1)[0], [detector(x, y, z)])
+    assert all(code.degree(d) == 6 for d in range(model.DETECTORS))
+    case.load(code.config)
+
+    def fault(a, b):
+        return edge[frozenset((detector(*a), detector(*b)))]
+
+    window = case.review_window([fault((3, 3, 7), (4, 3, 7))], "R = 2, one error on a bulk edge")
+    assert window.count("cut_short") == 1 and window.corrections == case.injected[-1]
+
+    case.send(model.reach_packet(1))
+    errors = [fault((2, 5, 9), (3, 5, 9)), fault((3, 5, 9), (4, 5, 9))]
+    window = case.review_window(errors, "R = 1, two errors in line A-U-B")
+    assert len(window.clusters) == 1 and window.corrections == case.injected[-1]
+    return case.write()
+
+
+def case_revised_chain_ends():
+    case = RevisedCase("chain_ends", 2110)
+    code = Code(case.rng)
+    chains = {}
+    for first in (0, 512, 1016):
+        detectors = list(range(first, first + 8))
+        links = code.take_faults(len(detectors) - 1)
+        for k, fault in enumerate(links):
+            code.add(fault, [detectors[k], detectors[k + 1]])
+        chains[first] = links
+    case.load(code.config)
+
+    # Errors on the three faults from b+2 to b+5 flip b+2 and b+5, three layers apart, which the
+    # probe joins into one cluster of the whole chain
+    for first, links in chains.items():
+        window = case.review_window(links[2:5], f"R = 2, chain from {first}, errors from {first + 2} to {first + 5}")
+        cluster, = window.clusters
+        assert (len(cluster.rows), len(cluster.columns)) == (8, 7) and cluster.probes
+        assert window.corrections == case.injected[-1]
+    window = case.review_window([f for links in chains.values() for f in links[2:5]], "R = 2, all three chains")
+    assert len(window.clusters) == 3 and window.corrections == case.injected[-1]
+    return case.write()
+
+
 def case_revised_workload():
     case = RevisedCase("workload", 2108)
     code = Code(case.rng)
@@ -1764,7 +1827,8 @@ def main():
     for builder in (partial(case_review_oversized, "revised"), partial(case_review_touching, "revised"),
                     case_revised_probe_merge, case_revised_line_rows, case_revised_full_patch,
                     case_revised_cut_short, case_revised_touching, case_revised_limits,
-                    case_revised_back_to_back, case_revised_workload):
+                    case_revised_back_to_back, case_revised_workload, case_revised_bulk_lattice,
+                    case_revised_chain_ends):
         line, beats = builder()
         revised_total += beats
         print(line)

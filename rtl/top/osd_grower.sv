@@ -266,6 +266,9 @@ module osd_grower (
   logic             claim_request;
   logic [9:0]       claim_detector;
   logic             claim_take;
+  logic             label_request;
+  logic [9:0]       label_detector;
+  logic             label_take;
   logic             promote;
   logic             compact;
   logic             compacting;
@@ -700,9 +703,6 @@ module osd_grower (
   // trail them through the label SRAM's read-modify-write, and a label is read only where its
   // claim bit is set, so a label written for a claim that was taken back is never used.
   logic claim_pipe;
-  logic label_request;
-  logic [9:0] label_detector;
-  logic label_take;
   logic label_ready;
   logic label_idle;
 
