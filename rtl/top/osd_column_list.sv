@@ -240,12 +240,37 @@ module osd_column_list (
   end
 
   // READ CHOICE, lowest pending column of each bank
+  // Lowest set bit in two levels, within groups of 9 and among the groups, to keep the
+  // choice shallow.
+  localparam int GROUP  = 9;
+  localparam int GROUPS = (COLUMNS + GROUP - 1) / GROUP;
+
   function automatic logic [COLUMNS-1:0] lowest(input logic [COLUMNS-1:0] candidate);
-    logic [COLUMNS-1:0] below;
-    below = candidate << 1;
-    for (int step = 1; step < COLUMNS; step *= 2)
-      below |= below << step;
-    return candidate & ~below;
+    logic [GROUPS-1:0] any;
+    logic [GROUPS-1:0] earlier;
+    logic [COLUMNS-1:0]    result;
+    for (int group = 0; group < GROUPS; group++) begin
+      any[group] = 1'b0;
+      for (int k = 0; k < GROUP; k++)
+        if (group * GROUP + k < COLUMNS)
+          any[group] |= candidate[group * GROUP + k];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      earlier[group] = 1'b0;
+      for (int lower = 0; lower < group; lower++)
+        earlier[group] |= any[lower];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      logic seen;
+      seen = earlier[group];
+      for (int k = 0; k < GROUP; k++) begin
+        if (group * GROUP + k < COLUMNS) begin
+          result[group * GROUP + k] = candidate[group * GROUP + k] && !seen;
+          seen |= candidate[group * GROUP + k];
+        end
+      end
+    end
+    return result;
   endfunction
 
   logic [1:0][COLUMNS-1:0] f2d_first;

@@ -1105,7 +1105,8 @@ module osd_grower (
                       (|result_tag[1]) || (|probe_fault_lanes) || probe_read || (|probe_check_lanes) ||
                       check_busy || enum_d2f_valid;
 
-  // Distance one trails the bitmaps by a register, so a phase ends after two quiet cycles.
+  // A phase ends after two quiet cycles, taken from registers to keep its decisions off the
+  // row list's choices. Every step that starts a phase clears them.
   always_ff @(posedge clk) begin
     if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear) begin
       quiet        <= 1'b0;
@@ -1116,7 +1117,7 @@ module osd_grower (
     end
   end
 
-  assign settled = quiet && quiet_before && !lists_busy && !restart;
+  assign settled = quiet && quiet_before && !restart;
 
   logic drained;
 

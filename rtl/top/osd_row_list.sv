@@ -352,12 +352,37 @@ module osd_row_list (
   end
 
   // CHOICES, lowest candidate row as a one-hot select
+  // Lowest set bit in two levels, within groups of 8 and among the groups, to keep the
+  // choice shallow.
+  localparam int GROUP  = 8;
+  localparam int GROUPS = (ROWS + GROUP - 1) / GROUP;
+
   function automatic logic [ROWS-1:0] lowest(input logic [ROWS-1:0] candidate);
-    logic [ROWS-1:0] below;
-    below = candidate << 1;
-    for (int step = 1; step < ROWS; step *= 2)
-      below |= below << step;
-    return candidate & ~below;
+    logic [GROUPS-1:0] any;
+    logic [GROUPS-1:0] earlier;
+    logic [ROWS-1:0]    result;
+    for (int group = 0; group < GROUPS; group++) begin
+      any[group] = 1'b0;
+      for (int k = 0; k < GROUP; k++)
+        if (group * GROUP + k < ROWS)
+          any[group] |= candidate[group * GROUP + k];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      earlier[group] = 1'b0;
+      for (int lower = 0; lower < group; lower++)
+        earlier[group] |= any[lower];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      logic seen;
+      seen = earlier[group];
+      for (int k = 0; k < GROUP; k++) begin
+        if (group * GROUP + k < ROWS) begin
+          result[group * GROUP + k] = candidate[group * GROUP + k] && !seen;
+          seen |= candidate[group * GROUP + k];
+        end
+      end
+    end
+    return result;
   endfunction
 
   logic [ROWS-1:0] fresh;
@@ -383,8 +408,9 @@ module osd_row_list (
     claim_candidate = occupied & claimed & ~written;
     label_candidate = occupied & claimed & ~labelled;
 
-    classify_first  = lowest(fresh);
-    classify_second = lowest(fresh & ~classify_first);
+    // Even rows take port 0 and odd rows port 1, so neither choice waits for the other.
+    classify_first  = lowest(fresh & {(ROWS / 2){2'b01}});
+    classify_second = lowest(fresh & {(ROWS / 2){2'b10}});
     expand_first    = lowest(expand_candidate);
     claim_first     = lowest(claim_candidate);
     label_first     = lowest(label_candidate);
@@ -406,8 +432,8 @@ module osd_row_list (
     expand_claimed = |(expand_first & claimed);
   end
 
-  assign classify_request[0] = |fresh;
-  assign classify_request[1] = |(fresh & ~classify_first);
+  assign classify_request[0] = |(fresh & {(ROWS / 2){2'b01}});
+  assign classify_request[1] = |(fresh & {(ROWS / 2){2'b10}});
   assign expand_request      = |expand_candidate;
   assign claim_request       = |claim_candidate;
   assign label_request       = |label_candidate;
@@ -436,10 +462,11 @@ module osd_row_list (
 
   assign new_row = row_allocate | row_single;
 
-  // DISTANCE ONE
-  always_comb begin
+  // DISTANCE ONE, a registered step behind the bitmaps and layers
+  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++)
-      near[i] = claimed[i] || (|(bitmaps[i] & layer_one));
+      near[i] <= !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
   end
 
   always_ff @(posedge clk) begin
