@@ -41,11 +41,6 @@ module osd_cluster_buffer (
       beats_next = 6'd1;
   end
 
-  // Bits of columns past the count can be left from a layer that was taken back.
-  logic [44:0] column_mask;
-
-  assign column_mask = (45'd1 << copy_columns) - 45'd1;
-
   // STORAGE
   logic store_clock;
 
@@ -63,7 +58,7 @@ module osd_cluster_buffer (
     cluster_window <= copy_window;
     cluster_beats  <= beats_next;
     for (int i = 0; i < 32; i++)
-      row_words[i] <= {copy_own[i], copy_bitmaps[i] & column_mask};
+      row_words[i] <= {copy_own[i], copy_bitmaps[i]};
     for (int j = 0; j < 45; j++)
       column_words[j] <= {copy_reliabilities[j], copy_faults[j]};
   end
@@ -94,6 +89,8 @@ module osd_cluster_buffer (
     read_next = '0;
     for (int i = 0; i < 32; i++)
       read_next[45:0] |= row_select[i] ? row_words[i] : 46'd0;
+    // Bits of columns past the count can be left from a layer that was taken back.
+    read_next[44:0] &= (45'd1 << columns) - 45'd1;
     read_next[46] = row_valid;
     for (int p = 0; p < 23; p++) begin
       if (column_a_valid)

@@ -19,17 +19,13 @@ module osd_column_list (
   output logic [3:0]           probe_lanes,
   output logic [3:0][11:0]     probe_faults,
 
-  // FAULT-TO-DETECTOR READS, one a bank
-  output logic [1:0]           f2d_request,
-  output logic [1:0][11:0]     f2d_request_fault,
-  output logic [1:0][5:0]      f2d_request_column,
-  input  logic [1:0]           f2d_grant,
+  // FAULT-TO-DETECTOR READS, one a cycle
+  output logic                 f2d_request,
+  output logic [11:0]          f2d_request_fault,
+  output logic [5:0]           f2d_request_column,
+  input  logic                 f2d_grant,
 
-  // RELIABILITY READS, one a bank
-  output logic [1:0]           rel_request,
-  output logic [1:0][11:0]     rel_request_fault,
-  output logic [1:0][5:0]      rel_request_column,
-  input  logic [1:0]           rel_grant,
+  // RELIABILITIES, read with each column's fault-to-detector read
   input  logic [1:0]           rel_write,
   input  logic [1:0][5:0]      rel_write_column,
   input  logic [1:0][7:0]      rel_write_value,
@@ -39,7 +35,6 @@ module osd_column_list (
   output logic                 overflow,
   output logic                 busy,
   output logic                 f2d_pending_any,
-  output logic                 rel_pending_any,
   output logic [44:0]          layer_one,
   output logic [44:0][11:0]    faults,
   output logic [44:0][7:0]     reliabilities
@@ -49,9 +44,7 @@ module osd_column_list (
   localparam int LANES   = 4;
 
   logic [COLUMNS-1:0] occupied;
-  logic [COLUMNS-1:0] f2d_bank;
   logic [COLUMNS-1:0] f2d_pending;
-  logic [COLUMNS-1:0] rel_pending;
 
   for (genvar j = 0; j < COLUMNS; j++) begin : g_occupied
     assign occupied[j] = (count > 6'(j));
@@ -204,7 +197,6 @@ module osd_column_list (
     logic        rel_load;
     logic [7:0]  rel_next;
     logic [11:0] fault_value;
-    logic        bank_value;
     logic [7:0]  rel_value;
 
     osd_clock_gate u_fault_gate (
@@ -216,11 +208,9 @@ module osd_column_list (
 
     always_ff @(posedge fault_clock) begin
       fault_value <= entry_fault[j];
-      bank_value  <= ^entry_fault[j];
     end
 
     assign faults[j]   = fault_value;
-    assign f2d_bank[j] = bank_value;
 
     assign rel_load = (rel_write[0] && (rel_write_column[0] == 6'(j))) ||
                       (rel_write[1] && (rel_write_column[1] == 6'(j)));
@@ -273,83 +263,56 @@ module osd_column_list (
     return result;
   endfunction
 
-  logic [1:0][COLUMNS-1:0] f2d_first;
-  logic [1:0][COLUMNS-1:0] rel_first;
-  logic [1:0][COLUMNS-1:0] f2d_taken;
-  logic [1:0][COLUMNS-1:0] rel_taken;
-  logic [1:0][COLUMNS-1:0] direct_taken;
+  logic [COLUMNS-1:0]      f2d_first;
+  logic [COLUMNS-1:0]      f2d_taken;
+  logic [COLUMNS-1:0]      direct_taken;
 
-  // DIRECT READ of a column being allocated, when its bank has nothing older pending
-  logic [1:0]       direct_valid;
-  logic [1:0][5:0]  direct_column;
-  logic [1:0][11:0] direct_fault;
+  // DIRECT READ of a column being allocated, when nothing older is pending
+  logic        direct_valid;
+  logic [5:0]  direct_column;
+  logic [11:0] direct_fault;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      direct_valid[b]  = 1'b0;
-      direct_column[b] = '0;
-      direct_fault[b]  = '0;
-      for (int k = LANES - 1; k >= 0; k--) begin
-        if (allocate_valid && allocate_new[k] && ((^allocate_faults[k]) == b[0]) &&
-            (lane_entry[k] < 6'(COLUMNS))) begin
-          direct_valid[b]  = 1'b1;
-          direct_column[b] = lane_entry[k];
-          direct_fault[b]  = allocate_faults[k];
-        end
+    direct_valid  = 1'b0;
+    direct_column = '0;
+    direct_fault  = '0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (allocate_valid && allocate_new[k] && (lane_entry[k] < 6'(COLUMNS))) begin
+        direct_valid  = 1'b1;
+        direct_column = lane_entry[k];
+        direct_fault  = allocate_faults[k];
       end
     end
   end
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic [COLUMNS-1:0] f2d_candidate;
-      logic [COLUMNS-1:0] rel_candidate;
-      for (int j = 0; j < COLUMNS; j++) begin
-        f2d_candidate[j] = f2d_pending[j] && (f2d_bank[j] == b[0]);
-        rel_candidate[j] = rel_pending[j] && (faults[j][0] == b[0]);
-      end
-      f2d_first[b] = lowest(f2d_candidate);
-      rel_first[b] = lowest(rel_candidate);
-      f2d_request[b]        = (|f2d_candidate) || direct_valid[b];
-      rel_request[b]        = |rel_candidate;
-      f2d_request_column[b] = '0;
-      f2d_request_fault[b]  = '0;
-      rel_request_column[b] = '0;
-      rel_request_fault[b]  = '0;
-      for (int j = 0; j < COLUMNS; j++) begin
-        f2d_request_column[b] |= f2d_first[b][j] ? 6'(j) : 6'd0;
-        f2d_request_fault[b]  |= f2d_first[b][j] ? faults[j] : 12'd0;
-        rel_request_column[b] |= rel_first[b][j] ? 6'(j) : 6'd0;
-        rel_request_fault[b]  |= rel_first[b][j] ? faults[j] : 12'd0;
-      end
-      direct_taken[b] = '0;
-      if (!(|f2d_candidate)) begin
-        f2d_request_column[b] = direct_column[b];
-        f2d_request_fault[b]  = direct_fault[b];
-        if (f2d_grant[b] && direct_valid[b])
-          direct_taken[b] = COLUMNS'(1) << direct_column[b];
-      end
-      f2d_taken[b] = f2d_grant[b] ? f2d_first[b] : '0;
-      rel_taken[b] = rel_grant[b] ? rel_first[b] : '0;
+    f2d_first          = lowest(f2d_pending);
+    f2d_request        = (|f2d_pending) || direct_valid;
+    f2d_request_column = '0;
+    f2d_request_fault  = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      f2d_request_column |= f2d_first[j] ? 6'(j) : 6'd0;
+      f2d_request_fault  |= f2d_first[j] ? faults[j] : 12'd0;
     end
+    direct_taken = '0;
+    if (!(|f2d_pending)) begin
+      f2d_request_column = direct_column;
+      f2d_request_fault  = direct_fault;
+      if (f2d_grant && direct_valid)
+        direct_taken = COLUMNS'(1) << direct_column;
+    end
+    f2d_taken = f2d_grant ? f2d_first : '0;
+
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || clear || restore)
       f2d_pending <= '0;
-      rel_pending <= '0;
-    end else if (restore) begin
-      f2d_pending <= '0;
-      rel_pending <= rel_pending & ((COLUMNS'(1) << saved_count) - COLUMNS'(1));
-    end else begin
-      f2d_pending <= (f2d_pending & ~f2d_taken[0] & ~f2d_taken[1]) |
-                     (entry_write & ~direct_taken[0] & ~direct_taken[1]);
-      rel_pending <= (rel_pending & ~rel_taken[0] & ~rel_taken[1]) | entry_write;
-    end
+    else
+      f2d_pending <= (f2d_pending & ~f2d_taken) | (entry_write & ~direct_taken);
   end
 
   assign busy            = allocate_valid || probe_valid;
   assign f2d_pending_any = |f2d_pending;
-  assign rel_pending_any = |rel_pending;
 
 endmodule

@@ -245,12 +245,12 @@ module osd_grower (
   logic [31:0]      row_claimed;
   logic [31:0][44:0] row_bitmaps;
   logic [31:0][9:0] row_detectors;
-  logic [1:0]       row_lookup_valid;
-  logic [1:0][5:0]  row_lookup_column;
-  logic [1:0][2:0][10:0] row_lookup_slots;
+  logic             row_lookup_valid;
+  logic [5:0]       row_lookup_column;
+  logic [2:0][10:0] row_lookup_slots;
   logic             row_probe_valid;
-  logic [5:0]       row_probe_lanes;
-  logic [5:0][9:0]  row_probe_detectors;
+  logic [2:0]       row_probe_lanes;
+  logic [2:0][9:0]  row_probe_detectors;
   logic             insert_valid;
   logic [9:0]       insert_detector;
   logic [1:0]       classify_request;
@@ -273,6 +273,8 @@ module osd_grower (
   logic             compact;
   logic             compacting;
   logic [9:0]       check_detector;
+  logic [9:0]       source_detector;
+  logic [5:0]       enum_source;
   logic             check_hit;
   logic             check_claimed;
 
@@ -280,7 +282,6 @@ module osd_grower (
   logic             column_overflow;
   logic             column_busy;
   logic             column_f2d_pending;
-  logic             column_rel_pending;
   logic [44:0]      layer_one;
   logic [44:0][11:0] column_faults;
   logic [44:0][7:0] column_reliabilities;
@@ -292,13 +293,10 @@ module osd_grower (
   logic             column_probe_valid;
   logic [3:0]       column_probe_lanes;
   logic [3:0][11:0] column_probe_faults;
-  logic [1:0]       f2d_request;
-  logic [1:0][11:0] f2d_request_fault;
-  logic [1:0][5:0]  f2d_request_column;
-  logic [1:0]       f2d_grant;
-  logic [1:0]       rel_request;
-  logic [1:0][11:0] rel_request_fault;
-  logic [1:0][5:0]  rel_request_column;
+  logic             f2d_request;
+  logic [11:0]      f2d_request_fault;
+  logic [5:0]       f2d_request_column;
+  logic             f2d_grant;
   logic [1:0]       rel_grant;
 
   // D2F READ PIPELINE
@@ -534,11 +532,17 @@ module osd_grower (
     assign f2d_slots[b] = word_value;
   end
 
+  // One read a cycle, so at most one bank has a word
   always_comb begin
+    row_lookup_valid  = 1'b0;
+    row_lookup_column = f2d_word_column[0];
+    row_lookup_slots  = f2d_slots[0];
     for (int b = 0; b < 2; b++) begin
-      row_lookup_valid[b]  = f2d_word_valid[b] && (f2d_word_kind[b] != F2D_ENUM);
-      row_lookup_column[b] = f2d_word_column[b];
-      row_lookup_slots[b]  = f2d_slots[b];
+      if (f2d_word_valid[b]) begin
+        row_lookup_valid  = (f2d_word_kind[b] != F2D_ENUM);
+        row_lookup_column = f2d_word_column[b];
+        row_lookup_slots  = f2d_slots[b];
+      end
     end
   end
 
@@ -569,9 +573,9 @@ module osd_grower (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      rel_read_address[b] <= {current_window[0], rel_request_fault[b][11:5]};
-      rel_column[b]       <= rel_request_column[b];
-      rel_byte[b]         <= rel_request_fault[b][4:1];
+      rel_read_address[b] <= {current_window[0], f2d_request_fault[11:5]};
+      rel_column[b]       <= f2d_request_column;
+      rel_byte[b]         <= f2d_request_fault[4:1];
       rel_word_byte[b]    <= rel_pending_byte[b][1:0];
     end
     rel_pending_column <= rel_column;
@@ -619,10 +623,6 @@ module osd_grower (
     .f2d_request_fault  (f2d_request_fault),
     .f2d_request_column (f2d_request_column),
     .f2d_grant          (f2d_grant),
-    .rel_request        (rel_request),
-    .rel_request_fault  (rel_request_fault),
-    .rel_request_column (rel_request_column),
-    .rel_grant          (rel_grant),
     .rel_write          (rel_word_valid),
     .rel_write_column   (rel_word_column),
     .rel_write_value    (rel_value),
@@ -630,7 +630,6 @@ module osd_grower (
     .overflow           (column_overflow),
     .busy               (column_busy),
     .f2d_pending_any    (column_f2d_pending),
-    .rel_pending_any    (column_rel_pending),
     .layer_one          (layer_one),
     .faults             (column_faults),
     .reliabilities      (column_reliabilities)
@@ -661,6 +660,8 @@ module osd_grower (
     .insert_valid        (insert_valid),
     .insert_detector     (insert_detector),
     .insert_claimed      (1'b0),
+    .read_row            (enum_source),
+    .read_detector       (source_detector),
     .check_detector      (check_detector),
     .check_hit           (check_hit),
     .check_claimed       (check_claimed),
@@ -783,14 +784,14 @@ module osd_grower (
   // the list are checked one at a time. The probe's word queue holds while either waits.
   logic [3:0]       probe_fault_lanes;
   logic [3:0][11:0] probe_fault_values;
-  logic [5:0]       probe_check_lanes;
-  logic [5:0][9:0]  probe_check_values;
+  logic [2:0]       probe_check_lanes;
+  logic [2:0][9:0]  probe_check_values;
   logic             probe_read;
   logic             probe_fault_issue;
   logic [11:0]      probe_fault_next;
   logic [1:0]       probe_fault_pick;
   logic             probe_check_issue;
-  logic [2:0]       probe_check_pick;
+  logic [1:0]       probe_check_pick;
 
   always_comb begin
     probe_fault_pick = '0;
@@ -799,9 +800,9 @@ module osd_grower (
         probe_fault_pick = 2'(l);
     probe_fault_next = probe_fault_values[probe_fault_pick];
     probe_check_pick = '0;
-    for (int l = 5; l >= 0; l--)
+    for (int l = 2; l >= 0; l--)
       if (probe_check_lanes[l])
-        probe_check_pick = 3'(l);
+        probe_check_pick = 2'(l);
   end
 
   assign probe_hold = (|probe_fault_lanes) || column_probe_valid || probe_read || row_probe_valid ||
@@ -860,7 +861,6 @@ module osd_grower (
   logic             enum_start;
   logic [5:0]       generation_start;
   logic [5:0]       generation_end;
-  logic [5:0]       enum_source;
   logic [9:0]       enum_detector;
   logic [9:0]       enum_near;
   logic [3:0]       enum_fault;
@@ -871,7 +871,6 @@ module osd_grower (
   logic [2:0][10:0] enum_near_slots;
   logic             enum_f2d_valid;
   logic [32:0]      enum_f2d_slots;
-  logic [9:0]       source_detector;
   logic             enum_d2f_issue;
   logic [9:0]       enum_d2f_detector;
   logic [3:0]       enum_d2f_index;
@@ -880,9 +879,6 @@ module osd_grower (
   logic [9:0]       enum_check_detector;
 
   always_comb begin
-    source_detector = '0;
-    for (int i = 0; i < 32; i++)
-      source_detector |= (enum_source == 6'(i)) ? row_detectors[i] : 10'd0;
     enum_f2d_valid = 1'b0;
     enum_f2d_slots = '0;
     for (int b = 0; b < 2; b++) begin
@@ -1007,9 +1003,6 @@ module osd_grower (
   // The enumerator, the probe and the lists never read in the same phase.
   logic search_phase;
 
-  assign search_phase = (phase == SEARCH) || (phase == BUILD) || (phase == PROBE);
-  assign probe_phase  = (phase == PROBE);
-  assign layer_limit  = (phase == BUILD);
 
   always_comb begin
     d2f_issue          = 1'b0;
@@ -1031,11 +1024,11 @@ module osd_grower (
 
     probe_fault_issue = probe_phase && (|probe_fault_lanes) && !probe_read && !row_probe_valid &&
                         !(|probe_check_lanes) && !check_busy;
+    f2d_grant = search_phase && !probe_phase && f2d_request;
     for (int b = 0; b < 2; b++) begin
-      f2d_grant[b]        = search_phase && !probe_phase && f2d_request[b];
-      f2d_issue[b]        = f2d_grant[b];
-      f2d_issue_fault[b]  = f2d_request_fault[b];
-      f2d_issue_column[b] = f2d_request_column[b];
+      f2d_issue[b]        = f2d_grant && ((^f2d_request_fault) == b[0]);
+      f2d_issue_fault[b]  = f2d_request_fault;
+      f2d_issue_column[b] = f2d_request_column;
       f2d_issue_kind[b]   = F2D_COLUMN;
       if (probe_phase) begin
         f2d_issue[b]      = probe_fault_issue && ((^probe_fault_next) == b[0]);
@@ -1047,7 +1040,7 @@ module osd_grower (
         f2d_issue_fault[b] = enum_d2f_fault;
         f2d_issue_kind[b]  = F2D_ENUM;
       end
-      rel_grant[b] = rel_request[b] && (phase != DRAIN) && (phase != COMPACT) && (phase != ENUMERATE);
+      rel_grant[b] = f2d_grant && (f2d_request_fault[0] == b[0]);
     end
 
     probe_check_issue = probe_phase && (|probe_check_lanes) && !check_busy;
@@ -1127,7 +1120,7 @@ module osd_grower (
   logic cluster_done;
 
   assign drained      = claims_quiet && !label_request && label_idle && !rel_busy;
-  assign cluster_done = (phase == CLOSE) && !grown && drained && !column_rel_pending;
+  assign cluster_done = (phase == CLOSE) && !grown && drained;
   assign copy         = (phase == CLOSE) && grown && !cluster_valid;
 
   always_ff @(posedge clk) begin
@@ -1209,40 +1202,56 @@ module osd_grower (
     list_restore = row_restore || column_restore;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= IDLE;
-    end else if (cluster_start) begin
-      phase <= SEARCH;
+  phase_t phase_next;
+
+  always_comb begin
+    phase_next = phase;
+    if (cluster_start) begin
+      phase_next = SEARCH;
     end else begin
       unique case (phase)
         IDLE: ;
         SEARCH: begin
           if (settled && !fast_failed) begin
             if (row_overflow || column_overflow)
-              phase <= tentative ? CLOSE : DRAIN;
+              phase_next = tentative ? CLOSE : DRAIN;
             else if (!row_candidates)
-              phase <= PROBE;
+              phase_next = PROBE;
           end
         end
         PROBE: begin
           if (settled) begin
             if (probe_refused || !row_candidates)
-              phase <= CLOSE;
+              phase_next = CLOSE;
             else
-              phase <= SEARCH;
+              phase_next = SEARCH;
           end
         end
-        DRAIN: if (drained) phase <= COMPACT;
-        COMPACT: if (!compacting) phase <= ENUMERATE;
+        DRAIN: if (drained) phase_next = COMPACT;
+        COMPACT: if (!compacting) phase_next = ENUMERATE;
         ENUMERATE: begin
           if (enum_idle && (generation_refused || !(row_count > generation_end)))
-            phase <= reach_two ? BUILD : CLOSE;
+            phase_next = reach_two ? BUILD : CLOSE;
         end
-        BUILD: if (settled) phase <= CLOSE;
-        CLOSE: if (copy) phase <= IDLE;
-        default: phase <= IDLE;
+        BUILD: if (settled) phase_next = CLOSE;
+        CLOSE: if (copy) phase_next = IDLE;
+        default: phase_next = IDLE;
       endcase
+    end
+  end
+
+  // The phase's decodes that steer the lists are registers of their own, off the phase decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase        <= IDLE;
+      search_phase <= 1'b0;
+      probe_phase  <= 1'b0;
+      layer_limit  <= 1'b0;
+    end else begin
+      phase        <= phase_next;
+      search_phase <= (phase_next == SEARCH) || (phase_next == BUILD) || (phase_next == PROBE);
+      probe_phase  <= (phase_next == PROBE);
+      layer_limit  <= (phase_next == BUILD);
     end
   end
 

@@ -17,20 +17,24 @@ module osd_row_list (
   input  logic                     seed_valid,
   input  logic [9:0]               seed_detector,
 
-  // DETECTORS OF TWO COLUMNS
-  input  logic [1:0]               lookup_valid,
-  input  logic [1:0][5:0]          lookup_column,
-  input  logic [1:0][2:0][10:0]    lookup_slots,    // {valid, detector}
+  // DETECTORS OF ONE COLUMN
+  input  logic                     lookup_valid,
+  input  logic [5:0]               lookup_column,
+  input  logic [2:0][10:0]         lookup_slots,    // {valid, detector}
   input  logic                     lookup_probe,    // detectors found new are reported, not taken
 
   output logic                     probe_valid,
-  output logic [5:0]               probe_lanes,
-  output logic [5:0][9:0]          probe_detectors,
+  output logic [2:0]               probe_lanes,
+  output logic [2:0][9:0]          probe_detectors,
 
   // SINGLE INSERT AT THE END OF THE LIST
   input  logic                     insert_valid,
   input  logic [9:0]               insert_detector,
   input  logic                     insert_claimed,
+
+  // ROW READ
+  input  logic [5:0]               read_row,
+  output logic [9:0]               read_detector,
 
   // CHECK LANE
   input  logic [9:0]               check_detector,
@@ -85,7 +89,7 @@ module osd_row_list (
 
   localparam int ROWS    = 32;
   localparam int COLUMNS = 45;
-  localparam int LANES   = 6;
+  localparam int LANES   = 3;
 
   logic [ROWS-1:0] occupied;
   logic [ROWS-1:0] classified;
@@ -109,16 +113,16 @@ module osd_row_list (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_valid[l]    = lookup_valid[l / 3] && lookup_slots[l / 3][l % 3][10] && !clear;
-      lane_detector[l] = lookup_slots[l / 3][l % 3][9:0];
+      lane_valid[l]    = lookup_valid && lookup_slots[l][10] && !clear;
+      lane_detector[l] = lookup_slots[l][9:0];
     end
+    // The check lane shares lane 0's compare, since checks come only while no column is looked up
+    if (!lookup_valid)
+      lane_detector[0] = check_detector;
   end
 
-  function automatic logic [2:0] ones(input logic [LANES-1:0] bits);
-    logic [1:0] pair [3];
-    for (int p = 0; p < 3; p++)
-      pair[p] = 2'(bits[2 * p]) + 2'(bits[2 * p + 1]);
-    return 3'(pair[0]) + 3'(pair[1]) + 3'(pair[2]);
+  function automatic logic [1:0] ones(input logic [LANES-1:0] bits);
+    return 2'(bits[0]) + 2'(bits[1]) + 2'(bits[2]);
   endfunction
 
   // ALLOCATION STAGE REGISTERS
@@ -129,15 +133,15 @@ module osd_row_list (
   logic [LANES-1:0][5:0] allocate_known_row;
   logic [LANES-1:0]      allocate_new;
   logic [LANES-1:0]      allocate_duplicate;
-  logic [LANES-1:0][2:0] allocate_source;
-  logic [LANES-1:0][2:0] allocate_prefix;
-  logic [2:0]            allocate_total;
-  logic [1:0][5:0]       allocate_column;
+  logic [LANES-1:0][1:0] allocate_source;
+  logic [LANES-1:0][1:0] allocate_prefix;
+  logic [1:0]            allocate_total;
+  logic [5:0]            allocate_column;
   logic [LANES-1:0][5:0] allocate_row;
 
   // Prefixes are counted here, off the lookup compare. A repeated detector takes the row of its first lane.
   always_comb begin
-    logic [LANES-1:0][2:0] position;
+    logic [LANES-1:0][1:0] position;
     for (int l = 0; l < LANES; l++)
       position[l] = ones(allocate_new & LANES'((1 << l) - 1));
     for (int l = 0; l < LANES; l++)
@@ -152,7 +156,8 @@ module osd_row_list (
   logic [LANES-1:0][5:0] lane_known_row;
   logic [LANES-1:0]      lane_new;
   logic [LANES-1:0]      lane_duplicate;
-  logic [LANES-1:0][2:0] duplicate_source;
+  logic [LANES-1:0][1:0] duplicate_source;
+  logic [LANES-1:0][ROWS-1:0] lane_match;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -161,7 +166,8 @@ module osd_row_list (
       lane_duplicate[l]   = 1'b0;
       duplicate_source[l] = '0;
       for (int i = 0; i < ROWS; i++) begin
-        if (occupied[i] && (detectors[i] == lane_detector[l])) begin
+        lane_match[l][i] = occupied[i] && (detectors[i] == lane_detector[l]);
+        if (lane_match[l][i]) begin
           lane_known[l]     = 1'b1;
           lane_known_row[l] = lane_known_row[l] | 6'(i);
         end
@@ -176,7 +182,7 @@ module osd_row_list (
       for (int m = l - 1; m >= 0; m--) begin
         if (lane_valid[m] && (lane_detector[m] == lane_detector[l])) begin
           lane_duplicate[l]   = 1'b1;
-          duplicate_source[l] = 3'(m);
+          duplicate_source[l] = 2'(m);
         end
       end
       lane_known[l] = lane_known[l] && lane_valid[l];
@@ -214,12 +220,14 @@ module osd_row_list (
   logic [5:0] compact_read;
   logic [5:0] compact_limit;
   logic       compact_move;
-  logic [9:0] compact_detector;
+  logic [5:0] read_select;
 
+  // The compaction and the enumerator's sources share one read of a row's detector
   always_comb begin
-    compact_detector = '0;
+    read_select   = compacting ? compact_read : read_row;
+    read_detector = '0;
     for (int i = 0; i < ROWS; i++)
-      compact_detector |= (compact_read == 6'(i)) ? detectors[i] : 10'd0;
+      read_detector |= (read_select == 6'(i)) ? detectors[i] : 10'd0;
     compact_move = compacting && claimed[compact_read[4:0]];
   end
 
@@ -242,20 +250,19 @@ module osd_row_list (
   logic [ROWS-1:0]         row_allocate;
   logic [ROWS-1:0]         row_single;
   logic [ROWS-1:0][9:0]    row_detector_next;
-  logic [ROWS-1:0][1:0]    row_set;
-  logic [1:0][COLUMNS-1:0] column_bit;
+  logic [ROWS-1:0]         row_set;
+  logic [COLUMNS-1:0]      column_bit;
   logic                    single_valid;
   logic [9:0]              single_detector;
   logic                    single_claimed;
 
   assign count_sum       = 7'(count) + 7'(allocate_total);
   assign single_valid    = insert_valid || compact_move;
-  assign single_detector = compact_move ? compact_detector : insert_detector;
+  assign single_detector = compact_move ? read_detector : insert_detector;
   assign single_claimed  = compact_move || insert_claimed;
 
   always_comb begin
-    for (int b = 0; b < 2; b++)
-      column_bit[b] = COLUMNS'(1) << allocate_column[b];
+    column_bit = COLUMNS'(1) << allocate_column;
     for (int i = 0; i < ROWS; i++) begin
       row_allocate[i]      = 1'b0;
       row_single[i]        = 1'b0;
@@ -263,7 +270,7 @@ module osd_row_list (
       row_set[i]           = '0;
       for (int l = 0; l < LANES; l++) begin
         if (allocate_valid && allocate_lane[l] && (allocate_row[l] == 6'(i))) begin
-          row_set[i][l / 3] = 1'b1;
+          row_set[i] = 1'b1;
           if (allocate_new[l]) begin
             row_allocate[i]      = 1'b1;
             row_detector_next[i] = allocate_detector[l];
@@ -283,7 +290,7 @@ module osd_row_list (
     logic [9:0]  detector_value;
     logic [44:0] bitmap_value;
 
-    assign row_load = row_allocate[i] || row_single[i] || (|row_set[i]);
+    assign row_load = row_allocate[i] || row_single[i] || row_set[i];
 
     osd_clock_gate u_row_gate (
       .clk       (clk),
@@ -295,8 +302,7 @@ module osd_row_list (
     always_ff @(posedge row_clock) begin
       detector_value <= row_detector_next[i];
       bitmap_value   <= ((row_allocate[i] || row_single[i]) ? '0 : bitmap_value) |
-                        (row_set[i][0] ? column_bit[0] : '0) |
-                        (row_set[i][1] ? column_bit[1] : '0);
+                        (row_set[i] ? column_bit : '0);
     end
 
     assign detectors[i] = detector_value;
@@ -340,16 +346,8 @@ module osd_row_list (
 
 
   // CHECK LANE
-  always_comb begin
-    check_hit     = 1'b0;
-    check_claimed = 1'b0;
-    for (int i = 0; i < ROWS; i++) begin
-      if (occupied[i] && (detectors[i] == check_detector)) begin
-        check_hit     = 1'b1;
-        check_claimed = claimed[i];
-      end
-    end
-  end
+  assign check_hit     = |lane_match[0];
+  assign check_claimed = |(lane_match[0] & claimed);
 
   // CHOICES, lowest candidate row as a one-hot select
   // Lowest set bit in two levels, within groups of 8 and among the groups, to keep the
