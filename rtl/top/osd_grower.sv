@@ -107,11 +107,11 @@ module osd_grower (
   end
 
   // SYNDROME AND CLAIMS
-  logic [1:0]      lookup_valid;
-  logic [1:0][9:0] lookup_detector;
-  logic [1:0]      result_valid;
-  logic [1:0]      result_syndrome;
-  logic [1:0]      result_claim;
+  logic            lookup_valid;
+  logic [9:0]      lookup_detector;
+  logic            result_valid;
+  logic            result_syndrome;
+  logic            result_claim;
   logic [4:0]      seed_pointer;
   logic            word_valid;
   logic [4:0]      word_number;
@@ -210,7 +210,7 @@ module osd_grower (
     end else begin
       seed_live  <= {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
-      seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid[1]};
+      seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid};
       if (seed_word && !(|seed_available)) begin
         seed_pointer <= seed_pointer + 5'd1;
         if (seed_pointer == 5'd31)
@@ -253,12 +253,12 @@ module osd_grower (
   logic [2:0][9:0]  row_probe_detectors;
   logic             insert_valid;
   logic [9:0]       insert_detector;
-  logic [1:0]       classify_request;
-  logic [1:0][4:0]  classify_row;
-  logic [1:0][9:0]  classify_detector;
-  logic [1:0]       classify_take;
-  logic [1:0]       classify_valid;
-  logic [1:0][4:0]  classify_result_row;
+  logic             classify_request;
+  logic [4:0]       classify_row;
+  logic [9:0]       classify_detector;
+  logic             classify_take;
+  logic             classify_valid;
+  logic [4:0]       classify_result_row;
   logic             expand_request;
   logic [9:0]       expand_detector;
   logic             expand_claimed;
@@ -771,11 +771,11 @@ module osd_grower (
   end
 
   assign check_busy    = check_stage || check_result;
-  assign check_new     = check_result && !check_result_hit && result_syndrome[0] && !result_claim[0];
-  assign check_foreign = check_result && !check_result_hit && result_claim[0];
+  assign check_new     = check_result && !check_result_hit && result_syndrome && !result_claim;
+  assign check_foreign = check_result && !check_result_hit && result_claim;
   assign check_full    = (row_count == 6'd32);
   assign check_expand  = reach_two && !(check_result_hit && check_result_claimed) &&
-                         !(!check_result_hit && result_claim[0]);
+                         !(!check_result_hit && result_claim);
   assign insert_valid    = check_new && !check_full;
   assign insert_detector = check_detector;
 
@@ -1049,19 +1049,17 @@ module osd_grower (
   end
 
   // CLAIM BIT LOOKUPS
-  // Port 0 serves the check engine first, port 1 the seed search when it has no lookup.
-  logic [1:0][1:0] lookup_tag;        // {classification, check}
-  logic [1:0][4:0] lookup_row;
-  logic [1:0][1:0] result_tag;
-  logic [1:0][4:0] result_row;
+  // The check engine goes first, then the classification, and the seed search reads a word in a
+  // cycle without either.
+  logic [1:0] lookup_tag;        // {classification, check}
+  logic [1:0] result_tag;
+  logic [4:0] lookup_row;
+  logic [4:0] result_row;
 
   always_comb begin
-    lookup_valid[0]    = check_issue || classify_request[0];
-    lookup_detector[0] = check_issue ? check_request : classify_detector[0];
-    lookup_valid[1]    = classify_request[1];
-    lookup_detector[1] = classify_detector[1];
-    classify_take[0]   = classify_request[0] && !check_issue;
-    classify_take[1]   = classify_request[1];
+    lookup_valid    = check_issue || classify_request;
+    lookup_detector = check_issue ? check_request : classify_detector;
+    classify_take   = classify_request && !check_issue;
   end
 
   always_ff @(posedge clk) begin
@@ -1069,9 +1067,8 @@ module osd_grower (
       lookup_tag <= '0;
       result_tag <= '0;
     end else begin
-      lookup_tag[0] <= {classify_take[0], check_issue};
-      lookup_tag[1] <= {classify_take[1], 1'b0};
-      result_tag    <= lookup_tag;
+      lookup_tag <= {classify_take, check_issue};
+      result_tag <= lookup_tag;
     end
   end
 
@@ -1080,10 +1077,8 @@ module osd_grower (
     result_row <= lookup_row;
   end
 
-  assign classify_valid[0]      = result_tag[0][1];
-  assign classify_valid[1]      = result_tag[1][1];
-  assign classify_result_row[0] = result_row[0];
-  assign classify_result_row[1] = result_row[1];
+  assign classify_valid      = result_tag[1];
+  assign classify_result_row = result_row;
 
   // PHASE CONTROL
   logic lists_busy;
@@ -1094,8 +1089,7 @@ module osd_grower (
   assign lists_busy = d2f_issue || (|d2f_read_enable) || d2f_pending || d2f_word_stage ||
                       (|queue_valid) || column_busy || column_f2d_pending || (|f2d_read_enable) ||
                       (|f2d_pending) || (|f2d_word_valid) || row_busy || row_unsettled ||
-                      expand_request || (|lookup_tag[0]) || (|lookup_tag[1]) || (|result_tag[0]) ||
-                      (|result_tag[1]) || (|probe_fault_lanes) || probe_read || (|probe_check_lanes) ||
+                      expand_request || (|lookup_tag) || (|result_tag) || (|probe_fault_lanes) || probe_read || (|probe_check_lanes) ||
                       check_busy || enum_d2f_valid;
 
   // A phase ends after two quiet cycles, taken from registers to keep its decisions off the

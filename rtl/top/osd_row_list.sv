@@ -41,15 +41,15 @@ module osd_row_list (
   output logic                     check_hit,
   output logic                     check_claimed,
 
-  // CLASSIFICATION, two lookups a cycle
-  output logic [1:0]               classify_request,
-  output logic [1:0][4:0]          classify_row,
-  output logic [1:0][9:0]          classify_detector,
-  input  logic [1:0]               classify_take,
-  input  logic [1:0]               classify_valid,
-  input  logic [1:0][4:0]          classify_result_row,
-  input  logic [1:0]               classify_syndrome,
-  input  logic [1:0]               classify_claim,
+  // CLASSIFICATION, one lookup a cycle
+  output logic                     classify_request,
+  output logic [4:0]               classify_row,
+  output logic [9:0]               classify_detector,
+  input  logic                     classify_take,
+  input  logic                     classify_valid,
+  input  logic [4:0]               classify_result_row,
+  input  logic                     classify_syndrome,
+  input  logic                     classify_claim,
 
   // EXPANSION
   output logic                     expand_request,
@@ -388,7 +388,6 @@ module osd_row_list (
   logic [ROWS-1:0] expand_candidate;
   logic [ROWS-1:0] claim_candidate;
   logic [ROWS-1:0] classify_first;
-  logic [ROWS-1:0] classify_second;
   logic [ROWS-1:0] expand_first;
   logic [ROWS-1:0] claim_first;
   logic [ROWS-1:0] label_candidate;
@@ -406,9 +405,7 @@ module osd_row_list (
     claim_candidate = occupied & claimed & ~written;
     label_candidate = occupied & claimed & ~labelled;
 
-    // Even rows take port 0 and odd rows port 1, so neither choice waits for the other.
-    classify_first  = lowest(fresh & {(ROWS / 2){2'b01}});
-    classify_second = lowest(fresh & {(ROWS / 2){2'b10}});
+    classify_first  = lowest(fresh);
     expand_first    = lowest(expand_candidate);
     claim_first     = lowest(claim_candidate);
     label_first     = lowest(label_candidate);
@@ -419,10 +416,8 @@ module osd_row_list (
     claim_detector    = '0;
     label_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
-      classify_row[0]      |= classify_first[i] ? 5'(i) : 5'd0;
-      classify_detector[0] |= classify_first[i] ? detectors[i] : 10'd0;
-      classify_row[1]      |= classify_second[i] ? 5'(i) : 5'd0;
-      classify_detector[1] |= classify_second[i] ? detectors[i] : 10'd0;
+      classify_row         |= classify_first[i] ? 5'(i) : 5'd0;
+      classify_detector    |= classify_first[i] ? detectors[i] : 10'd0;
       expand_detector      |= expand_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
       label_detector       |= label_first[i] ? detectors[i] : 10'd0;
@@ -430,8 +425,7 @@ module osd_row_list (
     expand_claimed = |(expand_first & claimed);
   end
 
-  assign classify_request[0] = |(fresh & {(ROWS / 2){2'b01}});
-  assign classify_request[1] = |(fresh & {(ROWS / 2){2'b10}});
+  assign classify_request    = |fresh;
   assign expand_request      = |expand_candidate;
   assign claim_request       = |claim_candidate;
   assign label_request       = |label_candidate;
@@ -446,14 +440,12 @@ module osd_row_list (
     classify_done      = '0;
     classify_foreign   = '0;
     classify_candidate = '0;
-    for (int p = 0; p < 2; p++) begin
-      if (classify_valid[p]) begin
-        classify_done[classify_result_row[p]]      = 1'b1;
-        classify_foreign[classify_result_row[p]]   = classify_claim[p];
-        classify_candidate[classify_result_row[p]] = classify_syndrome[p] && !classify_claim[p];
-      end
+    if (classify_valid) begin
+      classify_done[classify_result_row]      = 1'b1;
+      classify_foreign[classify_result_row]   = classify_claim;
+      classify_candidate[classify_result_row] = classify_syndrome && !classify_claim;
     end
-    classify_issue = (classify_take[0] ? classify_first : '0) | (classify_take[1] ? classify_second : '0);
+    classify_issue = classify_take ? classify_first : '0;
   end
 
   logic [ROWS-1:0] new_row;

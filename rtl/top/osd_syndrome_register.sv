@@ -1,54 +1,54 @@
-// Syndrome and claim flip-flops of one window, with two detector lookup ports and a claim write port.
+// Syndrome and claim flip-flops of one window, with a detector lookup port and a claim write port.
 module osd_syndrome_register (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
   // SYNDROME BEATS
-  input  logic            load_valid,
-  input  logic [2:0]      load_index,
-  input  logic [127:0]    load_data,
-  input  logic            clear_claims,
+  input  logic         load_valid,
+  input  logic [2:0]   load_index,
+  input  logic [127:0] load_data,
+  input  logic         clear_claims,
 
-  // LOOKUPS, results two cycles after the request
-  input  logic [1:0]      lookup_valid,
-  input  logic [1:0][9:0] lookup_detector,
-  output logic [1:0]      result_valid,
-  output logic [1:0]      result_syndrome,
-  output logic [1:0]      result_claim,
+  // LOOKUP, result two cycles after the request
+  input  logic         lookup_valid,
+  input  logic [9:0]   lookup_detector,
+  output logic         result_valid,
+  output logic         result_syndrome,
+  output logic         result_claim,
 
-  // WORD READ on port 1 in a cycle without its lookup, two cycles after the index
-  input  logic [4:0]      word_index,
-  output logic            word_valid,
-  output logic [4:0]      word_number,
-  output logic [31:0]     word_syndrome,
-  output logic [31:0]     word_claim,
+  // WORD READ in a cycle without a lookup, two cycles after the index
+  input  logic [4:0]   word_index,
+  output logic         word_valid,
+  output logic [4:0]   word_number,
+  output logic [31:0]  word_syndrome,
+  output logic [31:0]  word_claim,
 
   // CLAIM WRITE
-  input  logic            claim_valid,
-  input  logic [9:0]      claim_detector
+  input  logic         claim_valid,
+  input  logic [9:0]   claim_detector
 );
 
   logic [31:0][31:0] syndrome;
   logic [31:0][31:0] claim;
 
   // REQUEST STAGE
-  logic [1:0]      request_valid;
-  logic [1:0][9:0] request_detector;
-  logic            request_word;
-  logic            write_valid;
-  logic [9:0]      write_detector;
+  logic       request_valid;
+  logic       request_word;
+  logic [9:0] request_detector;
+  logic       write_valid;
+  logic [9:0] write_detector;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= '0;
+      request_valid <= 1'b0;
       request_word  <= 1'b0;
       write_valid   <= 1'b0;
-      result_valid  <= '0;
+      result_valid  <= 1'b0;
       word_valid    <= 1'b0;
     end else begin
       request_valid <= lookup_valid;
-      request_word  <= !lookup_valid[1];
+      request_word  <= !lookup_valid;
       write_valid   <= claim_valid;
       result_valid  <= request_valid;
       word_valid    <= request_word;
@@ -56,31 +56,26 @@ module osd_syndrome_register (
   end
 
   always_ff @(posedge clk) begin
-    request_detector[0] <= lookup_detector[0];
-    request_detector[1] <= lookup_valid[1] ? lookup_detector[1] : {word_index, 5'd0};
-    write_detector      <= claim_detector;
+    request_detector <= lookup_valid ? lookup_detector : {word_index, 5'd0};
+    write_detector   <= claim_detector;
   end
 
   // SELECT STAGE, word then bit as decoded AND-OR
-  logic [1:0][31:0] selected_syndrome;
-  logic [1:0][31:0] selected_claim;
+  logic [31:0] selected_syndrome;
+  logic [31:0] selected_claim;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      selected_syndrome[p] = '0;
-      selected_claim[p]    = '0;
-      for (int w = 0; w < 32; w++) begin
-        selected_syndrome[p] |= syndrome[w] & {32{request_detector[p][9:5] == 5'(w)}};
-        selected_claim[p]    |= claim[w] & {32{request_detector[p][9:5] == 5'(w)}};
-      end
+    selected_syndrome = '0;
+    selected_claim    = '0;
+    for (int w = 0; w < 32; w++) begin
+      selected_syndrome |= syndrome[w] & {32{request_detector[9:5] == 5'(w)}};
+      selected_claim    |= claim[w] & {32{request_detector[9:5] == 5'(w)}};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      result_syndrome[p] <= selected_syndrome[p][request_detector[p][4:0]];
-      result_claim[p]    <= selected_claim[p][request_detector[p][4:0]];
-    end
+    result_syndrome <= selected_syndrome[request_detector[4:0]];
+    result_claim    <= selected_claim[request_detector[4:0]];
   end
 
   logic word_clock;
@@ -93,9 +88,9 @@ module osd_syndrome_register (
   );
 
   always_ff @(posedge word_clock) begin
-    word_number   <= request_detector[1][9:5];
-    word_syndrome <= selected_syndrome[1];
-    word_claim    <= selected_claim[1];
+    word_number   <= request_detector[9:5];
+    word_syndrome <= selected_syndrome;
+    word_claim    <= selected_claim;
   end
 
   // STORAGE, one clock gate a word
