@@ -103,9 +103,6 @@ module osd_row_list (
   logic [ROWS-1:0] labelled;
   logic [ROWS-1:0] near;
 
-  for (genvar i = 0; i < ROWS; i++) begin : g_occupied
-    assign occupied[i] = (count > 6'(i));
-  end
 
   // LOOKUP LANES
   logic [LANES-1:0]      lane_valid;
@@ -322,28 +319,43 @@ module osd_row_list (
   always_ff @(posedge save_clock)
     saved_count <= count;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count    <= '0;
-      overflow <= 1'b0;
-    end else if (clear || seed_valid || compact) begin
-      count    <= seed_valid ? 6'd1 : 6'd0;
-      overflow <= 1'b0;
+  // The occupied rows are a register of their own beside the count, off the choices' paths.
+  logic [5:0] count_next;
+  logic       overflow_next;
+
+  always_comb begin
+    count_next    = count;
+    overflow_next = overflow;
+    if (clear || seed_valid || compact) begin
+      count_next    = seed_valid ? 6'd1 : 6'd0;
+      overflow_next = 1'b0;
     end else if (restore) begin
-      count    <= saved_count;
-      overflow <= 1'b0;
+      count_next    = saved_count;
+      overflow_next = 1'b0;
     end else if (single_valid) begin
-      count <= count + 6'd1;
+      count_next = count + 6'd1;
     end else if (allocate_valid) begin
       if (count_sum > 7'(ROWS)) begin
-        count    <= 6'(ROWS);
-        overflow <= 1'b1;
+        count_next    = 6'(ROWS);
+        overflow_next = 1'b1;
       end else begin
-        count <= count_sum[5:0];
+        count_next = count_sum[5:0];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count    <= '0;
+      overflow <= 1'b0;
+      occupied <= '0;
+    end else begin
+      count    <= count_next;
+      overflow <= overflow_next;
+      for (int i = 0; i < ROWS; i++)
+        occupied[i] <= (count_next > 6'(i));
+    end
+  end
 
   // CHECK LANE
   assign check_hit     = |lane_match[0];
