@@ -1528,6 +1528,32 @@ def case_revised_chain_ends():
     return case.write()
 
 
+def case_revised_label_wrap():
+    case = RevisedCase("label_wrap", 2111)
+    code = Code(case.rng)
+    for detector in range(model.DETECTORS):
+        code.add(code.take_faults(1)[0], [detector])
+
+    # Rows of detectors 900 and 1000 name a fault whose own row names only detector 444 or 488,
+    # which an earlier cluster exactly 256 or 512 clusters before holds. Their 8-bit labels are
+    # equal, and the later cluster must count as touching and leave the detector out of its claims.
+    links = {}
+    for later, earlier in ((900, 444), (1000, 488)):
+        links[later] = code.take_faults(1)[0]
+        code.add_mismatch(links[later], [earlier], [later])
+    case.load(code.config)
+
+    for flipped, touching in ((list(range(700)) + [900], 1), (list(range(model.DETECTORS)), 2)):
+        errors = sorted(code.config.detector_faults[d][0] for d in flipped)
+        window = case.window(set(flipped), errors)
+        assert len(window.clusters) == len(flipped) and window.count("touching") == touching
+        assert window.corrections == errors
+        case.notes.append(f"window {window.number}: {len(flipped)} clusters, {touching} touching, "
+                          f"corrections as injected")
+    assert case.stream.windows[0].clusters[700].touched == {444: 1}
+    return case.write()
+
+
 def case_revised_workload():
     case = RevisedCase("workload", 2108)
     code = Code(case.rng)
@@ -1828,7 +1854,7 @@ def main():
                     case_revised_probe_merge, case_revised_line_rows, case_revised_full_patch,
                     case_revised_cut_short, case_revised_touching, case_revised_limits,
                     case_revised_back_to_back, case_revised_workload, case_revised_bulk_lattice,
-                    case_revised_chain_ends):
+                    case_revised_chain_ends, case_revised_label_wrap):
         line, beats = builder()
         revised_total += beats
         print(line)
