@@ -118,6 +118,7 @@ module osd_grower (
   logic [31:0]     word_syndrome;
   logic [31:0]     word_claim;
   logic            claim_write;
+  logic            claim_write_value;
   logic [9:0]      claim_write_detector;
 
   osd_syndrome_register u_syndrome (
@@ -139,7 +140,8 @@ module osd_grower (
     .word_syndrome   (word_syndrome),
     .word_claim      (word_claim),
     .claim_valid     (claim_write),
-    .claim_detector  (claim_write_detector)
+    .claim_detector  (claim_write_detector),
+    .claim_value     (claim_write_value)
   );
 
   // CLUSTER REGISTERS
@@ -156,6 +158,7 @@ module osd_grower (
   logic       generation_refused;
   logic       fast;             // claims as found, taken back by a restart if the lists overflow
   logic       restart;
+  logic       retract;
   logic       fast_failed;
 
   osd_clock_gate u_cluster_gate (
@@ -187,6 +190,7 @@ module osd_grower (
   logic [4:0]  seed_bit;
   logic        seed_word;
   logic        seed_ready;
+  logic        seed_held;      // a fresh seed found while the last cluster waited to close
   logic [1:0]  seed_live;      // the word was read after the claims of the window were cleared
 
   assign seed_available = word_syndrome & ~word_claim;
@@ -207,7 +211,12 @@ module osd_grower (
       seed_pointer   <= '0;
       seed_fresh     <= '0;
       seed_live      <= '0;
+      seed_held      <= 1'b0;
     end else begin
+      if (cluster_start)
+        seed_held <= 1'b0;
+      else if (seed_ready && (phase == CLOSE))
+        seed_held <= 1'b1;
       seed_live  <= {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
       seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid};
@@ -219,8 +228,10 @@ module osd_grower (
     end
   end
 
+  // A read made in the last cycles before a cluster starts comes back after it, so the seed
+  // is kept only from the idle and closing phases, and the cluster's own seed stays for a restart.
   always_ff @(posedge clk)
-    if (seed_ready)
+    if (seed_ready && ((phase == IDLE) || (phase == CLOSE)) && !cluster_start)
       seed_detector <= {seed_pointer, seed_bit};
 
   // MEMBER LISTS
@@ -680,6 +691,7 @@ module osd_grower (
     .claim_request       (claim_request),
     .claim_detector      (claim_detector),
     .claim_take          (claim_take),
+    .retract             (retract),
     .label_request       (label_request),
     .label_detector      (label_detector),
     .label_take          (label_take),
@@ -707,7 +719,7 @@ module osd_grower (
   logic label_ready;
   logic label_idle;
 
-  assign claim_take = claim_request && !tentative && !fast;
+  assign claim_take = claim_request && !tentative;
   assign label_take = label_request && label_ready;
 
   always_ff @(posedge clk) begin
@@ -720,8 +732,10 @@ module osd_grower (
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     claim_write_detector <= claim_detector;
+    claim_write_value    <= !retract;
+  end
 
   assign claims_quiet = !claim_request && !claim_write && !claim_pipe;
 
@@ -1104,7 +1118,7 @@ module osd_grower (
     end
   end
 
-  assign settled = quiet && quiet_before && !restart;
+  assign settled = quiet && quiet_before && !restart && !retract;
 
   logic drained;
 
@@ -1128,7 +1142,7 @@ module osd_grower (
     if (!rst_n || window_start)
       cluster_start <= 1'b0;
     else
-      cluster_start <= !cluster_start && (phase == IDLE) && seed_ready;
+      cluster_start <= !cluster_start && (phase == IDLE) && (seed_ready || seed_held);
   end
 
   logic enum_launch;
@@ -1273,15 +1287,22 @@ module osd_grower (
   // whole generations of the rule. Otherwise the cluster starts again from its seed by generations.
   assign fast_failed = fast && (row_overflow || column_overflow || row_poisoned);
 
+  // The first search writes its claim bits as it claims, and a failed search takes every one
+  // back before the restart, whose lookups must not see them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fast    <= 1'b0;
       restart <= 1'b0;
+      retract <= 1'b0;
     end else begin
-      restart <= (phase == SEARCH) && settled && fast_failed && !restart;
+      restart <= retract && claims_quiet && !restart;
+      if ((phase == SEARCH) && settled && fast_failed)
+        retract <= 1'b1;
+      else if (restart)
+        retract <= 1'b0;
       if (cluster_start)
         fast <= 1'b1;
-      else if (((phase == SEARCH) && settled) || restart)
+      else if ((phase == SEARCH) && settled)
         fast <= 1'b0;
     end
   end

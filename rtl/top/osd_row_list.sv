@@ -61,6 +61,7 @@ module osd_row_list (
   output logic                     claim_request,
   output logic [9:0]               claim_detector,
   input  logic                     claim_take,
+  input  logic                     retract,         // claim writes take back every written claim
 
   // LABEL WRITES
   output logic                     label_request,
@@ -414,7 +415,7 @@ module osd_row_list (
       expand_candidate = settled & ((claimed & ~expanded_claimed) |
                                     ({ROWS{reach_two && !layer_limit}} & near & ~claimed &
                                      ~expanded_claimed & ~expanded_near));
-    claim_candidate = occupied & claimed & ~written;
+    claim_candidate = retract ? (occupied & written) : (occupied & claimed & ~written);
     label_candidate = occupied & claimed & ~labelled;
 
     classify_first  = lowest(fresh);
@@ -510,14 +511,18 @@ module osd_row_list (
       foreign    <= (foreign & ~new_row) | classify_foreign;
       candidate  <= promote ? '0 : ((candidate & ~new_row) | (row_single & {ROWS{!single_claimed}}) |
                                     (classify_candidate & {ROWS{!claim_found}}));
-      written    <= (written & ~new_row) | (row_single & {ROWS{compact_move}}) |
-                    (claim_take ? claim_first : '0);
+      if (retract)
+        written <= written & ~(claim_take ? claim_first : '0);
+      else
+        written <= (written & ~new_row) | (row_single & {ROWS{compact_move}}) |
+                   (claim_take ? claim_first : '0);
       labelled   <= (labelled & ~new_row) | (row_single & {ROWS{compact_move}}) |
                     (label_take ? label_first : '0);
+      // The choice is one-hot, so each row's own claim bit says how it was expanded.
       expanded_claimed <= (expanded_claimed & ~new_row) |
-                          ((expand_take && !probe_phase && expand_claimed) ? expand_first : '0);
+                          ((expand_take && !probe_phase) ? (expand_first & claimed) : '0);
       expanded_near    <= (expanded_near & ~new_row) |
-                          ((expand_take && !probe_phase && !expand_claimed) ? expand_first : '0);
+                          ((expand_take && !probe_phase) ? (expand_first & ~claimed) : '0);
       expanded_probe   <= (expanded_probe & ~new_row) | ((expand_take && probe_phase) ? expand_first : '0);
     end
   end

@@ -26,7 +26,8 @@ module osd_syndrome_register (
 
   // CLAIM WRITE
   input  logic         claim_valid,
-  input  logic [9:0]   claim_detector
+  input  logic [9:0]   claim_detector,
+  input  logic         claim_value       // 0 takes a claim back
 );
 
   logic [31:0][31:0] syndrome;
@@ -38,6 +39,7 @@ module osd_syndrome_register (
   logic [9:0] request_detector;
   logic       write_valid;
   logic [9:0] write_detector;
+  logic       write_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,6 +60,7 @@ module osd_syndrome_register (
   always_ff @(posedge clk) begin
     request_detector <= lookup_valid ? lookup_detector : {word_index, 5'd0};
     write_detector   <= claim_detector;
+    write_value      <= claim_value;
   end
 
   // SELECT STAGE, word then bit as decoded AND-OR
@@ -93,19 +96,32 @@ module osd_syndrome_register (
     word_claim    <= selected_claim;
   end
 
+  // CLAIM WORD, read and written back with the claim set or cleared
+  // Every claim word loads from one bus, so no flop needs a gate of its own.
+  logic [31:0] claim_current;
+  logic [31:0] claim_bus;
+
+  always_comb begin
+    claim_current = '0;
+    for (int w = 0; w < 32; w++)
+      claim_current |= claim[w] & {32{write_detector[9:5] == 5'(w)}};
+    claim_bus = write_value ? (claim_current | (32'd1 << write_detector[4:0])) :
+                              (claim_current & ~(32'd1 << write_detector[4:0]));
+    if (clear_claims)
+      claim_bus = '0;
+  end
+
   // STORAGE, one clock gate a word
   for (genvar w = 0; w < 32; w++) begin : g_word
     logic        syndrome_load;
     logic        claim_load;
-    logic        claim_hit;
     logic        syndrome_clock;
     logic        claim_clock;
     logic [31:0] syndrome_word;
     logic [31:0] claim_word;
 
     assign syndrome_load = load_valid && (load_index == 3'(w / 4));
-    assign claim_hit     = write_valid && (write_detector[9:5] == 5'(w));
-    assign claim_load    = clear_claims || claim_hit;
+    assign claim_load    = clear_claims || (write_valid && (write_detector[9:5] == 5'(w)));
 
     osd_clock_gate u_syndrome_gate (
       .clk       (clk),
@@ -125,7 +141,7 @@ module osd_syndrome_register (
       syndrome_word <= load_data[32 * (w % 4) +: 32];
 
     always_ff @(posedge claim_clock)
-      claim_word <= clear_claims ? 32'd0 : (claim_word | (32'd1 << write_detector[4:0]));
+      claim_word <= claim_bus;
 
     assign syndrome[w] = syndrome_word;
     assign claim[w]    = claim_word;
