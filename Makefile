@@ -210,6 +210,17 @@ $(TOP)/synth.v: flow/synth.tcl flow/common.tcl $(TOP_RTL)
 	  KEEP="" BLACKBOX="osd_part" RTL="$(TOP_RTL)" $(YOSYS) -c flow/synth.tcl)
 	@cat $(TOP)/synth_cells.rpt
 
+# Timing of the synthesized top before placement, after repair_design, with the partition as a
+# bare block. It times the top's own paths only and has no wires.
+.PHONY: timing-unplaced-top
+
+timing-unplaced-top: $(TOP)/timing_unplaced.rpt
+
+$(TOP)/timing_unplaced.rpt: $(TOP)/synth.v scripts/unplaced_timing.tcl constraints/osd_top_func.sdc
+	$(call stage,$(TOP)/1_timing_unplaced,env NETLIST=$< OUT_DIR=$(TOP) $(OPENROAD) scripts/unplaced_timing.tcl)
+	@grep -v "^\[WARNING" $(TOP)/1_timing_unplaced.log > $@
+	@grep -E "^(worst slack|tns)" $@
+
 $(TOP)/osd_part.lef: $(PART)/2_3_pdn.odb flow/top/abstract.tcl
 	$(call stage,$(TOP)/1_abstract,env IN_DB=$< OUT_LEF=$@ $(OPENROAD) flow/top/abstract.tcl)
 
