@@ -439,6 +439,26 @@ review-cases: $(REVIEW)/review/osd_top_tb
 	    echo "$$run: PASS"; else echo "$$run: FAIL"; failed=1; fi; \
 	done; exit $$failed
 
+# REVISED RULE CASES
+# The top bench reads its cases from tests/cases/top, so each case of tests/cases/top_revised runs
+# from a folder whose tests/cases/top is that folder. Every case expects the model's results.
+REVISED := build/revised
+REVISED_RUNS := back_to_back bulk_lattice chain_ends cut_short full_patch label_wrap limits line_rows \
+  probe_merge touching workload
+
+.PHONY: revised-cases
+
+revised-cases: $(REVIEW)/review/osd_top_tb
+	@mkdir -p $(REVISED)/tests/cases
+	@ln -sfn $(CURDIR)/tests/cases/top_revised $(REVISED)/tests/cases/top
+	@failed=0; for run in $(REVISED_RUNS) review_oversized review_touching; do \
+	  case $$run in review_*|workload) test=$$run;; *) test=random;; esac; \
+	  (cd $(REVISED) && $(CURDIR)/$< +test=$$test +case=$$run +period_ns=1.111 > $$run.log 2>&1); \
+	  if [ "$$(grep -v '^\(- \|$$\)' $(REVISED)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "$$run: PASS $$(grep -h '^FIGURE' $(REVISED)/$$run.log)"; else echo "$$run: FAIL"; \
+	    grep -h "^BENCH FAIL" $(REVISED)/$$run.log | cut -c 1-240; failed=1; fi; \
+	done; exit $$failed
+
 # OWN CHECKS
 # Simulations and layout figures that the sign-off command does not run or
 # judge. Each prints one PASS or FAIL line with its figure, and a check that

@@ -131,18 +131,16 @@ Each case below has a directed run, and the run was made on the design as it sto
        With two detectors a fault and six faults a detector, one error between neighbours A and B grows at ``R`` = 2 to 57 columns, over 45, so the cluster is oversized.
        At ``R`` = 1 that error is corrected, but two errors in line (A, unflipped U, B) give two inconsistent one-detector clusters.
      - serious
-     - Open in the frozen RTL.
-       The grower revision admits faults by whole layers and dispatches a cluster cut short instead of rejecting it (rows 21 to 37).
-     - ``make review-cases``, ``test=review_oversized`` on a 6 x 6 x 6 cubic lattice: fails in 2 of 3 windows (38 x 57 oversized at ``R`` = 2, two inconsistent 7 x 6 clusters at ``R`` = 1).
+     - Fixed by the grower revision (run B7), which admits faults by whole layers and dispatches a cluster cut short instead of rejecting it (rows 21 to 37).
+     - ``make review-cases``, ``test=review_oversized`` on a 6 x 6 x 6 cubic lattice: passes in 3 of 3 windows (the frozen grower failed 2: 38 x 57 oversized at ``R`` = 2, two inconsistent 7 x 6 clusters at ``R`` = 1). ``make revised-cases``, case ``bulk_lattice`` on an 8 x 8 x 16 lattice.
    * - 18
      - Clusters that touch are not merged.
        On a chain of detectors 0 to 7, errors on faults 2-3, 3-4 and 4-5 flip detectors 2 and 5.
        At ``R`` = 2 the search from 2 reaches detectors 0 to 4 and closes inconsistent, the search from 5 does the same, and the two clusters share fault 3-4 and detectors 3 and 4.
        Merged, they have 8 rows and 7 columns and the unique solution is the three errors.
      - serious
-     - Open in the frozen RTL.
-       The grower revision probes ``R`` + 1 layers when the cluster fits whole and merges the flipped detectors found, keeping as columns only faults within ``R`` layers (rows 21 to 37).
-     - ``make review-cases``, ``test=review_touching``: fails in 1 of 2 windows (two inconsistent 5 x 4 clusters).
+     - Fixed by the grower revision (run B7), which probes ``R`` + 1 layers when the cluster fits whole and merges the flipped detectors found, keeping as columns only faults within ``R`` layers (rows 21 to 37).
+     - ``make review-cases``, ``test=review_touching``: passes in 2 of 2 windows (the frozen grower failed 1 with two inconsistent 5 x 4 clusters). ``make revised-cases``, case ``chain_ends`` (chains from detectors 0, 512 and 1016).
    * - 19
      - Nothing bounded the number of open windows, so a long output stall with empty windows could lose or mix end beats.
        The interface specification set the bound at four, but the collector freed a window entry when the end beat entered its output register, so six windows could lack their end beat at the port.
@@ -167,7 +165,7 @@ Grower revision
 
 The grower revision of the plan was reviewed twice before its RTL, each time by one reviewer with no part in it who read only the requirements and the revised plan.
 Rows 21 to 29 are the first review's findings, and rows 30 to 37 the second's.
-Tests named here run on the revised RTL; until it lands, the directed cases exist as model cases in ``tests/cases/top_revised``.
+Tests named here run on the revised RTL, and the directed cases of ``tests/cases/top_revised`` run through ``make revised-cases``.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +189,13 @@ Tests named here run on the revised RTL; until it lands, the directed cases exis
      - serious
      - Merges are claims made before a cluster closes.
        A probe of ``R`` + 1 layers claims the flipped detectors beyond the reach when the cluster fits whole, so the case gives one cluster.
-     - Top bench ``test=probe_merge`` (the case of this row), in ``make review-cases``.
+     - Case ``probe_merge`` (the case of this row), in ``make revised-cases``.
    * - 23
      - Stale labels: 8-bit labels wrap after 256 clusters, and after reset or scan shift the first window can read label words never written.
      - serious
      - The revision keeps no fault labels in SRAM.
-       Claims are flip-flops, cleared at reset and every window, and a detector label is read only where the claim bit is set (row 7).
-     - Top bench ``test=label_reuse`` (over 256 windows), ``test=reset_mid``, ``test=scan_shift`` (a window after the shift), ``make reset-sim``.
+       Claims are flip-flops, cleared at reset and every window, and the built grower tells a cluster's own claims from earlier ones by its row list, so no label is compared (run B7).
+     - Top bench ``test=label_reuse`` (over 256 windows), ``test=reset_mid``, ``test=scan_shift`` (a window after the shift), ``make reset-sim``; ``make revised-cases``, case ``label_wrap`` (a cluster that reaches one 256 or 512 clusters before it in a window of 1,024).
    * - 24
      - The top's budget of 16,000 cells is below its fixed state (syndrome and claims 2,048 flip-flops, two cluster buffers, dispatch stages), so a spine derived from it repeats the congestion of run T2.
      - moderate

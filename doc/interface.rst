@@ -138,7 +138,7 @@ An end beat (``out_last`` = 1) closes a window:
 bits        field
 ==========  =====================================================================
 ``10:0``    valid clusters (dispatched and solved)
-``21:11``   oversized clusters
+``21:11``   clusters cut short (oversized clusters under the rule of section Clusters)
 ``32:22``   inconsistent clusters (a subset of the valid ones)
 ``43:33``   touching clusters (whose search reached a detector of an earlier cluster)
 ``47:44``   configuration status flags
@@ -186,8 +186,8 @@ The corrections of a consistent cluster are the fault indices of its columns wit
 Growth rule of the revised grower
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The frozen RTL grows clusters by the rules above.
-The revised grower replaces them with the rules of this section, and the reference model gives either rule.
+The top grows clusters by the rules of this section, which replace the rules above.
+The frozen grower, which the top held until the revision, grew them by the rules above, and the reference model gives either rule.
 Sorting, elimination, dispatch, toggles, end beats and reset are the same under both.
 
 Distances count fault layers through the incidence, from a detector through a fault that its detector-to-fault row names to a detector that the fault's fault-to-detector row names.

@@ -130,7 +130,7 @@ signal                       from        width  use
 
 The dispatcher releases the buffer once the last beat is on ``disp_data``.
 The next cluster's first beat still waits for the previous cluster's acknowledge, which keeps the union-find arbiter's hand-off rule.
-During an oversized search, detectors waiting to be searched are held in the syndrome register as syndrome 0 with the claim bit set, so the claim-only search needs no storage of its own.
+A grown cluster waits in the growth lists while the dispatch buffer is full, and its window can end meanwhile.
 
 Grower to collector (one pulse at the end of each window's growth):
 
@@ -140,7 +140,7 @@ signal                        width  use
 ``window_done``               1      pulse
 ``window_done_number``        8
 ``window_done_valid``         11     clusters dispatched or to be dispatched
-``window_done_oversized``     11
+``window_done_oversized``     11     clusters cut short
 ``window_done_touching``      11
 ``window_done_status``        4
 ============================  =====  ============================================
@@ -180,22 +180,34 @@ The collector takes one cluster's result beats from first to last, and then move
 Revised grower
 --------------
 
-The grower revision in the plan changes these units, and the RTL still holds the frozen ones.
+The grower follows the revised rule of the interface specification.
+It keeps the claims of the window in the syndrome register and the cluster that grows in two lists, and it tells its own claims from those of earlier clusters by the row list, so no label is compared.
 
 =========================  ==========================================================================
-unit                       revision
+unit                       contents
 =========================  ==========================================================================
-``osd_grower``             wavefront search with claims as found, generation replay when claims pass
-                           ``ROWS``, one probe step, admission by whole layers from per-layer counts
-``osd_column_list``        45 entries with their layer, 10 lookup ports for one new detector-to-fault
-                           word a cycle, at most two inserts a cycle
-``osd_row_list``           32 entries with distance and bitmap, 6 lookup ports, a word-known flag
-                           from the bitmap's set bits against the word's fault count
-``osd_syndrome_register``  two detector ports for new rows, no claim-only search
-``osd_spine_stage``        one stage a pair: dispatch bus with a valid for each partition, both
-                           partitions' acknowledge, credit and reset, and the return slices of its
-                           own pair and of the pair beyond it
+``osd_grower``             seed search, detector-to-fault word queue (3 words), the phases below,
+                           probe stage, check engine, enumerator, window counts
+``osd_column_list``        45 entries with fault, reliability and a layer-1 flag, 4 lookup lanes
+                           for a word's faults, one fault-to-detector read a cycle with the
+                           column's reliability read beside it
+``osd_row_list``           32 entries with detector, column bitmap and flags, 3 lookup lanes for a
+                           column's detectors, distance one from the bitmaps and the layer-1 flags,
+                           choices for expansion, classification, claim and label writes
+``osd_syndrome_register``  1,024 syndrome and 1,024 claim bits, one lookup port shared by the check
+                           engine, the classification and the seed search, one claim write a cycle
+                           as a read-modify-write of the claim word
+``osd_cluster_buffer``     dispatch buffer, columns past the count masked at its read port
+``osd_label_unit``         detector labels, written beside each claim
 =========================  ==========================================================================
 
-Growth per layer is counted in the lists, so a cluster that fits whole is copied to the dispatch buffer without a second pass.
-A cut-short cluster copies only the entries of its admitted layers, and a cluster whose lists overflowed before a later claim repeats the search from its final claims.
+A cluster grows in these phases:
+
+* **First search.** From the seed, a row is expanded (its detector-to-fault word read) when it is claimed, or when it is at distance one at ``R`` = 2, before its claim bits are looked up, and a flipped unclaimed row is claimed when its lookup returns. Without an overflow of either list and without a row of an earlier cluster that was expanded, these claims are the rule's whole generations, since no generation can pass ``ROWS`` while the cluster fits whole. Otherwise the written claim bits are taken back and the cluster starts again from its seed.
+* **Generation search.** Each generation is searched to quiet, and its candidates are then claimed together.
+* **Probe.** The rows at distance ``R`` are expanded once more, each of their faults outside the column list is read, and each detector that such a fault names outside the row list is checked. The list counts and layer flags are saved first, and a probe generation that overflows a list is taken back with them.
+* **Enumeration.** Once a list overflows, the row list is compacted to the claims, and every detector within ``R`` of each source of a generation is checked one at a time, with no list of its own. Candidates join the row list, and a generation that does not fit beside the claims is refused.
+* **Build.** At ``R`` = 2 an overflowed cluster is built again from its claims to distance one, and it keeps layer 1 if that fits. At ``R`` = 1 it keeps its claims alone.
+
+A phase ends after two quiet cycles of the lists, taken from registers.
+The distances and layers are flags of the lists (claimed, distance one, layer one), so a later claim lowers them without a second read.

@@ -335,7 +335,7 @@ Grower revision
 The first full pass showed three faults of the grower.
 It is 52,000 of the top's 72,400 synthesized cells (run T1), a full 32 x 45 cluster grows in 49 to 68 cycles against the 41 that the throughput goal allows (run B1), and rows 17 and 18 of the design review leave a single error in the bulk of a surface code and two touching clusters uncorrected.
 The revision below changes the cluster rule, the grower's lookups and the spine stages.
-It is planned and reviewed here before any RTL work, and the RTL still holds the frozen grower.
+It was planned and reviewed here before any RTL work, and the grower that was built differs from the schedule below (section As built).
 
 Rule
 ~~~~
@@ -443,6 +443,32 @@ The first column comes from a synthesis of the frozen top with every unit kept a
 Sign-off's size check counts synthesized cells without buffers and ties (67,227 in run S2 against 72,444 in all), so the revised estimate is about 46,000 of its cells, just under the 48,000 at which the check fails and well above the 32,000 setting.
 The column list and the syndrome register are most of it, and their ports are the next place to cut, at a cost in growth cycles.
 The revised top's first synthesis replaces this estimate, and the spine is derived again from it, within the die of 262.656 x 427.68 um.
+
+As built
+~~~~~~~~
+
+The built grower keeps the rule, the lists and the claim bits of the sections above, and cuts the lookup ports to fit the size bar (the microarchitecture notes, section Revised grower).
+
+* The first search claims as found and expands rows before their claim bits are looked up. It gives the rule's whole generations while the cluster fits whole, and a cluster whose lists overflow starts again from its seed and claims by generations.
+* The column list looks up four faults a cycle, and the row list takes one fault-to-detector word a cycle, with the column's reliability read beside it. The claim bits have one lookup port.
+* Once the lists overflow, claims go on by an enumeration that checks each detector within ``R`` of each source one at a time, and the cluster keeps layer 1 if it fits.
+* The detector labels are written beside the claims and are not compared, because the row list tells the cluster's own claims from earlier ones.
+
+One fault-to-detector read a cycle puts a full patch's 45 reads at about 45 cycles, which is above the 41-cycle period on its own, so the built grower does not reach the throughput goal.
+
+=================================  ===========  ===========
+unit                               revised,     built
+                                   estimate
+=================================  ===========  ===========
+column list                        7,500        10,043
+row list with the row bitmaps      10,000       14,933
+syndrome and claim register        10,000       4,687
+claim list, saved probe state,     5,500        4,931
+grower control and labels
+dispatch buffer                    4,800        4,445
+=================================  ===========  ===========
+
+The built figures come from a synthesis that keeps each unit as a module (53,340 cells in all, against 50,409 flat), as the first column of the table above does (run B7).
 
 Spine stages
 ~~~~~~~~~~~~
