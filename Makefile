@@ -444,7 +444,7 @@ review-cases: $(REVIEW)/review/osd_top_tb
 # from a folder whose tests/cases/top is that folder. Every case expects the model's results.
 REVISED := build/revised
 REVISED_RUNS := back_to_back bulk_lattice chain_ends cut_short full_patch label_wrap limits line_rows \
-  probe_merge touching workload
+  probe_merge random_systems touching workload
 
 .PHONY: revised-cases
 

@@ -1554,6 +1554,31 @@ def case_revised_label_wrap():
     return case.write()
 
 
+def case_revised_random():
+    # Small random systems, half of them with tables that disagree, each loaded whole and
+    # given three windows at a random reach. Their clusters overflow the lists, stop at ROWS,
+    # probe and touch.
+    case = RevisedCase("random_systems", 2112)
+    rng = case.rng
+    for _ in range(40):
+        config, detectors = model.random_system(rng)
+        if rng.random() < 1 / 2:
+            model.mismatch_tables(config, detectors, rng)
+        case.send(model.configuration_packets(config))
+        for _ in range(3):
+            reach = rng.choice((1, 2))
+            if reach != case.stream.config.reach:
+                case.send(model.reach_packet(reach))
+            if rng.random() < 0.5:
+                faults = [f for f in range(model.FAULTS) if config.fault_detectors[f]]
+                flipped = model.syndrome_of(config, rng.sample(faults, min(len(faults), rng.randint(0, 6))))
+            else:
+                flipped = set(rng.sample(detectors, rng.randint(0, len(detectors))))
+            window = case.window(flipped)
+            case.notes.append(f"window {window.number} (R = {reach}): clusters {cluster_text(window.clusters)}")
+    return case.write()
+
+
 def case_revised_workload():
     case = RevisedCase("workload", 2108)
     code = Code(case.rng)
@@ -1854,7 +1879,7 @@ def main():
                     case_revised_probe_merge, case_revised_line_rows, case_revised_full_patch,
                     case_revised_cut_short, case_revised_touching, case_revised_limits,
                     case_revised_back_to_back, case_revised_workload, case_revised_bulk_lattice,
-                    case_revised_chain_ends, case_revised_label_wrap):
+                    case_revised_chain_ends, case_revised_label_wrap, case_revised_random):
         line, beats = builder()
         revised_total += beats
         print(line)

@@ -109,7 +109,6 @@ module osd_grower (
   // SYNDROME AND CLAIMS
   logic            lookup_valid;
   logic [9:0]      lookup_detector;
-  logic            result_valid;
   logic            result_syndrome;
   logic            result_claim;
   logic [4:0]      seed_pointer;
@@ -131,7 +130,6 @@ module osd_grower (
     .clear_claims    (window_start),
     .lookup_valid    (lookup_valid),
     .lookup_detector (lookup_detector),
-    .result_valid    (result_valid),
     .result_syndrome (result_syndrome),
     .result_claim    (result_claim),
     .word_index      (seed_pointer),
@@ -179,9 +177,10 @@ module osd_grower (
   end
 
   // SEED SEARCH
-  // Claims only grow within a window, so a word read before the last claim was written can
-  // only show too many unclaimed detectors. An empty word stays empty and the pointer may pass
-  // it at once, but a seed is taken only from a word read after every claim was written.
+  // Claims only grow within a window, apart from a restart, so a word read before the last claim
+  // was written can only show too many unclaimed detectors. An empty word stays empty and the
+  // pointer may pass it at once, but a seed is taken only from a word read after every claim was
+  // written.
   logic        seed_exhausted;
   logic [1:0]  seed_fresh;
   logic [9:0]  seed_detector;
@@ -217,10 +216,15 @@ module osd_grower (
         seed_held <= 1'b0;
       else if (seed_ready && (phase == CLOSE))
         seed_held <= 1'b1;
-      seed_live  <= {seed_live[0], window_active};
+      seed_live  <= restart ? 2'b00 : {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
       seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid};
-      if (seed_word && !(|seed_available)) begin
+      // A restart takes back claims after the seed, so the search goes back to the seed's word
+      // and drops the words read before.
+      if (restart) begin
+        seed_pointer   <= seed_detector[9:5];
+        seed_exhausted <= 1'b0;
+      end else if (seed_word && !(|seed_available)) begin
         seed_pointer <= seed_pointer + 5'd1;
         if (seed_pointer == 5'd31)
           seed_exhausted <= 1'b1;
@@ -255,7 +259,6 @@ module osd_grower (
   logic             row_poisoned;
   logic [31:0]      row_claimed;
   logic [31:0][44:0] row_bitmaps;
-  logic [31:0][9:0] row_detectors;
   logic             row_lookup_valid;
   logic [5:0]       row_lookup_column;
   logic [2:0][10:0] row_lookup_slots;
@@ -651,7 +654,6 @@ module osd_grower (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
-    .clear               (1'b0),
     .save                (row_save),
     .restore             (row_restore),
     .reach_two           (reach_two),
@@ -707,8 +709,7 @@ module osd_grower (
     .foreign_found       (row_foreign),
     .poisoned            (row_poisoned),
     .claimed             (row_claimed),
-    .bitmaps             (row_bitmaps),
-    .detectors           (row_detectors)
+    .bitmaps             (row_bitmaps)
   );
 
   // CLAIM WRITES

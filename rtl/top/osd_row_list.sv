@@ -4,7 +4,6 @@ module osd_row_list (
   input  logic                     rst_n,
   input  logic                     scan_en,
 
-  input  logic                     clear,
   input  logic                     save,
   input  logic                     restore,
   input  logic                     reach_two,
@@ -84,8 +83,7 @@ module osd_row_list (
   output logic                     foreign_found,   // pulse, a new row is claimed by an earlier cluster
   output logic                     poisoned,        // a row found foreign had been expanded
   output logic [31:0]              claimed,
-  output logic [31:0][44:0]        bitmaps,
-  output logic [31:0][9:0]         detectors
+  output logic [31:0][44:0]        bitmaps
 );
 
   localparam int ROWS    = 32;
@@ -103,6 +101,7 @@ module osd_row_list (
   logic [ROWS-1:0] written;
   logic [ROWS-1:0] labelled;
   logic [ROWS-1:0] near;
+  logic [ROWS-1:0][9:0] detectors;
 
 
   // LOOKUP LANES
@@ -111,7 +110,7 @@ module osd_row_list (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_valid[l]    = lookup_valid && lookup_slots[l][10] && !clear;
+      lane_valid[l]    = lookup_valid && lookup_slots[l][10];
       lane_detector[l] = lookup_slots[l][9:0];
     end
     // The check lane shares lane 0's compare, since checks come only while no column is looked up
@@ -327,7 +326,7 @@ module osd_row_list (
   always_comb begin
     count_next    = count;
     overflow_next = overflow;
-    if (clear || seed_valid || compact) begin
+    if (seed_valid || compact) begin
       count_next    = seed_valid ? 6'd1 : 6'd0;
       overflow_next = 1'b0;
     end else if (restore) begin
@@ -473,14 +472,14 @@ module osd_row_list (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear || seed_valid)
+    if (!rst_n || seed_valid)
       poisoned <= 1'b0;
     else if (|(classify_foreign & (expanded_claimed | expanded_near | expanded_probe)))
       poisoned <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       classified       <= '0;
       requested        <= '0;
       claimed          <= '0;

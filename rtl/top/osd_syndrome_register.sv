@@ -10,10 +10,9 @@ module osd_syndrome_register (
   input  logic [127:0] load_data,
   input  logic         clear_claims,
 
-  // LOOKUP, result two cycles after the request
+  // LOOKUP, result two cycles after the request, which the requester tracks
   input  logic         lookup_valid,
   input  logic [9:0]   lookup_detector,
-  output logic         result_valid,
   output logic         result_syndrome,
   output logic         result_claim,
 
@@ -34,7 +33,6 @@ module osd_syndrome_register (
   logic [31:0][31:0] claim;
 
   // REQUEST STAGE
-  logic       request_valid;
   logic       request_word;
   logic [9:0] request_detector;
   logic       write_valid;
@@ -43,16 +41,12 @@ module osd_syndrome_register (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
       request_word  <= 1'b0;
       write_valid   <= 1'b0;
-      result_valid  <= 1'b0;
       word_valid    <= 1'b0;
     end else begin
-      request_valid <= lookup_valid;
       request_word  <= !lookup_valid;
       write_valid   <= claim_valid;
-      result_valid  <= request_valid;
       word_valid    <= request_word;
     end
   end
