@@ -460,15 +460,15 @@ One fault-to-detector read a cycle puts a full patch's 45 reads at about 45 cycl
 unit                               revised,     built
                                    estimate
 =================================  ===========  ===========
-column list                        7,500        10,043
-row list with the row bitmaps      10,000       14,933
-syndrome and claim register        10,000       4,687
-claim list, saved probe state,     5,500        4,931
+column list                        7,500        10,109
+row list with the row bitmaps      10,000       14,872
+syndrome and claim register        10,000       4,701
+claim list, saved probe state,     5,500        4,951
 grower control and labels
 dispatch buffer                    4,800        4,445
 =================================  ===========  ===========
 
-The built figures come from a synthesis that keeps each unit as a module (53,340 cells in all, against 50,409 flat), as the first column of the table above does (run B7).
+The built figures come from a synthesis that keeps each unit as a module (53,406 cells in all, against 50,207 flat), as the first column of the table above does (run B7).
 
 Spine stages
 ~~~~~~~~~~~~

@@ -6,18 +6,18 @@ We built a fourth grower after the three attempts of run B5, aiming at the rule 
 It meets the rule, the size bar and timing before placement, and misses the throughput goal by half.
 
 ========================================  ====================  =========================================
-figure                                    frozen grower         revised grower (d6c04b0)
+figure                                    frozen grower         revised grower (9f62306)
                                           (T14, 59e6bff)
 ========================================  ====================  =========================================
 bench runs of ``design.json``             12 of 12, frozen      12 of 12, revised rule
                                           rule
-``top_revised`` cases                     fail                  13 of 13
+``top_revised`` cases                     fail                  14 of 14
 review runs (``make review-cases``)       2 of 5 windows        5 of 5 windows
 ``clusters_per_kcycle``                   17.2                  12.1 (``top_revised/workload`` 12.4)
 ``skewed_clusters_per_kcycle``            5.1                   4.5
-top cells, synthesized                    72,756                50,409
-without buffers and ties                  67,553 (sign-off)     47,203 (count of the netlist)
-worst setup slack, unplaced, SS           \-                    +145.8 ps
+top cells, synthesized                    72,756                50,207
+without buffers and ties                  67,553 (sign-off)     46,995 (count of the netlist)
+worst setup slack, unplaced, SS           \-                    +186.3 ps
 ========================================  ====================  =========================================
 
 How it grows
@@ -35,6 +35,11 @@ The directed cases that the frozen grower fails all pass:
 * ``chain_ends``: chains of eight detectors from 0, 512 and 1016, errors on the three faults from b+2 to b+5, one 8 x 7 cluster each with exactly those corrections.
 * ``label_wrap``: windows of 701 and 1,024 clusters in which a cluster reaches a detector of the cluster 256 or 512 before it. The frozen grower's equal 8-bit label takes it for its own and counts no touching cluster (``touching 0/1``).
 
+``random_systems`` gives 40 small random systems, half with tables that disagree, three windows each at a random reach (266 clusters, 6 cut short, 5 touching).
+It found one fault: a restart takes claim bits back, and the seed search had already passed words that those claims had emptied, so two later seeds were lost (``valid 5/6`` in a window).
+A restart now sends the seed search back to its seed's word and drops the words read before (commit 9f62306).
+The same generator with 28 other seeds (7 to 34, 120 windows each, not kept) passes on that commit.
+
 The top cases were generated against the frozen rule. Their inputs are kept, their expect files now hold the revised rule's results, and clusters that only the revised rule solves had tied reliabilities in four cases, which a second generator now breaks without touching the cases' own draws.
 ``hold_fill`` first stopped on its 3,000-cycle limit, because a grown cluster waited for the dispatch buffer before its window could end; a grown cluster now counts at once and waits in the lists.
 
@@ -43,42 +48,42 @@ What limits it
 
 The size bar set the lookup ports.
 With two fault-to-detector reads a cycle (six row lookup lanes), two claim-bit ports and reliability pickers of their own, the top was 57,333 cells without buffers and ties for 11.1 clusters per 1,000 cycles (commit b9ce284).
-One read a cycle cost 4% of the rate (10.7), and with the other ports shared and the claim bits written during the first search the top came to 47,203 cells and 12.1.
+One read a cycle cost 4% of the rate (10.7), and with the other ports shared and the claim bits written during the first search the top came to 46,995 cells and 12.1.
 
 A full 32 x 45 patch needs 45 fault-to-detector reads, so at one a cycle its search alone is longer than the 41-cycle period.
 In a simulation with phase printouts (not kept), a patch of ``test=workload`` searched for 65 cycles with 34 detector-to-fault and 45 fault-to-detector reads, probed for 8 and handed off in 3.
 Two reads a cycle need the six-lane row list back, about 6,000 cells, which the size bar does not leave.
 
-Timing before placement (``make timing-unplaced-top``, repair_design inserted 2,487 buffers):
+Timing before placement (``make timing-unplaced-top``, repair_design inserted 2,535 buffers):
 
-    worst slack max 145.77
-    Startpoint: u_grower.u_rows.occupied[1]$_SDFF_PN0_
-    Endpoint: u_grower.u_syndrome.request_detector[8]$_DFF_P_
-    910.774   data arrival time
+    worst slack max 186.29
+    Startpoint: u_grower.layer_limit$_SDFF_PN0_
+    Endpoint: d2f_read_enable[2]$_SDFF_PN0_
+    873.415   data arrival time
 
-The path is the classification's choice of the lowest row whose claim bits are unknown, its detector select and the lookup request.
+The path is the choice of the row to expand, under the build phase's flag, and the detector-to-fault read enable of its bank.
 Unplaced timing has no wires, and a distance-one flag without its register would give 2.4% more rate for 112 ps of this margin, which we left registered.
 
-Synthesis by unit (each unit kept as a module, 53,340 cells, against 50,409 flat):
+Synthesis by unit (each unit kept as a module, 53,406 cells, against 50,207 flat):
 
 =====================  ======  =====  =======
 unit                   cells   flops  buffers
 =====================  ======  =====  =======
-row list               14,933  2,239  1,185
-column list            10,043  1,111  449
-syndrome register      4,687   2,145  331
-grower control         4,507   1,030  231
+row list               14,872  2,239  1,161
+column list            10,109  1,111  443
+syndrome register      4,701   2,143  333
+grower control         4,527   1,030  235
 dispatch buffer        4,445   2,496  244
 label unit             424     134    19
 spine stages (16)      9,744   4,240  \-
-collector              2,008   500    110
-ingress                1,605   441    338
+collector              2,016   500    110
+ingress                1,624   441    338
 dispatcher             700     155    155
 =====================  ======  =====  =======
 
 What was not run
 ----------------
 
-Sign-off's size check, which reads the partition's timing views that this build folder does not hold, so the 47,203 is our own count of buffers and ties in the netlist.
+Sign-off's size check, which reads the partition's timing views that this build folder does not hold, so the 46,995 is our own count of buffers and ties in the netlist.
 Mutants, coverage, gate-level simulation, equivalence, the ECO benches and every layout stage of the revised top.
 The plan's review of the built schedule, which differs from the reviewed one.

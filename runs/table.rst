@@ -97,7 +97,7 @@ S8   osd_top   f1e55e4   release FAIL    +14.0     0         +8.05      0       
 S9   osd_top   f1e55e4   ECO release     +3.92     0         +8.17      0         0       87,324 um2 of cells  ``t14_top_view_derate.rst``
                          FAIL on size
                          and goals
-B7   osd_top   d6c04b0   RTL benches,    +145.8    0         \-         \-        \-      50,409 cells         ``b7_revised_grower.rst``
+B7   osd_top   9f62306   RTL benches,    +186.3    0         \-         \-        \-      50,207 cells         ``b7_revised_grower.rst``
                          synthesis,
                          unplaced
                          timing

@@ -17,7 +17,7 @@ The design is **not signed off**.
 
 * The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built twice more on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (runs S4 and S5). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
 * The top was rebuilt from synthesis in run T13 with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where run T11's chain of 43 buffers took 2.73 ns). Its flow is the flow's own clock tree (every clock gate copied for at most 16 registers within 25 um, and a trunk of its own for the partitions, run T6), a route repair stage, and then scripted rounds on the routed database: a clock round that sets the delay stages again on the extracted routes (run T7), a timing round in both modes whose new nets a resistance-aware global route puts on M6 and M7 (run T9), a second round that buffers partition clock pins with slow edges, gives failing endpoints with room a later clock and gives the cells of failing paths their SLVT twins (runs T11 and T12), a grid stage that draws three VDD M7 straps over the label SRAM (run T12), a last round on the grid stage's extracted routes, and a stage of threshold swaps on the routed database that moves no cell and changes no wire (run T13). T13's sign-off run passed setup for the first time, but flat timing found hold 3.0 ps short at FF on 11 paths out of the partitions, which the top read +8.0 ps from the partitions' timing views. The views' clock-to-output arcs carry the partition's late derate, so the last round now takes it out of them before its hold repair, and run T14 is run T13 again from that round on. T14's sign-off run gives **SIGNOFF OPEN** with 27 checks passed (the figures were recorded, so the record check does not apply): +14.0 ps at SS, +116.3 ps at TT and +176.3 ps at FF, hold +8.05 ps at FF in both modes, static IR drop 1.81% on VDD and 1.77% on VSS against 2%, routing and DRC clean. Flat timing passes in both modes at SS and FF (run F5, hold +8.1 ps at FF). Open are size and the throughput goal, and the project's clock-insertion check (0.577 ns mean against 0.45), as `signoff/pending` lists. Run T12 had ended at -136.2 ps.
-* The RTL now holds the revised grower (run B7): it grows clusters by the revised rule, passes every bench run, every `top_revised` case and both review runs, and synthesizes to 50,409 cells (47,203 without buffers and ties, against the 48,000 bar) with +145.8 ps of setup slack at SS before placement. It grows 12.1 clusters per 1,000 cycles against the goal of 24, because it makes one fault-to-detector read a cycle to stay within the size bar. It has not been laid out, and the layouts and sign-off runs below are of the frozen grower (17.2 clusters per 1,000 cycles, 72,756 synthesized cells).
+* The RTL now holds the revised grower (run B7): it grows clusters by the revised rule, passes every bench run, every `top_revised` case and both review runs, and synthesizes to 50,207 cells (46,995 without buffers and ties, against the 48,000 bar) with +186.3 ps of setup slack at SS before placement. It grows 12.1 clusters per 1,000 cycles against the goal of 24, because it makes one fault-to-detector read a cycle to stay within the size bar. It has not been laid out, and the layouts and sign-off runs below are of the frozen grower (17.2 clusters per 1,000 cycles, 72,756 synthesized cells).
 * The two cases of the plan's second review (oversized clusters in a surface code, touching clusters that are not merged) are corrected by the revised grower, and the frozen grower leaves three of their five windows uncorrected.
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, with outline, pins, pin order, SRAM places and every cell outside the sorter unchanged. The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
@@ -46,9 +46,9 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | flat timing, both levels | setup and hold, every mode, SS and FF | passes: setup +10.0 ps at SS, hold +8.1 ps at FF in both modes, +8.5 ps out of the partitions (run F3 on T13: -3.0 ps); across the boundary setup at least +493.6 ps, hold into the partitions +31.7 ps | F5 on T14 (59e6bff), `make flat-timing` |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
-| top cells | about 16,000 (limit 32,000, and the bar 48,000) | 47,203 without buffers and ties by our count and 50,409 synthesized with the revised grower; frozen grower **67,553** by sign-off, 72,756 synthesized, 92,757 placed and routed | B7 (d6c04b0), T14 (59e6bff) |
+| top cells | about 16,000 (limit 32,000, and the bar 48,000) | 46,995 without buffers and ties by our count and 50,207 synthesized with the revised grower; frozen grower **67,553** by sign-off, 72,756 synthesized, 92,757 placed and routed | B7 (9f62306), T14 (59e6bff) |
 | SLVT share | at most 28% of cells | 10.3% partition routed, 17.4% top routed | P3 (f06d635), T14 (59e6bff), `make vt-mix` |
-| throughput, `bench_clusters_per_kcycle` | at least 24 | **12.1** (`test=workload`) and 4.5 skewed with the revised grower; 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B7 (d6c04b0), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
+| throughput, `bench_clusters_per_kcycle` | at least 24 | **12.1** (`test=workload`) and 4.5 skewed with the revised grower; 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B7 (9f62306), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
 | partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
@@ -62,7 +62,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.279 ns** from the pin, +0.081 ns from the mean register arrival, on the routed top | T14 (59e6bff), `make latency-top` |
 | clock insertion, top | at most 0.45 ns at SS | **0.523 to 0.725 ns** (mean 0.577 ns, skew 0.201 ns) routed; the latest registers are among the 92 whose clocks the second round delays for setup | T14 (59e6bff), `make clock-insertion` |
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition, 112,332.7 um² top | S3 (f06d635), T14 (59e6bff) |
-| growth of a full cluster (plan) | within the 41-cycle period | about 76 cycles from seed to hand-off, of which 65 are the search, with the built grower; 38 to 47 cycles estimated for the planned schedule | B7 (d6c04b0), G1 (a8cfb6d) |
+| growth of a full cluster (plan) | within the 41-cycle period | about 76 cycles from seed to hand-off, of which 65 are the search, with the built grower; 38 to 47 cycles estimated for the planned schedule | B7 (9f62306), G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
 | late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the ECO top of run E8 passes: setup +10.7 ps at SS, hold +8.1 ps at FF, +9.2 ps out of the partitions (E7: -2.0 ps), hold into the partitions +26.8 ps, boundary setup at least +485.3 ps | E3 (6fcedaf), F6 on E8 (59e6bff), `make flat-timing-eco` |
 
