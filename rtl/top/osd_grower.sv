@@ -713,9 +713,9 @@ module osd_grower (
   );
 
   // CLAIM WRITES
-  // Claim bits wait for the end of the first search, which can still be taken back. Labels
-  // trail them through the label SRAM's read-modify-write, and a label is read only where its
-  // claim bit is set, so a label written for a claim that was taken back is never used.
+  // Claim bits are held while a probe generation is on trial. Labels trail them through the
+  // label SRAM's read-modify-write and are not read back, since the row list tells the cluster's
+  // own claims from earlier ones.
   logic claim_pipe;
   logic label_ready;
   logic label_idle;
