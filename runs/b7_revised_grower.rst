@@ -81,9 +81,13 @@ ingress                1,624   441    338
 dispatcher             700     155    155
 =====================  ======  =====  =======
 
+Other checks run on commit 9f62306: ``make reset-sim`` passes 4 of 4 runs (both levels, RTL and synthesized netlists, the partition synthesized with ``make synth-part``), ``make eco-bench-top`` passes the tie-heavy case with the patched partition, ``make test-eco-bench-top`` still sees the unpatched partition fail it, and the model's self-test passes on every case file.
+
 What was not run
 ----------------
 
+A bench run on the synthesized top: Verilator had compiled 7 of 267 files of the netlist bench after 22 minutes at two threads, and we stopped it.
+
 Sign-off's size check, which reads the partition's timing views that this build folder does not hold, so the 46,995 is our own count of buffers and ties in the netlist.
-Mutants, coverage, gate-level simulation, equivalence, the ECO benches and every layout stage of the revised top.
+Mutants, coverage, sign-off's gate-level simulation, equivalence and every layout stage of the revised top.
 The plan's review of the built schedule, which differs from the reviewed one.
