@@ -210,6 +210,17 @@ $(TOP)/synth.v: flow/synth.tcl flow/common.tcl $(TOP_RTL)
 	  KEEP="" BLACKBOX="osd_part" RTL="$(TOP_RTL)" $(YOSYS) -c flow/synth.tcl)
 	@cat $(TOP)/synth_cells.rpt
 
+# Timing of the synthesized top before placement, after repair_design, with the partition as a
+# bare block. It times the top's own paths only and has no wires.
+.PHONY: timing-unplaced-top
+
+timing-unplaced-top: $(TOP)/timing_unplaced.rpt
+
+$(TOP)/timing_unplaced.rpt: $(TOP)/synth.v scripts/unplaced_timing.tcl constraints/osd_top_func.sdc
+	$(call stage,$(TOP)/1_timing_unplaced,env NETLIST=$< OUT_DIR=$(TOP) $(OPENROAD) scripts/unplaced_timing.tcl)
+	@grep -v "^\[WARNING" $(TOP)/1_timing_unplaced.log > $@
+	@grep -E "^(worst slack|tns)" $@
+
 $(TOP)/osd_part.lef: $(PART)/2_3_pdn.odb flow/top/abstract.tcl
 	$(call stage,$(TOP)/1_abstract,env IN_DB=$< OUT_LEF=$@ $(OPENROAD) flow/top/abstract.tcl)
 
@@ -405,10 +416,11 @@ signoff-top: $(TOP)/6_final.gds
 	signoff run signoff/osd_top.toml -j $(THREADS)
 
 # REVIEW CASES
-# Top bench runs of open cases that the design fails as it stands. They are
-# kept out of the sign-off runs, because a failing run there also stops the
-# mutant check. The review runs expect the injected errors to be corrected,
-# and reset_edge_first expects in_ready at 0 in the cycle in which rst_n falls.
+# Top bench runs of the design reviews' cases and of an open case that the
+# design fails as it stands. They are kept out of the sign-off runs, because a
+# failing run there also stops the mutant check. The review runs expect the
+# injected errors to be corrected, and reset_edge_first expects in_ready at 0
+# in the cycle in which rst_n falls, which the design misses.
 REVIEW := build/review
 REVIEW_RUNS := review_oversized review_touching review_lattice review_chain reset_edge_first
 
@@ -427,6 +439,26 @@ review-cases: $(REVIEW)/review/osd_top_tb
 	  grep -h "^REVIEW\|^BENCH FAIL\|^syndrome packet\|^input stopped" $(REVIEW)/review_$$run.log | cut -c 1-240; \
 	  if [ "$$(grep -v '^\(- \|$$\)' $(REVIEW)/review_$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "$$run: PASS"; else echo "$$run: FAIL"; failed=1; fi; \
+	done; exit $$failed
+
+# REVISED RULE CASES
+# The top bench reads its cases from tests/cases/top, so each case of tests/cases/top_revised runs
+# from a folder whose tests/cases/top is that folder. Every case expects the model's results.
+REVISED := build/revised
+REVISED_RUNS := back_to_back bulk_lattice chain_ends cut_short full_patch label_wrap limits line_rows \
+  probe_merge random_systems square_probe known_word touching workload
+
+.PHONY: revised-cases
+
+revised-cases: $(REVIEW)/review/osd_top_tb
+	@mkdir -p $(REVISED)/tests/cases
+	@ln -sfn $(CURDIR)/tests/cases/top_revised $(REVISED)/tests/cases/top
+	@failed=0; for run in $(REVISED_RUNS) review_oversized review_touching; do \
+	  case $$run in review_*|workload) test=$$run;; *) test=random;; esac; \
+	  (cd $(REVISED) && $(CURDIR)/$< +test=$$test +case=$$run +period_ns=1.111 > $$run.log 2>&1); \
+	  if [ "$$(grep -v '^\(- \|$$\)' $(REVISED)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "$$run: PASS $$(grep -h '^FIGURE' $(REVISED)/$$run.log)"; else echo "$$run: FAIL"; \
+	    grep -h "^BENCH FAIL" $(REVISED)/$$run.log | cut -c 1-240; failed=1; fi; \
 	done; exit $$failed
 
 # OWN CHECKS

@@ -49,7 +49,6 @@
     "fakeram_32x46",
     "fakeram7_64x28",
     "fakeram_256x128",
-    "fakeram7_256x32",
     "fakeram7_2048x39",
     "osd_part"
   ],

@@ -131,20 +131,18 @@ Each case below has a directed run, and the run was made on the design as it sto
        With two detectors a fault and six faults a detector, one error between neighbours A and B grows at ``R`` = 2 to 57 columns, over 45, so the cluster is oversized.
        At ``R`` = 1 that error is corrected, but two errors in line (A, unflipped U, B) give two inconsistent one-detector clusters.
      - serious
-     - Open in the frozen RTL.
-       The grower revision admits faults by whole layers and dispatches a cluster cut short instead of rejecting it (rows 21 to 37).
-     - ``make review-cases``, ``test=review_oversized`` on a 6 x 6 x 6 cubic lattice: fails in 2 of 3 windows (38 x 57 oversized at ``R`` = 2, two inconsistent 7 x 6 clusters at ``R`` = 1).
-       ``test=review_lattice`` on an 8 x 8 x 16 lattice with one-detector faults on its end faces: fails in 9 of 9 windows, the same way.
+     - Fixed by the grower revision (run B8), which admits faults by whole layers and dispatches a cluster cut short instead of rejecting it (rows 21 to 37).
+     - ``make review-cases``, ``test=review_oversized`` on a 6 x 6 x 6 cubic lattice: passes in 3 of 3 windows (the frozen grower failed 2: 38 x 57 oversized at ``R`` = 2, two inconsistent 7 x 6 clusters at ``R`` = 1). ``make revised-cases``, case ``bulk_lattice`` on an 8 x 8 x 16 lattice.
+       ``test=review_lattice`` on an 8 x 8 x 16 lattice with one-detector faults on its end faces: passes in 9 of 9 windows (the frozen grower failed all 9).
    * - 18
      - Clusters that touch are not merged.
        On a chain of detectors 0 to 7, errors on faults 2-3, 3-4 and 4-5 flip detectors 2 and 5.
        At ``R`` = 2 the search from 2 reaches detectors 0 to 4 and closes inconsistent, the search from 5 does the same, and the two clusters share fault 3-4 and detectors 3 and 4.
        Merged, they have 8 rows and 7 columns and the unique solution is the three errors.
      - serious
-     - Open in the frozen RTL.
-       The grower revision probes ``R`` + 1 layers when the cluster fits whole and merges the flipped detectors found, keeping as columns only faults within ``R`` layers (rows 21 to 37).
-     - ``make review-cases``, ``test=review_touching``: fails in 1 of 2 windows (two inconsistent 5 x 4 clusters).
-       ``test=review_chain`` on chains from detector 0 to detector 1016: fails in 6 of 6 windows, the same way.
+     - Fixed by the grower revision (run B8), which probes ``R`` + 1 layers when the cluster fits whole and merges the flipped detectors found, keeping as columns only faults within ``R`` layers (rows 21 to 37).
+     - ``make review-cases``, ``test=review_touching``: passes in 2 of 2 windows (the frozen grower failed 1 with two inconsistent 5 x 4 clusters). ``make revised-cases``, case ``chain_ends`` (chains from detectors 0, 512 and 1016).
+       ``test=review_chain`` on chains from detector 0 to detector 1016: passes in 6 of 6 windows (the frozen grower failed all 6).
    * - 19
      - Nothing bounded the number of open windows, so a long output stall with empty windows could lose or mix end beats.
        The interface specification set the bound at four, but the collector freed a window entry when the end beat entered its output register, so six windows could lack their end beat at the port.
@@ -169,7 +167,7 @@ Grower revision
 
 The grower revision of the plan was reviewed twice before its RTL, each time by one reviewer with no part in it who read only the requirements and the revised plan.
 Rows 21 to 29 are the first review's findings, and rows 30 to 37 the second's.
-Tests named here run on the revised RTL; until it lands, the directed cases exist as model cases in ``tests/cases/top_revised``.
+Tests named here run on the revised RTL, and the directed cases of ``tests/cases/top_revised`` run through ``make revised-cases``.
 
 .. list-table::
    :header-rows: 1
@@ -193,13 +191,13 @@ Tests named here run on the revised RTL; until it lands, the directed cases exis
      - serious
      - Merges are claims made before a cluster closes.
        A probe of ``R`` + 1 layers claims the flipped detectors beyond the reach when the cluster fits whole, so the case gives one cluster.
-     - Top bench ``test=probe_merge`` (the case of this row), in ``make review-cases``.
+     - Case ``probe_merge`` (the case of this row), in ``make revised-cases``.
    * - 23
      - Stale labels: 8-bit labels wrap after 256 clusters, and after reset or scan shift the first window can read label words never written.
      - serious
      - The revision keeps no fault labels in SRAM.
-       Claims are flip-flops, cleared at reset and every window, and a detector label is read only where the claim bit is set (row 7).
-     - Top bench ``test=label_reuse`` (over 256 windows), ``test=reset_mid``, ``test=scan_shift`` (a window after the shift), ``make reset-sim``.
+       Claims are flip-flops, cleared at reset and every window, and the built grower tells a cluster's own claims from earlier ones by its row list, so no label is compared (run B8).
+     - Top bench ``test=label_reuse`` (over 256 windows), ``test=reset_mid``, ``test=scan_shift`` (a window after the shift), ``make reset-sim``; ``make revised-cases``, case ``label_wrap`` (a cluster that reaches one 256 or 512 clusters before it in a window of 1,024).
    * - 24
      - The top's budget of 16,000 cells is below its fixed state (syndrome and claims 2,048 flip-flops, two cluster buffers, dispatch stages), so a spine derived from it repeats the congestion of run T2.
      - moderate
@@ -248,8 +246,7 @@ Tests named here run on the revised RTL; until it lands, the directed cases exis
        With detectors a (seed) and c flipped and faults {a,x}, {x,c}, {x,c,w}, {w,v}, c's word arrives known, faults {x,c} and {x,c,w} stay in layer 2, and fault {w,v} is never read: 4 x 4 against the rule's 5 x 4 (five detectors, four faults).
      - serious
      - A known word still lowers the layers of its bitmap's columns, a column whose layer drops passes the lower distance to its rows, and a row whose distance drops below ``R`` is read again.
-     - Top bench ``test=known_word`` (the case of this row) and ``test=random``.
-       The case is not yet among the model cases in ``tests/cases/top_revised``.
+     - ``make revised-cases``, case ``known_word`` (the case of this row, 5 x 4, and the one of row 42), and ``random_systems``.
    * - 33
      - The growth table left out the repeated passes: a claim after the lists overflowed, the replay of a line of 17 errors (about 270 cycles), a refused probe after an overflow, and the second probe of a probe merge.
      - moderate
@@ -259,7 +256,7 @@ Tests named here run on the revised RTL; until it lands, the directed cases exis
      - Layer 1 of five or six claimed detectors in a lattice of six faults a detector passes 32 rows, so at ``R`` = 2 whole clusters are cut short in layer 1 and lost where ``R`` = 1 corrects them.
      - moderate
      - The interface specification says which codes suit ``R`` = 1, and the host sets it. The reset value stays 2.
-     - Top bench ``test=reach_one`` (the four-error case of the specification at both reaches).
+     - Not covered by a directed case: the specification's four-error example has no bench run yet. ``make revised-cases``, case ``bulk_lattice``, shows a lattice cluster cut short in layer 1 at ``R`` = 2 and corrected at ``R`` = 1.
    * - 35
      - The size count left out the insert guard, the claim list, the layer update and the column packing for cut-short dispatch, and came to at least 49,000 cells against the size check's 48,000.
      - moderate
@@ -275,3 +272,61 @@ Tests named here run on the revised RTL; until it lands, the directed cases exis
      - minor
      - The plan and the interface specification were aligned.
      - Reading of the plan and the interface specification.
+
+Review of the built grower
+--------------------------
+
+The built grower differs from the schedule that rows 21 to 37 reviewed (the plan, section Grower revision), so one more reviewer with no part in it read the requirements, the plan and the interface specification.
+Rows 38 to 45 are its findings.
+Two of them describe behaviour that the plan's text allowed but the RTL does not have, which the directed cases named show against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - One bulk error of a square lattice at ``R`` = 2 fits whole at 18 x 23, and its probe finds 24 faults of layer 3, more than the column list's 45 entries leave. If those faults took column entries, the overflow would restart the cluster and cut it short at 8 x 7.
+     - serious, if built so
+     - The probe reads its faults of layer ``R`` + 1 without entering them in the column list, so only layers 1 to ``R`` count against the lists. The plan now says so.
+     - ``make revised-cases``, case ``square_probe``: 18 x 23, not cut short, and two errors three layers apart, against the model.
+   * - 39
+     - The first search expands a row before its claim bit is back, so in a line of more than ``ROWS`` flipped detectors a later cluster could grow through a detector that an earlier cluster claimed.
+     - serious, if built so
+     - A cluster that expanded a detector of an earlier cluster takes its claim bits back and starts again from its seed by generations. The plan now says so.
+     - ``make revised-cases``, cases ``line_rows`` and ``touching``, against the model.
+   * - 40
+     - One fault-to-detector read a cycle gives a full patch at least 47 cycles (45 reads, the seed's read and the copy to the dispatch buffer), at most 21.3 clusters per 1,000 cycles, and the plan gave no figure.
+     - serious
+     - None within the size bar: two reads a cycle need about 6,000 more cells. The measured figure and its cause stand in the pending list.
+     - Top bench ``test=workload``: 12.1 clusters per 1,000 cycles (run B8).
+   * - 41
+     - A cluster whose lists overflow enumerates every detector within ``R`` of each source one at a time, about 85 cycles for one bulk error of a cubic lattice and over 1,000 for 32 claims.
+     - moderate
+     - Not changed. The cost is within the window's budget for the commonest clusters, and it is reported.
+     - ``test=skewed`` (4.5 clusters per 1,000 cycles, run B8). No bound for 32 claims is run.
+   * - 42
+     - With tables that disagree, a detector whose bitmap is as full as its fault count could be taken as known before a fault of its row is found, and the cluster would lose a row and a column.
+     - moderate, if built so
+     - The RTL gives the rule's 3 x 3 on the case, so no change.
+     - ``make revised-cases``, case ``known_word``.
+   * - 43
+     - The plan and its power table still counted the 256x32 label SRAM that the built grower leaves out, and the top's IR figures were measured with it.
+     - moderate
+     - The plan gives nine SRAMs at the top and 41 in all. The IR figures of the hand-off top (run T14) are those of its layout, which holds the macro, and the next layout measures them without it.
+     - Sign-off power grid and ``make ir-sum`` on the next layout of the top (not run).
+   * - 44
+     - The plan does not say what reads the 256x128 cluster table once labels are gone.
+     - minor
+     - The dispatcher writes and the collector reads one word for each cluster label in flight (the microarchitecture notes, section Table words), so it stays.
+     - Top bench, every run.
+   * - 45
+     - The size margin rests on our own count of buffers and ties in the synthesized netlist.
+     - minor
+     - The size check's own count needs the layout.
+     - Sign-off size check on the next layout of the top (not run).
+

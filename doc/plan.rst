@@ -24,9 +24,9 @@ Growth starts when the syndrome is in.
   Each of the 1,024 syndrome bits has a claim bit beside it.
   A flipped detector that the search reaches while it is unclaimed is claimed by the growing cluster, and the reach starts again from it.
   A detector claimed by an earlier cluster of the window joins as a row with syndrome 0 and is not grown from, and the cluster counts as touching.
-  The claim bits and the detector labels sit in the grower, whose union-find arbiter does the merge.
+  The claim bits sit in the grower, whose arbiter does the merge (section Grower revision gives the rule that the top follows).
 * **Dispatch.**
-  A closed cluster with at most ``ROWS`` rows and 45 columns is valid, and a larger one is oversized, counted and not solved.
+  Every closed cluster is dispatched, and one that would pass ``ROWS`` rows or 45 columns is cut short by whole fault layers (section Grower revision).
   The dispatcher sends a valid cluster to a partition that holds a credit, one row and two column entries a beat.
   Two cluster buffers work in turn, so a cluster grows while the previous one is dispatched, and only the hand-off to the dispatcher waits for the acknowledge.
 * **Sort and elimination.**
@@ -154,6 +154,7 @@ east edge strip                     spine stages of the east partitions
 The dispatcher sits at mid-height, so both end pairs are two spine stages away.
 SRAMs block M1 to M4 only, and spine wires cross them on M5 to M7.
 The wires between the centre strip and the edge strips also cross the SRAM columns at mid-height.
+The built grower keeps no detector labels, so the 256x32 of the fault-to-detector column is not instantiated and its place at the column's south end stays free.
 With the columns closed there, a trial route overflowed by 59,700, so the reliability column is shifted north to leave a 21.6 um channel at mid-height, and the detector-to-fault SRAMs stand 12.96 um apart with their middle channel at mid-height.
 
 The die is the spine, the two partition columns and the channels:
@@ -200,7 +201,7 @@ The minimum reset length is 16 cycles, and both streams stay closed for 8 cycles
 The 16 cycles cover the four-cycle reset pipeline and leave every register 12 cycles in reset, twice the deepest pipeline (6 registers) that reset must clear.
 
 SRAM contents are not reset.
-The claim bits are flops, reset and cleared every window, and a detector label is read only where its claim bit is set, so no stale word is used.
+The claim bits are flops, reset and cleared every window, so no claim of an earlier window is seen.
 The configuration tables are loaded after power-up and keep their contents through reset.
 
 Scan
@@ -234,10 +235,11 @@ macro                  count  each, mW (est.)   total, mW (est.)
 fakeram_32x46          16     1.2               19.2
 fakeram7_64x28         16     1.2               19.2
 fakeram_256x128        7      4                 28.0
-fakeram7_256x32        1      4                 4.0
 fakeram7_2048x39       2      6                 12.0
-all                    42                       82.4
+all                    41                       78.4
 =====================  =====  ================  ==============
+
+The specification's list holds one more, a 256x32 for detector labels (4 mW), which the built grower does not need (section Grower revision).
 
 In the partition nearly all of the drop is at the SRAMs.
 Sign-off draws each fakeram's own Liberty power (about 2.55 mW) plus the estimate above, about 5.4 mA at 0.7 V, and feeds it into the M4 supply bars at the macro's centre.
@@ -340,7 +342,7 @@ Grower revision
 The first full pass showed three faults of the grower.
 It is 52,000 of the top's 72,400 synthesized cells (run T1), a full 32 x 45 cluster grows in 49 to 68 cycles against the 41 that the throughput goal allows (run B1), and rows 17 and 18 of the design review leave a single error in the bulk of a surface code and two touching clusters uncorrected.
 The revision below changes the cluster rule, the grower's lookups and the spine stages.
-It is planned and reviewed here before any RTL work, and the RTL still holds the frozen grower.
+It was planned and reviewed here before any RTL work, and the grower that was built differs from the schedule below (section As built).
 
 Rule
 ~~~~
@@ -371,7 +373,7 @@ A detector-to-fault read is issued as soon as the fault-to-detector word that fo
 * **Claims.** A flipped detector is claimed when it is found and is written to a claim list of ``ROWS`` + 1 entries.
   A 33rd claim stops the search, and the search is then repeated from the seed generation by generation, so that the claims equal the rule's whole generations.
   A flipped detector whose claim bit is set is told apart from an earlier cluster's claim by its detector label, read only then.
-  Labels are 8 bits and a window can hold 1,024 clusters, so before the 256th cluster of a window and every 255th after it the label SRAM is rewritten with the last closed cluster's label, as in the frozen grower, and a wrapped label never puts an earlier cluster's detector into the claims.
+  Labels are 8 bits and wrap every 256 clusters, while a window can hold 1,024, so a wrapped label would put an earlier cluster's detector into the claims. The built grower therefore compares no labels (below).
 * **Lookup lane.** The column list takes one new detector-to-fault word at a time through 6 fault ports, so a word with 7 to 10 faults takes two cycles.
   New faults are inserted two a cycle, the fault-to-detector rate, and the lane holds until the word's new faults are in the list, so no fault can be inserted twice.
 * **Known words.** A word whose faults are all columns already (its fault count equals the set bits of its row's bitmap) passes without a lookup.
@@ -449,6 +451,34 @@ The first column comes from a synthesis of the frozen top with every unit kept a
 Sign-off's size check counts synthesized cells without buffers and ties (67,227 in run S2 against 72,444 in all), so the revised estimate is about 46,000 of its cells, just under the 48,000 at which the check fails and well above the 32,000 setting.
 The column list and the syndrome register are most of it, and their ports are the next place to cut, at a cost in growth cycles.
 The revised top's first synthesis replaces this estimate, and the spine is derived again from it, within the die of 262.656 x 427.68 um.
+
+As built
+~~~~~~~~
+
+The built grower keeps the rule, the lists and the claim bits of the sections above, and cuts the lookup ports to fit the size bar (the microarchitecture notes, section Revised grower).
+
+* The first search claims as found and expands rows before their claim bits are looked up. It gives the rule's whole generations while the cluster fits whole, and a cluster whose lists overflow, or that expanded a detector of an earlier cluster, takes its claim bits back and starts again from its seed by generations.
+* The probe reads its faults of layer ``R`` + 1 without entering them in the column list, so only layers 1 to ``R`` count against the lists, and a probe generation that would pass them is taken back with the saved list counts.
+* With one fault-to-detector read a cycle a full patch takes at least 47 cycles (45 reads, the seed's detector-to-fault read and the copy to the dispatch buffer), at most 21.3 clusters per 1,000 cycles, and the workload gives 12.1 (run B8).
+* The column list looks up four faults a cycle, and the row list takes one fault-to-detector word a cycle, with the column's reliability read beside it. The claim bits have one lookup port.
+* Once the lists overflow, claims go on by an enumeration that checks each detector within ``R`` of each source one at a time, and the cluster keeps layer 1 if it fits.
+* No detector label is kept, because the row list holds every claim of the growing cluster and so tells its own claims from earlier ones. The 256x32 label SRAM of the specification's list is therefore not instantiated, and the top has nine SRAMs.
+
+One fault-to-detector read a cycle puts a full patch's 45 reads at about 45 cycles, which is above the 41-cycle period on its own, so the built grower does not reach the throughput goal.
+
+=================================  ===========  ===========
+unit                               revised,     built
+                                   estimate
+=================================  ===========  ===========
+column list                        7,500        10,109
+row list with the row bitmaps      10,000       14,872
+syndrome and claim register        10,000       4,701
+claim list, saved probe state,     5,500        4,951
+grower control and labels
+dispatch buffer                    4,800        4,445
+=================================  ===========  ===========
+
+The built figures come from a synthesis that keeps each unit as a module (53,406 cells in all, against 50,207 flat), as the first column of the table above does (run B8).
 
 Spine stages
 ~~~~~~~~~~~~

@@ -67,3 +67,5 @@ Not run
 -------
 
 Layout, gate-level simulation, equivalence and every layout check of the changed top, and ``test=shift_tables`` on a stitched netlist, where the shift really loads the registers.
+
+The label sweep served the frozen grower, which run B8 then replaced with a grower that keeps no detector labels.

@@ -44,10 +44,6 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-[[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
 
@@ -94,11 +90,6 @@ reason = "every cluster that the grower builds holds its seed detector as row 0,
 module = "osd_dispatcher"
 text = ["default: state <= EMPTY;"]
 reason = "the state register leaves reset as EMPTY and only ever loads one of the five named codes, so no input reaches the three unused codes"
-
-[[coverage.exclude]]
-module = "osd_grower"
-text = ["default: phase <= IDLE;"]
-reason = "the phase register leaves reset as IDLE and only ever loads one of the thirteen named codes, so no input reaches the three unused codes"
 
 # Bumps are 16 um pads on a 34.56 um checkerboard of alternating VDD and VSS.
 # Each pad feeds the two M9 straps of its net under it, at three points.

@@ -89,6 +89,8 @@ module osd_cluster_buffer (
     read_next = '0;
     for (int i = 0; i < 32; i++)
       read_next[45:0] |= row_select[i] ? row_words[i] : 46'd0;
+    // Bits of columns past the count can be left from a layer that was taken back.
+    read_next[44:0] &= (45'd1 << columns) - 45'd1;
     read_next[46] = row_valid;
     for (int p = 0; p < 23; p++) begin
       if (column_a_valid)
