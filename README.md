@@ -39,7 +39,7 @@ A configuration packet that the port had taken while a window grew was lost by a
 A beat that moved at the edge that first samples `rst_n` low was dropped, and it is now parsed (commit d02448d).
 A shift could leave table writes that acted at the first edges after it, and a register kept off the scan chains now holds them off until the reset (commits 22147ae and 1119553).
 A fourth change replaces the frozen grower with the revised grower, for the review cases, the touching merge that the specification asks for and the size bar, at the cost of throughput (run B8).
-The freeze is declared again at commit FREEZE_COMMIT.
+The freeze is declared again at commit 549cda2.
 The shared spine stages are an RTL change after freeze that has not landed (run B5; its branches were lost with an earlier machine).
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
@@ -54,15 +54,15 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | flat timing, both levels | setup and hold, every mode, SS and FF | passes: setup +10.0 ps at SS, hold +8.1 ps at FF in both modes, +8.5 ps out of the partitions (run F3 on T13: -3.0 ps); across the boundary setup at least +493.6 ps, hold into the partitions +31.7 ps | F5 on T14 (59e6bff), `make flat-timing` |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
-| top cells | about 16,000 (limit 32,000, and the bar 48,000) | 47,007 without buffers and ties by our count and 50,158 synthesized with the revised grower; frozen grower **67,553** by sign-off, 72,756 synthesized, 92,757 placed and routed | B8 (FREEZE_COMMIT), T14 (59e6bff) |
+| top cells | about 16,000 (limit 32,000, and the bar 48,000) | 47,007 without buffers and ties by our count and 50,158 synthesized with the revised grower; frozen grower **67,553** by sign-off, 72,756 synthesized, 92,757 placed and routed | B8 (549cda2), T14 (59e6bff) |
 | SLVT share | at most 28% of cells | 10.3% partition routed, 17.4% top routed | P3 (f06d635), T14 (59e6bff), `make vt-mix` |
 | throughput, `bench_clusters_per_kcycle` | at least 24 | **12.1** (`test=workload`) and 4.5 skewed with the revised grower; 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B8 (9f62306), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
 | partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
 | mutants, partition | 26 of 30 and 14 of 20 | passes | S3 (f06d635) |
-| mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 15 of 20 with the revised grower; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B8 (FREEZE_COMMIT), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
-| coverage, lines and branches | at least 90% | partition passes (S3), top 99.6% and 98.9% with the revised grower | S3 (f06d635), B8 (FREEZE_COMMIT) |
+| mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 15 of 20 with the revised grower; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B8 (549cda2), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
+| coverage, lines and branches | at least 90% | partition passes (S3), top 99.6% and 98.9% with the revised grower | S3 (f06d635), B8 (549cda2) |
 | scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2 (0ed800f), T2 (13d8693), C1 (c3dff39), F1 (13d8693) |
 | reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2; on the changed RTL a configuration packet sent behind a growing window is written despite a reset or a shift, and only `in_ready` at 0 in the cycle in which `rst_n` falls is missed (pending) | C1 (c3dff39), R1 (15ad7e2), B7 (d02448d) |
 | static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, 1.81% VDD and 1.77% VSS top (estimates); added 2.39% (VDD) and 2.35% (VSS) by `make ir-sum`; the top was 3.40% on VDD at the label SRAM before its straps (T11) | S3 (f06d635), T14 (59e6bff) |
