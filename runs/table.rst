@@ -107,4 +107,5 @@ B8   osd_top   9f62306   RTL benches,    +186.3    0         \-         \-      
                          synthesis,
                          unplaced
                          timing
+T15  osd_top   bfc6251   placement       +17.8     0         +12.3      \-        \-      53,537 cells         ``t15_revised_top_place.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

@@ -1,0 +1,26 @@
+T15: the revised top through placement
+======================================
+
+``make THREADS=12 place-top`` ran on commit bfc6251, the revised grower with the port mends, on the partition of run S10.
+The floorplan, scan, power grid and placement stages ran unchanged with nine SRAMs at the top, and the label SRAM's place at the south end of the fault-to-detector column stayed free::
+
+   scan: 13746 flops replaced by their scan twins, 1 kept plain: {u_ingress.after_shift$_SDFFE_PP1N_}
+   worst slack max 17.83
+   tns max 0.00
+   worst slack min 12.26
+   spine: 9441 um2 of cells in 24943 um2 of rows, 37.9%
+
+=====================================  =================  =================
+figure at placement, SS                frozen grower      revised grower
+                                       (run T13)          (run T15)
+=====================================  =================  =================
+synthesized cells                      72,756             50,158
+placed cells                           about 92,700       53,537
+worst setup slack                      -36.0 ps           +17.8 ps
+total negative slack                   -191 ps            0
+spine utilization                      51.3%              37.9%
+=====================================  =================  =================
+
+Global placement reported a divergence (``GPL-0324``) and went back to its iteration 1,705, at an overflow of 0.193, before detailed placement.
+The ten worst paths are the partitions' ``scan_out`` feedthroughs to the top's ports and one ``out_ready`` input path (+41.7 ps), so no grower path is among them.
+The clock tree, routes and rounds of the flow had not run when this record was written, so no routed figure of the revised top exists yet.
