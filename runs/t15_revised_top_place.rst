@@ -23,4 +23,19 @@ spine utilization                      51.3%              37.9%
 
 Global placement reported a divergence (``GPL-0324``) and went back to its iteration 1,705, at an overflow of 0.193, before detailed placement.
 The ten worst paths are the partitions' ``scan_out`` feedthroughs to the top's ports and one ``out_ready`` input path (+41.7 ps), so no grower path is among them.
-The clock tree, routes and rounds of the flow had not run when this record was written, so no routed figure of the revised top exists yet.
+The flow then went on with ``make THREADS=12 gds-top``:
+
+=====================================  =================  =================
+stage, SS, estimated                   frozen grower      revised grower
+                                       (run T13)          (run T15)
+=====================================  =================  =================
+clock tree WNS                         -79.1 ps           +0.2 ps
+clock gate copies                      1,667              1,047
+global route overflow                  0                  0
+global route WNS, before its repair    \-                 -18.6 ps
+global route TNS, before its repair    \-                 -150.9 ps
+global route hold, before its repair   \-                 -23.2 ps
+=====================================  =================  =================
+
+The clock tree stage inserted 7,289 hold buffers.
+The worst paths after the global route are clock-gate enables of the row list (``u_grower.u_rows.g_row[3].u_row_gate``, 35 levels), which the frozen top also had at its worst after the clock tree.
