@@ -35,6 +35,9 @@ global route overflow                  0                  0
 global route WNS, before its repair    \-                 -18.6 ps
 global route TNS, before its repair    \-                 -150.9 ps
 global route hold, before its repair   \-                 -23.2 ps
+global route repair WNS                -34.4 ps           +0.6 ps
+global route repair TNS                -786 ps            0
+global route repair hold               \-                 +9.8 ps
 =====================================  =================  =================
 
 The clock tree stage inserted 7,289 hold buffers.
