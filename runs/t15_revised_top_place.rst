@@ -1,5 +1,5 @@
-T15: the revised top through placement
-======================================
+T15: the revised top through its detailed route
+===============================================
 
 ``make THREADS=12 place-top`` ran on commit bfc6251, the revised grower with the port mends, on the partition of run S10.
 The floorplan, scan, power grid and placement stages ran unchanged with nine SRAMs at the top, and the label SRAM's place at the south end of the fault-to-detector column stayed free::
@@ -39,6 +39,9 @@ global route repair WNS                -34.4 ps           +0.6 ps
 global route repair TNS                -786 ps            0
 global route repair hold               \-                 +9.8 ps
 =====================================  =================  =================
+
+The detailed route ran for 2,764 s at 12 threads and stopped after its iteration limit with 29 router violations (29,747, 6,281, 5,143, 260, 49 and 29), where run T13's first route had stopped at 80 after 4,172 s.
+Its route repair stage (``5_3_route_fix``) was running when this record was last written, and the later rounds, the threshold swaps, GDS and sign-off of the revised top have not run.
 
 The clock tree stage inserted 7,289 hold buffers.
 The worst paths after the global route are clock-gate enables of the row list (``u_grower.u_rows.g_row[3].u_row_gate``, 35 levels), which the frozen top also had at its worst after the clock tree.

@@ -107,5 +107,5 @@ B8   osd_top   9f62306   RTL benches,    +186.3    0         \-         \-      
                          synthesis,
                          unplaced
                          timing
-T15  osd_top   bfc6251   placement       +17.8     0         +12.3      \-        \-      53,537 cells         ``t15_revised_top_place.rst``
+T15  osd_top   bfc6251   detailed route  +0.6      0         +9.8       0         29      63,101 cells         ``t15_revised_top_place.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
