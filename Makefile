@@ -437,7 +437,7 @@ review-cases: $(REVIEW)/review/osd_top_tb
 	@failed=0; for run in $(REVIEW_RUNS); do \
 	  $< +test=$$run +period_ns=1.111 > $(REVIEW)/review_$$run.log 2>&1; \
 	  grep -h "^REVIEW\|^BENCH FAIL\|^syndrome packet\|^input stopped" $(REVIEW)/review_$$run.log | cut -c 1-240; \
-	  if [ "$$(grep -v '^\(- \|$$\)' $(REVIEW)/review_$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  if $(call BENCH_VERDICT,$(REVIEW)/review_$$run.log); then \
 	    echo "$$run: PASS"; else echo "$$run: FAIL"; failed=1; fi; \
 	done; exit $$failed
 
@@ -456,7 +456,7 @@ revised-cases: $(REVIEW)/review/osd_top_tb
 	@failed=0; for run in $(REVISED_RUNS) review_oversized review_touching; do \
 	  case $$run in review_*|workload) test=$$run;; *) test=random;; esac; \
 	  (cd $(REVISED) && $(CURDIR)/$< +test=$$test +case=$$run +period_ns=1.111 > $$run.log 2>&1); \
-	  if [ "$$(grep -v '^\(- \|$$\)' $(REVISED)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  if $(call BENCH_VERDICT,$(REVISED)/$$run.log); then \
 	    echo "$$run: PASS $$(grep -h '^FIGURE' $(REVISED)/$$run.log)"; else echo "$$run: FAIL"; \
 	    grep -h "^BENCH FAIL" $(REVISED)/$$run.log | cut -c 1-240; failed=1; fi; \
 	done; exit $$failed
