@@ -235,7 +235,7 @@ TOP_ROUTE_ITERATIONS ?= 5
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top \
-        skew-round-top grid-eco-top last-round-top vt-eco-top final-top gds-top \
+        skew-round-top last-round-top vt-eco-top final-top gds-top \
         latency-top latency-top-cts signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -250,7 +250,6 @@ route-fix-top: $(TOP)/5_3_route_fix.odb
 clock-eco-top: $(TOP)/5_4_clock_eco.odb
 timing-eco-top: $(TOP)/5_5_timing_eco.odb
 skew-round-top: $(TOP)/5_6_timing_eco.odb
-grid-eco-top: $(TOP)/5_7_grid_eco.odb
 last-round-top: $(TOP)/5_8_timing_eco.odb
 vt-eco-top: $(TOP)/5_9_vt_eco.odb
 final-top: $(TOP)/6_final.odb
@@ -346,30 +345,19 @@ $(TOP)/5_6_timing_eco.odb: $(TOP)/5_6_timing_eco_placed.odb flow/top/timing_rout
 	  OUT_DRC=$(TOP)/5_6_timing_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
 	@grep -E "DRT-0199|released" $(TOP)/5_6_timing_route.log | tail -n 4
 
-# Supply straps over SRAMs that have none of their own, drawn on the routed
-# top, with the route run again where they cross signal wires.
-$(TOP)/5_7_grid_eco_drawn.odb: $(TOP)/5_6_timing_eco.odb flow/top/grid_eco.tcl flow/top/supply_straps.tcl
-	$(call stage,$(TOP)/5_7_grid_eco,env IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/top/grid_eco.tcl)
-	@grep "^grid eco" $(TOP)/5_7_grid_eco.log
-
-$(TOP)/5_7_grid_eco.odb: $(TOP)/5_7_grid_eco_drawn.odb flow/top/timing_route.tcl
-	$(call route_stage,$(TOP)/5_7_grid_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
-	  OUT_DRC=$(TOP)/5_7_grid_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
-	@grep -E "DRT-0199|released" $(TOP)/5_7_grid_route.log | tail -n 4
-
-# A last round on the extracted routes after the grid stage, since the second
+# A last round on the extracted routes of the second, since the second
 # round's new nets were estimated and came out 7 ps worse routed, with three
-# endpoints still failing (run T13). It also sees the wires that the grid
-# stage moved, and gives SLVT to the paths within 20 ps of failing.
-# Before its hold repairs the partition views take an early derate of
-# 0.95 / 1.05, since flat timing of run T13 read hold out of the partitions
-# 14 to 15 ps worse than the views did (timing_eco.tcl, PARTITION OUTPUTS).
-$(TOP)/5_7_grid_eco.spef: $(TOP)/5_7_grid_eco.odb flow/part/route_extract.tcl
-	$(call stage,$(TOP)/5_7_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
+# endpoints still failing (run T13). It gives SLVT to the paths within 20 ps
+# of failing. Before its hold repairs the partition views take an early
+# derate of 0.95 / 1.05, since flat timing of run T13 read hold out of the
+# partitions 14 to 15 ps worse than the views did (timing_eco.tcl, PARTITION
+# OUTPUTS).
+$(TOP)/5_6_timing_eco.spef: $(TOP)/5_6_timing_eco.odb flow/part/route_extract.tcl
+	$(call stage,$(TOP)/5_6_extract,env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) flow/part/route_extract.tcl)
 
-$(TOP)/5_8_timing_eco_placed.odb: $(TOP)/5_7_grid_eco.odb $(TOP)/5_7_grid_eco.spef flow/top/timing_eco.tcl \
+$(TOP)/5_8_timing_eco_placed.odb: $(TOP)/5_6_timing_eco.odb $(TOP)/5_6_timing_eco.spef flow/top/timing_eco.tcl \
   flow/top/useful_skew.tcl flow/eco/state.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
-	$(call stage,$(TOP)/5_8_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_7_grid_eco.spef OUT_DB=$@ \
+	$(call stage,$(TOP)/5_8_timing_eco,env $(TOP_ENV) IN_DB=$< SPEF=$(TOP)/5_6_timing_eco.spef OUT_DB=$@ \
 	  SHIFT_SDC=$(TOP_SHIFT_SDC) SETUP_PASSES=$(TOP_SETUP_PASSES) SECOND_ROUND=1 CONE_MARGIN=20 VIEW_EARLY_DERATE=1 \
 	  $(OPENROAD) flow/top/timing_eco.tcl)
 	@grep -E "^(worst|tns)|^useful skew: [0-9p]|^timing eco: new nets" $(TOP)/5_8_timing_eco.log | tail -n 24
