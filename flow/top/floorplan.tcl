@@ -92,17 +92,18 @@ foreach row [$block getRows] {
 # SPINE SRAMS
 # From west to east: the west edge strip with the west spine stages, the
 # reliability and cluster-table column (pins west, toward that strip), the
-# fault-to-detector column with the detector labels (pins east), the centre
-# strip with the grower, arbiter, dispatcher and syndrome register, the
-# detector-to-fault column (pins west) and the east edge strip. The fakeram
-# pins are on the left edge as drawn, so pins east means mirrored (MY).
+# fault-to-detector column (pins east), the centre strip with the grower,
+# arbiter, dispatcher and syndrome register, the detector-to-fault column
+# (pins west) and the east edge strip. The fakeram pins are on the left edge
+# as drawn, so pins east means mirrored (MY).
 # The SRAMs block M1 to M4, and the wires between the centre strip and the
 # edge strips cross the columns at mid-height, where the dispatcher sits. A
 # trial route with closed columns overflowed there, so the reliability column
 # is shifted north to open a channel at mid-height, and the detector-to-fault
 # SRAMs stand 12.96 um apart with their middle channel at mid-height. The
-# detector labels sit at the south end of the fault-to-detector column, so
-# that its two SRAMs leave a channel of at least 12.96 um near mid-height.
+# fault-to-detector column starts one 256x32 SRAM height and a halo above
+# 4.32 um, so that its two SRAMs leave a channel of at least 12.96 um near
+# mid-height, and the rows below it take logic.
 set strip 8.64
 set halo 2.16
 set middle [expr {$height / 2}]
@@ -136,7 +137,6 @@ set reliability [lsearch -all -inline [instances_of fakeram_256x128] u_rel_*]
 set cluster_table [lsearch -all -inline [instances_of fakeram_256x128] u_collector*]
 set detector_to_fault [lsearch -all -inline [instances_of fakeram_256x128] u_d2f_*]
 set fault_to_detector [instances_of fakeram7_2048x39]
-set labels [instances_of fakeram7_256x32]
 
 set left [snap [expr {$spine_west + $strip}] 0.432]
 set right [expr {$left + [width_of fakeram_256x128]}]
@@ -145,15 +145,10 @@ set shift [expr {([microns [[$db findMaster fakeram_256x128] getHeight]] + $chan
 place_column [concat $reliability $cluster_table] $left $right R0 $channel [expr {$middle + $shift}]
 set left [snap [expr {$right + $halo}] 0.432]
 set right [expr {$left + [width_of fakeram7_2048x39]}]
-set label_base 4.32
-set label_top [expr {$label_base + [microns [[$db findMaster fakeram7_256x32] getHeight]]}]
+set south_foot [expr {4.32 + [microns [[$db findMaster fakeram7_256x32] getHeight]]}]
 set column_gap 12.96
-set south_base [snap [expr {$label_top + $halo}] 2.16]
+set south_base [snap [expr {$south_foot + $halo}] 2.16]
 set north_base [snap [expr {$south_base + [microns [[$db findMaster fakeram7_2048x39] getHeight]] + $column_gap}] 2.16]
-foreach name $labels {
-  set x [expr {floor(($right - [width_of fakeram7_256x32]) / 0.432) * 0.432}]
-  place_macro -macro_name $name -location [list $x $label_base] -orientation MY -exact
-}
 foreach {name y} [list [lindex $fault_to_detector 1] $south_base [lindex $fault_to_detector 0] $north_base] {
   place_macro -macro_name $name -location [list $left $y] -orientation MY -exact
 }
