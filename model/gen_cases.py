@@ -1073,11 +1073,11 @@ class ReviewCase(TopCase):
         self.injected = []
         self.notes = []
 
-    def review_window(self, errors, note):
+    def review_window(self, errors, note, layers=2):
         config = self.stream.config
         flipped = model.syndrome_of(config, errors)
         near = set(flipped)
-        for _ in range(2):
+        for _ in range(layers):
             near |= {other for detector in near for fault in config.detector_faults[detector]
                      for other in config.fault_detectors[fault]}
         in_play = sorted({fault for detector in near for fault in config.detector_faults[detector]})
@@ -1274,8 +1274,8 @@ class RevisedCase(ReviewCase):
         config = self.stream.config
         return model.grow_window(config, config.reach, flipped, rule="revised")
 
-    def review_window(self, errors, note):
-        window = super().review_window(errors, note)
+    def review_window(self, errors, note, layers=2):
+        window = super().review_window(errors, note, layers)
         config = self.stream.config
         reliabilities = self.stream.halves[window.number & 1]
         frozen = model.grow_window(config, config.reach, window.flipped)
@@ -1705,6 +1705,36 @@ def case_revised_bulk_lattice():
     return case.write()
 
 
+def case_revised_four_errors():
+    case = RevisedCase("four_errors", 2115)
+    code = Code(case.rng)
+    detector, edge = cubic_lattice(code, 6, 200)
+    case.load(code.config)
+
+    def fault(a, b):
+        return edge[frozenset((detector(a), detector(b)))]
+
+    def square(z):
+        return [fault((2, 2, z), (3, 2, z)), fault((2, 3, z), (3, 3, z))]
+
+    # Two squares of flipped detectors, each from two errors, with every detector of the upper
+    # square two fault layers above its partner. Layer 1 of all eight names 36 detectors.
+    # Reliabilities are ranked one layer out only, because two layers hold 340 faults and
+    # there are 256 values.
+    errors = square(1) + square(3)
+    window = case.review_window(errors, "R = 2, two squares two layers apart, one cluster cut short in layer 1", 1)
+    cluster, = window.clusters
+    assert sorted(cluster.claimed) == sorted(window.flipped) and cluster.closed_by == "cut"
+    assert cluster.cut_short and (len(cluster.rows), len(cluster.columns)) == (8, 0) and cluster.inconsistent
+    assert not window.corrections
+
+    case.send(model.reach_packet(1))
+    window = case.review_window(errors, "R = 1, the same errors, two whole clusters", 1)
+    assert [(len(c.rows), len(c.columns)) for c in window.clusters] == [(20, 20), (20, 20)]
+    assert not window.count("cut_short") and window.corrections == case.injected[-1]
+    return case.write()
+
+
 def case_revised_chain_ends():
     case = RevisedCase("chain_ends", 2110)
     code = Code(case.rng)
@@ -2130,8 +2160,8 @@ def main():
                     case_revised_probe_merge, case_revised_line_rows, case_revised_full_patch,
                     case_revised_cut_short, case_revised_touching, case_revised_limits,
                     case_revised_back_to_back, case_revised_workload, case_revised_bulk_lattice,
-                    case_revised_chain_ends, case_revised_label_wrap, case_revised_square_probe,
-                    case_revised_known_word, case_revised_random):
+                    case_revised_four_errors, case_revised_chain_ends, case_revised_label_wrap,
+                    case_revised_square_probe, case_revised_known_word, case_revised_random):
         line, beats = builder()
         revised_total += beats
         print(line)
