@@ -445,8 +445,8 @@ review-cases: $(REVIEW)/review/osd_top_tb
 # The top bench reads its cases from tests/cases/top, so each case of tests/cases/top_revised runs
 # from a folder whose tests/cases/top is that folder. Every case expects the model's results.
 REVISED := build/revised
-REVISED_RUNS := back_to_back bulk_lattice chain_ends cut_short full_patch label_wrap limits line_rows \
-  probe_merge random_systems square_probe known_word touching workload
+REVISED_RUNS := back_to_back bulk_lattice chain_ends cut_short four_errors full_patch label_wrap limits \
+  line_rows probe_merge random_systems square_probe known_word touching workload
 
 .PHONY: revised-cases
 
