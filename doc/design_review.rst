@@ -256,7 +256,7 @@ Tests named here run on the revised RTL, and the directed cases of ``tests/cases
      - Layer 1 of five or six claimed detectors in a lattice of six faults a detector passes 32 rows, so at ``R`` = 2 whole clusters are cut short in layer 1 and lost where ``R`` = 1 corrects them.
      - moderate
      - The interface specification says which codes suit ``R`` = 1, and the host sets it. The reset value stays 2.
-     - Not covered by a directed case: the specification's four-error example has no bench run yet. ``make revised-cases``, case ``bulk_lattice``, shows a lattice cluster cut short in layer 1 at ``R`` = 2 and corrected at ``R`` = 1.
+     - ``make revised-cases``, case ``four_errors``: the specification's four-error example, one 8 x 0 cluster cut short in layer 1 at ``R`` = 2 and two 20 x 20 clusters that correct all four at ``R`` = 1, against the model.
    * - 35
      - The size count left out the insert guard, the claim list, the layer update and the column packing for cut-short dispatch, and came to at least 49,000 cells against the size check's 48,000.
      - moderate
