@@ -272,7 +272,7 @@ The only difference is then that a cluster oversized under the rule above is cut
 
 The reach register suits some codes better at 1 than at 2.
 In a lattice whose detectors have six faults, layer 1 of five or six claimed detectors already passes ``ROWS`` rows, so at ``R`` = 2 the claims within two layers cut more clusters short in layer 1 than ``R`` = 1 does.
-For example, four errors in a 6 x 6 x 6 cubic lattice whose eight flipped detectors lie within two layers of each other give one 8 x 0 cluster at ``R`` = 2, cut short in layer 1, while at ``R`` = 1 they give two 20 x 20 clusters that correct all four.
+For example, four errors in a 6 x 6 x 6 cubic lattice whose eight flipped detectors form two squares, one two fault layers above the other, give one 8 x 0 cluster at ``R`` = 2, cut short in layer 1, while at ``R`` = 1 they give two 20 x 20 clusters that correct all four, and the second of them touches the first.
 The host sets the reach for its code, and the reset value stays 2.
 
 Three outcomes of the rule are easy to take for faults, and the directed cases hold them:
