@@ -74,12 +74,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
-# Bit 4 of the prefix bus is prefix 1 bit 0, which is lane_new[0], the same
-# next state as allocate_new[0]. Yosys merges the two registers after its
-# techmap, and the rtl check does not pair the merged register.
+# The grower's second lookup stage holds the check bit twice, as
+# result_tag[0] and check_result, with the same reset and the same next
+# state. Yosys merges the two registers, and the rtl check does not pair the
+# merged one.
 [[retimed]]
-registers = ["u_grower.u_columns.allocate_prefix[4]"]
-reason = "synthesis merges it with u_grower.u_columns.allocate_new[0], which loads the same lane_new[0] on every clock edge"
+registers = ["u_grower.result_tag[0]"]
+reason = "synthesis merges it with u_grower.check_result, which loads the same check_stage on every clock edge and has the same reset"
 
 [[coverage.exclude]]
 module = "osd_slot_loader"
