@@ -462,10 +462,11 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
 
 .PHONY: own-checks reset-sim test-reset-sim scan-sim-part scan-sim-top test-scan-sim \
-        shift-deposit test-shift-deposit dispatch-latency test-dispatch-latency solve-time test-solve-time \
+        shift-deposit test-shift-deposit merge-proof test-merge-proof \
+        dispatch-latency test-dispatch-latency solve-time test-solve-time \
         utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
 
-OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit dispatch-latency solve-time \
+OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit merge-proof dispatch-latency solve-time \
   utilization ir-sum vt-mix clock-insertion check-pin-order-part
 
 own-checks:
@@ -587,6 +588,34 @@ test-shift-deposit: $(DEPOSIT)/osd_top_tb
 	grep -h "^BENCH FAIL" $(DEPOSIT)/rewrite.log | cut -c 1-200; \
 	grep -q "^BENCH FAIL.*window 1" $(DEPOSIT)/rewrite.log \
 	  && echo "PASS test-shift-deposit: the run with detector 20 emptied failed on its window"
+
+# MERGED REGISTERS
+# Synthesis merges the grower's result_tag[0] into check_result, and the
+# sign-off rtl check leaves the merged register without a partner
+# (signoff/pending, osd_top:rtl). This proof by induction on the grower's RTL
+# shows that both pairs it merges hold equal values in every cycle.
+MERGE := $(CHECKS)/merge
+MERGE_RTL_FILES = $(GATE_MODEL) $(SRAM_MODELS) $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+MERGE_RUN = env MERGE_TOP=osd_grower MERGE_RTL="$(1)" $(YOSYS) -q -l $(2) -c scripts/merge_proof.tcl > /dev/null 2>&1
+
+merge-proof: scripts/merge_proof.tcl
+	@mkdir -p $(MERGE)
+	@if $(call MERGE_RUN,$(MERGE_RTL_FILES),$(MERGE)/proof.log) && grep -q "Induction step proven: SUCCESS" $(MERGE)/proof.log; then \
+	  echo "PASS merge-proof: result_tag[0] equals check_result and lookup_tag[0] equals check_stage in every cycle"; \
+	else grep -h "ERROR" $(MERGE)/proof.log | head -n 3; echo "FAIL merge-proof: see $(MERGE)/proof.log"; exit 1; fi
+
+# A copy of the grower whose check_result loads check_issue, one stage early,
+# must fail the proof.
+test-merge-proof: scripts/merge_proof.tcl
+	@mkdir -p $(MERGE)/damaged
+	sed 's/check_result <= check_stage;/check_result <= check_issue;/' rtl/top/osd_grower.sv > $(MERGE)/damaged/osd_grower.sv
+	! cmp -s rtl/top/osd_grower.sv $(MERGE)/damaged/osd_grower.sv
+	@if $(call MERGE_RUN,$(filter-out rtl/top/osd_grower.sv,$(MERGE_RTL_FILES)) $(MERGE)/damaged/osd_grower.sv,$(MERGE)/damaged/proof.log); then \
+	  echo "test-merge-proof: the damaged grower passed"; exit 1; fi; \
+	if grep -q "proof did fail" $(MERGE)/damaged/proof.log; then \
+	  echo "PASS test-merge-proof: the grower whose check_result loads check_issue failed the proof"; \
+	else grep -h "ERROR" $(MERGE)/damaged/proof.log | head -n 2; \
+	  echo "FAIL test-merge-proof: the damaged grower stopped before its proof"; exit 1; fi
 
 # DISPATCH TO ACKNOWLEDGE
 DISPATCH_LIMIT := 9                # the specification's, in cycles
@@ -1134,7 +1163,7 @@ test-eco-bench-top: $(REVIEW)/review/osd_top_tb
 ci-flow: check-floorplan
 	@cat $(PART)/runtime.txt
 
-ci: ci-flow synth-top eco-synth
+ci: ci-flow synth-top eco-synth merge-proof test-merge-proof
 	signoff run signoff/osd_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/osd_part.ci
 	signoff run signoff/osd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/osd_top.ci
 	signoff run signoff/osd_part_eco.toml --only lock,design,bench --out build/signoff/osd_part_eco.ci
