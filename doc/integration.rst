@@ -141,7 +141,8 @@ top            2%                1.81% / 1.77%     T14
 both added     3%                2.39% / 2.35%     P3, T14
 =============  ================  ================  ======
 
-The grid stage draws three VDD M7 straps over the label SRAM, where the top's worst VDD drop was 3.40% without them (run T11).
+These figures are of the frozen top, whose flow drew three VDD M7 straps over the label SRAM, where its worst VDD drop was 3.40% without them (run T11).
+The revised top has no label SRAM, and every SRAM of it has M7 straps of both supplies over it, so its flow draws none.
 The sum is that of ``make ir-sum`` on the partition's release run and the top's run T14.
 The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the top's 228.3 mW (run T14).
 
