@@ -40,8 +40,19 @@ global route repair TNS                -786 ps            0
 global route repair hold               \-                 +9.8 ps
 =====================================  =================  =================
 
-The detailed route ran for 2,764 s at 12 threads and stopped after its iteration limit with 29 router violations (29,747, 6,281, 5,143, 260, 49 and 29), where run T13's first route had stopped at 80 after 4,172 s.
-Its route repair stage (``5_3_route_fix``) was running when this record was last written, and the later rounds, the threshold swaps, GDS and sign-off of the revised top have not run.
-
 The clock tree stage inserted 7,289 hold buffers.
 The worst paths after the global route are clock-gate enables of the row list (``u_grower.u_rows.g_row[3].u_row_gate``, 35 levels), which the frozen top also had at its worst after the clock tree.
+
+The detailed route ran for 2,764 s at 12 threads and stopped after its iteration limit with 29 router violations (29,747, 6,281, 5,143, 260, 49 and 29), where run T13's first route had stopped at 80 after 4,172 s.
+The route repair stage (``5_3_route_fix``) left 0 router violations, and the clock round (``5_4_clock_eco``) routed with 0 as well.
+The first timing round (``5_5_timing_eco``) took the extracted design from -56.18 ps to +6.37 ps of estimated setup slack at SS, with hold at +10.0 ps, in 159 s.
+Its detailed route was running when the machine was replaced, and the build folder was lost with it, so the later rounds, the threshold swaps, GDS and sign-off of this run never ran.
+Run T16 builds the same top again from synthesis.
+
+On the clock round's database, ``signoff run signoff/osd_top.toml --only rtl`` failed on one register::
+
+   registers 1 of 14474 differ: u_grower.quiet
+   1 registers of the RTL have no partner: u_grower.result_tag[0]
+
+Synthesis merges ``result_tag[0]`` into ``check_result``, which has the same reset and loads the same ``check_stage``.
+The check left the merged twin free, with the configuration's ``[[retimed]]`` entry for it and without, so the item stands in ``signoff/pending`` with a reason that starts with "tool:", and ``make merge-proof`` proves the two pairs equal on the RTL.
