@@ -3,7 +3,7 @@ Plan
 
 The OSD post-processor takes one decoding window at a time from the belief-propagation stage and returns the faults to correct.
 It is built in ASAP7 at 900 MHz as two levels.
-The top (``osd_top``) is a vertical spine that holds the stream ports, the grower with its union-find arbiter, the dispatcher, the collector and ten SRAMs.
+The top (``osd_top``) is a vertical spine that holds the stream ports, the grower with its union-find arbiter, the dispatcher, the collector and nine SRAMs (section Grower revision gives why the 256x32 label SRAM of the specification's list is left out).
 Eight copies of one hardened partition (``osd_part``) flank the spine in four mirrored pairs, and each copy solves the clusters that the top sends it.
 The chip places four of these subsystems.
 

@@ -3,7 +3,7 @@
 Cuxhaven-OSD is the localized ordered-statistics (OSD) post-processor of a real-time surface-code and qLDPC decoder, built in ASAP7 at 900 MHz.
 For each decoding window it takes a 1,024-bit residual syndrome and 4,096 fault reliabilities from the belief-propagation stage, grows clusters of flipped detectors at the top, and solves each cluster in one of eight identical partitions by sorting its columns by reliability and running GF(2) Gauss-Jordan elimination, one pivot a cycle.
 Corrections leave as a stream of fault indices.
-The block is two levels: a top spine (`osd_top`) with ten SRAMs, and a partition (`osd_part`) with four SRAMs, hardened once and placed eight times.
+The block is two levels: a top spine (`osd_top`) with nine SRAMs, and a partition (`osd_part`) with four SRAMs, hardened once and placed eight times.
 
 ![Routed partition](runs/osd_part_route.png)
 
