@@ -17,7 +17,7 @@ The design is **not signed off**.
 
 * The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built twice more on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (runs S4 and S5), and built again on a new machine, the same figures and **SIGNOFF PASS** (run S10). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
 * The top was rebuilt from synthesis in run T13 with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where run T11's chain of 43 buffers took 2.73 ns). Its flow is the flow's own clock tree (every clock gate copied for at most 16 registers within 25 um, and a trunk of its own for the partitions, run T6), a route repair stage, and then scripted rounds on the routed database: a clock round that sets the delay stages again on the extracted routes (run T7), a timing round in both modes whose new nets a resistance-aware global route puts on M6 and M7 (run T9), a second round that buffers partition clock pins with slow edges, gives failing endpoints with room a later clock and gives the cells of failing paths their SLVT twins (runs T11 and T12), a grid stage that draws three VDD M7 straps over the label SRAM (run T12), a last round on the grid stage's extracted routes, and a stage of threshold swaps on the routed database that moves no cell and changes no wire (run T13). T13's sign-off run passed setup for the first time, but flat timing found hold 3.0 ps short at FF on 11 paths out of the partitions, which the top read +8.0 ps from the partitions' timing views. The views' clock-to-output arcs carry the partition's late derate, so the last round now takes it out of them before its hold repair, and run T14 is run T13 again from that round on. T14's sign-off run gives **SIGNOFF OPEN** with 27 checks passed (the figures were recorded, so the record check does not apply): +14.0 ps at SS, +116.3 ps at TT and +176.3 ps at FF, hold +8.05 ps at FF in both modes, static IR drop 1.81% on VDD and 1.77% on VSS against 2%, routing and DRC clean. Flat timing passes in both modes at SS and FF (run F5, hold +8.1 ps at FF). Open are size and the throughput goal, and the project's clock-insertion check (0.577 ns mean against 0.45), as `signoff/pending` lists. Run T12 had ended at -136.2 ps.
-* The top's RTL now holds the revised grower (run B8) and mends four defects at its ports and in the touching count (run B7), both after the layouts of runs T14 and E8 (section RTL freeze below). The revised grower grows clusters by the interface specification's revised rule, passes every bench run, every `top_revised` case and the four review cases, which the frozen grower failed, and counts touching clusters exactly in windows of any size. It synthesizes to 50,158 cells (47,007 without buffers and ties by our count, against the 48,000 bar), with +186.3 ps of setup slack at SS before placement (run B8, `make timing-unplaced-top`). It grows 12.1 clusters per 1,000 cycles against the goal of 24 and the frozen grower's 17.2, because its search makes one fault-to-detector read a cycle to stay within the size bar. It keeps no detector labels, so the 256x32 label SRAM of the specification's list is not instantiated and the top has nine SRAMs. On this RTL coverage gives 99.6% of lines and 98.9% of branches, and the mutant draw catches 15 of 20 control mutants but only 25 of 30 in all, against 85%, because no top run loads a partition's slot SRAMs at this rate (`signoff/pending`, `osd_top:mutants`).
+* The top's RTL now holds the revised grower (run B8) and mends four defects at its ports and in the touching count (run B7), both after the layouts of runs T14 and E8 (section RTL freeze below). The revised grower grows clusters by the interface specification's revised rule, passes every bench run, every `top_revised` case and the four review cases, which the frozen grower failed, and counts touching clusters exactly in windows of any size. It synthesizes to 50,158 cells (47,007 without buffers and ties by our count, against the 48,000 bar), with +186.3 ps of setup slack at SS before placement (run B8, `make timing-unplaced-top`). It grows 12.1 clusters per 1,000 cycles against the goal of 24 and the frozen grower's 17.2, because its search makes one fault-to-detector read a cycle to stay within the size bar. It keeps no detector labels, so the 256x32 label SRAM of the specification's list is not instantiated and the top has nine SRAMs. On this RTL coverage gives 99.6% of lines and 98.9% of branches, and the mutant draw catches 15 of 20 control mutants but only 25 of 30 in all, against 85%, because no top run loads a partition's slot SRAMs at this rate (`signoff/pending`, `osd_top:mutants`). The ECO design's draw with it gives 25 of 30 and 14 of 20 (run B9, `osd_top_eco:mutants`). The sign-off rtl check fails on the placed top, because it leaves `result_tag[0]`, which synthesis merges into `check_result`, without a partner (runs T15 and T16). That is listed as a fault of the command (`osd_top:rtl`, reason `tool:`), and `make merge-proof` proves by induction on the RTL that the merged registers are equal in every cycle.
 * The routed tops of runs T14 and E8, and every layout figure of the top in this README, are of the frozen grower and the RTL of commit e51b232. The top has been laid out again only through its detailed route (run T15): +17.8 ps of setup slack at SS and no negative slack at placement, +0.6 ps and hold +9.8 ps after the repair on the global routes, and 29 router violations left by the route's iteration limit, because this checkout's build folder started empty and the top takes about five and a half hours from synthesis to GDS.
 * `in_ready` can be 1 in the cycle in which `rst_n` falls, where the interface asked for 0. Gating it with `rst_n` leaves no time on that path between the input and output budgets, so the ready register falls at the first edge that samples `rst_n` low, and a beat that moves at that edge is parsed and written (`signoff/pending`, `reset_edge_in_ready`).
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF. Its frozen check proves that ports, pins, pin order and outline are unchanged and that every cell of the closed partition stays in its place, except the sorter's gates and repair buffers and 63 cells outside the sorter that it names: the 24 repair buffers on sorter nets that the ECO removes, and 38 loader gates and one input buffer that its repair moved. Built again on a new machine, it gives the same figures and **SIGNOFF PASS** with that list (run S11). The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
@@ -61,7 +61,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
 | mutants, partition | 26 of 30 and 14 of 20 | passes | S3 (f06d635) |
-| mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 15 of 20 with the revised grower; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B8 (549cda2), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
+| mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 15 of 20 with the revised grower, **25 of 30** and 14 of 20 on the ECO design with it; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B8 (549cda2), B9 (fcb8cfa), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
 | coverage, lines and branches | at least 90% | partition passes (S3), top 99.6% and 98.9% with the revised grower | S3 (f06d635), B8 (549cda2) |
 | scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2 (0ed800f), T2 (13d8693), C1 (c3dff39), F1 (13d8693) |
 | reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2; on the changed RTL a configuration packet sent behind a growing window is written despite a reset or a shift, and only `in_ready` at 0 in the cycle in which `rst_n` falls is missed (pending) | C1 (c3dff39), R1 (15ad7e2), B7 (d02448d) |
@@ -83,7 +83,7 @@ Release 1.0 is not made.
 `signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635) and on `osd_part_eco` (run S6, commit 6fcedaf). The ECO partition's sign-off was repeated on its GDS as streamed now (run S7, **SIGNOFF PASS**).
 On `osd_top` and `osd_top_eco` the plain sign-off runs (runs T14 and E8, commit 59e6bff, on the RTL before the changes of runs B7 and B8) give **SIGNOFF OPEN**, open only on the size bar and the throughput goal, which three grower attempts have missed (run B5). Their release runs (S8 and S9, commit f1e55e4) give **SIGNOFF FAIL** on exactly those two items, since the release bars allow nothing open, and pass every other check.
 Outside the command, flat timing passes on both designs (runs F5 and F6), and the top's clock insertion misses the project's own check.
-`make signoff` from a clean clone was not run. On this machine its stages add up to about nine hours (the top alone about five and a half, from synthesis through its route, route repair, clock round, three timing rounds, the grid stage and the threshold swaps to GDS, at 12 threads, by `runtime.txt` of run T13), which is more than one working session here.
+`make signoff` from a clean clone was not run. On this machine its stages add up to about nine hours (the top alone about five and a half, from synthesis through its route, route repair, clock round, three timing rounds, the grid stage and the threshold swaps to GDS, at 12 threads, by `runtime.txt` of run T13, whose flow still had the grid stage), which is more than one working session here.
 The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, those of the top (`make handoff-top`, 13 files) from run T14 and those of the ECO top (`make handoff-top-eco`, 13 files) from run E8; neither top is signed off.
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -118,7 +118,7 @@ The whole sign-off, which takes hours:
 
     make signoff
 
-It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, table writes after a shift, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share, clock insertion and the partition's pin order against `doc/osd_part_pins.rst`), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
+It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, table writes after a shift, the proof that the grower's merged registers are equal, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share, clock insertion and the partition's pin order against `doc/osd_part_pins.rst`), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
 `TOP_ROUTE_ITERATIONS` limits the top's detailed route (the router's default is 64).
 
 Hand-off views: `handoff-part`, `handoff-top`, `handoff-part-eco`, `handoff-top-eco` and `handoff`, one folder a level and design under `build/handoff`, and `pin-order-part` with its check `check-pin-order-part`. The ECO: `eco-rtl`, `eco-synth`, `eco-patch`, `eco-grt`, `eco-part`, `eco-views`, `eco-gds`, and the benches `eco-bench`, `eco-bench-top`, `test-eco-bench` and `test-eco-bench-top`.
