@@ -462,7 +462,8 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
 
 .PHONY: own-checks reset-sim test-reset-sim scan-sim-part scan-sim-top test-scan-sim \
-        shift-deposit test-shift-deposit dispatch-latency test-dispatch-latency solve-time test-solve-time \
+        shift-deposit test-shift-deposit shift-tables-gate test-shift-tables-gate \
+        dispatch-latency test-dispatch-latency solve-time test-solve-time \
         utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
 
 OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit dispatch-latency solve-time \
@@ -587,6 +588,34 @@ test-shift-deposit: $(DEPOSIT)/osd_top_tb
 	grep -h "^BENCH FAIL" $(DEPOSIT)/rewrite.log | cut -c 1-200; \
 	grep -q "^BENCH FAIL.*window 1" $(DEPOSIT)/rewrite.log \
 	  && echo "PASS test-shift-deposit: the run with detector 20 emptied failed on its window"
+
+# The same on the laid-out top: the shift itself loads the ingress's write
+# registers and the reset stages through the chains, and every word of the
+# eight table SRAMs must keep its preloaded value through the reset that
+# follows. The netlists and reports are those of the scan shift.
+SHIFT_GATE := $(CHECKS)/shift_tables
+SHIFT_GATE_BENCH = env SCAN_LABEL=shift-tables-gate SCAN_LEVEL=osd_top SCAN_OUT=$(2) \
+  SCAN_NETLISTS="$(1) $(SCAN_PART_NETLIST)" SCAN_PART_CHAINS="$(SCAN_PART_CHAINS)" \
+  SCAN_TOP_CHAINS="$(SCAN_TOP_CHAINS)" tclsh scripts/sim/scan_chains.tcl && \
+  env SHIFT_NETLIST=$(1) SHIFT_CHAINS="$(SCAN_TOP_CHAINS)" SHIFT_OUT=$(2) tclsh scripts/sim/shift_tables.tcl && \
+  env SIM_LABEL=shift-tables-gate SIM_LOG=$(2)/shift.log SIM_TOP=osd_top_shift_tables_tb SIM_INCLUDE=$(2) \
+  SIM_FILES="$(SIM_CELLS) $(SRAM_MODELS) $(1) $(SCAN_PART_NETLIST) tb/checks/osd_top_shift_tables_tb.sv" \
+  SIM_PLUSARGS="+chains=$(2)/chains.hex" $(ICARUS)
+
+shift-tables-gate: $(SIM_CELLS)
+	@$(call SHIFT_GATE_BENCH,$(SCAN_TOP_NETLIST),$(SHIFT_GATE))
+
+# A copy of the netlist whose shift lock takes 0 at every edge must fail
+# with table words changed.
+test-shift-tables-gate: $(SIM_CELLS)
+	@mkdir -p $(SHIFT_GATE)/damaged
+	sed "/^ *DFF[A-Za-z0-9_]* \\\\u_ingress\.after_shift/,/;/ s/\.D([^)]*)/.D(1'b0)/" \
+	  $(SCAN_TOP_NETLIST) > $(SHIFT_GATE)/damaged/netlist.v
+	! cmp -s $(SCAN_TOP_NETLIST) $(SHIFT_GATE)/damaged/netlist.v
+	@if $(call SHIFT_GATE_BENCH,$(SHIFT_GATE)/damaged/netlist.v,$(SHIFT_GATE)/damaged); then \
+	  echo "test-shift-tables-gate: the netlist without the shift lock passed"; exit 1; fi; \
+	grep -h "^FAIL shift-tables-gate: [1-9][0-9]* of " $(SHIFT_GATE)/damaged/shift.log > /dev/null \
+	  && echo "PASS test-shift-tables-gate: the netlist without the shift lock failed with table words changed"
 
 # DISPATCH TO ACKNOWLEDGE
 DISPATCH_LIMIT := 9                # the specification's, in cycles

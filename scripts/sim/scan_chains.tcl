@@ -1,7 +1,7 @@
 set level $::env(SCAN_LEVEL)
 set netlists $::env(SCAN_NETLISTS)
 set out_dir $::env(SCAN_OUT)
-set label "scan-sim $level"
+set label [expr {[info exists ::env(SCAN_LABEL)] ? $::env(SCAN_LABEL) : "scan-sim $level"}]
 
 proc give_up {reason} {
   global label
