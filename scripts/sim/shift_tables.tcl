@@ -62,27 +62,51 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 # NETLIST
-# The top's scan flops and its SRAM macros
+# The top's scan flops, its SRAM macros and the shift lock's output net
 if {![file isfile $netlist]} {
   give_up "cannot run, $netlist is missing"
 }
 set file [open $netlist r]
 set flops [dict create]
 set macros [dict create]
+set locks {}
+set in_lock 0
 while {[gets $file line] >= 0} {
-  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> type name]} {
+  if {$in_lock} {
+    append lock_text " " $line
+    if {[string first ";" $line] >= 0} {
+      lappend locks $lock_text
+      set in_lock 0
+    }
+    continue
+  }
+  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)$} $line -> type name rest]} {
     continue
   }
   if {[string match SDFH* $type]} {
     dict set flops [plain $name] 1
   } elseif {[string match fakeram* $type]} {
     dict set macros [plain $name] $type
+  } elseif {[string match DFF* $type] && [regexp {^u_ingress\.after_shift(\$.*)?$} [plain $name]]} {
+    set lock_text $rest
+    if {[string first ";" $rest] >= 0} {
+      lappend locks $lock_text
+    } else {
+      set in_lock 1
+    }
   }
 }
 close $file
 
+if {[llength $locks] != 1} {
+  give_up "$netlist holds [llength $locks] plain flops u_ingress.after_shift, not 1"
+}
+if {![regexp {\.QN\(\s*(\\\S+ |[^)\s]+)\s*\)} [lindex $locks 0] -> lock_net]} {
+  give_up "the shift lock's QN has no net in $netlist"
+}
+
 # The nine SRAMs of the top. Eight hold the tables, and the ninth is the
-# collector's cluster table, which no shift reaches.
+# collector's cluster table, which holds no configuration.
 if {[dict size $macros] != 9} {
   give_up "the top holds [dict size $macros] SRAMs, not 9"
 }
@@ -101,6 +125,10 @@ foreach {name type} {u_d2f_0 fakeram_256x128 u_d2f_1 fakeram_256x128 u_d2f_2 fak
 }
 
 # BENCH INPUT
+if {[dict exists $places u_ingress.after_shift]} {
+  give_up "the shift lock is on chain [lindex [dict get $places u_ingress.after_shift] 0] of $report"
+}
+
 set loads {}
 foreach entry $wanted {
   lassign $entry register field bit
@@ -137,6 +165,17 @@ foreach load $loads {
 puts $file "endtask"
 
 puts $file ""
+puts $file "wire lock_output = dut.$lock_net;"
+puts $file ""
+puts $file "task force_lock(input logic value);"
+puts $file "  force dut.$lock_net = value;"
+puts $file "endtask"
+puts $file ""
+puts $file "task release_lock();"
+puts $file "  release dut.$lock_net;"
+puts $file "endtask"
+
+puts $file ""
 puts $file "wire \[TABLES-1:0\] table_enable;"
 puts $file "wire \[TABLES-1:0\] table_write;"
 set index 0
@@ -145,6 +184,30 @@ foreach path $tables {
   puts $file "assign table_write\[$index\] = $path.we_in;"
   incr index
 }
+
+puts $file ""
+puts $file "function automatic logic \[10:0\] table_address(input int table_index);"
+puts $file "  case (table_index)"
+set index 0
+foreach path $tables {
+  puts $file "    $index: return $path.addr_in;"
+  incr index
+}
+puts $file "    default: return 'x;"
+puts $file "  endcase"
+puts $file "endfunction"
+
+puts $file ""
+puts $file "function automatic logic \[127:0\] table_data(input int table_index);"
+puts $file "  case (table_index)"
+set index 0
+foreach path $tables {
+  puts $file "    $index: return $path.wd_in;"
+  incr index
+}
+puts $file "    default: return 'x;"
+puts $file "  endcase"
+puts $file "endfunction"
 
 puts $file ""
 puts $file "task automatic write_word(input int table_index, input int address, input logic \[127:0\] data);"
@@ -170,5 +233,5 @@ puts $file "  endcase"
 puts $file "endfunction"
 close $file
 
-puts "$label: [llength $loads] registers on [llength [lsort -unique [lmap load $loads {lindex $load 0}]]] chains\
-      and [llength $tables] table SRAMs in $netlist"
+puts "$label: [llength $loads] registers on [llength [lsort -unique [lmap load $loads {lindex $load 0}]]] chains,\
+      [llength $tables] table SRAMs and the shift lock on net $lock_net in $netlist"
