@@ -466,7 +466,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
         dispatch-latency test-dispatch-latency solve-time test-solve-time \
         utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
 
-OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit dispatch-latency solve-time \
+OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit shift-tables-gate dispatch-latency solve-time \
   utilization ir-sum vt-mix clock-insertion check-pin-order-part
 
 own-checks:
@@ -589,10 +589,12 @@ test-shift-deposit: $(DEPOSIT)/osd_top_tb
 	grep -q "^BENCH FAIL.*window 1" $(DEPOSIT)/rewrite.log \
 	  && echo "PASS test-shift-deposit: the run with detector 20 emptied failed on its window"
 
-# The same on the laid-out top: the shift itself loads the ingress's write
-# registers and the reset stages through the chains, and every word of the
-# eight table SRAMs must keep its preloaded value through the reset that
-# follows. The netlists and reports are those of the scan shift.
+# The same on the netlists of the scan shift. The shift itself loads a table
+# write into the ingress's registers and 1 into both reset stages, and every
+# word of the eight table SRAMs must keep its preloaded value through the 16
+# cycles of reset that follow. Forcing the shift lock open for a moment after
+# each shift must put the loaded write on the SRAM ports, so the loads are
+# known to have taken.
 SHIFT_GATE := $(CHECKS)/shift_tables
 SHIFT_GATE_BENCH = env SCAN_LABEL=shift-tables-gate SCAN_LEVEL=osd_top SCAN_OUT=$(2) \
   SCAN_NETLISTS="$(1) $(SCAN_PART_NETLIST)" SCAN_PART_CHAINS="$(SCAN_PART_CHAINS)" \
@@ -605,17 +607,18 @@ SHIFT_GATE_BENCH = env SCAN_LABEL=shift-tables-gate SCAN_LEVEL=osd_top SCAN_OUT=
 shift-tables-gate: $(SIM_CELLS)
 	@$(call SHIFT_GATE_BENCH,$(SCAN_TOP_NETLIST),$(SHIFT_GATE))
 
-# A copy of the netlist whose shift lock takes 0 at every edge must fail
-# with table words changed.
+# A copy of the top's netlist whose shift lock takes 0 at every edge must
+# fail with table words changed.
 test-shift-tables-gate: $(SIM_CELLS)
 	@mkdir -p $(SHIFT_GATE)/damaged
 	sed "/^ *DFF[A-Za-z0-9_]* \\\\u_ingress\.after_shift/,/;/ s/\.D([^)]*)/.D(1'b0)/" \
 	  $(SCAN_TOP_NETLIST) > $(SHIFT_GATE)/damaged/netlist.v
 	! cmp -s $(SCAN_TOP_NETLIST) $(SHIFT_GATE)/damaged/netlist.v
 	@if $(call SHIFT_GATE_BENCH,$(SHIFT_GATE)/damaged/netlist.v,$(SHIFT_GATE)/damaged); then \
-	  echo "test-shift-tables-gate: the netlist without the shift lock passed"; exit 1; fi; \
-	grep -h "^FAIL shift-tables-gate: [1-9][0-9]* of " $(SHIFT_GATE)/damaged/shift.log > /dev/null \
-	  && echo "PASS test-shift-tables-gate: the netlist without the shift lock failed with table words changed"
+	  echo "FAIL test-shift-tables-gate: the netlist without the shift lock passed"; exit 1; fi; \
+	if grep -q "^FAIL shift-tables-gate: [1-9][0-9]* of [0-9]* table words changed" $(SHIFT_GATE)/damaged/shift.log; then \
+	  echo "PASS test-shift-tables-gate: the netlist without the shift lock failed with table words changed"; \
+	else echo "FAIL test-shift-tables-gate: the netlist without the shift lock failed, but with no table word changed"; exit 1; fi
 
 # DISPATCH TO ACKNOWLEDGE
 DISPATCH_LIMIT := 9                # the specification's, in cycles
