@@ -109,7 +109,7 @@ A later change to the architecture is reviewed the same way and adds its rows he
      - SRAM enables toggle during scan shift and corrupt the tables.
      - minor
      - The wrappers hold chip enable low while ``scan_en`` is 1.
-     - Top bench, ``test=scan_shift`` and ``test=shift_tables`` (four patterns, with ``rst_n`` low from the cycle in which ``scan_en`` falls), and ``make shift-deposit``.
+     - Top bench, ``test=scan_shift`` and ``test=shift_tables`` (four patterns, with ``rst_n`` low from the cycle in which ``scan_en`` falls), ``make shift-deposit``, and ``make shift-tables-gate`` on the scan netlists, where the shift itself loads a table write and both reset stages.
 
 Second review of the plan
 -------------------------
