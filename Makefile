@@ -462,11 +462,11 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD
 
 .PHONY: own-checks reset-sim test-reset-sim scan-sim-part scan-sim-top test-scan-sim \
-        shift-deposit test-shift-deposit merge-proof test-merge-proof \
+        shift-deposit test-shift-deposit shift-tables-gate test-shift-tables-gate merge-proof test-merge-proof \
         dispatch-latency test-dispatch-latency solve-time test-solve-time \
         utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
 
-OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit merge-proof dispatch-latency solve-time \
+OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit shift-tables-gate merge-proof dispatch-latency solve-time \
   utilization ir-sum vt-mix clock-insertion check-pin-order-part
 
 own-checks:
@@ -589,6 +589,37 @@ test-shift-deposit: $(DEPOSIT)/osd_top_tb
 	grep -q "^BENCH FAIL.*window 1" $(DEPOSIT)/rewrite.log \
 	  && echo "PASS test-shift-deposit: the run with detector 20 emptied failed on its window"
 
+# The same on the netlists of the scan shift. The shift itself loads a table
+# write into the ingress's registers and 1 into both reset stages, and every
+# word of the eight table SRAMs must keep its preloaded value through the 16
+# cycles of reset that follow. Forcing the shift lock open for a moment after
+# each shift must put the loaded write on the SRAM ports, so the loads are
+# known to have taken.
+SHIFT_GATE := $(CHECKS)/shift_tables
+SHIFT_GATE_BENCH = env SCAN_LABEL=shift-tables-gate SCAN_LEVEL=osd_top SCAN_OUT=$(2) \
+  SCAN_NETLISTS="$(1) $(SCAN_PART_NETLIST)" SCAN_PART_CHAINS="$(SCAN_PART_CHAINS)" \
+  SCAN_TOP_CHAINS="$(SCAN_TOP_CHAINS)" tclsh scripts/sim/scan_chains.tcl && \
+  env SHIFT_NETLIST=$(1) SHIFT_CHAINS="$(SCAN_TOP_CHAINS)" SHIFT_OUT=$(2) tclsh scripts/sim/shift_tables.tcl && \
+  env SIM_LABEL=shift-tables-gate SIM_LOG=$(2)/shift.log SIM_TOP=osd_top_shift_tables_tb SIM_INCLUDE=$(2) \
+  SIM_FILES="$(SIM_CELLS) $(SRAM_MODELS) $(1) $(SCAN_PART_NETLIST) tb/checks/osd_top_shift_tables_tb.sv" \
+  SIM_PLUSARGS="+chains=$(2)/chains.hex" $(ICARUS)
+
+shift-tables-gate: $(SIM_CELLS)
+	@$(call SHIFT_GATE_BENCH,$(SCAN_TOP_NETLIST),$(SHIFT_GATE))
+
+# A copy of the top's netlist whose shift lock takes 0 at every edge must
+# fail with table words changed.
+test-shift-tables-gate: $(SIM_CELLS)
+	@mkdir -p $(SHIFT_GATE)/damaged
+	sed "/^ *DFF[A-Za-z0-9_]* \\\\u_ingress\.after_shift/,/;/ s/\.D([^)]*)/.D(1'b0)/" \
+	  $(SCAN_TOP_NETLIST) > $(SHIFT_GATE)/damaged/netlist.v
+	! cmp -s $(SCAN_TOP_NETLIST) $(SHIFT_GATE)/damaged/netlist.v
+	@if $(call SHIFT_GATE_BENCH,$(SHIFT_GATE)/damaged/netlist.v,$(SHIFT_GATE)/damaged); then \
+	  echo "FAIL test-shift-tables-gate: the netlist without the shift lock passed"; exit 1; fi; \
+	if grep -q "^FAIL shift-tables-gate: [1-9][0-9]* of [0-9]* table words changed" $(SHIFT_GATE)/damaged/shift.log; then \
+	  echo "PASS test-shift-tables-gate: the netlist without the shift lock failed with table words changed"; \
+	else echo "FAIL test-shift-tables-gate: the netlist without the shift lock failed, but with no table word changed"; exit 1; fi
+
 # MERGED REGISTERS
 # Synthesis merges the grower's result_tag[0] into check_result, and the
 # sign-off rtl check leaves the merged register without a partner
@@ -611,7 +642,7 @@ test-merge-proof: scripts/merge_proof.tcl
 	sed 's/check_result <= check_stage;/check_result <= check_issue;/' rtl/top/osd_grower.sv > $(MERGE)/damaged/osd_grower.sv
 	! cmp -s rtl/top/osd_grower.sv $(MERGE)/damaged/osd_grower.sv
 	@if $(call MERGE_RUN,$(filter-out rtl/top/osd_grower.sv,$(MERGE_RTL_FILES)) $(MERGE)/damaged/osd_grower.sv,$(MERGE)/damaged/proof.log); then \
-	  echo "test-merge-proof: the damaged grower passed"; exit 1; fi; \
+	  echo "FAIL test-merge-proof: the damaged grower passed"; exit 1; fi; \
 	if grep -q "proof did fail" $(MERGE)/damaged/proof.log; then \
 	  echo "PASS test-merge-proof: the grower whose check_result loads check_issue failed the proof"; \
 	else grep -h "ERROR" $(MERGE)/damaged/proof.log | head -n 2; \
