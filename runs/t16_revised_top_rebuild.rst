@@ -32,3 +32,16 @@ On the placed database, ``signoff run --only rtl`` fails as it did on run T15's 
            note: 1 registers of the RTL have no partner: u_grower.result_tag[0]
 
 That item stands in ``signoff/pending`` as ``osd_top:rtl``, with ``make merge-proof`` standing in.
+
+Table writes after a shift were checked on the scan netlists of this run, the top's stitched netlist (written from ``3_3_stitch.odb``) with the routed partition.
+Each shift loads a table write into the ingress's 145 write registers and 1 into both reset stages, with ``rst_n`` low from the cycle in which ``scan_en`` falls, and every word of the eight table SRAMs is then compared (``make shift-tables-gate`` with ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS`` pointed at copies of the stitched netlist and its chain report, 534 s)::
+
+   PASS shift-tables-gate: 11264 table words unchanged after 2 shifts of 287 cycles, each loading 145 write registers and 2 reset stages, and 8 of 8 table writes at the SRAM ports while the lock was forced open
+
+The same netlist with the shift lock's D input tied to 0 (``make test-shift-tables-gate``, 538 s) fails, as it must::
+
+   FAIL shift-tables-gate: 8 of 11264 table words changed after 2 shifts, 8 table writes, 0 unknown table enables, 0 of 294 loads missed, 4 lock misses, 8 of 8 table writes at the ports with the lock forced open, 0 ports closed
+   PASS test-shift-tables-gate: the netlist without the shift lock failed with table words changed
+
+The check has not run on the routed top's netlist, which is its default input.
+Two shifts cover detector-to-fault banks 0 and 3, both fault-to-detector banks and both reliability banks, and every other flop of the top is shifted to 0, so other shifted states are not covered.
