@@ -161,6 +161,7 @@ Reset and scan
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
   One register off the chains keeps the table writes and ``in_ready`` off from the shift until that reset, and a shift must not start in the two cycles after the last beat of a configuration packet.
+  On the scan netlists of run T16, a shift that loads a table write and both reset stages leaves every table word unchanged (``make shift-tables-gate``).
 * Shift hold passes at SS and FF in flat timing, +8.1 ps at FF, the same as in func (run F5 on run T14, ``make flat-timing``).
 
 Estimates
