@@ -64,7 +64,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 15 of 20 with the revised grower, **25 of 30** and 14 of 20 on the ECO design with it; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B8 (549cda2), B9 (fcb8cfa), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
 | coverage, lines and branches | at least 90% | partition passes (S3), top 99.6% and 98.9% with the revised grower | S3 (f06d635), B8 (549cda2) |
 | scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 283; all 176 chains flush clean on the routed netlists | P2 (0ed800f), T2 (13d8693), C1 (c3dff39), F1 (13d8693) |
-| reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2; on the changed RTL a configuration packet sent behind a growing window is written despite a reset or a shift, and only `in_ready` at 0 in the cycle in which `rst_n` falls is missed (pending) | C1 (c3dff39), R1 (15ad7e2), B7 (d02448d) |
+| reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2; on the changed RTL a configuration packet sent behind a growing window is written despite a reset or a shift, and only `in_ready` at 0 in the cycle in which `rst_n` falls is missed (pending); a shift that loads a table write and both reset stages leaves every table word unchanged on the stitched scan netlist | C1 (c3dff39), R1 (15ad7e2), B7 (d02448d), T16 (e9f7d04), `make shift-tables-gate` |
 | static IR drop | 1% partition, 2% top, 3% added | 0.58% partition, 1.81% VDD and 1.77% VSS top (estimates); added 2.39% (VDD) and 2.35% (VSS) by `make ir-sum`; the top was 3.40% on VDD at the label SRAM before its straps (T11) | S3 (f06d635), T14 (59e6bff) |
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T7 (dfdb6cc), `make utilization` |
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.279 ns** from the pin, +0.081 ns from the mean register arrival, on the routed top | T14 (59e6bff), `make latency-top` |
