@@ -8,5 +8,5 @@ Its detailed route took the path of runs S4 and S10 (violations 8,703, 1,389, 94
    SIGNOFF PASS osd_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The record check compares the run's figures with ``runs/signoff.csv`` and passes on all 16 of them (17,838 synthesized cells, 3,386.6 um² of cells, 17.866 mW, solve 69 cycles, back to back 79.3).
-The flow's own final report gives setup +9.95 ps at SS and hold +8.51 ps at FF, as in runs S3 and S10.
+Sign-off reads setup +9.95 ps at SS and hold +8.51 ps at FF, and static IR drop 0.58%, as in runs S3 and S10.
 This database and its views are those of the top's run T16 and of the ECO partition's rebuild.

@@ -110,6 +110,8 @@ B8   osd_top   9f62306   RTL benches,    +186.3    0         \-         \-      
 B9   osd_top   fcb8cfa   ECO top         \-        \-        \-         \-        \-      \-                   ``b9_eco_top_mutants.rst``
                          mutants
 S12  osd_part  e9f7d04   sign-off        +9.95     0         +8.51      0         0       3,387 um2 of cells   ``s12_partition_third_machine.rst``
+S13  osd_part  e9f7d04   ECO rebuilt,    +4.62     0         +8.13      0         0       3,795 um2 of cells   ``s13_eco_partition_third_machine.rst``
+                         sign-off
 T15  osd_top   bfc6251   detailed route  +0.6      0         +9.8       0         29      63,101 cells         ``t15_revised_top_place.rst``
 T15  osd_top   bfc6251   first timing    +6.37     0         +10.0      0         0       \-                   ``t15_revised_top_place.rst``
                          round, lost

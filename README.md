@@ -20,7 +20,7 @@ The design is **not signed off**.
 * The top's RTL now holds the revised grower (run B8) and mends four defects at its ports and in the touching count (run B7), both after the layouts of runs T14 and E8 (section RTL freeze below). The revised grower grows clusters by the interface specification's revised rule, passes every bench run, every `top_revised` case and the four review cases, which the frozen grower failed, and counts touching clusters exactly in windows of any size. It synthesizes to 50,158 cells (47,007 without buffers and ties by our count, against the 48,000 bar), with +186.3 ps of setup slack at SS before placement (run B8, `make timing-unplaced-top`). It grows 12.1 clusters per 1,000 cycles against the goal of 24 and the frozen grower's 17.2, because its search makes one fault-to-detector read a cycle to stay within the size bar. It keeps no detector labels, so the 256x32 label SRAM of the specification's list is not instantiated and the top has nine SRAMs. On this RTL coverage gives 99.6% of lines and 98.9% of branches, and the mutant draw catches 15 of 20 control mutants but only 25 of 30 in all, against 85%, because no top run loads a partition's slot SRAMs at this rate (`signoff/pending`, `osd_top:mutants`). The ECO design's draw with it gives 25 of 30 and 14 of 20 (run B9, `osd_top_eco:mutants`). The sign-off rtl check fails on the placed top, because it leaves `result_tag[0]`, which synthesis merges into `check_result`, without a partner (runs T15 and T16). That is listed as a fault of the command (`osd_top:rtl`, reason `tool:`), and `make merge-proof` proves by induction on the RTL that the merged registers are equal in every cycle.
 * The routed tops of runs T14 and E8, and every layout figure of the top in this README, are of the frozen grower and the RTL of commit e51b232. The top has been laid out again only through its detailed route (run T15): +17.8 ps of setup slack at SS and no negative slack at placement, +0.6 ps and hold +9.8 ps after the repair on the global routes, and 29 router violations left by the route's iteration limit, because this checkout's build folder started empty and the top takes about five and a half hours from synthesis to GDS.
 * `in_ready` can be 1 in the cycle in which `rst_n` falls, where the interface asked for 0. Gating it with `rst_n` leaves no time on that path between the input and output budgets, so the ready register falls at the first edge that samples `rst_n` low, and a beat that moves at that edge is parsed and written (`signoff/pending`, `reset_edge_in_ready`).
-* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF. Its frozen check proves that ports, pins, pin order and outline are unchanged and that every cell of the closed partition stays in its place, except the sorter's gates and repair buffers and 63 cells outside the sorter that it names: the 24 repair buffers on sorter nets that the ECO removes, and 38 loader gates and one input buffer that its repair moved. Built again on a new machine, it gives the same figures and **SIGNOFF PASS** with that list (run S11). The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
+* The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF. Its frozen check proves that ports, pins, pin order and outline are unchanged and that every cell of the closed partition stays in its place, except the sorter's gates and repair buffers and 63 cells outside the sorter that it names: the 24 repair buffers on sorter nets that the ECO removes, and 38 loader gates and one input buffer that its repair moved. Built again on a new machine, it gives the same figures and **SIGNOFF PASS** with that list (run S11), and again on a third (run S13). The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
 * The top's flow with its own clock trunk, M7 straps over the partitions and a `scan_en` tree was built on branch `topflow` (run T3), which was never merged and was lost with the machine that held it. Its record remains.
 
 Every other miss stands in `signoff/pending` with its figure and cause.
