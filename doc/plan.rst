@@ -223,7 +223,7 @@ Power grid
 * The partition grid has M1/M2 rails, M5 straps over the core and denser M5 straps over each SRAM, and M6 straps.
   The M6 straps stay off the reserved tracks and are the partition's supply pins.
 * The top adds M5 straps over every SRAM, M7 straps that reach the partitions' M6 straps, and an M8/M9 mesh fed at the bump sites.
-* Every SRAM of the top has M7 straps of both supplies over it at the regular M7 pitch (10.8 um), so its current reaches M7 without crossing the thin M6 straps (power grid of run T15).
+* Every SRAM of the top has M7 straps of both supplies over it at the regular M7 pitch (10.8 um), so its current reaches M7 without crossing the thin M6 straps (power grids of runs T15 and T16).
   The frozen top also held the 256x32 label SRAM, which lay between two VDD straps with a VSS strap over it (3.40% on VDD in run T11), and a stage on its routed database drew VDD M7 straps over it (1.81% at the top's worst point in run T12).
   That stage (``flow/top/grid_eco.tcl``) stays in the tree for the frozen top of commit 59e6bff and is not part of the build.
 * Static IR drop is 3% a rail.
