@@ -2,7 +2,7 @@ T16: the revised top built again on a new machine
 =================================================
 
 The machine that held run T15 was replaced during T15's first timing route, and its build folder was lost.
-On commit e9f7d04 the partition was built again with ``make THREADS=6 gds-part views-part``, and then the top from synthesis with ``make THREADS=12 gds-top``, the flow of commit 7489dbf, which has no grid stage.
+On commit e9f7d04 the partition was built again with ``make THREADS=6 gds-part views-part``, and then the top from synthesis with ``make THREADS=12 gds-top``, whose flow has had no grid stage since commit 7489dbf.
 
 The partition took the route of runs S4 and S10 (violations 8,703, 1,389, 946, 37, 4, 4 and 0 by iteration, 3,984 s at 6 threads beside other runs) and ends at the same figures::
 
@@ -22,6 +22,26 @@ spine utilization                      37.9%              37.9%
 clock tree WNS                         +0.2 ps            +0.16 ps (0.2)
 clock tree hold buffers                7,289              7,289
 =====================================  =================  =================
+
+The stages after the clock tree give T15's figures again, and the first timing route, which T15 never finished, routes clean:
+
+=========================================  =================  =================
+stage, SS                                  run T15            run T16
+=========================================  =================  =================
+global route repair WNS, estimated         +0.6 ps            +0.62 ps
+global route repair hold, estimated        +9.8 ps            +9.84 ps
+detailed route violations at its limit     29                 29
+route repair (``5_3_route_fix``)           0                  0, 1,685 s
+clock round (``5_4_clock_eco``)            0 violations       0 violations, 1,633 s
+first timing round, WNS before and after   -56.18 / +6.37 ps  -56.18 / +6.37 ps
+first timing round, hold after             +10.0 ps           +10.0 ps
+first timing route                         lost               0 violations, 1,754 s
+extracted after the first timing route     \-                 +0.30 ps, hold +6.58 ps
+second round, estimated                    \-                 +5.99 ps, hold +10.0 ps
+=========================================  =================  =================
+
+The second round found no endpoint that needed a later clock (``useful skew: 0 cells clocked later``), and its new nets' guides are mostly on M6 and M7.
+After it the top has 64,228 cells, 14.5% of them SLVT.
 
 The top's power grid gives each of the nine SRAMs at least one M7 strap of each supply (a read of the SWires of ``2_3_pdn.odb``, one to two straps of each net over each macro), so the flow draws no straps of its own over them.
 

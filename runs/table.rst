@@ -117,4 +117,14 @@ T15  osd_top   bfc6251   first timing    +6.37     0         +10.0      0       
                          round, lost
                          with the
                          machine
+T16  osd_top   e9f7d04   placement       +17.83    0         +12.26     \-        \-      \-                   ``t16_revised_top_rebuild.rst``
+T16  osd_top   e9f7d04   detailed        +0.62     0         +9.84      0         0       \-                   ``t16_revised_top_rebuild.rst``
+                         route, route
+                         repair, clock
+                         round
+T16  osd_top   e9f7d04   first timing    +0.30     0         +6.58      0         0       \-                   ``t16_revised_top_rebuild.rst``
+                         route,
+                         extracted
+T16  osd_top   e9f7d04   second round,   +5.99     0         +10.0      0         \-      64,228 cells         ``t16_revised_top_rebuild.rst``
+                         estimated
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
