@@ -16,7 +16,7 @@ clock tree      119 input and 81 output port buffers, 3,276 hold buffers,       
                 WNS -0.25 ps at SS, hold +11.7 ps at FF, 22,080 cells, 55%
 global route    overflow 0 (M2 42.9%, M3 49.7%, M6 0.3%), WNS -65 ps before repair,     64 s
                 +0.51 ps after, hold +12.0 ps
-detailed route  router violations 7,984, 1,235, 1,045, 19, 4, 0 by iteration,          3,566 s
+detailed route  router violations 7,984, 1,235, 1,045, 19, 4, 0 by iteration,           3,566 s
                 134,885 um of wire, 242,250 vias
 final           WNS -3.3 ps, then +11.5 ps after 23 cells were swapped to SLVT,         63 s
                 hold +5.8 ps at FF, 22,200 cells, 3,757 um², SLVT 10.3%
