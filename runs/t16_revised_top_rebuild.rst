@@ -38,6 +38,8 @@ first timing round, hold after             +10.0 ps           +10.0 ps
 first timing route                         lost               0 violations, 1,754 s
 extracted after the first timing route     \-                 +0.30 ps, hold +6.58 ps
 second round, estimated                    \-                 +5.99 ps, hold +10.0 ps
+second timing route                        \-                 0 violations, 2,234 s
+extracted after the second timing route    \-                 +6.18 ps, hold +9.07 ps
 =========================================  =================  =================
 
 The second round found no endpoint that needed a later clock (``useful skew: 0 cells clocked later``), and its new nets' guides are mostly on M6 and M7.
@@ -65,3 +67,5 @@ The same netlist with the shift lock's D input tied to 0 (``make test-shift-tabl
 
 The check has not run on the routed top's netlist, which is its default input.
 Two shifts cover detector-to-fault banks 0 and 3, both fault-to-detector banks and both reliability banks, and every other flop of the top is shifted to 0, so other shifted states are not covered.
+
+The last round (``5_8_timing_eco``) started on the second route's extracted parasitics, and the run was stopped during it, so the threshold swaps, GDS and sign-off of this run have not run.

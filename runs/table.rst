@@ -127,4 +127,7 @@ T16  osd_top   e9f7d04   first timing    +0.30     0         +6.58      0       
                          extracted
 T16  osd_top   e9f7d04   second round,   +5.99     0         +10.0      0         \-      64,228 cells         ``t16_revised_top_rebuild.rst``
                          estimated
+T16  osd_top   e9f7d04   second timing   +6.18     0         +9.07      0         0       \-                   ``t16_revised_top_rebuild.rst``
+                         route,
+                         extracted
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
