@@ -69,3 +69,5 @@ The check has not run on the routed top's netlist, which is its default input.
 Two shifts cover detector-to-fault banks 0 and 3, both fault-to-detector banks and both reliability banks, and every other flop of the top is shifted to 0, so other shifted states are not covered.
 
 The last round (``5_8_timing_eco``) started on the second route's extracted parasitics, and the run was stopped during it, so the threshold swaps, GDS and sign-off of this run have not run.
+
+The routed database after the second timing route is drawn in ``runs/osd_top_t16_route.png`` by the project's layout picture scripts (the grower in red along the spine, the nine SRAMs dark, the partitions grey).
