@@ -3,15 +3,7 @@ set report $::env(SHIFT_CHAINS)
 set out_dir $::env(SHIFT_OUT)
 set label shift-tables-gate
 
-proc give_up {reason} {
-  global label
-  puts "FAIL $label: $reason"
-  exit 1
-}
-
-proc plain {name} {
-  return [string map {\\ {}} [string trim $name]]
-}
+source [file join [file dirname [info script]] chain_report.tcl]
 
 # REGISTERS TO LOAD
 # Synthesis names the ingress's word, address and bank registers after the
@@ -39,17 +31,10 @@ lappend wanted [list top_rst_n RESET_STAGE 1]
 # CHAIN POSITIONS
 # Positions count from scan_in. A flop name carries the cell mapping's
 # suffix ($_DFF_P_ and the like), which the register name drops.
-if {![file isfile $report]} {
-  give_up "cannot run, $report is missing"
-}
-set file [open $report r]
 set places [dict create]
-set bit -1
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^chain\s+(\d+)\s} $line -> bit]} {
-    set position 0
-  } elseif {[regexp {^\s+(\S+)\s*$} $line -> member] && $bit >= 0} {
-    set flop [plain $member]
+dict for {bit chain} [read_report $report] {
+  set position 0
+  foreach flop [dict get $chain members] {
     set register [regsub {\$[^$]*$} $flop {}]
     if {[dict exists $places $register]} {
       dict set places $register twice
@@ -59,7 +44,6 @@ foreach line [split [read $file] "\n"] {
     incr position
   }
 }
-close $file
 
 # NETLIST
 # The top's scan flops, its SRAM macros and the shift lock's output net
