@@ -282,7 +282,7 @@ Three outcomes of the rule are easy to take for faults, and the directed cases h
 * A line of more than ``ROWS`` flipped detectors is split by the ``ROWS`` rule.
   Layer 1 of the first cluster adds the unflipped detectors between its claims, which can take it past ``ROWS`` rows, and the cluster is then cut short in layer 1 and is inconsistent.
 * When the split leaves every cluster consistent, their corrections can differ from the errors by a whole line of faults.
-  With 33 flipped detectors in a line that has a one-detector fault at each end, the correction is the complement of the errors along that line.
+  With 33 flipped detectors in a line that has a one-detector fault at each end, the correction is one of the line's two error patterns whatever the errors were, so it is the complement of the errors when they lie on the other pattern.
 
 Dispatch port (partition)
 -------------------------
