@@ -30,7 +30,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=skewed",
+      "+test=skewed +then=lattice_workload",
       "+test=chain_reach",
       "+test=window_order",
       "+test=label_reuse",

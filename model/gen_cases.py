@@ -358,6 +358,63 @@ def case_workload():
     return line + f"; cluster sizes (rows x columns) {sizes_line(case.stream.windows)}", beats
 
 
+class RevisedTopCase(TopCase):
+    # Built against the revised rule, which the top grows by, and read from tests/cases/top
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.stream = model.Stream(ties=self.ties, rule="revised")
+
+    def clusters(self, flipped):
+        config = self.stream.config
+        return model.grow_window(config, config.reach, flipped, rule="revised")
+
+
+def square_lattice(code, side):
+    # Open in both directions, with one-detector faults on the west and east columns, and
+    # detectors numbered by rows
+    def detector(x, y):
+        return x + side * y
+
+    edge = {}
+    for y in range(side):
+        for x in range(side):
+            for dx, dy in ((1, 0), (0, 1)):
+                if x + dx < side and y + dy < side:
+                    ends = (detector(x, y), detector(x + dx, y + dy))
+                    edge[ends] = code.take_faults(1)[0]
+                    code.add(edge[ends], list(ends))
+            if x in (0, side - 1):
+                code.add(code.take_faults(1)[0], [detector(x, y)])
+    return detector, edge
+
+
+def case_lattice_workload():
+    case = RevisedTopCase("lattice_workload", 131)
+    code = Code(case.rng)
+    side = 32
+    tile = 6
+    detector, edge = square_lattice(code, side)
+    case.load(code.config)
+
+    # One error on a lattice edge in each tile, clear of the tile's border, so that errors of
+    # neighbouring tiles seldom share a cluster. Draws that give fewer than 22 clusters are
+    # taken again.
+    tiles = [(x, y) for y in range(0, side - tile + 1, tile) for x in range(0, side - tile + 1, tile)]
+    inside = {corner: [fault for (a, b), fault in edge.items()
+                       if all(0 < d % side - corner[0] < tile - 1 and 0 < d // side - corner[1] < tile - 1
+                              for d in (a, b))]
+              for corner in tiles}
+    for _ in range(10):
+        while True:
+            errors = [case.rng.choice(inside[corner]) for corner in tiles]
+            if len(case.clusters(model.syndrome_of(case.stream.config, errors))) >= 22:
+                break
+        window = case.error_window(errors)
+        assert len(errors) == 25 and 22 <= window.count("valid") <= 25
+    line, beats = case.write()
+    return line + f"; 25 errors a window, cluster sizes (rows x columns) {sizes_line(case.stream.windows)}", beats
+
+
 def chain_flips(case, detectors):
     # Flipped detectors one or two apart along the path, so the reach restarts at each of them.
     while True:
@@ -2143,7 +2200,8 @@ def main():
     builders = (case_workload, case_skewed, case_chain_reach, case_window_order, case_label_reuse,
                 case_config_limits, case_random, case_short, case_touching, case_hold_fill,
                 case_review_oversized, case_review_touching, case_ties, case_review_lattice,
-                case_review_chain, case_touching_gaps, case_config_reset, case_reset_edge, case_shift_tables)
+                case_review_chain, case_touching_gaps, case_config_reset, case_reset_edge, case_shift_tables,
+                case_lattice_workload)
     for builder in builders:
         line, beats = builder()
         top_total += beats

@@ -32,6 +32,7 @@ module osd_top_tb;
   localparam int SCAN_ZEROS = 2;
   localparam int SCAN_ALTERNATING = 3;
   localparam int SCAN_BY_CHAIN = 4;
+  localparam real RATE_LIMIT = 17.2;       // clusters per 1,000 cycles, the figure given before the revised grower
 
   // DUT PORTS
   logic                  core_clk = 1'b0;
@@ -747,7 +748,7 @@ module osd_top_tb;
              beats_taken, end_beats_seen, corrections_seen);
   endtask
 
-  task automatic print_rate(string figure);
+  task automatic print_rate(string figure, real limit = 0.0);
     real rate;
     if (measure_start < 0 || measure_end <= measure_start)
       fail("no measured windows");
@@ -758,6 +759,8 @@ module osd_top_tb;
       $display("%.1f clusters per 1,000 cycles between the end beats of the first and last windows",
                1000.0 * (measure_clusters - first_clusters) / (measure_end - first_end));
     $display("FIGURE %s %.1f", figure, rate);
+    if (rate < limit)
+      fail($sformatf("%.2f clusters per 1,000 cycles, under the limit of %.1f", rate, limit));
   endtask
 
   // TESTS
@@ -1137,7 +1140,11 @@ module osd_top_tb;
     case (name)
       "workload": begin
         run_stream();
-        print_rate("clusters_per_kcycle");
+        print_rate("clusters_per_kcycle", RATE_LIMIT);
+      end
+      "lattice_workload": begin
+        run_stream();
+        print_rate("lattice_clusters_per_kcycle", RATE_LIMIT);
       end
       "skewed": begin
         run_stream();
