@@ -31,7 +31,7 @@
     "plusargs": [
       "+test=workload",
       "+test=skewed +then=lattice_workload",
-      "+test=chain_reach",
+      "+test=chain_reach +then=earlier_claim",
       "+test=window_order",
       "+test=label_reuse",
       "+test=config_limits",

@@ -415,6 +415,54 @@ def case_lattice_workload():
     return line + f"; 25 errors a window, cluster sizes (rows x columns) {sizes_line(case.stream.windows)}", beats
 
 
+def case_earlier_claim():
+    # A line from 226 to 265 whose last rows hold their faults in a chosen slot order. The first
+    # cluster claims 32 detectors up to 260, and the second, seeded at 261, reaches 260 at
+    # distance one but must never grow from it.
+    case = RevisedTopCase("earlier_claim", 1919)
+    code = Code(case.rng)
+    first, last = 226, 265
+    links = {(258, 259): 1536, (259, 260): 2589, (260, 261): 2491, (261, 262): 2823,
+             (262, 263): 3599, (263, 264): 3208, (264, 265): 598}
+    singles = {260: 518, 261: 1472, 262: 1104, 264: 1147, 265: 2757}
+    code.free_faults = [f for f in code.free_faults if f not in set(links.values()) | set(singles.values())]
+    for detector in range(first, last):
+        if (detector, detector + 1) not in links:
+            links[detector, detector + 1] = code.take_faults(1)[0]
+        code.add(links[detector, detector + 1], [detector, detector + 1])
+    for detector in (226, 243, 244, 249, 250, 251, 257):
+        singles[detector] = code.take_faults(1)[0]
+    for detector, fault in sorted(singles.items()):
+        code.add(fault, [detector])
+    slots = {259: [2589, 1536], 260: [518, 2491, 2589], 261: [2823, 1472, 2491], 262: [1104, 3599, 2823],
+             263: [3599, 3208], 264: [598, 1147, 3208], 265: [2757, 598]}
+    for detector, faults in slots.items():
+        assert sorted(faults) == sorted(code.config.detector_faults[detector])
+        code.config.detector_faults[detector] = faults
+    assert code.config.one_incidence()
+    case.load(code.config)
+
+    # Faults 518 and 2491 sort first and 1472 after the other four of the correction. The rule's
+    # columns then still give the correction below, but a cluster that also takes 518 as a
+    # column solves row 261 with 518 and 2491 in place of 1472.
+    correction = [598, 1104, 1147, 1472, 3208]
+    order = [518, 2491, 598, 1104, 1147, 3208, 1472, 2757, 2823, 3599, 2589]
+    reliabilities = [case.rng.randrange(256) for _ in range(model.FAULTS)]
+    for fault, value in zip(order, sorted(case.rng.sample(range(256), len(order)))):
+        reliabilities[fault] = value
+    flipped = set(range(first, last + 1)) - {235, 241, 247}
+    case.send(model.reliability_packet(reliabilities) + model.syndrome_packet(flipped))
+    window = case.stream.windows[-1]
+    earlier, later = window.clusters
+    assert sorted(earlier.claimed) == sorted(d for d in flipped if d <= 260) and earlier.closed_by == "rows"
+    assert earlier.cut_short and earlier.inconsistent and (len(earlier.rows), len(earlier.columns)) == (32, 0)
+    assert sorted(later.rows) == list(range(260, 266)) and later.touching and not later.cut_short
+    assert sorted(later.columns) == [598, 1104, 1147, 1472, 2491, 2757, 2823, 3208, 3599]
+    assert window.corrections == correction
+    line, beats = case.write()
+    return line + f"; clusters {cluster_text(window.clusters)}, corrections {window.corrections}", beats
+
+
 def chain_flips(case, detectors):
     # Flipped detectors one or two apart along the path, so the reach restarts at each of them.
     while True:
@@ -2201,7 +2249,7 @@ def main():
                 case_config_limits, case_random, case_short, case_touching, case_hold_fill,
                 case_review_oversized, case_review_touching, case_ties, case_review_lattice,
                 case_review_chain, case_touching_gaps, case_config_reset, case_reset_edge, case_shift_tables,
-                case_lattice_workload)
+                case_lattice_workload, case_earlier_claim)
     for builder in builders:
         line, beats = builder()
         top_total += beats

@@ -403,6 +403,7 @@ module osd_top_tb;
                      next_end, data[59:0], record[59:0], data[10:0], record[10:0], data[21:11], record[21:11],
                      data[32:22], record[32:22], data[43:33], record[43:33], data[47:44], record[47:44]));
     if (!review && toggles[slot] != expected) begin
+      $display("window %0d correction %s, expected %s", next_end, fault_list(toggles[slot]), fault_list(expected));
       for (int fault = 0; fault < 4096; fault++) begin
         if (toggles[slot][fault] != expected[fault]) begin
           if (expected[fault])
@@ -528,7 +529,8 @@ module osd_top_tb;
       fail($sformatf("watchdog: no transfer for %0d cycles (input beat %0d of %0d, end beats %0d of %0d)",
                      STALL_LIMIT, drive_index, beat_count, next_end, window_total));
     if (cycle > cycle_limit)
-      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      fail($sformatf("watchdog: run longer than %0d cycles (input beat %0d of %0d, end beats %0d of %0d)",
+                     cycle_limit, drive_index, beat_count, next_end, window_total));
   end
 
   // CASE LOADING
@@ -1183,7 +1185,7 @@ module osd_top_tb;
       end
       "reset_mid": run_reset_mid();
       "reset_alone": run_reset_alone();
-      "chain_reach", "config_limits", "random", "touching", "touching_gaps": run_stream();
+      "chain_reach", "config_limits", "random", "touching", "touching_gaps", "earlier_claim": run_stream();
       default: fail({"unknown test ", name});
     endcase
   endtask
