@@ -302,6 +302,7 @@ A cluster grows while the previous one is dispatched, so the period is the large
 The fault-to-detector bank is the parity of the whole fault index, which spreads a run of faults that share their low bit (the microarchitecture notes, section Table words).
 The reliability bank stays on the low bit because the reliability packet fixes the word layout.
 The top bench measures the sustained rate (``test=workload``), and reports chain-shaped and bank-skewed clusters as a separate figure (``test=skewed``, ``skewed_clusters_per_kcycle``) that has no limit.
+It also measures single errors in a 32 x 32 square lattice at ``R`` = 2 (``test=lattice_workload``, ``lattice_clusters_per_kcycle``), and both workloads fail under 17.2 clusters per 1,000 cycles, the frozen grower's figure.
 
 Reliability writes
 ~~~~~~~~~~~~~~~~~~
@@ -467,6 +468,8 @@ The built grower keeps the rule, the lists and the claim bits of the sections ab
 * No detector label is kept, because the row list holds every claim of the growing cluster and so tells its own claims from earlier ones. The 256x32 label SRAM of the specification's list is therefore not instantiated, and the top has nine SRAMs.
 
 One fault-to-detector read a cycle puts a full patch's 45 reads at about 45 cycles, which is above the 41-cycle period on its own, so the built grower does not reach the throughput goal.
+
+The top bench holds a directed case of the first search (``test=earlier_claim``), in which the cluster seeded at detector 261 reaches detector 260 of a cut-short earlier cluster at distance one and must not take fault 518, which only rows of that cluster name.
 
 =================================  ===========  ===========
 unit                               revised,     built
