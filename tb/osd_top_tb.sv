@@ -32,6 +32,7 @@ module osd_top_tb;
   localparam int SCAN_ZEROS = 2;
   localparam int SCAN_ALTERNATING = 3;
   localparam int SCAN_BY_CHAIN = 4;
+  localparam real RATE_LIMIT = 17.2;       // clusters per 1,000 cycles, the figure given before the revised grower
 
   // DUT PORTS
   logic                  core_clk = 1'b0;
@@ -402,6 +403,7 @@ module osd_top_tb;
                      next_end, data[59:0], record[59:0], data[10:0], record[10:0], data[21:11], record[21:11],
                      data[32:22], record[32:22], data[43:33], record[43:33], data[47:44], record[47:44]));
     if (!review && toggles[slot] != expected) begin
+      $display("window %0d correction %s, expected %s", next_end, fault_list(toggles[slot]), fault_list(expected));
       for (int fault = 0; fault < 4096; fault++) begin
         if (toggles[slot][fault] != expected[fault]) begin
           if (expected[fault])
@@ -527,7 +529,8 @@ module osd_top_tb;
       fail($sformatf("watchdog: no transfer for %0d cycles (input beat %0d of %0d, end beats %0d of %0d)",
                      STALL_LIMIT, drive_index, beat_count, next_end, window_total));
     if (cycle > cycle_limit)
-      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      fail($sformatf("watchdog: run longer than %0d cycles (input beat %0d of %0d, end beats %0d of %0d)",
+                     cycle_limit, drive_index, beat_count, next_end, window_total));
   end
 
   // CASE LOADING
@@ -747,7 +750,7 @@ module osd_top_tb;
              beats_taken, end_beats_seen, corrections_seen);
   endtask
 
-  task automatic print_rate(string figure);
+  task automatic print_rate(string figure, real limit = 0.0);
     real rate;
     if (measure_start < 0 || measure_end <= measure_start)
       fail("no measured windows");
@@ -758,6 +761,8 @@ module osd_top_tb;
       $display("%.1f clusters per 1,000 cycles between the end beats of the first and last windows",
                1000.0 * (measure_clusters - first_clusters) / (measure_end - first_end));
     $display("FIGURE %s %.1f", figure, rate);
+    if (rate < limit)
+      fail($sformatf("%.2f clusters per 1,000 cycles, under the limit of %.1f", rate, limit));
   endtask
 
   // TESTS
@@ -1137,7 +1142,11 @@ module osd_top_tb;
     case (name)
       "workload": begin
         run_stream();
-        print_rate("clusters_per_kcycle");
+        print_rate("clusters_per_kcycle", RATE_LIMIT);
+      end
+      "lattice_workload": begin
+        run_stream();
+        print_rate("lattice_clusters_per_kcycle", RATE_LIMIT);
       end
       "skewed": begin
         run_stream();
@@ -1176,7 +1185,7 @@ module osd_top_tb;
       end
       "reset_mid": run_reset_mid();
       "reset_alone": run_reset_alone();
-      "chain_reach", "config_limits", "random", "touching", "touching_gaps": run_stream();
+      "chain_reach", "config_limits", "random", "touching", "touching_gaps", "earlier_claim": run_stream();
       default: fail({"unknown test ", name});
     endcase
   endtask
