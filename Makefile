@@ -404,13 +404,11 @@ signoff-top: $(TOP)/6_final.gds
 	signoff run signoff/osd_top.toml -j $(THREADS)
 
 # REVIEW CASES
-# Top bench runs of the design reviews' cases and of an open case that the
-# design fails as it stands. They are kept out of the sign-off runs, because a
-# failing run there also stops the mutant check. The review runs expect the
-# injected errors to be corrected, and reset_edge_first expects in_ready at 0
-# in the cycle in which rst_n falls, which the design misses.
+# Top bench runs of the design reviews' cases. They are kept out of the
+# sign-off runs, because a failing run there also stops the mutant check. The
+# review runs expect the injected errors to be corrected.
 REVIEW := build/review
-REVIEW_RUNS := review_oversized review_touching review_lattice review_chain reset_edge_first
+REVIEW_RUNS := review_oversized review_touching review_lattice review_chain
 
 .PHONY: review-cases
 

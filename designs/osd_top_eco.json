@@ -30,8 +30,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=skewed",
-      "+test=chain_reach",
+      "+test=skewed +then=lattice_workload",
+      "+test=chain_reach +then=earlier_claim",
       "+test=window_order",
       "+test=label_reuse +then=config_limits",
       "+test=touching +then=touching_gaps",

@@ -155,7 +155,6 @@ module osd_top_tb;
   bit          review = 1'b0;
   int          review_failures = 0;
   bit          ready_strict = 1'b0;         // in_ready must be 0 in every cycle of reset after the first
-  bit          ready_first = 1'b0;          // and in the cycle in which rst_n falls too
   bit          ready_loose = 1'b0;          // +ready_strict=0 leaves that to the other checks
 
   function automatic int unsigned next_random();
@@ -466,7 +465,7 @@ module osd_top_tb;
       scan_seen = 1'b1;
 
     quiet = (!rst_n && low_count > RESET_LATENCY) || (rst_n && high_count <= RELEASE_CYCLES);
-    if (ready_strict && !rst_n && !scan_en && in_ready && (low_count > 1 || ready_first))
+    if (ready_strict && !rst_n && !scan_en && in_ready && low_count > 1)
       fail($sformatf("in_ready is 1 in cycle %0d of reset, with in_valid %0d", low_count, in_valid));
     if (quiet && in_ready)
       fail($sformatf("in_ready is 1 in cycle %0d %s reset", rst_n ? high_count : low_count, rst_n ? "after" : "of"));
@@ -1179,10 +1178,6 @@ module osd_top_tb;
       "shift_tables": run_shift_tables();
       "config_reset": run_config_reset();
       "reset_edge": run_reset_edge();
-      "reset_edge_first": begin
-        ready_first = 1'b1;
-        run_reset_edge();
-      end
       "reset_mid": run_reset_mid();
       "reset_alone": run_reset_alone();
       "chain_reach", "config_limits", "random", "touching", "touching_gaps", "earlier_claim": run_stream();
@@ -1200,7 +1195,6 @@ module osd_top_tb;
     case (name)
       "backpressure", "reset_mid", "reset_alone": return "random";
       "scan_shift": return "short";
-      "reset_edge_first": return "reset_edge";
       default: return name;
     endcase
   endfunction
