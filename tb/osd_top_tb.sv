@@ -464,7 +464,8 @@ module osd_top_tb;
     if (scan_en)
       scan_seen = 1'b1;
 
-    quiet = (!rst_n && low_count > RESET_LATENCY) || (rst_n && high_count <= RELEASE_CYCLES);
+    // A shift puts chain bits on both ports, so reset's quiet cycles are judged only outside it
+    quiet = !scan_en && ((!rst_n && low_count > RESET_LATENCY) || (rst_n && high_count <= RELEASE_CYCLES));
     if (ready_strict && !rst_n && !scan_en && in_ready && low_count > 1)
       fail($sformatf("in_ready is 1 in cycle %0d of reset, with in_valid %0d", low_count, in_valid));
     if (quiet && in_ready)
