@@ -200,6 +200,29 @@ if {$second_round} {
   apply_useful_skew
 }
 
+# SLEW AND CAPACITANCE REPAIR
+# Once extracted parasitics are read, the resizer builds each net's tree from
+# its global route, and in run T16's last round the shift-mode repair found
+# nets whose incremental global route reached one load (RSZ-0074), though
+# their wires join every pin. On that error the repair runs again on
+# placement estimates, and the extracted parasitics are read back after it.
+proc repair_design_around_routes {} {
+  if {![catch {tee -quiet -variable repair_text {repair_design -slew_margin 10 -cap_margin 10}} message]} {
+    puts $repair_text
+    return
+  }
+  puts $repair_text
+  if {![string match "*RSZ-0074*" $repair_text]} {
+    error $message
+  }
+  puts "timing eco: repair stopped on a net without a global route tree, and runs again on placement estimates"
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
+
 # REPAIR
 # Setup at SS and hold at SS and FF. Setup is repaired by sizing and threshold
 # swaps alone: with buffering and cloning as well, the first pass on the worst
@@ -213,7 +236,7 @@ if {$keep_places} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(SETUP_PASSES) \
     -sequence vt_swap,sizeup,buffer
 } else {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design_around_routes
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(SETUP_PASSES) \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
@@ -299,7 +322,7 @@ read_constraints $::env(SHIFT_SDC)
 # mode too. The ECO top's round leaves this to the frozen top, whose cells
 # may not change size.
 if {$second_round && !$keep_places} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design_around_routes
 
   # The resizer judges a net by its placement estimate, so routed nets whose
   # detours give their far pins a slow edge stay as they are (seven pins over
