@@ -68,6 +68,43 @@ The same netlist with the shift lock's D input tied to 0 (``make test-shift-tabl
 The check has not run on the routed top's netlist, which is its default input.
 Two shifts cover detector-to-fault banks 0 and 3, both fault-to-detector banks and both reliability banks, and every other flop of the top is shifted to 0, so other shifted states are not covered.
 
-The last round (``5_8_timing_eco``) started on the second route's extracted parasitics, and the run was stopped during it, so the threshold swaps, GDS and sign-off of this run have not run.
+The last round (``5_8_timing_eco``) had been stopped, and it was run again from the second route's extracted parasitics on the databases that the build folder still held.
+It stopped in its shift-mode slew repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew13242/Y' and net 'net13242' at grid (146205, 411255): found route to 1 pins, expected 9
+
+Net ``net13242`` drives the enables of nine clock-gate copies in the dispatch buffer, and its routed wires join every pin (each net of ``5_6_timing_eco.spef`` was checked for a connected resistor network).
+With extracted parasitics read, the resizer builds each net's tree from its incremental global route, and this net had none that reached its loads.
+Ending and starting the incremental routes again gave the same error on the same net, and leaving each failing net alone found over a hundred such nets, so the repair cannot take its trees from these routes.
+Since commit 863c3d1 a repair that stops on RSZ-0074 runs again on placement estimates, and the extracted parasitics are read back after it (``repair_design_around_routes`` in ``flow/top/timing_eco.tcl``).
+The first and second rounds did not stop there, so their results are unchanged.
+
+=============================================  ==================
+last round, SS                                 run T16
+=============================================  ==================
+before the round, extracted                    +6.18 ps, hold +9.07 ps
+cells on paths within 20 ps that take SLVT     267
+after the round, estimated                     +27.78 ps, hold +10.00 ps
+last timing route                              0 violations, 1,948 s (3,217, 179, 70, 8, 8, 0, 0 by iteration)
+after the route, extracted                     +27.06 ps, hold +9.68 ps
+threshold swaps (``5_9_vt_eco``)               none needed
+final cells                                    64,237, 14.9% SLVT
+=============================================  ==================
+
+``make signoff-top`` on the routed top (2,588 s at 12 threads) passes 22 checks, among them slack (setup +27.1 ps at SS, hold +9.7 ps), electrical, routing, drc, lvs, equiv, bench, coverage and crossings::
+
+   SIGNOFF FAIL osd_top (not signed off): 22 passed; failed: gatesim, size, power, ir, record; open: mutants, rtl, goals; not applicable: frozen, antenna, rebuilt, faults
+
+* ``gatesim`` failed ``test=scan_shift +then=shift_tables`` with every seed (``out_valid is 1 in cycle 3 after reset``).
+  A trace of the routed netlist showed the second shift of ``test=shift_tables`` starting in the first cycle after reset, so that ``out_valid`` carried a chain's bit while the bench still counted the reset's quiet cycles.
+  The bench now judges those cycles only while ``scan_en`` is 0 (commit 501fa53), and the same netlist then passes that run with seeds 1 and 2.
+* ``size`` passes at 47,007 cells (at most 48,000), so its pending row had nothing left to cover.
+* ``power`` and ``ir`` stop, because the locked macro powers name ``fakeram7_256x32``, the detector-label SRAM of the specification's list, and the revised top holds no label SRAM (``signoff/pending``, ``osd_top:power`` and ``osd_top:ir``).
+* ``record`` fails because ``runs/signoff.csv`` still holds run T14's figures of the frozen grower (17.2 clusters per 1,000 cycles, 72,756 cells).
+* ``rtl``, ``mutants`` and ``goals`` are open under their pending rows.
+
+``make flat-timing`` passes in both modes at both corners, with setup +10.0 ps at SS and hold +8.5 ps at FF across the whole design (run T16's final layout with the partition's).
+
+The ECO top's round and the project's other checks on the routed top were not run on T16, because the top's RTL changes again (run B10), and the next layout starts from synthesis.
 
 The routed database after the second timing route is drawn in ``runs/osd_top_t16_route.png`` by the project's layout picture scripts (the grower in red along the spine, the nine SRAMs dark, the partitions grey).

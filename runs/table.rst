@@ -130,4 +130,11 @@ T16  osd_top   e9f7d04   second round,   +5.99     0         +10.0      0       
 T16  osd_top   e9f7d04   second timing   +6.18     0         +9.07      0         0       \-                   ``t16_revised_top_rebuild.rst``
                          route,
                          extracted
+T16  osd_top   863c3d1   last round,     +27.06    0         +9.68      0         0       64,237 cells         ``t16_revised_top_rebuild.rst``
+                         route and
+                         final
+T16  osd_top   863c3d1   sign-off FAIL   +27.06    0         +9.68      \-        0       10,303 um2 of cells  ``t16_revised_top_rebuild.rst``
+                         on gatesim,
+                         power, ir,
+                         record
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
