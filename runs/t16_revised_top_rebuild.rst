@@ -107,4 +107,4 @@ final cells                                    64,237, 14.9% SLVT
 
 The ECO top's round and the project's other checks on the routed top were not run on T16, because the top's RTL changes again (run B10), and the next layout starts from synthesis.
 
-The routed database after the second timing route is drawn in ``runs/osd_top_t16_route.png`` by the project's layout picture scripts (the grower in red along the spine, the nine SRAMs dark, the partitions grey).
+The final layout is drawn in ``runs/osd_top_t16_route.png`` by the project's layout picture scripts from ``6_final.odb`` (the grower in red along the spine, the nine SRAMs dark, the partitions grey).

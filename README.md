@@ -10,7 +10,7 @@ The block is two levels: a top spine (`osd_top`) with nine SRAMs, and a partitio
 The picture is the routed partition of run P3 (red: elimination array, blue: sorter, green: slot loader, orange: solution and return; purple: partition-level logic, olive lines: M6 supply straps, black: the pins on the spine-facing edge, dark blocks: the four slot SRAMs).
 The routed top of run T14 is in `runs/osd_top_route.png` (grey: the eight partitions, dark: the ten SRAMs, red: the grower, blue: the collector, green: ingress, brown: spine stages, purple: clock, repair and hold buffers and other cells outside the named units).
 The signed-off ECO partition of run E3 is in `runs/osd_part_eco_route.png`.
-The revised top of run T16 after its second timing route, with nine SRAMs and before its last round, is in `runs/osd_top_t16_route.png` (same colours), drawn by `scripts/layout_image.tcl` and `scripts/layout_image.py` from `5_6_timing_eco.odb`.
+The final layout of the revised top of run T16, with nine SRAMs, is in `runs/osd_top_t16_route.png` (same colours), drawn by `scripts/layout_image.tcl` and `scripts/layout_image.py` from `6_final.odb`.
 
 ## Status
 
