@@ -458,10 +458,16 @@ module osd_row_list (
       near[i] <= !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
   end
 
+  // A row taken for expansion in the cycle in which its lookup returns an earlier claim is not
+  // flagged yet, and foreign does not hold it back either, so it is counted here with the rest.
+  logic [ROWS-1:0] expanded_now;
+
+  assign expanded_now = expand_take ? expand_first : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n || seed_valid)
       poisoned <= 1'b0;
-    else if (|(classify_foreign & (expanded_claimed | expanded_near | expanded_probe)))
+    else if (|(classify_foreign & (expanded_claimed | expanded_near | expanded_probe | expanded_now)))
       poisoned <= 1'b1;
   end
 
