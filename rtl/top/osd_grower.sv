@@ -262,9 +262,6 @@ module osd_grower (
   logic             row_lookup_valid;
   logic [5:0]       row_lookup_column;
   logic [2:0][10:0] row_lookup_slots;
-  logic             row_probe_valid;
-  logic [2:0]       row_probe_lanes;
-  logic [2:0][9:0]  row_probe_detectors;
   logic             insert_valid;
   logic [9:0]       insert_detector;
   logic             classify_request;
@@ -276,6 +273,9 @@ module osd_grower (
   logic             expand_request;
   logic [9:0]       expand_detector;
   logic             expand_claimed;
+  logic             expand_probe;
+  logic             probe_clear;
+  logic             probe_found;       // the first search's probe reached a flipped unclaimed detector
   logic             expand_take;
   logic             claim_request;
   logic [9:0]       claim_detector;
@@ -319,16 +319,15 @@ module osd_grower (
   logic [9:0]  d2f_issue_detector;
   logic        d2f_issue_claimed;
   logic        d2f_issue_probe;
-  logic        d2f_issue_queue;        // 0: the word goes to the enumerator
-  logic [3:0]  d2f_issue_index;        // enumerator: fault taken from the word
+  logic        d2f_issue_near;         // enumerator: the detector was reached from a source
   logic        d2f_pending;
   logic        d2f_word_stage;
   logic [1:0]  d2f_bank;
   logic [1:0]  d2f_stage_bank;
-  logic [2:0]  d2f_tag;                // {queue, claimed, probe}
+  logic [2:0]  d2f_tag;                // {near, claimed, probe}
   logic [2:0]  d2f_stage_tag;
-  logic [3:0]  d2f_index;
-  logic [3:0]  d2f_stage_index;
+  logic [9:0]  d2f_from;
+  logic [9:0]  d2f_stage_from;
   logic [127:0] d2f_word;
 
   always_ff @(posedge clk) begin
@@ -345,11 +344,11 @@ module osd_grower (
     for (int b = 0; b < 4; b++)
       d2f_read_address[b] <= d2f_issue_detector[9:2];
     d2f_bank        <= d2f_issue_detector[1:0];
-    d2f_tag         <= {d2f_issue_queue, d2f_issue_claimed, d2f_issue_probe};
-    d2f_index       <= d2f_issue_index;
+    d2f_tag         <= {d2f_issue_near, d2f_issue_claimed, d2f_issue_probe};
+    d2f_from        <= d2f_issue_detector;
     d2f_stage_bank  <= d2f_bank;
     d2f_stage_tag   <= d2f_tag;
-    d2f_stage_index <= d2f_index;
+    d2f_stage_from  <= d2f_from;
   end
 
   always_ff @(posedge clk) begin
@@ -367,6 +366,8 @@ module osd_grower (
   logic [QUEUE-1:0][3:0]         queue_count;
   logic [QUEUE-1:0]              queue_claimed;
   logic [QUEUE-1:0]              queue_probe;
+  logic [QUEUE-1:0]              queue_near;
+  logic [QUEUE-1:0][9:0]         queue_from;
   logic [1:0]                    queue_head;
   logic [1:0]                    queue_tail;
   logic [1:0]                    queue_used;
@@ -377,9 +378,9 @@ module osd_grower (
   logic                          probe_hold;
   logic                          queue_credit;
 
-  assign queue_push   = d2f_word_stage && d2f_stage_tag[2];
-  assign queue_credit = (3'(queue_used) + 3'(d2f_pending && d2f_tag[2]) +
-                         3'(d2f_word_stage && d2f_stage_tag[2])) < (3'(QUEUE) + 3'(queue_pop));
+  assign queue_push   = d2f_word_stage;
+  assign queue_credit = (3'(queue_used) + 3'(d2f_pending) + 3'(d2f_word_stage)) <
+                        (3'(QUEUE) + 3'(queue_pop));
 
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
     logic slot_clock;
@@ -395,24 +396,32 @@ module osd_grower (
     logic [3:0]   count_value;
     logic         claimed_value;
     logic         probe_value;
+    logic         near_value;
+    logic [9:0]   from_value;
 
     always_ff @(posedge slot_clock) begin
       faults_value  <= d2f_word[119:0];
       count_value   <= d2f_word[123:120];
       claimed_value <= d2f_stage_tag[1];
       probe_value   <= d2f_stage_tag[0];
+      near_value    <= d2f_stage_tag[2];
+      from_value    <= d2f_stage_from;
     end
 
     assign queue_faults[q]  = faults_value;
     assign queue_count[q]   = count_value;
     assign queue_claimed[q] = claimed_value;
     assign queue_probe[q]   = probe_value;
+    assign queue_near[q]    = near_value;
+    assign queue_from[q]    = from_value;
   end
 
   logic [119:0] head_faults;
   logic [3:0]   head_count;
   logic         head_claimed;
   logic         head_probe;
+  logic         head_near;
+  logic [9:0]   head_from;
   logic         head_valid;
   logic         head_last;
 
@@ -421,6 +430,8 @@ module osd_grower (
     head_count   = queue_count[queue_head];
     head_claimed = queue_claimed[queue_head];
     head_probe   = queue_probe[queue_head];
+    head_near    = queue_near[queue_head];
+    head_from    = queue_from[queue_head];
     head_valid   = queue_valid[queue_head];
     head_last    = ({chunk, 2'b00} + 4'd4) >= head_count;
     chunk_go     = head_valid && !(head_probe && probe_hold);
@@ -460,28 +471,6 @@ module osd_grower (
     end
   end
 
-  // Enumerator's view of a word: one fault and the count
-  logic        enum_d2f_valid;
-  logic [11:0] enum_d2f_fault;
-  logic [3:0]  enum_d2f_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      enum_d2f_valid <= 1'b0;
-    else
-      enum_d2f_valid <= d2f_word_stage && !d2f_stage_tag[2];
-  end
-
-  always_ff @(posedge clk) begin
-    if (d2f_word_stage && !d2f_stage_tag[2]) begin
-      enum_d2f_count <= d2f_word[123:120];
-      enum_d2f_fault <= '0;
-      for (int k = 0; k < 10; k++)
-        if (d2f_stage_index == 4'(k))
-          enum_d2f_fault <= d2f_word[12 * k +: 12];
-    end
-  end
-
   // F2D READ PIPELINE
   // Kinds: a column of the list, a fault of the probe, or a fault of the enumerator.
   localparam logic [1:0] F2D_COLUMN = 2'd0;
@@ -500,6 +489,14 @@ module osd_grower (
   logic [1:0][1:0]  f2d_kind;
   logic [1:0][1:0]  f2d_pending_kind;
   logic [1:0][1:0]  f2d_word_kind;
+  logic [1:0][9:0]  f2d_issue_from;
+  logic [1:0]       f2d_issue_near;
+  logic [1:0][9:0]  f2d_from;
+  logic [1:0][9:0]  f2d_pending_from;
+  logic [1:0][9:0]  f2d_word_from;
+  logic [1:0]       f2d_near;
+  logic [1:0]       f2d_pending_near;
+  logic [1:0]       f2d_word_near;
   logic [1:0][32:0] f2d_slots;
 
   always_ff @(posedge clk) begin
@@ -519,11 +516,17 @@ module osd_grower (
       f2d_read_address[b] <= f2d_issue_fault[b][11:1];
       f2d_column[b]       <= f2d_issue_column[b];
       f2d_kind[b]         <= f2d_issue_kind[b];
+      f2d_from[b]         <= f2d_issue_from[b];
+      f2d_near[b]         <= f2d_issue_near[b];
     end
     f2d_pending_column <= f2d_column;
     f2d_word_column    <= f2d_pending_column;
     f2d_pending_kind   <= f2d_kind;
     f2d_word_kind      <= f2d_pending_kind;
+    f2d_pending_from   <= f2d_from;
+    f2d_word_from      <= f2d_pending_from;
+    f2d_pending_near   <= f2d_near;
+    f2d_word_near      <= f2d_pending_near;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_f2d_word
@@ -543,14 +546,15 @@ module osd_grower (
     assign f2d_slots[b] = word_value;
   end
 
-  // One read a cycle, so at most one bank has a word
+  // A column's word goes to the row list and a probe or enumerator word to the check queue, and
+  // at most one of each arrives in a cycle.
   always_comb begin
     row_lookup_valid  = 1'b0;
     row_lookup_column = f2d_word_column[0];
     row_lookup_slots  = f2d_slots[0];
     for (int b = 0; b < 2; b++) begin
-      if (f2d_word_valid[b]) begin
-        row_lookup_valid  = (f2d_word_kind[b] != F2D_ENUM);
+      if (f2d_word_valid[b] && (f2d_word_kind[b] == F2D_COLUMN)) begin
+        row_lookup_valid  = 1'b1;
         row_lookup_column = f2d_word_column[b];
         row_lookup_slots  = f2d_slots[b];
       end
@@ -658,15 +662,13 @@ module osd_grower (
     .probe_phase         (probe_phase),
     .claim_found         (fast),
     .speculate           (fast),
+    .probe_early         (fast),
+    .probe_clear         (probe_clear),
     .seed_valid          (cluster_start || restart),
     .seed_detector       (seed_detector),
     .lookup_valid        (row_lookup_valid),
     .lookup_column       (row_lookup_column),
     .lookup_slots        (row_lookup_slots),
-    .lookup_probe        (probe_phase),
-    .probe_valid         (row_probe_valid),
-    .probe_lanes         (row_probe_lanes),
-    .probe_detectors     (row_probe_detectors),
     .insert_valid        (insert_valid),
     .insert_detector     (insert_detector),
     .insert_claimed      (1'b0),
@@ -686,6 +688,7 @@ module osd_grower (
     .expand_request      (expand_request),
     .expand_detector     (expand_detector),
     .expand_claimed      (expand_claimed),
+    .expand_probe        (expand_probe),
     .expand_take         (expand_take),
     .claim_request       (claim_request),
     .claim_detector      (claim_detector),
@@ -730,13 +733,220 @@ module osd_grower (
 
   assign claims_quiet = !claim_request && !claim_write && !claim_pipe;
 
+  // PROBE AND ENUMERATION FAULTS
+  // A word of the probe or the enumerator is looked up in the column list like any other, and
+  // the faults outside it wait here, one chunk being read and one behind it. A fault-to-detector
+  // read is issued on each bank in a cycle without a column read, while the check queue has room
+  // for its word.
+  logic [3:0]       fault_lanes;
+  logic [3:0][11:0] fault_values;
+  logic [9:0]       fault_from;
+  logic             fault_near;
+  logic             next_valid;
+  logic [3:0]       next_lanes;
+  logic [3:0][11:0] next_values;
+  logic [9:0]       next_from;
+  logic             next_near;
+  logic             chunk_flight;      // a probe chunk is in the column lookup
+  logic [9:0]       chunk_from;
+  logic             chunk_near;
+  logic [1:0][1:0]  fault_pick;
+  logic [1:0]       fault_ready;
+  logic [3:0]       fault_left;
+  logic [1:0]       fault_issue;
+  logic [1:0][11:0] fault_next;
+  logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
+  logic [1:0]       engine_word;       // a probe or enumerator word arrives, one a bank
+  logic             check_issue;
+  localparam int CHECKS = 6;
+
+  logic [2:0]       check_used;        // words in the check queue
+  logic [9:0]       check_request;
+  logic             enum_start;
+
+  always_comb begin
+    fault_left = fault_lanes;
+    for (int b = 0; b < 2; b++) begin
+      fault_pick[b]  = '0;
+      fault_ready[b] = 1'b0;
+      for (int l = 3; l >= 0; l--) begin
+        if (fault_lanes[l] && ((^fault_values[l]) == b[0])) begin
+          fault_pick[b]  = 2'(l);
+          fault_ready[b] = 1'b1;
+        end
+      end
+      fault_next[b]  = fault_values[fault_pick[b]];
+    end
+    fault_issue[0] = fault_ready[0] && !f2d_grant && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
+    fault_issue[1] = fault_ready[1] && !f2d_grant &&
+                     (4'(check_used) + 4'(fault_reads) + 4'(fault_issue[0]) < 4'(CHECKS));
+    for (int b = 0; b < 2; b++)
+      if (fault_issue[b])
+        fault_left[fault_pick[b]] = 1'b0;
+  end
+
+  assign probe_hold  = (2'(|fault_lanes) + 2'(next_valid) + 2'(chunk_flight)) > 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || list_clear) begin
+      fault_lanes  <= '0;
+      next_valid   <= 1'b0;
+      chunk_flight <= 1'b0;
+    end else begin
+      chunk_flight <= column_lookup_valid && head_probe;
+      if (|fault_lanes) begin
+        fault_lanes <= fault_left;
+        if (column_probe_valid)
+          next_valid <= 1'b1;
+      end else if (next_valid) begin
+        fault_lanes <= next_lanes;
+        next_valid  <= column_probe_valid;
+      end else begin
+        fault_lanes <= column_probe_valid ? column_probe_lanes : 4'b0000;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_from <= head_from;
+    chunk_near <= head_near;
+    if (!(|fault_lanes) && next_valid) begin
+      fault_values <= next_values;
+      fault_from   <= next_from;
+      fault_near   <= next_near;
+    end else if (!(|fault_lanes)) begin
+      fault_values <= column_probe_faults;
+      fault_from   <= chunk_from;
+      fault_near   <= chunk_near;
+    end
+    if (column_probe_valid && ((|fault_lanes) || next_valid)) begin
+      next_lanes  <= column_probe_lanes;
+      next_values <= column_probe_faults;
+      next_from   <= chunk_from;
+      next_near   <= chunk_near;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || list_clear)
+      fault_reads <= '0;
+    else
+      fault_reads <= fault_reads + 3'(fault_issue[0]) + 3'(fault_issue[1]) -
+                     3'(engine_word[0]) - 3'(engine_word[1]);
+  end
+
+  // CHECK QUEUE
+  // Words of detectors to check: every detector of a probe or enumerator fault but the one that
+  // it was reached from. The check engine takes one detector a cycle from the head.
+  logic [CHECKS-1:0][2:0][9:0] check_slots;
+  logic [CHECKS-1:0][2:0]      check_lanes;
+  logic [CHECKS-1:0]           check_grow;          // results may add a detector to expand
+  logic [2:0]                  check_head;
+  logic [2:0]                  check_tail;
+  logic [1:0]                  check_push;
+  logic [1:0][2:0]             check_push_lanes;
+  logic [1:0][2:0][9:0]        check_push_slots;
+  logic [1:0]                  check_push_grow;
+  logic [2:0]                  check_head_lanes;
+  logic [1:0]                  check_pick;
+  logic                        check_pop;
+  logic [2:0]                  check_second;
+
+  // RECENT CHECKS
+  // A detector checked again within a phase or generation changes nothing, so a detector among
+  // the last eight checks is dropped, unless it would now be expanded and was not then.
+  localparam int RECENT = 8;
+
+  logic [RECENT-1:0]       recent_valid;
+  logic [RECENT-1:0][9:0]  recent_detector;
+  logic [RECENT-1:0]       recent_grow;
+  logic                    recent_clear;
+
+  assign recent_clear = list_clear || list_save || list_restore || promote || enum_start || probe_clear;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      engine_word[b]     = f2d_word_valid[b] && (f2d_word_kind[b] != F2D_COLUMN);
+      check_push_grow[b] = (f2d_word_kind[b] == F2D_ENUM) && reach_two && !f2d_word_near[b];
+      for (int k = 0; k < 3; k++) begin
+        logic seen;
+        seen = 1'b0;
+        for (int e = 0; e < RECENT; e++)
+          seen |= recent_valid[e] && (recent_detector[e] == f2d_slots[b][11 * k +: 10]) &&
+                  (recent_grow[e] || !check_push_grow[b]);
+        check_push_lanes[b][k] = engine_word[b] && f2d_slots[b][11 * k + 10] && !seen &&
+                                 (f2d_slots[b][11 * k +: 10] != f2d_word_from[b]);
+        check_push_slots[b][k] = f2d_slots[b][11 * k +: 10];
+      end
+      check_push[b] = |check_push_lanes[b];
+    end
+
+    check_head_lanes = check_lanes[check_head];
+    check_pick = '0;
+    for (int l = 2; l >= 0; l--)
+      if (check_head_lanes[l])
+        check_pick = 2'(l);
+    check_pop = check_issue && ((check_head_lanes & ~(3'b001 << check_pick)) == 3'b000);
+    check_second = (check_tail == 3'(CHECKS - 1)) ? 3'd0 : check_tail + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || list_clear) begin
+      check_head <= '0;
+      check_tail <= '0;
+      check_used <= '0;
+    end else begin
+      unique case (check_push)
+        2'b01, 2'b10: check_tail <= check_second;
+        2'b11:        check_tail <= (check_second == 3'(CHECKS - 1)) ? 3'd0 : check_second + 3'd1;
+        default: ;
+      endcase
+      if (check_pop)
+        check_head <= (check_head == 3'(CHECKS - 1)) ? 3'd0 : check_head + 3'd1;
+      check_used <= check_used + 3'(check_push[0]) + 3'(check_push[1]) - 3'(check_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CHECKS; e++) begin
+      if (check_push[0] && (check_tail == 3'(e))) begin
+        check_slots[e] <= check_push_slots[0];
+        check_lanes[e] <= check_push_lanes[0];
+        check_grow[e]  <= check_push_grow[0];
+      end else if (check_push[1] && ((check_push[0] ? check_second : check_tail) == 3'(e))) begin
+        check_slots[e] <= check_push_slots[1];
+        check_lanes[e] <= check_push_lanes[1];
+        check_grow[e]  <= check_push_grow[1];
+      end else if (check_issue && (check_head == 3'(e))) begin
+        check_lanes[e][check_pick] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || recent_clear) begin
+      recent_valid <= '0;
+    end else if (check_issue) begin
+      recent_valid    <= {recent_valid[RECENT-2:0], 1'b1};
+      recent_detector <= {recent_detector[RECENT-2:0], check_request};
+      recent_grow     <= {recent_grow[RECENT-2:0], check_grow[check_head]};
+    end
+  end
+
   // CHECK ENGINE
-  // One detector at a time from the probe or the enumerator, looked up in the claim bits and the
-  // row list. A candidate is inserted before the next check, so the row list dedups them.
-  logic       check_issue;
-  logic [9:0] check_request;
+  // One detector a cycle, looked up in the claim bits and the row list. A detector inserted in
+  // the cycle of its own lookup is not in the list yet, so a later check of it compares with the
+  // insert as well.
+  // A source names at most 10 faults of 3 detectors, so the expand queue holds every detector
+  // that one source can add, and a source is read only when the engine is empty. A smaller
+  // queue could fill while the source's own checks wait for it, which would stop the engine.
+  localparam int EXPANDS = 20;
+
   logic       check_stage;
   logic       check_result;
+  logic       check_stage_grow;
+  logic       check_result_grow;
+  logic [9:0] check_result_detector;
   logic       check_result_hit;
   logic       check_result_claimed;
   logic       check_busy;
@@ -744,6 +954,22 @@ module osd_grower (
   logic       check_foreign;
   logic       check_expand;
   logic       check_full;
+  logic       check_bypass;
+  logic       expand_credit;
+  logic       expand_push;
+  logic       expand_pop;
+  logic [EXPANDS-1:0][9:0] expand_detectors;
+  logic [4:0] expand_head;
+  logic [4:0] expand_tail;
+  logic [4:0] expand_used;
+
+  assign expand_credit = (expand_used + 5'(check_stage && check_stage_grow) +
+                          5'(check_result && check_result_grow)) < 5'(EXPANDS);
+  // The first search's classification goes ahead of its probe checks, which only look for a
+  // probe generation and touching.
+  assign check_issue   = (check_used != 3'd0) && (!check_grow[check_head] || expand_credit) &&
+                         !(fast && classify_request);
+  assign check_request = check_slots[check_head][check_pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -755,11 +981,17 @@ module osd_grower (
     end
   end
 
+  assign check_bypass = insert_valid && (check_result_detector == check_detector);
+
   always_ff @(posedge clk) begin
-    if (check_issue)
-      check_detector <= check_request;
-    check_result_hit     <= check_hit;
-    check_result_claimed <= check_claimed;
+    if (check_issue) begin
+      check_detector   <= check_request;
+      check_stage_grow <= check_grow[check_head];
+    end
+    check_result_detector <= check_detector;
+    check_result_grow     <= check_stage_grow;
+    check_result_hit      <= check_hit || check_bypass;
+    check_result_claimed  <= check_claimed;
   end
 
   assign check_busy    = check_stage || check_result;
@@ -768,276 +1000,98 @@ module osd_grower (
   assign check_full    = (row_count == 6'd32);
   assign check_expand  = reach_two && !(check_result_hit && check_result_claimed) &&
                          !(!check_result_hit && result_claim);
-  assign insert_valid    = check_new && !check_full;
-  assign insert_detector = check_detector;
-
-  // PROBE STAGE
-  // Faults beyond the reach are read one at a time, and the detectors that they name outside
-  // the list are checked one at a time. The probe's word queue holds while either waits.
-  logic [3:0]       probe_fault_lanes;
-  logic [3:0][11:0] probe_fault_values;
-  logic [2:0]       probe_check_lanes;
-  logic [2:0][9:0]  probe_check_values;
-  logic             probe_read;
-  logic             probe_fault_issue;
-  logic [11:0]      probe_fault_next;
-  logic [1:0]       probe_fault_pick;
-  logic             probe_check_issue;
-  logic [1:0]       probe_check_pick;
-
-  always_comb begin
-    probe_fault_pick = '0;
-    for (int l = 3; l >= 0; l--)
-      if (probe_fault_lanes[l])
-        probe_fault_pick = 2'(l);
-    probe_fault_next = probe_fault_values[probe_fault_pick];
-    probe_check_pick = '0;
-    for (int l = 2; l >= 0; l--)
-      if (probe_check_lanes[l])
-        probe_check_pick = 2'(l);
-  end
-
-  assign probe_hold = (|probe_fault_lanes) || column_probe_valid || probe_read || row_probe_valid ||
-                      (|probe_check_lanes) || check_busy;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || list_clear) begin
-      probe_fault_lanes <= '0;
-      probe_check_lanes <= '0;
-      probe_read        <= 1'b0;
-    end else begin
-      if (column_probe_valid)
-        probe_fault_lanes <= column_probe_lanes;
-      else if (probe_fault_issue)
-        probe_fault_lanes[probe_fault_pick] <= 1'b0;
-      if (probe_fault_issue)
-        probe_read <= 1'b1;
-      else if (row_probe_valid || (f2d_word_valid != 2'b00))
-        probe_read <= 1'b0;
-      if (row_probe_valid)
-        probe_check_lanes <= row_probe_lanes;
-      else if (probe_check_issue)
-        probe_check_lanes[probe_check_pick] <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (column_probe_valid)
-      probe_fault_values <= column_probe_faults;
-    if (row_probe_valid)
-      probe_check_values <= row_probe_detectors;
-  end
+  assign insert_valid    = check_new && !check_full && !fast;
+  assign insert_detector = check_result_detector;
 
   // ENUMERATOR
-  // Claims after the lists overflow: every detector within the reach of each source of the
-  // generation is checked with no list of its own, so a detector can be checked more than once.
-  // A detector-to-fault word is read again for each of its faults, one fault a read.
-  typedef enum logic [3:0] {
-    E_IDLE,
-    E_SOURCE,
-    E_READ,
-    E_READ_WAIT,
-    E_FAULT,
-    E_FAULT_WAIT,
-    E_SLOT,
-    E_SLOT_WAIT,
-    E_NEAR_READ,
-    E_NEAR_READ_WAIT,
-    E_NEAR_FAULT,
-    E_NEAR_FAULT_WAIT,
-    E_NEAR_SLOT,
-    E_NEAR_SLOT_WAIT
-  } enumerate_t;
+  // Claims after the lists overflow: the sources of a generation and, at R = 2, every detector
+  // within one fault layer of a source are expanded with no list of their own, so a detector can
+  // be checked more than once. Detectors reached from a source wait in the expand queue.
+  logic       engine_work;       // any read, word or check of the engine in flight
+  logic       engine_busy;
+  logic       enum_sourcing;
+  logic       enum_source_ready;
+  logic       enum_source_take;
+  logic [5:0] generation_start;
+  logic [5:0] generation_end;
 
-  enumerate_t       enum_state;
-  logic             enum_start;
-  logic [5:0]       generation_start;
-  logic [5:0]       generation_end;
-  logic [9:0]       enum_detector;
-  logic [9:0]       enum_near;
-  logic [3:0]       enum_fault;
-  logic [3:0]       enum_near_fault;
-  logic [1:0]       enum_slot;
-  logic [1:0]       enum_near_slot;
-  logic [2:0][10:0] enum_slots;
-  logic [2:0][10:0] enum_near_slots;
-  logic             enum_f2d_valid;
-  logic [32:0]      enum_f2d_slots;
-  logic             enum_d2f_issue;
-  logic [9:0]       enum_d2f_detector;
-  logic [3:0]       enum_d2f_index;
-  logic             enum_f2d_issue;
-  logic             enum_check_issue;
-  logic [9:0]       enum_check_detector;
-
-  always_comb begin
-    enum_f2d_valid = 1'b0;
-    enum_f2d_slots = '0;
-    for (int b = 0; b < 2; b++) begin
-      if (f2d_word_valid[b] && (f2d_word_kind[b] == F2D_ENUM)) begin
-        enum_f2d_valid = 1'b1;
-        enum_f2d_slots = f2d_slots[b];
-      end
-    end
-  end
-
-  always_comb begin
-    enum_d2f_issue      = (enum_state == E_READ) || (enum_state == E_NEAR_READ);
-    enum_d2f_detector   = (enum_state == E_NEAR_READ) ? enum_near : enum_detector;
-    enum_d2f_index      = (enum_state == E_NEAR_READ) ? enum_near_fault : enum_fault;
-    enum_f2d_issue      = (enum_state == E_FAULT) || (enum_state == E_NEAR_FAULT);
-    enum_check_issue    = 1'b0;
-    enum_check_detector = enum_slots[enum_slot][9:0];
-    if (enum_state == E_SLOT)
-      enum_check_issue = !check_busy && (enum_slot != 2'd3) && enum_slots[enum_slot][10];
-    if (enum_state == E_NEAR_SLOT) begin
-      enum_check_issue    = !check_busy && (enum_near_slot != 2'd3) && enum_near_slots[enum_near_slot][10];
-      enum_check_detector = enum_near_slots[enum_near_slot][9:0];
-    end
-  end
+  assign expand_push       = check_result && check_result_grow && check_expand;
+  assign enum_source_ready = enum_sourcing && (enum_source < generation_end) && !engine_work;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enum_state <= E_IDLE;
+      enum_sourcing <= 1'b0;
     end else if (enum_start) begin
-      enum_state  <= E_SOURCE;
-      enum_source <= generation_start;
-    end else begin
-      unique case (enum_state)
-        E_IDLE: ;
-        E_SOURCE: begin
-          enum_fault    <= '0;
-          enum_detector <= source_detector;
-          enum_state    <= (enum_source < generation_end) ? E_READ : E_IDLE;
-        end
-        E_READ: enum_state <= E_READ_WAIT;
-        E_READ_WAIT: begin
-          if (enum_d2f_valid) begin
-            if (enum_fault < enum_d2f_count) begin
-              enum_state <= E_FAULT;
-            end else begin
-              enum_source <= enum_source + 6'd1;
-              enum_state  <= E_SOURCE;
-            end
-          end
-        end
-        E_FAULT: enum_state <= E_FAULT_WAIT;
-        E_FAULT_WAIT: begin
-          if (enum_f2d_valid) begin
-            enum_slots <= enum_f2d_slots;
-            enum_slot  <= '0;
-            enum_state <= E_SLOT;
-          end
-        end
-        E_SLOT: begin
-          if (enum_slot == 2'd3) begin
-            enum_fault <= enum_fault + 4'd1;
-            enum_state <= E_READ;
-          end else if (!enum_slots[enum_slot][10]) begin
-            enum_slot <= enum_slot + 2'd1;
-          end else if (enum_check_issue) begin
-            enum_state <= E_SLOT_WAIT;
-          end
-        end
-        E_SLOT_WAIT: begin
-          if (check_result) begin
-            if (check_expand) begin
-              enum_near       <= enum_slots[enum_slot][9:0];
-              enum_near_fault <= '0;
-              enum_state      <= E_NEAR_READ;
-            end else begin
-              enum_slot  <= enum_slot + 2'd1;
-              enum_state <= E_SLOT;
-            end
-          end
-        end
-        E_NEAR_READ: enum_state <= E_NEAR_READ_WAIT;
-        E_NEAR_READ_WAIT: begin
-          if (enum_d2f_valid) begin
-            if (enum_near_fault < enum_d2f_count) begin
-              enum_state <= E_NEAR_FAULT;
-            end else begin
-              enum_slot  <= enum_slot + 2'd1;
-              enum_state <= E_SLOT;
-            end
-          end
-        end
-        E_NEAR_FAULT: enum_state <= E_NEAR_FAULT_WAIT;
-        E_NEAR_FAULT_WAIT: begin
-          if (enum_f2d_valid) begin
-            enum_near_slots <= enum_f2d_slots;
-            enum_near_slot  <= '0;
-            enum_state      <= E_NEAR_SLOT;
-          end
-        end
-        E_NEAR_SLOT: begin
-          if (enum_near_slot == 2'd3) begin
-            enum_near_fault <= enum_near_fault + 4'd1;
-            enum_state      <= E_NEAR_READ;
-          end else if (!enum_near_slots[enum_near_slot][10]) begin
-            enum_near_slot <= enum_near_slot + 2'd1;
-          end else if (enum_check_issue) begin
-            enum_state <= E_NEAR_SLOT_WAIT;
-          end
-        end
-        E_NEAR_SLOT_WAIT: begin
-          if (check_result) begin
-            enum_near_slot <= enum_near_slot + 2'd1;
-            enum_state     <= E_NEAR_SLOT;
-          end
-        end
-        default: enum_state <= E_IDLE;
-      endcase
+      enum_sourcing <= 1'b1;
+      enum_source   <= generation_start;
+    end else if (enum_sourcing) begin
+      if (enum_source_take)
+        enum_source <= enum_source + 6'd1;
+      if (!(enum_source < generation_end))
+        enum_sourcing <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || list_clear) begin
+      expand_head <= '0;
+      expand_tail <= '0;
+      expand_used <= '0;
+    end else begin
+      if (expand_push)
+        expand_tail <= (expand_tail == 5'(EXPANDS - 1)) ? 5'd0 : expand_tail + 5'd1;
+      if (expand_pop)
+        expand_head <= (expand_head == 5'(EXPANDS - 1)) ? 5'd0 : expand_head + 5'd1;
+      expand_used <= expand_used + 5'(expand_push) - 5'(expand_pop);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (expand_push)
+      expand_detectors[expand_tail] <= check_result_detector;
 
   // TABLE READ CHOICE
   // The enumerator, the probe and the lists never read in the same phase.
   logic search_phase;
-
+  logic enumerate_phase;
 
   always_comb begin
     d2f_issue          = 1'b0;
     d2f_issue_detector = expand_detector;
     d2f_issue_claimed  = expand_claimed;
-    d2f_issue_probe    = probe_phase;
-    d2f_issue_queue    = 1'b1;
-    d2f_issue_index    = '0;
+    d2f_issue_probe    = expand_probe;
+    d2f_issue_near     = 1'b0;
     expand_take        = 1'b0;
-    if (phase == ENUMERATE) begin
-      d2f_issue          = enum_d2f_issue;
-      d2f_issue_detector = enum_d2f_detector;
-      d2f_issue_queue    = 1'b0;
-      d2f_issue_index    = enum_d2f_index;
+    expand_pop         = 1'b0;
+    enum_source_take   = 1'b0;
+    if (enumerate_phase) begin
+      d2f_issue          = queue_credit && ((expand_used != 5'd0) || enum_source_ready);
+      d2f_issue_detector = (expand_used != 5'd0) ? expand_detectors[expand_head] : source_detector;
+      d2f_issue_claimed  = 1'b0;
+      d2f_issue_probe    = 1'b1;
+      d2f_issue_near     = (expand_used != 5'd0);
+      expand_pop         = d2f_issue && (expand_used != 5'd0);
+      enum_source_take   = d2f_issue && (expand_used == 5'd0);
     end else if (search_phase && expand_request && queue_credit) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;
     end
 
-    probe_fault_issue = probe_phase && (|probe_fault_lanes) && !probe_read && !row_probe_valid &&
-                        !(|probe_check_lanes) && !check_busy;
     f2d_grant = search_phase && !probe_phase && f2d_request;
     for (int b = 0; b < 2; b++) begin
       f2d_issue[b]        = f2d_grant && ((^f2d_request_fault) == b[0]);
       f2d_issue_fault[b]  = f2d_request_fault;
       f2d_issue_column[b] = f2d_request_column;
       f2d_issue_kind[b]   = F2D_COLUMN;
-      if (probe_phase) begin
-        f2d_issue[b]      = probe_fault_issue && ((^probe_fault_next) == b[0]);
-        f2d_issue_fault[b] = probe_fault_next;
-        f2d_issue_kind[b] = F2D_PROBE;
-      end
-      if (phase == ENUMERATE) begin
-        f2d_issue[b]       = enum_f2d_issue && ((^enum_d2f_fault) == b[0]);
-        f2d_issue_fault[b] = enum_d2f_fault;
-        f2d_issue_kind[b]  = F2D_ENUM;
+      f2d_issue_from[b]   = fault_from;
+      f2d_issue_near[b]   = fault_near;
+      if (fault_issue[b]) begin
+        f2d_issue[b]        = 1'b1;
+        f2d_issue_fault[b]  = fault_next[b];
+        f2d_issue_kind[b]   = enumerate_phase ? F2D_ENUM : F2D_PROBE;
       end
       rel_grant[b] = f2d_grant && (f2d_request_fault[0] == b[0]);
     end
-
-    probe_check_issue = probe_phase && (|probe_check_lanes) && !check_busy;
-    check_issue       = probe_check_issue || enum_check_issue;
-    check_request     = probe_check_issue ? probe_check_values[probe_check_pick] : enum_check_detector;
   end
 
   // CLAIM BIT LOOKUPS
@@ -1078,11 +1132,14 @@ module osd_grower (
   logic quiet_before;
   logic settled;
 
-  assign lists_busy = d2f_issue || (|d2f_read_enable) || d2f_pending || d2f_word_stage ||
-                      (|queue_valid) || column_busy || column_f2d_pending || (|f2d_read_enable) ||
-                      (|f2d_pending) || (|f2d_word_valid) || row_busy || row_unsettled ||
-                      expand_request || (|lookup_tag) || (|result_tag) || (|probe_fault_lanes) || probe_read || (|probe_check_lanes) ||
-                      check_busy || enum_d2f_valid;
+  assign engine_work = (|d2f_read_enable) || d2f_pending || d2f_word_stage || (|queue_valid) ||
+                       column_busy || (|f2d_read_enable) || (|f2d_pending) || (|f2d_word_valid) ||
+                       (|fault_lanes) || next_valid || chunk_flight || (fault_reads != 3'd0) ||
+                       (check_used != 3'd0) || check_busy ||
+                       (expand_used != 5'd0);
+  assign engine_busy = d2f_issue || engine_work;
+  assign lists_busy  = engine_busy || column_f2d_pending || row_busy || row_unsettled ||
+                       expand_request || (|lookup_tag) || (|result_tag);
 
   // A phase ends after two quiet cycles, taken from registers to keep its decisions off the
   // row list's choices. Every step that starts a phase clears them.
@@ -1127,7 +1184,9 @@ module osd_grower (
   logic enum_idle;
 
   assign enum_start = enum_launch;
-  assign enum_idle  = (enum_state == E_IDLE) && !enum_launch && !check_busy;
+  // With no source left and the engine empty the enumerator issues no read, so the issue itself
+  // is left out of the test, off the path from the expansion choice.
+  assign enum_idle  = !enum_launch && !enum_sourcing && !engine_work;
 
   always_comb begin
     list_clear     = cluster_start || restart;
@@ -1138,6 +1197,7 @@ module osd_grower (
     column_restore = 1'b0;
     promote        = 1'b0;
     compact        = 1'b0;
+    probe_clear    = 1'b0;
     unique case (phase)
       SEARCH: begin
         if (settled && !fast_failed) begin
@@ -1146,9 +1206,10 @@ module osd_grower (
             column_restore = tentative;
           end else if (row_candidates) begin
             promote = 1'b1;
-          end else begin
+          end else if (!fast || probe_found) begin
             row_save    = 1'b1;
             column_save = 1'b1;
+            probe_clear = fast;
           end
         end
       end
@@ -1202,7 +1263,7 @@ module osd_grower (
             if (row_overflow || column_overflow)
               phase_next = tentative ? CLOSE : DRAIN;
             else if (!row_candidates)
-              phase_next = PROBE;
+              phase_next = (fast && !probe_found) ? CLOSE : PROBE;
           end
         end
         PROBE: begin
@@ -1230,13 +1291,15 @@ module osd_grower (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase        <= IDLE;
-      search_phase <= 1'b0;
-      probe_phase  <= 1'b0;
+      search_phase    <= 1'b0;
+      probe_phase     <= 1'b0;
+      enumerate_phase <= 1'b0;
       layer_limit  <= 1'b0;
     end else begin
       phase        <= phase_next;
       search_phase <= (phase_next == SEARCH) || (phase_next == BUILD) || (phase_next == PROBE);
-      probe_phase  <= (phase_next == PROBE);
+      probe_phase     <= (phase_next == PROBE);
+      enumerate_phase <= (phase_next == ENUMERATE);
       layer_limit  <= (phase_next == BUILD);
     end
   end
@@ -1287,6 +1350,16 @@ module osd_grower (
 
   // CLUSTER FLAGS
   logic commit;
+
+  // The first search probes beside its own growth, and only a flipped unclaimed detector that
+  // this probe reaches sends the cluster through the probe phase, which checks it again with
+  // the lists complete.
+  always_ff @(posedge clk) begin
+    if (!rst_n || cluster_start || restart)
+      probe_found <= 1'b0;
+    else if (fast && check_new)
+      probe_found <= 1'b1;
+  end
 
   assign commit = (phase == SEARCH) && settled && tentative && !(row_overflow || column_overflow);
 

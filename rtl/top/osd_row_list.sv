@@ -11,6 +11,8 @@ module osd_row_list (
   input  logic                     probe_phase,     // rows at the reach are expanded once more
   input  logic                     claim_found,     // candidates are claimed when classified
   input  logic                     speculate,       // rows are expanded before they are classified
+  input  logic                     probe_early,     // classified rows at the reach are expanded for the probe
+  input  logic                     probe_clear,     // every row may be expanded for the probe again
 
   // SEED
   input  logic                     seed_valid,
@@ -20,11 +22,6 @@ module osd_row_list (
   input  logic                     lookup_valid,
   input  logic [5:0]               lookup_column,
   input  logic [2:0][10:0]         lookup_slots,    // {valid, detector}
-  input  logic                     lookup_probe,    // detectors found new are reported, not taken
-
-  output logic                     probe_valid,
-  output logic [2:0]               probe_lanes,
-  output logic [2:0][9:0]          probe_detectors,
 
   // SINGLE INSERT AT THE END OF THE LIST
   input  logic                     insert_valid,
@@ -54,6 +51,7 @@ module osd_row_list (
   output logic                     expand_request,
   output logic [9:0]               expand_detector,
   output logic                     expand_claimed,
+  output logic                     expand_probe,
   input  logic                     expand_take,
 
   // CLAIM WRITES
@@ -93,6 +91,9 @@ module osd_row_list (
   logic [ROWS-1:0] expanded_claimed;
   logic [ROWS-1:0] expanded_near;
   logic [ROWS-1:0] expanded_probe;
+  logic [ROWS-1:0] taken;               // taken for expansion in the last cycle
+  logic            taken_claimed;
+  logic            taken_probe;
   logic [ROWS-1:0] written;
   logic [ROWS-1:0] near;
   logic [ROWS-1:0][9:0] detectors;
@@ -107,9 +108,6 @@ module osd_row_list (
       lane_valid[l]    = lookup_valid && lookup_slots[l][10];
       lane_detector[l] = lookup_slots[l][9:0];
     end
-    // The check lane shares lane 0's compare, since checks come only while no column is looked up
-    if (!lookup_valid)
-      lane_detector[0] = check_detector;
   end
 
   function automatic logic [1:0] ones(input logic [LANES-1:0] bits);
@@ -185,13 +183,10 @@ module osd_row_list (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       allocate_valid <= 1'b0;
-      probe_valid    <= 1'b0;
-    end else begin
-      allocate_valid <= (|lane_valid) && !lookup_probe;
-      probe_valid    <= (|lane_new) && lookup_probe;
-    end
+    else
+      allocate_valid <= |lane_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -203,8 +198,6 @@ module osd_row_list (
     allocate_duplicate <= lane_duplicate;
     allocate_source    <= duplicate_source;
     allocate_column    <= lookup_column;
-    probe_lanes        <= lane_new;
-    probe_detectors    <= lane_detector;
   end
 
   // COMPACTION, claimed rows moved to the front one a cycle
@@ -351,9 +344,15 @@ module osd_row_list (
     end
   end
 
-  // CHECK LANE
-  assign check_hit     = |lane_match[0];
-  assign check_claimed = |(lane_match[0] & claimed);
+  // CHECK LANE, a compare of its own beside the lookup lanes
+  logic [ROWS-1:0] check_match;
+
+  always_comb
+    for (int i = 0; i < ROWS; i++)
+      check_match[i] = occupied[i] && (detectors[i] == check_detector);
+
+  assign check_hit     = |check_match;
+  assign check_claimed = |(check_match & claimed);
 
   // CHOICES, lowest candidate row as a one-hot select
   // Lowest set bit in two levels, within groups of 8 and among the groups, to keep the
@@ -391,42 +390,84 @@ module osd_row_list (
 
   logic [ROWS-1:0] fresh;
   logic [ROWS-1:0] settled;
-  logic [ROWS-1:0] expand_candidate;
+  logic [ROWS-1:0] direct_candidate;
+  logic [ROWS-1:0] probe_candidate;
+  logic [ROWS-1:0] early_candidate;
+  logic [ROWS-1:0] early_first;
   logic [ROWS-1:0] claim_candidate;
   logic [ROWS-1:0] classify_first;
+  logic [ROWS-1:0] direct_first;
   logic [ROWS-1:0] expand_first;
   logic [ROWS-1:0] claim_first;
+  logic [9:0]      direct_detector;
+  logic [9:0]      early_next;
+  logic            direct_request;
+  logic [ROWS-1:0] early_row;            // row chosen for the probe in the last cycle
+  logic [9:0]      early_detector;
+  logic            early_valid;
 
   always_comb begin
     fresh    = occupied & ~classified & ~requested;
     settled  = occupied & (classified | {ROWS{speculate}}) & ~foreign;
+    probe_candidate = settled & ~taken & ~claimed & ~candidate & ~expanded_probe & ~near;
     if (probe_phase)
-      expand_candidate = settled & ~claimed & ~candidate & ~expanded_probe & (reach_two ? ~near : '1);
+      direct_candidate = probe_candidate;
     else
-      expand_candidate = settled & ((claimed & ~expanded_claimed) |
-                                    ({ROWS{reach_two && !layer_limit}} & near & ~claimed &
-                                     ~expanded_claimed & ~expanded_near));
+      direct_candidate = settled & ~taken & ((claimed & ~expanded_claimed) |
+                                             ({ROWS{!layer_limit}} & near & ~claimed &
+                                              ~expanded_claimed & ~expanded_near));
     claim_candidate = retract ? (occupied & written) : (occupied & claimed & ~written);
 
-    classify_first  = lowest(fresh);
-    expand_first    = lowest(expand_candidate);
-    claim_first     = lowest(claim_candidate);
+    classify_first = lowest(fresh);
+    direct_first   = lowest(direct_candidate);
+    claim_first    = lowest(claim_candidate);
 
     classify_row      = '0;
     classify_detector = '0;
-    expand_detector   = '0;
+    direct_detector   = '0;
     claim_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
       classify_row         |= classify_first[i] ? 5'(i) : 5'd0;
       classify_detector    |= classify_first[i] ? detectors[i] : 10'd0;
-      expand_detector      |= expand_first[i] ? detectors[i] : 10'd0;
+      direct_detector      |= direct_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
     end
-    expand_claimed = |(expand_first & claimed);
+    direct_request = |direct_candidate;
+
+    // The probe's row in the first search is chosen a cycle ahead and taken in a cycle without
+    // a claimed or distance-one row to expand, so it stays off the choice of the search.
+    expand_first    = direct_request ? direct_first : early_row;
+    expand_detector = direct_request ? direct_detector : early_detector;
+    expand_claimed  = direct_request && (|(direct_first & claimed));
+    expand_probe    = probe_phase || !direct_request;
   end
 
+  // Rows at the reach are chosen for the probe once classified, so a row of an earlier cluster
+  // is never expanded for it. The row on offer is left out of the next choice whether it is
+  // taken or not, which keeps the choice off this cycle's expansion.
+  always_comb begin
+    early_candidate = probe_candidate & classified & {ROWS{probe_early && !probe_phase}} & ~early_row;
+    early_first     = lowest(early_candidate);
+    early_next      = '0;
+    for (int i = 0; i < ROWS; i++)
+      early_next |= early_first[i] ? detectors[i] : 10'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seed_valid) begin
+      early_valid <= 1'b0;
+      early_row   <= '0;
+    end else begin
+      early_valid <= |early_candidate;
+      early_row   <= early_first;
+    end
+  end
+
+  always_ff @(posedge clk)
+    early_detector <= early_next;
+
   assign classify_request    = |fresh;
-  assign expand_request      = |expand_candidate;
+  assign expand_request      = direct_request || (early_valid && probe_early && !probe_phase);
   assign claim_request       = |claim_candidate;
 
   // FLAGS
@@ -451,23 +492,34 @@ module osd_row_list (
 
   assign new_row = row_allocate | row_single;
 
-  // DISTANCE ONE, a registered step behind the bitmaps and layers
+  // DISTANCE ONE at R = 2, a registered step behind the bitmaps and layers
   // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++)
-      near[i] <= !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
+      near[i] <= reach_two && !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
   end
 
-  // A row taken for expansion in the cycle in which its lookup returns an earlier claim is not
-  // flagged yet, and foreign does not hold it back either, so it is counted here with the rest.
-  logic [ROWS-1:0] expanded_now;
+  // EXPANSION FLAGS
+  // The row taken in a cycle is held for one cycle and flagged in the next, with the kind that
+  // the choice registered beside it, so no flag waits for the choice. The poison test compares
+  // registered flags, a cycle after the lookup result, so a row taken in the cycle in which its
+  // lookup returns an earlier claim is counted through taken as well.
+  always_ff @(posedge clk) begin
+    if (!rst_n || seed_valid)
+      taken <= '0;
+    else
+      taken <= expand_take ? expand_first : '0;
+  end
 
-  assign expanded_now = expand_take ? expand_first : '0;
+  always_ff @(posedge clk) begin
+    taken_claimed <= expand_claimed;
+    taken_probe   <= expand_probe;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || seed_valid)
       poisoned <= 1'b0;
-    else if (|(classify_foreign & (expanded_claimed | expanded_near | expanded_probe | expanded_now)))
+    else if (|(foreign & (expanded_claimed | expanded_near | expanded_probe | taken)))
       poisoned <= 1'b1;
   end
 
@@ -506,17 +558,17 @@ module osd_row_list (
       else
         written <= (written & ~new_row) | (row_single & {ROWS{compact_move}}) |
                    (claim_take ? claim_first : '0);
-      // The choice is one-hot, so each row's own claim bit says how it was expanded.
       expanded_claimed <= (expanded_claimed & ~new_row) |
-                          ((expand_take && !probe_phase) ? (expand_first & claimed) : '0);
+                          (taken & {ROWS{taken_claimed && !taken_probe}});
       expanded_near    <= (expanded_near & ~new_row) |
-                          ((expand_take && !probe_phase) ? (expand_first & ~claimed) : '0);
-      expanded_probe   <= (expanded_probe & ~new_row) | ((expand_take && probe_phase) ? expand_first : '0);
+                          (taken & {ROWS{!taken_claimed && !taken_probe}});
+      expanded_probe   <= (expanded_probe & ~new_row & ~{ROWS{probe_clear}}) |
+                          (taken & {ROWS{taken_probe}});
     end
   end
 
   assign foreign_found = |classify_foreign;
-  assign busy          = allocate_valid || (|lane_valid) || probe_valid || compacting;
+  assign busy          = allocate_valid || (|lane_valid) || compacting;
   assign unsettled     = |(occupied & ~classified);
   assign candidates    = |(occupied & candidate);
 
