@@ -388,6 +388,24 @@ module osd_row_list (
     return result;
   endfunction
 
+  // Detector of the lowest candidate row as a tree of 2:1 selects, each taken by the lower half
+  // when it has a candidate. It gives the same detector as the one-hot choice in fewer levels,
+  // which the expansion choice needs on its way to the detector-to-fault read.
+  function automatic logic [10:0] lowest_detector(input logic [ROWS-1:0] candidate,
+                                                  input logic [ROWS-1:0][9:0] detector);
+    logic [ROWS-1:0]      any;
+    logic [ROWS-1:0][9:0] value;
+    any   = candidate;
+    value = detector;
+    for (int step = 1; step < ROWS; step *= 2) begin
+      for (int k = 0; k + step < ROWS; k += 2 * step) begin
+        value[k] = any[k] ? value[k] : value[k + step];
+        any[k]   = any[k] | any[k + step];
+      end
+    end
+    return {any[0], value[0]};
+  endfunction
+
   logic [ROWS-1:0] fresh;
   logic [ROWS-1:0] settled;
   logic [ROWS-1:0] direct_candidate;
@@ -405,6 +423,7 @@ module osd_row_list (
   logic [ROWS-1:0] early_row;            // row chosen for the probe in the last cycle
   logic [9:0]      early_detector;
   logic            early_valid;
+  logic            early_any;
 
   always_comb begin
     fresh    = occupied & ~classified & ~requested;
@@ -424,15 +443,13 @@ module osd_row_list (
 
     classify_row      = '0;
     classify_detector = '0;
-    direct_detector   = '0;
     claim_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
       classify_row         |= classify_first[i] ? 5'(i) : 5'd0;
       classify_detector    |= classify_first[i] ? detectors[i] : 10'd0;
-      direct_detector      |= direct_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
     end
-    direct_request = |direct_candidate;
+    {direct_request, direct_detector} = lowest_detector(direct_candidate, detectors);
 
     // The probe's row in the first search is chosen a cycle ahead and taken in a cycle without
     // a claimed or distance-one row to expand, so it stays off the choice of the search.
@@ -448,9 +465,7 @@ module osd_row_list (
   always_comb begin
     early_candidate = probe_candidate & classified & {ROWS{probe_early && !probe_phase}} & ~early_row;
     early_first     = lowest(early_candidate);
-    early_next      = '0;
-    for (int i = 0; i < ROWS; i++)
-      early_next |= early_first[i] ? detectors[i] : 10'd0;
+    {early_any, early_next} = lowest_detector(early_candidate, detectors);
   end
 
   always_ff @(posedge clk) begin
@@ -458,7 +473,7 @@ module osd_row_list (
       early_valid <= 1'b0;
       early_row   <= '0;
     end else begin
-      early_valid <= |early_candidate;
+      early_valid <= early_any;
       early_row   <= early_first;
     end
   end
