@@ -191,6 +191,7 @@ module osd_grower (
   logic        seed_ready;
   logic        seed_held;      // a fresh seed found while the last cluster waited to close
   logic [1:0]  seed_live;      // the word was read after the claims of the window were cleared
+  logic        quiet;          // the lists were quiet in the last cycle
 
   assign seed_available = word_syndrome & ~word_claim;
   assign seed_word      = window_active && !seed_exhausted && word_valid && seed_live[1] &&
@@ -218,7 +219,10 @@ module osd_grower (
         seed_held <= 1'b1;
       seed_live  <= restart ? 2'b00 : {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
-      seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid};
+      // A search that has been quiet for a cycle makes no further claim before it closes, so its
+      // reads count as fresh too and the next seed is ready when the cluster closes.
+      seed_fresh <= {seed_fresh[0], claims_quiet && !lookup_valid &&
+                                    ((phase == IDLE) || (phase == CLOSE) || ((phase == SEARCH) && quiet))};
       // A restart takes back claims after the seed, so the search goes back to the seed's word
       // and drops the words read before.
       if (restart) begin
@@ -1128,7 +1132,6 @@ module osd_grower (
 
   // PHASE CONTROL
   logic lists_busy;
-  logic quiet;
   logic quiet_before;
   logic settled;
 
@@ -1164,7 +1167,7 @@ module osd_grower (
 
   assign drained      = claims_quiet && !rel_busy;
   assign cluster_done = (phase == CLOSE) && !grown && drained;
-  assign copy         = (phase == CLOSE) && grown && !cluster_valid;
+  assign copy         = (phase == CLOSE) && (grown || drained) && !cluster_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cluster_start)
@@ -1177,7 +1180,7 @@ module osd_grower (
     if (!rst_n || window_start)
       cluster_start <= 1'b0;
     else
-      cluster_start <= !cluster_start && (phase == IDLE) && (seed_ready || seed_held);
+      cluster_start <= !cluster_start && ((phase == IDLE) || copy) && (seed_ready || seed_held);
   end
 
   logic enum_launch;
