@@ -739,18 +739,21 @@ module osd_grower (
 
   // PROBE AND ENUMERATION FAULTS
   // A word of the probe or the enumerator is looked up in the column list like any other, and
-  // the faults outside it wait here, one chunk being read and one behind it. A fault-to-detector
-  // read is issued on each bank in a cycle without a column read, while the check queue has room
-  // for its word.
+  // the faults outside it wait here, one chunk being read and up to three behind it. A
+  // fault-to-detector read is issued on each bank in a cycle without a column read, while the
+  // check queue has room for its word.
+  localparam int WAITING = 3;
+
   logic [3:0]       fault_lanes;
   logic [3:0][11:0] fault_values;
   logic [9:0]       fault_from;
   logic             fault_near;
-  logic             next_valid;
-  logic [3:0]       next_lanes;
-  logic [3:0][11:0] next_values;
-  logic [9:0]       next_from;
-  logic             next_near;
+  logic [WAITING-1:0]            wait_valid;
+  logic [WAITING-1:0][3:0]       wait_lanes;
+  logic [WAITING-1:0][3:0][11:0] wait_values;
+  logic [WAITING-1:0][9:0]       wait_from;
+  logic [WAITING-1:0]            wait_near;
+  logic [2:0]                    wait_used;
   logic             chunk_flight;      // a probe chunk is in the column lookup
   logic [9:0]       chunk_from;
   logic             chunk_near;
@@ -789,24 +792,58 @@ module osd_grower (
         fault_left[fault_pick[b]] = 1'b0;
   end
 
-  assign probe_hold  = (2'(|fault_lanes) + 2'(next_valid) + 2'(chunk_flight)) > 2'd1;
+  // A chunk goes to the column lookup only while the buffer has room for its result, counted
+  // from registers to keep the hold off the queue's credit.
+  assign probe_hold = (3'(|fault_lanes) + wait_used + 3'(chunk_flight)) > 3'(WAITING);
+
+  // Chunks in order: the waiting ones, then the lookup's result. The current chunk takes the
+  // first of them in the cycle in which its last fault is issued.
+  logic                          fault_take;
+  logic [WAITING:0]              order_valid;
+  logic [WAITING:0][3:0]         order_lanes;
+  logic [WAITING:0][3:0][11:0]   order_values;
+  logic [WAITING:0][9:0]         order_from;
+  logic [WAITING:0]              order_near;
+
+  always_comb begin
+    logic placed;
+    fault_take = (fault_left == 4'b0000);
+    placed     = 1'b0;
+    for (int k = 0; k <= WAITING; k++) begin
+      order_valid[k]  = (k < WAITING) ? wait_valid[k] : 1'b0;
+      order_lanes[k]  = (k < WAITING) ? wait_lanes[k] : 4'b0000;
+      order_values[k] = (k < WAITING) ? wait_values[k] : '0;
+      order_from[k]   = (k < WAITING) ? wait_from[k] : '0;
+      order_near[k]   = (k < WAITING) ? wait_near[k] : 1'b0;
+      if (column_probe_valid && !placed && !order_valid[k]) begin
+        placed          = 1'b1;
+        order_valid[k]  = 1'b1;
+        order_lanes[k]  = column_probe_lanes;
+        order_values[k] = column_probe_faults;
+        order_from[k]   = chunk_from;
+        order_near[k]   = chunk_near;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || list_clear) begin
       fault_lanes  <= '0;
-      next_valid   <= 1'b0;
+      wait_valid   <= '0;
+      wait_used    <= '0;
       chunk_flight <= 1'b0;
     end else begin
       chunk_flight <= column_lookup_valid && head_probe;
-      if (|fault_lanes) begin
-        fault_lanes <= fault_left;
-        if (column_probe_valid)
-          next_valid <= 1'b1;
-      end else if (next_valid) begin
-        fault_lanes <= next_lanes;
-        next_valid  <= column_probe_valid;
+      if (fault_take) begin
+        fault_lanes <= order_valid[0] ? order_lanes[0] : 4'b0000;
+        for (int k = 0; k < WAITING; k++)
+          wait_valid[k] <= order_valid[k + 1];
+        wait_used <= wait_used + 3'(column_probe_valid) - 3'(order_valid[0]);
       end else begin
-        fault_lanes <= column_probe_valid ? column_probe_lanes : 4'b0000;
+        fault_lanes <= fault_left;
+        for (int k = 0; k < WAITING; k++)
+          wait_valid[k] <= order_valid[k];
+        wait_used <= wait_used + 3'(column_probe_valid);
       end
     end
   end
@@ -814,20 +851,23 @@ module osd_grower (
   always_ff @(posedge clk) begin
     chunk_from <= head_from;
     chunk_near <= head_near;
-    if (!(|fault_lanes) && next_valid) begin
-      fault_values <= next_values;
-      fault_from   <= next_from;
-      fault_near   <= next_near;
-    end else if (!(|fault_lanes)) begin
-      fault_values <= column_probe_faults;
-      fault_from   <= chunk_from;
-      fault_near   <= chunk_near;
-    end
-    if (column_probe_valid && ((|fault_lanes) || next_valid)) begin
-      next_lanes  <= column_probe_lanes;
-      next_values <= column_probe_faults;
-      next_from   <= chunk_from;
-      next_near   <= chunk_near;
+    if (fault_take) begin
+      fault_values <= order_values[0];
+      fault_from   <= order_from[0];
+      fault_near   <= order_near[0];
+      for (int k = 0; k < WAITING; k++) begin
+        wait_lanes[k]  <= order_lanes[k + 1];
+        wait_values[k] <= order_values[k + 1];
+        wait_from[k]   <= order_from[k + 1];
+        wait_near[k]   <= order_near[k + 1];
+      end
+    end else begin
+      for (int k = 0; k < WAITING; k++) begin
+        wait_lanes[k]  <= order_lanes[k];
+        wait_values[k] <= order_values[k];
+        wait_from[k]   <= order_from[k];
+        wait_near[k]   <= order_near[k];
+      end
     end
   end
 
@@ -1137,7 +1177,7 @@ module osd_grower (
 
   assign engine_work = (|d2f_read_enable) || d2f_pending || d2f_word_stage || (|queue_valid) ||
                        column_busy || (|f2d_read_enable) || (|f2d_pending) || (|f2d_word_valid) ||
-                       (|fault_lanes) || next_valid || chunk_flight || (fault_reads != 3'd0) ||
+                       (|fault_lanes) || (|wait_valid) || chunk_flight || (fault_reads != 3'd0) ||
                        (check_used != 3'd0) || check_busy ||
                        (expand_used != 5'd0);
   assign engine_busy = d2f_issue || engine_work;
