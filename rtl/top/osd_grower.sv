@@ -311,6 +311,7 @@ module osd_grower (
   logic             f2d_request;
   logic [11:0]      f2d_request_fault;
   logic [5:0]       f2d_request_column;
+  logic             f2d_request_bank;
   logic             f2d_grant;
   logic [1:0]       rel_grant;
 
@@ -641,6 +642,7 @@ module osd_grower (
     .f2d_request        (f2d_request),
     .f2d_request_fault  (f2d_request_fault),
     .f2d_request_column (f2d_request_column),
+    .f2d_request_bank   (f2d_request_bank),
     .f2d_grant          (f2d_grant),
     .rel_write          (rel_word_valid),
     .rel_write_column   (rel_word_column),
@@ -1123,7 +1125,7 @@ module osd_grower (
 
     f2d_grant = search_phase && !probe_phase && f2d_request;
     for (int b = 0; b < 2; b++) begin
-      f2d_issue[b]        = f2d_grant && ((^f2d_request_fault) == b[0]);
+      f2d_issue[b]        = f2d_grant && (f2d_request_bank == b[0]);
       f2d_issue_fault[b]  = f2d_request_fault;
       f2d_issue_column[b] = f2d_request_column;
       f2d_issue_kind[b]   = F2D_COLUMN;
