@@ -36,6 +36,7 @@ module osd_column_list (
   output logic                 overflow,
   output logic                 busy,
   output logic                 f2d_pending_any,
+  output logic                 allocating,        // new columns in the allocation stage
   output logic [44:0]          layer_one,
   output logic [44:0][11:0]    faults,
   output logic [44:0][7:0]     reliabilities
@@ -345,5 +346,6 @@ module osd_column_list (
 
   assign busy            = allocate_valid || probe_valid;
   assign f2d_pending_any = |f2d_pending;
+  assign allocating      = allocate_valid;
 
 endmodule

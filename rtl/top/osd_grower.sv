@@ -253,6 +253,8 @@ module osd_grower (
   logic             row_restore;
   logic             layer_limit;
   logic             probe_phase;
+  logic             search_phase;
+  logic             enumerate_phase;
 
   logic [5:0]       row_count;
   logic             row_overflow;
@@ -297,6 +299,7 @@ module osd_grower (
   logic             column_overflow;
   logic             column_busy;
   logic             column_f2d_pending;
+  logic             column_allocating;
   logic [44:0]      layer_one;
   logic [44:0][11:0] column_faults;
   logic [44:0][7:0] column_reliabilities;
@@ -651,6 +654,7 @@ module osd_grower (
     .overflow           (column_overflow),
     .busy               (column_busy),
     .f2d_pending_any    (column_f2d_pending),
+    .allocating         (column_allocating),
     .layer_one          (layer_one),
     .faults             (column_faults),
     .reliabilities      (column_reliabilities)
@@ -765,6 +769,7 @@ module osd_grower (
   logic [1:0]       fault_issue;
   logic [1:0][11:0] fault_next;
   logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
+  logic             column_reads;      // the column list may read in this cycle
   logic [1:0]       engine_word;       // a probe or enumerator word arrives, one a bank
   logic             check_issue;
   localparam int CHECKS = 6;
@@ -772,6 +777,11 @@ module osd_grower (
   logic [2:0]       check_used;        // words in the check queue
   logic [9:0]       check_request;
   logic             enum_start;
+
+  // A column's read is granted only in a cycle in which the column list has a pending entry or
+  // an allocation, so the faults wait in every such cycle. The test is taken from registers to
+  // keep the buffer's next chunk off the column list's read choice.
+  assign column_reads = search_phase && !probe_phase && (column_f2d_pending || column_allocating);
 
   always_comb begin
     fault_left = fault_lanes;
@@ -786,8 +796,8 @@ module osd_grower (
       end
       fault_next[b]  = fault_values[fault_pick[b]];
     end
-    fault_issue[0] = fault_ready[0] && !f2d_grant && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
-    fault_issue[1] = fault_ready[1] && !f2d_grant &&
+    fault_issue[0] = fault_ready[0] && !column_reads && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
+    fault_issue[1] = fault_ready[1] && !column_reads &&
                      (4'(check_used) + 4'(fault_reads) + 4'(fault_issue[0]) < 4'(CHECKS));
     for (int b = 0; b < 2; b++)
       if (fault_issue[b])
@@ -1098,8 +1108,6 @@ module osd_grower (
 
   // TABLE READ CHOICE
   // The enumerator, the probe and the lists never read in the same phase.
-  logic search_phase;
-  logic enumerate_phase;
 
   always_comb begin
     d2f_issue          = 1'b0;
