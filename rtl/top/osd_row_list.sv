@@ -508,10 +508,17 @@ module osd_row_list (
   assign new_row = row_allocate | row_single;
 
   // DISTANCE ONE at R = 2, a registered step behind the bitmaps and layers
-  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
+  // A newly allocated row would otherwise see the bitmap that its index held in the previous
+  // cluster. A row that a layer-1 column names is near from the allocation itself, a cycle
+  // before its bitmap shows it.
+  logic allocate_layer_one;
+
+  assign allocate_layer_one = layer_one[allocate_column];
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++)
-      near[i] <= reach_two && !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
+      near[i] <= reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) ||
+                               (row_set[i] && allocate_layer_one));
   end
 
   // EXPANSION FLAGS
