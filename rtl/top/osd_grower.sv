@@ -675,6 +675,7 @@ module osd_grower (
     .probe_early         (fast),
     .probe_clear         (probe_clear),
     .seed_valid          (cluster_start || restart),
+    .seed_expanded       (cluster_start),
     .seed_detector       (seed_detector),
     .lookup_valid        (row_lookup_valid),
     .lookup_column       (row_lookup_column),
@@ -1107,7 +1108,8 @@ module osd_grower (
       expand_detectors[expand_tail] <= check_result_detector;
 
   // TABLE READ CHOICE
-  // The enumerator, the probe and the lists never read in the same phase.
+  // The enumerator, the probe and the lists never read in the same phase. The seed's word is
+  // read in the cycle in which the cluster starts, before the seed is in the row list.
 
   always_comb begin
     d2f_issue          = 1'b0;
@@ -1126,6 +1128,11 @@ module osd_grower (
       d2f_issue_near     = (expand_used != 5'd0);
       expand_pop         = d2f_issue && (expand_used != 5'd0);
       enum_source_take   = d2f_issue && (expand_used == 5'd0);
+    end else if (cluster_start) begin
+      d2f_issue          = 1'b1;
+      d2f_issue_detector = seed_detector;
+      d2f_issue_claimed  = 1'b1;
+      d2f_issue_probe    = 1'b0;
     end else if (search_phase && expand_request && queue_credit) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;

@@ -17,6 +17,7 @@ module osd_row_list (
   // SEED
   input  logic                     seed_valid,
   input  logic [9:0]               seed_detector,
+  input  logic                     seed_expanded,   // the seed's word is read as the seed is placed
 
   // DETECTORS OF ONE COLUMN
   input  logic                     lookup_valid,
@@ -562,7 +563,7 @@ module osd_row_list (
       claimed          <= 32'd1;
       foreign          <= '0;
       candidate        <= '0;
-      expanded_claimed <= '0;
+      expanded_claimed <= {31'd0, seed_expanded};
       expanded_near    <= '0;
       expanded_probe   <= '0;
       written          <= '0;
