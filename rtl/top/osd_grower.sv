@@ -283,6 +283,9 @@ module osd_grower (
   logic             probe_clear;
   logic             probe_found;       // the first search's probe reached a flipped unclaimed detector
   logic             expand_take;
+  logic             bypass_request;
+  logic [9:0]       bypass_detector;
+  logic             bypass_take;
   logic             claim_request;
   logic [9:0]       claim_detector;
   logic             claim_take;
@@ -701,6 +704,9 @@ module osd_grower (
     .expand_claimed      (expand_claimed),
     .expand_probe        (expand_probe),
     .expand_take         (expand_take),
+    .bypass_request      (bypass_request),
+    .bypass_detector     (bypass_detector),
+    .bypass_take         (bypass_take),
     .claim_request       (claim_request),
     .claim_detector      (claim_detector),
     .claim_take          (claim_take),
@@ -1118,6 +1124,7 @@ module osd_grower (
     d2f_issue_probe    = expand_probe;
     d2f_issue_near     = 1'b0;
     expand_take        = 1'b0;
+    bypass_take        = 1'b0;
     expand_pop         = 1'b0;
     enum_source_take   = 1'b0;
     if (enumerate_phase) begin
@@ -1133,6 +1140,12 @@ module osd_grower (
       d2f_issue_detector = seed_detector;
       d2f_issue_claimed  = 1'b1;
       d2f_issue_probe    = 1'b0;
+    end else if (search_phase && bypass_request && queue_credit) begin
+      d2f_issue          = 1'b1;
+      d2f_issue_detector = bypass_detector;
+      d2f_issue_claimed  = 1'b0;
+      d2f_issue_probe    = 1'b0;
+      bypass_take        = 1'b1;
     end else if (search_phase && expand_request && queue_credit) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;

@@ -55,6 +55,11 @@ module osd_row_list (
   output logic                     expand_probe,
   input  logic                     expand_take,
 
+  // EXPANSION OF A NEW ROW AT DISTANCE ONE, from the allocation stage
+  output logic                     bypass_request,
+  output logic [9:0]               bypass_detector,
+  input  logic                     bypass_take,
+
   // CLAIM WRITES
   output logic                     claim_request,
   output logic [9:0]               claim_detector,
@@ -522,6 +527,25 @@ module osd_row_list (
                                (row_set[i] && allocate_layer_one));
   end
 
+  // NEW ROWS AT DISTANCE ONE
+  // While rows are expanded before they are classified, a new row that a layer-1 column names
+  // is offered for expansion from the allocation stage, a cycle before the choice could see it.
+  logic [ROWS-1:0] bypass_row;
+
+  always_comb begin
+    bypass_request  = 1'b0;
+    bypass_detector = allocate_detector[0];
+    bypass_row      = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (allocate_valid && allocate_new[l] && (allocate_row[l] < 6'(ROWS)) && reach_two &&
+          speculate && !layer_limit && !probe_phase && allocate_layer_one) begin
+        bypass_request  = 1'b1;
+        bypass_detector = allocate_detector[l];
+        bypass_row      = ROWS'(1) << allocate_row[l][4:0];
+      end
+    end
+  end
+
   // EXPANSION FLAGS
   // The row taken in a cycle is held for one cycle and flagged in the next, with the kind that
   // the choice registered beside it, so no flag waits for the choice. The poison test compares
@@ -531,12 +555,12 @@ module osd_row_list (
     if (!rst_n || seed_valid)
       taken <= '0;
     else
-      taken <= expand_take ? expand_first : '0;
+      taken <= bypass_take ? bypass_row : (expand_take ? expand_first : '0);
   end
 
   always_ff @(posedge clk) begin
-    taken_claimed <= expand_claimed;
-    taken_probe   <= expand_probe;
+    taken_claimed <= expand_claimed && !bypass_take;
+    taken_probe   <= expand_probe && !bypass_take;
   end
 
   always_ff @(posedge clk) begin
