@@ -192,6 +192,7 @@ module osd_grower (
   logic        seed_held;      // a fresh seed found while the last cluster waited to close
   logic [1:0]  seed_live;      // the word was read after the claims of the window were cleared
   logic        quiet;          // the lists were quiet in the last cycle
+  logic        lists_busy;
 
   assign seed_available = word_syndrome & ~word_claim;
   assign seed_word      = window_active && !seed_exhausted && word_valid && seed_live[1] &&
@@ -219,10 +220,10 @@ module osd_grower (
         seed_held <= 1'b1;
       seed_live  <= restart ? 2'b00 : {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
-      // A search that has been quiet for a cycle makes no further claim before it closes, so its
-      // reads count as fresh too and the next seed is ready when the cluster closes.
+      // A search whose lists are quiet makes no further claim before it closes, so its reads
+      // count as fresh too and the next seed is ready when the cluster closes.
       seed_fresh <= {seed_fresh[0], claims_quiet && !lookup_valid &&
-                                    ((phase == IDLE) || (phase == CLOSE) || ((phase == SEARCH) && quiet))};
+                                    ((phase == IDLE) || (phase == CLOSE) || ((phase == SEARCH) && !lists_busy))};
       // A restart takes back claims after the seed, so the search goes back to the seed's word
       // and drops the words read before.
       if (restart) begin
@@ -260,6 +261,7 @@ module osd_grower (
   logic             row_overflow;
   logic             row_busy;
   logic             row_unsettled;
+  logic             row_offering;
   logic             row_candidates;
   logic             row_foreign;
   logic             row_poisoned;
@@ -719,6 +721,7 @@ module osd_grower (
     .overflow            (row_overflow),
     .busy                (row_busy),
     .unsettled           (row_unsettled),
+    .offering            (row_offering),
     .candidates          (row_candidates),
     .foreign_found       (row_foreign),
     .poisoned            (row_poisoned),
@@ -1201,8 +1204,6 @@ module osd_grower (
   assign classify_result_row = result_row;
 
   // PHASE CONTROL
-  logic lists_busy;
-  logic quiet_before;
   logic settled;
 
   assign engine_work = (|d2f_read_enable) || d2f_pending || d2f_word_stage || (|queue_valid) ||
@@ -1211,22 +1212,21 @@ module osd_grower (
                        (check_used != 3'd0) || check_busy ||
                        (expand_used != 5'd0);
   assign engine_busy = d2f_issue || engine_work;
-  assign lists_busy  = engine_busy || column_f2d_pending || row_busy || row_unsettled ||
+  assign lists_busy  = engine_busy || column_f2d_pending || row_busy || row_unsettled || row_offering ||
                        expand_request || (|lookup_tag) || (|result_tag);
 
-  // A phase ends after two quiet cycles, taken from registers to keep its decisions off the
-  // row list's choices. Every step that starts a phase clears them.
+  // A phase ends after a quiet cycle, taken from a register to keep its decisions off the row
+  // list's choices. The row list reports a distance or a probe row that a choice will see only
+  // in the next cycle, so a quiet cycle leaves no work behind. Every step that starts a phase
+  // clears it.
   always_ff @(posedge clk) begin
-    if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear) begin
-      quiet        <= 1'b0;
-      quiet_before <= 1'b0;
-    end else begin
-      quiet        <= !lists_busy;
-      quiet_before <= quiet;
-    end
+    if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear)
+      quiet <= 1'b0;
+    else
+      quiet <= !lists_busy;
   end
 
-  assign settled = quiet && quiet_before && !restart && !retract;
+  assign settled = quiet && !restart && !retract;
 
   logic drained;
 

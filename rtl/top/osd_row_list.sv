@@ -78,6 +78,7 @@ module osd_row_list (
   output logic                     overflow,
   output logic                     busy,
   output logic                     unsettled,
+  output logic                     offering,        // a choice will see a row in the next cycle
   output logic                     candidates,
   output logic                     foreign_found,   // pulse, a new row is claimed by an earlier cluster
   output logic                     poisoned,        // a row found foreign had been expanded
@@ -521,11 +522,15 @@ module osd_row_list (
 
   assign allocate_layer_one = layer_one[allocate_column];
 
-  always_ff @(posedge clk) begin
+  logic [ROWS-1:0] near_next;
+
+  always_comb
     for (int i = 0; i < ROWS; i++)
-      near[i] <= reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) ||
-                               (row_set[i] && allocate_layer_one));
-  end
+      near_next[i] = reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) ||
+                                   (row_set[i] && allocate_layer_one));
+
+  always_ff @(posedge clk)
+    near <= near_next;
 
   // NEW ROWS AT DISTANCE ONE
   // While rows are expanded before they are classified, a new row that a layer-1 column names
@@ -617,6 +622,7 @@ module osd_row_list (
   assign foreign_found = |classify_foreign;
   assign busy          = allocate_valid || (|lane_valid) || compacting;
   assign unsettled     = |(occupied & ~classified);
+  assign offering      = early_any || (|(near_next & ~near));
   assign candidates    = |(occupied & candidate);
 
 endmodule
