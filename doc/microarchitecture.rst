@@ -240,5 +240,6 @@ The test that restarts the first search compares the registered flags of rows of
 The detector of each expansion choice and the column list's read are chosen by trees of 2:1 selects, the lower half first, which give the lowest candidate in fewer levels than a one-hot choice and its AND-OR.
 
 A finished cluster is copied to the dispatch buffer in the cycle in which its close phase starts, when the buffer is free, and the next cluster starts in the cycle after the copy.
+The seed search reads the next syndrome word in the cycle in which the word at its pointer arrives empty.
 A seed is taken only from a syndrome word read after every claim of the window was written.
 Words read while the lists of a search phase are quiet count as such, because a quiet search makes no further claim before it closes, so the next seed is ready at the copy.

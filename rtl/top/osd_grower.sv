@@ -112,6 +112,7 @@ module osd_grower (
   logic            result_syndrome;
   logic            result_claim;
   logic [4:0]      seed_pointer;
+  logic [4:0]      seed_next;         // word to read, the next one once the pointer's word is empty
   logic            word_valid;
   logic [4:0]      word_number;
   logic [31:0]     word_syndrome;
@@ -132,7 +133,7 @@ module osd_grower (
     .lookup_detector (lookup_detector),
     .result_syndrome (result_syndrome),
     .result_claim    (result_claim),
-    .word_index      (seed_pointer),
+    .word_index      (seed_next),
     .word_valid      (word_valid),
     .word_number     (word_number),
     .word_syndrome   (word_syndrome),
@@ -198,6 +199,7 @@ module osd_grower (
   assign seed_word      = window_active && !seed_exhausted && word_valid && seed_live[1] &&
                           (word_number == seed_pointer);
   assign seed_ready     = seed_word && seed_fresh[1] && (|seed_available);
+  assign seed_next      = (seed_word && !(|seed_available)) ? seed_pointer + 5'd1 : seed_pointer;
 
   always_comb begin
     seed_bit = '0;
