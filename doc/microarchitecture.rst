@@ -210,8 +210,8 @@ stage                  content
 =====================  =================================================================================
 fault buffer           the chunk being read and up to three chunks behind it of a word's faults that the
                        column list does not hold, each with the detector that the word was read for
-fault reads            one a bank and cycle, in cycles in which the column list has no pending entry
-                       and no allocation, while the check queue has room for every word in flight
+fault reads            one a bank and cycle on a bank that the column list's read leaves free, while the
+                       check queue has room for every word in flight
 check queue            6 words of up to 3 detectors, every detector of a fault but the one that it was
                        reached from
 recent checks          the last 8 detectors checked, and a queued detector among them is dropped unless

@@ -779,6 +779,8 @@ module osd_grower (
   logic [1:0]       fault_ready;
   logic [3:0]       fault_left;
   logic [1:0]       fault_issue;
+  logic [1:0]       fault_free;        // the check queue has room for the read
+  logic [3:0]       fault_empty;       // lanes left without a column read in the cycle
   logic [1:0][11:0] fault_next;
   logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
   logic             column_reads;      // the column list may read in this cycle
@@ -790,9 +792,10 @@ module osd_grower (
   logic [9:0]       check_request;
   logic             enum_start;
 
-  // A column's read is granted only in a cycle in which the column list has a pending entry or
-  // an allocation, so the faults wait in every such cycle. The test is taken from registers to
-  // keep the buffer's next chunk off the column list's read choice.
+  // A fault is read on a bank that the column list's read leaves free. A column's read is
+  // granted only in a cycle in which the column list has a pending entry or an allocation, and
+  // in such a cycle the next chunk waits until the current one is empty, a test taken from
+  // registers to keep the buffer off the column list's read choice.
   assign column_reads = search_phase && !probe_phase && (column_f2d_pending || column_allocating);
 
   always_comb begin
@@ -808,12 +811,17 @@ module osd_grower (
       end
       fault_next[b]  = fault_values[fault_pick[b]];
     end
-    fault_issue[0] = fault_ready[0] && !column_reads && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
-    fault_issue[1] = fault_ready[1] && !column_reads &&
-                     (4'(check_used) + 4'(fault_reads) + 4'(fault_issue[0]) < 4'(CHECKS));
-    for (int b = 0; b < 2; b++)
+    fault_free[0]  = fault_ready[0] && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
+    fault_free[1]  = fault_ready[1] && (4'(check_used) + 4'(fault_reads) + 4'(fault_free[0]) < 4'(CHECKS));
+    fault_issue[0] = fault_free[0] && !(f2d_grant && !f2d_request_bank);
+    fault_issue[1] = fault_free[1] && !(f2d_grant && f2d_request_bank);
+    fault_empty    = fault_lanes;
+    for (int b = 0; b < 2; b++) begin
       if (fault_issue[b])
         fault_left[fault_pick[b]] = 1'b0;
+      if (fault_free[b])
+        fault_empty[fault_pick[b]] = 1'b0;
+    end
   end
 
   // A chunk goes to the column lookup only while the buffer has room for its result, counted
@@ -831,7 +839,7 @@ module osd_grower (
 
   always_comb begin
     logic placed;
-    fault_take = (fault_left == 4'b0000);
+    fault_take = column_reads ? (fault_lanes == 4'b0000) : (fault_empty == 4'b0000);
     placed     = 1'b0;
     for (int k = 0; k <= WAITING; k++) begin
       order_valid[k]  = (k < WAITING) ? wait_valid[k] : 1'b0;
