@@ -11,20 +11,18 @@ module osd_row_list (
   input  logic                     probe_phase,     // rows at the reach are expanded once more
   input  logic                     claim_found,     // candidates are claimed when classified
   input  logic                     speculate,       // rows are expanded before they are classified
+  input  logic                     probe_early,     // classified rows at the reach are expanded for the probe
+  input  logic                     probe_clear,     // every row may be expanded for the probe again
 
   // SEED
   input  logic                     seed_valid,
   input  logic [9:0]               seed_detector,
+  input  logic                     seed_expanded,   // the seed's word is read as the seed is placed
 
   // DETECTORS OF ONE COLUMN
   input  logic                     lookup_valid,
   input  logic [5:0]               lookup_column,
   input  logic [2:0][10:0]         lookup_slots,    // {valid, detector}
-  input  logic                     lookup_probe,    // detectors found new are reported, not taken
-
-  output logic                     probe_valid,
-  output logic [2:0]               probe_lanes,
-  output logic [2:0][9:0]          probe_detectors,
 
   // SINGLE INSERT AT THE END OF THE LIST
   input  logic                     insert_valid,
@@ -54,7 +52,13 @@ module osd_row_list (
   output logic                     expand_request,
   output logic [9:0]               expand_detector,
   output logic                     expand_claimed,
+  output logic                     expand_probe,
   input  logic                     expand_take,
+
+  // EXPANSION OF A NEW ROW AT DISTANCE ONE, from the allocation stage
+  output logic                     bypass_request,
+  output logic [9:0]               bypass_detector,
+  input  logic                     bypass_take,
 
   // CLAIM WRITES
   output logic                     claim_request,
@@ -74,6 +78,7 @@ module osd_row_list (
   output logic                     overflow,
   output logic                     busy,
   output logic                     unsettled,
+  output logic                     offering,        // a choice will see a row in the next cycle
   output logic                     candidates,
   output logic                     foreign_found,   // pulse, a new row is claimed by an earlier cluster
   output logic                     poisoned,        // a row found foreign had been expanded
@@ -93,6 +98,9 @@ module osd_row_list (
   logic [ROWS-1:0] expanded_claimed;
   logic [ROWS-1:0] expanded_near;
   logic [ROWS-1:0] expanded_probe;
+  logic [ROWS-1:0] taken;               // taken for expansion in the last cycle
+  logic            taken_claimed;
+  logic            taken_probe;
   logic [ROWS-1:0] written;
   logic [ROWS-1:0] near;
   logic [ROWS-1:0][9:0] detectors;
@@ -107,9 +115,6 @@ module osd_row_list (
       lane_valid[l]    = lookup_valid && lookup_slots[l][10];
       lane_detector[l] = lookup_slots[l][9:0];
     end
-    // The check lane shares lane 0's compare, since checks come only while no column is looked up
-    if (!lookup_valid)
-      lane_detector[0] = check_detector;
   end
 
   function automatic logic [1:0] ones(input logic [LANES-1:0] bits);
@@ -185,13 +190,10 @@ module osd_row_list (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       allocate_valid <= 1'b0;
-      probe_valid    <= 1'b0;
-    end else begin
-      allocate_valid <= (|lane_valid) && !lookup_probe;
-      probe_valid    <= (|lane_new) && lookup_probe;
-    end
+    else
+      allocate_valid <= |lane_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -203,8 +205,6 @@ module osd_row_list (
     allocate_duplicate <= lane_duplicate;
     allocate_source    <= duplicate_source;
     allocate_column    <= lookup_column;
-    probe_lanes        <= lane_new;
-    probe_detectors    <= lane_detector;
   end
 
   // COMPACTION, claimed rows moved to the front one a cycle
@@ -351,9 +351,15 @@ module osd_row_list (
     end
   end
 
-  // CHECK LANE
-  assign check_hit     = |lane_match[0];
-  assign check_claimed = |(lane_match[0] & claimed);
+  // CHECK LANE, a compare of its own beside the lookup lanes
+  logic [ROWS-1:0] check_match;
+
+  always_comb
+    for (int i = 0; i < ROWS; i++)
+      check_match[i] = occupied[i] && (detectors[i] == check_detector);
+
+  assign check_hit     = |check_match;
+  assign check_claimed = |(check_match & claimed);
 
   // CHOICES, lowest candidate row as a one-hot select
   // Lowest set bit in two levels, within groups of 8 and among the groups, to keep the
@@ -389,44 +395,101 @@ module osd_row_list (
     return result;
   endfunction
 
+  // Detector of the lowest candidate row as a tree of 2:1 selects, each taken by the lower half
+  // when it has a candidate. It gives the same detector as the one-hot choice in fewer levels,
+  // which the expansion choice needs on its way to the detector-to-fault read.
+  function automatic logic [10:0] lowest_detector(input logic [ROWS-1:0] candidate,
+                                                  input logic [ROWS-1:0][9:0] detector);
+    logic [ROWS-1:0]      any;
+    logic [ROWS-1:0][9:0] value;
+    any   = candidate;
+    value = detector;
+    for (int step = 1; step < ROWS; step *= 2) begin
+      for (int k = 0; k + step < ROWS; k += 2 * step) begin
+        value[k] = any[k] ? value[k] : value[k + step];
+        any[k]   = any[k] | any[k + step];
+      end
+    end
+    return {any[0], value[0]};
+  endfunction
+
   logic [ROWS-1:0] fresh;
   logic [ROWS-1:0] settled;
-  logic [ROWS-1:0] expand_candidate;
+  logic [ROWS-1:0] direct_candidate;
+  logic [ROWS-1:0] probe_candidate;
+  logic [ROWS-1:0] early_candidate;
+  logic [ROWS-1:0] early_first;
   logic [ROWS-1:0] claim_candidate;
   logic [ROWS-1:0] classify_first;
+  logic [ROWS-1:0] direct_first;
   logic [ROWS-1:0] expand_first;
   logic [ROWS-1:0] claim_first;
+  logic [9:0]      direct_detector;
+  logic [9:0]      early_next;
+  logic            direct_request;
+  logic [ROWS-1:0] early_row;            // row chosen for the probe in the last cycle
+  logic [9:0]      early_detector;
+  logic            early_valid;
+  logic            early_any;
 
   always_comb begin
     fresh    = occupied & ~classified & ~requested;
     settled  = occupied & (classified | {ROWS{speculate}}) & ~foreign;
+    probe_candidate = settled & ~taken & ~claimed & ~candidate & ~expanded_probe & ~near;
     if (probe_phase)
-      expand_candidate = settled & ~claimed & ~candidate & ~expanded_probe & (reach_two ? ~near : '1);
+      direct_candidate = probe_candidate;
     else
-      expand_candidate = settled & ((claimed & ~expanded_claimed) |
-                                    ({ROWS{reach_two && !layer_limit}} & near & ~claimed &
-                                     ~expanded_claimed & ~expanded_near));
+      direct_candidate = settled & ~taken & ((claimed & ~expanded_claimed) |
+                                             ({ROWS{!layer_limit}} & near & ~claimed &
+                                              ~expanded_claimed & ~expanded_near));
     claim_candidate = retract ? (occupied & written) : (occupied & claimed & ~written);
 
-    classify_first  = lowest(fresh);
-    expand_first    = lowest(expand_candidate);
-    claim_first     = lowest(claim_candidate);
+    classify_first = lowest(fresh);
+    direct_first   = lowest(direct_candidate);
+    claim_first    = lowest(claim_candidate);
 
     classify_row      = '0;
     classify_detector = '0;
-    expand_detector   = '0;
     claim_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
       classify_row         |= classify_first[i] ? 5'(i) : 5'd0;
       classify_detector    |= classify_first[i] ? detectors[i] : 10'd0;
-      expand_detector      |= expand_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
     end
-    expand_claimed = |(expand_first & claimed);
+    {direct_request, direct_detector} = lowest_detector(direct_candidate, detectors);
+
+    // The probe's row in the first search is chosen a cycle ahead and taken in a cycle without
+    // a claimed or distance-one row to expand, so it stays off the choice of the search.
+    expand_first    = direct_request ? direct_first : early_row;
+    expand_detector = direct_request ? direct_detector : early_detector;
+    expand_claimed  = direct_request && (|(direct_first & claimed));
+    expand_probe    = probe_phase || !direct_request;
   end
 
+  // Rows at the reach are chosen for the probe once classified, so a row of an earlier cluster
+  // is never expanded for it. The row on offer is left out of the next choice whether it is
+  // taken or not, which keeps the choice off this cycle's expansion.
+  always_comb begin
+    early_candidate = probe_candidate & classified & {ROWS{probe_early && !probe_phase}} & ~early_row;
+    early_first     = lowest(early_candidate);
+    {early_any, early_next} = lowest_detector(early_candidate, detectors);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seed_valid) begin
+      early_valid <= 1'b0;
+      early_row   <= '0;
+    end else begin
+      early_valid <= early_any;
+      early_row   <= early_first;
+    end
+  end
+
+  always_ff @(posedge clk)
+    early_detector <= early_next;
+
   assign classify_request    = |fresh;
-  assign expand_request      = |expand_candidate;
+  assign expand_request      = direct_request || (early_valid && probe_early && !probe_phase);
   assign claim_request       = |claim_candidate;
 
   // FLAGS
@@ -451,17 +514,64 @@ module osd_row_list (
 
   assign new_row = row_allocate | row_single;
 
-  // DISTANCE ONE, a registered step behind the bitmaps and layers
-  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
-  always_ff @(posedge clk) begin
+  // DISTANCE ONE at R = 2, a registered step behind the bitmaps and layers
+  // A newly allocated row would otherwise see the bitmap that its index held in the previous
+  // cluster. A row that a layer-1 column names is near from the allocation itself, a cycle
+  // before its bitmap shows it.
+  logic allocate_layer_one;
+
+  assign allocate_layer_one = layer_one[allocate_column];
+
+  logic [ROWS-1:0] near_next;
+
+  always_comb
     for (int i = 0; i < ROWS; i++)
-      near[i] <= !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
+      near_next[i] = reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) ||
+                                   (row_set[i] && allocate_layer_one));
+
+  always_ff @(posedge clk)
+    near <= near_next;
+
+  // NEW ROWS AT DISTANCE ONE
+  // While rows are expanded before they are classified, a new row that a layer-1 column names
+  // is offered for expansion from the allocation stage, a cycle before the choice could see it.
+  logic [ROWS-1:0] bypass_row;
+
+  always_comb begin
+    bypass_request  = 1'b0;
+    bypass_detector = allocate_detector[0];
+    bypass_row      = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (allocate_valid && allocate_new[l] && (allocate_row[l] < 6'(ROWS)) && reach_two &&
+          speculate && !layer_limit && !probe_phase && allocate_layer_one) begin
+        bypass_request  = 1'b1;
+        bypass_detector = allocate_detector[l];
+        bypass_row      = ROWS'(1) << allocate_row[l][4:0];
+      end
+    end
+  end
+
+  // EXPANSION FLAGS
+  // The row taken in a cycle is held for one cycle and flagged in the next, with the kind that
+  // the choice registered beside it, so no flag waits for the choice. The poison test compares
+  // registered flags, a cycle after the lookup result, so a row taken in the cycle in which its
+  // lookup returns an earlier claim is counted through taken as well.
+  always_ff @(posedge clk) begin
+    if (!rst_n || seed_valid)
+      taken <= '0;
+    else
+      taken <= bypass_take ? bypass_row : (expand_take ? expand_first : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    taken_claimed <= expand_claimed && !bypass_take;
+    taken_probe   <= expand_probe && !bypass_take;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || seed_valid)
       poisoned <= 1'b0;
-    else if (|(classify_foreign & (expanded_claimed | expanded_near | expanded_probe)))
+    else if (|(foreign & (expanded_claimed | expanded_near | expanded_probe | taken)))
       poisoned <= 1'b1;
   end
 
@@ -482,7 +592,7 @@ module osd_row_list (
       claimed          <= 32'd1;
       foreign          <= '0;
       candidate        <= '0;
-      expanded_claimed <= '0;
+      expanded_claimed <= {31'd0, seed_expanded};
       expanded_near    <= '0;
       expanded_probe   <= '0;
       written          <= '0;
@@ -500,18 +610,19 @@ module osd_row_list (
       else
         written <= (written & ~new_row) | (row_single & {ROWS{compact_move}}) |
                    (claim_take ? claim_first : '0);
-      // The choice is one-hot, so each row's own claim bit says how it was expanded.
       expanded_claimed <= (expanded_claimed & ~new_row) |
-                          ((expand_take && !probe_phase) ? (expand_first & claimed) : '0);
+                          (taken & {ROWS{taken_claimed && !taken_probe}});
       expanded_near    <= (expanded_near & ~new_row) |
-                          ((expand_take && !probe_phase) ? (expand_first & ~claimed) : '0);
-      expanded_probe   <= (expanded_probe & ~new_row) | ((expand_take && probe_phase) ? expand_first : '0);
+                          (taken & {ROWS{!taken_claimed && !taken_probe}});
+      expanded_probe   <= (expanded_probe & ~new_row & ~{ROWS{probe_clear}}) |
+                          (taken & {ROWS{taken_probe}});
     end
   end
 
   assign foreign_found = |classify_foreign;
-  assign busy          = allocate_valid || (|lane_valid) || probe_valid || compacting;
+  assign busy          = allocate_valid || (|lane_valid) || compacting;
   assign unsettled     = |(occupied & ~classified);
+  assign offering      = early_any || (|(near_next & ~near));
   assign candidates    = |(occupied & candidate);
 
 endmodule
