@@ -43,7 +43,7 @@ A fourth change replaces the frozen grower with the revised grower, for the revi
 The freeze is declared again at commit 549cda2.
 A fifth change mends the grower's first search, where a row taken for expansion in the cycle in which its lookup returned an earlier cluster's claim did not poison the search (test `earlier_claim`), and raises the grower's throughput from 12.1 to 13.95 clusters per 1,000 cycles on full clusters and from 3.2 to 12.61 on single errors in a lattice, short of the 17.2 that both runs are held to (run B10).
 The bench no longer counts reset's quiet cycles while `scan_en` is 1, because a shift puts chain bits on the ports (run T16's gate simulation), and the bench run that held `in_ready` to 0 in the cycle in which `rst_n` falls is gone with the interface wording that asked for it.
-The freeze is declared again at the commit that merges these changes (run B10).
+The freeze is declared again at commit cf8077d, which merges these changes (run B10).
 The shared spine stages are an RTL change after freeze that has not landed (run B5; its branches were lost with an earlier machine).
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
