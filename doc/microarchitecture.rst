@@ -190,9 +190,9 @@ unit                       contents
 =========================  ==========================================================================
 ``osd_grower``             seed search, detector-to-fault word queue (3 words), the phases below,
                            probe and enumeration engine, enumerator, window counts
-``osd_column_list``        45 entries with fault, its bank parity, reliability and a layer-1 flag,
-                           4 lookup lanes for a word's faults, one fault-to-detector read a cycle
-                           with the column's reliability read beside it
+``osd_column_list``        45 entries with fault, reliability and a layer-1 flag, 4 lookup lanes
+                           for a word's faults, one fault-to-detector read a cycle with the
+                           column's reliability read beside it
 ``osd_row_list``           32 entries with detector, column bitmap and flags, 3 lookup lanes for a
                            column's detectors, a compare of its own for the check engine, distance
                            one from the bitmaps and the layer-1 flags, choices for expansion,
@@ -208,10 +208,10 @@ The probe and the enumerator share one engine, which reads faults beyond the lis
 =====================  =================================================================================
 stage                  content
 =====================  =================================================================================
-fault buffer           the chunk being read and up to three chunks behind it of a word's faults that the
-                       column list does not hold, each with the detector that the word was read for
-fault reads            one a bank and cycle on a bank that the column list's read leaves free, while the
-                       check queue has room for every word in flight
+fault buffer           two chunks of a word's faults that the column list does not hold, each with the
+                       detector that the word was read for
+fault reads            one a bank and cycle, in cycles without a column's read, while the check queue
+                       has room for every word in flight
 check queue            6 words of up to 3 detectors, every detector of a fault but the one that it was
                        reached from
 recent checks          the last 8 detectors checked, and a queued detector among them is dropped unless
@@ -224,22 +224,14 @@ expand queue           20 detectors that the enumerator reaches from a source, e
 
 A cluster grows in these phases:
 
-* **First search.** The seed's word is read in the cycle in which the cluster starts. A row is expanded (its detector-to-fault word read) when it is claimed, or when it is at distance one at ``R`` = 2, before its claim bits are looked up, and a flipped unclaimed row is claimed when its lookup returns. A new row that a layer-1 column names is offered for expansion from the row list's allocation stage, ahead of the choice, which sees it a cycle later. Without an overflow of either list and without a row of an earlier cluster that was expanded, these claims are the rule's whole generations, since no generation can pass ``ROWS`` while the cluster fits whole. Otherwise the written claim bits are taken back and the cluster starts again from its seed.
+* **First search.** From the seed, a row is expanded (its detector-to-fault word read) when it is claimed, or when it is at distance one at ``R`` = 2, before its claim bits are looked up, and a flipped unclaimed row is claimed when its lookup returns. Without an overflow of either list and without a row of an earlier cluster that was expanded, these claims are the rule's whole generations, since no generation can pass ``ROWS`` while the cluster fits whole. Otherwise the written claim bits are taken back and the cluster starts again from its seed.
 * **Probe in the first search.** Once classified, a row at distance ``R`` is also expanded for the probe, in a cycle after one without claimed or distance-one rows waiting. Distances only fall while the search goes on, so every detector that this probe checks is within ``R`` + 1 of the final claims, and every row left at distance ``R`` has been expanded for it. When the search ends without an overflow and the probe has found no flipped unclaimed detector, the probe is complete and the cluster closes. Otherwise the probe phase runs with the lists complete.
 * **Generation search.** Each generation is searched to quiet, and its candidates are then claimed together.
 * **Probe.** The rows at distance ``R`` are expanded once more, and their faults outside the column list go through the engine. The list counts and layer flags are saved first, and a probe generation that overflows a list is taken back with them.
 * **Enumeration.** Once a list overflows, the row list is compacted to the claims, and the sources of each generation are read one at a time when the engine is empty. At ``R`` = 2 a detector within one fault layer of a source that is neither claimed nor of an earlier cluster goes to the expand queue and is read as well. Candidates join the row list, and a generation that does not fit beside the claims is refused.
 * **Build.** At ``R`` = 2 an overflowed cluster is built again from its claims to distance one, and it keeps layer 1 if that fits. At ``R`` = 1 it keeps its claims alone.
 
-A phase ends after one quiet cycle of the lists and the engine, taken from a register.
-The row list counts as busy while a row will be at distance one or on offer for the probe in the next cycle, since those flags are registered, so no work can start after the quiet cycle.
+A phase ends after two quiet cycles of the lists and the engine, taken from registers.
 The distances and layers are flags of the lists (claimed, distance one, layer one), so a later claim lowers them without a second read.
-A row that a layer-1 column names is at distance one from the cycle after its allocation.
 A row's expansion flags are written a cycle after it is taken, and the choice leaves that row out meanwhile.
 The test that restarts the first search compares the registered flags of rows of an earlier cluster with those of expanded rows and of the row taken in the cycle before, so a row taken in the cycle in which its lookup returns an earlier claim is counted too.
-The detector of each expansion choice and the column list's read are chosen by trees of 2:1 selects, the lower half first, which give the lowest candidate in fewer levels than a one-hot choice and its AND-OR.
-
-A finished cluster is copied to the dispatch buffer in the cycle in which its close phase starts, when the buffer is free, and the next cluster starts in the cycle after the copy.
-The seed search reads the next syndrome word in the cycle in which the word at its pointer arrives empty.
-A seed is taken only from a syndrome word read after every claim of the window was written.
-Words read while the lists of a search phase are quiet count as such, because a quiet search makes no further claim before it closes, so the next seed is ready at the copy.

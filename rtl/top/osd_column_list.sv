@@ -23,7 +23,6 @@ module osd_column_list (
   output logic                 f2d_request,
   output logic [11:0]          f2d_request_fault,
   output logic [5:0]           f2d_request_column,
-  output logic                 f2d_request_bank,   // parity of the fault
   input  logic                 f2d_grant,
 
   // RELIABILITIES, read with each column's fault-to-detector read
@@ -36,7 +35,6 @@ module osd_column_list (
   output logic                 overflow,
   output logic                 busy,
   output logic                 f2d_pending_any,
-  output logic                 allocating,        // new columns in the allocation stage
   output logic [44:0]          layer_one,
   output logic [44:0][11:0]    faults,
   output logic [44:0][7:0]     reliabilities
@@ -47,7 +45,6 @@ module osd_column_list (
 
   logic [COLUMNS-1:0] occupied;
   logic [COLUMNS-1:0] f2d_pending;
-  logic [COLUMNS-1:0] parities;            // fault-to-detector bank of each entry's fault
 
   for (genvar j = 0; j < COLUMNS; j++) begin : g_occupied
     assign occupied[j] = (count > 6'(j));
@@ -58,7 +55,6 @@ module osd_column_list (
   logic [LANES-1:0][11:0]      allocate_faults;
   logic [LANES-1:0]            allocate_new;
   logic [LANES-1:0][2:0]       allocate_prefix;
-  logic [LANES-1:0]            allocate_parity;
   logic [2:0]                  allocate_total;
   logic                        allocate_claimed;
 
@@ -109,8 +105,6 @@ module osd_column_list (
 
   always_ff @(posedge clk) begin
     allocate_faults  <= lookup_faults;
-    for (int k = 0; k < LANES; k++)
-      allocate_parity[k] <= ^lookup_faults[k];
     allocate_new     <= lane_new;
     allocate_prefix  <= lane_prefix;
     allocate_total   <= lane_prefix[LANES-1] + 3'(lane_new[LANES-1]);
@@ -125,7 +119,6 @@ module osd_column_list (
   logic [LANES-1:0][COLUMNS-1:0] lane_select;
   logic [COLUMNS-1:0]            entry_write;
   logic [COLUMNS-1:0][11:0]      entry_fault;
-  logic [COLUMNS-1:0]            entry_parity;
   logic [COLUMNS-1:0]            entry_claimed;
   logic [COLUMNS-1:0]            hit_claimed;
 
@@ -139,13 +132,11 @@ module osd_column_list (
     for (int j = 0; j < COLUMNS; j++) begin
       entry_write[j]   = 1'b0;
       entry_fault[j]   = '0;
-      entry_parity[j]  = 1'b0;
       entry_claimed[j] = 1'b0;
       hit_claimed[j]   = 1'b0;
       for (int k = 0; k < LANES; k++) begin
         entry_write[j]   |= lane_select[k][j];
         entry_fault[j]   |= lane_select[k][j] ? allocate_faults[k] : 12'd0;
-        entry_parity[j]  |= lane_select[k][j] && allocate_parity[k];
         entry_claimed[j] |= lane_select[k][j] && (allocate_claimed || late_claimed[k]);
         hit_claimed[j]   |= lane_valid[k] && lookup_claimed && !lookup_probe && lane_hit[k][j];
       end
@@ -206,7 +197,6 @@ module osd_column_list (
     logic        rel_load;
     logic [7:0]  rel_next;
     logic [11:0] fault_value;
-    logic        parity_value;
     logic [7:0]  rel_value;
 
     osd_clock_gate u_fault_gate (
@@ -217,12 +207,10 @@ module osd_column_list (
     );
 
     always_ff @(posedge fault_clock) begin
-      fault_value  <= entry_fault[j];
-      parity_value <= entry_parity[j];
+      fault_value <= entry_fault[j];
     end
 
     assign faults[j]   = fault_value;
-    assign parities[j] = parity_value;
 
     assign rel_load = (rel_write[0] && (rel_write_column[0] == 6'(j))) ||
                       (rel_write[1] && (rel_write_column[1] == 6'(j)));
@@ -275,31 +263,9 @@ module osd_column_list (
     return result;
   endfunction
 
-  // Fault, entry and bank of the lowest pending entry as a tree of 2:1 selects, each taken by
-  // the lower half when it has a pending entry. It gives the same read as the one-hot choice in
-  // fewer levels, and the bank comes from a stored parity rather than from the chosen fault.
-  function automatic logic [18:0] lowest_read(input logic [COLUMNS-1:0] pending,
-                                              input logic [COLUMNS-1:0][11:0] fault,
-                                              input logic [COLUMNS-1:0] parity);
-    logic [COLUMNS-1:0]       any;
-    logic [COLUMNS-1:0][18:0] value;
-    for (int j = 0; j < COLUMNS; j++) begin
-      any[j]   = pending[j];
-      value[j] = {parity[j], 6'(j), fault[j]};
-    end
-    for (int step = 1; step < COLUMNS; step *= 2) begin
-      for (int k = 0; k + step < COLUMNS; k += 2 * step) begin
-        value[k] = any[k] ? value[k] : value[k + step];
-        any[k]   = any[k] | any[k + step];
-      end
-    end
-    return value[0];
-  endfunction
-
   logic [COLUMNS-1:0]      f2d_first;
   logic [COLUMNS-1:0]      f2d_taken;
   logic [COLUMNS-1:0]      direct_taken;
-  logic                    direct_parity;
 
   // DIRECT READ of a column being allocated, when nothing older is pending
   logic        direct_valid;
@@ -310,13 +276,11 @@ module osd_column_list (
     direct_valid  = 1'b0;
     direct_column = '0;
     direct_fault  = '0;
-    direct_parity = 1'b0;
     for (int k = LANES - 1; k >= 0; k--) begin
       if (allocate_valid && allocate_new[k] && (lane_entry[k] < 6'(COLUMNS))) begin
         direct_valid  = 1'b1;
         direct_column = lane_entry[k];
         direct_fault  = allocate_faults[k];
-        direct_parity = allocate_parity[k];
       end
     end
   end
@@ -324,12 +288,16 @@ module osd_column_list (
   always_comb begin
     f2d_first          = lowest(f2d_pending);
     f2d_request        = (|f2d_pending) || direct_valid;
-    {f2d_request_bank, f2d_request_column, f2d_request_fault} = lowest_read(f2d_pending, faults, parities);
+    f2d_request_column = '0;
+    f2d_request_fault  = '0;
+    for (int j = 0; j < COLUMNS; j++) begin
+      f2d_request_column |= f2d_first[j] ? 6'(j) : 6'd0;
+      f2d_request_fault  |= f2d_first[j] ? faults[j] : 12'd0;
+    end
     direct_taken = '0;
     if (!(|f2d_pending)) begin
       f2d_request_column = direct_column;
       f2d_request_fault  = direct_fault;
-      f2d_request_bank   = direct_parity;
       if (f2d_grant && direct_valid)
         direct_taken = COLUMNS'(1) << direct_column;
     end
@@ -346,6 +314,5 @@ module osd_column_list (
 
   assign busy            = allocate_valid || probe_valid;
   assign f2d_pending_any = |f2d_pending;
-  assign allocating      = allocate_valid;
 
 endmodule

@@ -112,7 +112,6 @@ module osd_grower (
   logic            result_syndrome;
   logic            result_claim;
   logic [4:0]      seed_pointer;
-  logic [4:0]      seed_next;         // word to read, the next one once the pointer's word is empty
   logic            word_valid;
   logic [4:0]      word_number;
   logic [31:0]     word_syndrome;
@@ -133,7 +132,7 @@ module osd_grower (
     .lookup_detector (lookup_detector),
     .result_syndrome (result_syndrome),
     .result_claim    (result_claim),
-    .word_index      (seed_next),
+    .word_index      (seed_pointer),
     .word_valid      (word_valid),
     .word_number     (word_number),
     .word_syndrome   (word_syndrome),
@@ -192,14 +191,11 @@ module osd_grower (
   logic        seed_ready;
   logic        seed_held;      // a fresh seed found while the last cluster waited to close
   logic [1:0]  seed_live;      // the word was read after the claims of the window were cleared
-  logic        quiet;          // the lists were quiet in the last cycle
-  logic        lists_busy;
 
   assign seed_available = word_syndrome & ~word_claim;
   assign seed_word      = window_active && !seed_exhausted && word_valid && seed_live[1] &&
                           (word_number == seed_pointer);
   assign seed_ready     = seed_word && seed_fresh[1] && (|seed_available);
-  assign seed_next      = (seed_word && !(|seed_available)) ? seed_pointer + 5'd1 : seed_pointer;
 
   always_comb begin
     seed_bit = '0;
@@ -222,10 +218,7 @@ module osd_grower (
         seed_held <= 1'b1;
       seed_live  <= restart ? 2'b00 : {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
-      // A search whose lists are quiet makes no further claim before it closes, so its reads
-      // count as fresh too and the next seed is ready when the cluster closes.
-      seed_fresh <= {seed_fresh[0], claims_quiet && !lookup_valid &&
-                                    ((phase == IDLE) || (phase == CLOSE) || ((phase == SEARCH) && !lists_busy))};
+      seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid};
       // A restart takes back claims after the seed, so the search goes back to the seed's word
       // and drops the words read before.
       if (restart) begin
@@ -256,14 +249,11 @@ module osd_grower (
   logic             row_restore;
   logic             layer_limit;
   logic             probe_phase;
-  logic             search_phase;
-  logic             enumerate_phase;
 
   logic [5:0]       row_count;
   logic             row_overflow;
   logic             row_busy;
   logic             row_unsettled;
-  logic             row_offering;
   logic             row_candidates;
   logic             row_foreign;
   logic             row_poisoned;
@@ -287,9 +277,6 @@ module osd_grower (
   logic             probe_clear;
   logic             probe_found;       // the first search's probe reached a flipped unclaimed detector
   logic             expand_take;
-  logic             bypass_request;
-  logic [9:0]       bypass_detector;
-  logic             bypass_take;
   logic             claim_request;
   logic [9:0]       claim_detector;
   logic             claim_take;
@@ -306,7 +293,6 @@ module osd_grower (
   logic             column_overflow;
   logic             column_busy;
   logic             column_f2d_pending;
-  logic             column_allocating;
   logic [44:0]      layer_one;
   logic [44:0][11:0] column_faults;
   logic [44:0][7:0] column_reliabilities;
@@ -321,7 +307,6 @@ module osd_grower (
   logic             f2d_request;
   logic [11:0]      f2d_request_fault;
   logic [5:0]       f2d_request_column;
-  logic             f2d_request_bank;
   logic             f2d_grant;
   logic [1:0]       rel_grant;
 
@@ -652,7 +637,6 @@ module osd_grower (
     .f2d_request        (f2d_request),
     .f2d_request_fault  (f2d_request_fault),
     .f2d_request_column (f2d_request_column),
-    .f2d_request_bank   (f2d_request_bank),
     .f2d_grant          (f2d_grant),
     .rel_write          (rel_word_valid),
     .rel_write_column   (rel_word_column),
@@ -661,7 +645,6 @@ module osd_grower (
     .overflow           (column_overflow),
     .busy               (column_busy),
     .f2d_pending_any    (column_f2d_pending),
-    .allocating         (column_allocating),
     .layer_one          (layer_one),
     .faults             (column_faults),
     .reliabilities      (column_reliabilities)
@@ -682,7 +665,6 @@ module osd_grower (
     .probe_early         (fast),
     .probe_clear         (probe_clear),
     .seed_valid          (cluster_start || restart),
-    .seed_expanded       (cluster_start),
     .seed_detector       (seed_detector),
     .lookup_valid        (row_lookup_valid),
     .lookup_column       (row_lookup_column),
@@ -708,9 +690,6 @@ module osd_grower (
     .expand_claimed      (expand_claimed),
     .expand_probe        (expand_probe),
     .expand_take         (expand_take),
-    .bypass_request      (bypass_request),
-    .bypass_detector     (bypass_detector),
-    .bypass_take         (bypass_take),
     .claim_request       (claim_request),
     .claim_detector      (claim_detector),
     .claim_take          (claim_take),
@@ -723,7 +702,6 @@ module osd_grower (
     .overflow            (row_overflow),
     .busy                (row_busy),
     .unsettled           (row_unsettled),
-    .offering            (row_offering),
     .candidates          (row_candidates),
     .foreign_found       (row_foreign),
     .poisoned            (row_poisoned),
@@ -757,21 +735,18 @@ module osd_grower (
 
   // PROBE AND ENUMERATION FAULTS
   // A word of the probe or the enumerator is looked up in the column list like any other, and
-  // the faults outside it wait here, one chunk being read and up to three behind it. A
-  // fault-to-detector read is issued on each bank in a cycle without a column read, while the
-  // check queue has room for its word.
-  localparam int WAITING = 3;
-
+  // the faults outside it wait here, one chunk being read and one behind it. A fault-to-detector
+  // read is issued on each bank in a cycle without a column read, while the check queue has room
+  // for its word.
   logic [3:0]       fault_lanes;
   logic [3:0][11:0] fault_values;
   logic [9:0]       fault_from;
   logic             fault_near;
-  logic [WAITING-1:0]            wait_valid;
-  logic [WAITING-1:0][3:0]       wait_lanes;
-  logic [WAITING-1:0][3:0][11:0] wait_values;
-  logic [WAITING-1:0][9:0]       wait_from;
-  logic [WAITING-1:0]            wait_near;
-  logic [2:0]                    wait_used;
+  logic             next_valid;
+  logic [3:0]       next_lanes;
+  logic [3:0][11:0] next_values;
+  logic [9:0]       next_from;
+  logic             next_near;
   logic             chunk_flight;      // a probe chunk is in the column lookup
   logic [9:0]       chunk_from;
   logic             chunk_near;
@@ -779,11 +754,8 @@ module osd_grower (
   logic [1:0]       fault_ready;
   logic [3:0]       fault_left;
   logic [1:0]       fault_issue;
-  logic [1:0]       fault_free;        // the check queue has room for the read
-  logic [3:0]       fault_empty;       // lanes left without a column read in the cycle
   logic [1:0][11:0] fault_next;
   logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
-  logic             column_reads;      // the column list may read in this cycle
   logic [1:0]       engine_word;       // a probe or enumerator word arrives, one a bank
   logic             check_issue;
   localparam int CHECKS = 6;
@@ -791,12 +763,6 @@ module osd_grower (
   logic [2:0]       check_used;        // words in the check queue
   logic [9:0]       check_request;
   logic             enum_start;
-
-  // A fault is read on a bank that the column list's read leaves free. A column's read is
-  // granted only in a cycle in which the column list has a pending entry or an allocation, and
-  // in such a cycle the next chunk waits until the current one is empty, a test taken from
-  // registers to keep the buffer off the column list's read choice.
-  assign column_reads = search_phase && !probe_phase && (column_f2d_pending || column_allocating);
 
   always_comb begin
     fault_left = fault_lanes;
@@ -811,71 +777,32 @@ module osd_grower (
       end
       fault_next[b]  = fault_values[fault_pick[b]];
     end
-    fault_free[0]  = fault_ready[0] && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
-    fault_free[1]  = fault_ready[1] && (4'(check_used) + 4'(fault_reads) + 4'(fault_free[0]) < 4'(CHECKS));
-    fault_issue[0] = fault_free[0] && !(f2d_grant && !f2d_request_bank);
-    fault_issue[1] = fault_free[1] && !(f2d_grant && f2d_request_bank);
-    fault_empty    = fault_lanes;
-    for (int b = 0; b < 2; b++) begin
+    fault_issue[0] = fault_ready[0] && !f2d_grant && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
+    fault_issue[1] = fault_ready[1] && !f2d_grant &&
+                     (4'(check_used) + 4'(fault_reads) + 4'(fault_issue[0]) < 4'(CHECKS));
+    for (int b = 0; b < 2; b++)
       if (fault_issue[b])
         fault_left[fault_pick[b]] = 1'b0;
-      if (fault_free[b])
-        fault_empty[fault_pick[b]] = 1'b0;
-    end
   end
 
-  // A chunk goes to the column lookup only while the buffer has room for its result, counted
-  // from registers to keep the hold off the queue's credit.
-  assign probe_hold = (3'(|fault_lanes) + wait_used + 3'(chunk_flight)) > 3'(WAITING);
-
-  // Chunks in order: the waiting ones, then the lookup's result. The current chunk takes the
-  // first of them in the cycle in which its last fault is issued.
-  logic                          fault_take;
-  logic [WAITING:0]              order_valid;
-  logic [WAITING:0][3:0]         order_lanes;
-  logic [WAITING:0][3:0][11:0]   order_values;
-  logic [WAITING:0][9:0]         order_from;
-  logic [WAITING:0]              order_near;
-
-  always_comb begin
-    logic placed;
-    fault_take = column_reads ? (fault_lanes == 4'b0000) : (fault_empty == 4'b0000);
-    placed     = 1'b0;
-    for (int k = 0; k <= WAITING; k++) begin
-      order_valid[k]  = (k < WAITING) ? wait_valid[k] : 1'b0;
-      order_lanes[k]  = (k < WAITING) ? wait_lanes[k] : 4'b0000;
-      order_values[k] = (k < WAITING) ? wait_values[k] : '0;
-      order_from[k]   = (k < WAITING) ? wait_from[k] : '0;
-      order_near[k]   = (k < WAITING) ? wait_near[k] : 1'b0;
-      if (column_probe_valid && !placed && !order_valid[k]) begin
-        placed          = 1'b1;
-        order_valid[k]  = 1'b1;
-        order_lanes[k]  = column_probe_lanes;
-        order_values[k] = column_probe_faults;
-        order_from[k]   = chunk_from;
-        order_near[k]   = chunk_near;
-      end
-    end
-  end
+  assign probe_hold  = (2'(|fault_lanes) + 2'(next_valid) + 2'(chunk_flight)) > 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || list_clear) begin
       fault_lanes  <= '0;
-      wait_valid   <= '0;
-      wait_used    <= '0;
+      next_valid   <= 1'b0;
       chunk_flight <= 1'b0;
     end else begin
       chunk_flight <= column_lookup_valid && head_probe;
-      if (fault_take) begin
-        fault_lanes <= order_valid[0] ? order_lanes[0] : 4'b0000;
-        for (int k = 0; k < WAITING; k++)
-          wait_valid[k] <= order_valid[k + 1];
-        wait_used <= wait_used + 3'(column_probe_valid) - 3'(order_valid[0]);
-      end else begin
+      if (|fault_lanes) begin
         fault_lanes <= fault_left;
-        for (int k = 0; k < WAITING; k++)
-          wait_valid[k] <= order_valid[k];
-        wait_used <= wait_used + 3'(column_probe_valid);
+        if (column_probe_valid)
+          next_valid <= 1'b1;
+      end else if (next_valid) begin
+        fault_lanes <= next_lanes;
+        next_valid  <= column_probe_valid;
+      end else begin
+        fault_lanes <= column_probe_valid ? column_probe_lanes : 4'b0000;
       end
     end
   end
@@ -883,23 +810,20 @@ module osd_grower (
   always_ff @(posedge clk) begin
     chunk_from <= head_from;
     chunk_near <= head_near;
-    if (fault_take) begin
-      fault_values <= order_values[0];
-      fault_from   <= order_from[0];
-      fault_near   <= order_near[0];
-      for (int k = 0; k < WAITING; k++) begin
-        wait_lanes[k]  <= order_lanes[k + 1];
-        wait_values[k] <= order_values[k + 1];
-        wait_from[k]   <= order_from[k + 1];
-        wait_near[k]   <= order_near[k + 1];
-      end
-    end else begin
-      for (int k = 0; k < WAITING; k++) begin
-        wait_lanes[k]  <= order_lanes[k];
-        wait_values[k] <= order_values[k];
-        wait_from[k]   <= order_from[k];
-        wait_near[k]   <= order_near[k];
-      end
+    if (!(|fault_lanes) && next_valid) begin
+      fault_values <= next_values;
+      fault_from   <= next_from;
+      fault_near   <= next_near;
+    end else if (!(|fault_lanes)) begin
+      fault_values <= column_probe_faults;
+      fault_from   <= chunk_from;
+      fault_near   <= chunk_near;
+    end
+    if (column_probe_valid && ((|fault_lanes) || next_valid)) begin
+      next_lanes  <= column_probe_lanes;
+      next_values <= column_probe_faults;
+      next_from   <= chunk_from;
+      next_near   <= chunk_near;
     end
   end
 
@@ -1127,8 +1051,9 @@ module osd_grower (
       expand_detectors[expand_tail] <= check_result_detector;
 
   // TABLE READ CHOICE
-  // The enumerator, the probe and the lists never read in the same phase. The seed's word is
-  // read in the cycle in which the cluster starts, before the seed is in the row list.
+  // The enumerator, the probe and the lists never read in the same phase.
+  logic search_phase;
+  logic enumerate_phase;
 
   always_comb begin
     d2f_issue          = 1'b0;
@@ -1137,7 +1062,6 @@ module osd_grower (
     d2f_issue_probe    = expand_probe;
     d2f_issue_near     = 1'b0;
     expand_take        = 1'b0;
-    bypass_take        = 1'b0;
     expand_pop         = 1'b0;
     enum_source_take   = 1'b0;
     if (enumerate_phase) begin
@@ -1148,17 +1072,6 @@ module osd_grower (
       d2f_issue_near     = (expand_used != 5'd0);
       expand_pop         = d2f_issue && (expand_used != 5'd0);
       enum_source_take   = d2f_issue && (expand_used == 5'd0);
-    end else if (cluster_start) begin
-      d2f_issue          = 1'b1;
-      d2f_issue_detector = seed_detector;
-      d2f_issue_claimed  = 1'b1;
-      d2f_issue_probe    = 1'b0;
-    end else if (search_phase && bypass_request && queue_credit) begin
-      d2f_issue          = 1'b1;
-      d2f_issue_detector = bypass_detector;
-      d2f_issue_claimed  = 1'b0;
-      d2f_issue_probe    = 1'b0;
-      bypass_take        = 1'b1;
     end else if (search_phase && expand_request && queue_credit) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;
@@ -1166,7 +1079,7 @@ module osd_grower (
 
     f2d_grant = search_phase && !probe_phase && f2d_request;
     for (int b = 0; b < 2; b++) begin
-      f2d_issue[b]        = f2d_grant && (f2d_request_bank == b[0]);
+      f2d_issue[b]        = f2d_grant && ((^f2d_request_fault) == b[0]);
       f2d_issue_fault[b]  = f2d_request_fault;
       f2d_issue_column[b] = f2d_request_column;
       f2d_issue_kind[b]   = F2D_COLUMN;
@@ -1214,29 +1127,33 @@ module osd_grower (
   assign classify_result_row = result_row;
 
   // PHASE CONTROL
+  logic lists_busy;
+  logic quiet;
+  logic quiet_before;
   logic settled;
 
   assign engine_work = (|d2f_read_enable) || d2f_pending || d2f_word_stage || (|queue_valid) ||
                        column_busy || (|f2d_read_enable) || (|f2d_pending) || (|f2d_word_valid) ||
-                       (|fault_lanes) || (|wait_valid) || chunk_flight || (fault_reads != 3'd0) ||
+                       (|fault_lanes) || next_valid || chunk_flight || (fault_reads != 3'd0) ||
                        (check_used != 3'd0) || check_busy ||
                        (expand_used != 5'd0);
   assign engine_busy = d2f_issue || engine_work;
-  assign lists_busy  = engine_busy || column_f2d_pending || row_busy || row_unsettled || row_offering ||
+  assign lists_busy  = engine_busy || column_f2d_pending || row_busy || row_unsettled ||
                        expand_request || (|lookup_tag) || (|result_tag);
 
-  // A phase ends after a quiet cycle, taken from a register to keep its decisions off the row
-  // list's choices. The row list reports a distance or a probe row that a choice will see only
-  // in the next cycle, so a quiet cycle leaves no work behind. Every step that starts a phase
-  // clears it.
+  // A phase ends after two quiet cycles, taken from registers to keep its decisions off the
+  // row list's choices. Every step that starts a phase clears them.
   always_ff @(posedge clk) begin
-    if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear)
-      quiet <= 1'b0;
-    else
-      quiet <= !lists_busy;
+    if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear) begin
+      quiet        <= 1'b0;
+      quiet_before <= 1'b0;
+    end else begin
+      quiet        <= !lists_busy;
+      quiet_before <= quiet;
+    end
   end
 
-  assign settled = quiet && !restart && !retract;
+  assign settled = quiet && quiet_before && !restart && !retract;
 
   logic drained;
 
@@ -1247,7 +1164,7 @@ module osd_grower (
 
   assign drained      = claims_quiet && !rel_busy;
   assign cluster_done = (phase == CLOSE) && !grown && drained;
-  assign copy         = (phase == CLOSE) && (grown || drained) && !cluster_valid;
+  assign copy         = (phase == CLOSE) && grown && !cluster_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cluster_start)
@@ -1260,7 +1177,7 @@ module osd_grower (
     if (!rst_n || window_start)
       cluster_start <= 1'b0;
     else
-      cluster_start <= !cluster_start && ((phase == IDLE) || copy) && (seed_ready || seed_held);
+      cluster_start <= !cluster_start && (phase == IDLE) && (seed_ready || seed_held);
   end
 
   logic enum_launch;

@@ -17,7 +17,6 @@ module osd_row_list (
   // SEED
   input  logic                     seed_valid,
   input  logic [9:0]               seed_detector,
-  input  logic                     seed_expanded,   // the seed's word is read as the seed is placed
 
   // DETECTORS OF ONE COLUMN
   input  logic                     lookup_valid,
@@ -55,11 +54,6 @@ module osd_row_list (
   output logic                     expand_probe,
   input  logic                     expand_take,
 
-  // EXPANSION OF A NEW ROW AT DISTANCE ONE, from the allocation stage
-  output logic                     bypass_request,
-  output logic [9:0]               bypass_detector,
-  input  logic                     bypass_take,
-
   // CLAIM WRITES
   output logic                     claim_request,
   output logic [9:0]               claim_detector,
@@ -78,7 +72,6 @@ module osd_row_list (
   output logic                     overflow,
   output logic                     busy,
   output logic                     unsettled,
-  output logic                     offering,        // a choice will see a row in the next cycle
   output logic                     candidates,
   output logic                     foreign_found,   // pulse, a new row is claimed by an earlier cluster
   output logic                     poisoned,        // a row found foreign had been expanded
@@ -395,24 +388,6 @@ module osd_row_list (
     return result;
   endfunction
 
-  // Detector of the lowest candidate row as a tree of 2:1 selects, each taken by the lower half
-  // when it has a candidate. It gives the same detector as the one-hot choice in fewer levels,
-  // which the expansion choice needs on its way to the detector-to-fault read.
-  function automatic logic [10:0] lowest_detector(input logic [ROWS-1:0] candidate,
-                                                  input logic [ROWS-1:0][9:0] detector);
-    logic [ROWS-1:0]      any;
-    logic [ROWS-1:0][9:0] value;
-    any   = candidate;
-    value = detector;
-    for (int step = 1; step < ROWS; step *= 2) begin
-      for (int k = 0; k + step < ROWS; k += 2 * step) begin
-        value[k] = any[k] ? value[k] : value[k + step];
-        any[k]   = any[k] | any[k + step];
-      end
-    end
-    return {any[0], value[0]};
-  endfunction
-
   logic [ROWS-1:0] fresh;
   logic [ROWS-1:0] settled;
   logic [ROWS-1:0] direct_candidate;
@@ -430,7 +405,6 @@ module osd_row_list (
   logic [ROWS-1:0] early_row;            // row chosen for the probe in the last cycle
   logic [9:0]      early_detector;
   logic            early_valid;
-  logic            early_any;
 
   always_comb begin
     fresh    = occupied & ~classified & ~requested;
@@ -450,13 +424,15 @@ module osd_row_list (
 
     classify_row      = '0;
     classify_detector = '0;
+    direct_detector   = '0;
     claim_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
       classify_row         |= classify_first[i] ? 5'(i) : 5'd0;
       classify_detector    |= classify_first[i] ? detectors[i] : 10'd0;
+      direct_detector      |= direct_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
     end
-    {direct_request, direct_detector} = lowest_detector(direct_candidate, detectors);
+    direct_request = |direct_candidate;
 
     // The probe's row in the first search is chosen a cycle ahead and taken in a cycle without
     // a claimed or distance-one row to expand, so it stays off the choice of the search.
@@ -472,7 +448,9 @@ module osd_row_list (
   always_comb begin
     early_candidate = probe_candidate & classified & {ROWS{probe_early && !probe_phase}} & ~early_row;
     early_first     = lowest(early_candidate);
-    {early_any, early_next} = lowest_detector(early_candidate, detectors);
+    early_next      = '0;
+    for (int i = 0; i < ROWS; i++)
+      early_next |= early_first[i] ? detectors[i] : 10'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -480,7 +458,7 @@ module osd_row_list (
       early_valid <= 1'b0;
       early_row   <= '0;
     end else begin
-      early_valid <= early_any;
+      early_valid <= |early_candidate;
       early_row   <= early_first;
     end
   end
@@ -515,40 +493,10 @@ module osd_row_list (
   assign new_row = row_allocate | row_single;
 
   // DISTANCE ONE at R = 2, a registered step behind the bitmaps and layers
-  // A newly allocated row would otherwise see the bitmap that its index held in the previous
-  // cluster. A row that a layer-1 column names is near from the allocation itself, a cycle
-  // before its bitmap shows it.
-  logic allocate_layer_one;
-
-  assign allocate_layer_one = layer_one[allocate_column];
-
-  logic [ROWS-1:0] near_next;
-
-  always_comb
+  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++)
-      near_next[i] = reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) ||
-                                   (row_set[i] && allocate_layer_one));
-
-  always_ff @(posedge clk)
-    near <= near_next;
-
-  // NEW ROWS AT DISTANCE ONE
-  // While rows are expanded before they are classified, a new row that a layer-1 column names
-  // is offered for expansion from the allocation stage, a cycle before the choice could see it.
-  logic [ROWS-1:0] bypass_row;
-
-  always_comb begin
-    bypass_request  = 1'b0;
-    bypass_detector = allocate_detector[0];
-    bypass_row      = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (allocate_valid && allocate_new[l] && (allocate_row[l] < 6'(ROWS)) && reach_two &&
-          speculate && !layer_limit && !probe_phase && allocate_layer_one) begin
-        bypass_request  = 1'b1;
-        bypass_detector = allocate_detector[l];
-        bypass_row      = ROWS'(1) << allocate_row[l][4:0];
-      end
-    end
+      near[i] <= reach_two && !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
   end
 
   // EXPANSION FLAGS
@@ -560,12 +508,12 @@ module osd_row_list (
     if (!rst_n || seed_valid)
       taken <= '0;
     else
-      taken <= bypass_take ? bypass_row : (expand_take ? expand_first : '0);
+      taken <= expand_take ? expand_first : '0;
   end
 
   always_ff @(posedge clk) begin
-    taken_claimed <= expand_claimed && !bypass_take;
-    taken_probe   <= expand_probe && !bypass_take;
+    taken_claimed <= expand_claimed;
+    taken_probe   <= expand_probe;
   end
 
   always_ff @(posedge clk) begin
@@ -592,7 +540,7 @@ module osd_row_list (
       claimed          <= 32'd1;
       foreign          <= '0;
       candidate        <= '0;
-      expanded_claimed <= {31'd0, seed_expanded};
+      expanded_claimed <= '0;
       expanded_near    <= '0;
       expanded_probe   <= '0;
       written          <= '0;
@@ -622,7 +570,6 @@ module osd_row_list (
   assign foreign_found = |classify_foreign;
   assign busy          = allocate_valid || (|lane_valid) || compacting;
   assign unsettled     = |(occupied & ~classified);
-  assign offering      = early_any || (|(near_next & ~near));
   assign candidates    = |(occupied & candidate);
 
 endmodule
