@@ -303,12 +303,12 @@ Two of them describe behaviour that the plan's text allowed but the RTL does not
      - One fault-to-detector read a cycle gives a full patch at least 47 cycles (45 reads, the seed's read and the copy to the dispatch buffer), at most 21.3 clusters per 1,000 cycles, and the plan gave no figure.
      - serious
      - None within the size bar: two reads a cycle need about 6,000 more cells. The measured figure and its cause stand in the pending list.
-     - Top bench ``test=workload``: 13.95 clusters per 1,000 cycles (run B10), and ``test=lattice_workload`` 12.61 on single errors; both fail their limit of 17.2.
+     - Top bench ``test=workload``: 12.52 clusters per 1,000 cycles (run B10), and ``test=lattice_workload`` 10.63 on single errors; both fail their limit of 17.2.
    * - 41
      - A cluster whose lists overflow enumerates every detector within ``R`` of each source one at a time, about 85 cycles for one bulk error of a cubic lattice and over 1,000 for 32 claims.
      - moderate
      - Not changed. The cost is within the window's budget for the commonest clusters, and it is reported.
-     - ``test=skewed`` (5.1 clusters per 1,000 cycles, run B10). No bound for 32 claims is run.
+     - ``test=skewed`` (4.6 clusters per 1,000 cycles, run B10). No bound for 32 claims is run.
    * - 42
      - With tables that disagree, a detector whose bitmap is as full as its fault count could be taken as known before a fault of its row is found, and the cluster would lose a row and a column.
      - moderate, if built so

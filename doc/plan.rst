@@ -462,7 +462,7 @@ The built grower keeps the rule, the lists and the claim bits of the sections ab
 
 * The first search claims as found and expands rows before their claim bits are looked up. It gives the rule's whole generations while the cluster fits whole, and a cluster whose lists overflow, or that expanded a detector of an earlier cluster, takes its claim bits back and starts again from its seed by generations.
 * The probe reads its faults of layer ``R`` + 1 without entering them in the column list, so only layers 1 to ``R`` count against the lists, and a probe generation that would pass them is taken back with the saved list counts.
-* With one fault-to-detector read a cycle a full patch takes at least 47 cycles (45 reads, the seed's detector-to-fault read and the copy to the dispatch buffer), at most 21.3 clusters per 1,000 cycles, and the workload gives 13.95 (run B10).
+* With one fault-to-detector read a cycle a full patch takes at least 47 cycles (45 reads, the seed's detector-to-fault read and the copy to the dispatch buffer), at most 21.3 clusters per 1,000 cycles, and the workload gives 12.52 (run B10).
 * The column list looks up four faults a cycle, and the row list takes one fault-to-detector word a cycle, with the column's reliability read beside it. The claim bits have one lookup port.
 * Once the lists overflow, claims go on by an enumeration that checks each detector within ``R`` of each source one at a time, and the cluster keeps layer 1 if it fits.
 * No detector label is kept, because the row list holds every claim of the growing cluster and so tells its own claims from earlier ones. The 256x32 label SRAM of the specification's list is therefore not instantiated, and the top has nine SRAMs.

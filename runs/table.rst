@@ -137,10 +137,12 @@ T16  osd_top   863c3d1   sign-off FAIL   +27.06    0         +9.68      \-      
                          on gatesim,
                          power, ir,
                          record
-B10  osd_top   0d65edc   RTL benches,    +221.4    0         \-         \-        \-      56,188 cells         ``b10_grower_mends.rst``
+B10  osd_top   690e511   RTL benches,    +141.7    0         \-         \-        \-      54,506 cells         ``b10_grower_mends.rst``
                          synthesis,
                          unplaced
                          timing
+B10  osd_top   0d65edc   second round,   +221.4    0         \-         \-        \-      56,188 cells,        ``b10_grower_mends.rst``
+                         left out                                                          14,561 flops
 T17  osd_top   d593bbe   global route    +3.37     0         +10.0      0         \-      \-                   ``b10_grower_mends.rst``
                          repair (trial)
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
