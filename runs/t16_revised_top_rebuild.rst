@@ -105,6 +105,13 @@ final cells                                    64,237, 14.9% SLVT
 
 ``make flat-timing`` passes in both modes at both corners, with setup +10.0 ps at SS and hold +8.5 ps at FF across the whole design (run T16's final layout with the partition's).
 
-The ECO top's round and the project's other checks on the routed top were not run on T16, because the top's RTL changes again (run B10), and the next layout starts from synthesis.
+The ECO top's round (``make THREADS=6 eco-top``) on T16's final layout with the ECO partition's views started at -17.56 ps of setup, estimated +7.20 ps after its repair, and routed and extracted gives +4.92 ps of setup and +9.89 ps of hold.
+Its sign-off run (``make THREADS=8 signoff-top-eco``, 3,734 s beside other runs) passes 22 checks, slack among them (+4.29 ps setup at SS, +9.89 ps hold), and fails on the same gatesim, power, ir and record items as the frozen top, on its size row, which has nothing left to cover, and on frozen::
+
+   fail placement: 1 changes: place12138 (was 83.214 261.36 R0, is 83.106 261.36 R0)
+   fail listed: 6 frozen.except names that match no change: output26610, output26619, output26622, place25342, place25364 and 1 more
+
+The except list of ``signoff/osd_top_eco.toml`` still names run E8's buffers, and it is written again for the next top's layout.
+The project's other checks on the routed top were not run on T16, because the top's RTL changes again (run B10), and the next layout starts from synthesis.
 
 The final layout is drawn in ``runs/osd_top_t16_route.png`` by the project's layout picture scripts from ``6_final.odb`` (the grower in red along the spine, the nine SRAMs dark, the partitions grey).

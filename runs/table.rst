@@ -137,6 +137,9 @@ T16  osd_top   863c3d1   sign-off FAIL   +27.06    0         +9.68      \-      
                          on gatesim,
                          power, ir,
                          record
+E9   osd_top   863c3d1   ECO top round   +4.29     0         +9.89      0         0       64,282 cells         ``t16_revised_top_rebuild.rst``
+                         on T16,
+                         sign-off FAIL
 B10  osd_top   690e511   RTL benches,    +141.7    0         \-         \-        \-      54,506 cells         ``b10_grower_mends.rst``
                          synthesis,
                          unplaced
