@@ -148,4 +148,9 @@ B10  osd_top   0d65edc   second round,   +221.4    0         \-         \-      
                          left out                                                          14,561 flops
 T17  osd_top   d593bbe   global route    +3.37     0         +10.0      0         \-      \-                   ``b10_grower_mends.rst``
                          repair (trial)
+B11  osd_top   204c416   RTL benches,    +135.4    0         \-         \-        \-      57,380 cells,        ``b11_grower_throughput.rst``
+                         synthesis,                                                          14,311 flops
+                         unplaced
+                         timing
+                         (branch)
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
