@@ -153,4 +153,11 @@ B11  osd_top   204c416   RTL benches,    +135.4    0         \-         \-      
                          unplaced
                          timing
                          (branch)
+T18  osd_top   690e511   GDS             +15.93    0         +6.76      0         0       70,742 cells         ``t18_top_layout.rst``
+T18  osd_top   690e511   sign-off FAIL   +15.8     0         +6.76      \-        0       51,012 cells by      ``t18_top_layout.rst``
+                         (electrical,                                                        sign-off
+                         gatesim,
+                         record)
+T18  both      690e511   flat timing,    +10.0     0         +6.8       \-        \-      \-                   ``t18_top_layout.rst``
+                         own checks
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
