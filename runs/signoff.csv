@@ -27,20 +27,17 @@ osd_part_eco,setup_slack_ns,0.004623
 osd_part_eco,synth_cells,20814
 osd_part_eco,timed_endpoints,21051
 osd_part_eco,wire_length_um,189061
-osd_top,bench_clusters_per_kcycle,17.2
-osd_top,bench_skewed_clusters_per_kcycle,5.1
-osd_top,cell_area_um2,13753.2
+osd_top,cell_area_um2,11134.8
 osd_top,core_area_um2,111588
 osd_top,die_area_um2,112333
 osd_top,excepted_endpoints,0
 osd_top,exceptions,1
-osd_top,hold_slack_ns,0.008051
+osd_top,hold_slack_ns,0.006755
 osd_top,period_ns,1.111
-osd_top,power_mw,228.334
-osd_top,setup_slack_ns,0.013984
-osd_top,synth_cells,72756
-osd_top,timed_endpoints,77928
-osd_top,wire_length_um,1.50476e+06
+osd_top,setup_slack_ns,0.015814
+osd_top,synth_cells,54506
+osd_top,timed_endpoints,80442
+osd_top,wire_length_um,975451
 osd_top_eco,bench_clusters_per_kcycle,17.2
 osd_top_eco,bench_skewed_clusters_per_kcycle,5.1
 osd_top_eco,cell_area_um2,13756
