@@ -157,12 +157,12 @@ Reset and scan
   After power-up the host loads every detector row and every fault row before the first window, and the reach register resets to 2.
 * ``scan_in`` and ``scan_out`` carry 176 chains: partition ``p`` has bits 16p + 15 to 16p, and the top's own chains are bits 175 to 128.
   A partition has 16 chains of 255 flops (run P2), and the top 48 chains of at most 283 (run T2), within the specification's 300.
-  All 176 chains were flushed on the routed netlists of the partition of run P3 and the top of run T14 (``make scan-sim-top``).
+  All 176 chains were flushed on the routed netlists of the partition of run P3 and the top of run T18 (``make scan-sim-top``).
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
   One register off the chains keeps the table writes and ``in_ready`` off from the shift until that reset, and a shift must not start in the two cycles after the last beat of a configuration packet.
-  On the scan netlists of run T16, a shift that loads a table write and both reset stages leaves every table word unchanged (``make shift-tables-gate``).
-* Shift hold passes at SS and FF in flat timing, +8.1 ps at FF, the same as in func (run F5 on run T14, ``make flat-timing``).
+  On the routed netlists of run T18, a shift that loads a table write and both reset stages leaves every table word unchanged (``make shift-tables-gate``).
+* Shift hold passes at SS and FF in flat timing, +6.8 ps at FF, the same as in func (``make flat-timing`` on run T18).
 
 Estimates
 ---------
