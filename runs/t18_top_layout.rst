@@ -82,7 +82,7 @@ rtl                         fails (merged register)       passes
 
   The tree is built at placement from where each pin is then.
   The clock tree stage moves the original gates of rows 16 to 21 from y = 240 to 285 um to y = 104 to 118 um, beside their registers, so five of them hang about 150 um from their leaf buffers (``3_3_stitch.odb`` against ``4_cts.odb``).
-  The mend is a stage on the routed database that moves such pins to a near leaf or buffers them, and it has not been written yet (``signoff/pending``, ``osd_top:electrical:slew/*``).
+  The mend belongs in the clock tree stage, which must move a moved gate's scan enable to a leaf near its new place, and a stage on the routed database can do the same for these five pins. Neither has been written yet (``signoff/pending``, ``osd_top:electrical:slew/*``).
 * ``gatesim`` fails only on the two workload limits, where the synthesized and the routed netlists give the RTL's 12.52 and 10.63 clusters per 1,000 cycles with every seed. The scan shift run that failed on T16 (a bench fault) passes.
 * ``record`` fails only because the pending row ``osd_top:record`` has nothing left to cover, since the run wrote T18's figures into ``runs/signoff.csv``. The bench figures are not among them, because the workload runs fail, and power is not measured.
 * ``rtl`` passes, so the pending row ``osd_top:rtl`` with its ``tool:`` reason is removed.

@@ -87,7 +87,7 @@ Release 1.0 is not made.
 `signoff run --release` passes on `osd_part` (runs S4 and S5, commits 1eda981 and 6180c7e, whose partition RTL, constraints and flow are those of commit f06d635) and on `osd_part_eco` (run S6, commit 6fcedaf). The ECO partition's sign-off was repeated on its GDS as streamed now (run S7, **SIGNOFF PASS**).
 On `osd_top` and `osd_top_eco` the plain sign-off runs (runs T14 and E8, commit 59e6bff, on the RTL before the changes of runs B7 and B8) give **SIGNOFF OPEN**, open only on the size bar and the throughput goal, which three grower attempts have missed (run B5). Their release runs (S8 and S9, commit f1e55e4) give **SIGNOFF FAIL** on exactly those two items, since the release bars allow nothing open, and pass every other check.
 Outside the command, flat timing passes on both designs (runs F5 and F6), and the top's clock insertion misses the project's own check.
-The top of run T18, laid out from the RTL frozen at commit 690e511, gives **SIGNOFF FAIL** on electrical (five test-enable pins over their slew limit), gatesim (the two workload limits) and record (a pending row to remove), and has no hand-off views or ECO round yet.
+The top of run T18, laid out from the RTL frozen at commit 690e511, gives **SIGNOFF FAIL** on electrical (five test-enable pins over their slew limit), gatesim (the two workload limits) and record (only its pending row, now removed), and has no hand-off views or ECO round yet.
 `make signoff` from a clean clone was not run. On this machine its stages add up to about nine hours (the top alone about five and a half, from synthesis through its route, route repair, clock round, three timing rounds, the grid stage and the threshold swaps to GDS, at 12 threads, by `runtime.txt` of run T13, whose flow still had the grid stage), which is more than one working session here.
 The hand-off views of the partition (`make handoff-part`) are built from the signed-off database, those of the ECO partition (`make handoff-part-eco`) from the signed-off database of run E3, those of the top (`make handoff-top`, 13 files) from run T14 and those of the ECO top (`make handoff-top-eco`, 13 files) from run E8; neither top is signed off.
 Every open item stands in `signoff/pending` with its figure and cause.
