@@ -37,10 +37,9 @@ ir_drop_pct = 2.0              # the top's share of 3% a rail; each partition ha
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power.macro_mw]               # estimates, not characterised
+[power.macro_mw]               # estimates, not characterised; the top holds no 256x32 (4.0 mW)
 fakeram7_2048x39 = 6.0
 fakeram_256x128 = 4.0
-fakeram7_256x32 = 4.0
 
 [[goal]]
 figure = "bench_clusters_per_kcycle"
