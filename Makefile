@@ -235,7 +235,7 @@ TOP_ROUTE_ITERATIONS ?= 5
 TOP_ENV = OUT_DIR=$(TOP) THREADS=$(THREADS) PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: scan-top pdn-top place-top stitch-top cts-top global-route-top repair-top route-top route-fix-top clock-eco-top timing-eco-top \
-        skew-round-top last-round-top vt-eco-top final-top gds-top \
+        skew-round-top last-round-top vt-eco-top scan-enable-eco-top final-top gds-top \
         latency-top latency-top-cts signoff-top
 
 scan-top: $(TOP)/2_2_scan.odb
@@ -252,6 +252,7 @@ timing-eco-top: $(TOP)/5_5_timing_eco.odb
 skew-round-top: $(TOP)/5_6_timing_eco.odb
 last-round-top: $(TOP)/5_8_timing_eco.odb
 vt-eco-top: $(TOP)/5_9_vt_eco.odb
+scan-enable-eco-top: $(TOP)/5_10_scan_enable_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -378,7 +379,18 @@ $(TOP)/5_9_vt_eco.odb: $(TOP)/5_8_timing_eco.odb $(TOP)/5_8_timing_eco.spef flow
 	  SHIFT_SDC=$(TOP_SHIFT_SDC) OUT_DB=$@ $(OPENROAD) flow/top/vt_eco.tcl)
 	@grep -E "^vt eco: [0-9w]|^worst" $(TOP)/5_9_vt_eco.log
 
-$(TOP)/6_final.odb: $(TOP)/5_9_vt_eco.odb flow/top/final.tcl $(TOP_SDC)
+# Clock gates that the clock tree stage moved join the scan_en leaf of their
+# nearest register (run T18: five SE pins at 0.41 ns of slew).
+$(TOP)/5_10_scan_enable_eco_placed.odb: $(TOP)/5_9_vt_eco.odb flow/top/scan_enable_eco.tcl flow/eco/state.tcl $(TOP_SDC)
+	$(call stage,$(TOP)/5_10_scan_enable_eco,env $(TOP_ENV) IN_DB=$< OUT_DB=$@ $(OPENROAD) flow/top/scan_enable_eco.tcl)
+	@grep -E "^scan enable eco: [0-9]|^eco:" $(TOP)/5_10_scan_enable_eco.log
+
+$(TOP)/5_10_scan_enable_eco.odb: $(TOP)/5_10_scan_enable_eco_placed.odb flow/top/timing_route.tcl
+	$(call route_stage,$(TOP)/5_10_scan_enable_route,env THREADS=$(THREADS) IN_DB=$< OUT_DB=$@ \
+	  OUT_DRC=$(TOP)/5_10_scan_enable_route_drc.rpt $(OPENROAD) flow/top/timing_route.tcl)
+	@grep -E "DRT-0199|released" $(TOP)/5_10_scan_enable_route.log | tail -n 4
+
+$(TOP)/6_final.odb: $(TOP)/5_10_scan_enable_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(TOP)/6_final,env $(TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
 
 # Cells, SRAMs and the partition are merged from their own GDS.
@@ -1059,7 +1071,7 @@ ECO_TOP_ENV = OUT_DIR=$(ECO_TOP) THREADS=$(THREADS) PART_VIEWS=$(ECO_VIEW_DIR) S
 
 .PHONY: eco-top eco-top-gds
 
-eco-top: $(ECO_TOP)/6_final.odb
+eco-top: $(ECO_TOP)/6_final.odb $(ECO_TOP)/eco_changes.rpt
 eco-top-gds: $(ECO_TOP)/6_final.gds
 
 # Its round starts from extracted routes, as the frozen top's second round
@@ -1088,6 +1100,14 @@ $(ECO_TOP)/5_6_vt_eco.odb: $(ECO_TOP)/5_5_timing_eco.odb $(ECO_TOP)/5_5_timing_e
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/5_6_vt_eco.odb flow/top/final.tcl $(TOP_SDC)
 	$(call stage,$(ECO_TOP)/6_final,env $(ECO_TOP_ENV) IN_DB=$< $(OPENROAD) flow/top/final.tcl)
+
+# Cells added, removed, resized and moved against the frozen top. The frozen
+# except list of signoff/osd_top_eco.toml is printed from it by
+# scripts/eco_frozen_names.py --level osd_top.
+$(ECO_TOP)/eco_changes.rpt: $(ECO_TOP)/6_final.odb flow/eco/report.tcl
+	env IN_DB=$< START_STATE=$(ECO_TOP)/5_5_timing_eco_placed.state FINAL_STATE=$(ECO_TOP)/final.state REPORT=$@ \
+	  $(OPENROAD) -log $(ECO_TOP)/eco_changes.log flow/eco/report.tcl > /dev/null
+	@head -n 7 $@
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb flow/top/stream.py $(ECO_PART)/6_final.gds $(ECO_VIEW_DIR)/READY
 	$(call stage,$(ECO_TOP)/6_gds,klayout -zz -r flow/top/stream.py -rd def_file=$(ECO_TOP)/6_final.def \

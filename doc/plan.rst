@@ -181,7 +181,7 @@ There is one clock, ``core_clk``, and no asynchronous input.
 
 * The pin is on the north edge at the spine centre.
 * Clock gates are instantiated in the RTL through ``osd_clock_gate`` (an ICG with its test enable on ``scan_en``) on every register group with an enable.
-* Every clock gate drives its registers without a tree of its own. A gate with more than 16 registers, or with registers spread over more than 25 um, is copied once for each cluster of them, and each copy is placed among its cluster and takes its test enable from the nearest register's ``scan_en`` branch. All gates are the x5 cell, so that every clock pin stays within the 60 ps slew limit at TT.
+* Every clock gate drives its registers without a tree of its own. A gate with more than 16 registers, or with registers spread over more than 25 um, is copied once for each cluster of them, and each copy is placed among its cluster and takes its test enable from the nearest register's ``scan_en`` leaf. The original gate moves to its first cluster too, and a stage on the routed database moves its test enable to that cluster's leaf wherever the leaf's buffer is more than 25 um nearer (run T18). All gates are the x5 cell, so that every clock pin stays within the 60 ps slew limit at TT.
 * The tree builder makes one tree from the pin to the ungated registers and the gates, and balances the two.
 * The partitions have a trunk of their own down the centre strip, with a repeater at each pair and a tap beside it that drives the pair's two partition clock pins.
 * The partition clock pins are balanced against the partition's own insertion delay, the mean of the clock tree paths in its slow view, so the registers at both ends of a partition port see the same edge within the port budget. The trunk reaches the south pair about 200 ps after the north one, so the top's tree is delayed at its root until its registers meet that pair's, and the other pins get delay stages.

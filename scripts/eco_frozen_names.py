@@ -1,14 +1,22 @@
 #!/usr/bin/env python3
-"""Print the [frozen] except list of signoff/osd_part_eco.toml from the ECO's change report."""
+"""Print the [frozen] except list of an ECO sign-off configuration from the ECO's change report."""
+import argparse
 import re
 import sys
 
 SORTER = ["u_sorter/_*_", "u_sorter/place*", "u_sorter/rebuffer*", "u_sorter/hold*"]
 
-report = sys.argv[1] if len(sys.argv) > 1 else "build/osd_part_eco/eco_changes.rpt"
+parser = argparse.ArgumentParser()
+parser.add_argument("report", nargs="?", default="build/osd_part_eco/eco_changes.rpt")
+parser.add_argument("--level", choices=["osd_part", "osd_top"], default="osd_part")
+args = parser.parse_args()
+
+# The partition's list starts with the sorter's own gates, which its reason
+# lets move; the top's lists every removed or moved cell by name.
+patterns = SORTER if args.level == "osd_part" else []
 section = None
 names = set()
-with open(report) as lines:
+with open(args.report) as lines:
     for line in lines:
         heading = re.match(r"^(added|removed|resized|moved):$", line.strip())
         if heading:
@@ -16,15 +24,15 @@ with open(report) as lines:
             continue
         if section in ("removed", "moved") and line.startswith("  "):
             name = line.split()[0]
-            if not name.startswith("u_sorter/"):
+            if not (patterns and name.startswith("u_sorter/")):
                 names.add(name)
 
 if section is None:
-    sys.exit(f"{report}: no cell lists found")
+    sys.exit(f"{args.report}: no cell lists found")
 
-entries = [f'"{pattern}"' for pattern in SORTER] + [f'"{name}"' for name in sorted(names)]
+entries = [f'"{pattern}"' for pattern in patterns] + [f'"{name}"' for name in sorted(names)]
 print("except = [")
 for start in range(0, len(entries), 5):
     print("  " + ", ".join(entries[start:start + 5]) + ",")
 print("]")
-print(f"# {len(names)} cells outside the sorter", file=sys.stderr)
+print(f"# {len(names)} cells outside the listed patterns", file=sys.stderr)
