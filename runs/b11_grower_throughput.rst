@@ -3,6 +3,7 @@ B11: grower throughput on branch ``throughput``
 
 The RTL frozen at commit 690e511 grows 12.52 clusters per 1,000 cycles on full clusters (``test=workload``) and 10.63 on single errors in a lattice (``test=lattice_workload``), and both runs are held to 17.2.
 This run took the grower further on branch ``throughput``, which is not merged, because the top of run T18 is laid out from the frozen RTL and a grower change needs a new layout from synthesis.
+The branch was never merged, and its commits were lost with the checkout that held them at the end of that session, so this record keeps its changes and figures only.
 
 Changes
 -------

@@ -18,7 +18,7 @@ The design is **not signed off**.
 
 * The partition was rebuilt from its power grid (run P3) and its sign-off run S3 gives **SIGNOFF PASS** at every mode and corner: setup +9.95 ps at SS, hold +8.51 ps at FF, static IR drop 0.58% on each rail, DRC and LVS clean. Built twice more on an empty build folder, it gives the same figures and **SIGNOFF PASS** with the release bars (runs S4 and S5), and built again on a new machine twice, the same figures and **SIGNOFF PASS** (runs S10 and S12). It keeps 395 um² beside the sorter and 203 ps on the compare paths for the late change.
 * The top was rebuilt from synthesis in run T13 with two changes of commit e15b96d: `column_allocating` no longer waits for the new-lane count's adder, and `scan_en` reaches its 13,838 pins through a tree (512 leaves, two branch levels and a root at the port; 0.32 ns from the port to the farthest pin at placement, where run T11's chain of 43 buffers took 2.73 ns). Its flow is the flow's own clock tree (every clock gate copied for at most 16 registers within 25 um, and a trunk of its own for the partitions, run T6), a route repair stage, and then scripted rounds on the routed database: a clock round that sets the delay stages again on the extracted routes (run T7), a timing round in both modes whose new nets a resistance-aware global route puts on M6 and M7 (run T9), a second round that buffers partition clock pins with slow edges, gives failing endpoints with room a later clock and gives the cells of failing paths their SLVT twins (runs T11 and T12), a grid stage that draws three VDD M7 straps over the label SRAM (run T12), a last round on the grid stage's extracted routes, and a stage of threshold swaps on the routed database that moves no cell and changes no wire (run T13). T13's sign-off run passed setup for the first time, but flat timing found hold 3.0 ps short at FF on 11 paths out of the partitions, which the top read +8.0 ps from the partitions' timing views. The views' clock-to-output arcs carry the partition's late derate, so the last round now takes it out of them before its hold repair, and run T14 is run T13 again from that round on. T14's sign-off run gives **SIGNOFF OPEN** with 27 checks passed (the figures were recorded, so the record check does not apply): +14.0 ps at SS, +116.3 ps at TT and +176.3 ps at FF, hold +8.05 ps at FF in both modes, static IR drop 1.81% on VDD and 1.77% on VSS against 2%, routing and DRC clean. Flat timing passes in both modes at SS and FF (run F5, hold +8.1 ps at FF). Open are size and the throughput goal, and the project's clock-insertion check (0.577 ns mean against 0.45), as `signoff/pending` lists. Run T12 had ended at -136.2 ps.
-* The top's RTL holds the revised grower (run B8), mends four defects at its ports and in the touching count (run B7), and since run B10 mends the grower's first search, which could grow from a detector of an earlier cluster, and pipelines its probe (section RTL freeze below). The revised grower grows clusters by the interface specification's revised rule, passes every bench run but the two workload limits below, every `top_revised` case and the four review cases, which the frozen grower failed, and counts touching clusters exactly in windows of any size. It synthesizes to 54,506 cells (51,012 without buffers and ties by our count, against the 48,000 bar) and 14,382 flops, 18 below what the top's 48 scan chains of at most 300 hold, with +141.7 ps of setup slack at SS before placement and +21.4 ps after it (runs B10 and T17). It grows 12.52 clusters per 1,000 cycles on full clusters (`test=workload`) and 10.63 on single errors in a lattice (`test=lattice_workload`), against the goal of 24 and the frozen grower's 17.2, to which both runs are held, so both fail. A full cluster is bound by the column list's one fault-to-detector read a cycle and its four-fault lookup, and a lattice cluster by the latency of its search's hops. A second round of changes reached 13.95 and 12.61 with 14,561 flops, which the scan chains cannot hold, so it is not in the RTL (run B10). It keeps no detector labels, so the 256x32 label SRAM of the specification's list is not instantiated and the top has nine SRAMs. Coverage and the mutant draw start by running every bench run, so they were not measured on the RTL of run B10. On the grower before it coverage gave 99.6% of lines and 98.9% of branches (run T16's sign-off) and the draw 25 of 30 and 15 of 20 control mutants (run B8), and 25 of 30 and 14 of 20 on the ECO design (run B9). The sign-off rtl check failed on the placed tops of runs T15 and T16, because it left `result_tag[0]`, which synthesis merges into `check_result`, without a partner, and it passes on the routed top of run T18 with signoff 1.6d. `make merge-proof` proves by induction on the RTL that the merged registers are equal in every cycle. On branch `throughput`, which is not merged, the grower reaches 15.61 and 15.93 at 57,380 cells and 14,311 flops, still under 17.2 (run B11).
+* The top's RTL holds the revised grower (run B8), mends four defects at its ports and in the touching count (run B7), and since run B10 mends the grower's first search, which could grow from a detector of an earlier cluster, and pipelines its probe (section RTL freeze below). The revised grower grows clusters by the interface specification's revised rule, passes every bench run but the two workload limits below, every `top_revised` case and the four review cases, which the frozen grower failed, and counts touching clusters exactly in windows of any size. It synthesizes to 54,506 cells (51,012 without buffers and ties by our count, against the 48,000 bar) and 14,382 flops, 18 below what the top's 48 scan chains of at most 300 hold, with +141.7 ps of setup slack at SS before placement and +21.4 ps after it (runs B10 and T17). It grows 12.52 clusters per 1,000 cycles on full clusters (`test=workload`) and 10.63 on single errors in a lattice (`test=lattice_workload`), against the goal of 24 and the frozen grower's 17.2, to which both runs are held, so both fail. A full cluster is bound by the column list's one fault-to-detector read a cycle and its four-fault lookup, and a lattice cluster by the latency of its search's hops. A second round of changes reached 13.95 and 12.61 with 14,561 flops, which the scan chains cannot hold, so it is not in the RTL (run B10). It keeps no detector labels, so the 256x32 label SRAM of the specification's list is not instantiated and the top has nine SRAMs. Coverage and the mutant draw start by running every bench run, so they were not measured on the RTL of run B10. On the grower before it coverage gave 99.6% of lines and 98.9% of branches (run T16's sign-off) and the draw 25 of 30 and 15 of 20 control mutants (run B8), and 25 of 30 and 14 of 20 on the ECO design (run B9). The sign-off rtl check failed on the placed tops of runs T15 and T16, because it left `result_tag[0]`, which synthesis merges into `check_result`, without a partner, and it passes on the routed top of run T18 with signoff 1.6d. `make merge-proof` proves by induction on the RTL that the merged registers are equal in every cycle. On branch `throughput`, which was never merged and was lost with the checkout that held it, the grower reached 15.61 and 15.93 at 57,380 cells and 14,311 flops, still under 17.2 (run B11, whose record remains).
 * The routed tops of runs T14 and E8, and every layout figure of the top in the targets table below unless it names T16 or T18, are of the frozen grower and the RTL of commit e51b232. Run T16 laid out the revised top of commit e9f7d04, the grower before run B10 (+27.06 ps of setup and +9.68 ps of hold, extracted; its sign-off run passed 22 checks). Run T18 lays out the top from the RTL frozen at commit 690e511 from synthesis to GDS, with the flow of commit 863c3d1 and the partition of T16. It reaches +21.40 ps of setup slack at SS at placement, +3.37 ps after the repair on the global routes, 0 router violations after route repair, and after three timing rounds +15.93 ps of setup at SS and +6.76 ps of hold at FF, extracted, with 70,742 cells and 14.3% SLVT. Its sign-off run passes 20 checks, among them slack (+126.2 ps at TT, +188.7 ps at FF), rtl, equiv, lvs, drc, routing, grid and crossings, and gives **SIGNOFF FAIL** on electrical, gatesim and record. Electrical fails on five clock-gate test-enable pins of the grower's row gates, with up to 0.412 ns of slew against 0.32 ns, because the clock tree stage moves those gates about 150 um from the `scan_en` leaves that placement gave them (`signoff/pending`, `osd_top:electrical`). Gatesim fails only on the two workload limits, whose figures the netlists give exactly as the RTL does, and which are now listed for gate simulation too. Record failed only on its pending row, which is removed, since the run recorded T18's figures in `runs/signoff.csv`. Size (51,012), power, ir, coverage, mutants and the goal are open under their pending rows. Flat timing of T18 with the partition passes in both modes (setup +10.0 ps at SS, hold +6.8 ps at FF, across the boundary setup at least +455.9 ps and hold +11.5 ps), and so do the scan shift of all 176 chains and the table-write check after a shift on the routed netlists, SLVT share and channels. Clock insertion (mean 0.508 ns) and the output timing from the pin (-0.224 ns) miss as listed. The ECO top has not been laid out on T18, and its round on T16 (run E9) fails its frozen check, whose except list names run E8's buffers. The revised top's flow has no grid stage, since each of its nine SRAMs already has M7 straps of both supplies. `flow/top/grid_eco.tcl`, which drew the label SRAM's straps, stays in the tree outside the build and CI, and runs on the frozen top of commit 59e6bff.
 * `in_ready` and `out_valid` fall at the first edge that samples `rst_n` low, as the interface specification's Reset section gives, and an input beat that moves at that edge is parsed as if it had moved before the reset (`test=reset_edge`).
 * The late change lands as an ECO on the closed partition database (run E3): 6,479 cells added and 3,143 removed inside the sorter, the sorter's own gates shifted into the room kept beside them, setup and hold repaired on the global routes, one detailed route with 0 violations, and seven threshold swaps on the routed database. Its sign-off run gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF. Its frozen check proves that ports, pins, pin order and outline are unchanged and that every cell of the closed partition stays in its place, except the sorter's gates and repair buffers and 63 cells outside the sorter that it names: the 24 repair buffers on sorter nets that the ECO removes, and 38 loader gates and one input buffer that its repair moved. Built again on a new machine, it gives the same figures and **SIGNOFF PASS** with that list (run S11), and again on a third (run S13). The patch, its trial synthesis (run E0) and a tie-heavy case at both levels, which the patched RTL passes and the frozen RTL fails, came first. The ECO top is the frozen top of run T14 after one timing round with the ECO partition's views in all eight places, in which threshold swaps, new buffers and six buffers sized up on the `scan_out` paths repair it, and a stage of threshold swaps on its routed database (run E8). Those six buffers moved by at most 3.1 um, and the ECO configuration's frozen check lists them by name; every other frozen cell, the ports, pins, pin order and outline are unchanged. Its sign-off run gives **SIGNOFF OPEN** with 28 checks passed: setup +3.92 ps at SS, hold +8.17 ps at FF, slew within its limit after 56 dispatch drivers took their SLVT twins, IR drop 1.85% on VDD and 1.82% on VSS; open are size and the throughput goal. Flat timing of the ECO design passes in both modes at SS and FF (run F6, hold +8.1 ps at FF); on the ECO top of run E7 it had missed hold by 2.0 ps out of the partitions.
@@ -60,7 +60,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
 | top cells | about 16,000 (limit 32,000, and the bar 48,000) | **51,012** by sign-off without buffers and ties, 54,506 synthesized and 70,742 placed and routed; 47,007 by sign-off on run T16, of the grower before B10 (passes); frozen grower **67,553** by sign-off, 72,756 synthesized | T18 (690e511), T16 (e9f7d04), T14 (59e6bff) |
 | SLVT share | at most 28% of cells | 10.3% partition routed, 14.3% top routed | P3 (f06d635), T18 (690e511), `make vt-mix` |
-| throughput, `bench_clusters_per_kcycle` | at least 24, and the frozen grower's 17.2 for both workload runs | **12.52** (`test=workload`), **10.63** on single errors in a lattice (`test=lattice_workload`) and 4.6 skewed with the revised grower; 15.61, 15.93 and 6.7 on branch `throughput` (B11, 204c416); 12.1 and 3.2 before run B10; 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B10 (690e511), B8 (9f62306), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
+| throughput, `bench_clusters_per_kcycle` | at least 24, and the frozen grower's 17.2 for both workload runs | **12.52** (`test=workload`), **10.63** on single errors in a lattice (`test=lattice_workload`) and 4.6 skewed with the revised grower; 15.61, 15.93 and 6.7 on the lost branch `throughput` (B11); 12.1 and 3.2 before run B10; 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B10 (690e511), B8 (9f62306), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
 | partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
