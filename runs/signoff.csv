@@ -32,12 +32,12 @@ osd_top,core_area_um2,111588
 osd_top,die_area_um2,112333
 osd_top,excepted_endpoints,0
 osd_top,exceptions,1
-osd_top,hold_slack_ns,0.006755
+osd_top,hold_slack_ns,0.006745
 osd_top,period_ns,1.111
-osd_top,setup_slack_ns,0.015814
+osd_top,setup_slack_ns,0.016196
 osd_top,synth_cells,54506
 osd_top,timed_endpoints,80442
-osd_top,wire_length_um,975451
+osd_top,wire_length_um,972695
 osd_top_eco,bench_clusters_per_kcycle,17.2
 osd_top_eco,bench_skewed_clusters_per_kcycle,5.1
 osd_top_eco,cell_area_um2,13756
