@@ -12,9 +12,10 @@ gds = "build/osd_top_eco/6_final.gds"
 start = "$frozen_top"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # Sized up on the scan_out paths that the ECO partition's views slow down,
-# and legalized beside their frozen places (run E7)
-except = ["output26610", "output26619", "output26622", "place25342", "place25364", "place25376"]
-reason = "the tie-break ECO changes the partition's inside only, so the top keeps its outline, pins and pin order, and its timing round adds buffers and swaps thresholds with every frozen cell, partition and SRAM in its place, except six buffers on the scan_out paths that the ECO partition's slower clock-to-scan_out arcs fail, which it sizes up and moves by at most 3.1 um"
+# and legalized beside their frozen places (run E10, printed by
+# scripts/eco_frozen_names.py --level osd_top from make eco-top's change report)
+except = ["place13772", "place13806"]
+reason = "the tie-break ECO changes the partition's inside only, so the top keeps its outline, pins and pin order, and its timing round adds hold buffers and swaps thresholds with every frozen cell, partition and SRAM in its place, except two buffers on the scan_out paths that the ECO partition's slower clock-to-scan_out arcs fail, which it sizes up and moves by at most 0.54 um"
 
 # The tie-heavy workload, compared with the model's tie-break order
 [[extra_bench]]
