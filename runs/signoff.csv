@@ -38,17 +38,14 @@ osd_top,setup_slack_ns,0.016196
 osd_top,synth_cells,54506
 osd_top,timed_endpoints,80442
 osd_top,wire_length_um,972695
-osd_top_eco,bench_clusters_per_kcycle,17.2
-osd_top_eco,bench_skewed_clusters_per_kcycle,5.1
-osd_top_eco,cell_area_um2,13756
+osd_top_eco,cell_area_um2,11140.1
 osd_top_eco,core_area_um2,111588
 osd_top_eco,die_area_um2,112333
 osd_top_eco,excepted_endpoints,0
 osd_top_eco,exceptions,1
-osd_top_eco,hold_slack_ns,0.008168
+osd_top_eco,hold_slack_ns,0.006721
 osd_top_eco,period_ns,1.111
-osd_top_eco,power_mw,232.177
-osd_top_eco,setup_slack_ns,0.00392
-osd_top_eco,synth_cells,72756
-osd_top_eco,timed_endpoints,77928
-osd_top_eco,wire_length_um,1.50479e+06
+osd_top_eco,setup_slack_ns,0.011907
+osd_top_eco,synth_cells,54506
+osd_top_eco,timed_endpoints,80442
+osd_top_eco,wire_length_um,972726

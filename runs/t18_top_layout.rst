@@ -82,7 +82,7 @@ rtl                         fails (merged register)       passes
 
   The tree is built at placement from where each pin is then.
   The clock tree stage moves the original gates of rows 16 to 21 from y = 240 to 285 um to y = 104 to 118 um, beside their registers, so five of them hang about 150 um from their leaf buffers (``3_3_stitch.odb`` against ``4_cts.odb``).
-  The mend belongs in the clock tree stage, which must move a moved gate's scan enable to a leaf near its new place, and a stage on the routed database can do the same for these five pins. Neither has been written yet (``signoff/pending``, ``osd_top:electrical:slew/*``).
+  The mend belongs where the clock tree stage moves a gate. The routed stage ``5_10_scan_enable_eco`` below does the same on the routed database, and the sign-off after it passes slew.
 * ``gatesim`` fails only on the two workload limits, where the synthesized and the routed netlists give the RTL's 12.52 and 10.63 clusters per 1,000 cycles with every seed. The scan shift run that failed on T16 (a bench fault) passes.
 * ``record`` fails only because the pending row ``osd_top:record`` has nothing left to cover, since the run wrote T18's figures into ``runs/signoff.csv``. The bench figures are not among them, because the workload runs fail, and power is not measured.
 * ``rtl`` passes, so the pending row ``osd_top:rtl`` with its ``tool:`` reason is removed.
@@ -112,3 +112,58 @@ check                                      result
 ``make ir-sum`` was not run, since the top's IR drop is not measured.
 The ECO top's round was not run on T18, so ``signoff/osd_top_eco.toml`` still names run E8's buffers in its frozen except list.
 The final layout is drawn in ``runs/osd_top_t18_route.png``.
+
+Scan-enable stage
+-----------------
+
+The clock tree stage places each original clock gate at the centre of its first register cluster, as it does each copy, but only the copies take their test enable from a register's leaf.
+A new stage on the routed database, ``5_10_scan_enable_eco`` between the threshold swaps and the final stage, moves a gate's SE to the ``scan_en`` leaf of its nearest register where that leaf's buffer is more than 25 um nearer (one gate's cluster span), and routes the changed leaf nets again.
+Gates whose better leaf is nearer by less were left alone, because a first trial without that margin moved 252 gates for gains of one or two microns::
+
+   scan enable eco: u_grower.u_rows.g_row\[18\].u_row_gate.u_icg SE from scan_enable_leaf_289_net (188 um) to scan_enable_leaf_156_net (2 um)
+   scan enable eco: 91 clock gates move their SE
+   eco: 81 nets to route
+
+The 91 gates had been 26 to 223 um from their leaf buffers (median 48 um) and are now 1 to 15 um from them.
+The route of the 81 nets took 1,475 s at 12 threads and its first attempt, with 1,211, 100, 63, 6, 4, 4 and 0 violations by iteration, and the final stage and the GDS followed (``make THREADS=12 gds-top``).
+
+=======================================  =================  =================
+figure                                   before the stage   after the stage
+=======================================  =================  =================
+setup at SS, sign-off                    +15.8 ps           +16.2 ps
+hold at FF, sign-off                     +6.76 ps           +6.75 ps
+SE pins over 0.32 ns of slew             5 (0.412 ns)       0
+wire length, sign-off                    975,451 um         972,695 um
+=======================================  =================  =================
+
+``signoff run signoff/osd_top.toml -j 8 --record`` after the stage, with the locked limits as they now stand (the macro power list no longer names the 256x32 label SRAM)::
+
+   SIGNOFF FAIL osd_top (not signed off): 20 passed; failed: electrical; open: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+``electrical`` failed only because its pending row had nothing left to cover (``nothing fails under the pending row osd_top:electrical:slew/*: remove the row``).
+With the row removed, ``signoff run signoff/osd_top.toml --only electrical`` passes 13 of 13 items, so every failure left is on the pending list.
+``power`` and ``ir`` now run as far as their activity, and stop because the activity run ``test=workload`` fails its limit of 17.2 on the final netlist with the RTL's 12.52 clusters per 1,000 cycles.
+The flow's own IR analysis in the final stage, at the tool's default activity and not the specification's SRAM estimates, gives 2.33% on VDD and 2.21% on VSS (an estimate).
+
+
+The own checks ran again on the final database after the stage:
+
+=========================================  ==========================================================
+check                                      result
+=========================================  ==========================================================
+``make flat-timing`` (run F7)              passes in both modes at SS and FF: setup +10.0 ps at SS,
+                                           hold +6.7 ps at FF, across the boundary setup at least
+                                           +456.1 ps, hold into the partitions +24.5 ps and out of
+                                           them +11.5 ps
+``make scan-sim-top``                      passes, 176 chains of 255 to 300 flops flushed
+``make shift-tables-gate``                 passes, 11,264 table words unchanged after two shifts
+``make vt-mix``                            passes, SLVT 10,091 of 70,742 cells (14.3%)
+``make utilization``                       passes, widest channel 8.640 um
+``make check-pin-order-top``               passes, 553 signal pin shapes as in the pin order document
+``make clock-insertion``                   fails, 0.465 to 0.566 ns (mean 0.508 ns) against 0.45 ns
+``make latency-top``                       -0.224 ns on the outputs and -0.393 ns of input hold from
+                                           the pin, +0.097 ns and +0.051 ns from the mean register
+                                           arrival
+=========================================  ==========================================================
+
+``make handoff-top`` then wrote the top's hand-off folder (13 files) from this database.

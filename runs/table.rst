@@ -152,7 +152,7 @@ B11  osd_top   204c416   RTL benches,    +135.4    0         \-         \-      
                          synthesis,                                                          14,311 flops
                          unplaced
                          timing
-                         (branch)
+                         (lost branch)
 T18  osd_top   690e511   GDS             +15.93    0         +6.76      0         0       70,742 cells         ``t18_top_layout.rst``
 T18  osd_top   690e511   sign-off FAIL   +15.8     0         +6.76      \-        0       51,012 cells by      ``t18_top_layout.rst``
                          (electrical,                                                        sign-off
@@ -160,4 +160,15 @@ T18  osd_top   690e511   sign-off FAIL   +15.8     0         +6.76      \-      
                          record)
 T18  both      690e511   flat timing,    +10.0     0         +6.8       \-        \-      \-                   ``t18_top_layout.rst``
                          own checks
+T18  osd_top   4121e37   scan-enable     +15.58    0         +6.74      0         0       70,742 cells         ``t18_top_layout.rst``
+                         stage, GDS
+T18  osd_top   4121e37   sign-off, all   +16.2     0         +6.75      \-        0       51,012 cells by      ``t18_top_layout.rst``
+                         failures                                                            sign-off
+                         pending
+F7   both      4121e37   flat timing     +10.0     0         +6.7       \-        \-      \-                   ``t18_top_layout.rst``
+E10  osd_top   4121e37   ECO top round   +10.71    0         +6.72      0         0       70,814 cells         ``e10_eco_top_t18.rst``
+E10  osd_top   e82d540  sign-off, all   +11.9     0         +6.72      \-        0       51,012 cells by      ``e10_eco_top_t18.rst``
+                         failures                                                            sign-off
+                         pending
+F8   both      4121e37   ECO flat        +10.7     0         +6.7       \-        \-      \-                   ``e10_eco_top_t18.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
