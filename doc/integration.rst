@@ -7,10 +7,9 @@ Port formats, reset and configuration are specified in the interface specificati
 Every figure below names the run that measured it, and the run records hold the reports.
 
 The block is not signed off.
-The hand-off top is that of run T14 and the ECO top that of run E8, both routed without violations, and their sign-off runs are open on the size bar and the throughput goal.
-Both are built from the RTL of commit e51b232.
-The RTL has changed since at the input port, at reset and after a shift (the interface specification, sections Order where requests meet and Reset), and the grower now follows the revised rule (the interface specification, section Growth rule of the revised grower). The top is not yet laid out again with it, so these layouts still behave as the RTL before the change.
-The revised grower keeps no detector labels, so the next layout of the top has nine SRAMs, one fewer than the specification's list and the hand-off layouts.
+The hand-off top is that of run T18 and the ECO top that of run E10, both built from the RTL frozen at commit 690e511 and routed without violations.
+Their sign-off runs give SIGNOFF OPEN, open on the items of the sign-off pending list: the size bar, the throughput limits of the two workload runs, and coverage, mutants, power and IR drop, which each start from a passing workload run.
+The grower follows the revised rule (the interface specification, section Growth rule of the revised grower) and keeps no detector labels, so the top has nine SRAMs, one fewer than the specification's list.
 
 Views
 -----
@@ -41,7 +40,7 @@ file                    contents
   The top's last timing round therefore gives the views' cells an early derate of 0.95 / 1.05 before it repairs hold, and a chip that reads these views for hold should do the same.
 * The constraints give the port delays against the register clock pin nearest the mean clock arrival (``at_mean_arrival``), which they take from the sign-off command's SDC helper.
   They can only be read where that helper is installed.
-* The ECO top is the frozen top after one more timing round with the ECO partition's views (``make eco-top``), in which threshold swaps, new buffers and six buffers sized up and moved by at most 3.1 um repair it, and every other cell of the frozen top stays in its place (runs E7 and E8). ``osd_top_eco`` holds that round's database, netlist, SPEF and timing views, and a GDS that takes in the ECO partition's.
+* The ECO top is the frozen top after one more timing round with the ECO partition's views (``make eco-top``), in which threshold swaps, 72 hold buffers and two buffers sized up and moved by at most 0.54 um repair it, and every other cell of the frozen top stays in its place (run E10). ``osd_top_eco`` holds that round's database, netlist, SPEF and timing views, and a GDS that takes in the ECO partition's.
   The ECO partition's database must match the frozen partition's pin order (``make check-pin-order-part-eco``).
 * The ECO partition of run E3 is signed off, and ``osd_part_eco`` is built from it.
 
@@ -55,20 +54,20 @@ The port delays count from the mean clock arrival at the block's registers, not 
 =======================================================  =================  ======
 item, SS                                                 figure             run
 =======================================================  =================  ======
-mean register clock arrival, from the ``core_clk`` pin   0.542 ns           T14
-``in_*`` registers                                       0.496 to 0.554 ns  T14
-``out_*`` registers                                      0.522 to 0.564 ns  T14
-partition clock pins                                     0.299 to 0.338 ns  T14
-SRAM clock pins                                          0.580 to 0.620 ns  T14
+mean register clock arrival, from the ``core_clk`` pin   0.476 ns           T18
+``in_*`` registers                                       0.433 to 0.496 ns  T18
+``out_*`` registers                                      0.473 to 0.480 ns  T18
+partition clock pins                                     0.246 to 0.296 ns  T18
+SRAM clock pins                                          0.490 to 0.527 ns  T18
 partition mean latency, from its pin to its registers    251 ps             S1
 partition port register skew                             25.5 ps            P3
 =======================================================  =================  ======
 
-The top's figures are those of ``make latency-top`` on the routed top of run T14, with its extracted parasitics.
+The top's figures are those of ``make latency-top`` on the routed top of run T18, with its extracted parasitics.
 
-* The belief-propagation stage must launch and the feedback controller capture about 0.54 ns after their clock reaches this block's pin, at SS.
-  Counted from the pin instead, the outputs miss their 610 ps budget by 0.279 ns and input hold misses by 0.489 ns (run T14).
-* The top's insertion (0.523 to 0.725 ns, mean 0.577 ns, by ``make clock-insertion`` on run T14; ``make latency-top`` gives a mean of 0.542 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets most of it, and the clock round delays the top's tree at its root to meet the south pair's registers. The latest registers are among the cells whose clocks the second timing round delays on purpose, by up to six buffers, because the paths into them fail and those out of them have room.
+* The belief-propagation stage must launch and the feedback controller capture about 0.48 ns after their clock reaches this block's pin, at SS.
+  Counted from the pin instead, the outputs miss their 610 ps budget by 0.224 ns and input hold misses by 0.393 ns (run T18).
+* The top's insertion (0.465 to 0.566 ns, mean 0.508 ns, by ``make clock-insertion`` on run T18; ``make latency-top`` gives a mean of 0.476 ns on the same database, and the two scripts' means have not been reconciled) is above the 0.45 ns that the clock-insertion check allows, and it stands in the sign-off pending list. The partitions' own trunk sets most of it, and the clock round delays the top's tree at its root to meet the south pair's registers. The latest registers are among the cells whose clocks the second timing round delays on purpose, by up to six buffers, because the paths into them fail and those out of them have room.
 * The insertion at TT and FF and the latency of the rebuilt partition (run P3) are not yet measured.
 
 Ports and budgets
@@ -82,23 +81,23 @@ In ``shift`` the tester has 4 ns of the 10 ns period on every port.
 paths at the top's ports   budget                      worst slack of setup and hold,      run
                                                        from the mean arrival, SS
 =========================  ==========================  ==================================  ======
-``in_*``                   500 ps input delay          +0.018 ns                           T14
-``out_*``                  610 ps output delay         +0.081 ns                           T14
+``in_*``                   500 ps input delay          +0.051 ns                           T18
+``out_*``                  610 ps output delay         +0.097 ns                           T18
 =========================  ==========================  ==================================  ======
 
-These are the figures of ``make latency-top`` on the routed top of run T14.
+These are the figures of ``make latency-top`` on the routed top of run T18.
 
 A partition port is one register-to-register path to its spine stage.
 The partition keeps 444 ps of the period and the top 667 ps, and the partition's outputs keep 64 ps of hold for the skew between the two trees, as the partition constraints give them.
 The chip does not see these paths, and the partition's hand-off carries the budgets for a rebuild of the top.
-Across the boundary, flat timing of the partition of run P3 inside the top of run T14 (run F5, ``make flat-timing``) and of the ECO partition inside the ECO top of run E8 (run F6, ``make flat-timing-eco``) gives these worst slacks:
+Across the boundary, flat timing of the partition of run P3 inside the top of run T18 (run F7, ``make flat-timing``) and of the ECO partition inside the ECO top of run E10 (run F8, ``make flat-timing-eco``) gives these worst slacks:
 
 =================================  ===========  ===========
-paths, worst slack                 F5           F6
+paths, worst slack                 F7           F8
 =================================  ===========  ===========
-setup across the boundary, SS      +493.6 ps    +485.3 ps
-hold into partitions, FF           +31.7 ps     +26.8 ps
-hold out of partitions, FF         +8.5 ps      +9.2 ps
+setup across the boundary, SS      +456.1 ps    +449.9 ps
+hold into partitions, FF           +24.5 ps     +23.0 ps
+hold out of partitions, FF         +11.5 ps     +12.0 ps
 =================================  ===========  ===========
 
 Pins
@@ -133,18 +132,19 @@ Inside, the partitions' supply pins are M6 straps, 85 a net at a pitch of 1.152 
 
 The static IR limit is 3% a rail in all, and the drops of the two levels add, so the plan gives the partition 1% and the top 2% (the plan, section Power grid).
 
-=============  ================  ================  ======
-level          share             drop, VDD / VSS   run
-=============  ================  ================  ======
-partition      1%                0.58% / 0.58%     P3
-top            2%                1.81% / 1.77%     T14
-both added     3%                2.39% / 2.35%     P3, T14
-=============  ================  ================  ======
+====================================  ================  ================  ======
+level                                 share             drop, VDD / VSS   run
+====================================  ================  ================  ======
+partition, sign-off                   1%                0.58% / 0.58%     P3
+top, sign-off                         2%                not measured      T18
+top, the flow's own estimate          2%                2.33% / 2.21%     T18
+frozen grower's top, sign-off         2%                1.81% / 1.77%     T14
+====================================  ================  ================  ======
 
-These figures are of the frozen top, whose flow drew three VDD M7 straps over the label SRAM, where its worst VDD drop was 3.40% without them (run T11).
-The revised top has no label SRAM, and every SRAM of it has M7 straps of both supplies over it, so its flow draws none.
-The sum is that of ``make ir-sum`` on the partition's release run and the top's run T14.
-The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the top's 228.3 mW (run T14).
+Sign-off takes the top's activity from the workload run, which fails its throughput limit on the final netlist, so it measures neither power nor IR drop on the hand-off top (the sign-off pending list).
+The flow's own analysis in the final stage uses the tool's default switching activity instead of the workload's and the SRAM models' power instead of the specification's estimates, so it is an estimate only. It is above the top's 2% share, and with the partition's 0.58% it comes to 2.91% on VDD against the 3% limit.
+The frozen grower's top had a tenth SRAM, the label SRAM, over which its flow drew three VDD M7 straps (run T11). Every SRAM of the revised top has M7 straps of both supplies over it, so its flow draws none.
+The partition's sign-off reports 17.8 mW (run S1), the ECO partition's 18.3 mW (run E3) and the frozen grower's top 228.3 mW (run T14).
 
 Reset and scan
 --------------
@@ -156,13 +156,13 @@ Reset and scan
 * The configuration tables are not reset.
   After power-up the host loads every detector row and every fault row before the first window, and the reach register resets to 2.
 * ``scan_in`` and ``scan_out`` carry 176 chains: partition ``p`` has bits 16p + 15 to 16p, and the top's own chains are bits 175 to 128.
-  A partition has 16 chains of 255 flops (run P2), and the top 48 chains of at most 283 (run T2), within the specification's 300.
+  A partition has 16 chains of 255 flops (run P2), and the top 48 chains of 299 or 300 (run T18), within the specification's 300.
   All 176 chains were flushed on the routed netlists of the partition of run P3 and the top of run T18 (``make scan-sim-top``).
 * Shift runs at 100 MHz with ``scan_en`` at 1.
   The SRAM wrappers keep the tables intact during shift, but every flop is disturbed, so functional use after a shift starts with a reset.
   One register off the chains keeps the table writes and ``in_ready`` off from the shift until that reset, and a shift must not start in the two cycles after the last beat of a configuration packet.
   On the routed netlists of run T18, a shift that loads a table write and both reset stages leaves every table word unchanged (``make shift-tables-gate``).
-* Shift hold passes at SS and FF in flat timing, +6.8 ps at FF, the same as in func (``make flat-timing`` on run T18).
+* Shift hold passes at SS and FF in flat timing, +6.7 ps at FF, the same as in func (``make flat-timing`` on run T18, run F7).
 
 Estimates
 ---------

@@ -56,7 +56,9 @@ rtl                         fails (merged register)       passes
 * ``rtl`` passes, so the ``tool:`` row ``osd_top_eco:rtl`` is removed.
 * ``power`` and ``ir`` stop on the failing workload run, as on the frozen top.
 
-With the new pending list, ``signoff run signoff/osd_top_eco.toml --only coverage,gatesim,rtl`` gives coverage and gatesim as open and rtl as passed. The record check cannot be judged in such a partial run (``the checks that ran gave no figure``).
+With the new pending list, ``signoff run signoff/osd_top_eco.toml --only coverage,gatesim,rtl`` gives coverage and gatesim as open and rtl as passed, and a whole run at commit de62dcc, whose record check compares with the recorded figures, gives::
+
+   SIGNOFF OPEN osd_top_eco (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: antenna, rebuilt, faults
 
 Flat timing
 -----------

@@ -141,7 +141,10 @@ wire length, sign-off                    975,451 um         972,695 um
    SIGNOFF FAIL osd_top (not signed off): 20 passed; failed: electrical; open: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``electrical`` failed only because its pending row had nothing left to cover (``nothing fails under the pending row osd_top:electrical:slew/*: remove the row``).
-With the row removed, ``signoff run signoff/osd_top.toml --only electrical`` passes 13 of 13 items, so every failure left is on the pending list.
+With the row removed, ``signoff run signoff/osd_top.toml --only electrical`` passes 13 of 13 items, and a whole run at commit de62dcc gives::
+
+   SIGNOFF OPEN osd_top (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: frozen, antenna, rebuilt, faults
+
 ``power`` and ``ir`` now run as far as their activity, and stop because the activity run ``test=workload`` fails its limit of 17.2 on the final netlist with the RTL's 12.52 clusters per 1,000 cycles.
 The flow's own IR analysis in the final stage, at the tool's default activity and not the specification's SRAM estimates, gives 2.33% on VDD and 2.21% on VSS (an estimate).
 

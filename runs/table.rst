@@ -162,13 +162,11 @@ T18  both      690e511   flat timing,    +10.0     0         +6.8       \-      
                          own checks
 T18  osd_top   4121e37   scan-enable     +15.58    0         +6.74      0         0       70,742 cells         ``t18_top_layout.rst``
                          stage, GDS
-T18  osd_top   4121e37   sign-off, all   +16.2     0         +6.75      \-        0       51,012 cells by      ``t18_top_layout.rst``
-                         failures                                                            sign-off
-                         pending
+T18  osd_top   de62dcc   sign-off OPEN   +16.2     0         +6.75      \-        0       51,012 cells by      ``t18_top_layout.rst``
+                                                                                             sign-off
 F7   both      4121e37   flat timing     +10.0     0         +6.7       \-        \-      \-                   ``t18_top_layout.rst``
 E10  osd_top   4121e37   ECO top round   +10.71    0         +6.72      0         0       70,814 cells         ``e10_eco_top_t18.rst``
-E10  osd_top   e82d540   sign-off, all   +11.9     0         +6.72      \-        0       51,012 cells by      ``e10_eco_top_t18.rst``
-                         failures                                                            sign-off
-                         pending
+E10  osd_top   de62dcc   sign-off OPEN   +11.9     0         +6.72      \-        0       51,012 cells by      ``e10_eco_top_t18.rst``
+                                                                                             sign-off
 F8   both      4121e37   ECO flat        +10.7     0         +6.7       \-        \-      \-                   ``e10_eco_top_t18.rst``
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================
