@@ -474,10 +474,11 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 .PHONY: own-checks reset-sim test-reset-sim scan-sim-part scan-sim-top test-scan-sim \
         shift-deposit test-shift-deposit shift-tables-gate test-shift-tables-gate merge-proof test-merge-proof \
         dispatch-latency test-dispatch-latency solve-time test-solve-time \
-        utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion
+        utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion \
+        reserved-tracks-top test-reserved-tracks-top
 
 OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit shift-tables-gate merge-proof dispatch-latency solve-time \
-  utilization ir-sum vt-mix clock-insertion check-pin-order-part
+  utilization ir-sum vt-mix clock-insertion check-pin-order-part reserved-tracks-top
 
 own-checks:
 	@failed=""; \
@@ -778,6 +779,27 @@ test-ir-sum:
 	  $(call OWN_REJECT,ir/test_$$name,python3 scripts/ir_sum.py 100 $(PART_REPORT) $(OWN)/ir/$$name.json); \
 	done; \
 	echo "PASS test-ir-sum: a limit of $$tight% and every missing or damaged report failed"
+
+# RESERVED TRACKS, TOP
+# The partition's floorplan check holds its own M6 to the reserved tracks.
+# This one holds the routed top and ECO top: their wires, vias, straps, pins
+# and SRAMs, and the partitions' places on the track pitch.
+reserved-tracks-top:
+	@mkdir -p $(OWN)/reserved_tracks
+	@$(call NEED_DB,$(TOP_DB),$@,final-top)
+	@$(call NEED_DB,$(ECO_TOP)/6_final.odb,$@,eco-top)
+	@failed=0; \
+	$(call OWN_RUN,reserved_tracks/osd_top,env CHECK_DB=$(TOP_DB) $(OPENROAD) scripts/top_reserved_tracks.tcl) || failed=1; \
+	$(call OWN_RUN,reserved_tracks/osd_top_eco,env CHECK_DB=$(ECO_TOP)/6_final.odb $(OPENROAD) scripts/top_reserved_tracks.tcl) || failed=1; \
+	exit $$failed
+
+test-reserved-tracks-top:
+	@mkdir -p $(OWN)/reserved_tracks
+	@for case in tests/cases/reserved_tracks_top/*.tcl; do \
+	  $(call OWN_REJECT,reserved_tracks/test_$$(basename $$case .tcl),env CHECK_DB=$(TOP_DB) CHECK_DAMAGE=$$case \
+	    $(OPENROAD) scripts/top_reserved_tracks.tcl); \
+	done; \
+	echo "PASS test-reserved-tracks-top: every damaged top failed"
 
 # VT MIX
 vt-mix:
