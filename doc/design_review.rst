@@ -317,8 +317,8 @@ Two of them describe behaviour that the plan's text allowed but the RTL does not
    * - 43
      - The plan and its power table still counted the 256x32 label SRAM that the built grower leaves out, and the top's IR figures were measured with it.
      - moderate
-     - The plan gives nine SRAMs at the top and 41 in all. The IR figures of the hand-off top (run T14) are those of its layout, which holds the macro, and the next layout measures them without it.
-     - Sign-off power grid and ``make ir-sum`` on the next layout of the top (not run).
+     - The plan gives nine SRAMs at the top and 41 in all. The hand-off top of run T18 holds nine, and its power grid passes sign-off without the macro. Sign-off's IR drop on it stops because its activity run fails the throughput limit, and the flow's own estimate at default activity is 2.33% on VDD.
+     - Sign-off grid check on run T18 (passes); sign-off IR drop and ``make ir-sum`` on it (not measured, in the pending list).
    * - 44
      - The plan does not say what reads the 256x128 cluster table once labels are gone.
      - minor
