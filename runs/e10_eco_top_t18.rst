@@ -60,6 +60,10 @@ With the new pending list, ``signoff run signoff/osd_top_eco.toml --only coverag
 
    SIGNOFF OPEN osd_top_eco (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: antenna, rebuilt, faults
 
+With the release bars (run S15, ``signoff run signoff/osd_top_eco.toml --release``), which allow nothing open, the open items fail and every other check passes::
+
+   SIGNOFF FAIL osd_top_eco (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: antenna, rebuilt, faults
+
 Flat timing
 -----------
 

@@ -145,6 +145,12 @@ With the row removed, ``signoff run signoff/osd_top.toml --only electrical`` pas
 
    SIGNOFF OPEN osd_top (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: frozen, antenna, rebuilt, faults
 
+With the release bars (run S14, ``signoff run signoff/osd_top.toml --release``), which allow nothing open, the open items fail and every other check passes::
+
+   SIGNOFF FAIL osd_top (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, size, power, ir, goals; not applicable: frozen, antenna, rebuilt, faults
+
+A first release run beside that of the ECO top lost one routing-rule tile to the machine's out-of-memory killer (``openroad exited with -9``), and the run above was made alone.
+
 ``power`` and ``ir`` now run as far as their activity, and stop because the activity run ``test=workload`` fails its limit of 17.2 on the final netlist with the RTL's 12.52 clusters per 1,000 cycles.
 The flow's own IR analysis in the final stage, at the tool's default activity and not the specification's SRAM estimates, gives 2.33% on VDD and 2.21% on VSS (an estimate).
 

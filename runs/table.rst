@@ -169,4 +169,9 @@ E10  osd_top   4121e37   ECO top round   +10.71    0         +6.72      0       
 E10  osd_top   de62dcc   sign-off OPEN   +11.9     0         +6.72      \-        0       51,012 cells by      ``e10_eco_top_t18.rst``
                                                                                              sign-off
 F8   both      4121e37   ECO flat        +10.7     0         +6.7       \-        \-      \-                   ``e10_eco_top_t18.rst``
+S14  osd_top   f9ca3a1   release FAIL    +16.2     0         +6.75      \-        0       51,012 cells by      ``t18_top_layout.rst``
+                         (open items)                                                        sign-off
+S15  osd_top   50c64ca   ECO release     +11.9     0         +6.72      \-        0       51,012 cells by      ``e10_eco_top_t18.rst``
+                         FAIL (open                                                          sign-off
+                         items)
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

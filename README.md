@@ -82,7 +82,7 @@ The run table is `runs/table.rst`, and each run that decided something has its r
 Release 1.0 is not made, because no top is signed off.
 The hand-off folders (`make handoff`) are built from the best routed databases: the signed-off partition of run P3 and ECO partition of run E3, the top of run T18 after its scan-enable stage and the ECO top of run E10, each with its GDS, LEF, Liberty views, netlist, SPEF, SDC and pin order. Figures of the tops rest on SRAM models and are estimates where the SRAMs take part.
 `signoff run --release` passes on `osd_part` (runs S4 and S5) and on `osd_part_eco` (run S6), and gives **SIGNOFF PASS** on the ECO partition's GDS as streamed now (run S7).
-On both tops the plain sign-off run gives **SIGNOFF OPEN** (runs T18 and E10, commit de62dcc). The release bars allow nothing open, and on the tops of runs T14 and E8 they failed on exactly their open items (runs S8 and S9).
+On both tops the plain sign-off run gives **SIGNOFF OPEN** (runs T18 and E10, commit de62dcc). The release bars allow nothing open, and on both tops they fail on exactly the open items and pass every other check (runs S14 and S15).
 `make signoff` from a clean clone was not run. On this machine its stages add up to about nine hours (the top alone about five and a half at 12 threads, by `runtime.txt` of runs T13 and T18), which is more than one working session here.
 
 ## Layout of the repository
