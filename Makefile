@@ -475,7 +475,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
         shift-deposit test-shift-deposit shift-tables-gate test-shift-tables-gate merge-proof test-merge-proof \
         dispatch-latency test-dispatch-latency solve-time test-solve-time \
         utilization test-utilization ir-sum test-ir-sum vt-mix test-vt-mix clock-insertion test-clock-insertion \
-        reserved-tracks-top test-reserved-tracks-top
+        reserved-tracks-top reserved-tracks-top-eco test-reserved-tracks-top
 
 OWN_CHECKS := reset-sim scan-sim-part scan-sim-top shift-deposit shift-tables-gate merge-proof dispatch-latency solve-time \
   utilization ir-sum vt-mix clock-insertion check-pin-order-part reserved-tracks-top
@@ -782,16 +782,18 @@ test-ir-sum:
 
 # RESERVED TRACKS, TOP
 # The partition's floorplan check holds its own M6 to the reserved tracks.
-# This one holds the routed top and ECO top: their wires, vias, straps, pins
-# and SRAMs, and the partitions' places on the track pitch.
+# This one holds a routed top: its wires, vias, straps, pins and SRAMs, and
+# the partitions' places on the track pitch. The ECO top's run is a step of
+# make signoff after the ECO top is built.
 reserved-tracks-top:
 	@mkdir -p $(OWN)/reserved_tracks
 	@$(call NEED_DB,$(TOP_DB),$@,final-top)
+	@$(call OWN_RUN,reserved_tracks/osd_top,env CHECK_DB=$(TOP_DB) $(OPENROAD) scripts/top_reserved_tracks.tcl)
+
+reserved-tracks-top-eco:
+	@mkdir -p $(OWN)/reserved_tracks
 	@$(call NEED_DB,$(ECO_TOP)/6_final.odb,$@,eco-top)
-	@failed=0; \
-	$(call OWN_RUN,reserved_tracks/osd_top,env CHECK_DB=$(TOP_DB) $(OPENROAD) scripts/top_reserved_tracks.tcl) || failed=1; \
-	$(call OWN_RUN,reserved_tracks/osd_top_eco,env CHECK_DB=$(ECO_TOP)/6_final.odb $(OPENROAD) scripts/top_reserved_tracks.tcl) || failed=1; \
-	exit $$failed
+	@$(call OWN_RUN,reserved_tracks/osd_top_eco,env CHECK_DB=$(ECO_TOP)/6_final.odb $(OPENROAD) scripts/top_reserved_tracks.tcl)
 
 test-reserved-tracks-top:
 	@mkdir -p $(OWN)/reserved_tracks
@@ -883,7 +885,7 @@ signoff-part: $(PART)/6_final.gds $(PART_VIEW_DIR)/READY
 signoff:
 	@failed=""; \
 	for step in signoff-part signoff-top own-checks flat-timing latency-top review-cases \
-	  signoff-part-eco signoff-top-eco flat-timing-eco; do \
+	  signoff-part-eco signoff-top-eco flat-timing-eco reserved-tracks-top-eco; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

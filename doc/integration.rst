@@ -121,7 +121,7 @@ Reserved M6 tracks
   Each copy is placed where these tracks fall on the chip's M6 grid.
 * The block's LEF blocks M6 everywhere else, with one spacing (0.032 um) kept on either side of each 0.032 um wire, and blocks every other layer that the block uses whole.
 * The routed partition has no shape on a reserved track (the floorplan check, run P3), and the top's power grid keeps off them (run T2).
-  On the routed tops of runs T18 and E10, no wire, via, strap, pin or SRAM shape of the top's own comes within one spacing of them, and every partition sits on their pitch (``make reserved-tracks-top``).
+  On the routed tops of runs T18 and E10, no wire, via, strap, pin or SRAM shape of the top's own comes within one spacing of them, and every partition sits on their pitch (``make reserved-tracks-top`` and ``reserved-tracks-top-eco``).
 
 Power
 -----

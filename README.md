@@ -116,7 +116,7 @@ The whole sign-off, which takes hours:
 
     make signoff
 
-It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, table writes after a shift on RTL and on the routed netlists, the proof that the grower's merged registers are equal, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share, clock insertion, the partition's pin order against `doc/osd_part_pins.rst`, and the reserved M6 tracks on both routed tops), `flat-timing`, `latency-top` and `review-cases`, and lists every step that failed.
+It builds both levels from their RTL to GDS, runs `signoff run` on each, then the own checks (`own-checks`: four-state reset, scan shift of every chain at both levels, table writes after a shift on RTL and on the routed netlists, the proof that the grower's merged registers are equal, dispatch latency, solve time, partition utilization and plain channels, the two levels' IR drops added, SLVT share, clock insertion, the partition's pin order against `doc/osd_part_pins.rst`, and the reserved M6 tracks on the routed top), `flat-timing`, `latency-top`, `review-cases`, the ECO's two sign-off runs, `flat-timing-eco` and `reserved-tracks-top-eco`, and lists every step that failed.
 `TOP_ROUTE_ITERATIONS` limits the top's detailed route (the router's default is 64).
 
 Hand-off views: `handoff-part`, `handoff-top`, `handoff-part-eco`, `handoff-top-eco` and `handoff`, one folder a level and design under `build/handoff`, and `pin-order-part` with its check `check-pin-order-part`. The ECO: `eco-rtl`, `eco-synth`, `eco-patch`, `eco-grt`, `eco-part`, `eco-views`, `eco-gds`, and the benches `eco-bench`, `eco-bench-top`, `test-eco-bench` and `test-eco-bench-top`.
