@@ -481,70 +481,42 @@ module osd_grower (
   logic [1:0][11:0] f2d_issue_fault;
   logic [1:0][5:0]  f2d_issue_column;
   logic [1:0][1:0]  f2d_issue_kind;
-  logic [1:0]       f2d_pending;
   logic [1:0]       f2d_word_valid;
-  logic [1:0][5:0]  f2d_column;
-  logic [1:0][5:0]  f2d_pending_column;
   logic [1:0][5:0]  f2d_word_column;
-  logic [1:0][1:0]  f2d_kind;
-  logic [1:0][1:0]  f2d_pending_kind;
   logic [1:0][1:0]  f2d_word_kind;
   logic [1:0][9:0]  f2d_issue_from;
   logic [1:0]       f2d_issue_near;
-  logic [1:0][9:0]  f2d_from;
-  logic [1:0][9:0]  f2d_pending_from;
   logic [1:0][9:0]  f2d_word_from;
-  logic [1:0]       f2d_near;
-  logic [1:0]       f2d_pending_near;
   logic [1:0]       f2d_word_near;
   logic [1:0][32:0] f2d_slots;
 
+  // The SRAM takes its enable and address in the cycle of the grant, and its word goes
+  // straight to the row list and the check queue in the next cycle.
+  assign f2d_read_enable = f2d_issue;
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      f2d_read_address[b] = f2d_issue_fault[b][11:1];
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      f2d_read_enable <= '0;
-      f2d_pending     <= '0;
-      f2d_word_valid  <= '0;
-    end else begin
-      f2d_read_enable <= f2d_issue;
-      f2d_pending     <= f2d_read_enable;
-      f2d_word_valid  <= f2d_pending;
-    end
+    if (!rst_n)
+      f2d_word_valid <= '0;
+    else
+      f2d_word_valid <= f2d_issue;
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      f2d_read_address[b] <= f2d_issue_fault[b][11:1];
-      f2d_column[b]       <= f2d_issue_column[b];
-      f2d_kind[b]         <= f2d_issue_kind[b];
-      f2d_from[b]         <= f2d_issue_from[b];
-      f2d_near[b]         <= f2d_issue_near[b];
+      f2d_word_column[b] <= f2d_issue_column[b];
+      f2d_word_kind[b]   <= f2d_issue_kind[b];
+      f2d_word_from[b]   <= f2d_issue_from[b];
+      f2d_word_near[b]   <= f2d_issue_near[b];
     end
-    f2d_pending_column <= f2d_column;
-    f2d_word_column    <= f2d_pending_column;
-    f2d_pending_kind   <= f2d_kind;
-    f2d_word_kind      <= f2d_pending_kind;
-    f2d_pending_from   <= f2d_from;
-    f2d_word_from      <= f2d_pending_from;
-    f2d_pending_near   <= f2d_near;
-    f2d_word_near      <= f2d_pending_near;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_f2d_word
-    logic        word_clock;
-    logic [32:0] word_value;
-
-    osd_clock_gate u_word_gate (
-      .clk       (clk),
-      .enable    (f2d_pending[b]),
-      .scan_en   (scan_en),
-      .gated_clk (word_clock)
-    );
-
-    always_ff @(posedge word_clock)
-      word_value <= f2d_read_data[b][32:0];
-
-    assign f2d_slots[b] = word_value;
-  end
+  always_comb
+    for (int b = 0; b < 2; b++)
+      f2d_slots[b] = f2d_read_data[b][32:0];
 
   // A column's word goes to the row list and a probe or enumerator word to the check queue, and
   // at most one of each arrives in a cycle.
@@ -1133,7 +1105,7 @@ module osd_grower (
   logic settled;
 
   assign engine_work = (|d2f_read_enable) || d2f_pending || d2f_word_stage || (|queue_valid) ||
-                       column_busy || (|f2d_read_enable) || (|f2d_pending) || (|f2d_word_valid) ||
+                       column_busy || (|f2d_word_valid) ||
                        (|fault_lanes) || next_valid || chunk_flight || (fault_reads != 3'd0) ||
                        (check_used != 3'd0) || check_busy ||
                        (expand_used != 5'd0);
