@@ -377,10 +377,14 @@ module osd_grower (
   logic                          chunk_go;
   logic                          probe_hold;
   logic                          queue_credit;
+  logic                          queue_bypass;     // a word that reaches an empty queue is looked up at once
+  logic                          queue_pop_slot;
 
-  assign queue_push   = d2f_word_stage;
+  assign queue_bypass   = d2f_word_stage && !(|queue_valid);
+  assign queue_push     = d2f_word_stage && !(queue_bypass && queue_pop);
+  assign queue_pop_slot = queue_pop && !queue_bypass;
   assign queue_credit = (3'(queue_used) + 3'(d2f_pending) + 3'(d2f_word_stage)) <
-                        (3'(QUEUE) + 3'(queue_pop));
+                        (3'(QUEUE) + 3'(queue_pop_slot));
 
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
     logic slot_clock;
@@ -426,13 +430,23 @@ module osd_grower (
   logic         head_last;
 
   always_comb begin
-    head_faults  = queue_faults[queue_head];
-    head_count   = queue_count[queue_head];
-    head_claimed = queue_claimed[queue_head];
-    head_probe   = queue_probe[queue_head];
-    head_near    = queue_near[queue_head];
-    head_from    = queue_from[queue_head];
-    head_valid   = queue_valid[queue_head];
+    if (queue_bypass) begin
+      head_faults  = d2f_word[119:0];
+      head_count   = d2f_word[123:120];
+      head_claimed = d2f_stage_tag[1];
+      head_probe   = d2f_stage_tag[0];
+      head_near    = d2f_stage_tag[2];
+      head_from    = d2f_stage_from;
+      head_valid   = 1'b1;
+    end else begin
+      head_faults  = queue_faults[queue_head];
+      head_count   = queue_count[queue_head];
+      head_claimed = queue_claimed[queue_head];
+      head_probe   = queue_probe[queue_head];
+      head_near    = queue_near[queue_head];
+      head_from    = queue_from[queue_head];
+      head_valid   = queue_valid[queue_head];
+    end
     head_last    = ({chunk, 2'b00} + 4'd4) >= head_count;
     chunk_go     = head_valid && !(head_probe && probe_hold);
     queue_pop    = chunk_go && head_last;
@@ -460,14 +474,15 @@ module osd_grower (
         queue_valid[queue_tail] <= 1'b1;
         queue_tail <= (queue_tail == 2'(QUEUE - 1)) ? 2'd0 : queue_tail + 2'd1;
       end
-      if (queue_pop) begin
+      if (queue_pop_slot) begin
         queue_valid[queue_head] <= 1'b0;
         queue_head <= (queue_head == 2'(QUEUE - 1)) ? 2'd0 : queue_head + 2'd1;
-        chunk      <= '0;
-      end else if (chunk_go) begin
-        chunk <= chunk + 2'd1;
       end
-      queue_used <= queue_used + 2'(queue_push) - 2'(queue_pop);
+      if (queue_pop)
+        chunk <= '0;
+      else if (chunk_go)
+        chunk <= chunk + 2'd1;
+      queue_used <= queue_used + 2'(queue_push) - 2'(queue_pop_slot);
     end
   end
 
