@@ -320,42 +320,30 @@ module osd_grower (
   logic        d2f_issue_claimed;
   logic        d2f_issue_probe;
   logic        d2f_issue_near;         // enumerator: the detector was reached from a source
-  logic        d2f_pending;
   logic        d2f_word_stage;
-  logic [1:0]  d2f_bank;
   logic [1:0]  d2f_stage_bank;
-  logic [2:0]  d2f_tag;                // {near, claimed, probe}
-  logic [2:0]  d2f_stage_tag;
-  logic [9:0]  d2f_from;
+  logic [2:0]  d2f_stage_tag;          // {near, claimed, probe}
   logic [9:0]  d2f_stage_from;
   logic [127:0] d2f_word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      d2f_read_enable <= '0;
-      d2f_pending     <= 1'b0;
-    end else begin
-      d2f_read_enable <= d2f_issue ? (4'b0001 << d2f_issue_detector[1:0]) : 4'b0000;
-      d2f_pending     <= d2f_issue;
-    end
+  // The SRAM takes its enable and address in the cycle of the choice.
+  always_comb begin
+    d2f_read_enable = d2f_issue ? (4'b0001 << d2f_issue_detector[1:0]) : 4'b0000;
+    for (int b = 0; b < 4; b++)
+      d2f_read_address[b] = d2f_issue_detector[9:2];
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
-      d2f_read_address[b] <= d2f_issue_detector[9:2];
-    d2f_bank        <= d2f_issue_detector[1:0];
-    d2f_tag         <= {d2f_issue_near, d2f_issue_claimed, d2f_issue_probe};
-    d2f_from        <= d2f_issue_detector;
-    d2f_stage_bank  <= d2f_bank;
-    d2f_stage_tag   <= d2f_tag;
-    d2f_stage_from  <= d2f_from;
+    d2f_stage_bank <= d2f_issue_detector[1:0];
+    d2f_stage_tag  <= {d2f_issue_near, d2f_issue_claimed, d2f_issue_probe};
+    d2f_stage_from <= d2f_issue_detector;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       d2f_word_stage <= 1'b0;
     else
-      d2f_word_stage <= d2f_pending;
+      d2f_word_stage <= d2f_issue;
   end
 
   assign d2f_word = d2f_read_data[d2f_stage_bank];
@@ -383,7 +371,7 @@ module osd_grower (
   assign queue_bypass   = d2f_word_stage && !(|queue_valid);
   assign queue_push     = d2f_word_stage && !(queue_bypass && queue_pop);
   assign queue_pop_slot = queue_pop && !queue_bypass;
-  assign queue_credit = (3'(queue_used) + 3'(d2f_pending) + 3'(d2f_word_stage)) <
+  assign queue_credit = (3'(queue_used) + 3'(d2f_word_stage)) <
                         (3'(QUEUE) + 3'(queue_pop_slot));
 
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
@@ -1119,7 +1107,7 @@ module osd_grower (
   logic quiet_before;
   logic settled;
 
-  assign engine_work = (|d2f_read_enable) || d2f_pending || d2f_word_stage || (|queue_valid) ||
+  assign engine_work = d2f_word_stage || (|queue_valid) ||
                        column_busy || (|f2d_word_valid) ||
                        (|fault_lanes) || next_valid || chunk_flight || (fault_reads != 3'd0) ||
                        (check_used != 3'd0) || check_busy ||
