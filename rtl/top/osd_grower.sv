@@ -218,7 +218,7 @@ module osd_grower (
         seed_held <= 1'b1;
       seed_live  <= restart ? 2'b00 : {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
-      seed_fresh <= {seed_fresh[0], claims_quiet && ((phase == IDLE) || (phase == CLOSE)) && !lookup_valid};
+      seed_fresh <= {seed_fresh[0], claims_quiet && !lookup_valid};
       // A restart takes back claims after the seed, so the search goes back to the seed's word
       // and drops the words read before.
       if (restart) begin
@@ -1139,7 +1139,7 @@ module osd_grower (
 
   assign drained      = claims_quiet && !rel_busy;
   assign cluster_done = (phase == CLOSE) && !grown && drained;
-  assign copy         = (phase == CLOSE) && grown && !cluster_valid;
+  assign copy         = (phase == CLOSE) && (grown || drained) && !cluster_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cluster_start)
@@ -1152,7 +1152,7 @@ module osd_grower (
     if (!rst_n || window_start)
       cluster_start <= 1'b0;
     else
-      cluster_start <= !cluster_start && (phase == IDLE) && (seed_ready || seed_held);
+      cluster_start <= !cluster_start && ((phase == IDLE) || copy) && (seed_ready || seed_held);
   end
 
   logic enum_launch;
