@@ -8,16 +8,16 @@ module osd_column_list (
   input  logic                 save,
   input  logic                 restore,
 
-  // FAULTS OF ONE DETECTOR ROW, four a cycle
+  // FAULTS OF ONE DETECTOR ROW, six a cycle
   input  logic                 lookup_valid,
-  input  logic [3:0]           lookup_lanes,
-  input  logic [3:0][11:0]     lookup_faults,
+  input  logic [5:0]           lookup_lanes,
+  input  logic [5:0][11:0]     lookup_faults,
   input  logic                 lookup_claimed,   // the row is claimed, so its faults are in layer 1
   input  logic                 lookup_probe,     // faults found new are reported, not taken
 
   output logic                 probe_valid,
-  output logic [3:0]           probe_lanes,
-  output logic [3:0][11:0]     probe_faults,
+  output logic [5:0]           probe_lanes,
+  output logic [5:0][11:0]     probe_faults,
 
   // FAULT-TO-DETECTOR READS, one a cycle
   output logic                 f2d_request,
@@ -41,7 +41,7 @@ module osd_column_list (
 );
 
   localparam int COLUMNS = 45;
-  localparam int LANES   = 4;
+  localparam int LANES   = 6;
 
   logic [COLUMNS-1:0] occupied;
   logic [COLUMNS-1:0] f2d_pending;

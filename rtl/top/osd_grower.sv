@@ -297,13 +297,13 @@ module osd_grower (
   logic [44:0][11:0] column_faults;
   logic [44:0][7:0] column_reliabilities;
   logic             column_lookup_valid;
-  logic [3:0]       column_lookup_lanes;
-  logic [3:0][11:0] column_lookup_faults;
+  logic [5:0]       column_lookup_lanes;
+  logic [5:0][11:0] column_lookup_faults;
   logic             column_lookup_claimed;
   logic             column_lookup_probe;
   logic             column_probe_valid;
-  logic [3:0]       column_probe_lanes;
-  logic [3:0][11:0] column_probe_faults;
+  logic [5:0]       column_probe_lanes;
+  logic [5:0][11:0] column_probe_faults;
   logic             f2d_request;
   logic [11:0]      f2d_request_fault;
   logic [5:0]       f2d_request_column;
@@ -435,18 +435,18 @@ module osd_grower (
       head_from    = queue_from[queue_head];
       head_valid   = queue_valid[queue_head];
     end
-    head_last    = ({chunk, 2'b00} + 4'd4) >= head_count;
+    head_last    = (5'(chunk) * 5'd6 + 5'd6) >= 5'(head_count);
     chunk_go     = head_valid && !(head_probe && probe_hold);
     queue_pop    = chunk_go && head_last;
     column_lookup_valid   = chunk_go && (head_count != 4'd0);
     column_lookup_claimed = head_claimed;
     column_lookup_probe   = head_probe;
-    for (int l = 0; l < 4; l++) begin
-      column_lookup_lanes[l]  = ({chunk, 2'b00} + 4'(l)) < head_count;
+    for (int l = 0; l < 6; l++) begin
+      column_lookup_lanes[l]  = (5'(chunk) * 5'd6 + 5'(l)) < 5'(head_count);
       column_lookup_faults[l] = '0;
-      for (int c = 0; c < 3; c++)
-        if (chunk == 2'(c) && (4 * c + l) < 10)
-          column_lookup_faults[l] = head_faults[12 * (4 * c + l) +: 12];
+      for (int c = 0; c < 2; c++)
+        if (chunk == 2'(c) && (6 * c + l) < 10)
+          column_lookup_faults[l] = head_faults[12 * (6 * c + l) +: 12];
     end
   end
 
@@ -713,21 +713,21 @@ module osd_grower (
   // the faults outside it wait here, one chunk being read and one behind it. A fault-to-detector
   // read is issued on each bank in a cycle without a column read, while the check queue has room
   // for its word.
-  logic [3:0]       fault_lanes;
-  logic [3:0][11:0] fault_values;
+  logic [5:0]       fault_lanes;
+  logic [5:0][11:0] fault_values;
   logic [9:0]       fault_from;
   logic             fault_near;
   logic             next_valid;
-  logic [3:0]       next_lanes;
-  logic [3:0][11:0] next_values;
+  logic [5:0]       next_lanes;
+  logic [5:0][11:0] next_values;
   logic [9:0]       next_from;
   logic             next_near;
   logic             chunk_flight;      // a probe chunk is in the column lookup
   logic [9:0]       chunk_from;
   logic             chunk_near;
-  logic [1:0][1:0]  fault_pick;
+  logic [1:0][2:0]  fault_pick;
   logic [1:0]       fault_ready;
-  logic [3:0]       fault_left;
+  logic [5:0]       fault_left;
   logic [1:0]       fault_issue;
   logic [1:0][11:0] fault_next;
   logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
@@ -744,9 +744,9 @@ module osd_grower (
     for (int b = 0; b < 2; b++) begin
       fault_pick[b]  = '0;
       fault_ready[b] = 1'b0;
-      for (int l = 3; l >= 0; l--) begin
+      for (int l = 5; l >= 0; l--) begin
         if (fault_lanes[l] && ((^fault_values[l]) == b[0])) begin
-          fault_pick[b]  = 2'(l);
+          fault_pick[b]  = 3'(l);
           fault_ready[b] = 1'b1;
         end
       end
@@ -777,7 +777,7 @@ module osd_grower (
         fault_lanes <= next_lanes;
         next_valid  <= column_probe_valid;
       end else begin
-        fault_lanes <= column_probe_valid ? column_probe_lanes : 4'b0000;
+        fault_lanes <= column_probe_valid ? column_probe_lanes : 6'b000000;
       end
     end
   end
@@ -1025,6 +1025,14 @@ module osd_grower (
     if (expand_push)
       expand_detectors[expand_tail] <= check_result_detector;
 
+  // A probe word waits at the queue's head until the engine has room, and the engine reads
+  // only in cycles without a column read, so a probe expansion waits while columns are read
+  // and probe work is queued, to keep the search's own words moving.
+  logic probe_backlog;
+
+  assign probe_backlog = column_f2d_pending && ((|fault_lanes) || next_valid || chunk_flight ||
+                                         (d2f_word_stage && d2f_stage_tag[0]) || (|(queue_valid & queue_probe)));
+
   // TABLE READ CHOICE
   // The enumerator, the probe and the lists never read in the same phase.
   logic search_phase;
@@ -1047,7 +1055,7 @@ module osd_grower (
       d2f_issue_near     = (expand_used != 5'd0);
       expand_pop         = d2f_issue && (expand_used != 5'd0);
       enum_source_take   = d2f_issue && (expand_used == 5'd0);
-    end else if (search_phase && expand_request && queue_credit) begin
+    end else if (search_phase && expand_request && queue_credit && !(expand_probe && probe_backlog)) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;
     end
@@ -1462,6 +1470,9 @@ module osd_grower (
   always @(posedge clk) if (phase == SEARCH && trace_cycle < 11800)
     $display("TC %0d d2f %0d exp_req %0d chunk %0d/%0d f2dgr %0d req %0d rowlk %0d rows %0d cols %0d cls %0d/%0d claim %0d fpend %0d q %0d busy %0d", trace_cycle,
       d2f_issue, expand_request, column_lookup_valid, column_lookup_lanes, f2d_grant, f2d_request, row_lookup_valid, row_count, column_count, classify_request, classify_take, claim_take, column_f2d_pending, queue_used, lists_busy);
+  always @(posedge clk) if (phase == SEARCH && trace_cycle < 11700)
+    $display("TE %0d fl %b nv %0d cf %0d fi %b fr %0d cu %0d ci %0d cs %0d cr %0d ph %0d hd %0d ew %b", trace_cycle,
+      fault_lanes, next_valid, chunk_flight, fault_issue, fault_reads, check_used, check_issue, check_stage, check_result, probe_hold, head_probe, engine_word);
 `endif
 
 endmodule
