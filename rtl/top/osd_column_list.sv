@@ -19,13 +19,16 @@ module osd_column_list (
   output logic [5:0]           probe_lanes,
   output logic [5:0][11:0]     probe_faults,
 
-  // FAULT-TO-DETECTOR READS, one a cycle
-  output logic                 f2d_request,
-  output logic [11:0]          f2d_request_fault,
-  output logic [5:0]           f2d_request_column,
-  input  logic                 f2d_grant,
+  // FAULT-TO-DETECTOR READS, one a bank and cycle, the bank being the parity of the fault
+  output logic [1:0]           f2d_request,
+  output logic [1:0][11:0]     f2d_request_fault,
+  output logic [1:0][5:0]      f2d_request_column,
+  input  logic [1:0]           f2d_grant,
 
-  // RELIABILITIES, read with each column's fault-to-detector read
+  // RELIABILITY READS, one a bank and cycle, the bank being bit 0 of the fault
+  output logic [1:0]           rel_request,
+  output logic [1:0][11:0]     rel_request_fault,
+  output logic [1:0][5:0]      rel_request_column,
   input  logic [1:0]           rel_write,
   input  logic [1:0][5:0]      rel_write_column,
   input  logic [1:0][7:0]      rel_write_value,
@@ -35,6 +38,7 @@ module osd_column_list (
   output logic                 overflow,
   output logic                 busy,
   output logic                 f2d_pending_any,
+  output logic                 rel_pending_any,
   output logic [44:0]          layer_one,
   output logic [44:0][11:0]    faults,
   output logic [44:0][7:0]     reliabilities
@@ -45,6 +49,8 @@ module osd_column_list (
 
   logic [COLUMNS-1:0] occupied;
   logic [COLUMNS-1:0] f2d_pending;
+  logic [COLUMNS-1:0] rel_pending;
+  logic [COLUMNS-1:0] parity;           // fault-to-detector bank of the entry
 
   for (genvar j = 0; j < COLUMNS; j++) begin : g_occupied
     assign occupied[j] = (count > 6'(j));
@@ -197,6 +203,7 @@ module osd_column_list (
     logic        rel_load;
     logic [7:0]  rel_next;
     logic [11:0] fault_value;
+    logic        parity_value;
     logic [7:0]  rel_value;
 
     osd_clock_gate u_fault_gate (
@@ -207,10 +214,12 @@ module osd_column_list (
     );
 
     always_ff @(posedge fault_clock) begin
-      fault_value <= entry_fault[j];
+      fault_value  <= entry_fault[j];
+      parity_value <= ^entry_fault[j];
     end
 
-    assign faults[j]   = fault_value;
+    assign faults[j] = fault_value;
+    assign parity[j] = parity_value;
 
     assign rel_load = (rel_write[0] && (rel_write_column[0] == 6'(j))) ||
                       (rel_write[1] && (rel_write_column[1] == 6'(j)));
@@ -263,46 +272,52 @@ module osd_column_list (
     return result;
   endfunction
 
-  logic [COLUMNS-1:0]      f2d_first;
+  // DIRECT READ of a column being allocated, when nothing older of its bank is pending
+  logic [1:0]              direct_valid;
+  logic [1:0][5:0]         direct_column;
+  logic [1:0][11:0]        direct_fault;
+  logic [1:0][COLUMNS-1:0] f2d_first;
   logic [COLUMNS-1:0]      f2d_taken;
   logic [COLUMNS-1:0]      direct_taken;
 
-  // DIRECT READ of a column being allocated, when nothing older is pending
-  logic        direct_valid;
-  logic [5:0]  direct_column;
-  logic [11:0] direct_fault;
-
   always_comb begin
-    direct_valid  = 1'b0;
-    direct_column = '0;
-    direct_fault  = '0;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      if (allocate_valid && allocate_new[k] && (lane_entry[k] < 6'(COLUMNS))) begin
-        direct_valid  = 1'b1;
-        direct_column = lane_entry[k];
-        direct_fault  = allocate_faults[k];
+    for (int b = 0; b < 2; b++) begin
+      direct_valid[b]  = 1'b0;
+      direct_column[b] = '0;
+      direct_fault[b]  = '0;
+      for (int k = LANES - 1; k >= 0; k--) begin
+        if (allocate_valid && allocate_new[k] && (lane_entry[k] < 6'(COLUMNS)) &&
+            ((^allocate_faults[k]) == b[0])) begin
+          direct_valid[b]  = 1'b1;
+          direct_column[b] = lane_entry[k];
+          direct_fault[b]  = allocate_faults[k];
+        end
       end
     end
   end
 
   always_comb begin
-    f2d_first          = lowest(f2d_pending);
-    f2d_request        = (|f2d_pending) || direct_valid;
-    f2d_request_column = '0;
-    f2d_request_fault  = '0;
-    for (int j = 0; j < COLUMNS; j++) begin
-      f2d_request_column |= f2d_first[j] ? 6'(j) : 6'd0;
-      f2d_request_fault  |= f2d_first[j] ? faults[j] : 12'd0;
-    end
+    f2d_taken    = '0;
     direct_taken = '0;
-    if (!(|f2d_pending)) begin
-      f2d_request_column = direct_column;
-      f2d_request_fault  = direct_fault;
-      if (f2d_grant && direct_valid)
-        direct_taken = COLUMNS'(1) << direct_column;
+    for (int b = 0; b < 2; b++) begin
+      logic [COLUMNS-1:0] bank_pending;
+      bank_pending          = f2d_pending & (b[0] ? parity : ~parity);
+      f2d_first[b]          = lowest(bank_pending);
+      f2d_request[b]        = (|bank_pending) || direct_valid[b];
+      f2d_request_column[b] = '0;
+      f2d_request_fault[b]  = '0;
+      for (int j = 0; j < COLUMNS; j++) begin
+        f2d_request_column[b] |= f2d_first[b][j] ? 6'(j) : 6'd0;
+        f2d_request_fault[b]  |= f2d_first[b][j] ? faults[j] : 12'd0;
+      end
+      if (!(|bank_pending)) begin
+        f2d_request_column[b] = direct_column[b];
+        f2d_request_fault[b]  = direct_fault[b];
+        if (f2d_grant[b] && direct_valid[b])
+          direct_taken |= COLUMNS'(1) << direct_column[b];
+      end
+      f2d_taken |= f2d_grant[b] ? f2d_first[b] : '0;
     end
-    f2d_taken = f2d_grant ? f2d_first : '0;
-
   end
 
   always_ff @(posedge clk) begin
@@ -312,7 +327,37 @@ module osd_column_list (
       f2d_pending <= (f2d_pending & ~f2d_taken) | (entry_write & ~direct_taken);
   end
 
+  // RELIABILITY READ CHOICE, lowest pending column of each bank, every read granted
+  logic [1:0][COLUMNS-1:0] rel_first;
+  logic [COLUMNS-1:0]      rel_taken;
+
+  always_comb begin
+    rel_taken = '0;
+    for (int b = 0; b < 2; b++) begin
+      logic [COLUMNS-1:0] bank_pending;
+      for (int j = 0; j < COLUMNS; j++)
+        bank_pending[j] = rel_pending[j] && (faults[j][0] == b[0]);
+      rel_first[b]          = lowest(bank_pending);
+      rel_request[b]        = |bank_pending;
+      rel_request_column[b] = '0;
+      rel_request_fault[b]  = '0;
+      for (int j = 0; j < COLUMNS; j++) begin
+        rel_request_column[b] |= rel_first[b][j] ? 6'(j) : 6'd0;
+        rel_request_fault[b]  |= rel_first[b][j] ? faults[j] : 12'd0;
+      end
+      rel_taken |= rel_first[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || restore)
+      rel_pending <= '0;
+    else
+      rel_pending <= (rel_pending & ~rel_taken) | entry_write;
+  end
+
   assign busy            = allocate_valid || probe_valid;
   assign f2d_pending_any = |f2d_pending;
+  assign rel_pending_any = |rel_pending;
 
 endmodule

@@ -259,9 +259,9 @@ module osd_grower (
   logic             row_poisoned;
   logic [31:0]      row_claimed;
   logic [31:0][44:0] row_bitmaps;
-  logic             row_lookup_valid;
-  logic [5:0]       row_lookup_column;
-  logic [2:0][10:0] row_lookup_slots;
+  logic [1:0]       row_lookup_valid;
+  logic [1:0][5:0]  row_lookup_column;
+  logic [1:0][2:0][10:0] row_lookup_slots;
   logic             insert_valid;
   logic [9:0]       insert_detector;
   logic             classify_request;
@@ -304,11 +304,14 @@ module osd_grower (
   logic             column_probe_valid;
   logic [5:0]       column_probe_lanes;
   logic [5:0][11:0] column_probe_faults;
-  logic             f2d_request;
-  logic [11:0]      f2d_request_fault;
-  logic [5:0]       f2d_request_column;
-  logic             f2d_grant;
-  logic [1:0]       rel_grant;
+  logic [1:0]       f2d_request;
+  logic [1:0][11:0] f2d_request_fault;
+  logic [1:0][5:0]  f2d_request_column;
+  logic [1:0]       f2d_grant;
+  logic [1:0]       rel_request;
+  logic [1:0][11:0] rel_request_fault;
+  logic [1:0][5:0]  rel_request_column;
+  logic             column_rel_pending;
 
   // D2F READ PIPELINE
   // The queue holds words read from the detector-to-fault table until their faults have been
@@ -521,77 +524,50 @@ module osd_grower (
     for (int b = 0; b < 2; b++)
       f2d_slots[b] = f2d_read_data[b][32:0];
 
-  // A column's word goes to the row list and a probe or enumerator word to the check queue, and
-  // at most one of each arrives in a cycle.
+  // A column's word goes to the row list and a probe or enumerator word to the check queue.
   always_comb begin
-    row_lookup_valid  = 1'b0;
-    row_lookup_column = f2d_word_column[0];
-    row_lookup_slots  = f2d_slots[0];
     for (int b = 0; b < 2; b++) begin
-      if (f2d_word_valid[b] && (f2d_word_kind[b] == F2D_COLUMN)) begin
-        row_lookup_valid  = 1'b1;
-        row_lookup_column = f2d_word_column[b];
-        row_lookup_slots  = f2d_slots[b];
-      end
+      row_lookup_valid[b]  = f2d_word_valid[b] && (f2d_word_kind[b] == F2D_COLUMN);
+      row_lookup_column[b] = f2d_word_column[b];
+      row_lookup_slots[b]  = f2d_slots[b];
     end
   end
 
-  // RELIABILITY READ PIPELINE
+  // RELIABILITY READS
+  // A column's reliability is read on its own bank once its entry is written, with the SRAM's
+  // enable and address in the cycle of the choice, and the byte goes from the SRAM output
+  // straight into the entry.
   logic [1:0]       rel_pending_read;
   logic [1:0][5:0]  rel_column;
   logic [1:0][3:0]  rel_byte;
-  logic [1:0][5:0]  rel_pending_column;
-  logic [1:0][3:0]  rel_pending_byte;
-  logic [1:0]       rel_word_valid;
-  logic [1:0][5:0]  rel_word_column;
-  logic [1:0][1:0]  rel_word_byte;
-  logic [1:0][31:0] rel_quarter;
   logic [1:0][7:0]  rel_value;
   logic             rel_busy;
 
+  always_comb begin
+    rel_read_enable = rel_request;
+    for (int b = 0; b < 2; b++)
+      rel_read_address[b] = {current_window[0], rel_request_fault[b][11:5]};
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rel_read_enable  <= '0;
+    if (!rst_n)
       rel_pending_read <= '0;
-      rel_word_valid   <= '0;
-    end else begin
-      rel_read_enable  <= rel_grant;
-      rel_pending_read <= rel_read_enable;
-      rel_word_valid   <= rel_pending_read;
-    end
+    else
+      rel_pending_read <= rel_request;
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      rel_read_address[b] <= {current_window[0], f2d_request_fault[11:5]};
-      rel_column[b]       <= f2d_request_column;
-      rel_byte[b]         <= f2d_request_fault[4:1];
-      rel_word_byte[b]    <= rel_pending_byte[b][1:0];
+      rel_column[b] <= rel_request_column[b];
+      rel_byte[b]   <= rel_request_fault[b][4:1];
     end
-    rel_pending_column <= rel_column;
-    rel_pending_byte   <= rel_byte;
-    rel_word_column    <= rel_pending_column;
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_rel_word
-    logic        quarter_clock;
-    logic [31:0] quarter_value;
+  always_comb
+    for (int b = 0; b < 2; b++)
+      rel_value[b] = rel_read_data[b][8 * rel_byte[b] +: 8];
 
-    osd_clock_gate u_quarter_gate (
-      .clk       (clk),
-      .enable    (rel_pending_read[b]),
-      .scan_en   (scan_en),
-      .gated_clk (quarter_clock)
-    );
-
-    always_ff @(posedge quarter_clock)
-      quarter_value <= rel_read_data[b][32 * rel_pending_byte[b][3:2] +: 32];
-
-    assign rel_quarter[b] = quarter_value;
-    assign rel_value[b]   = rel_quarter[b][8 * rel_word_byte[b] +: 8];
-  end
-
-  assign rel_busy = (|rel_read_enable) || (|rel_pending_read) || (|rel_word_valid);
+  assign rel_busy = (|rel_pending_read) || column_rel_pending;
 
   // COLUMN LIST
   osd_column_list u_columns (
@@ -613,13 +589,17 @@ module osd_grower (
     .f2d_request_fault  (f2d_request_fault),
     .f2d_request_column (f2d_request_column),
     .f2d_grant          (f2d_grant),
-    .rel_write          (rel_word_valid),
-    .rel_write_column   (rel_word_column),
+    .rel_request        (rel_request),
+    .rel_request_fault  (rel_request_fault),
+    .rel_request_column (rel_request_column),
+    .rel_write          (rel_pending_read),
+    .rel_write_column   (rel_column),
     .rel_write_value    (rel_value),
     .count              (column_count),
     .overflow           (column_overflow),
     .busy               (column_busy),
     .f2d_pending_any    (column_f2d_pending),
+    .rel_pending_any    (column_rel_pending),
     .layer_one          (layer_one),
     .faults             (column_faults),
     .reliabilities      (column_reliabilities)
@@ -752,8 +732,8 @@ module osd_grower (
       end
       fault_next[b]  = fault_values[fault_pick[b]];
     end
-    fault_issue[0] = fault_ready[0] && !f2d_grant && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
-    fault_issue[1] = fault_ready[1] && !f2d_grant &&
+    fault_issue[0] = fault_ready[0] && !f2d_grant[0] && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
+    fault_issue[1] = fault_ready[1] && !f2d_grant[1] &&
                      (4'(check_used) + 4'(fault_reads) + 4'(fault_issue[0]) < 4'(CHECKS));
     for (int b = 0; b < 2; b++)
       if (fault_issue[b])
@@ -1060,11 +1040,11 @@ module osd_grower (
       expand_take = 1'b1;
     end
 
-    f2d_grant = search_phase && !probe_phase && f2d_request;
     for (int b = 0; b < 2; b++) begin
-      f2d_issue[b]        = f2d_grant && ((^f2d_request_fault) == b[0]);
-      f2d_issue_fault[b]  = f2d_request_fault;
-      f2d_issue_column[b] = f2d_request_column;
+      f2d_grant[b]        = search_phase && !probe_phase && f2d_request[b];
+      f2d_issue[b]        = f2d_grant[b];
+      f2d_issue_fault[b]  = f2d_request_fault[b];
+      f2d_issue_column[b] = f2d_request_column[b];
       f2d_issue_kind[b]   = F2D_COLUMN;
       f2d_issue_from[b]   = fault_from;
       f2d_issue_near[b]   = fault_near;
@@ -1073,7 +1053,6 @@ module osd_grower (
         f2d_issue_fault[b]  = fault_next[b];
         f2d_issue_kind[b]   = enumerate_phase ? F2D_ENUM : F2D_PROBE;
       end
-      rel_grant[b] = f2d_grant && (f2d_request_fault[0] == b[0]);
     end
   end
 
@@ -1121,7 +1100,7 @@ module osd_grower (
                        (check_used != 3'd0) || check_busy ||
                        (expand_used != 5'd0);
   assign engine_busy = d2f_issue || engine_work;
-  assign lists_busy  = engine_busy || column_f2d_pending || row_busy || row_unsettled ||
+  assign lists_busy  = engine_busy || column_f2d_pending || column_rel_pending || row_busy || row_unsettled ||
                        expand_request || (|lookup_tag) || (|result_tag);
 
   // A phase ends after two quiet cycles, taken from registers to keep its decisions off the

@@ -18,10 +18,10 @@ module osd_row_list (
   input  logic                     seed_valid,
   input  logic [9:0]               seed_detector,
 
-  // DETECTORS OF ONE COLUMN
-  input  logic                     lookup_valid,
-  input  logic [5:0]               lookup_column,
-  input  logic [2:0][10:0]         lookup_slots,    // {valid, detector}
+  // DETECTORS OF TWO COLUMNS, one from each fault-to-detector bank
+  input  logic [1:0]               lookup_valid,
+  input  logic [1:0][5:0]          lookup_column,
+  input  logic [1:0][2:0][10:0]    lookup_slots,    // {valid, detector}
 
   // SINGLE INSERT AT THE END OF THE LIST
   input  logic                     insert_valid,
@@ -81,7 +81,7 @@ module osd_row_list (
 
   localparam int ROWS    = 32;
   localparam int COLUMNS = 45;
-  localparam int LANES   = 3;
+  localparam int LANES   = 6;               // three for each column
 
   logic [ROWS-1:0] occupied;
   logic [ROWS-1:0] classified;
@@ -105,13 +105,17 @@ module osd_row_list (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_valid[l]    = lookup_valid && lookup_slots[l][10];
-      lane_detector[l] = lookup_slots[l][9:0];
+      lane_valid[l]    = lookup_valid[l / 3] && lookup_slots[l / 3][l % 3][10];
+      lane_detector[l] = lookup_slots[l / 3][l % 3][9:0];
     end
   end
 
-  function automatic logic [1:0] ones(input logic [LANES-1:0] bits);
-    return 2'(bits[0]) + 2'(bits[1]) + 2'(bits[2]);
+  function automatic logic [2:0] ones(input logic [LANES-1:0] bits);
+    logic [2:0] total;
+    total = '0;
+    for (int l = 0; l < LANES; l++)
+      total += 3'(bits[l]);
+    return total;
   endfunction
 
   // ALLOCATION STAGE REGISTERS
@@ -122,15 +126,15 @@ module osd_row_list (
   logic [LANES-1:0][5:0] allocate_known_row;
   logic [LANES-1:0]      allocate_new;
   logic [LANES-1:0]      allocate_duplicate;
-  logic [LANES-1:0][1:0] allocate_source;
-  logic [LANES-1:0][1:0] allocate_prefix;
-  logic [1:0]            allocate_total;
-  logic [5:0]            allocate_column;
+  logic [LANES-1:0][2:0] allocate_source;
+  logic [LANES-1:0][2:0] allocate_prefix;
+  logic [2:0]            allocate_total;
+  logic [1:0][5:0]       allocate_column;
   logic [LANES-1:0][5:0] allocate_row;
 
   // Prefixes are counted here, off the lookup compare. A repeated detector takes the row of its first lane.
   always_comb begin
-    logic [LANES-1:0][1:0] position;
+    logic [LANES-1:0][2:0] position;
     for (int l = 0; l < LANES; l++)
       position[l] = ones(allocate_new & LANES'((1 << l) - 1));
     for (int l = 0; l < LANES; l++)
@@ -145,7 +149,7 @@ module osd_row_list (
   logic [LANES-1:0][5:0] lane_known_row;
   logic [LANES-1:0]      lane_new;
   logic [LANES-1:0]      lane_duplicate;
-  logic [LANES-1:0][1:0] duplicate_source;
+  logic [LANES-1:0][2:0] duplicate_source;
   logic [LANES-1:0][ROWS-1:0] lane_match;
 
   always_comb begin
@@ -171,7 +175,7 @@ module osd_row_list (
       for (int m = l - 1; m >= 0; m--) begin
         if (lane_valid[m] && (lane_detector[m] == lane_detector[l])) begin
           lane_duplicate[l]   = 1'b1;
-          duplicate_source[l] = 2'(m);
+          duplicate_source[l] = 3'(m);
         end
       end
       lane_known[l] = lane_known[l] && lane_valid[l];
@@ -235,7 +239,8 @@ module osd_row_list (
   logic [ROWS-1:0]         row_single;
   logic [ROWS-1:0][9:0]    row_detector_next;
   logic [ROWS-1:0]         row_set;
-  logic [COLUMNS-1:0]      column_bit;
+  logic [1:0][COLUMNS-1:0] column_bit;
+  logic [ROWS-1:0][COLUMNS-1:0] row_bits;
   logic                    single_valid;
   logic [9:0]              single_detector;
   logic                    single_claimed;
@@ -246,15 +251,18 @@ module osd_row_list (
   assign single_claimed  = compact_move || insert_claimed;
 
   always_comb begin
-    column_bit = COLUMNS'(1) << allocate_column;
+    for (int w = 0; w < 2; w++)
+      column_bit[w] = COLUMNS'(1) << allocate_column[w];
     for (int i = 0; i < ROWS; i++) begin
       row_allocate[i]      = 1'b0;
       row_single[i]        = 1'b0;
       row_detector_next[i] = detectors[i];
       row_set[i]           = '0;
+      row_bits[i]          = '0;
       for (int l = 0; l < LANES; l++) begin
         if (allocate_valid && allocate_lane[l] && (allocate_row[l] == 6'(i))) begin
-          row_set[i] = 1'b1;
+          row_set[i]  = 1'b1;
+          row_bits[i] = row_bits[i] | column_bit[l / 3];
           if (allocate_new[l]) begin
             row_allocate[i]      = 1'b1;
             row_detector_next[i] = allocate_detector[l];
@@ -286,7 +294,7 @@ module osd_row_list (
     always_ff @(posedge row_clock) begin
       detector_value <= row_detector_next[i];
       bitmap_value   <= ((row_allocate[i] || row_single[i]) ? '0 : bitmap_value) |
-                        (row_set[i] ? column_bit : '0);
+                        row_bits[i];
     end
 
     assign detectors[i] = detector_value;
