@@ -316,7 +316,7 @@ module osd_grower (
   // D2F READ PIPELINE
   // The queue holds words read from the detector-to-fault table until their faults have been
   // looked up four at a time. A read is issued only with a free slot for its word.
-  localparam int QUEUE = 3;
+  localparam int QUEUE = 2;
 
   logic        d2f_issue;
   logic [9:0]  d2f_issue_detector;
