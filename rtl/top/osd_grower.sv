@@ -111,6 +111,10 @@ module osd_grower (
   logic [9:0]      lookup_detector;
   logic            result_syndrome;
   logic            result_claim;
+  logic            pair_issue;
+  logic [9:0]      pair_request;
+  logic            pair_syndrome;
+  logic            pair_claim;
   logic [4:0]      seed_pointer;
   logic            word_valid;
   logic [4:0]      word_number;
@@ -132,6 +136,10 @@ module osd_grower (
     .lookup_detector (lookup_detector),
     .result_syndrome (result_syndrome),
     .result_claim    (result_claim),
+    .pair_valid      (pair_issue),
+    .pair_detector   (pair_request),
+    .pair_syndrome   (pair_syndrome),
+    .pair_claim      (pair_claim),
     .word_index      (seed_pointer),
     .word_valid      (word_valid),
     .word_number     (word_number),
@@ -288,6 +296,8 @@ module osd_grower (
   logic [5:0]       enum_source;
   logic             check_hit;
   logic             check_claimed;
+  logic [9:0]       pair_detector;
+  logic             pair_hit;
 
   logic [5:0]       column_count;
   logic             column_overflow;
@@ -632,6 +642,8 @@ module osd_grower (
     .check_detector      (check_detector),
     .check_hit           (check_hit),
     .check_claimed       (check_claimed),
+    .pair_detector       (pair_detector),
+    .pair_hit            (pair_hit),
     .classify_request    (classify_request),
     .classify_row        (classify_row),
     .classify_detector   (classify_detector),
@@ -806,6 +818,13 @@ module osd_grower (
   logic [1:0]                  check_pick;
   logic                        check_pop;
   logic [2:0]                  check_second;
+  logic [2:0]                  check_next;         // the word behind the head
+  logic [2:0]                  head_rest;
+  logic [2:0]                  behind_lanes;
+  logic [1:0]                  pair_pick;
+  logic                        pair_in_head;       // the pair's detector is another lane of the head
+  logic                        pair_ready;
+  logic                        pair_pop;           // the word behind the head empties as well
 
   // RECENT CHECKS
   // A detector checked again within a phase or generation changes nothing, so a detector among
@@ -841,8 +860,23 @@ module osd_grower (
     for (int l = 2; l >= 0; l--)
       if (check_head_lanes[l])
         check_pick = 2'(l);
-    check_pop = check_issue && ((check_head_lanes & ~(3'b001 << check_pick)) == 3'b000);
     check_second = (check_tail == 3'(CHECKS - 1)) ? 3'd0 : check_tail + 3'd1;
+    check_next   = (check_head == 3'(CHECKS - 1)) ? 3'd0 : check_head + 3'd1;
+
+    // The pair lane takes the next detector of the head, or else the first of the word behind it.
+    head_rest    = check_head_lanes & ~(3'b001 << check_pick);
+    behind_lanes = check_lanes[check_next];
+    pair_in_head = |head_rest;
+    pair_pick    = '0;
+    for (int l = 2; l >= 0; l--)
+      if (pair_in_head ? head_rest[l] : behind_lanes[l])
+        pair_pick = 2'(l);
+    pair_ready   = pair_in_head || ((check_used > 3'd1) && (|behind_lanes));
+    pair_request = pair_in_head ? check_slots[check_head][pair_pick] : check_slots[check_next][pair_pick];
+
+    check_pop = check_issue && (pair_issue && pair_in_head ? ((head_rest & ~(3'b001 << pair_pick)) == 3'b000) :
+                                                             !pair_in_head);
+    pair_pop  = pair_issue && !pair_in_head && ((behind_lanes & ~(3'b001 << pair_pick)) == 3'b000);
   end
 
   always_ff @(posedge clk) begin
@@ -856,9 +890,11 @@ module osd_grower (
         2'b11:        check_tail <= (check_second == 3'(CHECKS - 1)) ? 3'd0 : check_second + 3'd1;
         default: ;
       endcase
-      if (check_pop)
-        check_head <= (check_head == 3'(CHECKS - 1)) ? 3'd0 : check_head + 3'd1;
-      check_used <= check_used + 3'(check_push[0]) + 3'(check_push[1]) - 3'(check_pop);
+      if (pair_pop)
+        check_head <= (check_next == 3'(CHECKS - 1)) ? 3'd0 : check_next + 3'd1;
+      else if (check_pop)
+        check_head <= check_next;
+      check_used <= check_used + 3'(check_push[0]) + 3'(check_push[1]) - 3'(check_pop) - 3'(pair_pop);
     end
   end
 
@@ -874,6 +910,10 @@ module osd_grower (
         check_grow[e]  <= check_push_grow[1];
       end else if (check_issue && (check_head == 3'(e))) begin
         check_lanes[e][check_pick] <= 1'b0;
+        if (pair_issue && pair_in_head)
+          check_lanes[e][pair_pick] <= 1'b0;
+      end else if (pair_issue && !pair_in_head && (check_next == 3'(e))) begin
+        check_lanes[e][pair_pick] <= 1'b0;
       end
     end
   end
@@ -881,6 +921,10 @@ module osd_grower (
   always_ff @(posedge clk) begin
     if (!rst_n || recent_clear) begin
       recent_valid <= '0;
+    end else if (pair_issue) begin
+      recent_valid    <= {recent_valid[RECENT-3:0], 2'b11};
+      recent_detector <= {recent_detector[RECENT-3:0], check_request, pair_request};
+      recent_grow     <= {recent_grow[RECENT-3:0], 2'b00};
     end else if (check_issue) begin
       recent_valid    <= {recent_valid[RECENT-2:0], 1'b1};
       recent_detector <= {recent_detector[RECENT-2:0], check_request};
@@ -925,6 +969,9 @@ module osd_grower (
   assign check_issue   = (check_used != 3'd0) && (!check_grow[check_head] || expand_credit) &&
                          !(fast && classify_request);
   assign check_request = check_slots[check_head][check_pick];
+  // The first search's probe checks two detectors a cycle, since it only looks for a flipped
+  // unclaimed detector and for touching, and inserts nothing.
+  assign pair_issue    = check_issue && fast && pair_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -949,7 +996,33 @@ module osd_grower (
     check_result_claimed  <= check_claimed;
   end
 
-  assign check_busy    = check_stage || check_result;
+  // PAIR LANE
+  logic pair_stage;
+  logic pair_result;
+  logic pair_result_hit;
+  logic pair_new;
+  logic pair_foreign;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_stage  <= 1'b0;
+      pair_result <= 1'b0;
+    end else begin
+      pair_stage  <= pair_issue;
+      pair_result <= pair_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_issue)
+      pair_detector <= pair_request;
+    pair_result_hit <= pair_hit;
+  end
+
+  assign pair_new     = pair_result && !pair_result_hit && pair_syndrome && !pair_claim;
+  assign pair_foreign = pair_result && !pair_result_hit && pair_claim;
+
+  assign check_busy    = check_stage || check_result || pair_stage || pair_result;
   assign check_new     = check_result && !check_result_hit && result_syndrome && !result_claim;
   assign check_foreign = check_result && !check_result_hit && result_claim;
   assign check_full    = (row_count == 6'd32);
@@ -1319,7 +1392,7 @@ module osd_grower (
   always_ff @(posedge clk) begin
     if (!rst_n || cluster_start || restart)
       probe_found <= 1'b0;
-    else if (fast && check_new)
+    else if (fast && (check_new || pair_new))
       probe_found <= 1'b1;
   end
 
@@ -1344,7 +1417,7 @@ module osd_grower (
       else if (row_foreign && tentative)
         touching_tentative <= 1'b1;
 
-      if ((row_foreign && !tentative) || check_foreign || (commit && touching_tentative))
+      if ((row_foreign && !tentative) || check_foreign || pair_foreign || (commit && touching_tentative))
         touching <= 1'b1;
 
       if ((phase == PROBE) && check_new && check_full)

@@ -32,10 +32,12 @@ module osd_row_list (
   input  logic [5:0]               read_row,
   output logic [9:0]               read_detector,
 
-  // CHECK LANE
+  // CHECK LANES
   input  logic [9:0]               check_detector,
   output logic                     check_hit,
   output logic                     check_claimed,
+  input  logic [9:0]               pair_detector,
+  output logic                     pair_hit,
 
   // CLASSIFICATION, one lookup a cycle
   output logic                     classify_request,
@@ -361,6 +363,14 @@ module osd_row_list (
 
   assign check_hit     = |check_match;
   assign check_claimed = |(check_match & claimed);
+
+  logic [ROWS-1:0] pair_match;
+
+  always_comb
+    for (int i = 0; i < ROWS; i++)
+      pair_match[i] = occupied[i] && (detectors[i] == pair_detector);
+
+  assign pair_hit = |pair_match;
 
   // CHOICES, lowest candidate row as a one-hot select
   // Lowest set bit in two levels, within groups of 8 and among the groups, to keep the

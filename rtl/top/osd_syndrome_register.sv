@@ -16,6 +16,12 @@ module osd_syndrome_register (
   output logic         result_syndrome,
   output logic         result_claim,
 
+  // SECOND LOOKUP, the same timing
+  input  logic         pair_valid,
+  input  logic [9:0]   pair_detector,
+  output logic         pair_syndrome,
+  output logic         pair_claim,
+
   // WORD READ in a cycle without a lookup, two cycles after the index
   input  logic [4:0]   word_index,
   output logic         word_valid,
@@ -73,6 +79,29 @@ module osd_syndrome_register (
   always_ff @(posedge clk) begin
     result_syndrome <= selected_syndrome[request_detector[4:0]];
     result_claim    <= selected_claim[request_detector[4:0]];
+  end
+
+  // SECOND LOOKUP
+  logic [9:0]  pair_request;
+  logic [31:0] pair_word_syndrome;
+  logic [31:0] pair_word_claim;
+
+  always_ff @(posedge clk)
+    if (pair_valid)
+      pair_request <= pair_detector;
+
+  always_comb begin
+    pair_word_syndrome = '0;
+    pair_word_claim    = '0;
+    for (int w = 0; w < 32; w++) begin
+      pair_word_syndrome |= syndrome[w] & {32{pair_request[9:5] == 5'(w)}};
+      pair_word_claim    |= claim[w] & {32{pair_request[9:5] == 5'(w)}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_syndrome <= pair_word_syndrome[pair_request[4:0]];
+    pair_claim    <= pair_word_claim[pair_request[4:0]];
   end
 
   logic word_clock;
