@@ -206,11 +206,33 @@ module osd_row_list (
     allocate_column    <= lookup_column;
   end
 
-  // COMPACTION, claimed rows moved to the front one a cycle
+  // COMPACTION, claimed rows moved to the front one a cycle, passing over the others
+  // Rows above the one read are not written before it is read, so their claims still hold.
   logic [5:0] compact_read;
   logic [5:0] compact_limit;
   logic       compact_move;
   logic [5:0] read_select;
+  logic       compact_any;
+  logic [5:0] compact_first;
+  logic       compact_more;
+  logic [5:0] compact_next;
+
+  always_comb begin
+    compact_any   = 1'b0;
+    compact_first = '0;
+    compact_more  = 1'b0;
+    compact_next  = '0;
+    for (int i = ROWS - 1; i >= 0; i--) begin
+      if (occupied[i] && claimed[i]) begin
+        compact_any   = 1'b1;
+        compact_first = 6'(i);
+      end
+      if (claimed[i] && (6'(i) > compact_read) && (6'(i) < compact_limit)) begin
+        compact_more = 1'b1;
+        compact_next = 6'(i);
+      end
+    end
+  end
 
   // The compaction and the enumerator's sources share one read of a row's detector
   always_comb begin
@@ -225,12 +247,12 @@ module osd_row_list (
     if (!rst_n) begin
       compacting <= 1'b0;
     end else if (compact) begin
-      compacting    <= (count != 6'd0);
-      compact_read  <= '0;
+      compacting    <= compact_any;
+      compact_read  <= compact_first;
       compact_limit <= count;
     end else if (compacting) begin
-      compact_read <= compact_read + 6'd1;
-      if (compact_read + 6'd1 == compact_limit)
+      compact_read <= compact_next;
+      if (!compact_more)
         compacting <= 1'b0;
     end
   end
