@@ -533,10 +533,24 @@ module osd_row_list (
   assign new_row = row_allocate | row_single;
 
   // DISTANCE ONE at R = 2, a registered step behind the bitmaps and layers
-  // A newly allocated row would otherwise see the bitmap that its index held in the previous cluster.
+  // A newly allocated row would otherwise see the bitmap that its index held in the previous
+  // cluster. A row named by a column of layer 1 is at distance one as it is written.
+  logic [1:0]      column_layer;
+  logic [ROWS-1:0] near_set;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++)
+      column_layer[w] = layer_one[allocate_column[w]];
+    for (int i = 0; i < ROWS; i++) begin
+      near_set[i] = 1'b0;
+      for (int l = 0; l < LANES; l++)
+        near_set[i] |= allocate_valid && allocate_lane[l] && (allocate_row[l] == 6'(i)) && column_layer[l / 3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++)
-      near[i] <= reach_two && !new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)));
+      near[i] <= reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) || near_set[i]);
   end
 
   // EXPANSION FLAGS
