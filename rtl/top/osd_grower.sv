@@ -136,8 +136,8 @@ module osd_grower (
     .lookup_detector (lookup_detector),
     .result_syndrome (result_syndrome),
     .result_claim    (result_claim),
-    .pair_valid      (pair_issue),
-    .pair_detector   (pair_request),
+    .pair_valid      (pair_issue || second_take),
+    .pair_detector   (second_take ? second_detector : pair_request),
     .pair_syndrome   (pair_syndrome),
     .pair_claim      (pair_claim),
     .word_index      (seed_pointer),
@@ -278,6 +278,12 @@ module osd_grower (
   logic             classify_take;
   logic             classify_valid;
   logic [4:0]       classify_result_row;
+  logic             second_request;
+  logic [4:0]       second_row;
+  logic [9:0]       second_detector;
+  logic             second_take;
+  logic             second_valid;
+  logic [4:0]       second_result_row;
   logic             expand_request;
   logic [9:0]       expand_detector;
   logic             expand_claimed;
@@ -652,6 +658,14 @@ module osd_grower (
     .classify_result_row (classify_result_row),
     .classify_syndrome   (result_syndrome),
     .classify_claim      (result_claim),
+    .second_request      (second_request),
+    .second_row          (second_row),
+    .second_detector     (second_detector),
+    .second_take         (second_take),
+    .second_valid        (second_valid),
+    .second_result_row   (second_result_row),
+    .second_syndrome     (pair_syndrome),
+    .second_claim        (pair_claim),
     .expand_request      (expand_request),
     .expand_detector     (expand_detector),
     .expand_claimed      (expand_claimed),
@@ -1161,6 +1175,31 @@ module osd_grower (
   assign classify_valid      = result_tag[1];
   assign classify_result_row = result_row;
 
+  // The second lookup port classifies a second row beside the first, and otherwise takes the
+  // probe's pair of checks.
+  logic       second_stage;
+  logic       second_result;
+  logic [4:0] second_stage_row;
+
+  assign second_take = classify_take && second_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_stage  <= 1'b0;
+      second_result <= 1'b0;
+    end else begin
+      second_stage  <= second_take;
+      second_result <= second_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_stage_row  <= second_row;
+    second_result_row <= second_stage_row;
+  end
+
+  assign second_valid = second_result;
+
   // PHASE CONTROL
   logic lists_busy;
   logic quiet;
@@ -1174,7 +1213,7 @@ module osd_grower (
                        (expand_used != 5'd0);
   assign engine_busy = d2f_issue || engine_work;
   assign lists_busy  = engine_busy || column_f2d_pending || column_rel_pending || row_busy || row_unsettled ||
-                       expand_request || (|lookup_tag) || (|result_tag);
+                       expand_request || (|lookup_tag) || (|result_tag) || second_stage || second_result;
 
   // A phase ends after two quiet cycles, taken from registers to keep its decisions off the
   // row list's choices. Every step that starts a phase clears them.

@@ -48,6 +48,14 @@ module osd_row_list (
   input  logic [4:0]               classify_result_row,
   input  logic                     classify_syndrome,
   input  logic                     classify_claim,
+  output logic                     second_request,    // a second row to classify in the same cycle
+  output logic [4:0]               second_row,
+  output logic [9:0]               second_detector,
+  input  logic                     second_take,
+  input  logic                     second_valid,
+  input  logic [4:0]               second_result_row,
+  input  logic                     second_syndrome,
+  input  logic                     second_claim,
 
   // EXPANSION
   output logic                     expand_request,
@@ -436,6 +444,7 @@ module osd_row_list (
   logic [ROWS-1:0] early_first;
   logic [ROWS-1:0] claim_candidate;
   logic [ROWS-1:0] classify_first;
+  logic [ROWS-1:0] second_first;
   logic [ROWS-1:0] direct_first;
   logic [ROWS-1:0] expand_first;
   logic [ROWS-1:0] claim_first;
@@ -459,16 +468,21 @@ module osd_row_list (
     claim_candidate = retract ? (occupied & written) : (occupied & claimed & ~written);
 
     classify_first = lowest(fresh);
+    second_first   = lowest(fresh & ~classify_first);
     direct_first   = lowest(direct_candidate);
     claim_first    = lowest(claim_candidate);
 
     classify_row      = '0;
     classify_detector = '0;
+    second_row        = '0;
+    second_detector   = '0;
     direct_detector   = '0;
     claim_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
       classify_row         |= classify_first[i] ? 5'(i) : 5'd0;
       classify_detector    |= classify_first[i] ? detectors[i] : 10'd0;
+      second_row           |= second_first[i] ? 5'(i) : 5'd0;
+      second_detector      |= second_first[i] ? detectors[i] : 10'd0;
       direct_detector      |= direct_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
     end
@@ -507,6 +521,7 @@ module osd_row_list (
     early_detector <= early_next;
 
   assign classify_request    = |fresh;
+  assign second_request      = |(fresh & ~classify_first);
   assign expand_request      = direct_request || (early_valid && probe_early && !probe_phase);
   assign claim_request       = |claim_candidate;
 
@@ -525,7 +540,12 @@ module osd_row_list (
       classify_foreign[classify_result_row]   = classify_claim;
       classify_candidate[classify_result_row] = classify_syndrome && !classify_claim;
     end
-    classify_issue = classify_take ? classify_first : '0;
+    if (second_valid) begin
+      classify_done[second_result_row]      = 1'b1;
+      classify_foreign[second_result_row]   = second_claim;
+      classify_candidate[second_result_row] = second_syndrome && !second_claim;
+    end
+    classify_issue = (classify_take ? classify_first : '0) | (second_take ? second_first : '0);
   end
 
   logic [ROWS-1:0] new_row;
