@@ -500,7 +500,7 @@ module osd_row_list (
   // is never expanded for it. The row on offer is left out of the next choice whether it is
   // taken or not, which keeps the choice off this cycle's expansion.
   always_comb begin
-    early_candidate = probe_candidate & classified & {ROWS{probe_early && !probe_phase}} & ~early_row;
+    early_candidate = probe_candidate & {ROWS{probe_early && !probe_phase}} & ~early_row;
     early_first     = lowest(early_candidate);
     early_next      = '0;
     for (int i = 0; i < ROWS; i++)
@@ -593,7 +593,7 @@ module osd_row_list (
   always_ff @(posedge clk) begin
     if (!rst_n || seed_valid)
       poisoned <= 1'b0;
-    else if (|(foreign & (expanded_claimed | expanded_near | expanded_probe | taken)))
+    else if (|(foreign & (expanded_claimed | expanded_near | (taken & {ROWS{!taken_probe}}))))
       poisoned <= 1'b1;
   end
 
