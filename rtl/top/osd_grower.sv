@@ -262,6 +262,7 @@ module osd_grower (
   logic             row_overflow;
   logic             row_busy;
   logic             row_unsettled;
+  logic             row_pending;
   logic             row_candidates;
   logic             row_foreign;
   logic             row_poisoned;
@@ -683,6 +684,7 @@ module osd_grower (
     .overflow            (row_overflow),
     .busy                (row_busy),
     .unsettled           (row_unsettled),
+    .pending             (row_pending),
     .candidates          (row_candidates),
     .foreign_found       (row_foreign),
     .poisoned            (row_poisoned),
@@ -1203,7 +1205,6 @@ module osd_grower (
   // PHASE CONTROL
   logic lists_busy;
   logic quiet;
-  logic quiet_before;
   logic settled;
 
   assign engine_work = d2f_word_stage || (|queue_valid) ||
@@ -1212,22 +1213,20 @@ module osd_grower (
                        (check_used != 3'd0) || check_busy ||
                        (expand_used != 5'd0);
   assign engine_busy = d2f_issue || engine_work;
-  assign lists_busy  = engine_busy || column_f2d_pending || column_rel_pending || row_busy || row_unsettled ||
+  assign lists_busy  = engine_busy || column_f2d_pending || column_rel_pending || row_busy || row_unsettled || row_pending ||
                        expand_request || (|lookup_tag) || (|result_tag) || second_stage || second_result;
 
-  // A phase ends after two quiet cycles, taken from registers to keep its decisions off the
-  // row list's choices. Every step that starts a phase clears them.
+  // A phase ends after a quiet cycle, taken from a register to keep its decisions off the row
+  // list's choices. The row list counts a row that becomes expandable a cycle later as busy.
+  // Every step that starts a phase clears it.
   always_ff @(posedge clk) begin
-    if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear) begin
-      quiet        <= 1'b0;
-      quiet_before <= 1'b0;
-    end else begin
-      quiet        <= !lists_busy;
-      quiet_before <= quiet;
-    end
+    if (!rst_n || cluster_start || restart || promote || list_save || list_restore || list_clear)
+      quiet <= 1'b0;
+    else
+      quiet <= !lists_busy;
   end
 
-  assign settled = quiet && quiet_before && !restart && !retract;
+  assign settled = quiet && !restart && !retract;
 
   logic drained;
 

@@ -82,6 +82,7 @@ module osd_row_list (
   output logic                     overflow,
   output logic                     busy,
   output logic                     unsettled,
+  output logic                     pending,         // a row becomes expandable in the next cycle
   output logic                     candidates,
   output logic                     foreign_found,   // pulse, a new row is claimed by an earlier cluster
   output logic                     poisoned,        // a row found foreign had been expanded
@@ -557,6 +558,7 @@ module osd_row_list (
   // cluster. A row named by a column of layer 1 is at distance one as it is written.
   logic [1:0]      column_layer;
   logic [ROWS-1:0] near_set;
+  logic [ROWS-1:0] near_next;
 
   always_comb begin
     for (int w = 0; w < 2; w++)
@@ -568,10 +570,12 @@ module osd_row_list (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int i = 0; i < ROWS; i++)
-      near[i] <= reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) || near_set[i]);
-  end
+      near_next[i] = reach_two && ((!new_row[i] && (claimed[i] || (|(bitmaps[i] & layer_one)))) || near_set[i]);
+
+  always_ff @(posedge clk)
+    near <= near_next;
 
   // EXPANSION FLAGS
   // The row taken in a cycle is held for one cycle and flagged in the next, with the kind that
@@ -644,6 +648,7 @@ module osd_row_list (
   assign foreign_found = |classify_foreign;
   assign busy          = allocate_valid || (|lane_valid) || compacting;
   assign unsettled     = |(occupied & ~classified);
+  assign pending       = (|(near_next & ~near)) || (|early_candidate);
   assign candidates    = |(occupied & candidate);
 
 endmodule
