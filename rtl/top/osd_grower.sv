@@ -637,6 +637,7 @@ module osd_grower (
     .probe_early         (fast),
     .probe_clear         (probe_clear),
     .seed_valid          (cluster_start || restart),
+    .seed_expanded       (cluster_start),
     .seed_detector       (seed_detector),
     .lookup_valid        (row_lookup_valid),
     .lookup_column       (row_lookup_column),
@@ -1127,6 +1128,12 @@ module osd_grower (
     end else if (search_phase && expand_request && queue_credit && !(expand_probe && probe_backlog)) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;
+    end else if (cluster_start) begin
+      // The seed's word is read as the cluster starts.
+      d2f_issue          = 1'b1;
+      d2f_issue_detector = seed_detector;
+      d2f_issue_claimed  = 1'b1;
+      d2f_issue_probe    = 1'b0;
     end
 
     for (int b = 0; b < 2; b++) begin

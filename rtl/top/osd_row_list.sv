@@ -16,6 +16,7 @@ module osd_row_list (
 
   // SEED
   input  logic                     seed_valid,
+  input  logic                     seed_expanded,   // the seed's detector-to-fault word is already read
   input  logic [9:0]               seed_detector,
 
   // DETECTORS OF TWO COLUMNS, one from each fault-to-detector bank
@@ -618,7 +619,7 @@ module osd_row_list (
       claimed          <= 32'd1;
       foreign          <= '0;
       candidate        <= '0;
-      expanded_claimed <= '0;
+      expanded_claimed <= {31'd0, seed_expanded};
       expanded_near    <= '0;
       expanded_probe   <= '0;
       written          <= '0;
