@@ -719,9 +719,10 @@ module osd_grower (
 
   // PROBE AND ENUMERATION FAULTS
   // A word of the probe or the enumerator is looked up in the column list like any other, and
-  // the faults outside it wait here, one chunk being read and one behind it. A fault-to-detector
-  // read is issued on each bank in a cycle without a column read, while the check queue has room
-  // for its word.
+  // the faults outside it wait here, one chunk being read and one behind it. Reads are taken from
+  // the oldest chunk, which is the lookup's own output when both are empty. A fault-to-detector
+  // read is issued on each bank in a cycle without a column read of that bank, while the check
+  // queue has room for its word.
   logic [5:0]       fault_lanes;
   logic [5:0][11:0] fault_values;
   logic [9:0]       fault_from;
@@ -739,6 +740,10 @@ module osd_grower (
   logic [5:0]       fault_left;
   logic [1:0]       fault_issue;
   logic [1:0][11:0] fault_next;
+  logic [5:0]       current_lanes;     // the oldest chunk
+  logic [5:0][11:0] current_values;
+  logic [9:0]       current_from;
+  logic             current_near;
   logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
   logic [1:0]       engine_word;       // a probe or enumerator word arrives, one a bank
   logic             check_issue;
@@ -749,17 +754,33 @@ module osd_grower (
   logic             enum_start;
 
   always_comb begin
-    fault_left = fault_lanes;
+    if (|fault_lanes) begin
+      current_lanes  = fault_lanes;
+      current_values = fault_values;
+      current_from   = fault_from;
+      current_near   = fault_near;
+    end else if (next_valid) begin
+      current_lanes  = next_lanes;
+      current_values = next_values;
+      current_from   = next_from;
+      current_near   = next_near;
+    end else begin
+      current_lanes  = column_probe_valid ? column_probe_lanes : 6'b000000;
+      current_values = column_probe_faults;
+      current_from   = chunk_from;
+      current_near   = chunk_near;
+    end
+    fault_left = current_lanes;
     for (int b = 0; b < 2; b++) begin
       fault_pick[b]  = '0;
       fault_ready[b] = 1'b0;
       for (int l = 5; l >= 0; l--) begin
-        if (fault_lanes[l] && ((^fault_values[l]) == b[0])) begin
+        if (current_lanes[l] && ((^current_values[l]) == b[0])) begin
           fault_pick[b]  = 3'(l);
           fault_ready[b] = 1'b1;
         end
       end
-      fault_next[b]  = fault_values[fault_pick[b]];
+      fault_next[b]  = current_values[fault_pick[b]];
     end
     fault_issue[0] = fault_ready[0] && !f2d_grant[0] && (4'(check_used) + 4'(fault_reads) < 4'(CHECKS));
     fault_issue[1] = fault_ready[1] && !f2d_grant[1] &&
@@ -778,15 +799,12 @@ module osd_grower (
       chunk_flight <= 1'b0;
     end else begin
       chunk_flight <= column_lookup_valid && head_probe;
+      fault_lanes <= fault_left;
       if (|fault_lanes) begin
-        fault_lanes <= fault_left;
         if (column_probe_valid)
           next_valid <= 1'b1;
       end else if (next_valid) begin
-        fault_lanes <= next_lanes;
-        next_valid  <= column_probe_valid;
-      end else begin
-        fault_lanes <= column_probe_valid ? column_probe_lanes : 6'b000000;
+        next_valid <= column_probe_valid;
       end
     end
   end
@@ -1142,8 +1160,8 @@ module osd_grower (
       f2d_issue_fault[b]  = f2d_request_fault[b];
       f2d_issue_column[b] = f2d_request_column[b];
       f2d_issue_kind[b]   = F2D_COLUMN;
-      f2d_issue_from[b]   = fault_from;
-      f2d_issue_near[b]   = fault_near;
+      f2d_issue_from[b]   = current_from;
+      f2d_issue_near[b]   = current_near;
       if (fault_issue[b]) begin
         f2d_issue[b]        = 1'b1;
         f2d_issue_fault[b]  = fault_next[b];
