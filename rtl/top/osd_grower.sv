@@ -115,6 +115,12 @@ module osd_grower (
   logic [9:0]      pair_request;
   logic            pair_syndrome;
   logic            pair_claim;
+  logic            second_request;     // a second row to classify
+  logic [4:0]      second_row;
+  logic [9:0]      second_detector;
+  logic            second_take;
+  logic            second_valid;
+  logic [4:0]      second_result_row;
   logic [4:0]      seed_pointer;
   logic            word_valid;
   logic [4:0]      word_number;
@@ -279,12 +285,6 @@ module osd_grower (
   logic             classify_take;
   logic             classify_valid;
   logic [4:0]       classify_result_row;
-  logic             second_request;
-  logic [4:0]       second_row;
-  logic [9:0]       second_detector;
-  logic             second_take;
-  logic             second_valid;
-  logic [4:0]       second_result_row;
   logic             expand_request;
   logic [9:0]       expand_detector;
   logic             expand_claimed;
