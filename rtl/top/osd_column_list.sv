@@ -203,7 +203,6 @@ module osd_column_list (
     logic        rel_load;
     logic [7:0]  rel_next;
     logic [11:0] fault_value;
-    logic        parity_value;
     logic [7:0]  rel_value;
 
     osd_clock_gate u_fault_gate (
@@ -213,13 +212,11 @@ module osd_column_list (
       .gated_clk (fault_clock)
     );
 
-    always_ff @(posedge fault_clock) begin
-      fault_value  <= entry_fault[j];
-      parity_value <= ^entry_fault[j];
-    end
+    always_ff @(posedge fault_clock)
+      fault_value <= entry_fault[j];
 
     assign faults[j] = fault_value;
-    assign parity[j] = parity_value;
+    assign parity[j] = ^fault_value;
 
     assign rel_load = (rel_write[0] && (rel_write_column[0] == 6'(j))) ||
                       (rel_write[1] && (rel_write_column[1] == 6'(j)));

@@ -333,37 +333,44 @@ module osd_grower (
   // D2F READ PIPELINE
   // The queue holds words read from the detector-to-fault table until their faults have been
   // looked up four at a time. A read is issued only with a free slot for its word.
-  localparam int QUEUE = 2;
+  localparam int QUEUE = 3;
 
   logic        d2f_issue;
   logic [9:0]  d2f_issue_detector;
   logic        d2f_issue_claimed;
   logic        d2f_issue_probe;
   logic        d2f_issue_near;         // enumerator: the detector was reached from a source
+  logic        d2f_pending;
   logic        d2f_word_stage;
+  logic [1:0]  d2f_bank;
   logic [1:0]  d2f_stage_bank;
-  logic [2:0]  d2f_stage_tag;          // {near, claimed, probe}
+  logic [2:0]  d2f_tag;                // {near, claimed, probe}
+  logic [2:0]  d2f_stage_tag;
+  logic [9:0]  d2f_from;
   logic [9:0]  d2f_stage_from;
   logic [127:0] d2f_word;
 
-  // The SRAM takes its enable and address in the cycle of the choice.
-  always_comb begin
-    d2f_read_enable = d2f_issue ? (4'b0001 << d2f_issue_detector[1:0]) : 4'b0000;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d2f_read_enable <= '0;
+      d2f_pending     <= 1'b0;
+      d2f_word_stage  <= 1'b0;
+    end else begin
+      d2f_read_enable <= d2f_issue ? (4'b0001 << d2f_issue_detector[1:0]) : 4'b0000;
+      d2f_pending     <= d2f_issue;
+      d2f_word_stage  <= d2f_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
-      d2f_read_address[b] = d2f_issue_detector[9:2];
-  end
-
-  always_ff @(posedge clk) begin
-    d2f_stage_bank <= d2f_issue_detector[1:0];
-    d2f_stage_tag  <= {d2f_issue_near, d2f_issue_claimed, d2f_issue_probe};
-    d2f_stage_from <= d2f_issue_detector;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      d2f_word_stage <= 1'b0;
-    else
-      d2f_word_stage <= d2f_issue;
+      d2f_read_address[b] <= d2f_issue_detector[9:2];
+    d2f_bank       <= d2f_issue_detector[1:0];
+    d2f_tag        <= {d2f_issue_near, d2f_issue_claimed, d2f_issue_probe};
+    d2f_from       <= d2f_issue_detector;
+    d2f_stage_bank <= d2f_bank;
+    d2f_stage_tag  <= d2f_tag;
+    d2f_stage_from <= d2f_from;
   end
 
   assign d2f_word = d2f_read_data[d2f_stage_bank];
@@ -385,14 +392,10 @@ module osd_grower (
   logic                          chunk_go;
   logic                          probe_hold;
   logic                          queue_credit;
-  logic                          queue_bypass;     // a word that reaches an empty queue is looked up at once
-  logic                          queue_pop_slot;
 
-  assign queue_bypass   = d2f_word_stage && !(|queue_valid);
-  assign queue_push     = d2f_word_stage && !(queue_bypass && queue_pop);
-  assign queue_pop_slot = queue_pop && !queue_bypass;
-  assign queue_credit = (3'(queue_used) + 3'(d2f_word_stage)) <
-                        (3'(QUEUE) + 3'(queue_pop_slot));
+  assign queue_push   = d2f_word_stage;
+  assign queue_credit = (3'(queue_used) + 3'(d2f_pending) + 3'(d2f_word_stage)) <
+                        (3'(QUEUE) + 3'(queue_pop));
 
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
     logic slot_clock;
@@ -438,23 +441,13 @@ module osd_grower (
   logic         head_last;
 
   always_comb begin
-    if (queue_bypass) begin
-      head_faults  = d2f_word[119:0];
-      head_count   = d2f_word[123:120];
-      head_claimed = d2f_stage_tag[1];
-      head_probe   = d2f_stage_tag[0];
-      head_near    = d2f_stage_tag[2];
-      head_from    = d2f_stage_from;
-      head_valid   = 1'b1;
-    end else begin
-      head_faults  = queue_faults[queue_head];
-      head_count   = queue_count[queue_head];
-      head_claimed = queue_claimed[queue_head];
-      head_probe   = queue_probe[queue_head];
-      head_near    = queue_near[queue_head];
-      head_from    = queue_from[queue_head];
-      head_valid   = queue_valid[queue_head];
-    end
+    head_faults  = queue_faults[queue_head];
+    head_count   = queue_count[queue_head];
+    head_claimed = queue_claimed[queue_head];
+    head_probe   = queue_probe[queue_head];
+    head_near    = queue_near[queue_head];
+    head_from    = queue_from[queue_head];
+    head_valid   = queue_valid[queue_head];
     head_last    = (5'(chunk) * 5'd6 + 5'd6) >= 5'(head_count);
     chunk_go     = head_valid && !(head_probe && probe_hold);
     queue_pop    = chunk_go && head_last;
@@ -482,15 +475,14 @@ module osd_grower (
         queue_valid[queue_tail] <= 1'b1;
         queue_tail <= (queue_tail == 2'(QUEUE - 1)) ? 2'd0 : queue_tail + 2'd1;
       end
-      if (queue_pop_slot) begin
+      if (queue_pop) begin
         queue_valid[queue_head] <= 1'b0;
         queue_head <= (queue_head == 2'(QUEUE - 1)) ? 2'd0 : queue_head + 2'd1;
-      end
-      if (queue_pop)
-        chunk <= '0;
-      else if (chunk_go)
+        chunk      <= '0;
+      end else if (chunk_go) begin
         chunk <= chunk + 2'd1;
-      queue_used <= queue_used + 2'(queue_push) - 2'(queue_pop_slot);
+      end
+      queue_used <= queue_used + 2'(queue_push) - 2'(queue_pop);
     end
   end
 
@@ -747,7 +739,7 @@ module osd_grower (
   logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
   logic [1:0]       engine_word;       // a probe or enumerator word arrives, one a bank
   logic             check_issue;
-  localparam int CHECKS = 6;
+  localparam int CHECKS = 5;
 
   logic [2:0]       check_used;        // words in the check queue
   logic [9:0]       check_request;
@@ -863,8 +855,8 @@ module osd_grower (
 
   // RECENT CHECKS
   // A detector checked again within a phase or generation changes nothing, so a detector among
-  // the last eight checks is dropped, unless it would now be expanded and was not then.
-  localparam int RECENT = 8;
+  // the last six checks is dropped, unless it would now be expanded and was not then.
+  localparam int RECENT = 6;
 
   logic [RECENT-1:0]       recent_valid;
   logic [RECENT-1:0][9:0]  recent_detector;
@@ -1232,7 +1224,7 @@ module osd_grower (
   logic quiet;
   logic settled;
 
-  assign engine_work = d2f_word_stage || (|queue_valid) ||
+  assign engine_work = d2f_pending || d2f_word_stage || (|queue_valid) ||
                        column_busy || (|f2d_word_valid) ||
                        (|fault_lanes) || next_valid || chunk_flight || (fault_reads != 3'd0) ||
                        (check_used != 3'd0) || check_busy ||
