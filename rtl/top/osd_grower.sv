@@ -159,6 +159,8 @@ module osd_grower (
   // CLUSTER REGISTERS
   logic       cluster_start;
   logic       copy;
+  logic       fast_close;
+  logic       seed_read;        // the seed's word was read with the copy of the last cluster
   logic [7:0] current_label;
   logic [7:0] current_window;
   logic       cluster_clock;
@@ -228,7 +230,7 @@ module osd_grower (
     end else begin
       if (cluster_start)
         seed_held <= 1'b0;
-      else if (seed_ready && (phase == CLOSE))
+      else if (seed_ready && ((phase == CLOSE) || fast_close))
         seed_held <= 1'b1;
       seed_live  <= restart ? 2'b00 : {seed_live[0], window_active};
       // A word read is fresh when no claim is waiting, since the read sees the bits a cycle later
@@ -249,7 +251,7 @@ module osd_grower (
   // A read made in the last cycles before a cluster starts comes back after it, so the seed
   // is kept only from the idle and closing phases, and the cluster's own seed stays for a restart.
   always_ff @(posedge clk)
-    if (seed_ready && ((phase == IDLE) || (phase == CLOSE)) && !cluster_start)
+    if (seed_ready && ((phase == IDLE) || (phase == CLOSE) || fast_close) && !cluster_start)
       seed_detector <= {seed_pointer, seed_bit};
 
   // MEMBER LISTS
@@ -1138,8 +1140,13 @@ module osd_grower (
     end else if (search_phase && expand_request && queue_credit && !(expand_probe && probe_backlog)) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;
-    end else if (cluster_start) begin
-      // The seed's word is read as the cluster starts.
+    end else if (copy && (seed_ready || seed_held)) begin
+      // The next seed's word is read with the copy, or else as its cluster starts.
+      d2f_issue          = 1'b1;
+      d2f_issue_detector = seed_held ? seed_detector : {seed_pointer, seed_bit};
+      d2f_issue_claimed  = 1'b1;
+      d2f_issue_probe    = 1'b0;
+    end else if (cluster_start && !seed_read) begin
       d2f_issue          = 1'b1;
       d2f_issue_detector = seed_detector;
       d2f_issue_claimed  = 1'b1;
@@ -1251,10 +1258,15 @@ module osd_grower (
   // window can end while the partitions hold every earlier cluster.
   logic grown;
   logic cluster_done;
+  logic closing;
 
+  // A first search that settles with its probe complete closes in the same cycle.
   assign drained      = claims_quiet && !rel_busy;
-  assign cluster_done = (phase == CLOSE) && !grown && drained;
-  assign copy         = (phase == CLOSE) && (grown || drained) && !cluster_valid;
+  assign fast_close   = (phase == SEARCH) && settled && !fast_failed && !row_overflow && !column_overflow &&
+                        !row_candidates && fast && !probe_found;
+  assign closing      = (phase == CLOSE) || fast_close;
+  assign cluster_done = closing && !grown && drained;
+  assign copy         = closing && (grown || drained) && !cluster_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || cluster_start)
@@ -1264,10 +1276,13 @@ module osd_grower (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || window_start)
+    if (!rst_n || window_start) begin
       cluster_start <= 1'b0;
-    else
+      seed_read     <= 1'b0;
+    end else begin
       cluster_start <= !cluster_start && ((phase == IDLE) || copy) && (seed_ready || seed_held);
+      seed_read     <= copy && (seed_ready || seed_held);
+    end
   end
 
   logic enum_launch;
@@ -1353,7 +1368,7 @@ module osd_grower (
             if (row_overflow || column_overflow)
               phase_next = tentative ? CLOSE : DRAIN;
             else if (!row_candidates)
-              phase_next = (fast && !probe_found) ? CLOSE : PROBE;
+              phase_next = (fast && !probe_found) ? (copy ? IDLE : CLOSE) : PROBE;
           end
         end
         PROBE: begin
