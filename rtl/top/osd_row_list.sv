@@ -454,6 +454,9 @@ module osd_row_list (
   logic [9:0]      early_next;
   logic            direct_request;
   logic [ROWS-1:0] early_row;            // row chosen for the probe in the last cycle
+  logic            alloc_valid;          // a row at distance one expanded as it is written
+  logic [ROWS-1:0] alloc_first;
+  logic [9:0]      alloc_detector;
   logic [9:0]      early_detector;
   logic            early_valid;
 
@@ -492,10 +495,11 @@ module osd_row_list (
 
     // The probe's row in the first search is chosen a cycle ahead and taken in a cycle without
     // a claimed or distance-one row to expand, so it stays off the choice of the search.
-    expand_first    = direct_request ? direct_first : early_row;
-    expand_detector = direct_request ? direct_detector : early_detector;
+    // A row that a layer-1 column adds is expanded in the cycle in which it is written.
+    expand_first    = direct_request ? direct_first : (alloc_valid ? alloc_first : early_row);
+    expand_detector = direct_request ? direct_detector : (alloc_valid ? alloc_detector : early_detector);
     expand_claimed  = direct_request && (|(direct_first & claimed));
-    expand_probe    = probe_phase || !direct_request;
+    expand_probe    = probe_phase || (!direct_request && !alloc_valid);
   end
 
   // Rows at the reach are chosen for the probe once classified, so a row of an earlier cluster
@@ -524,7 +528,7 @@ module osd_row_list (
 
   assign classify_request    = |fresh;
   assign second_request      = |(fresh & ~classify_first);
-  assign expand_request      = direct_request || (early_valid && probe_early && !probe_phase);
+  assign expand_request      = direct_request || alloc_valid || (early_valid && probe_early && !probe_phase);
   assign claim_request       = |claim_candidate;
 
   // FLAGS
@@ -568,6 +572,20 @@ module osd_row_list (
       near_set[i] = 1'b0;
       for (int l = 0; l < LANES; l++)
         near_set[i] |= allocate_valid && allocate_lane[l] && (allocate_row[l] == 6'(i)) && column_layer[l / 3];
+    end
+  end
+
+  always_comb begin
+    alloc_valid    = 1'b0;
+    alloc_first    = '0;
+    alloc_detector = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (allocate_valid && allocate_new[l] && column_layer[l / 3] && (allocate_row[l] < 6'(ROWS)) &&
+          reach_two && speculate && !layer_limit && !probe_phase) begin
+        alloc_valid    = 1'b1;
+        alloc_first    = ROWS'(1) << allocate_row[l];
+        alloc_detector = allocate_detector[l];
+      end
     end
   end
 
