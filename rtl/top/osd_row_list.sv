@@ -447,6 +447,12 @@ module osd_row_list (
   logic [ROWS-1:0] claim_candidate;
   logic [ROWS-1:0] classify_first;
   logic [ROWS-1:0] second_first;
+  logic [ROWS-1:0] fresh_first;
+  logic [ROWS-1:0] fresh_second;
+  logic [4:0]      fresh_row;
+  logic [9:0]      fresh_detector;
+  logic [4:0]      fresh_second_row;
+  logic [9:0]      fresh_second_detector;
   logic [ROWS-1:0] direct_first;
   logic [ROWS-1:0] expand_first;
   logic [ROWS-1:0] claim_first;
@@ -472,22 +478,22 @@ module osd_row_list (
                                               ~expanded_claimed & ~expanded_near));
     claim_candidate = retract ? (occupied & written) : (occupied & claimed & ~written);
 
-    classify_first = lowest(fresh);
-    second_first   = lowest(fresh & ~classify_first);
+    fresh_first    = lowest(fresh);
+    fresh_second   = lowest(fresh & ~fresh_first);
     direct_first   = lowest(direct_candidate);
     claim_first    = lowest(claim_candidate);
 
-    classify_row      = '0;
-    classify_detector = '0;
-    second_row        = '0;
-    second_detector   = '0;
+    fresh_row             = '0;
+    fresh_detector        = '0;
+    fresh_second_row      = '0;
+    fresh_second_detector = '0;
     direct_detector   = '0;
     claim_detector    = '0;
     for (int i = 0; i < ROWS; i++) begin
-      classify_row         |= classify_first[i] ? 5'(i) : 5'd0;
-      classify_detector    |= classify_first[i] ? detectors[i] : 10'd0;
-      second_row           |= second_first[i] ? 5'(i) : 5'd0;
-      second_detector      |= second_first[i] ? detectors[i] : 10'd0;
+      fresh_row             |= fresh_first[i] ? 5'(i) : 5'd0;
+      fresh_detector        |= fresh_first[i] ? detectors[i] : 10'd0;
+      fresh_second_row      |= fresh_second[i] ? 5'(i) : 5'd0;
+      fresh_second_detector |= fresh_second[i] ? detectors[i] : 10'd0;
       direct_detector      |= direct_first[i] ? detectors[i] : 10'd0;
       claim_detector       |= claim_first[i] ? detectors[i] : 10'd0;
     end
@@ -526,8 +532,56 @@ module osd_row_list (
   always_ff @(posedge clk)
     early_detector <= early_next;
 
-  assign classify_request    = |fresh;
-  assign second_request      = |(fresh & ~classify_first);
+  // CLASSIFICATION CHOICE
+  // Rows in the list go first. A port left free takes a row that the allocation stage is
+  // writing, so its lookup starts a cycle earlier.
+  logic       new_first_valid;
+  logic [4:0] new_first_row;
+  logic [9:0] new_first_detector;
+  logic       new_second_valid;
+  logic [4:0] new_second_row;
+  logic [9:0] new_second_detector;
+
+  always_comb begin
+    new_first_valid     = 1'b0;
+    new_first_row       = '0;
+    new_first_detector  = '0;
+    new_second_valid    = 1'b0;
+    new_second_row      = '0;
+    new_second_detector = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (allocate_valid && allocate_new[l] && (allocate_row[l] < 6'(ROWS))) begin
+        if (!new_first_valid) begin
+          new_first_valid    = 1'b1;
+          new_first_row      = allocate_row[l][4:0];
+          new_first_detector = allocate_detector[l];
+        end else if (!new_second_valid) begin
+          new_second_valid    = 1'b1;
+          new_second_row      = allocate_row[l][4:0];
+          new_second_detector = allocate_detector[l];
+        end
+      end
+    end
+
+    classify_request  = (|fresh) || new_first_valid;
+    classify_row      = (|fresh) ? fresh_row : new_first_row;
+    classify_detector = (|fresh) ? fresh_detector : new_first_detector;
+    classify_first    = ROWS'(1) << classify_row;
+    if (|fresh_second) begin
+      second_request  = 1'b1;
+      second_row      = fresh_second_row;
+      second_detector = fresh_second_detector;
+    end else if (|fresh) begin
+      second_request  = new_first_valid;
+      second_row      = new_first_row;
+      second_detector = new_first_detector;
+    end else begin
+      second_request  = new_second_valid;
+      second_row      = new_second_row;
+      second_detector = new_second_detector;
+    end
+    second_first = ROWS'(1) << second_row;
+  end
   assign expand_request      = direct_request || alloc_valid || (early_valid && probe_early && !probe_phase);
   assign claim_request       = |claim_candidate;
 
