@@ -160,7 +160,6 @@ module osd_grower (
   logic       cluster_start;
   logic       copy;
   logic       fast_close;
-  logic       seed_read;        // the seed's word was read with the copy of the last cluster
   logic [7:0] current_label;
   logic [7:0] current_window;
   logic       cluster_clock;
@@ -335,44 +334,38 @@ module osd_grower (
   // D2F READ PIPELINE
   // The queue holds words read from the detector-to-fault table until their faults have been
   // looked up four at a time. A read is issued only with a free slot for its word.
-  localparam int QUEUE = 3;
+  localparam int QUEUE = 2;
 
   logic        d2f_issue;
   logic [9:0]  d2f_issue_detector;
   logic        d2f_issue_claimed;
   logic        d2f_issue_probe;
   logic        d2f_issue_near;         // enumerator: the detector was reached from a source
-  logic        d2f_pending;
   logic        d2f_word_stage;
-  logic [1:0]  d2f_bank;
   logic [1:0]  d2f_stage_bank;
-  logic [2:0]  d2f_tag;                // {near, claimed, probe}
-  logic [2:0]  d2f_stage_tag;
-  logic [9:0]  d2f_from;
+  logic [2:0]  d2f_stage_tag;          // {near, claimed, probe}
   logic [9:0]  d2f_stage_from;
   logic [127:0] d2f_word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      d2f_read_enable <= '0;
-      d2f_pending     <= 1'b0;
-      d2f_word_stage  <= 1'b0;
-    end else begin
-      d2f_read_enable <= d2f_issue ? (4'b0001 << d2f_issue_detector[1:0]) : 4'b0000;
-      d2f_pending     <= d2f_issue;
-      d2f_word_stage  <= d2f_pending;
-    end
+  // The SRAM takes its enable and address in the cycle of the read choice, whose detectors all
+  // come from registers or the allocation stage.
+  always_comb begin
+    d2f_read_enable = d2f_issue ? (4'b0001 << d2f_issue_detector[1:0]) : 4'b0000;
+    for (int b = 0; b < 4; b++)
+      d2f_read_address[b] = d2f_issue_detector[9:2];
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
-      d2f_read_address[b] <= d2f_issue_detector[9:2];
-    d2f_bank       <= d2f_issue_detector[1:0];
-    d2f_tag        <= {d2f_issue_near, d2f_issue_claimed, d2f_issue_probe};
-    d2f_from       <= d2f_issue_detector;
-    d2f_stage_bank <= d2f_bank;
-    d2f_stage_tag  <= d2f_tag;
-    d2f_stage_from <= d2f_from;
+    if (!rst_n)
+      d2f_word_stage <= 1'b0;
+    else
+      d2f_word_stage <= d2f_issue;
+  end
+
+  always_ff @(posedge clk) begin
+    d2f_stage_bank <= d2f_issue_detector[1:0];
+    d2f_stage_tag  <= {d2f_issue_near, d2f_issue_claimed, d2f_issue_probe};
+    d2f_stage_from <= d2f_issue_detector;
   end
 
   assign d2f_word = d2f_read_data[d2f_stage_bank];
@@ -396,7 +389,7 @@ module osd_grower (
   logic                          queue_credit;
 
   assign queue_push   = d2f_word_stage;
-  assign queue_credit = (3'(queue_used) + 3'(d2f_pending) + 3'(d2f_word_stage)) <
+  assign queue_credit = (3'(queue_used) + 3'(d2f_word_stage)) <
                         (3'(QUEUE) + 3'(queue_pop));
 
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
@@ -1165,13 +1158,8 @@ module osd_grower (
     end else if (search_phase && expand_request && queue_credit && !(expand_probe && probe_backlog)) begin
       d2f_issue   = 1'b1;
       expand_take = 1'b1;
-    end else if (copy && (seed_ready || seed_held)) begin
-      // The next seed's word is read with the copy, or else as its cluster starts.
-      d2f_issue          = 1'b1;
-      d2f_issue_detector = seed_held ? seed_detector : {seed_pointer, seed_bit};
-      d2f_issue_claimed  = 1'b1;
-      d2f_issue_probe    = 1'b0;
-    end else if (cluster_start && !seed_read) begin
+    end else if (cluster_start) begin
+      // The seed's word is read as its cluster starts.
       d2f_issue          = 1'b1;
       d2f_issue_detector = seed_detector;
       d2f_issue_claimed  = 1'b1;
@@ -1256,7 +1244,7 @@ module osd_grower (
   logic quiet;
   logic settled;
 
-  assign engine_work = d2f_pending || d2f_word_stage || (|queue_valid) ||
+  assign engine_work = d2f_word_stage || (|queue_valid) ||
                        column_busy || (|f2d_word_valid) ||
                        (|fault_lanes) || next_valid || chunk_flight || (fault_reads != 3'd0) ||
                        (check_used != 3'd0) || check_busy ||
@@ -1301,13 +1289,10 @@ module osd_grower (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || window_start) begin
+    if (!rst_n || window_start)
       cluster_start <= 1'b0;
-      seed_read     <= 1'b0;
-    end else begin
+    else
       cluster_start <= !cluster_start && ((phase == IDLE) || copy) && (seed_ready || seed_held);
-      seed_read     <= copy && (seed_ready || seed_held);
-    end
   end
 
   logic enum_launch;

@@ -459,6 +459,11 @@ module osd_row_list (
   logic [9:0]      direct_detector;
   logic [9:0]      early_next;
   logic            direct_request;
+  logic            direct_valid;         // a row chosen for expansion in the last cycle
+  logic [ROWS-1:0] direct_row;
+  logic [9:0]      direct_offer_detector;
+  logic            direct_offer;         // the row chosen is still to be expanded
+  logic [ROWS-1:0] direct_next;
   logic [ROWS-1:0] early_row;            // row chosen for the probe in the last cycle
   logic            alloc_valid;          // a row at distance one expanded as it is written
   logic [ROWS-1:0] alloc_first;
@@ -501,11 +506,15 @@ module osd_row_list (
 
     // The probe's row in the first search is chosen a cycle ahead and taken in a cycle without
     // a claimed or distance-one row to expand, so it stays off the choice of the search.
-    // A row that a layer-1 column adds is expanded in the cycle in which it is written.
-    expand_first    = direct_request ? direct_first : (alloc_valid ? alloc_first : early_row);
-    expand_detector = direct_request ? direct_detector : (alloc_valid ? alloc_detector : early_detector);
-    expand_claimed  = direct_request && (|(direct_first & claimed));
-    expand_probe    = probe_phase || (!direct_request && !alloc_valid);
+    // A claimed or distance-one row is chosen a cycle ahead and offered while it is still to be
+    // expanded, so the table read takes its detector from a register. A row that a layer-1
+    // column adds is offered in the cycle in which it is written.
+    direct_offer    = direct_valid && (|(direct_row & direct_candidate));
+    expand_first    = direct_offer ? direct_row : (alloc_valid ? alloc_first : early_row);
+    expand_detector = direct_offer ? direct_offer_detector : (alloc_valid ? alloc_detector : early_detector);
+    expand_claimed  = direct_offer && (|(direct_row & claimed));
+    expand_probe    = probe_phase || (!direct_offer && !alloc_valid);
+    direct_next     = lowest(direct_candidate & ~((expand_take && direct_offer) ? direct_row : '0));
   end
 
   // Rows at the reach are chosen for the probe once classified, so a row of an earlier cluster
@@ -582,7 +591,24 @@ module osd_row_list (
     end
     second_first = ROWS'(1) << second_row;
   end
-  assign expand_request      = direct_request || alloc_valid || (early_valid && probe_early && !probe_phase);
+  assign expand_request      = direct_offer || alloc_valid || (early_valid && probe_early && !probe_phase);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seed_valid) begin
+      direct_valid <= 1'b0;
+      direct_row   <= '0;
+    end else begin
+      direct_valid <= |direct_next;
+      direct_row   <= direct_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    direct_offer_detector <= '0;
+    for (int i = 0; i < ROWS; i++)
+      if (direct_next[i])
+        direct_offer_detector <= detectors[i];
+  end
   assign claim_request       = |claim_candidate;
 
   // FLAGS
@@ -721,7 +747,7 @@ module osd_row_list (
   assign foreign_found = |classify_foreign;
   assign busy          = allocate_valid || (|lane_valid) || compacting;
   assign unsettled     = |(occupied & ~classified);
-  assign pending       = (|(near_next & ~near)) || (|early_candidate);
+  assign pending       = (|(near_next & ~near)) || (|early_candidate) || direct_request;
   assign candidates    = |(occupied & candidate);
 
 endmodule
