@@ -855,6 +855,7 @@ module osd_grower (
   logic [9:0]                  direct_detector;
   logic                        direct_grow;
   logic                        issue_grow;
+  logic                        expand_credit;      // the expand queue has room for a detector
 
   // RECENT CHECKS
   // A detector checked again within a phase or generation changes nothing, so a detector among
@@ -999,7 +1000,6 @@ module osd_grower (
   logic       check_expand;
   logic       check_full;
   logic       check_bypass;
-  logic       expand_credit;
   logic       expand_push;
   logic       expand_pop;
   logic [EXPANDS-1:0][9:0] expand_detectors;
