@@ -203,6 +203,7 @@ module osd_column_list (
     logic        rel_load;
     logic [7:0]  rel_next;
     logic [11:0] fault_value;
+    logic        parity_value;
     logic [7:0]  rel_value;
 
     osd_clock_gate u_fault_gate (
@@ -212,11 +213,14 @@ module osd_column_list (
       .gated_clk (fault_clock)
     );
 
-    always_ff @(posedge fault_clock)
-      fault_value <= entry_fault[j];
+    // The bank parity is stored beside the fault, off the read choice's path.
+    always_ff @(posedge fault_clock) begin
+      fault_value  <= entry_fault[j];
+      parity_value <= ^entry_fault[j];
+    end
 
     assign faults[j] = fault_value;
-    assign parity[j] = ^fault_value;
+    assign parity[j] = parity_value;
 
     assign rel_load = (rel_write[0] && (rel_write_column[0] == 6'(j))) ||
                       (rel_write[1] && (rel_write_column[1] == 6'(j)));

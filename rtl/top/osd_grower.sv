@@ -281,6 +281,7 @@ module osd_grower (
   logic             insert_valid;
   logic [9:0]       insert_detector;
   logic             classify_request;
+  logic             classify_waiting;
   logic [4:0]       classify_row;
   logic [9:0]       classify_detector;
   logic             classify_take;
@@ -538,40 +539,42 @@ module osd_grower (
   end
 
   // RELIABILITY READS
-  // A column's reliability is read on its own bank once its entry is written, with the SRAM's
-  // enable and address in the cycle of the choice, and the byte goes from the SRAM output
-  // straight into the entry.
+  // A column's reliability is read on its own bank once its entry is written, and the byte goes
+  // from the SRAM output straight into the entry. The read enable is a register, since a
+  // reliability write of the next window waits for it.
   logic [1:0]       rel_pending_read;
   logic [1:0][5:0]  rel_column;
   logic [1:0][3:0]  rel_byte;
+  logic [1:0][5:0]  rel_pending_column;
+  logic [1:0][3:0]  rel_pending_byte;
   logic [1:0][7:0]  rel_value;
   logic             rel_busy;
 
-  always_comb begin
-    rel_read_enable = rel_request;
-    for (int b = 0; b < 2; b++)
-      rel_read_address[b] = {current_window[0], rel_request_fault[b][11:5]};
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      rel_read_enable  <= '0;
       rel_pending_read <= '0;
-    else
-      rel_pending_read <= rel_request;
+    end else begin
+      rel_read_enable  <= rel_request;
+      rel_pending_read <= rel_read_enable;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      rel_column[b] <= rel_request_column[b];
-      rel_byte[b]   <= rel_request_fault[b][4:1];
+      rel_read_address[b] <= {current_window[0], rel_request_fault[b][11:5]};
+      rel_column[b]       <= rel_request_column[b];
+      rel_byte[b]         <= rel_request_fault[b][4:1];
     end
+    rel_pending_column <= rel_column;
+    rel_pending_byte   <= rel_byte;
   end
 
   always_comb
     for (int b = 0; b < 2; b++)
-      rel_value[b] = rel_read_data[b][8 * rel_byte[b] +: 8];
+      rel_value[b] = rel_read_data[b][8 * rel_pending_byte[b] +: 8];
 
-  assign rel_busy = (|rel_pending_read) || column_rel_pending;
+  assign rel_busy = (|rel_read_enable) || (|rel_pending_read) || column_rel_pending;
 
   // COLUMN LIST
   osd_column_list u_columns (
@@ -597,7 +600,7 @@ module osd_grower (
     .rel_request_fault  (rel_request_fault),
     .rel_request_column (rel_request_column),
     .rel_write          (rel_pending_read),
-    .rel_write_column   (rel_column),
+    .rel_write_column   (rel_pending_column),
     .rel_write_value    (rel_value),
     .count              (column_count),
     .overflow           (column_overflow),
@@ -640,6 +643,7 @@ module osd_grower (
     .pair_detector       (pair_detector),
     .pair_hit            (pair_hit),
     .classify_request    (classify_request),
+    .classify_waiting    (classify_waiting),
     .classify_row        (classify_row),
     .classify_detector   (classify_detector),
     .classify_take       (classify_take),
@@ -894,7 +898,7 @@ module osd_grower (
     direct_detector = check_push_slots[direct_bank][direct_lane];
     direct_grow     = check_push_grow[direct_bank];
     check_direct    = (check_used == 3'd0) && ((|word_lanes[0]) || (|word_lanes[1])) &&
-                      (!direct_grow || expand_credit) && !(fast && classify_request);
+                      (!direct_grow || expand_credit) && !(fast && classify_waiting);
     for (int b = 0; b < 2; b++) begin
       check_push_lanes[b] = word_lanes[b] &
                             ~((check_direct && (direct_bank == 1'(b))) ? (3'b001 << direct_lane) : 3'b000);
@@ -1012,7 +1016,7 @@ module osd_grower (
   // The first search's classification goes ahead of its probe checks, which only look for a
   // probe generation and touching.
   assign check_take    = (check_used != 3'd0) && (!check_grow[check_head] || expand_credit) &&
-                         !(fast && classify_request);
+                         !(fast && classify_waiting);
   assign check_issue   = check_take || check_direct;
   assign check_request = check_direct ? direct_detector : check_slots[check_head][check_pick];
   assign issue_grow    = check_direct ? direct_grow : check_grow[check_head];

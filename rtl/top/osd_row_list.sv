@@ -42,6 +42,7 @@ module osd_row_list (
 
   // CLASSIFICATION, one lookup a cycle
   output logic                     classify_request,
+  output logic                     classify_waiting, // a row in the list waits for its lookup
   output logic [4:0]               classify_row,
   output logic [9:0]               classify_detector,
   input  logic                     classify_take,
@@ -507,14 +508,15 @@ module osd_row_list (
     // The probe's row in the first search is chosen a cycle ahead and taken in a cycle without
     // a claimed or distance-one row to expand, so it stays off the choice of the search.
     // A claimed or distance-one row is chosen a cycle ahead and offered while it is still to be
-    // expanded, so the table read takes its detector from a register. A row that a layer-1
-    // column adds is offered in the cycle in which it is written.
+    // expanded, so the table read takes its detector from a register. The row on offer is left
+    // out of the next choice whether it is taken or not. A row that a layer-1 column adds is
+    // offered in the cycle in which it is written.
     direct_offer    = direct_valid && (|(direct_row & direct_candidate));
     expand_first    = direct_offer ? direct_row : (alloc_valid ? alloc_first : early_row);
     expand_detector = direct_offer ? direct_offer_detector : (alloc_valid ? alloc_detector : early_detector);
     expand_claimed  = direct_offer && (|(direct_row & claimed));
     expand_probe    = probe_phase || (!direct_offer && !alloc_valid);
-    direct_next     = lowest(direct_candidate & ~((expand_take && direct_offer) ? direct_row : '0));
+    direct_next     = lowest(direct_candidate & ~(direct_valid ? direct_row : '0));
   end
 
   // Rows at the reach are chosen for the probe once classified, so a row of an earlier cluster
@@ -572,6 +574,7 @@ module osd_row_list (
       end
     end
 
+    classify_waiting  = |fresh;
     classify_request  = (|fresh) || new_first_valid;
     classify_row      = (|fresh) ? fresh_row : new_first_row;
     classify_detector = (|fresh) ? fresh_detector : new_first_detector;
@@ -655,15 +658,18 @@ module osd_row_list (
     end
   end
 
+  // The offer leaves the row's position out, which only the expansion flags need, to keep the
+  // table read off the allocation's prefix count. A row past the end of the list overflows it,
+  // and its read changes nothing that the overflow keeps.
   always_comb begin
     alloc_valid    = 1'b0;
     alloc_first    = '0;
     alloc_detector = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (allocate_valid && allocate_new[l] && column_layer[l / 3] && (allocate_row[l] < 6'(ROWS)) &&
+      if (allocate_valid && allocate_new[l] && column_layer[l / 3] &&
           reach_two && speculate && !layer_limit && !probe_phase) begin
         alloc_valid    = 1'b1;
-        alloc_first    = ROWS'(1) << allocate_row[l];
+        alloc_first    = (allocate_row[l] < 6'(ROWS)) ? (ROWS'(1) << allocate_row[l]) : '0;
         alloc_detector = allocate_detector[l];
       end
     end
