@@ -1589,26 +1589,5 @@ module osd_grower (
     .read_data          (cluster_read_data)
   );
 
-  // TRACE (experiment only)
-`ifdef GROW_TRACE
-  int trace_cycle = 0;
-  phase_t trace_phase = IDLE;
-  always @(posedge clk) begin
-    trace_cycle <= trace_cycle + 1;
-    if (window_start) $display("TR %0d window_start", trace_cycle);
-    if (window_end) $display("TR %0d window_end", trace_cycle);
-    if (cluster_start) $display("TR %0d cluster_start rows", trace_cycle);
-    if (phase != trace_phase) begin
-      $display("TR %0d phase %s rows %0d cols %0d", trace_cycle, phase.name(), row_count, column_count);
-      trace_phase <= phase;
-    end
-  end
-  always @(posedge clk) if (phase == SEARCH && trace_cycle < 11800)
-    $display("TC %0d d2f %0d exp_req %0d chunk %0d/%0d f2dgr %0d req %0d rowlk %0d rows %0d cols %0d cls %0d/%0d claim %0d fpend %0d q %0d busy %0d", trace_cycle,
-      d2f_issue, expand_request, column_lookup_valid, column_lookup_lanes, f2d_grant, f2d_request, row_lookup_valid, row_count, column_count, classify_request, classify_take, claim_take, column_f2d_pending, queue_used, lists_busy);
-  always @(posedge clk) if (phase == SEARCH && trace_cycle < 11700)
-    $display("TE %0d fl %b nv %0d cf %0d fi %b fr %0d cu %0d ci %0d cs %0d cr %0d ph %0d hd %0d ew %b", trace_cycle,
-      fault_lanes, next_valid, chunk_flight, fault_issue, fault_reads, check_used, check_issue, check_stage, check_result, probe_hold, head_probe, engine_word);
-`endif
 
 endmodule
