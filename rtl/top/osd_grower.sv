@@ -1589,5 +1589,4 @@ module osd_grower (
     .read_data          (cluster_read_data)
   );
 
-
 endmodule
