@@ -82,11 +82,11 @@ Grower to the tables (reads, data one cycle later):
 =============================  =========  ==========================================================
 signal                         width      use
 =============================  =========  ==========================================================
-``d2f_read_enable``            4          per bank
-``d2f_read_address``           4 x 8
+``d2f_read_enable``            4          per bank, from the read choice in the same cycle
+``d2f_read_address``           4 x 8      from the read choice in the same cycle
 ``d2f_read_data``              4 x 128
-``f2d_read_enable``            2
-``f2d_read_address``           2 x 11
+``f2d_read_enable``            2          per bank, from the read choice in the same cycle
+``f2d_read_address``           2 x 11     from the read choice in the same cycle
 ``f2d_read_data``              2 x 39
 ``rel_read_enable``            2          a read wins the bank; the ingress write waits
 ``rel_read_address``           2 x 8
@@ -188,20 +188,43 @@ No label is needed, so the top has no detector-label SRAM, and the touching coun
 =========================  ==========================================================================
 unit                       contents
 =========================  ==========================================================================
-``osd_grower``             seed search, detector-to-fault word queue (3 words), the phases below,
-                           probe and enumeration engine, enumerator, window counts
-``osd_column_list``        45 entries with fault, reliability and a layer-1 flag, 4 lookup lanes
-                           for a word's faults, one fault-to-detector read a cycle with the
-                           column's reliability read beside it
-``osd_row_list``           32 entries with detector, column bitmap and flags, 3 lookup lanes for a
-                           column's detectors, a compare of its own for the check engine, distance
-                           one from the bitmaps and the layer-1 flags, choices for expansion,
-                           classification and claim writes
-``osd_syndrome_register``  1,024 syndrome and 1,024 claim bits, one lookup port shared by the check
-                           engine, the classification and the seed search, one claim write a cycle
-                           as a read-modify-write of the claim word
+``osd_grower``             seed search, detector-to-fault read choice and word queue (2 words), the
+                           phases below, probe and enumeration engine, enumerator, window counts
+``osd_column_list``        45 entries with fault, bank parity, reliability and a layer-1 flag, 6
+                           lookup lanes for a word's faults, one fault-to-detector read a bank and
+                           cycle, one reliability read a bank and cycle
+``osd_row_list``           32 entries with detector, column bitmap and flags, 6 lookup lanes for the
+                           detectors of two columns, two check compares, distance one from the
+                           bitmaps and the layer-1 flags, choices for expansion, classification
+                           and claim writes
+``osd_syndrome_register``  1,024 syndrome and 1,024 claim bits, two lookup ports, one claim write a
+                           cycle as a read-modify-write of the claim word
 ``osd_cluster_buffer``     dispatch buffer, columns past the count masked at its read port
 =========================  ==========================================================================
+
+A row's expansion reads its detector-to-fault word, whose faults the column list looks up six a cycle from the head of the word queue.
+A new fault takes an entry and is read from the fault-to-detector table on its bank, the parity of the fault, and two columns of different banks are read in the same cycle.
+Both words go from the SRAM outputs straight into the row list's lookup, and a new detector takes a row.
+Each table read is issued in the cycle of its choice, so its word arrives in the next cycle.
+The detector-to-fault read takes its detector from a register or from the row list's allocation stage, never from the full expansion choice, which is too long a path to the SRAM:
+
+=====================================  ===============================================================
+rows read, in order of priority        when
+=====================================  ===============================================================
+claimed or distance-one row            chosen a cycle ahead, and read while it is still to be
+                                       expanded; the row on offer is left out of the next choice
+                                       whether it is taken or not
+row that a layer-1 column adds         in the cycle in which the allocation stage writes it
+row at the reach, for the probe        chosen a cycle ahead, in a cycle without either of the above
+seed                                   as its cluster starts
+=====================================  ===============================================================
+
+A column's reliability is read on its own bank (bit 0 of the fault) once its entry is written, from a pending flag of its own, and the byte goes from the SRAM output into the entry.
+The reliability read enable is a register, because the ingress's write of the next window's reliabilities waits for it.
+
+The syndrome register has two lookup ports with a result two cycles after the request.
+The first takes the check engine's detector or the lowest row that waits for classification, and the second a second row to classify or, in the first search, a second probe check.
+A free port classifies a row that the allocation stage is writing, so its lookup starts a cycle earlier.
 
 The probe and the enumerator share one engine, which reads faults beyond the lists and checks the detectors that they name:
 
@@ -209,29 +232,33 @@ The probe and the enumerator share one engine, which reads faults beyond the lis
 stage                  content
 =====================  =================================================================================
 fault buffer           two chunks of a word's faults that the column list does not hold, each with the
-                       detector that the word was read for
-fault reads            one a bank and cycle, in cycles without a column's read, while the check queue
-                       has room for every word in flight
-check queue            6 words of up to 3 detectors, every detector of a fault but the one that it was
-                       reached from
-recent checks          the last 8 detectors checked, and a queued detector among them is dropped unless
+                       detector that the word was read for; reads are taken from the oldest chunk,
+                       which is the lookup's own output when both are empty
+fault reads            one a bank and cycle, in cycles without a column read of that bank, while the
+                       check queue has room for every word in flight
+check queue            5 words of up to 3 detectors, every detector of a fault but the one that it was
+                       reached from; an empty queue checks the first detector of an arriving word at
+                       once
+recent checks          the last 6 detectors checked, and a queued detector among them is dropped unless
                        it would now be expanded and was not then
-check engine           one detector a cycle through the row list's own compare and the claim bits, a
-                       detector inserted in the cycle of its lookup compared with the insert as well
+check engine           one detector a cycle through the row list's compare and the claim bits, a
+                       detector inserted in the cycle of its lookup compared with the insert as well;
+                       in the first search a second detector a cycle on the second port
 expand queue           20 detectors that the enumerator reaches from a source, enough for every fault of
                        one source
 =====================  =================================================================================
 
 A cluster grows in these phases:
 
-* **First search.** From the seed, a row is expanded (its detector-to-fault word read) when it is claimed, or when it is at distance one at ``R`` = 2, before its claim bits are looked up, and a flipped unclaimed row is claimed when its lookup returns. Without an overflow of either list and without a row of an earlier cluster that was expanded, these claims are the rule's whole generations, since no generation can pass ``ROWS`` while the cluster fits whole. Otherwise the written claim bits are taken back and the cluster starts again from its seed.
-* **Probe in the first search.** Once classified, a row at distance ``R`` is also expanded for the probe, in a cycle after one without claimed or distance-one rows waiting. Distances only fall while the search goes on, so every detector that this probe checks is within ``R`` + 1 of the final claims, and every row left at distance ``R`` has been expanded for it. When the search ends without an overflow and the probe has found no flipped unclaimed detector, the probe is complete and the cluster closes. Otherwise the probe phase runs with the lists complete.
+* **First search.** From the seed, a row is expanded when it is claimed, or when it is at distance one at ``R`` = 2, before its claim bits are looked up, and a flipped unclaimed row is claimed when its lookup returns. Without an overflow of either list and without a row of an earlier cluster that was expanded for growth, these claims are the rule's whole generations, since no generation can pass ``ROWS`` while the cluster fits whole. Otherwise the written claim bits are taken back and the cluster starts again from its seed.
+* **Probe in the first search.** A row at distance ``R`` is also expanded for the probe, before its lookup returns, in cycles that the growth leaves free. Distances only fall while the search goes on, so every detector that this probe checks is within ``R`` + 1 of the final claims, and every row left at distance ``R`` has been expanded for it. A probe word's faults never enter the column list, so a row of an earlier cluster that is expanded for the probe only adds checks: a flipped unclaimed detector behind it sends the cluster through the probe phase, which leaves such rows out, and a claim of an earlier cluster behind it marks touching, which the row's own lookup marks anyway. When the search ends without an overflow and the probe has found no flipped unclaimed detector, the probe is complete and the cluster closes in the same cycle. Otherwise the probe phase runs with the lists complete.
 * **Generation search.** Each generation is searched to quiet, and its candidates are then claimed together.
 * **Probe.** The rows at distance ``R`` are expanded once more, and their faults outside the column list go through the engine. The list counts and layer flags are saved first, and a probe generation that overflows a list is taken back with them.
-* **Enumeration.** Once a list overflows, the row list is compacted to the claims, and the sources of each generation are read one at a time when the engine is empty. At ``R`` = 2 a detector within one fault layer of a source that is neither claimed nor of an earlier cluster goes to the expand queue and is read as well. Candidates join the row list, and a generation that does not fit beside the claims is refused.
+* **Enumeration.** Once a list overflows, the row list is compacted to the claims, passing over the other rows, and the sources of each generation are read one at a time when the engine is empty. At ``R`` = 2 a detector within one fault layer of a source that is neither claimed nor of an earlier cluster goes to the expand queue and is read as well. Candidates join the row list, and a generation that does not fit beside the claims is refused.
 * **Build.** At ``R`` = 2 an overflowed cluster is built again from its claims to distance one, and it keeps layer 1 if that fits. At ``R`` = 1 it keeps its claims alone.
 
-A phase ends after two quiet cycles of the lists and the engine, taken from registers.
-The distances and layers are flags of the lists (claimed, distance one, layer one), so a later claim lowers them without a second read.
+A phase ends after one quiet cycle of the lists and the engine, taken from a register.
+The row list counts a row that becomes expandable in the next cycle as busy, since its distance and its offer are registers.
+The distances and layers are flags of the lists (claimed, distance one, layer one), so a later claim lowers them without a second read, and a row that a layer-1 column adds is at distance one as it is written.
 A row's expansion flags are written a cycle after it is taken, and the choice leaves that row out meanwhile.
-The test that restarts the first search compares the registered flags of rows of an earlier cluster with those of expanded rows and of the row taken in the cycle before, so a row taken in the cycle in which its lookup returns an earlier claim is counted too.
+The test that restarts the first search compares the registered flags of rows of an earlier cluster with those of rows expanded for growth and of the row taken for growth in the cycle before, so a row taken in the cycle in which its lookup returns an earlier claim is counted too.
