@@ -897,8 +897,7 @@ module osd_grower (
         direct_lane = 2'(l);
     direct_detector = check_push_slots[direct_bank][direct_lane];
     direct_grow     = check_push_grow[direct_bank];
-    check_direct    = (check_used == 3'd0) && ((|word_lanes[0]) || (|word_lanes[1])) &&
-                      (!direct_grow || expand_credit) && !(fast && classify_waiting);
+    check_direct    = 1'b0;
     for (int b = 0; b < 2; b++) begin
       check_push_lanes[b] = word_lanes[b] &
                             ~((check_direct && (direct_bank == 1'(b))) ? (3'b001 << direct_lane) : 3'b000);

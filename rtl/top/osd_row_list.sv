@@ -143,6 +143,7 @@ module osd_row_list (
   logic [LANES-1:0][2:0] allocate_prefix;
   logic [2:0]            allocate_total;
   logic [1:0][5:0]       allocate_column;
+  logic [1:0]            allocate_layer;      // the column was of layer 1 at its lookup
   logic [LANES-1:0][5:0] allocate_row;
 
   // Prefixes are counted here, off the lookup compare. A repeated detector takes the row of its first lane.
@@ -215,6 +216,8 @@ module osd_row_list (
     allocate_duplicate <= lane_duplicate;
     allocate_source    <= duplicate_source;
     allocate_column    <= lookup_column;
+    for (int w = 0; w < 2; w++)
+      allocate_layer[w] <= layer_one[lookup_column[w]];
   end
 
   // COMPACTION, claimed rows moved to the front one a cycle, passing over the others
@@ -512,10 +515,10 @@ module osd_row_list (
     // out of the next choice whether it is taken or not. A row that a layer-1 column adds is
     // offered in the cycle in which it is written.
     direct_offer    = direct_valid && (|(direct_row & direct_candidate));
-    expand_first    = direct_offer ? direct_row : (alloc_valid ? alloc_first : early_row);
-    expand_detector = direct_offer ? direct_offer_detector : (alloc_valid ? alloc_detector : early_detector);
-    expand_claimed  = direct_offer && (|(direct_row & claimed));
-    expand_probe    = probe_phase || (!direct_offer && !alloc_valid);
+    expand_first    = direct_valid ? direct_row : (alloc_valid ? alloc_first : early_row);
+    expand_detector = direct_valid ? direct_offer_detector : (alloc_valid ? alloc_detector : early_detector);
+    expand_claimed  = direct_valid && (|(direct_row & claimed));
+    expand_probe    = probe_phase || (!direct_valid && !alloc_valid);
     direct_next     = lowest(direct_candidate & ~(direct_valid ? direct_row : '0));
   end
 
@@ -594,7 +597,8 @@ module osd_row_list (
     end
     second_first = ROWS'(1) << second_row;
   end
-  assign expand_request      = direct_offer || alloc_valid || (early_valid && probe_early && !probe_phase);
+  // A chosen row that is no longer to be expanded holds the read back for a cycle.
+  assign expand_request      = direct_valid ? direct_offer : (alloc_valid || (early_valid && probe_early && !probe_phase));
 
   always_ff @(posedge clk) begin
     if (!rst_n || seed_valid) begin
@@ -650,7 +654,7 @@ module osd_row_list (
 
   always_comb begin
     for (int w = 0; w < 2; w++)
-      column_layer[w] = layer_one[allocate_column[w]];
+      column_layer[w] = allocate_layer[w] || layer_one[allocate_column[w]];
     for (int i = 0; i < ROWS; i++) begin
       near_set[i] = 1'b0;
       for (int l = 0; l < LANES; l++)
@@ -658,15 +662,16 @@ module osd_row_list (
     end
   end
 
-  // The offer leaves the row's position out, which only the expansion flags need, to keep the
-  // table read off the allocation's prefix count. A row past the end of the list overflows it,
-  // and its read changes nothing that the overflow keeps.
+  // The offer takes the column's layer from the lookup stage and leaves the row's position out,
+  // which only the expansion flags need, to keep the table read off the layer flags and the
+  // allocation's prefix count. A row past the end of the list overflows it, and its read changes
+  // nothing that the overflow keeps.
   always_comb begin
     alloc_valid    = 1'b0;
     alloc_first    = '0;
     alloc_detector = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (allocate_valid && allocate_new[l] && column_layer[l / 3] &&
+      if (allocate_valid && allocate_new[l] && allocate_layer[l / 3] &&
           reach_two && speculate && !layer_limit && !probe_phase) begin
         alloc_valid    = 1'b1;
         alloc_first    = (allocate_row[l] < 6'(ROWS)) ? (ROWS'(1) << allocate_row[l]) : '0;
