@@ -1133,8 +1133,8 @@ module osd_grower (
   // and probe work is queued, to keep the search's own words moving.
   logic probe_backlog;
 
-  assign probe_backlog = column_f2d_pending && ((|fault_lanes) || next_valid || chunk_flight ||
-                                         (d2f_word_stage && d2f_stage_tag[0]) || (|(queue_valid & queue_probe)));
+  assign probe_backlog = column_f2d_pending &&
+                         ((d2f_word_stage && d2f_stage_tag[0]) || (|(queue_valid & queue_probe)));
 
   // TABLE READ CHOICE
   // The enumerator, the probe and the lists never read in the same phase.
