@@ -302,13 +302,13 @@ Two of them describe behaviour that the plan's text allowed but the RTL does not
    * - 40
      - One fault-to-detector read a cycle gives a full patch at least 47 cycles (45 reads, the seed's read and the copy to the dispatch buffer), at most 21.3 clusters per 1,000 cycles, and the plan gave no figure.
      - serious
-     - None within the size bar: two reads a cycle need about 6,000 more cells. The measured figure and its cause stand in the pending list.
-     - Top bench ``test=workload``: 12.52 clusters per 1,000 cycles (run B10), and ``test=lattice_workload`` 10.63 on single errors; both fail their limit of 17.2.
+     - Two reads a cycle, one a bank, with six lookup lanes in each list and a second port on the claim bits (run B12), about 16,000 more cells, past the size bar. The goal of 24 stays missed, and its figure and cause stand in the pending list.
+     - Top bench ``test=workload``: 18.44 clusters per 1,000 cycles, and ``test=lattice_workload`` 17.43 on single errors; both pass their limit of 17.2 (run B12; 12.52 and 10.63 in run B10).
    * - 41
      - A cluster whose lists overflow enumerates every detector within ``R`` of each source one at a time, about 85 cycles for one bulk error of a cubic lattice and over 1,000 for 32 claims.
      - moderate
      - Not changed. The cost is within the window's budget for the commonest clusters, and it is reported.
-     - ``test=skewed`` (4.6 clusters per 1,000 cycles, run B10). No bound for 32 claims is run.
+     - ``test=skewed`` (6.2 clusters per 1,000 cycles, run B12; 4.6 in run B10). No bound for 32 claims is run.
    * - 42
      - With tables that disagree, a detector whose bitmap is as full as its fault count could be taken as known before a fault of its row is found, and the cluster would lose a row and a column.
      - moderate, if built so

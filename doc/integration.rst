@@ -9,6 +9,8 @@ Every figure below names the run that measured it, and the run records hold the 
 The block is not signed off.
 The hand-off top is that of run T18 and the ECO top that of run E10, both built from the RTL frozen at commit 690e511 and routed without violations.
 Their sign-off runs give SIGNOFF OPEN, open on the items of the sign-off pending list: the size bar, the throughput limits of the two workload runs, and coverage, mutants, power and IR drop, which each start from a passing workload run.
+The RTL has changed since for the grower's throughput (run B12), which now passes both workload limits, and its top is not laid out yet, so every figure of the top below is that of the RTL of commit 690e511.
+The grower's change adds no port and changes no constraint, and the top's cell count rises from 54,506 to about 71,000 synthesized cells within the same die.
 The grower follows the revised rule (the interface specification, section Growth rule of the revised grower) and keeps no detector labels, so the top has nine SRAMs, one fewer than the specification's list.
 
 Views

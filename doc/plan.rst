@@ -302,7 +302,7 @@ A cluster grows while the previous one is dispatched, so the period is the large
 The fault-to-detector bank is the parity of the whole fault index, which spreads a run of faults that share their low bit (the microarchitecture notes, section Table words).
 The reliability bank stays on the low bit because the reliability packet fixes the word layout.
 The top bench measures the sustained rate (``test=workload``), and reports chain-shaped and bank-skewed clusters as a separate figure (``test=skewed``, ``skewed_clusters_per_kcycle``) that has no limit.
-It also measures single errors in a 32 x 32 square lattice at ``R`` = 2 (``test=lattice_workload``, ``lattice_clusters_per_kcycle``), and both workloads fail under 17.2 clusters per 1,000 cycles, the frozen grower's figure.
+It also measures single errors in a 32 x 32 square lattice at ``R`` = 2 (``test=lattice_workload``, ``lattice_clusters_per_kcycle``), and both workloads are held to 17.2 clusters per 1,000 cycles, the frozen grower's figure.
 
 Reliability writes
 ~~~~~~~~~~~~~~~~~~
@@ -462,12 +462,12 @@ The built grower keeps the rule, the lists and the claim bits of the sections ab
 
 * The first search claims as found and expands rows before their claim bits are looked up. It gives the rule's whole generations while the cluster fits whole, and a cluster whose lists overflow, or that expanded a detector of an earlier cluster, takes its claim bits back and starts again from its seed by generations.
 * The probe reads its faults of layer ``R`` + 1 without entering them in the column list, so only layers 1 to ``R`` count against the lists, and a probe generation that would pass them is taken back with the saved list counts.
-* With one fault-to-detector read a cycle a full patch takes at least 47 cycles (45 reads, the seed's detector-to-fault read and the copy to the dispatch buffer), at most 21.3 clusters per 1,000 cycles, and the workload gives 12.52 (run B10).
-* The column list looks up four faults a cycle, and the row list takes one fault-to-detector word a cycle, with the column's reliability read beside it. The claim bits have one lookup port.
+* Two fault-to-detector reads a cycle, one a bank, put a full patch's 45 reads at about 23 cycles, and the workload gives 18.44 clusters per 1,000 cycles and single errors in a lattice 17.43 (run B12).
+* The column list looks up six faults a cycle, and the row list takes two fault-to-detector words a cycle. Reliabilities are read on their own banks once a column's entry is written. The claim bits have two lookup ports, for a second classification or a second probe check a cycle.
 * Once the lists overflow, claims go on by an enumeration that checks each detector within ``R`` of each source one at a time, and the cluster keeps layer 1 if it fits.
 * No detector label is kept, because the row list holds every claim of the growing cluster and so tells its own claims from earlier ones. The 256x32 label SRAM of the specification's list is therefore not instantiated, and the top has nine SRAMs.
 
-One fault-to-detector read a cycle puts a full patch's 45 reads at about 45 cycles, which is above the 41-cycle period on its own, so the built grower does not reach the throughput goal.
+A full patch still takes about 54 cycles at the workload's rate, because the search crosses four or five hops of about six cycles (read, lookup and allocation) before its reads overlap, so the built grower does not reach the throughput goal of 41 cycles.
 
 The top bench holds a directed case of the first search (``test=earlier_claim``), in which the cluster seeded at detector 261 reaches detector 260 of a cut-short earlier cluster at distance one and must not take fault 518, which only rows of that cluster name.
 
