@@ -32,7 +32,7 @@
       "+test=workload",
       "+test=skewed +then=lattice_workload",
       "+test=chain_reach +then=earlier_claim",
-      "+test=window_order",
+      "+test=window_order +then=probe_sides",
       "+test=label_reuse +then=config_limits",
       "+test=touching +then=touching_gaps",
       "+test=scan_shift +then=shift_tables",

@@ -470,6 +470,7 @@ The built grower keeps the rule, the lists and the claim bits of the sections ab
 A full patch still takes about 54 cycles at the workload's rate, because the search crosses four or five hops of about six cycles (read, lookup and allocation) before its reads overlap, so the built grower does not reach the throughput goal of 41 cycles.
 
 The top bench holds a directed case of the first search (``test=earlier_claim``), in which the cluster seeded at detector 261 reaches detector 260 of a cut-short earlier cluster at distance one and must not take fault 518, which only rows of that cluster name.
+A second directed case (``test=probe_sides``) puts the end of a second error on each side of a vertical error's probe ring in a square lattice, where two detectors at distance ``R`` + 1 lie one above the other and differ only in bit 5 of their numbers, so that the first search's probe must find it whichever of the two it checks first.
 
 =================================  ===========  ===========
 unit                               revised,     built

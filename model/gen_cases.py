@@ -415,6 +415,41 @@ def case_lattice_workload():
     return line + f"; 25 errors a window, cluster sizes (rows x columns) {sizes_line(case.stream.windows)}", beats
 
 
+def case_probe_sides():
+    case = RevisedTopCase("probe_sides", 151)
+    code = Code(case.rng)
+    side = 32
+    detector, edge = square_lattice(code, side)
+    case.load(code.config)
+
+    def fault(a, b):
+        ends = tuple(sorted((detector(*a), detector(*b))))
+        return edge[ends]
+
+    # An error on a vertical edge puts two vertically adjacent detectors on each side of its
+    # probe ring, at distance R + 1 = 3, and these differ in bit 5 of the detector number. A second
+    # error with an end on one of them must join the first cluster through the first search's
+    # probe, whichever of the two is checked first.
+    anchors = [(5, 4), (21, 4), (5, 20), (21, 20)]
+    for number in range(16):
+        errors = []
+        for k, (x, y) in enumerate(anchors):
+            cx = x + (number + k) % 3
+            cy = y + (number // 3 + k) % 4
+            low = (number + k) % 2
+            bend = (number // 2 + k) % 2
+            errors.append(fault((cx, cy), (cx, cy + 1)))
+            end = (cx + 3, cy + low)
+            if bend:
+                errors.append(fault(end, (cx + 3, cy + low + (1 if low else -1))))
+            else:
+                errors.append(fault(end, (cx + 4, cy + low)))
+        window = case.error_window(errors)
+        assert window.count("valid") == 4
+    line, beats = case.write()
+    return line + f"; cluster sizes (rows x columns) {sizes_line(case.stream.windows)}", beats
+
+
 def case_earlier_claim():
     # A line from 226 to 265 whose last rows hold their faults in a chosen slot order. The first
     # cluster claims 32 detectors up to 260, and the second, seeded at 261, reaches 260 at
@@ -2249,7 +2284,7 @@ def main():
                 case_config_limits, case_random, case_short, case_touching, case_hold_fill,
                 case_review_oversized, case_review_touching, case_ties, case_review_lattice,
                 case_review_chain, case_touching_gaps, case_config_reset, case_reset_edge, case_shift_tables,
-                case_lattice_workload, case_earlier_claim)
+                case_lattice_workload, case_earlier_claim, case_probe_sides)
     for builder in builders:
         line, beats = builder()
         top_total += beats

@@ -1181,7 +1181,8 @@ module osd_top_tb;
       "reset_edge": run_reset_edge();
       "reset_mid": run_reset_mid();
       "reset_alone": run_reset_alone();
-      "chain_reach", "config_limits", "random", "touching", "touching_gaps", "earlier_claim": run_stream();
+      "chain_reach", "config_limits", "random", "touching", "touching_gaps", "earlier_claim", "probe_sides":
+        run_stream();
       default: fail({"unknown test ", name});
     endcase
   endtask
