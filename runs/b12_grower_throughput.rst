@@ -109,6 +109,18 @@ The mutant draw caught 24 of 30 (80.0% against 85%) and 19 of 20 control mutants
 Two survivors move the allocation stage's classification choice by a cycle, two need a directed probe or enumeration case at ``R`` = 2 (a bit of the recent-check compare, the claim flag of a check result inverted), and the partitions' slot loading and the collector's port reset survived the earlier draws too.
 They stand in ``signoff/pending`` under ``osd_top:mutants``.
 
+For the recent-check survivor the top bench gains ``test=probe_sides`` (after ``test=window_order``): 16 windows of a 32 x 32 square lattice at ``R`` = 2, each with four vertical errors and a second error whose end lies on the right side of the first one's probe ring, where two detectors at distance 3 lie one above the other and differ only in bit 5.
+The first search's probe must find that end, so each pair grows as one cluster (64 clusters, 32 of them cut short).
+The RTL passes it, and the same RTL with the survivor's change made by hand (bit 5 of the second bank's second slot inverted in the recent-check compare) fails it::
+
+   BENCH FAIL cycle 13223: window 1 end beat 010000200000805, expected 010000000001004 (valid 5/4 oversized 1/2 inconsistent 0/0 touching 1/0 status 0/0)
+
+The draw run again with it (``signoff run signoff/osd_top.toml --only lock,design,bench,mutants``, 1,155 s at five cores) catches that survivor in ``test=window_order,then=probe_sides`` and gives 25 of 30 (83.3%) and 19 of 20::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+
+The claim-flag survivor, made by hand, changes nothing on this case or on ``test=random`` and ``test=review_oversized``. It leaves a candidate unexpanded when a later source of its generation reaches it, and such a candidate is expanded already if it was first found from a source, so a case that separates it needs a candidate first found through the expand queue with a flipped detector behind it that no source reaches. No such case was built.
+
 Figures
 -------
 
