@@ -1565,11 +1565,23 @@ module osd_grower (
   end
 
   // DISPATCH BUFFER
+  // The buffer stores a cycle after the copy, so its clock gates take a register as their enable.
+  // The lists hold the cluster until the next cluster starts at the end of that cycle at the
+  // earliest.
+  logic copy_store;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      copy_store <= 1'b0;
+    else
+      copy_store <= copy;
+  end
+
   osd_cluster_buffer u_buffer (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .copy               (copy),
+    .copy               (copy_store),
     .copy_rows          (row_count),
     .copy_own           (row_claimed),
     .copy_bitmaps       (row_bitmaps),

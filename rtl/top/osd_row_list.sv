@@ -320,7 +320,9 @@ module osd_row_list (
     logic [9:0]  detector_value;
     logic [44:0] bitmap_value;
 
-    assign row_load = row_allocate[i] || row_single[i] || row_set[i];
+    // Every row's gate opens in a cycle that can write any row, and the row holds its value
+    // unless it is written, so the gate enable stays off the allocation's row compare.
+    assign row_load = allocate_valid || seed_valid || single_valid;
 
     osd_clock_gate u_row_gate (
       .clk       (clk),
