@@ -251,7 +251,7 @@ expand queue           20 detectors that the enumerator reaches from a source, e
 A cluster grows in these phases:
 
 * **First search.** From the seed, a row is expanded when it is claimed, or when it is at distance one at ``R`` = 2, before its claim bits are looked up, and a flipped unclaimed row is claimed when its lookup returns. Without an overflow of either list and without a row of an earlier cluster that was expanded for growth, these claims are the rule's whole generations, since no generation can pass ``ROWS`` while the cluster fits whole. Otherwise the written claim bits are taken back and the cluster starts again from its seed.
-* **Probe in the first search.** A row at distance ``R`` is also expanded for the probe, before its lookup returns, in cycles that the growth leaves free. Distances only fall while the search goes on, so every detector that this probe checks is within ``R`` + 1 of the final claims, and every row left at distance ``R`` has been expanded for it. A probe word's faults never enter the column list, so a row of an earlier cluster that is expanded for the probe only adds checks: a flipped unclaimed detector behind it sends the cluster through the probe phase, which leaves such rows out, and a claim of an earlier cluster behind it marks touching, which the row's own lookup marks anyway. When the search ends without an overflow and the probe has found no flipped unclaimed detector, the probe is complete and the cluster closes in the same cycle. Otherwise the probe phase runs with the lists complete.
+* **Probe in the first search.** A row at distance ``R`` is also expanded for the probe, before its lookup returns, in cycles that the growth leaves free. Distances only fall while the search goes on, so every detector that this probe checks is within ``R`` + 1 of the final claims, and every row left at distance ``R`` has been expanded for it. A probe word's faults never enter the column list, so a row of an earlier cluster that is expanded for the probe only adds checks: a flipped unclaimed detector behind it sends the cluster through the probe phase, which leaves such rows out, and a claim of an earlier cluster behind it marks touching, which the row's own lookup marks anyway. When the search ends without an overflow and the probe has found no flipped unclaimed detector, the probe is complete and the cluster closes in the same cycle. The dispatch buffer stores it in the next cycle, while the lists still hold it, so that the buffer's clock gates take a register as their enable. Otherwise the probe phase runs with the lists complete.
 * **Generation search.** Each generation is searched to quiet, and its candidates are then claimed together.
 * **Probe.** The rows at distance ``R`` are expanded once more, and their faults outside the column list go through the engine. The list counts and layer flags are saved first, and a probe generation that overflows a list is taken back with them.
 * **Enumeration.** Once a list overflows, the row list is compacted to the claims, passing over the other rows, and the sources of each generation are read one at a time when the engine is empty. At ``R`` = 2 a detector within one fault layer of a source that is neither claimed nor of an earlier cluster goes to the expand queue and is read as well. Candidates join the row list, and a generation that does not fit beside the claims is refused.

@@ -91,7 +91,19 @@ and the legalized database reports, with ideal clocks::
 
 Hold is +12.2 ps.
 Run T18 went from +21.4 ps at placement to +15.9 ps after its timing rounds, and this top starts 30 ps lower, so its timing closure is the risk of its layout.
-The clock tree, routing and timing rounds of the top were not run on this RTL.
+A layout of the top from the RTL of commit 3975c42 (run T22, ``make gds-top`` at eight threads in the project's build folder) reproduced T21's placement and ended its clock tree stage with propagated clocks at::
+
+   slack    depth  startpoint                                         endpoint
+   -106.3   37     u_grower.retract$_SDFFE_PN0P_/QN                   u_grower.u_buffer.u_store_gate.u_icg_copy219/ENA
+   -76.4    39     u_grower.u_rows.allocate_new[0]$_DFF_P_/QN         u_grower.u_rows.g_row[17].u_row_gate.u_icg_copy9/ENA
+   -50.7    11     out_ready                                          u_collector.free$_SDFF_PN1_/D
+   -43.8    41     u_grower.queue_head[0]$_SDFFE_PP0P_/QN             u_grower.u_columns.allocate_prefix[16]$_DFF_P_/D
+   -36.1    33     u_f2d_0.u_macro/rd_out[12]                         u_grower.check_used[1]$_SDFF_PP0_/D
+
+The first two end at clock-gate enables, which the timing rounds cannot move later: the close in the settling cycle had put the settle logic in front of the dispatch buffer's store gate, and the six-lane row compare stood in front of each row's gate.
+Commit 27d7654 stores the buffer a cycle after the copy, while the lists still hold the cluster, and opens every row gate in any cycle that can write a row, whose registers hold their value unless written; the rates stay 18.44 and 17.43.
+The other paths are data paths of the kind that the flow's timing rounds closed on run T18 from -53.5 ps.
+The layout was then begun again from commit 27d7654 and was cut short by the end of the session, so no routed figure of this RTL exists.
 
 Tests
 -----
@@ -130,14 +142,14 @@ figure                                          690e511        this run
 ``test=workload``, clusters per 1,000 cycles    12.52          18.44
 ``test=lattice_workload``                       10.63          17.43
 ``test=skewed``                                 4.6            6.2
-synthesized cells                               54,506         70,461
-without buffers and ties                        51,012         65,770
-flops                                           14,382         14,338
-setup slack at SS before placement              +141.7 ps      +1.69 ps
+synthesized cells                               54,506         70,602
+without buffers and ties                        51,012         65,961
+flops                                           14,382         14,339
+setup slack at SS before placement              +141.7 ps      -14.36 ps
 setup slack at placement, ideal clocks          +21.40 ps      -8.2 ps
 ==============================================  =============  =============
 
-The count of 690e511 without buffers and ties is sign-off's, and the placement slacks are those of runs T18 and T21.
+The count of 690e511 without buffers and ties is sign-off's, and the placement slacks are those of runs T18 and T21. Before placement the RTL of commit 5897445 had +1.69 ps, and that of 27d7654 has -14.36 ps on the reliability read's byte register behind the column choice, a path inside the grower that the placement of run T21 met at +8.9 ps.
 
 The top of this RTL is not laid out yet, so the hand-off tops stay those of runs T18 and E10, from the RTL of commit 690e511.
 The throughput goal of 24 stays missed at 18.4.

@@ -174,7 +174,7 @@ S14  osd_top   f9ca3a1   release FAIL    +16.2     0         +6.75      \-      
 S15  osd_top   50c64ca   ECO release     +11.9     0         +6.72      \-        0       51,012 cells by      ``e10_eco_top_t18.rst``
                          FAIL (open                                                          sign-off
                          items)
-B12  osd_top   5897445   RTL benches,    +1.69     0         \-         \-        \-      70,461 cells         ``b12_grower_throughput.rst``
+B12  osd_top   27d7654   RTL benches,    -14.36    -14       \-         \-        \-      70,602 cells         ``b12_grower_throughput.rst``
                          mutants,        unplaced                                         synthesized
                          synthesis
 T19  osd_top   50720b3   trial           -124.6    -2,822    \-         \-        \-      78,622 cells         ``b12_grower_throughput.rst``
@@ -183,4 +183,6 @@ T20  osd_top   832d6e0   trial           -165.3    -16,232   \-         \-      
                          placement
 T21  osd_top   5897445   trial           -8.2      \-        +12.2      \-        \-      \-                   ``b12_grower_throughput.rst``
                          placement
+T22  osd_top   3975c42   clock tree      -106.3    \-        \-         \-        \-      \-                   ``b12_grower_throughput.rst``
+                         (cut short)
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

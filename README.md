@@ -18,7 +18,7 @@ The design is **not signed off**. Every failure of its sign-off runs stands in `
 * The top of run T18 is laid out from the RTL frozen at commit 690e511, from synthesis to GDS, with the partition of run P3: 70,742 cells, 14.3% SLVT, 0 router violations. A scan-enable stage on its routed database then moved the test enable of 91 clock gates, which the clock tree stage had placed up to 223 um from their `scan_en` leaves, to leaves near them (commit 4121e37). Its sign-off run gives **SIGNOFF OPEN** with 22 checks passed, +16.2 ps of setup at SS and +6.75 ps of hold at FF, among them slack, electrical, equiv, rtl, crossings, grid, routing, DRC and LVS. What stays open is on the pending list: the size bar (51,012 cells against 48,000), the two workload runs' throughput limit of 17.2 (12.52 and 10.63) in the bench and in gate simulation, and coverage, mutants, power and IR drop, which each start from a passing workload run. Flat timing with the partition passes in both modes (run F7: setup +10.0 ps at SS, hold +6.7 ps at FF), and so do the scan shift of all 176 chains, the table-write check after a shift, the SLVT share, the channels and the pin order. The project's clock-insertion check (mean 0.508 ns against 0.45 ns) and the output timing from the pin (-0.224 ns) miss, as listed.
 * The late change lands as an ECO on the closed partition database (run E3) and gives **SIGNOFF PASS**: setup +4.62 ps at SS, hold +8.13 ps at FF, 6,479 cells added and 3,143 removed inside the sorter, and every other cell in its place except 63 that its frozen list names. Built again on two new machines it gives the same figures (runs S11 and S13).
 * The ECO top is the top of run T18 after one timing round with the ECO partition's views in all eight places (run E10): 72 hold buffers, 62 threshold swaps and two buffers sized up and moved by at most 0.54 um on `scan_out` paths, which its frozen list names. Its sign-off run gives **SIGNOFF OPEN** with 23 checks passed, +11.9 ps of setup and +6.72 ps of hold, among them frozen, electrical, rtl, DRC and LVS, and is open on the frozen top's items. Flat timing of the ECO design passes (run F8, hold +6.7 ps at FF).
-* The grower's RTL has changed since the top of run T18 was laid out. Run B12, the fourth attempt on the throughput limit after the two rounds of run B10 and run B11, meets it on both workload runs: 18.44 clusters per 1,000 cycles on full clusters and 17.43 on single errors in a lattice, against 17.2. With it every top bench run passes, and so do coverage (99.9% of lines, 99.7% of branches) and the ECO top's bench. The mutant draw (25 of 30 against 26) and the goal of 24 stay open, and the top has 70,461 synthesized cells (65,770 without buffers and ties) against the bar of 48,000. Its top is not laid out yet, so the hand-off tops stay those of runs T18 and E10, and the top's layout from synthesis, its ECO round and both sign-off runs are the next work. Three trial placements (runs T19 to T21) decided how the grower reaches the detector-to-fault SRAMs, and the last ends its placement 8.2 ps short on one path with ideal clocks, against +21.4 ps for run T18.
+* The grower's RTL has changed since the top of run T18 was laid out. Run B12, the fourth attempt on the throughput limit after the two rounds of run B10 and run B11, meets it on both workload runs: 18.44 clusters per 1,000 cycles on full clusters and 17.43 on single errors in a lattice, against 17.2. With it every top bench run passes, and so do coverage (99.9% of lines, 99.7% of branches) and the ECO top's bench. The mutant draw (25 of 30 against 26) and the goal of 24 stay open, and the top has 70,602 synthesized cells (65,961 without buffers and ties) against the bar of 48,000. Its top is not laid out yet, so the hand-off tops stay those of runs T18 and E10, and the top's layout from synthesis, its ECO round and both sign-off runs are the next work. Three trial placements (runs T19 to T21) decided how the grower reaches the detector-to-fault SRAMs, and the last ends its placement 8.2 ps short on one path with ideal clocks, against +21.4 ps for run T18. A layout of the top begun from the RTL before the last change (run T22) ended its clock tree stage at -106.3 ps on two clock-gate enables, which that change takes off deep logic.
 * Run B11 reached 15.61 and 15.93 on branch `throughput`, which was never merged and was lost with the checkout that held it. Its record remains.
 * The tops of runs T14 and E8 were laid out from the frozen grower and signed off as **SIGNOFF OPEN** on the size bar and the throughput goal. Their records remain, and the revised grower replaced them (run B8). `flow/top/grid_eco.tcl`, which drew three VDD M7 straps over their label SRAM, stays in the tree outside the build and CI, and runs at commit 59e6bff. The top's flow with its own clock trunk was first built on branch `topflow` (run T3), which was lost with an earlier machine.
 
@@ -41,7 +41,7 @@ A fifth change mends the grower's first search, where a row taken for expansion 
 The bench no longer counts reset's quiet cycles while `scan_en` is 1, because a shift puts chain bits on the ports (run T16's gate simulation), and the bench run that held `in_ready` to 0 in the cycle in which `rst_n` falls is gone with the interface wording that asked for it.
 The freeze is declared again at commit 690e511, whose grower is that of commit 3303382 (run B10).
 A sixth change raises the grower's throughput to both workload limits (run B12): two fault-to-detector reads a cycle with six lookup lanes in each list, a second lookup port on the claim bits, table reads issued in the cycle of their choice from registered detectors, a probe that reads from its oldest chunk, and one quiet cycle at a phase end.
-The freeze is declared again at commit 5897445, the last RTL change of run B12.
+The freeze is declared again at commit 27d7654, the last RTL change of run B12, which also takes two clock-gate enables off deep logic for the clock tree stage of the layout that it starts (run T22).
 The shared spine stages are an RTL change after freeze that has not landed (run B5; its branches were lost with an earlier machine).
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
@@ -56,7 +56,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | flat timing, both levels | setup and hold, every mode, SS and FF | passes: setup +10.0 ps at SS, hold +6.7 ps at FF in both modes; across the boundary setup at least +456.1 ps, hold into the partitions +24.5 ps and out of them +11.5 ps (F5 on T14: hold +8.1 ps; F3 on T13: -3.0 ps) | F7 on T18 (4121e37), `make flat-timing` |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
-| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **65,770** without buffers and ties and 70,461 synthesized from the RTL of run B12, not laid out; 51,012 by sign-off, 54,506 synthesized and 70,742 placed and routed on run T18; 47,007 by sign-off on run T16, of the grower before B10 (passes); frozen grower 67,553 by sign-off, 72,756 synthesized | B12, T18 (690e511), T16 (e9f7d04), T14 (59e6bff) |
+| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **65,961** without buffers and ties and 70,602 synthesized from the RTL of run B12, not laid out; 51,012 by sign-off, 54,506 synthesized and 70,742 placed and routed on run T18; 47,007 by sign-off on run T16, of the grower before B10 (passes); frozen grower 67,553 by sign-off, 72,756 synthesized | B12, T18 (690e511), T16 (e9f7d04), T14 (59e6bff) |
 | SLVT share | at most 28% of cells | 10.3% partition routed, 14.3% top routed | P3 (f06d635), T18 (690e511), `make vt-mix` |
 | throughput, `bench_clusters_per_kcycle` | at least 24, and the frozen grower's 17.2 for both workload runs | **18.44** (`test=workload`), 17.43 on single errors in a lattice (`test=lattice_workload`) and 6.2 skewed, RTL only; 12.52, 10.63 and 4.6 on the laid-out top's RTL (B10); 15.61, 15.93 and 6.7 on the lost branch `throughput` (B11); 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B12, B10 (690e511), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
@@ -65,7 +65,7 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | mutants, partition | 26 of 30 and 14 of 20 | passes | S3 (f06d635) |
 | mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 19 of 20 (B12, 24 of 30 before `test=probe_sides`); not drawn on the RTL of run B10, whose workload runs fail their limits; 25 of 30 and 15 of 20 with the revised grower before it, 25 of 30 and 14 of 20 on the ECO design with it; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B12, B8 (549cda2), B9 (fcb8cfa), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
 | coverage, lines and branches | at least 90% | partition passes (S3); top 99.9% and 99.7% (B12); not measured on the RTL of run B10, whose workload runs fail their limits | S3 (f06d635), B12 |
-| scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 300 (14,381 flops); all 176 chains flush clean on the routed netlists; 14,338 flops synthesized from the RTL of run B12 | P2 (0ed800f), T18 (690e511), B12, `make scan-sim-top` |
+| scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 300 (14,381 flops); all 176 chains flush clean on the routed netlists; 14,339 flops synthesized from the RTL of run B12 | P2 (0ed800f), T18 (690e511), B12, `make scan-sim-top` |
 | reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2; on the changed RTL a configuration packet sent behind a growing window is written despite a reset or a shift; a shift that loads a table write and both reset stages leaves every table word unchanged on the routed netlists | C1 (c3dff39), R1 (15ad7e2), B7 (d02448d), T18 (690e511), `make shift-tables-gate` |
 | static IR drop | 1% partition, 2% top, 3% added | 0.58% partition; top not measured by sign-off on T18, whose power check stops on the failing workload run, and 2.33% on VDD and 2.21% on VSS by the flow's own analysis at default activity (an estimate, over the top's 2%); frozen grower's top 1.81% and 1.77%, added 2.39% and 2.35% by `make ir-sum` (estimates) | S3 (f06d635), T18 (4121e37), T14 (59e6bff) |
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T7 (dfdb6cc), T18 (690e511), `make utilization` |
