@@ -13,6 +13,7 @@ module osd_column_list (
   input  logic [5:0]           lookup_lanes,
   input  logic [5:0][11:0]     lookup_faults,
   input  logic                 lookup_claimed,   // the row is claimed, so its faults are in layer 1
+  input  logic                 claimed_valid,    // a claimed row's word is at the lookup, probe hold or not
   input  logic                 lookup_probe,     // faults found new are reported, not taken
 
   output logic                 probe_valid,
@@ -84,7 +85,7 @@ module osd_column_list (
       for (int m = 0; m < LANES; m++) begin
         if (allocate_valid && allocate_new[m] && (allocate_faults[m] == lookup_faults[k])) begin
           found = 1'b1;
-          if (lane_valid[k] && lookup_claimed)
+          if (claimed_valid && lookup_lanes[k])
             late_claimed[m] = 1'b1;
         end
       end
@@ -144,7 +145,7 @@ module osd_column_list (
         entry_write[j]   |= lane_select[k][j];
         entry_fault[j]   |= lane_select[k][j] ? allocate_faults[k] : 12'd0;
         entry_claimed[j] |= lane_select[k][j] && (allocate_claimed || late_claimed[k]);
-        hit_claimed[j]   |= lane_valid[k] && lookup_claimed && !lookup_probe && lane_hit[k][j];
+        hit_claimed[j]   |= claimed_valid && lookup_lanes[k] && lane_hit[k][j];
       end
     end
   end

@@ -319,6 +319,7 @@ module osd_grower (
   logic [5:0]       column_lookup_lanes;
   logic [5:0][11:0] column_lookup_faults;
   logic             column_lookup_claimed;
+  logic             column_claimed_valid;   // a claimed row's word at the head, which the probe never holds
   logic             column_lookup_probe;
   logic             column_probe_valid;
   logic [5:0]       column_probe_lanes;
@@ -449,6 +450,7 @@ module osd_grower (
     queue_pop    = chunk_go && head_last;
     column_lookup_valid   = chunk_go && (head_count != 4'd0);
     column_lookup_claimed = head_claimed;
+    column_claimed_valid  = head_valid && head_claimed && !head_probe && (head_count != 4'd0);
     column_lookup_probe   = head_probe;
     for (int l = 0; l < 6; l++) begin
       column_lookup_lanes[l]  = (5'(chunk) * 5'd6 + 5'(l)) < 5'(head_count);
@@ -588,6 +590,7 @@ module osd_grower (
     .lookup_lanes       (column_lookup_lanes),
     .lookup_faults      (column_lookup_faults),
     .lookup_claimed     (column_lookup_claimed),
+    .claimed_valid      (column_claimed_valid),
     .lookup_probe       (column_lookup_probe),
     .probe_valid        (column_probe_valid),
     .probe_lanes        (column_probe_lanes),
@@ -1141,9 +1144,16 @@ module osd_grower (
   logic search_phase;
   logic enumerate_phase;
 
+  // The detector is chosen by registers alone, off the queue's credit, since it drives the
+  // SRAM address in the same cycle.
   always_comb begin
     d2f_issue          = 1'b0;
-    d2f_issue_detector = expand_detector;
+    if (cluster_start)
+      d2f_issue_detector = seed_detector;
+    else if (enumerate_phase)
+      d2f_issue_detector = (expand_used != 5'd0) ? expand_detectors[expand_head] : source_detector;
+    else
+      d2f_issue_detector = expand_detector;
     d2f_issue_claimed  = expand_claimed;
     d2f_issue_probe    = expand_probe;
     d2f_issue_near     = 1'b0;
@@ -1152,7 +1162,6 @@ module osd_grower (
     enum_source_take   = 1'b0;
     if (enumerate_phase) begin
       d2f_issue          = queue_credit && ((expand_used != 5'd0) || enum_source_ready);
-      d2f_issue_detector = (expand_used != 5'd0) ? expand_detectors[expand_head] : source_detector;
       d2f_issue_claimed  = 1'b0;
       d2f_issue_probe    = 1'b1;
       d2f_issue_near     = (expand_used != 5'd0);
@@ -1164,7 +1173,6 @@ module osd_grower (
     end else if (cluster_start) begin
       // The seed's word is read as its cluster starts.
       d2f_issue          = 1'b1;
-      d2f_issue_detector = seed_detector;
       d2f_issue_claimed  = 1'b1;
       d2f_issue_probe    = 1'b0;
     end
