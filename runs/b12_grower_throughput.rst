@@ -103,7 +103,9 @@ A layout of the top from the RTL of commit 3975c42 (run T22, ``make gds-top`` at
 The first two end at clock-gate enables, which the timing rounds cannot move later: the close in the settling cycle had put the settle logic in front of the dispatch buffer's store gate, and the six-lane row compare stood in front of each row's gate.
 Commit 27d7654 stores the buffer a cycle after the copy, while the lists still hold the cluster, and opens every row gate in any cycle that can write a row, whose registers hold their value unless written; the rates stay 18.44 and 17.43.
 The other paths are data paths of the kind that the flow's timing rounds closed on run T18 from -53.5 ps.
-The layout was then begun again from commit 27d7654 and was cut short by the end of the session, so no routed figure of this RTL exists.
+The layout was begun again from commit 0ef840c (run T23, ten threads), whose placement ended at -157.7 ps from the probe's fault buffer through the word queue's credit to the SRAM address, and -133.1 ps through the lookup's valid to the layer-1 flags, with 107 endpoints failing.
+Both paths pass the probe's hold, which only a probe word needs: commit 952cea8 chooses the read's detector by registers alone and takes a claimed row's layer-1 flags without that hold, with the function and the rates unchanged.
+No placement of commit 952cea8 was run, and no routed figure of this RTL exists.
 
 Tests
 -----

@@ -185,4 +185,6 @@ T21  osd_top   5897445   trial           -8.2      \-        +12.2      \-      
                          placement
 T22  osd_top   3975c42   clock tree      -106.3    \-        \-         \-        \-      \-                   ``b12_grower_throughput.rst``
                          (cut short)
+T23  osd_top   0ef840c   placement       -157.7    -8,561    \-         \-        \-      \-                   ``b12_grower_throughput.rst``
+                         (cut short)
 ===  ========  ========  ==============  ========  ========  =========  ========  ======  ===================  ============================

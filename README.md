@@ -41,7 +41,7 @@ A fifth change mends the grower's first search, where a row taken for expansion 
 The bench no longer counts reset's quiet cycles while `scan_en` is 1, because a shift puts chain bits on the ports (run T16's gate simulation), and the bench run that held `in_ready` to 0 in the cycle in which `rst_n` falls is gone with the interface wording that asked for it.
 The freeze is declared again at commit 690e511, whose grower is that of commit 3303382 (run B10).
 A sixth change raises the grower's throughput to both workload limits (run B12): two fault-to-detector reads a cycle with six lookup lanes in each list, a second lookup port on the claim bits, table reads issued in the cycle of their choice from registered detectors, a probe that reads from its oldest chunk, and one quiet cycle at a phase end.
-The freeze is declared again at commit 27d7654, the last RTL change of run B12, which also takes two clock-gate enables off deep logic for the clock tree stage of the layout that it starts (run T22).
+The freeze is declared again at commit 952cea8, the last RTL change of run B12; its last two changes take two clock-gate enables and two paths to the detector-to-fault SRAMs off deep logic, for the clock tree stage of run T22 and the placement of run T23.
 The shared spine stages are an RTL change after freeze that has not landed (run B5; its branches were lost with an earlier machine).
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
