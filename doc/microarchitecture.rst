@@ -237,8 +237,7 @@ fault buffer           two chunks of a word's faults that the column list does n
 fault reads            one a bank and cycle, in cycles without a column read of that bank, while the
                        check queue has room for every word in flight
 check queue            5 words of up to 3 detectors, every detector of a fault but the one that it was
-                       reached from; an empty queue checks the first detector of an arriving word at
-                       once
+                       reached from
 recent checks          the last 6 detectors checked, and a queued detector among them is dropped unless
                        it would now be expanded and was not then
 check engine           one detector a cycle through the row list's compare and the claim bits, a

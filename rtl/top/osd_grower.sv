@@ -741,8 +741,6 @@ module osd_grower (
   logic [2:0]       fault_reads;       // reads whose words have not reached the check queue
   logic [1:0]       engine_word;       // a probe or enumerator word arrives, one a bank
   logic             check_issue;
-  logic             check_take;        // a detector from the head of the check queue
-  logic             check_direct;      // a detector straight from an arriving word, the queue being empty
   localparam int CHECKS = 5;
 
   logic [2:0]       check_used;        // words in the check queue
@@ -856,12 +854,6 @@ module osd_grower (
   logic                        pair_in_head;       // the pair's detector is another lane of the head
   logic                        pair_ready;
   logic                        pair_pop;           // the word behind the head empties as well
-  logic [1:0][2:0]             word_lanes;         // detectors of the arriving words still to check
-  logic                        direct_bank;
-  logic [1:0]                  direct_lane;
-  logic [9:0]                  direct_detector;
-  logic                        direct_grow;
-  logic                        issue_grow;
   logic                        expand_credit;      // the expand queue has room for a detector
 
   // RECENT CHECKS
@@ -886,25 +878,11 @@ module osd_grower (
         for (int e = 0; e < RECENT; e++)
           seen |= recent_valid[e] && (recent_detector[e] == f2d_slots[b][11 * k +: 10]) &&
                   (recent_grow[e] || !check_push_grow[b]);
-        word_lanes[b][k]       = engine_word[b] && f2d_slots[b][11 * k + 10] && !seen &&
+        check_push_lanes[b][k] = engine_word[b] && f2d_slots[b][11 * k + 10] && !seen &&
                                  (f2d_slots[b][11 * k +: 10] != f2d_word_from[b]);
         check_push_slots[b][k] = f2d_slots[b][11 * k +: 10];
       end
-    end
-
-    // An empty queue checks the first detector of an arriving word at once.
-    direct_bank = !(|word_lanes[0]);
-    direct_lane = '0;
-    for (int l = 2; l >= 0; l--)
-      if (word_lanes[direct_bank][l])
-        direct_lane = 2'(l);
-    direct_detector = check_push_slots[direct_bank][direct_lane];
-    direct_grow     = check_push_grow[direct_bank];
-    check_direct    = 1'b0;
-    for (int b = 0; b < 2; b++) begin
-      check_push_lanes[b] = word_lanes[b] &
-                            ~((check_direct && (direct_bank == 1'(b))) ? (3'b001 << direct_lane) : 3'b000);
-      check_push[b]       = |check_push_lanes[b];
+      check_push[b] = |check_push_lanes[b];
     end
 
     check_head_lanes = check_lanes[check_head];
@@ -926,7 +904,7 @@ module osd_grower (
     pair_ready   = pair_in_head || ((check_used > 3'd1) && (|behind_lanes));
     pair_request = pair_in_head ? check_slots[check_head][pair_pick] : check_slots[check_next][pair_pick];
 
-    check_pop = check_take && (pair_issue && pair_in_head ? ((head_rest & ~(3'b001 << pair_pick)) == 3'b000) :
+    check_pop = check_issue && (pair_issue && pair_in_head ? ((head_rest & ~(3'b001 << pair_pick)) == 3'b000) :
                                                              !pair_in_head);
     pair_pop  = pair_issue && !pair_in_head && ((behind_lanes & ~(3'b001 << pair_pick)) == 3'b000);
   end
@@ -960,7 +938,7 @@ module osd_grower (
         check_slots[e] <= check_push_slots[1];
         check_lanes[e] <= check_push_lanes[1];
         check_grow[e]  <= check_push_grow[1];
-      end else if (check_take && (check_head == 3'(e))) begin
+      end else if (check_issue && (check_head == 3'(e))) begin
         check_lanes[e][check_pick] <= 1'b0;
         if (pair_issue && pair_in_head)
           check_lanes[e][pair_pick] <= 1'b0;
@@ -980,7 +958,7 @@ module osd_grower (
     end else if (check_issue) begin
       recent_valid    <= {recent_valid[RECENT-2:0], 1'b1};
       recent_detector <= {recent_detector[RECENT-2:0], check_request};
-      recent_grow     <= {recent_grow[RECENT-2:0], issue_grow};
+      recent_grow     <= {recent_grow[RECENT-2:0], check_grow[check_head]};
     end
   end
 
@@ -1017,14 +995,12 @@ module osd_grower (
                           5'(check_result && check_result_grow)) < 5'(EXPANDS);
   // The first search's classification goes ahead of its probe checks, which only look for a
   // probe generation and touching.
-  assign check_take    = (check_used != 3'd0) && (!check_grow[check_head] || expand_credit) &&
+  assign check_issue   = (check_used != 3'd0) && (!check_grow[check_head] || expand_credit) &&
                          !(fast && classify_waiting);
-  assign check_issue   = check_take || check_direct;
-  assign check_request = check_direct ? direct_detector : check_slots[check_head][check_pick];
-  assign issue_grow    = check_direct ? direct_grow : check_grow[check_head];
+  assign check_request = check_slots[check_head][check_pick];
   // The first search's probe checks two detectors a cycle, since it only looks for a flipped
   // unclaimed detector and for touching, and inserts nothing.
-  assign pair_issue    = check_take && fast && pair_ready;
+  assign pair_issue    = check_issue && fast && pair_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1041,7 +1017,7 @@ module osd_grower (
   always_ff @(posedge clk) begin
     if (check_issue) begin
       check_detector   <= check_request;
-      check_stage_grow <= issue_grow;
+      check_stage_grow <= check_grow[check_head];
     end
     check_result_detector <= check_detector;
     check_result_grow     <= check_stage_grow;
