@@ -41,7 +41,7 @@ A fifth change mends the grower's first search, where a row taken for expansion 
 The bench no longer counts reset's quiet cycles while `scan_en` is 1, because a shift puts chain bits on the ports (run T16's gate simulation), and the bench run that held `in_ready` to 0 in the cycle in which `rst_n` falls is gone with the interface wording that asked for it.
 The freeze is declared again at commit 690e511, whose grower is that of commit 3303382 (run B10).
 A sixth change raises the grower's throughput to both workload limits (run B12): two fault-to-detector reads a cycle with six lookup lanes in each list, a second lookup port on the claim bits, table reads issued in the cycle of their choice from registered detectors, a probe that reads from its oldest chunk, and one quiet cycle at a phase end.
-The freeze is declared again at commit 952cea8, the last RTL change of run B12; its last two changes take two clock-gate enables and two paths to the detector-to-fault SRAMs off deep logic, for the clock tree stage of run T22 and the placement of run T23.
+The freeze is declared again at commit 952cea8, the last functional RTL change of run B12, and commit 7d32331 after it only removes the direct check that commit bf7475c had switched off; its last two changes take two clock-gate enables and two paths to the detector-to-fault SRAMs off deep logic, for the clock tree stage of run T22 and the placement of run T23.
 The shared spine stages are an RTL change after freeze that has not landed (run B5; its branches were lost with an earlier machine).
 
 The outlines that the 48% partition utilization gives are derived in the plan (sections Partition outline and Spine and die): the partition is 70.848 x 99.36 um and the die 262.656 x 427.68 um.
@@ -56,23 +56,23 @@ The outlines that the 48% partition utilization gives are derived in the plan (s
 | flat timing, both levels | setup and hold, every mode, SS and FF | passes: setup +10.0 ps at SS, hold +6.7 ps at FF in both modes; across the boundary setup at least +456.1 ps, hold into the partitions +24.5 ps and out of them +11.5 ps (F5 on T14: hold +8.1 ps; F3 on T13: -3.0 ps) | F7 on T18 (4121e37), `make flat-timing` |
 | partition utilization | 48% after scan | 48.3% placed, 54.5% routed; 53.3% placed with the late change's trial area | P3 (f06d635) |
 | partition cells | about 22,000 (`ROWS` = 32, the largest accepted) | 22,338 placed, 17,838 synthesized | P3 (f06d635) |
-| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **65,961** without buffers and ties and 70,602 synthesized from the RTL of run B12, not laid out; 51,012 by sign-off, 54,506 synthesized and 70,742 placed and routed on run T18; 47,007 by sign-off on run T16, of the grower before B10 (passes); frozen grower 67,553 by sign-off, 72,756 synthesized | B12, T18 (690e511), T16 (e9f7d04), T14 (59e6bff) |
+| top cells | about 16,000 (limit 32,000, and the bar 48,000) | **65,961** without buffers and ties and 70,602 synthesized from the RTL of run B12, not laid out; 51,012 by sign-off, 54,506 synthesized and 70,742 placed and routed on run T18; 47,007 by sign-off on run T16, of the grower before B10 (passes); frozen grower 67,553 by sign-off, 72,756 synthesized | B12 (27d7654), T18 (690e511), T16 (e9f7d04), T14 (59e6bff) |
 | SLVT share | at most 28% of cells | 10.3% partition routed, 14.3% top routed | P3 (f06d635), T18 (690e511), `make vt-mix` |
-| throughput, `bench_clusters_per_kcycle` | at least 24, and the frozen grower's 17.2 for both workload runs | **18.44** (`test=workload`), 17.43 on single errors in a lattice (`test=lattice_workload`) and 6.2 skewed, RTL only; 12.52, 10.63 and 4.6 on the laid-out top's RTL (B10); 15.61, 15.93 and 6.7 on the lost branch `throughput` (B11); 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B12, B10 (690e511), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
+| throughput, `bench_clusters_per_kcycle` | at least 24, and the frozen grower's 17.2 for both workload runs | **18.44** (`test=workload`), 17.43 on single errors in a lattice (`test=lattice_workload`) and 6.2 skewed, RTL only; 12.52, 10.63 and 4.6 on the laid-out top's RTL (B10); 15.61, 15.93 and 6.7 on the lost branch `throughput` (B11); 17.2 with the frozen grower; 24.0 and 2.2 in two earlier revised builds, which miss timing or the rate | B12 (36ccdef), B10 (690e511), B1 (c86825e and 8257ca1), B5 (b7b8f3e and 97bb74f) |
 | partition solve, full cluster | at most 4 x `ROWS` = 128 cycles | 69 | S3 (f06d635), `make solve-time` |
 | partition back-to-back period | 48 + `ROWS` = 80 cycles (plan) | 79.3 | S3 (f06d635), `make solve-time` |
 | dispatch to acknowledge, farthest pair | at most 9 cycles | 7 at every partition | C1 (c3dff39), `make dispatch-latency` |
 | mutants, partition | 26 of 30 and 14 of 20 | passes | S3 (f06d635) |
-| mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 19 of 20 (B12, 24 of 30 before `test=probe_sides`); not drawn on the RTL of run B10, whose workload runs fail their limits; 25 of 30 and 15 of 20 with the revised grower before it, 25 of 30 and 14 of 20 on the ECO design with it; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B12, B8 (549cda2), B9 (fcb8cfa), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
-| coverage, lines and branches | at least 90% | partition passes (S3); top 99.9% and 99.7% (B12); not measured on the RTL of run B10, whose workload runs fail their limits | S3 (f06d635), B12 |
-| scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 300 (14,381 flops); all 176 chains flush clean on the routed netlists; 14,339 flops synthesized from the RTL of run B12 | P2 (0ed800f), T18 (690e511), B12, `make scan-sim-top` |
+| mutants, top | 26 of 30 and 14 of 20 | **25 of 30** and 19 of 20 (B12, 24 of 30 before `test=probe_sides`); not drawn on the RTL of run B10, whose workload runs fail their limits; 25 of 30 and 15 of 20 with the revised grower before it, 25 of 30 and 14 of 20 on the ECO design with it; 28 of 30 and 19 of 20 with the frozen grower, on the frozen design, the ECO design and the port mends | B12 (36ccdef), B8 (549cda2), B9 (fcb8cfa), T14 (59e6bff), B6 (1dfc32b), B7 (d02448d) |
+| coverage, lines and branches | at least 90% | partition passes (S3); top 99.9% and 99.7% (B12); not measured on the RTL of run B10, whose workload runs fail their limits | S3 (f06d635), B12 (36ccdef) |
+| scan chains | at most 300 flops, inside each level | partition 16 of 255, top 48 of at most 300 (14,381 flops); all 176 chains flush clean on the routed netlists; 14,339 flops synthesized from the RTL of run B12 | P2 (0ed800f), T18 (690e511), B12 (27d7654), `make scan-sim-top` |
 | reset | no control output unknown after reset; each reset alone, in mid-traffic, at its 16-cycle minimum, from a random start, with an access in the first allowed cycle | all known at both levels (four-state Icarus); every reset requirement has a passing bench run at both levels, the first input beat taken in cycle 9 and the first partition credit in cycle 2; on the changed RTL a configuration packet sent behind a growing window is written despite a reset or a shift; a shift that loads a table write and both reset stages leaves every table word unchanged on the routed netlists | C1 (c3dff39), R1 (15ad7e2), B7 (d02448d), T18 (690e511), `make shift-tables-gate` |
 | static IR drop | 1% partition, 2% top, 3% added | 0.58% partition; top not measured by sign-off on T18, whose power check stops on the failing workload run, and 2.33% on VDD and 2.21% on VSS by the flow's own analysis at default activity (an estimate, over the top's 2%); frozen grower's top 1.81% and 1.77%, added 2.39% and 2.35% by `make ir-sum` (estimates) | S3 (f06d635), T18 (4121e37), T14 (59e6bff) |
 | plain channels | at most 10 um | at most 8.64 um (die ends), 4.32 um between pairs, 2.16 um of empty rows to the spine cells | T7 (dfdb6cc), T18 (690e511), `make utilization` |
 | output timing from the `core_clk` pin | 610 ps output delay | **-0.224 ns** from the pin, +0.097 ns from the mean register arrival, on the routed top | T18 (4121e37), `make latency-top` |
 | clock insertion, top | at most 0.45 ns at SS | **0.465 to 0.566 ns** (mean 0.508 ns, skew 0.101 ns) routed; 0.523 to 0.725 ns in T14 | T18 (690e511), `make clock-insertion` |
 | die area | partition 7,040 um², top 112,340 um² | 7,039.5 um² partition, 112,332.7 um² top | S3 (f06d635), T14 (59e6bff) |
-| growth of a full cluster (plan) | within the 41-cycle period | about 54 cycles a full cluster and 57 a lattice cluster at the workloads' rates (B12); 76 and 93 after run B10; 76 from seed to hand-off before it; 38 to 47 cycles estimated for the planned schedule | B12, B10 (690e511), B8 (9f62306), G1 (a8cfb6d) |
+| growth of a full cluster (plan) | within the 41-cycle period | about 54 cycles a full cluster and 57 a lattice cluster at the workloads' rates (B12); 76 and 93 after run B10; 76 from seed to hand-off before it; 38 to 47 cycles estimated for the planned schedule | B12 (36ccdef), B10 (690e511), B8 (9f62306), G1 (a8cfb6d) |
 | late change, tie-heavy case | bit for bit with the model's changed order, at both levels | passes on the patched RTL at both levels; the frozen RTL fails it at both levels | E1 (1eda981), `make eco-bench eco-bench-top test-eco-bench test-eco-bench-top` |
 | late change on the closed partition | the frozen limits and flat timing | SIGNOFF PASS: setup +4.62 ps at SS, hold +8.13 ps at FF, +6,479 and -3,143 cells, 60.5% routed utilization (frozen 54.5%) by `scripts/partition_utilization.tcl`; flat timing with the ECO partition in the ECO top of run E10 passes: setup +10.7 ps at SS, hold +6.7 ps at FF, +12.0 ps out of the partitions, hold into the partitions +23.0 ps, boundary setup at least +449.9 ps | E3 (6fcedaf), F8 on E10 (4121e37), `make flat-timing-eco` |
 | late change on the top | the frozen limits, with the top's cells in place | frozen passes with two buffers moved by at most 0.54 um; setup +11.9 ps at SS, hold +6.72 ps at FF; failures as the frozen top's, listed | E10 (4121e37) |
